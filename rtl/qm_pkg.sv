@@ -1,0 +1,18 @@
+// Shared sizes of Beid-QM
+package qm_pkg;
+
+  localparam int QB = 6;
+  localparam int PTR_W = 12;
+  localparam int POOL_CELLS = 4096;
+  localparam int LEN_W = 13;
+  localparam int BYTES_W = 9;
+  localparam int LINK_DELAY = 4;
+  localparam int PIPES = 4;
+
+  localparam int DELTA_PKTS_W = 4;
+  localparam int DELTA_BYTES_W = 12;
+
+  localparam int COUNT_PKTS_W = 24;
+  localparam int COUNT_BYTES_W = 40;
+
+endpackage
