@@ -15,4 +15,9 @@ package qm_pkg;
   localparam int COUNT_PKTS_W = 24;
   localparam int COUNT_BYTES_W = 40;
 
+  localparam int FREE_PER_PARITY = 4;
+  localparam int DEQ_BUFFER_ENTRIES = 3;
+  localparam int GATE_HOLD_CYCLES = 15;
+  localparam int COUNTER_WORDS = 64;
+
 endpackage
