@@ -1,0 +1,205 @@
+// Enqueue and drop counters of one partition
+//
+// The partition sends count deltas per queue as flush messages. We register each message, read
+// both counter words, add the deltas in the next cycle and write the words back. A message for
+// the queue written at the edge of our read gets the written words through a bypass, because
+// the memory returns the old word then. A counter read asks the partition for a forced flush of
+// its queue and takes the word that this flush writes. After reset every word is written to zero.
+module stat_count
+  import qm_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     reset,
+  output logic                     clear_done,
+
+  input  logic                     flush_valid,
+  input  logic                     flush_forced,
+  input  logic [QB-1:0]            flush_queue,
+  input  logic [DELTA_PKTS_W-1:0]  flush_enq_pkts,
+  input  logic [DELTA_PKTS_W-1:0]  flush_drop_pkts,
+  input  logic [DELTA_BYTES_W-1:0] flush_enq_bytes,
+  input  logic [DELTA_BYTES_W-1:0] flush_drop_bytes,
+  output logic                     flush_req_valid,
+  output logic [QB-1:0]            flush_req_queue,
+
+  input  logic                     read_valid,
+  input  logic                     read_drop,
+  input  logic [QB-1:0]            read_queue,
+  output logic                     read_done,
+  output logic [63:0]              read_word
+);
+
+  localparam int BYTES_LSB = 0;
+  localparam int PKTS_LSB = COUNT_BYTES_W;
+
+  // flush message register, read issued from it
+  logic                     msg_valid;
+  logic                     msg_forced;
+  logic [QB-1:0]            msg_queue;
+  logic [DELTA_PKTS_W-1:0]  msg_enq_pkts;
+  logic [DELTA_PKTS_W-1:0]  msg_drop_pkts;
+  logic [DELTA_BYTES_W-1:0] msg_enq_bytes;
+  logic [DELTA_BYTES_W-1:0] msg_drop_bytes;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      msg_valid <= 1'b0;
+    end else begin
+      msg_valid <= flush_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_valid) begin
+      msg_forced <= flush_forced;
+      msg_queue <= flush_queue;
+      msg_enq_pkts <= flush_enq_pkts;
+      msg_drop_pkts <= flush_drop_pkts;
+      msg_enq_bytes <= flush_enq_bytes;
+      msg_drop_bytes <= flush_drop_bytes;
+    end
+  end
+
+  // add stage
+  logic                     add_valid;
+  logic                     add_forced;
+  logic                     add_bypass;
+  logic [QB-1:0]            add_queue;
+  logic [DELTA_PKTS_W-1:0]  add_enq_pkts;
+  logic [DELTA_PKTS_W-1:0]  add_drop_pkts;
+  logic [DELTA_BYTES_W-1:0] add_enq_bytes;
+  logic [DELTA_BYTES_W-1:0] add_drop_bytes;
+  logic [63:0]              enq_rdata;
+  logic [63:0]              drop_rdata;
+  logic [63:0]              enq_written;
+  logic [63:0]              drop_written;
+  logic [63:0]              enq_old;
+  logic [63:0]              drop_old;
+  logic [63:0]              enq_new;
+  logic [63:0]              drop_new;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      add_valid <= 1'b0;
+      add_bypass <= 1'b0;
+    end else begin
+      add_valid <= msg_valid;
+      add_bypass <= msg_valid & add_valid & (msg_queue == add_queue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (msg_valid) begin
+      add_forced <= msg_forced;
+      add_queue <= msg_queue;
+      add_enq_pkts <= msg_enq_pkts;
+      add_drop_pkts <= msg_drop_pkts;
+      add_enq_bytes <= msg_enq_bytes;
+      add_drop_bytes <= msg_drop_bytes;
+    end
+  end
+
+  assign enq_old = add_bypass ? enq_written : enq_rdata;
+  assign drop_old = add_bypass ? drop_written : drop_rdata;
+
+  assign enq_new[PKTS_LSB +: COUNT_PKTS_W] = enq_old[PKTS_LSB +: COUNT_PKTS_W] + COUNT_PKTS_W'(add_enq_pkts);
+  assign enq_new[BYTES_LSB +: COUNT_BYTES_W] = enq_old[BYTES_LSB +: COUNT_BYTES_W] + COUNT_BYTES_W'(add_enq_bytes);
+  assign drop_new[PKTS_LSB +: COUNT_PKTS_W] = drop_old[PKTS_LSB +: COUNT_PKTS_W] + COUNT_PKTS_W'(add_drop_pkts);
+  assign drop_new[BYTES_LSB +: COUNT_BYTES_W] = drop_old[BYTES_LSB +: COUNT_BYTES_W] + COUNT_BYTES_W'(add_drop_bytes);
+
+  always_ff @(posedge clk) begin
+    if (add_valid) begin
+      enq_written <= enq_new;
+      drop_written <= drop_new;
+    end
+  end
+
+  // clear after reset
+  logic          clearing;
+  logic [QB-1:0] clear_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clearing <= 1'b1;
+      clear_index <= '0;
+      clear_done <= 1'b0;
+    end else if (clearing) begin
+      clear_index <= clear_index + 1'b1;
+      clearing <= clear_index != QB'(COUNTER_WORDS - 1);
+      clear_done <= clear_index == QB'(COUNTER_WORDS - 1);
+    end
+  end
+
+  // counter memories
+  logic          write_enable;
+  logic [QB-1:0] write_address;
+  logic [63:0]   enq_wdata;
+  logic [63:0]   drop_wdata;
+
+  assign write_enable = clearing | add_valid;
+  assign write_address = clearing ? clear_index : add_queue;
+  assign enq_wdata = clearing ? '0 : enq_new;
+  assign drop_wdata = clearing ? '0 : drop_new;
+
+  ram_1r1w_64x64 u_enq_ram (
+    .clk   (clk),
+    .ren   (msg_valid),
+    .raddr (msg_queue),
+    .rdata (enq_rdata),
+    .wen   (write_enable),
+    .waddr (write_address),
+    .wdata (enq_wdata),
+    .wmask ('1)
+  );
+
+  ram_1r1w_64x64 u_drop_ram (
+    .clk   (clk),
+    .ren   (msg_valid),
+    .raddr (msg_queue),
+    .rdata (drop_rdata),
+    .wen   (write_enable),
+    .waddr (write_address),
+    .wdata (drop_wdata),
+    .wmask ('1)
+  );
+
+  // counter read through a forced flush
+  logic          read_pending;
+  logic          read_select_drop;
+  logic [QB-1:0] read_pending_queue;
+  logic          read_take;
+
+  assign read_take = read_pending & add_valid & add_forced;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pending <= 1'b0;
+      read_done <= 1'b0;
+      flush_req_valid <= 1'b0;
+    end else begin
+      read_pending <= read_valid | (read_pending & ~read_take);
+      read_done <= read_take;
+      flush_req_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      read_select_drop <= read_drop;
+      read_pending_queue <= read_queue;
+      flush_req_queue <= read_queue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_take) begin
+      read_word <= read_select_drop ? drop_new : enq_new;
+    end
+  end
+
+  no_flush_while_clearing : assert property (@(posedge clk) disable iff (reset) !(clearing && add_valid));
+  forced_flush_names_read_queue : assert property (@(posedge clk) disable iff (reset)
+    read_take |-> add_queue == read_pending_queue);
+  one_read_at_a_time : assert property (@(posedge clk) disable iff (reset) !(read_valid && read_pending));
+
+endmodule
