@@ -108,8 +108,8 @@ module deq_arb
       end
     end
 
-    request_buffer_overflow : assert property (@(posedge clk) disable iff (reset) count_next <= 3'(ENTRIES));
-    lanes_name_two_queues : assert property (@(posedge clk) disable iff (reset)
+    request_buffer_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) count_next <= 3'(ENTRIES));
+    lanes_name_two_queues : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       (part_deq_valid[p] == 2'b11) |-> (part_deq_queue[p][0 +: QB] != part_deq_queue[p][QB +: QB]));
 
     // returned pointers

@@ -295,9 +295,9 @@ module enq_xbar
       end
     end
 
-    credit_never_negative : assert property (@(posedge clk) disable iff (reset) credit_sum[p] >= (CREDIT_W+1)'(cells_sent[p]));
-    credit_within_pool : assert property (@(posedge clk) disable iff (reset) credit_next[p] <= (CREDIT_W+1)'(CREDIT_MAX));
-    batch_ends_packet : assert property (@(posedge clk) disable iff (reset)
+    credit_never_negative : assert property (@(posedge clk) disable iff (reset !== 1'b0) credit_sum[p] >= (CREDIT_W+1)'(cells_sent[p]));
+    credit_within_pool : assert property (@(posedge clk) disable iff (reset !== 1'b0) credit_next[p] <= (CREDIT_W+1)'(CREDIT_MAX));
+    batch_ends_packet : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       (part_enq_valid[p] == 2'b11 && part_enq_queue[p][0 +: QB] == part_enq_queue[p][QB +: QB]) |-> part_enq_eop[p][0]);
 
   end
@@ -342,7 +342,7 @@ module enq_xbar
   end
 
   for (genvar i = 0; i < PIPES; i++) begin : g_rsp_check
-    one_response_per_ingress : assert property (@(posedge clk) disable iff (reset) $onehot0(rsp_hit[i]));
+    one_response_per_ingress : assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(rsp_hit[i]));
   end
 
 endmodule

@@ -76,9 +76,9 @@ module free_feed
       end
     end
 
-    pointer_has_parity : assert property (@(posedge clk) disable iff (reset) head_valid[k] |-> head_ptr[k][0] == 1'(k));
-    held_never_negative : assert property (@(posedge clk) disable iff (reset) held_sum[k] >= (HELD_W+1)'(consumed[k]));
-    held_within_buffer : assert property (@(posedge clk) disable iff (reset) held[k] <= HELD_W'(FREE_PER_PARITY));
+    pointer_has_parity : assert property (@(posedge clk) disable iff (reset !== 1'b0) head_valid[k] |-> head_ptr[k][0] == 1'(k));
+    held_never_negative : assert property (@(posedge clk) disable iff (reset !== 1'b0) held_sum[k] >= (HELD_W+1)'(consumed[k]));
+    held_within_buffer : assert property (@(posedge clk) disable iff (reset !== 1'b0) held[k] <= HELD_W'(FREE_PER_PARITY));
 
   end
 

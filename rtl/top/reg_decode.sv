@@ -129,6 +129,6 @@ module reg_decode
     end
   end
 
-  one_access_at_a_time : assert property (@(posedge clk) disable iff (reset) access_valid |-> state == IDLE);
+  one_access_at_a_time : assert property (@(posedge clk) disable iff (reset !== 1'b0) access_valid |-> state == IDLE);
 
 endmodule

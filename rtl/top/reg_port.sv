@@ -176,6 +176,6 @@ module reg_port (
     end
   end
 
-  done_only_when_busy : assert property (@(posedge clk) disable iff (reset) access_done |-> state == BUSY);
+  done_only_when_busy : assert property (@(posedge clk) disable iff (reset !== 1'b0) access_done |-> state == BUSY);
 
 endmodule

@@ -52,7 +52,7 @@ module skid_buffer #(
     end
   end
 
-  no_push_when_full : assert property (@(posedge clk) disable iff (reset) !(push && full && !out_pop));
-  no_pop_when_empty : assert property (@(posedge clk) disable iff (reset) !(out_pop && !out_valid));
+  no_push_when_full : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && full && !out_pop));
+  no_pop_when_empty : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(out_pop && !out_valid));
 
 endmodule

@@ -197,9 +197,9 @@ module stat_count
     end
   end
 
-  no_flush_while_clearing : assert property (@(posedge clk) disable iff (reset) !(clearing && add_valid));
-  forced_flush_names_read_queue : assert property (@(posedge clk) disable iff (reset)
+  no_flush_while_clearing : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(clearing && add_valid));
+  forced_flush_names_read_queue : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     read_take |-> add_queue == read_pending_queue);
-  one_read_at_a_time : assert property (@(posedge clk) disable iff (reset) !(read_valid && read_pending));
+  one_read_at_a_time : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_valid && read_pending));
 
 endmodule
