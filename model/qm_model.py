@@ -1,0 +1,1194 @@
+#!/usr/bin/env python3
+"""Reference model of Beid-QM, edge by edge at the block's ports."""
+
+import argparse
+import random
+import sys
+from collections import deque
+from pathlib import Path
+
+QUEUES = 64
+POOL_CELLS = 4096
+LINK_DELAY = 4
+QUEUE_LIMIT_RESET = 1024
+RESERVE_RESET = 256
+PIPES = 4
+INGRESS = 4
+
+# Pipeline offsets in edges, counted from the edge that accepts the request
+ENQ_TO_ADMIT = 3
+ADMIT_TO_SAMPLE = 2
+DEQ_LEAVE_TO_TABLE = 1
+TABLE_TO_SAMPLE = 2
+
+# Partition register indices
+REG_QUEUE_LIMIT = 0
+REG_RESERVE = 1
+REG_HELD_CELLS = 2
+REG_PARITY_ERRORS = 3
+REG_PARITY_STATUS = 4
+REG_PARITY_INJECT = 5
+REG_LOST_CELLS = 6
+
+
+def macro_of(pointer):
+    """Bank (pointer parity) and macro within the bank."""
+    return pointer & 1, (pointer >> 1) & 3
+
+
+def counter_address(partition, drop, queue, high):
+    return (partition << 12) | (int(drop) << 11) | (queue << 1) | int(high)
+
+
+def partition_register_address(partition, index):
+    return 0x4000 | (partition << 8) | index
+
+
+class ModelError(Exception):
+    pass
+
+
+class TokenBucket:
+    """Two tokens, one more every cycle."""
+
+    def __init__(self):
+        self.tokens = 2
+
+    def take(self, count):
+        if count > self.tokens:
+            raise ModelError("token bucket overdrawn")
+        self.tokens = min(2, self.tokens - count + 1)
+
+
+class Request:
+    __slots__ = ("lane", "queue", "tag", "accepted")
+
+    def __init__(self, lane, queue, tag, accepted):
+        self.lane = lane
+        self.queue = queue
+        self.tag = tag
+        self.accepted = accepted
+
+
+class DequeueBuffer:
+    """Request buffer of one egress pipe, in acceptance order."""
+
+    DEPTH = 3
+    ready_limit = 1
+
+    def __init__(self):
+        self.entries = []
+        self.bucket = TokenBucket()
+        self.ready = True
+
+    def edge(self, arrivals):
+        leaving = []
+        if self.entries:
+            first = self.entries[0]
+            leaving.append(first)
+            if len(self.entries) > 1 and self.bucket.tokens == 2:
+                second = self.entries[1]
+                if second.lane != first.lane and second.queue != first.queue:
+                    leaving.append(second)
+        self.bucket.take(len(leaving))
+        del self.entries[:len(leaving)]
+        if arrivals and not self.ready:
+            raise ModelError("dequeue accepted while deq_ready is low")
+        self.entries.extend(arrivals)
+        if len(self.entries) > self.DEPTH + self.ready_limit - 1:
+            raise ModelError("dequeue buffer overflow")
+        self.ready = len(self.entries) <= self.ready_limit
+        return leaving
+
+
+class Cell:
+    __slots__ = ("cell_id", "pointer", "queue", "eop", "sop", "nbytes", "source", "admitted")
+
+    def __init__(self, cell_id, queue, sop, eop, nbytes, source):
+        self.cell_id = cell_id
+        self.pointer = None
+        self.queue = queue
+        self.sop = sop
+        self.eop = eop
+        self.nbytes = nbytes
+        self.source = source
+        self.admitted = None
+
+
+class QueueState:
+    def __init__(self):
+        self.cells = []
+        self.known = 0
+        self.read = None
+        self.discard = False
+        self.last_parity = None
+        self.occupancy = 0
+
+
+class ChaseRead:
+    __slots__ = ("queue", "pointer", "age", "order", "arrives")
+
+    def __init__(self, queue, pointer, age, order):
+        self.queue = queue
+        self.pointer = pointer
+        self.age = age
+        self.order = order
+        self.arrives = None
+
+
+class PointerSource:
+    """Free pointers that the allocator offers to one partition."""
+
+    def __init__(self, partition, seed=1):
+        self.rng = random.Random(seed * 7919 + partition)
+        self.mask = 0
+        self.value = 0
+        self.paused = False
+        self.in_use = set()
+        self._rebuild()
+
+    def restrict(self, mask, value):
+        self.mask = mask
+        self.value = value
+        self._rebuild()
+
+    def _rebuild(self):
+        self.pool = [deque(), deque()]
+        pointers = [x for x in range(POOL_CELLS)
+                    if (x & self.mask) == self.value and x not in self.in_use]
+        self.rng.shuffle(pointers)
+        for pointer in pointers:
+            self.pool[pointer & 1].append(pointer)
+
+    def take(self, parity):
+        if self.paused or not self.pool[parity]:
+            return None
+        pointer = self.pool[parity].popleft()
+        self.in_use.add(pointer)
+        return pointer
+
+    def give_back(self, pointer):
+        self.in_use.discard(pointer)
+        if (pointer & self.mask) == self.value:
+            self.pool[pointer & 1].append(pointer)
+
+
+class Partition:
+    """One partition: admission, link delay, queue table with its chase reads, link RAM."""
+
+    # Cells a link may place in the table without a chase read (P0 and P1)
+    direct_fill_default = 2
+
+    def __init__(self, index, queues=QUEUES, known_limit=3, source=None, strict_tail=False):
+        self.index = index
+        self.strict_tail = strict_tail
+        self.direct_fill = self.direct_fill_default
+        self.queue_count = queues
+        self.known_limit = known_limit
+        self.source = source or PointerSource(index)
+        self.reset()
+
+    def reset(self):
+        self.queue_limit = QUEUE_LIMIT_RESET
+        self.reserve = RESERVE_RESET
+        self.parity_errors = 0
+        self.parity_status = 0
+        self.inject_pending = False
+        self.lost_cells = 0
+        self.held = 0
+        self.queues = [QueueState() for _ in range(64)]
+        self.decision = {}
+        self.links = {}
+        self.reads = []
+        self.read_order = 0
+        self.link_ram = {}
+        self.write_queue = [[], []]
+        self.counters = {}
+        self.violations = []
+        self.write_queue_peak = 0
+
+    # admission, between the input and output registers
+    def admit(self, edge, slots):
+        answers = []
+        admitted_now = 0
+        for cell in slots:
+            queue = cell.queue
+            if cell.sop:
+                drop = (queue >= self.queue_count
+                        or self.queues[queue].occupancy >= self.queue_limit
+                        or POOL_CELLS - self.held - admitted_now < self.reserve)
+                self.decision[cell.source] = drop
+            else:
+                drop = self.decision.get(cell.source, True)
+            if queue >= self.queue_count:
+                drop = True
+            if drop:
+                if queue < self.queue_count:
+                    self._count(queue, "drop_pkts", int(cell.sop))
+                    self._count(queue, "drop_bytes", cell.nbytes)
+                answers.append((cell, None))
+                continue
+            state = self.queues[queue]
+            preferred = 0 if state.last_parity is None else 1 - state.last_parity
+            pointer = self.source.take(preferred)
+            if pointer is None:
+                pointer = self.source.take(1 - preferred)
+            if pointer is None:
+                raise ModelError("partition %d admitted a cell with no free pointer" % self.index)
+            cell.pointer = pointer
+            cell.admitted = edge
+            state.last_parity = pointer & 1
+            state.occupancy += 1
+            admitted_now += 1
+            self._count(queue, "enq_pkts", int(cell.sop))
+            self._count(queue, "enq_bytes", cell.nbytes)
+            self.links.setdefault(edge + LINK_DELAY, []).append(cell)
+            answers.append((cell, pointer))
+        self.held += admitted_now
+        return answers
+
+    def _count(self, queue, name, amount):
+        key = (queue, name)
+        self.counters[key] = self.counters.get(key, 0) + amount
+
+    def counter(self, queue, name):
+        return self.counters.get((queue, name), 0)
+
+    # table stage: chase data, dequeues, links, then the next chase reads
+    def table(self, edge, dequeues):
+        arrived = set()
+        for read in [r for r in self.reads if r.arrives == edge]:
+            self.reads.remove(read)
+            self._chase_data(read)
+            arrived.add(read.queue)
+        answers = []
+        for queue in dequeues:
+            answers.append(self._dequeue(edge, queue, arrived))
+        linked_now = set()
+        for cell in self.links.pop(edge, []):
+            if self._link(cell):
+                linked_now.add(cell.pointer)
+        self._drain_writes()
+        self._issue_reads(edge, linked_now)
+        return answers
+
+    def _chase_data(self, read):
+        state = self.queues[read.queue]
+        state.read = None
+        pointers = [c.pointer for c in state.cells]
+        if read.pointer in pointers:
+            position = pointers.index(read.pointer)
+            if position != state.known - 1:
+                self.violations.append("chase data for a cell the table does not expect")
+                return
+        elif state.known != 0:
+            self.violations.append("chase data for a dequeued cell while the head is known")
+            return
+        entry = self.link_ram.get(read.pointer)
+        if entry is None:
+            self.violations.append("chase read of an entry never written")
+            return
+        successor, eop, good = entry
+        if not good:
+            self._cut(read.queue, read.pointer)
+            return
+        if state.known >= len(state.cells) or state.cells[state.known].pointer != successor:
+            self.violations.append("chase data disagrees with the queue")
+            return
+        state.known += 1
+
+    def _cut(self, queue, pointer):
+        state = self.queues[queue]
+        pointers = [c.pointer for c in state.cells]
+        keep = pointers.index(pointer) + 1 if pointer in pointers else 0
+        old_tail_eop = state.cells[-1].eop if state.cells else True
+        lost = state.cells[keep:]
+        state.cells = state.cells[:keep]
+        if state.cells:
+            state.cells[-1].eop = True
+        state.known = min(state.known, len(state.cells))
+        self.lost_cells += len(lost)
+        self.parity_errors = min(0xFFFF, self.parity_errors + 1)
+        if not self.parity_status & (1 << 31):
+            self.parity_status = (1 << 31) | pointer
+        if not old_tail_eop:
+            state.discard = True
+
+    def _dequeue(self, edge, queue, arrived):
+        if queue >= self.queue_count:
+            return None
+        state = self.queues[queue]
+        if not state.cells:
+            return None
+        known_before = state.known - (1 if queue in arrived else 0)
+        if known_before < 1:
+            self.violations.append("edge %d: dequeue of queue %d finds its head unknown" % (edge, queue))
+        cell = state.cells.pop(0)
+        state.known = max(0, state.known - 1)
+        state.occupancy -= 1
+        self.held -= 1
+        return cell
+
+    def _link(self, cell):
+        state = self.queues[cell.queue]
+        if state.discard:
+            self.lost_cells += 1
+            if cell.eop:
+                state.discard = False
+            return False
+        if state.cells:
+            tail = state.cells[-1]
+            good = not self.inject_pending
+            self.inject_pending = False
+            self.link_ram[tail.pointer] = (cell.pointer, cell.eop, good)
+            self.write_queue[tail.pointer & 1].append(tail.pointer)
+        state.cells.append(cell)
+        if state.known == len(state.cells) - 1 and state.known < self.direct_fill:
+            state.known += 1
+        return True
+
+    def _drain_writes(self):
+        for bank in (0, 1):
+            done = set()
+            remaining = []
+            for pointer in self.write_queue[bank]:
+                macro = macro_of(pointer)[1]
+                if macro in done:
+                    remaining.append(pointer)
+                else:
+                    done.add(macro)
+            self.write_queue[bank] = remaining
+            self.write_queue_peak = max(self.write_queue_peak, len(remaining))
+            if len(remaining) > 4:
+                self.violations.append("link write queue of bank %d holds %d writes" % (bank, len(remaining)))
+
+    def _issue_reads(self, edge, linked_now):
+        for queue, state in enumerate(self.queues):
+            if state.read is not None or state.known < 1 or state.known >= self.known_limit:
+                continue
+            if state.known >= len(state.cells):
+                continue
+            if self.strict_tail and state.cells[state.known].pointer in linked_now:
+                continue
+            if state.cells[state.known - 1].pointer in linked_now:
+                continue
+            read = ChaseRead(queue, state.cells[state.known - 1].pointer, edge, self.read_order)
+            self.read_order += 1
+            state.read = read
+            self.reads.append(read)
+        busy = set()
+        for read in sorted(self.reads, key=lambda r: (r.age, r.order)):
+            if read.arrives is not None:
+                continue
+            macro = macro_of(read.pointer)
+            if macro in busy:
+                continue
+            busy.add(macro)
+            read.arrives = edge + 1
+        for queue, state in enumerate(self.queues):
+            if state.cells and state.known == 0 and state.read is None:
+                self.violations.append("edge %d: queue %d has cells but no head and no read" % (edge, queue))
+
+    # registers
+    def read_register(self, index):
+        values = {
+            REG_QUEUE_LIMIT: self.queue_limit,
+            REG_RESERVE: self.reserve,
+            REG_HELD_CELLS: self.held,
+            REG_PARITY_ERRORS: self.parity_errors,
+            REG_PARITY_STATUS: self.parity_status,
+            REG_PARITY_INJECT: int(self.inject_pending),
+            REG_LOST_CELLS: self.lost_cells,
+        }
+        return values.get(index, 0)
+
+    def write_register(self, index, value):
+        if index == REG_QUEUE_LIMIT:
+            self.queue_limit = value & 0x1FFF
+        elif index == REG_RESERVE:
+            self.reserve = value & 0x1FFF
+        elif index == REG_PARITY_STATUS:
+            self.parity_status = 0
+        elif index == REG_PARITY_INJECT and value & 1:
+            self.inject_pending = True
+
+    def busy(self):
+        return bool(self.links or self.reads or any(self.write_queue))
+
+
+class Block:
+    """The whole block at its ports, with a simple crossbar for uncontended traffic."""
+
+    def __init__(self, queues=QUEUES, seed=1):
+        self.queue_count = queues
+        self.sources = [PointerSource(p, seed) for p in range(PIPES)]
+        self.partitions = [Partition(p, queues, source=self.sources[p]) for p in range(PIPES)]
+        self.pipes = [DequeueBuffer() for _ in range(PIPES)]
+        self.enqueue_buckets = [TokenBucket() for _ in range(PIPES)]
+        self.edge = 0
+        self.open_packet = [None] * INGRESS
+        self.admissions = {}
+        self.table_ops = {}
+        self.responses = []
+        self.returns = []
+        self.snapshot = 0
+        self.max_latency = 0
+
+    def reset(self):
+        for partition in self.partitions:
+            partition.source.in_use.clear()
+            partition.source._rebuild()
+            partition.reset()
+        self.pipes = [DequeueBuffer() for _ in range(PIPES)]
+        self.enqueue_buckets = [TokenBucket() for _ in range(PIPES)]
+        self.open_packet = [None] * INGRESS
+        self.admissions = {}
+        self.table_ops = {}
+        self.snapshot = 0
+
+    def cycle(self, enqueues=(), dequeues=()):
+        """Offer requests at the next edge; each is accepted there."""
+        self.edge += 1
+        edge = self.edge
+        per_partition = {}
+        for ingress, dest, queue, eop, nbytes, cell_id in enqueues:
+            sop = self.open_packet[ingress] is None
+            if sop:
+                self.open_packet[ingress] = (dest, queue)
+            dest, queue = self.open_packet[ingress]
+            if eop:
+                self.open_packet[ingress] = None
+            cell = Cell(cell_id, queue, sop, eop, nbytes, ingress)
+            cell.admitted = edge
+            per_partition.setdefault(dest, []).append(cell)
+        for dest, cells in per_partition.items():
+            if len(cells) > 2:
+                raise ModelError("more than two cells for partition %d in one cycle" % dest)
+            if len(cells) == 2 and cells[0].queue == cells[1].queue and not cells[0].eop:
+                raise ModelError("same-queue pair without an end of packet in slot 0")
+            self.enqueue_buckets[dest].take(len(cells))
+            self.admissions.setdefault(edge + ENQ_TO_ADMIT, {})[dest] = cells
+        for dest in range(PIPES):
+            if dest not in per_partition:
+                self.enqueue_buckets[dest].take(0)
+
+        arrivals = [[] for _ in range(PIPES)]
+        for pipe, lane, queue, tag in dequeues:
+            arrivals[pipe].append(Request(lane, queue, tag, edge))
+        for pipe in range(PIPES):
+            for request in self.pipes[pipe].edge(arrivals[pipe]):
+                self.table_ops.setdefault(edge + DEQ_LEAVE_TO_TABLE, {}).setdefault(pipe, []).append(request)
+
+        for p, partition in enumerate(self.partitions):
+            slots = self.admissions.get(edge, {}).get(p, [])
+            for cell, pointer in partition.admit(edge, slots):
+                self.responses.append((edge + ADMIT_TO_SAMPLE, cell, pointer))
+            requests = self.table_ops.get(edge, {}).get(p, [])
+            lanes = [r.lane for r in requests]
+            queues = [r.queue for r in requests]
+            if len(set(queues)) != len(queues) or len(set(lanes)) != len(lanes):
+                raise ModelError("two dequeue slots name one queue or one lane")
+            for request, cell in zip(requests, partition.table(edge, queues)):
+                sample = edge + TABLE_TO_SAMPLE
+                self.max_latency = max(self.max_latency, sample - request.accepted)
+                self.returns.append((sample, p, request, cell))
+        self.admissions.pop(edge, None)
+        self.table_ops.pop(edge, None)
+
+    def deq_ready(self, pipe):
+        return self.pipes[pipe].ready
+
+    def settle(self, cycles=16):
+        while True:
+            self.cycle()
+            pending = (self.admissions or self.table_ops or any(p.entries for p in self.pipes)
+                       or any(part.busy() for part in self.partitions))
+            if not pending:
+                break
+        for _ in range(cycles):
+            self.cycle()
+
+    def return_pointer(self, partition, pointer):
+        self.sources[partition].give_back(pointer)
+
+    # register map
+    def read(self, address):
+        if address < 0x4000:
+            p = (address >> 12) & 3
+            drop = (address >> 11) & 1
+            queue = (address >> 1) & 63
+            if (address >> 7) & 0xF or queue >= self.queue_count:
+                word = 0
+            else:
+                part = self.partitions[p]
+                kind = "drop" if drop else "enq"
+                packets = part.counter(queue, kind + "_pkts") & 0xFFFFFF
+                nbytes = part.counter(queue, kind + "_bytes") & 0xFFFFFFFFFF
+                word = (packets << 40) | nbytes
+            if address & 1:
+                return self.snapshot
+            self.snapshot = word >> 32
+            return word & 0xFFFFFFFF
+        if address < 0x5000:
+            return self.partitions[(address >> 8) & 3].read_register(address & 7)
+        return 0
+
+    def write(self, address, value):
+        if 0x4000 <= address < 0x5000:
+            self.partitions[(address >> 8) & 3].write_register(address & 7, value)
+
+
+# --------------------------------------------------------------------------
+# Directed scenarios for the testbench
+
+OP_END = 0x00
+OP_STEP = 0x01
+OP_ENQ = 0x02
+OP_DEQ = 0x03
+OP_REG_WRITE = 0x05
+OP_REG_READ = 0x06
+OP_DRAIN = 0x07
+OP_ALLOC = 0x08
+OP_PAUSE = 0x09
+OP_CONTENT_CHECK = 0x0A
+OP_MARK = 0x0B
+
+
+class Scenario:
+    """A directed case: commands for the testbench, with the model's expected answers."""
+
+    def __init__(self, name, title, queues=QUEUES):
+        self.name = name
+        self.title = title
+        self.queue_count = queues
+        self.block = Block(queues)
+        self.words = []
+        self.pending_enq = []
+        self.pending_deq = []
+        self.next_cell = 1
+        self.enq_lines = {}
+        self.deq_lines = {}
+        self.cells = {}
+        self.deq_tag = 0
+        self.results = {}
+
+    def enq(self, ingress, dest, queue, eop=True, nbytes=256):
+        cell_id = self.next_cell
+        self.next_cell += 1
+        self.pending_enq.append((ingress, dest, queue, int(eop), nbytes, cell_id))
+        word = ((OP_ENQ << 56) | (ingress << 54) | (dest << 52) | (queue << 46) | (int(eop) << 45)
+                | ((nbytes & 0x1FF) << 36) | (cell_id << 20))
+        self.enq_lines[cell_id] = len(self.words)
+        self.words.append(word)
+        return cell_id
+
+    def deq(self, pipe, lane, queue):
+        self.deq_tag += 1
+        tag = self.deq_tag
+        self.pending_deq.append((pipe, lane, queue, tag))
+        word = (OP_DEQ << 56) | (pipe << 54) | (lane << 53) | (queue << 46)
+        self.deq_lines[tag] = len(self.words)
+        self.words.append(word)
+        return tag
+
+    def step(self, cycles=1):
+        for _ in range(cycles):
+            for pipe, lane, queue, tag in self.pending_deq:
+                if not self.block.deq_ready(pipe):
+                    raise ModelError("%s: dequeue offered while deq_ready is low" % self.name)
+            self.block.cycle(self.pending_enq, self.pending_deq)
+            self.pending_enq = []
+            self.pending_deq = []
+            self._collect()
+        self.words.append((OP_STEP << 56) | cycles)
+
+    def drain(self):
+        if self.pending_enq or self.pending_deq:
+            self.step(1)
+        self.block.settle()
+        self._collect()
+        self.words.append(OP_DRAIN << 56)
+
+    def _collect(self):
+        for sample, cell, pointer in self.block.responses:
+            line = self.enq_lines[cell.cell_id]
+            self.words[line] |= (1 << 19) | (int(pointer is None) << 18)
+            self.cells[cell.cell_id] = cell
+        self.block.responses = []
+        for sample, p, request, cell in self.block.returns:
+            line = self.deq_lines[request.tag]
+            if cell is None:
+                self.words[line] |= (1 << 19) | (1 << 18)
+            else:
+                self.words[line] |= (1 << 19) | (int(cell.eop) << 17) | (cell.cell_id << 20)
+                self.block.return_pointer(p, cell.pointer)
+            self.results[request.tag] = cell
+        self.block.returns = []
+
+    def reg_write(self, address, value):
+        self.block.write(address, value)
+        self.words.append((OP_REG_WRITE << 56) | (address << 32) | (value & 0xFFFFFFFF))
+
+    def reg_read(self, address):
+        value = self.block.read(address)
+        self.words.append((OP_REG_READ << 56) | (address << 32) | value)
+        return value
+
+    def alloc(self, partition, mask, value):
+        self.block.sources[partition].restrict(mask, value)
+        self.words.append((OP_ALLOC << 56) | (partition << 52) | (mask << 12) | value)
+
+    def pause(self, partition, paused):
+        self.block.sources[partition].paused = paused
+        self.words.append((OP_PAUSE << 56) | (partition << 52) | int(paused))
+
+    def content_check(self, partition, on):
+        self.words.append((OP_CONTENT_CHECK << 56) | (partition << 52) | int(on))
+
+    def result(self, tag):
+        return self.results.get(tag, "pending")
+
+    def violations(self):
+        found = []
+        for partition in self.block.partitions:
+            found.extend(partition.violations)
+        return found
+
+
+SCENARIO_NAMES = []
+
+
+def scenario(function):
+    SCENARIO_NAMES.append(function.__name__)
+    return function
+
+
+def expect(condition, message):
+    if not condition:
+        raise ModelError(message)
+
+
+@scenario
+def reset_then_empty(queues):
+    s = Scenario("reset_then_empty", "every queue answers empty after reset", queues)
+    for queue in range(64):
+        for p in range(PIPES):
+            s.deq(p, queue & 1, queue)
+        s.step(1)
+    s.drain()
+    expect(all(v is None for v in s.results.values()), "a queue is not empty after reset")
+    for p in range(PIPES):
+        expect(s.reg_read(partition_register_address(p, REG_QUEUE_LIMIT)) == QUEUE_LIMIT_RESET, "limit")
+        expect(s.reg_read(partition_register_address(p, REG_RESERVE)) == RESERVE_RESET, "reserve")
+        expect(s.reg_read(partition_register_address(p, REG_HELD_CELLS)) == 0, "held")
+    return s
+
+
+@scenario
+def link_delay_poll(queues):
+    """An empty queue polled every cycle while cells arrive."""
+    s = Scenario("link_delay_poll", "no cell is returned within the link delay of its response", queues)
+    first = s.enq(0, 1, 5)
+    tags = []
+    for _ in range(12):
+        tags.append(s.deq(1, 0, 5))
+        s.step(1)
+    s.drain()
+    outcome = [s.result(t) for t in tags]
+    found = [i for i, c in enumerate(outcome) if c is not None]
+    expect(found and found[0] == 6, "cell visible to the dequeue accepted 6 cycles after it, got %s" % found)
+    expect(outcome[6].cell_id == first, "wrong cell")
+    return s
+
+
+@scenario
+def enqueue_dequeue_same_cycle(queues):
+    """A queue's only cell is dequeued in the cycle in which the next cell links."""
+    s = Scenario("enqueue_dequeue_same_cycle", "a link to a queue whose only cell leaves becomes the head", queues)
+    a = s.enq(2, 3, 9)
+    s.step(20)
+    b = s.enq(2, 3, 9)
+    s.step(5)
+    t1 = s.deq(3, 1, 9)
+    s.step(1)
+    t2 = s.deq(3, 1, 9)
+    s.step(1)
+    t3 = s.deq(3, 1, 9)
+    s.step(1)
+    s.drain()
+    expect(s.result(t1).cell_id == a, "the dequeue in the link's cycle returns the old head")
+    expect(s.result(t2).cell_id == b, "the linked cell becomes the head")
+    expect(s.result(t3) is None, "the queue is empty after both")
+    return s
+
+
+@scenario
+def two_lanes_one_queue(queues):
+    """Both lanes of a pipe name one queue at one edge."""
+    s = Scenario("two_lanes_one_queue", "two lanes on one queue leave one after the other", queues)
+    cells = [s.enq(1, 0, 17) for _ in range(1)]
+    s.step(1)
+    cells.append(s.enq(1, 0, 17))
+    s.step(1)
+    cells.append(s.enq(1, 0, 17))
+    s.step(12)
+    t0 = s.deq(0, 0, 17)
+    t1 = s.deq(0, 1, 17)
+    s.step(1)
+    s.step(3)
+    t2 = s.deq(0, 1, 17)
+    t3 = s.deq(0, 0, 17)
+    s.step(1)
+    s.drain()
+    expect([s.result(t).cell_id for t in (t0, t1, t2)] == cells, "lane order on one queue")
+    expect(s.result(t3) is None, "queue ends")
+    return s
+
+
+COUNTEREXAMPLE = {"seed": 147, "queue_set": 3, "hot": 0.3}
+
+
+@scenario
+def one_macro_chase(queues):
+    """Replay of the shortest one-macro trace in which a dequeue finds its head unknown."""
+    s = Scenario("one_macro_chase", "chase reads of both lanes and of new links on one macro", queues)
+    s.alloc(0, 0x7, 0x0)
+    s.drain()
+    trace = dequeue_bound(3, 400, stop_at_fault=True, **COUNTEREXAMPLE)
+    stimulus = trace["stimulus"] + [([], [])] * 8
+    expected = {}
+    for cycle in range(len(stimulus) - 1):
+        enqueue_queues = stimulus[cycle + 1][0]
+        for ingress, queue in enumerate(enqueue_queues):
+            expected.setdefault(queue, []).append(s.enq(ingress, 0, queue, nbytes=64))
+        for lane, queue in stimulus[cycle][1]:
+            s.deq(0, lane, queue)
+        s.step(1)
+    s.drain()
+    tags = []
+    for queue in sorted(expected):
+        for _ in range(len(expected[queue]) + 1):
+            tags.append((queue, s.deq(0, 0, queue)))
+            s.step(2)
+    s.drain()
+    s.alloc(0, 0, 0)
+    return s
+
+
+@scenario
+def write_queue_burst(queues):
+    """Batches whose link writes meet on one macro, read back at once."""
+    s = Scenario("write_queue_burst", "link writes meeting on one macro, read through the write queue", queues)
+    s.alloc(2, 0x6, 0x0)
+    s.drain()
+    expected = {q: [] for q in range(8)}
+    for q in range(8):
+        expected[q].append(s.enq(q % 4, 2, q))
+        s.step(1)
+    s.step(4)
+    for round_index in range(6):
+        for pair in range(4):
+            qa, qb = 2 * pair, 2 * pair + 1
+            expected[qa].append(s.enq(0, 2, qa))
+            expected[qb].append(s.enq(1, 2, qb))
+            s.step(1)
+            s.step(1)
+    tags = []
+    s.step(3)
+    for i in range(60):
+        q = i % 8
+        tags.append((q, s.deq(2, i & 1, q)))
+        s.step(1)
+    s.drain()
+    got = {q: [] for q in range(8)}
+    for q, tag in tags:
+        cell = s.result(tag)
+        if cell is not None:
+            got[q].append(cell.cell_id)
+    for q in range(8):
+        expect(got[q] == expected[q][:len(got[q])], "queue %d order through the write queue" % q)
+    expect(s.block.partitions[2].write_queue_peak <= 4, "write queue overflow")
+    expect(not s.violations(), "; ".join(s.violations()))
+    s.alloc(2, 0, 0)
+    return s
+
+
+@scenario
+def batch_same_queue(queues):
+    """Two single-cell packets of one ingress pair for one queue, and a packet's later cells."""
+    s = Scenario("batch_same_queue", "same-queue cells in one cycle and a packet's repeated fields", queues)
+    a = s.enq(0, 1, 30, eop=True, nbytes=64)
+    b = s.enq(1, 1, 31, eop=True, nbytes=65)
+    s.step(1)
+    c = s.enq(0, 1, 30, eop=False, nbytes=256)
+    s.step(1)
+    d = s.enq(0, 2, 7, eop=False, nbytes=256)
+    s.step(1)
+    e = s.enq(0, 3, 1, eop=True, nbytes=12)
+    s.step(12)
+    tags = [s.deq(1, 0, 30), s.deq(1, 1, 31)]
+    s.step(2)
+    tags += [s.deq(1, 0, 30)]
+    s.step(1)
+    tags += [s.deq(1, 0, 30)]
+    s.step(1)
+    tags += [s.deq(1, 0, 30)]
+    s.step(1)
+    tags += [s.deq(1, 0, 30)]
+    s.step(1)
+    s.drain()
+    ids = [None if s.result(t) is None else s.result(t).cell_id for t in tags]
+    expect(ids == [a, b, c, d, e, None], "packet cells follow the open packet's queue: %s" % ids)
+    expect(s.result(tags[5 - 1]).eop, "last cell ends the packet")
+    for p, q, packets, nbytes in ((1, 30, 2, 64 + 256 + 256 + 12), (1, 31, 1, 65)):
+        expect(s.reg_read(counter_address(p, 0, q, 0)) == nbytes, "byte count")
+        expect(s.reg_read(counter_address(p, 0, q, 1)) == packets << 8, "packet count")
+    return s
+
+
+@scenario
+def limit_and_reserve(queues):
+    """Queue limit and reserve drops, decided at a packet's first cell."""
+    s = Scenario("limit_and_reserve", "queue limit and reserve drops", queues)
+    p = 3
+    s.reg_write(partition_register_address(p, REG_QUEUE_LIMIT), 3)
+    s.reg_write(partition_register_address(p, REG_RESERVE), 4096 - 6)
+    expect(s.reg_read(partition_register_address(p, REG_QUEUE_LIMIT)) == 3, "limit write")
+    ids = []
+    for i in range(3):
+        ids.append(s.enq(2, p, 40))
+        s.step(2)
+    ids.append(s.enq(2, p, 40, eop=False))
+    s.step(2)
+    ids.append(s.enq(2, p, 40, eop=True))
+    s.step(2)
+    ids.append(s.enq(2, p, 41, eop=False))
+    s.step(2)
+    ids.append(s.enq(2, p, 41, eop=False))
+    s.step(2)
+    ids.append(s.enq(2, p, 41, eop=True))
+    s.step(2)
+    ids.append(s.enq(2, p, 42))
+    s.step(2)
+    ids.append(s.enq(2, p, 43))
+    s.step(2)
+    s.drain()
+    drops = [s.cells[i].pointer is None for i in ids]
+    expect(drops == [False, False, False, True, True, False, False, False, False, True],
+           "drop pattern %s" % drops)
+    held = s.reg_read(partition_register_address(p, REG_HELD_CELLS))
+    expect(held == 7, "held cells %d" % held)
+    s.reg_read(counter_address(p, 1, 40, 0))
+    s.reg_read(counter_address(p, 1, 40, 1))
+    s.reg_read(counter_address(p, 1, 43, 0))
+    s.reg_read(counter_address(p, 1, 43, 1))
+    s.deq(p, 0, 40)
+    s.step(1)
+    s.drain()
+    ids.append(s.enq(2, p, 40))
+    s.step(2)
+    ids.append(s.enq(2, p, 44))
+    s.step(1)
+    s.drain()
+    expect(s.cells[ids[-2]].pointer is not None, "a dequeue makes room under the limit and the reserve")
+    expect(s.cells[ids[-1]].pointer is None, "the reserve drops the next packet")
+    s.reg_write(partition_register_address(p, REG_QUEUE_LIMIT), QUEUE_LIMIT_RESET)
+    s.reg_write(partition_register_address(p, REG_RESERVE), RESERVE_RESET)
+    for q in (40, 41, 42, 43):
+        for _ in range(4):
+            s.deq(p, 1, q)
+            s.step(2)
+    s.drain()
+    expect(s.reg_read(partition_register_address(p, REG_HELD_CELLS)) == 0, "all dequeued")
+    return s
+
+
+@scenario
+def parity_truncation(queues):
+    """An injected link error ends the queue at the failing entry."""
+    s = Scenario("parity_truncation", "injected link error truncates a queue", queues)
+    p = 1
+    s.content_check(p, False)
+    a = s.enq(3, p, 20)
+    s.step(2)
+    b = s.enq(3, p, 20)
+    s.step(10)
+    s.reg_write(partition_register_address(p, REG_PARITY_INJECT), 1)
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_INJECT)) == 1, "inject pending")
+    c = s.enq(3, p, 20)
+    s.step(20)
+    s.drain()
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_INJECT)) == 0, "inject used")
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == 1, "one error")
+    pointer_b = s.cells[b].pointer
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_STATUS)) == (1 << 31) | pointer_b, "status")
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 1, "one lost")
+    d = s.enq(3, p, 20)
+    s.step(12)
+    tags = []
+    for _ in range(4):
+        tags.append(s.deq(p, 0, 20))
+        s.step(1)
+    s.drain()
+    ids = [None if s.result(t) is None else s.result(t).cell_id for t in tags]
+    expect(ids == [a, b, d, None], "truncated queue %s" % ids)
+    expect(s.reg_read(partition_register_address(p, REG_HELD_CELLS)) == 1, "lost cell stays held")
+    s.reg_write(partition_register_address(p, REG_PARITY_STATUS), 0)
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_STATUS)) == 0, "status cleared")
+    return s
+
+
+@scenario
+def parity_cut_packet(queues):
+    """A cut while a packet arrives discards the packet's rest; the lost cells stay held."""
+    s = Scenario("parity_cut_packet", "cut during a packet's arrival", queues)
+    p = 2
+    s.content_check(p, False)
+    y = s.enq(1, p, 50)
+    s.step(2)
+    z = s.enq(1, p, 50)
+    s.step(10)
+    s.reg_write(partition_register_address(p, REG_PARITY_INJECT), 1)
+    packet = []
+    for i in range(6):
+        packet.append(s.enq(1, p, 50, eop=(i == 5)))
+        s.step(1)
+    s.step(30)
+    follow = s.enq(1, p, 50)
+    s.step(12)
+    s.drain()
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 6, "whole packet lost")
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == 1, "one error")
+    expect(s.reg_read(partition_register_address(p, REG_HELD_CELLS)) == 9, "held includes lost")
+    s.reg_write(partition_register_address(p, REG_RESERVE), 4096 - 8)
+    dropped = s.enq(1, p, 51)
+    s.step(1)
+    s.drain()
+    expect(s.cells[dropped].pointer is None, "lost cells count against the reserve")
+    s.reg_write(partition_register_address(p, REG_RESERVE), RESERVE_RESET)
+    tags = []
+    for _ in range(4):
+        tags.append(s.deq(p, 1, 50))
+        s.step(1)
+    s.drain()
+    ids = [None if s.result(t) is None else s.result(t).cell_id for t in tags]
+    expect(ids == [y, z, follow, None], "cut packet discarded %s" % ids)
+    expect(s.result(tags[1]).eop, "cut cell ends its packet")
+    expect(s.reg_read(partition_register_address(p, REG_HELD_CELLS)) == 6, "lost cells held")
+    return s
+
+
+@scenario
+def out_of_range_queue(queues):
+    """Queue numbers at or above QUEUES (only when QUEUES is below 64)."""
+    s = Scenario("out_of_range_queue", "queue numbers beyond QUEUES", queues)
+    if queues >= 64:
+        return s
+    cell = s.enq(0, 0, queues)
+    s.step(2)
+    tag = s.deq(0, 0, queues)
+    s.step(1)
+    s.drain()
+    expect(s.cells[cell].pointer is None, "dropped")
+    expect(s.result(tag) is None, "empty")
+    expect(s.reg_read(counter_address(0, 1, queues, 0)) == 0, "counted nowhere")
+    return s
+
+
+def build_scenarios(queues):
+    return [globals()[name](queues) for name in SCENARIO_NAMES]
+
+
+def case_words(s):
+    return [(OP_MARK << 56) | SCENARIO_NAMES.index(s.name)] + s.words + [OP_END << 56]
+
+
+def write_cases(directory, queues):
+    directory.mkdir(parents=True, exist_ok=True)
+    written = []
+    for s in build_scenarios(queues):
+        lines = ["// Generated by model/qm_model.py --write-cases (QUEUES=%d), scenario %s: %s"
+                 % (queues, s.name, s.title)]
+        words = case_words(s)
+        lines += ["%016x" % w for w in words]
+        path = directory / ("%s.hex" % s.name)
+        path.write_text("\n".join(lines) + "\n")
+        written.append(path)
+    return written
+
+
+# --------------------------------------------------------------------------
+# Dequeue bound on the one-macro worst case
+
+def dequeue_bound(known_limit=3, cycles=20000, seed=1, queue_set=4, hot=0.0, stop_at_fault=False):
+    """Random dequeues on both lanes of one pipe and enqueues to the same queues, with
+    every pointer in macro 0 of the even bank. A hot share sends lane 0 to queue 0."""
+    rng = random.Random(seed)
+    source = PointerSource(0, seed)
+    source.restrict(0x7, 0x0)
+    partition = Partition(0, QUEUES, known_limit=known_limit, source=source)
+    pipe = DequeueBuffer()
+    bucket = TokenBucket()
+    table_ops = {}
+    admissions = {}
+    max_latency = 0
+    cell_id = 0
+    stimulus = []
+    first_fault = None
+    for edge in range(1, cycles + 1):
+        arrivals = []
+        if pipe.ready:
+            lanes = rng.choice([1, 2, 2, 2])
+            for lane in range(lanes):
+                queue = 0 if lane == 0 and rng.random() < hot else rng.randrange(queue_set)
+                arrivals.append(Request(lane, queue, edge, edge))
+        for request in pipe.edge(arrivals):
+            table_ops.setdefault(edge + 1, []).append(request)
+        offered = []
+        want = rng.choice([0, 1, 1, 2]) if partition.held < 400 else 0
+        count = min(want, bucket.tokens)
+        for slot in range(count):
+            cell_id += 1
+            offered.append(Cell(cell_id, rng.randrange(queue_set), True, True, 64, slot))
+        if count == 2 and offered[0].queue == offered[1].queue:
+            offered[1].queue = (offered[1].queue + 1) % queue_set
+        bucket.take(count)
+        stimulus.append(([c.queue for c in offered], [(r.lane, r.queue) for r in arrivals]))
+        admissions[edge + ENQ_TO_ADMIT - 1] = offered
+        partition.admit(edge, admissions.pop(edge, []))
+        requests = table_ops.pop(edge, [])
+        for request, cell in zip(requests, partition.table(edge, [r.queue for r in requests])):
+            max_latency = max(max_latency, edge + TABLE_TO_SAMPLE - request.accepted)
+            if cell is not None:
+                source.give_back(cell.pointer)
+        if partition.violations and first_fault is None:
+            first_fault = edge
+            if stop_at_fault:
+                break
+    return {"latency": max_latency, "violations": partition.violations,
+            "write_peak": partition.write_queue_peak, "first_fault": first_fault, "stimulus": stimulus}
+
+
+def double_enqueue_write_queue(with_bucket=True, cycles=200):
+    """Single cells to two different queues every cycle, old tails all in one macro."""
+    source = PointerSource(0, 3)
+    source.restrict(0x7, 0x0)
+    partition = Partition(0, QUEUES, source=source)
+    bucket = TokenBucket()
+    for queue in range(64):
+        partition.admit(1, [Cell(queue, queue, True, True, 64, 0)])
+    for edge in range(2, 8):
+        partition.table(edge, [])
+    cell_id = 100
+    for edge in range(8, 8 + cycles):
+        count = min(2, bucket.tokens) if with_bucket else 2
+        if with_bucket:
+            bucket.take(count)
+        cells = []
+        for slot in range(count):
+            cell_id += 1
+            cells.append(Cell(cell_id, (2 * edge + slot) % 64, True, True, 64, slot))
+        partition.admit(edge, cells)
+        partition.table(edge, [])
+    return partition.write_queue_peak, partition.violations
+
+
+# --------------------------------------------------------------------------
+
+def run_checks(queues, case_dir):
+    failures = []
+
+    def check(condition, message):
+        print(("ok    " if condition else "FAIL  ") + message)
+        if not condition:
+            failures.append(message)
+
+    worst = 0
+    problems = []
+    peak = 0
+    for seed in range(1, 9):
+        for queue_set in (2, 3, 4):
+            for hot in (0.0, 0.5):
+                trace = dequeue_bound(3, 4000, seed, queue_set, hot)
+                worst = max(worst, trace["latency"])
+                peak = max(peak, trace["write_peak"])
+                problems.extend(trace["violations"])
+    check(worst <= 6, "one-macro worst case: largest dequeue latency %d cycles (bound 6)" % worst)
+    check(peak <= 4, "one-macro worst case: link write queue peak %d entries (bound 4)" % peak)
+    trace = dequeue_bound(3, 400, stop_at_fault=True, **COUNTEREXAMPLE)
+    check(not problems, "one-macro worst case: no dequeue finds its head unknown "
+          "(%d faults, shortest trace faults at edge %s)" % (len(problems), trace["first_fault"]))
+
+    Partition.direct_fill_default = 3
+    problems = []
+    for seed in range(1, 9):
+        for queue_set in (2, 3, 4):
+            for hot in (0.0, 0.5):
+                problems.extend(dequeue_bound(3, 4000, seed, queue_set, hot)["violations"])
+    Partition.direct_fill_default = 2
+    check(not problems, "same case when a link fills the third cell directly: %d faults" % len(problems))
+
+    DequeueBuffer.ready_limit = 3
+    worst = max(dequeue_bound(3, 2000, seed, 2)["latency"] for seed in (1, 2))
+    DequeueBuffer.ready_limit = 1
+    check(worst > 6, "the latency check flags a request buffer that accepts with three entries (%d cycles)" % worst)
+
+    peak, violations = double_enqueue_write_queue(True)
+    check(peak <= 4 and not violations, "double enqueues with the token bucket: write queue peak %d" % peak)
+    peak, violations = double_enqueue_write_queue(False)
+    check(peak > 4, "double enqueues without the token bucket overflow the write queue (peak %d)" % peak)
+
+    pipe = DequeueBuffer()
+    latencies = []
+    for edge in range(1, 200):
+        arrivals = [Request(0, 1, edge, edge), Request(1, 1, edge, edge)] if pipe.ready else []
+        for request in pipe.edge(arrivals):
+            latencies.append(edge + DEQ_LEAVE_TO_TABLE + TABLE_TO_SAMPLE - request.accepted)
+    check(max(latencies) <= 6 and min(latencies) >= 4,
+          "two lanes on one queue every cycle: latency %d..%d" % (min(latencies), max(latencies)))
+
+    block = Block(queues)
+    check(block.read(0x4000 | (2 << 8) | REG_QUEUE_LIMIT) == QUEUE_LIMIT_RESET, "QUEUE_LIMIT resets to 1024")
+    check(block.read(0x4000 | (2 << 8) | 7) == 0 and block.read(0x5000) == 0, "unused addresses read 0")
+    check(block.read(counter_address(0, 0, 0, 0) | (1 << 7)) == 0, "counter address with bits 10:7 set reads 0")
+
+    for name in SCENARIO_NAMES:
+        try:
+            s = globals()[name](queues)
+            faults = [v for v in s.violations() if name != "one_macro_chase" or "head" not in v]
+            check(not faults, "scenario %s %s" % (name, "; ".join(faults[:2])))
+        except ModelError as error:
+            check(False, "scenario %s: %s" % (name, error))
+
+    if case_dir is not None:
+        for s in build_scenarios(queues):
+            path = case_dir / ("%s.hex" % s.name)
+            if not path.exists():
+                check(False, "%s is missing" % path)
+                continue
+            stored = [line for line in path.read_text().splitlines()[1:] if line.strip()]
+            fresh = ["%016x" % w for w in case_words(s)]
+            check(stored == fresh, "%s matches the model" % path)
+
+    print("%d checks failed" % len(failures) if failures else "all checks passed")
+    return not failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", action="store_true", help="run the model's own checks")
+    parser.add_argument("--write-cases", action="store_true", help="write the directed cases")
+    parser.add_argument("--queues", type=int, default=QUEUES)
+    parser.add_argument("--cases", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    args = parser.parse_args()
+    case_dir = Path(args.cases)
+    if args.write_cases:
+        for path in write_cases(case_dir, args.queues):
+            print("wrote", path)
+    if args.check:
+        return 0 if run_checks(args.queues, case_dir) else 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
