@@ -46,8 +46,10 @@ module skid_buffer #(
     end
   end
 
+  // The spare entry loads on every push behind a valid head, also when the head leaves at the
+  // same edge and the word is not needed, to keep the pop off this enable.
   always_ff @(posedge clk) begin
-    if (push & out_valid & ~out_pop) begin
+    if (push & out_valid) begin
       spare <= in_data;
     end
   end

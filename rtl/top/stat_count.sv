@@ -1,10 +1,9 @@
 // Enqueue and drop counters of one partition
 //
 // The partition sends count deltas per queue as flush messages. We register each message, read
-// both counter words, add the deltas in the next cycle and write the words back. A message for
-// the queue written at the edge of our read gets the written words through a bypass, because
-// the memory returns the old word then. A counter read asks the partition for a forced flush of
-// its queue and takes the word that this flush writes. After reset every word is written to zero.
+// both counter words, add the deltas in the next cycle and write the words back. A counter read
+// asks the partition for a forced flush of its queue and hands the word that this flush writes
+// to the register map. After reset every word is written to zero.
 module stat_count
   import qm_pkg::*;
 (
@@ -61,30 +60,34 @@ module stat_count
   end
 
   // add stage
-  logic                     add_valid;
-  logic                     add_forced;
-  logic                     add_bypass;
-  logic [QB-1:0]            add_queue;
-  logic [DELTA_PKTS_W-1:0]  add_enq_pkts;
-  logic [DELTA_PKTS_W-1:0]  add_drop_pkts;
-  logic [DELTA_BYTES_W-1:0] add_enq_bytes;
-  logic [DELTA_BYTES_W-1:0] add_drop_bytes;
-  logic [63:0]              enq_rdata;
-  logic [63:0]              drop_rdata;
-  logic [63:0]              enq_written;
-  logic [63:0]              drop_written;
-  logic [63:0]              enq_old;
-  logic [63:0]              drop_old;
-  logic [63:0]              enq_new;
-  logic [63:0]              drop_new;
+  //
+  // When this message follows one for the same queue, our read met that message's write and
+  // returned the word from before it, so we add both messages' deltas instead of forwarding the
+  // written word. That keeps the mux off the path from the memory's read data.
+  logic                       add_valid;
+  logic                       add_forced;
+  logic [QB-1:0]              add_queue;
+  logic [DELTA_PKTS_W:0]      add_enq_pkts;
+  logic [DELTA_PKTS_W:0]      add_drop_pkts;
+  logic [DELTA_BYTES_W:0]     add_enq_bytes;
+  logic [DELTA_BYTES_W:0]     add_drop_bytes;
+  logic [DELTA_PKTS_W-1:0]    last_enq_pkts;
+  logic [DELTA_PKTS_W-1:0]    last_drop_pkts;
+  logic [DELTA_BYTES_W-1:0]   last_enq_bytes;
+  logic [DELTA_BYTES_W-1:0]   last_drop_bytes;
+  logic                       follows_same_queue;
+  logic [63:0]                enq_rdata;
+  logic [63:0]                drop_rdata;
+  logic [63:0]                enq_new;
+  logic [63:0]                drop_new;
+
+  assign follows_same_queue = add_valid & (msg_queue == add_queue);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       add_valid <= 1'b0;
-      add_bypass <= 1'b0;
     end else begin
       add_valid <= msg_valid;
-      add_bypass <= msg_valid & add_valid & (msg_queue == add_queue);
     end
   end
 
@@ -92,27 +95,21 @@ module stat_count
     if (msg_valid) begin
       add_forced <= msg_forced;
       add_queue <= msg_queue;
-      add_enq_pkts <= msg_enq_pkts;
-      add_drop_pkts <= msg_drop_pkts;
-      add_enq_bytes <= msg_enq_bytes;
-      add_drop_bytes <= msg_drop_bytes;
+      add_enq_pkts <= (DELTA_PKTS_W+1)'(msg_enq_pkts) + (follows_same_queue ? (DELTA_PKTS_W+1)'(last_enq_pkts) : '0);
+      add_drop_pkts <= (DELTA_PKTS_W+1)'(msg_drop_pkts) + (follows_same_queue ? (DELTA_PKTS_W+1)'(last_drop_pkts) : '0);
+      add_enq_bytes <= (DELTA_BYTES_W+1)'(msg_enq_bytes) + (follows_same_queue ? (DELTA_BYTES_W+1)'(last_enq_bytes) : '0);
+      add_drop_bytes <= (DELTA_BYTES_W+1)'(msg_drop_bytes) + (follows_same_queue ? (DELTA_BYTES_W+1)'(last_drop_bytes) : '0);
+      last_enq_pkts <= msg_enq_pkts;
+      last_drop_pkts <= msg_drop_pkts;
+      last_enq_bytes <= msg_enq_bytes;
+      last_drop_bytes <= msg_drop_bytes;
     end
   end
 
-  assign enq_old = add_bypass ? enq_written : enq_rdata;
-  assign drop_old = add_bypass ? drop_written : drop_rdata;
-
-  assign enq_new[PKTS_LSB +: COUNT_PKTS_W] = enq_old[PKTS_LSB +: COUNT_PKTS_W] + COUNT_PKTS_W'(add_enq_pkts);
-  assign enq_new[BYTES_LSB +: COUNT_BYTES_W] = enq_old[BYTES_LSB +: COUNT_BYTES_W] + COUNT_BYTES_W'(add_enq_bytes);
-  assign drop_new[PKTS_LSB +: COUNT_PKTS_W] = drop_old[PKTS_LSB +: COUNT_PKTS_W] + COUNT_PKTS_W'(add_drop_pkts);
-  assign drop_new[BYTES_LSB +: COUNT_BYTES_W] = drop_old[BYTES_LSB +: COUNT_BYTES_W] + COUNT_BYTES_W'(add_drop_bytes);
-
-  always_ff @(posedge clk) begin
-    if (add_valid) begin
-      enq_written <= enq_new;
-      drop_written <= drop_new;
-    end
-  end
+  assign enq_new[PKTS_LSB +: COUNT_PKTS_W] = enq_rdata[PKTS_LSB +: COUNT_PKTS_W] + COUNT_PKTS_W'(add_enq_pkts);
+  assign enq_new[BYTES_LSB +: COUNT_BYTES_W] = enq_rdata[BYTES_LSB +: COUNT_BYTES_W] + COUNT_BYTES_W'(add_enq_bytes);
+  assign drop_new[PKTS_LSB +: COUNT_PKTS_W] = drop_rdata[PKTS_LSB +: COUNT_PKTS_W] + COUNT_PKTS_W'(add_drop_pkts);
+  assign drop_new[BYTES_LSB +: COUNT_BYTES_W] = drop_rdata[BYTES_LSB +: COUNT_BYTES_W] + COUNT_BYTES_W'(add_drop_bytes);
 
   // clear after reset
   logic          clearing;
@@ -167,18 +164,16 @@ module stat_count
   logic          read_pending;
   logic          read_select_drop;
   logic [QB-1:0] read_pending_queue;
-  logic          read_take;
 
-  assign read_take = read_pending & add_valid & add_forced;
+  assign read_done = read_pending & add_valid & add_forced;
+  assign read_word = read_select_drop ? drop_new : enq_new;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pending <= 1'b0;
-      read_done <= 1'b0;
       flush_req_valid <= 1'b0;
     end else begin
-      read_pending <= read_valid | (read_pending & ~read_take);
-      read_done <= read_take;
+      read_pending <= read_valid | (read_pending & ~read_done);
       flush_req_valid <= read_valid;
     end
   end
@@ -191,15 +186,9 @@ module stat_count
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_take) begin
-      read_word <= read_select_drop ? drop_new : enq_new;
-    end
-  end
-
   no_flush_while_clearing : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(clearing && add_valid));
   forced_flush_names_read_queue : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    read_take |-> add_queue == read_pending_queue);
+    read_done |-> add_queue == read_pending_queue);
   one_read_at_a_time : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_valid && read_pending));
 
 endmodule
