@@ -297,6 +297,7 @@ module enq_xbar
 
     credit_never_negative : assert property (@(posedge clk) disable iff (reset !== 1'b0) credit_sum[p] >= (CREDIT_W+1)'(cells_sent[p]));
     credit_within_pool : assert property (@(posedge clk) disable iff (reset !== 1'b0) credit_next[p] <= (CREDIT_W+1)'(CREDIT_MAX));
+    tokens_cover_cells : assert property (@(posedge clk) disable iff (reset !== 1'b0) take_second[p] |-> two_tokens[p]);
     batch_ends_packet : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       (part_enq_valid[p] == 2'b11 && part_enq_queue[p][0 +: QB] == part_enq_queue[p][QB +: QB]) |-> part_enq_eop[p][0]);
 

@@ -87,7 +87,9 @@ module reg_port (
   // The read data crosses as a held word: it is stable from before the acknowledge rises
   // until the request has fallen.
   always_ff @(posedge cfg_clk) begin
-    if (cross_req & ack_seen) begin
+    if (cfg_reset) begin
+      reg_rdata <= '0;
+    end else if (cross_req & ack_seen) begin
       reg_rdata <= hold_rdata;
     end
   end
