@@ -2,8 +2,8 @@
 //
 // The partition sends count deltas per queue as flush messages. We register each message, read
 // both counter words, add the deltas in the next cycle and write the words back. A counter read
-// asks the partition for a forced flush of its queue and hands the word that this flush writes
-// to the register map. After reset every word is written to zero.
+// asks the partition for a forced flush of its queue and keeps the word that this flush writes
+// for the register map. After reset every word is written to zero.
 module stat_count
   import qm_pkg::*;
 (
@@ -161,19 +161,24 @@ module stat_count
   );
 
   // counter read through a forced flush
+  //
+  // The word is registered here, next to the memories, because the register map sits at the
+  // other end of the spine from two of the four counter units.
   logic          read_pending;
   logic          read_select_drop;
   logic [QB-1:0] read_pending_queue;
+  logic          read_take;
 
-  assign read_done = read_pending & add_valid & add_forced;
-  assign read_word = read_select_drop ? drop_new : enq_new;
+  assign read_take = read_pending & add_valid & add_forced;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pending <= 1'b0;
+      read_done <= 1'b0;
       flush_req_valid <= 1'b0;
     end else begin
-      read_pending <= read_valid | (read_pending & ~read_done);
+      read_pending <= read_valid | (read_pending & ~read_take);
+      read_done <= read_take;
       flush_req_valid <= read_valid;
     end
   end
@@ -186,9 +191,15 @@ module stat_count
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (read_take) begin
+      read_word <= read_select_drop ? drop_new : enq_new;
+    end
+  end
+
   no_flush_while_clearing : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(clearing && add_valid));
   forced_flush_names_read_queue : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    read_done |-> add_queue == read_pending_queue);
+    read_take |-> add_queue == read_pending_queue);
   one_read_at_a_time : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_valid && read_pending));
 
 endmodule
