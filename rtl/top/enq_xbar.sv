@@ -4,9 +4,8 @@
 // the first of its packet when its ingress has no open packet, and give later cells the open
 // packet's destination and queue, so the select stage needs no packet state beyond the open
 // packets that have already left. Per partition and cycle a rotating priority takes up to two
-// head cells, limited by a token bucket and by the pointer credit; the chosen cells go to the
-// crossbar register that feeds the partition, and the partition's answers come back to their
-// ingress pipes.
+// head cells into the crossbar register, as far as the token bucket and the pointer credit
+// allow, and the partition's answers are routed back to their ingress pipes.
 module enq_xbar
   import qm_pkg::*;
 (
