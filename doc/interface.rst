@@ -1,0 +1,660 @@
+=================
+Beid-QM interface
+=================
+
+Beid-QM is seen from outside through the ports of the top ``beid_qm``. The
+ingress pipes enqueue cells at the west edge and get a pointer or a drop back.
+The egress schedulers ask for the head of a queue at the east edge and get
+its pointer back. The buffer allocator offers free pointers at the north
+edge, and software reaches the counters and the partition registers through
+a four-phase register port. This document gives every port and register and
+every rule that a testbench can check at them. The hardened partition
+``qm_partition`` has its own port table at the end.
+
+
+Conventions
+===========
+
+All ports except the register port and ``cfg_rst_n`` belong to ``clk``. A
+transfer on a valid and ready pair takes place at a rising edge of ``clk``
+where both are high. Every ready is driven from a register. Responses
+(``enq_rsp_*``, ``ret_*``) have no ready, and the receiver must take them in
+the cycle they are shown.
+
+Vectors are packed. Index ``i`` is an ingress pipe, ``p`` an egress pipe and
+so a partition, and ``2p+k`` is lane ``k`` of pipe ``p`` or, for free
+pointers, parity ``k`` (0 even) of pipe ``p``. A field of index ``n`` and
+width ``w`` sits at bits ``[w*n+w-1 : w*n]``. Queue numbers are 6 bits and
+pointers 12 bits.
+
+Edges are numbered from the edge that accepts a request, which is edge 1. A
+latency is the edge at which the receiver samples an output less the edge of
+acceptance, so a response driven by a register loaded at edge 5 has a
+latency of 5.
+
+
+Top ports
+=========
+
+``beid_qm`` has the parameter ``QUEUES`` (queues per partition, 64 by
+default, 48 to 64 allowed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - main clock, 1.120 ns
+   * - ``cfg_clk``
+     - in
+     - 1
+     - register port clock, 10 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - reset of the ``clk`` domain, active low, asynchronous at the pin
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - reset of the ``cfg_clk`` domain, active low, asynchronous at the pin
+   * - ``enq_valid``
+     - in
+     - 4
+     - a cell is offered by ingress ``i``
+   * - ``enq_ready``
+     - out
+     - 4
+     - ingress ``i`` can transfer at this edge
+   * - ``enq_dest``
+     - in
+     - 8
+     - egress pipe (partition) of the cell, 2 bits per ingress
+   * - ``enq_queue``
+     - in
+     - 24
+     - queue of the cell, 6 bits per ingress
+   * - ``enq_eop``
+     - in
+     - 4
+     - the cell is the last of its packet
+   * - ``enq_bytes``
+     - in
+     - 36
+     - bytes in the cell, 9 bits per ingress, 1 to 256
+   * - ``enq_rsp_valid``
+     - out
+     - 4
+     - answer to ingress ``i``
+   * - ``enq_rsp_ptr``
+     - out
+     - 56
+     - 14 bits per ingress: egress pipe in [13:12], pointer in [11:0]
+   * - ``enq_rsp_drop``
+     - out
+     - 4
+     - the cell was dropped, and the pointer bits are 0
+   * - ``free_valid``
+     - in
+     - 8
+     - a free pointer is offered at index ``2p+k``
+   * - ``free_ptr``
+     - in
+     - 96
+     - 12 bits per index, bit 0 must equal ``k``
+   * - ``free_ready``
+     - out
+     - 8
+     - index ``2p+k`` can transfer at this edge
+   * - ``deq_valid``
+     - in
+     - 8
+     - a dequeue request on lane ``2p+k``
+   * - ``deq_queue``
+     - in
+     - 48
+     - queue asked for, 6 bits per lane
+   * - ``deq_ready``
+     - out
+     - 8
+     - the lane can transfer at this edge (both lanes of a pipe show the same
+       value)
+   * - ``ret_valid``
+     - out
+     - 8
+     - answer on lane ``2p+k``, one for every request
+   * - ``ret_ptr``
+     - out
+     - 96
+     - returned pointer, 12 bits per lane, 0 when the queue was empty
+   * - ``ret_eop``
+     - out
+     - 8
+     - the returned cell ends its packet
+   * - ``ret_empty``
+     - out
+     - 8
+     - the queue was empty
+   * - ``reg_req``
+     - in
+     - 1
+     - register request (``cfg_clk``)
+   * - ``reg_we``
+     - in
+     - 1
+     - the request is a write
+   * - ``reg_addr``
+     - in
+     - 16
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - register acknowledge (``cfg_clk``)
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` is high, 0 for writes
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 20
+     - chain inputs: ``4p+c`` is chain ``c`` of partition ``p``, 16 to 18 the
+       top's ``clk`` chains, 19 its ``cfg_clk`` chain
+   * - ``scan_out``
+     - out
+     - 20
+     - chain outputs, same indices
+
+The timing budget of each interface is given in the Beid-QM specification,
+section Timing.
+
+
+Enqueue
+=======
+
+An ingress pipe sends the cells of a packet on consecutive transfers of its
+own port. The block tracks the open
+packet of each ingress pipe. A cell is the first of its packet when its
+ingress has no open packet, and every later cell of the packet goes to the
+destination and queue of the first cell. The ingress must repeat them, and
+any other value is ignored. ``enq_bytes`` must lie between 1 and 256. The
+block does not check it and counts it as given.
+
+Every transferred cell gets exactly one answer on ``enq_rsp_*`` of its
+ingress pipe. Answers to one ingress pipe come in the order of its cells. A
+cell that leaves its skid buffer at once is answered with a latency of 5,
+and a cell held there is answered later by the cycles it waited.
+``enq_rsp_ptr`` carries the egress pipe and the pointer at which the ingress
+must write the cell. For a dropped cell ``enq_rsp_drop`` is high, the pointer
+bits [11:0] are 0 and bits [13:12] still name the egress pipe.
+
+A packet is admitted or dropped as a whole, at its first cell. It is dropped
+when any of these holds:
+
+* its queue number is at or above ``QUEUES`` (not counted anywhere);
+* its queue already holds ``QUEUE_LIMIT`` cells (cells admitted and not yet
+  dequeued, including a cell of the same queue admitted in the same cycle);
+* 4,096 less ``HELD_CELLS`` less the cells admitted in the same cycle is
+  below ``RESERVE``.
+
+``enq_ready`` of an ingress pipe falls while its two-entry skid buffer is
+full. A cell stays in the skid buffer while another ingress pipe has a packet
+open on the same queue (for a first cell), while its partition already takes
+two cells or has used its enqueue tokens (one cell per cycle sustained,
+two after a quieter cycle), and while the partition holds no spare free
+pointer.
+
+Example: ingress 0 sends a two-cell packet for pipe 3, queue 9, at edges 1
+and 2, and both leave the skid buffer at once. ``enq_rsp_valid[0]`` is
+sampled high at edges 6 and 7, with pointers of alternating parity, say
+``{2'd3, 12'h0A4}`` and then ``{2'd3, 12'h5D1}``. The second cell's
+``enq_dest`` and ``enq_queue`` are not looked at.
+
+
+Free pointers
+=============
+
+The allocator offers each partition one even and one odd pointer per cycle
+at most, on ``free_*`` index ``2p`` (even) and ``2p+1`` (odd). Bit 0 of the
+pointer must equal the parity of its index. Each index has a two-entry skid
+buffer. The top forwards a pointer to its partition while the partition holds
+fewer than four pointers of that parity, so ``free_ready`` falls when the
+partition is full and no cells arrive. Pointers of one parity are handed out
+in the order they were offered. The allocator must offer only pointers that
+are not in any queue and have not been handed out since they were freed.
+
+
+Dequeue
+=======
+
+Each egress pipe has two lanes. A request names a queue, and every accepted
+request gets exactly one answer on ``ret_*`` of its own lane, after 4 to 6
+cycles. Answers on one lane come in the order of its requests. A request for
+an empty queue, or for a queue number at or above ``QUEUES``, is answered
+with ``ret_empty`` high and ``ret_ptr`` 0 at the same latency.
+
+``deq_ready`` is common to both lanes of a pipe. The requests of a pipe
+leave for its partition in acceptance order, lane 0 before lane 1 at one
+edge, one per cycle. Two leave in one cycle when they came on different
+lanes and name different queues, and after such a cycle two leave together
+again only after a cycle in which none left.
+
+Example: at edge 1 lane 0 and lane 1 of pipe 2 both ask for queue 7, which
+holds three cells. Lane 0's request leaves at edge 2 and returns the head
+(sampled at edge 5, latency 4). Lane 1's request cannot leave with it,
+because it names the same queue, so it leaves at edge 3 and returns the
+second cell (sampled at edge 6, latency 5).
+
+A cell can be returned only once its link has reached the queue table, at
+edge 8 of its enqueue. The first dequeue that can return it reaches the table
+at edge 9 of that enqueue, and its ``ret_*`` is sampled at edge 11 at the
+earliest. The pointer therefore never shows on ``ret_ptr`` within
+``LINK_DELAY`` = 4 cycles of its ``enq_rsp``.
+
+
+Register port
+=============
+
+Protocol
+--------
+
+The port runs a four-phase handshake on ``cfg_clk``, one access at a time.
+
+1. The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+   ``reg_wdata`` stable, and holds them until ``reg_ack`` rises.
+2. The block raises ``reg_ack``, with ``reg_rdata`` valid for a read and 0
+   for a write.
+3. The requester lowers ``reg_req``.
+4. The block lowers ``reg_ack`` within two ``cfg_clk`` edges.
+
+``reg_req`` may rise again once ``reg_ack`` is low. Every address is
+acknowledged. An access crosses into ``clk`` and back through two-flop
+synchronizers, and a counter read also waits for a flush, so an access takes
+several ``cfg_clk`` cycles. No access is taken until the counters have been
+cleared after ``rst_n`` (about 70 ``clk`` cycles).
+
+Register map
+------------
+
+``reg_addr`` is a word address, and every register is 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Fields
+     - Access
+   * - 0x0000 to 0x3FFF with [10:7] = 0
+     - counters: [13:12] partition, [11] 0 enqueue or 1 drop, [6:1] queue,
+       [0] 0 low or 1 high half
+     - read only, writes ignored
+   * - 0x4000 to 0x4FFF
+     - partition registers: [9:8] partition, [2:0] index, other bits ignored
+     - see below
+   * - any other address
+     - none
+     - reads 0, writes ignored
+
+A counter word holds the packet count in [63:40] (24 bits) and the byte
+count in [39:0] (40 bits). Packets count at their first cell, bytes at every
+cell. The drop counters count the cells of dropped packets of queues below
+``QUEUES``. Counters wrap.
+
+The low half returns word[31:0] and copies word[63:32] into a snapshot
+register, one for the whole block. A high-half read returns the snapshot,
+whatever counter its address names, so software reads the low half first and
+the high half next. A counter of a queue at or above ``QUEUES`` reads 0 in
+both halves, and its low-half read clears the snapshot. Reset clears the
+snapshot.
+
+.. list-table:: Partition registers
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0
+     - ``QUEUE_LIMIT``
+     - [12:0]
+     - RW
+     - 1024
+     - most cells a queue may hold when a packet is admitted
+   * - 1
+     - ``RESERVE``
+     - [12:0]
+     - RW
+     - 256
+     - fewest free cells that must remain when a packet is admitted
+   * - 2
+     - ``HELD_CELLS``
+     - [12:0]
+     - RO
+     - 0
+     - cells admitted and not dequeued, lost cells included
+   * - 3
+     - ``PARITY_ERRORS``
+     - [15:0]
+     - RO
+     - 0
+     - link parity errors seen, saturating
+   * - 4
+     - ``PARITY_STATUS``
+     - [31] valid, [11:0] pointer
+     - RO, a write clears it
+     - 0
+     - the first pointer whose link entry failed parity
+   * - 5
+     - ``PARITY_INJECT``
+     - [0]
+     - write 1 to arm, read 1 while armed
+     - 0
+     - the next link write of this partition gets its parity bit inverted,
+       once
+   * - 6
+     - ``LOST_CELLS``
+     - [12:0]
+     - RO
+     - 0
+     - cells cut off by parity errors or discarded after one
+   * - 7
+     - none
+     -
+     - reads 0
+     -
+     -
+
+Other bits read 0. Writes to read-only registers are ignored.
+
+Parity errors
+-------------
+
+When a chase read finds a parity error, the queue ends at the cell whose
+entry failed. That cell becomes the tail with its end-of-packet bit set and
+is returned as usual. The cells behind it are never returned, and they count
+in ``LOST_CELLS`` and stay in ``HELD_CELLS`` until ``rst_n``. If the queue's
+last cell did not end its packet, the queue's next linked cells are
+discarded up to and including the next end of packet, and count as lost too.
+No pointer is ever returned twice.
+
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where it says the order is free, a testbench must accept every
+order listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two ingress pipes send first cells for one queue
+     - The packets are never interleaved. Which one goes first is free
+       (rotating priority), and the other waits until the first packet's
+       last cell has left.
+   * - Two cells of one partition for one queue in one cycle (a batch)
+     - Only when the first ends its packet. The first is linked first. Its
+       pointer and the second's have opposite parity.
+   * - Cells of one ingress pipe to different partitions
+     - Leave and are answered in the order sent.
+   * - An enqueue and a dequeue of one queue reach the table in one cycle
+     - The dequeue sees the queue as it was before the link. If the
+       dequeue takes the queue's only cell, the linked cell becomes the new
+       head. A queue whose cells are all still in the link delay answers
+       ``ret_empty``.
+   * - Both lanes of a pipe name one queue
+     - Served one after the other in acceptance order, lane 0 first at one
+       edge. If the queue holds one cell, the later request gets
+       ``ret_empty``.
+   * - A dequeue and a parity cut of one queue
+     - A dequeue that reaches the table after the cut sees the shortened
+       queue.
+   * - A link write meets another link write on one macro
+     - The second waits in the bank's write queue. Invisible at the ports.
+   * - A chase read of an entry that is in the write queue or written at
+       the same edge
+     - The read takes the queued data. Invisible at the ports.
+   * - Two chase reads meet on one macro
+     - The older goes first, and the other one cycle later. No dequeue
+       waits for it.
+   * - A counter read and the cells of its queue
+     - The count includes every cell answered on ``enq_rsp_*`` before
+       ``reg_req`` rose and no cell accepted after ``reg_ack`` rose. Cells
+       in between are included or not, freely. The count is exact.
+   * - A counter read and an automatic flush of the same queue
+     - Both are added, in either order. The count is exact.
+   * - Parity choice
+     - A cell takes the parity opposite the last admitted cell of its
+       queue, and a queue's first cell after reset takes an even pointer.
+       When that parity has no pointer, it takes the other. In one cycle
+       slot 0 chooses first.
+   * - A register write to ``QUEUE_LIMIT`` or ``RESERVE`` and packets
+       being admitted
+     - Packets whose first cell is admitted after the access is
+       acknowledged use the new value. Those in flight may use either.
+
+
+Resets
+======
+
+Each reset is asserted asynchronously at its pin and passes a two-flop
+synchronizer of its own domain. Both clocks must run while their reset is
+low. While a domain is in reset, none of its ports accepts a transfer:
+every ready is 0 and ``reg_ack`` does not rise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Why
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - It must pass the synchronizer (2 edges), the top's reset register
+       (1), open the partition clock gates (1), pass each partition's own
+       reset register (1) and open the queue entries' clock gates (1), and
+       then hold for one edge. 16 cycles leave more than twice that.
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - It must pass the synchronizer (2 edges) and reset the ``cfg_clk``
+       registers (1), with one edge of margin.
+
+``rst_n`` alone clears every ``clk`` state: all queues are empty, every held
+pointer is forgotten, partition registers return to their reset values and
+the counters are cleared again. A transfer accepted at one of the first four
+``clk`` edges after ``rst_n`` falls is lost. Answers, to it or to earlier
+transfers, may still be shown until the fourth edge, and none is shown
+after it. The allocator
+must be reset with the block, since the pointers the block held are free
+again. ``deq_ready`` and ``free_ready`` rise within 8 cycles after ``rst_n``
+rises, and ``enq_ready`` after about 70, once every counter word has been
+cleared.
+
+A register access that is in flight when ``rst_n`` is asserted is not lost.
+``reg_ack`` rises for it exactly once. Whether it was carried out just
+before the reset, and a write then undone by it, or after the reset ends, is
+free.
+
+``cfg_rst_n`` alone clears the ``cfg_clk`` side. ``reg_ack`` falls within
+three ``cfg_clk`` edges, and an access in flight is abandoned without an acknowledge. If the ``clk``
+side had already started it, it completes, so a write in flight is carried
+out completely or not at all. After the reset the port raises no new
+request toward ``clk`` until it sees the previous acknowledge low, so a
+stale acknowledge is never taken for a new access. A ``reg_req`` that is
+still high when ``cfg_rst_n`` ends starts a new access. Traffic is not
+affected.
+
+Both resets together behave as each alone, in any order of release.
+
+
+Partition ports
+===============
+
+``qm_partition`` has the same parameter ``QUEUES``. Every input and output is
+registered inside the partition, and slot ``k`` of a two-slot port is lane
+``k`` for dequeues.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - the partition's gated clock from the top
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, already synchronized
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable and clock gate test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - the partition's four chains
+   * - ``enq_valid``
+     - in
+     - 2
+     - a cell in slot 0 or 1 (slot 0 first when both name one queue)
+   * - ``enq_queue``
+     - in
+     - 12
+     - queue, 6 bits per slot
+   * - ``enq_sop``, ``enq_eop``
+     - in
+     - 2, 2
+     - first and last cell of its packet
+   * - ``enq_bytes``
+     - in
+     - 18
+     - bytes, 9 bits per slot
+   * - ``enq_src``
+     - in
+     - 4
+     - ingress pipe, 2 bits per slot
+   * - ``rsp_valid``, ``rsp_drop``
+     - out
+     - 2, 2
+     - answer per slot
+   * - ``rsp_ptr``
+     - out
+     - 24
+     - pointer, 12 bits per slot, 0 on a drop
+   * - ``rsp_src``
+     - out
+     - 4
+     - ``enq_src`` of the answered cell
+   * - ``free_valid``
+     - in
+     - 2
+     - a free pointer, index = parity
+   * - ``free_ptr``
+     - in
+     - 24
+     - 12 bits per parity
+   * - ``deq_valid``
+     - in
+     - 2
+     - a dequeue in slot 0 or 1, the two never name one queue
+   * - ``deq_queue``
+     - in
+     - 12
+     - queue, 6 bits per slot
+   * - ``ret_valid``, ``ret_eop``, ``ret_empty``
+     - out
+     - 2 each
+     - answer per slot
+   * - ``ret_ptr``
+     - out
+     - 24
+     - pointer, 12 bits per slot, 0 when empty
+   * - ``flush_req_valid``
+     - in
+     - 1
+     - the top asks for a flush of one queue's count deltas
+   * - ``flush_req_queue``
+     - in
+     - 6
+     - queue to flush
+   * - ``flush_valid``
+     - out
+     - 1
+     - a flush message, one per cycle at most
+   * - ``flush_forced``
+     - out
+     - 1
+     - the message answers a flush request, sent even with zero deltas
+   * - ``flush_queue``
+     - out
+     - 6
+     - queue of the message
+   * - ``flush_enq_pkts``, ``flush_drop_pkts``
+     - out
+     - 4 each
+     - packet deltas
+   * - ``flush_enq_bytes``, ``flush_drop_bytes``
+     - out
+     - 12 each
+     - byte deltas
+   * - ``cfg_valid``, ``cfg_we``
+     - in
+     - 1 each
+     - partition register access
+   * - ``cfg_addr``
+     - in
+     - 3
+     - register index
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_rvalid``
+     - out
+     - 1
+     - answer to every access
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data
+   * - ``idle``
+     - out
+     - 1
+     - registered: nothing is pending or in flight inside and every output
+       valid is 0
+
+Rules at the partition's pins:
+
+* ``rsp_*`` and ``ret_*`` are driven by the register loaded one edge after
+  the input register took the cell or request. A cell on the pins after
+  edge n is answered on the pins after edge n + 2, and so is a dequeue.
+* ``cfg_rvalid`` comes exactly two edges after the input register took
+  ``cfg_valid``. The top sends one access at a time and one flush request
+  at a time.
+* The top sends a cell only while the partition holds a free pointer for
+  it, and a free pointer only while the partition holds fewer than four of
+  that parity. The partition never stalls.
+* A flush is sent when a delta's top bit is set, and a forced flush for
+  every flush request. A flush message clears the deltas it carries.
+* The top sends nothing to the partition until three edges after its own
+  reset ends, by which time the partition's registered reset has ended too.
