@@ -203,9 +203,10 @@ bits [11:0] are 0 and bits [13:12] still name the egress pipe.
 A packet is admitted or dropped as a whole, at its first cell. It is dropped
 when any of these holds:
 
-* its queue number is at or above ``QUEUES`` (not counted anywhere);
-* its queue already holds ``QUEUE_LIMIT`` cells (cells admitted and not yet
-  dequeued, including a cell of the same queue admitted in the same cycle);
+* Its queue number is at or above ``QUEUES``. Such a packet is counted
+  nowhere.
+* Its queue already holds ``QUEUE_LIMIT`` cells (cells admitted and not yet
+  dequeued, including a cell of the same queue admitted in the same cycle).
 * 4,096 less ``HELD_CELLS`` less the cells admitted in the same cycle is
   below ``RESERVE``.
 
@@ -455,8 +456,8 @@ Resets
 
 Each reset is asserted asynchronously at its pin and passes a two-flop
 synchronizer of its own domain. Both clocks must run while their reset is
-low. While a domain is in reset, none of its ports accepts a transfer:
-every ready is 0 and ``reg_ack`` does not rise.
+low. While a domain is in reset, none of its ports accepts a transfer. Every
+ready is 0 and ``reg_ack`` does not rise.
 
 .. list-table::
    :header-rows: 1

@@ -105,12 +105,12 @@ that no pointer can be returned to egress before its cell is written.
 A cell leaves its skid buffer only when the partition can take it at once.
 Besides priority, three things hold it back:
 
-* an enqueue token bucket per partition (two tokens, one refilled per cycle),
-  which limits a partition to one cell per cycle sustained with bursts of two;
-* a pointer credit per partition, so that ``admit`` already holds a free
-  pointer for every cell that is sent;
-* a first cell of a packet for a queue on which another ingress pipe has a
-  packet open, so the cells of two packets never interleave.
+* An enqueue token bucket per partition (two tokens, one refilled per cycle)
+  limits a partition to one cell per cycle sustained, with bursts of two.
+* A pointer credit per partition makes sure that ``admit`` already holds a
+  free pointer for every cell that is sent.
+* A first cell of a packet waits while another ingress pipe has a packet
+  open on the same queue, so the cells of two packets never interleave.
 
 With the wait placed in the skid buffer, the response comes exactly five
 cycles after a cell leaves it, and responses to one ingress keep their order.
@@ -258,14 +258,14 @@ deltas per queue instead, and sends one flush message (all four deltas of one
 queue) per cycle at most. A flush is requested when a delta's top bit is set.
 The widths follow from the largest cell (256 bytes, one packet):
 
-* a byte delta sets its top bit at 2,048 bytes, after at least 8 cells, and
-  can take 2,047 more bytes (7 cells of 256) before it would wrap;
-* a packet delta sets its top bit at 8 packets, after at least 8 cells, and
-  can take 7 more;
-* a flush clears all four deltas of its queue, and a new request on that
-  queue needs at least 8 more cells, so the automatic flushes of a partition
-  come at most once per 8 cells;
-* the token bucket lets at most 8 cells in over 7 cycles, so a requested
+* A byte delta sets its top bit at 2,048 bytes, after at least 8 cells, and
+  can take 2,047 more bytes (7 cells of 256) before it would wrap.
+* A packet delta sets its top bit at 8 packets, after at least 8 cells, and
+  can take 7 more.
+* A flush clears all four deltas of its queue, and a new request on that
+  queue needs at least 8 more cells. The automatic flushes of a partition
+  therefore come at most once per 8 cells.
+* The token bucket lets at most 8 cells in over 7 cycles, so a requested
   flush has at least 6 cycles to go out, while the flush port is busy in
   about one cycle of eight.
 
@@ -299,7 +299,9 @@ buffer at once. The buffer holds three requests and the oldest leaves every
 cycle, because the token bucket always has at least one token and no chase
 read ever holds a request. A request therefore has at most two requests ahead
 of it and leaves within three edges, so the worst case is six cycles, within
-the port's limit of six. Usually it is four or five.
+the port's limit of six. Since ``deq_ready`` falls as soon as two requests are
+held, at most one is ahead in practice, and the latency is four or five
+cycles.
 
 A cell becomes visible to dequeues at its link, edge 8 of its enqueue. A
 dequeue whose table stage is at that same edge still sees the queue as it was,
@@ -352,13 +354,13 @@ about 1 um on each side.
    * - Item
      - Estimate
    * - cells at synthesis
-     - 14,000, of them about 1,800 flops
+     - 14,000, of them about 2,000 flops
    * - synthesized cell area
-     - 1,440 um2 (flops at 0.29 um2, other cells at 0.075 um2)
+     - 1,480 um2 (flops at 0.29 um2, other cells at 0.075 um2)
    * - spine area less the macros (212 x 30 less 1,873 um2 and halos)
      - about 4,200 um2
    * - spine utilization
-     - about 34%
+     - about 35%
 
 The spine is sized by the macros' height, not by its cells, so its
 utilization stays low. The spare area serves the crossbar's wiring.
@@ -851,10 +853,15 @@ review.
 Status
 ======
 
-Nothing in this document comes from a run yet. Every figure above is a
-planned estimate derived by hand from the design's contents, the kit's cell
-and macro views, and the timing estimates of the plan's review. The table
-below takes the measured figures as the runs are made.
+No synthesis, layout, sign-off or testbench run has been made yet. Every
+figure above is a planned estimate derived by hand from the design's
+contents, the kit's cell and macro views, and the timing estimates of the
+plan's review. The reference model's own checks were run and agree with two
+of the derivations. In its runs with every pointer in one macro, the link
+write queue never holds more than one entry and no dequeue takes more than
+five cycles. The same runs still find a dequeue whose head is unknown, which
+the Beid-QM design review keeps open under S2. The table below takes the
+measured figures as the runs are made.
 
 .. list-table:: Measured results
    :header-rows: 1
