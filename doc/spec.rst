@@ -112,8 +112,9 @@ Besides priority, three things hold it back:
 * A first cell of a packet waits while another ingress pipe has a packet
   open on the same queue, so the cells of two packets never interleave.
 
-With the wait placed in the skid buffer, the response comes exactly five
-cycles after a cell leaves it, and responses to one ingress keep their order.
+With every wait placed in the skid buffer, the response comes exactly five
+cycles after acceptance for a cell that is not held, and one cycle later for
+every cycle it waits. Responses to one ingress keep their order.
 
 Dequeue
 -------
@@ -167,6 +168,9 @@ order) and up to two dequeues of different queues.
      - 4 + 12 + 4 + 12
    * - total
      - 87
+
+Admission compares a queue's occupancy, its length plus its cells still in
+the link delay, against ``QUEUE_LIMIT``.
 
 A link entry is written once, when the cell's successor is linked, so the
 tail's entry is never read. The tail's end-of-packet bit waits in the table
@@ -224,8 +228,8 @@ already holds ``QUEUE_LIMIT`` cells, or when the free cells (4,096 less
 ``HELD_CELLS`` less this cycle's admissions) are below ``RESERVE``. The
 reserve covers the largest packet for every open packet and the cells that
 the buffer read controller may still hold after their dequeue. An admitted
-cell therefore never waits for an egress pipe, and one congested partition cannot
-stop the ingress pipes' traffic to the others.
+cell therefore never waits for an egress pipe, and one congested partition
+cannot stop the ingress pipes' traffic to the others.
 
 A cell takes the parity opposite the last cell admitted to its queue, or the
 other parity when that one is empty. Every queue then holds both halves of
@@ -291,8 +295,9 @@ and idle power).
 Latency
 =======
 
-The enqueue response is fixed at five cycles from the edge at which the cell
-leaves its skid buffer, because no wait is left after that point.
+The enqueue response is fixed once a cell leaves its skid buffer, because no
+wait is left after that point. A cell that leaves at once is answered five
+cycles after acceptance.
 
 A dequeue returns its pointer four cycles after acceptance when it leaves its
 buffer at once. The buffer holds three requests and the oldest leaves every
@@ -340,8 +345,8 @@ top port is registered at the spine, next to its pin where the pin is on the
 spine's edge, and every partition port is registered inside the partition,
 so no path crosses a boundary without a flop on each side. The lower
 partitions are mirrored about the x axis, so all four pin edges face the
-spine. The channels between the partitions are 12 um wide, as is every plain
-channel at most.
+spine. The channels between the partitions are 12 um wide, the most that any
+plain channel may be.
 
 The counter macros (8.36 x 28 um) stand upright along the spine, two per
 partition. Upright they need a spine about 30 um high. The top die comes out
@@ -770,7 +775,7 @@ The top's share is the tight one. The whole block draws about 113 mW, 161 mA
 over about 0.043 mm2 (J = 3.7 uA/um2). For a mesh fed at points on a
 square grid of pitch s, the drop is about J Rs s^2 / (2 pi) ln(s / r0), where
 Rs is the mesh's sheet resistance and r0 the radius over which the feeds are
-spread. M8 and M9 are 0.4 ohm per square, so straps covering 15% of each
+spread. M8 and M9 are about 0.4 ohm per square, so straps covering 15% of each
 layer per rail give Rs of about 2.6 ohm per square. At a bump pitch of 50 um
 per rail, a single via per bump (r0 about 0.5 um) gives about 18 mV, well
 over the share. Feed points spread along the straps under each bump's pad (r0
@@ -837,10 +842,8 @@ first routed partition.
 Verification
 ============
 
-Beid-QM implements none of the coherence, memory-ordering or link-replay
-protocols, so its correctness rests on a reference model, a self-checking
-testbench with assertions, and directed cases where requests collide. The
-testbench drives the top and checks every response against the model. Its
+Correctness rests on a reference model, a self-checking testbench with
+assertions, and directed cases where requests collide. The testbench drives the top and checks every response against the model. Its
 sustained workload offers one enqueue and one dequeue per partition per cycle
 and reports the lowest partition's accepted rate and the largest dequeue
 latency. An idle run gives the activity for the idle power figure. A scan
