@@ -185,9 +185,8 @@ Enqueue
 =======
 
 An ingress pipe sends the cells of a packet on consecutive transfers of its
-own port. The block tracks the open
-packet of each ingress pipe. A cell is the first of its packet when its
-ingress has no open packet, and every later cell of the packet goes to the
+own port. The block tracks the open packet of each ingress pipe. A cell is
+the first of its packet when its ingress has no open packet, and every later cell of the packet goes to the
 destination and queue of the first cell. The ingress must repeat them, and
 any other value is ignored. ``enq_bytes`` must lie between 1 and 256. The
 block does not check it and counts it as given.
@@ -310,8 +309,8 @@ Register map
 
 A counter word holds the packet count in [63:40] (24 bits) and the byte
 count in [39:0] (40 bits). Packets count at their first cell, bytes at every
-cell. The drop counters count the cells of dropped packets of queues below
-``QUEUES``. Counters wrap.
+cell. The drop counters count dropped packets in the same way, for queues
+below ``QUEUES`` only. Counters wrap.
 
 The low half returns word[31:0] and copies word[63:32] into a snapshot
 register, one for the whole block. A high-half read returns the snapshot,
@@ -410,8 +409,9 @@ order listed.
        (rotating priority), and the other waits until the first packet's
        last cell has left.
    * - Two cells of one partition for one queue in one cycle (a batch)
-     - Only when the first ends its packet. The first is linked first. Its
-       pointer and the second's have opposite parity.
+     - Only when the first ends its packet. The first is linked first. The
+       two pointers have opposite parity unless one parity has no pointer
+       left.
    * - Cells of one ingress pipe to different partitions
      - Leave and are answered in the order sent.
    * - An enqueue and a dequeue of one queue reach the table in one cycle
