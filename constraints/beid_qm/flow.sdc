@@ -1,0 +1,13 @@
+# Beid-QM top for synthesis and layout: functional clocks, scan_en left free
+
+source [file join [file dirname [info script]] functional.sdc]
+
+# scan_en stays free here, so that the clocks pass the clock gates and the shift paths behind them
+# get hold repair. It is timed as a clk input with the scan ports' budget.
+set_input_delay {*}$clk_arrival -max 448 [get_ports scan_en]
+set_input_delay {*}$clk_arrival -min 0 [get_ports scan_en]
+
+# scan_en changes only between shift and capture, with both clocks at 10 ns, so its paths to the
+# cfg_clk flops and gates are bounded like a crossing rather than timed against clk edges 80 ps apart.
+set_max_delay 1120 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks cfg_clk]

@@ -1,0 +1,25 @@
+{
+  "top": "beid_qm",
+  "files": ["rtl/qm_pkg.sv", "rtl/lib/*.sv", "rtl/part/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.12, "target_ns": 1.12},
+    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "beid_qm_tb",
+    "files": ["tb/beid_qm_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/qm_model.py",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "qm_partition"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/beid_qm/flow.sdc"]},
+  "goal": {"figure": "period_ns", "claimed": 1.12},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,24 @@
+{
+  "top": "qm_partition",
+  "files": ["rtl/qm_pkg.sv", "rtl/lib/*.sv", "rtl/part/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.12, "target_ns": 1.12}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "beid_qm_tb",
+    "files": ["rtl/top/*.sv", "tb/beid_qm_tb.sv"],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_part0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/qm_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/qm_partition.mk", "sdc": ["constraints/qm_partition/flow.sdc"]},
+  "goal": {"figure": "period_ns", "claimed": 1.12},
+  "lineage": {"kind": "own", "documents": []}
+}
