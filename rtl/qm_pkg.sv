@@ -20,4 +20,13 @@ package qm_pkg;
   localparam int GATE_HOLD_CYCLES = 15;
   localparam int COUNTER_WORDS = 64;
 
+  localparam int QUEUE_LIMIT_RESET = 1024;
+  localparam int RESERVE_RESET = 256;
+
+  localparam int LINK_MACROS = 8;
+  localparam int LINK_ENTRY_W = 16;
+  localparam int WRITE_QUEUE_DEPTH = 4;
+  localparam int WRITE_PENDING = 2 + 2 * WRITE_QUEUE_DEPTH;
+  localparam int READ_HELD = 4;
+
 endpackage
