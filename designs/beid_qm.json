@@ -12,7 +12,7 @@
     "top": "beid_qm_tb",
     "files": ["tb/beid_qm_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/spec.rst",

@@ -10,7 +10,7 @@
     "top": "beid_qm_tb",
     "files": ["rtl/top/*.sv", "tb/beid_qm_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "instance": "dut.u_part0",
     "plusargs": ["+test=workload"]
   },
