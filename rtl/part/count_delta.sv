@@ -1,0 +1,167 @@
+// Per-queue count deltas and their flush messages to the top's counters
+//
+// Each queue adds its enqueued and dropped packets and bytes into small deltas. A delta with
+// its top bit set asks for a flush, and a flush request from the top forces one, which goes
+// first. One queue is flushed per cycle: its deltas leave in the message and restart from
+// this cycle's additions.
+module count_delta
+  import qm_pkg::*;
+#(
+  parameter int QUEUES = 64
+) (
+  input  logic                           clk,
+  input  logic                           reset,
+  input  logic                           scan_en,
+
+  input  logic [1:0]                     count_valid,
+  input  logic [1:0][QUEUES-1:0]         count_select,
+  input  logic [1:0]                     count_drop,
+  input  logic [1:0]                     count_sop,
+  input  logic [1:0][BYTES_W-1:0]        count_bytes,
+
+  input  logic                           request_valid,
+  input  logic [QB-1:0]                  request_queue,
+
+  output logic                           flush_valid,
+  output logic                           flush_forced,
+  output logic [QB-1:0]                  flush_queue,
+  output logic [DELTA_PKTS_W-1:0]        flush_enq_pkts,
+  output logic [DELTA_PKTS_W-1:0]        flush_drop_pkts,
+  output logic [DELTA_BYTES_W-1:0]       flush_enq_bytes,
+  output logic [DELTA_BYTES_W-1:0]       flush_drop_bytes,
+
+  output logic                           busy
+);
+
+  logic [QUEUES-1:0][DELTA_PKTS_W-1:0]  enq_pkts;
+  logic [QUEUES-1:0][DELTA_PKTS_W-1:0]  drop_pkts;
+  logic [QUEUES-1:0][DELTA_BYTES_W-1:0] enq_bytes;
+  logic [QUEUES-1:0][DELTA_BYTES_W-1:0] drop_bytes;
+  logic [QUEUES-1:0]                    wanted;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      wanted[q] = enq_pkts[q][DELTA_PKTS_W-1] | drop_pkts[q][DELTA_PKTS_W-1]
+                | enq_bytes[q][DELTA_BYTES_W-1] | drop_bytes[q][DELTA_BYTES_W-1];
+    end
+  end
+
+  // pick: the forced queue, else the lowest queue that asks
+  logic [QUEUES-1:0] pick;
+  logic [QB-1:0]     pick_queue;
+  logic              pick_valid;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    pick_queue = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      pick[q] = request_valid ? (request_queue == QB'(q)) : (wanted[q] & ~found);
+      found = found | wanted[q];
+      if (!request_valid && pick[q]) begin
+        pick_queue = QB'(q);
+      end
+    end
+    if (request_valid) begin
+      pick_queue = request_queue;
+    end
+    pick_valid = request_valid | found;
+  end
+
+  // message
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flush_valid <= 1'b0;
+    end else begin
+      flush_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_forced <= request_valid;
+    flush_queue <= pick_queue;
+    flush_enq_pkts <= '0;
+    flush_drop_pkts <= '0;
+    flush_enq_bytes <= '0;
+    flush_drop_bytes <= '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (pick[q]) begin
+        flush_enq_pkts <= enq_pkts[q];
+        flush_drop_pkts <= drop_pkts[q];
+        flush_enq_bytes <= enq_bytes[q];
+        flush_drop_bytes <= drop_bytes[q];
+      end
+    end
+  end
+
+  // entries, each behind its own clock gate
+  for (genvar q = 0; q < QUEUES; q++) begin : g_entry
+    logic                     entry_clk;
+    logic [1:0]               hit;
+    logic [DELTA_PKTS_W-1:0]  add_enq_pkts;
+    logic [DELTA_PKTS_W-1:0]  add_drop_pkts;
+    logic [DELTA_BYTES_W-1:0] add_enq_bytes;
+    logic [DELTA_BYTES_W-1:0] add_drop_bytes;
+    logic [DELTA_PKTS_W-1:0]  entry_enq_pkts;
+    logic [DELTA_PKTS_W-1:0]  entry_drop_pkts;
+    logic [DELTA_BYTES_W-1:0] entry_enq_bytes;
+    logic [DELTA_BYTES_W-1:0] entry_drop_bytes;
+
+    assign hit[0] = count_valid[0] & count_select[0][q];
+    assign hit[1] = count_valid[1] & count_select[1][q];
+
+    always_comb begin
+      add_enq_pkts = '0;
+      add_drop_pkts = '0;
+      add_enq_bytes = '0;
+      add_drop_bytes = '0;
+      for (int s = 0; s < 2; s++) begin
+        if (hit[s] && !count_drop[s]) begin
+          add_enq_pkts = add_enq_pkts + DELTA_PKTS_W'(count_sop[s]);
+          add_enq_bytes = add_enq_bytes + DELTA_BYTES_W'(count_bytes[s]);
+        end
+        if (hit[s] && count_drop[s]) begin
+          add_drop_pkts = add_drop_pkts + DELTA_PKTS_W'(count_sop[s]);
+          add_drop_bytes = add_drop_bytes + DELTA_BYTES_W'(count_bytes[s]);
+        end
+      end
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset | (|hit) | pick[q]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (reset) begin
+        entry_enq_pkts <= '0;
+        entry_drop_pkts <= '0;
+        entry_enq_bytes <= '0;
+        entry_drop_bytes <= '0;
+      end else if (pick[q]) begin
+        entry_enq_pkts <= add_enq_pkts;
+        entry_drop_pkts <= add_drop_pkts;
+        entry_enq_bytes <= add_enq_bytes;
+        entry_drop_bytes <= add_drop_bytes;
+      end else begin
+        entry_enq_pkts <= entry_enq_pkts + add_enq_pkts;
+        entry_drop_pkts <= entry_drop_pkts + add_drop_pkts;
+        entry_enq_bytes <= entry_enq_bytes + add_enq_bytes;
+        entry_drop_bytes <= entry_drop_bytes + add_drop_bytes;
+      end
+    end
+
+    assign enq_pkts[q] = entry_enq_pkts;
+    assign drop_pkts[q] = entry_drop_pkts;
+    assign enq_bytes[q] = entry_enq_bytes;
+    assign drop_bytes[q] = entry_drop_bytes;
+
+    delta_no_wrap : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      pick[q] || ({1'b0, enq_bytes[q]} + {1'b0, add_enq_bytes} < (DELTA_BYTES_W+1)'(1 << DELTA_BYTES_W)));
+  end
+
+  assign busy = (|wanted) | flush_valid;
+
+endmodule

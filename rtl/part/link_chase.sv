@@ -1,0 +1,300 @@
+// Chase reads of the link RAM
+//
+// New reads from the table and the reads held from earlier cycles compete for the macros: the
+// oldest held read goes first, then new reads by queue number, at most one per macro and two
+// per cycle. A read that loses is held, in order, for the next cycle. The data returns in the
+// next cycle through the macro, or from the write queue when the entry is still waiting there,
+// and its parity is checked on the way into the table.
+module link_chase
+  import qm_pkg::*;
+#(
+  parameter int QUEUES = 64
+) (
+  input  logic                         clk,
+  input  logic                         reset,
+
+  input  logic [3:0]                   read_valid,
+  input  logic [3:0][QB-1:0]           read_queue,
+  input  logic [3:0][PTR_W-1:0]        read_addr,
+  input  logic [3:0]                   read_error,
+
+  input  logic [WRITE_PENDING-1:0]                  pending_valid,
+  input  logic [WRITE_PENDING-1:0][PTR_W-1:0]       pending_addr,
+  input  logic [WRITE_PENDING-1:0][LINK_ENTRY_W-1:0] pending_data,
+
+  output logic [LINK_MACROS-1:0]                    ram_ren,
+  output logic [LINK_MACROS-1:0][6:0]               ram_raddr,
+  input  logic [LINK_MACROS-1:0][63:0]              ram_rdata,
+
+  output logic [1:0]                   arrive_valid,
+  output logic [1:0][QB-1:0]           arrive_queue,
+  output logic [1:0][QUEUES-1:0]       arrive_select,
+  output logic [1:0][PTR_W-1:0]        arrive_addr,
+  output logic [1:0][PTR_W-1:0]        arrive_ptr,
+  output logic [1:0]                   arrive_eop,
+  output logic [1:0]                   arrive_error,
+
+  output logic                         busy
+);
+
+  localparam int CANDIDATES = READ_HELD + 4;
+
+  // held reads, oldest first
+  logic [READ_HELD-1:0]            held_valid;
+  logic [READ_HELD-1:0][QB-1:0]    held_queue;
+  logic [READ_HELD-1:0][PTR_W-1:0] held_addr;
+
+  // candidates: held reads, then the new ones
+  logic [CANDIDATES-1:0]            cand_valid;
+  logic [CANDIDATES-1:0][QB-1:0]    cand_queue;
+  logic [CANDIDATES-1:0][PTR_W-1:0] cand_addr;
+  logic [CANDIDATES-1:0]            cand_error;
+  logic [CANDIDATES-1:0][2:0]       cand_rank;
+  logic [CANDIDATES-1:0][2:0]       cand_macro;
+
+  always_comb begin
+    for (int i = 0; i < READ_HELD; i++) begin
+      cand_valid[i] = held_valid[i];
+      cand_queue[i] = held_queue[i];
+      cand_addr[i] = held_addr[i];
+      cand_error[i] = 1'b0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      cand_valid[READ_HELD+i] = read_valid[i];
+      cand_queue[READ_HELD+i] = read_queue[i];
+      cand_addr[READ_HELD+i] = read_addr[i];
+      cand_error[READ_HELD+i] = read_error[i];
+    end
+    for (int i = 0; i < CANDIDATES; i++) begin
+      cand_macro[i] = {cand_addr[i][0], cand_addr[i][2:1]};
+    end
+  end
+
+  // Ranks come from valid bits and queue numbers only, so they settle early. Held reads are
+  // packed from entry 0, and new reads never share a queue with each other or a held read.
+  logic [2:0] held_count;
+
+  always_comb begin
+    held_count = '0;
+    for (int i = 0; i < READ_HELD; i++) begin
+      held_count = held_count + 3'(held_valid[i]);
+    end
+    for (int i = 0; i < READ_HELD; i++) begin
+      cand_rank[i] = 3'(i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      cand_rank[READ_HELD+i] = held_count;
+      for (int j = 0; j < 4; j++) begin
+        if (read_valid[j] && read_queue[j] < read_queue[i]) begin
+          cand_rank[READ_HELD+i] = cand_rank[READ_HELD+i] + 3'd1;
+        end
+      end
+    end
+  end
+
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] ahead;
+
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      for (int j = 0; j < CANDIDATES; j++) begin
+        ahead[i][j] = cand_valid[j] & (cand_rank[j] < cand_rank[i]);
+      end
+    end
+  end
+
+  // first read: rank 0
+  logic [CANDIDATES-1:0] first_pick;
+  logic                  first_valid;
+  logic [QB-1:0]         first_queue;
+  logic [PTR_W-1:0]      first_addr;
+  logic                  first_error;
+
+  always_comb begin
+    first_queue = '0;
+    first_addr = '0;
+    first_error = 1'b0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      first_pick[i] = cand_valid[i] & (cand_rank[i] == 3'd0);
+      if (first_pick[i]) begin
+        first_queue = first_queue | cand_queue[i];
+        first_addr = first_addr | cand_addr[i];
+        first_error = first_error | cand_error[i];
+      end
+    end
+    first_valid = |first_pick;
+  end
+
+  // second read: the oldest of the rest on another macro
+  logic [CANDIDATES-1:0] second_eligible;
+  logic [CANDIDATES-1:0] second_pick;
+  logic                  second_valid;
+  logic [QB-1:0]         second_queue;
+  logic [PTR_W-1:0]      second_addr;
+  logic                  second_error;
+
+  always_comb begin
+    second_queue = '0;
+    second_addr = '0;
+    second_error = 1'b0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      second_eligible[i] = cand_valid[i] & ~first_pick[i] & (cand_macro[i] != {first_addr[0], first_addr[2:1]});
+    end
+    for (int i = 0; i < CANDIDATES; i++) begin
+      second_pick[i] = second_eligible[i] & ~(|(second_eligible & ahead[i]));
+      if (second_pick[i]) begin
+        second_queue = second_queue | cand_queue[i];
+        second_addr = second_addr | cand_addr[i];
+        second_error = second_error | cand_error[i];
+      end
+    end
+    second_valid = |second_pick;
+  end
+
+  // the rest are held in order; a read from corrupt data is dropped
+  logic [CANDIDATES-1:0]            keep;
+  logic [READ_HELD-1:0]             held_valid_next;
+  logic [READ_HELD-1:0][QB-1:0]     held_queue_next;
+  logic [READ_HELD-1:0][PTR_W-1:0]  held_addr_next;
+  logic [3:0]                       keep_count;
+
+  always_comb begin
+    keep = cand_valid & ~first_pick & ~second_pick & ~cand_error;
+    keep_count = '0;
+    held_valid_next = '0;
+    held_queue_next = '0;
+    held_addr_next = '0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      logic [3:0] place;
+      keep_count = keep_count + 4'(keep[i]);
+      place = '0;
+      for (int j = 0; j < CANDIDATES; j++) begin
+        place = place + 4'(keep[j] & ahead[i][j]);
+      end
+      for (int s = 0; s < READ_HELD; s++) begin
+        if (keep[i] && place == 4'(s)) begin
+          held_valid_next[s] = 1'b1;
+          held_queue_next[s] = held_queue_next[s] | cand_queue[i];
+          held_addr_next[s] = held_addr_next[s] | cand_addr[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid <= '0;
+    end else begin
+      held_valid <= held_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_queue <= held_queue_next;
+    held_addr <= held_addr_next;
+  end
+
+  // macro read ports
+  always_comb begin
+    for (int m = 0; m < LINK_MACROS; m++) begin
+      logic first_here;
+      logic second_here;
+      first_here = first_valid & ({first_addr[0], first_addr[2:1]} == 3'(m));
+      second_here = second_valid & ({second_addr[0], second_addr[2:1]} == 3'(m));
+      ram_ren[m] = first_here | second_here;
+      ram_raddr[m] = first_here ? first_addr[11:5] : second_addr[11:5];
+    end
+  end
+
+  // issued reads wait one cycle for their data
+  logic [1:0]                          issue_valid;
+  logic [1:0][QB-1:0]                  issue_queue;
+  logic [1:0][PTR_W-1:0]               issue_addr;
+  logic [1:0]                          issue_error;
+
+  assign issue_valid = {second_valid, first_valid};
+  assign issue_queue = {second_queue, first_queue};
+  assign issue_addr = {second_addr, first_addr};
+  assign issue_error = {second_error, first_error};
+
+  logic [1:0]                          slot_valid;
+  logic [1:0]                          slot_cancel;
+  logic [1:0][QB-1:0]                  slot_queue;
+  logic [1:0][QUEUES-1:0]              slot_select;
+  logic [1:0][PTR_W-1:0]               slot_addr;
+  logic [1:0][31:0]                    slot_place;
+  logic [1:0]                          slot_hit;
+  logic [1:0][LINK_ENTRY_W-1:0]        slot_hit_data;
+
+  for (genvar p = 0; p < 2; p++) begin : g_slot
+    logic [WRITE_PENDING-1:0]   match;
+    logic [LINK_ENTRY_W-1:0]    match_data;
+    logic [QUEUES-1:0]          select;
+    logic [31:0]                place;
+
+    always_comb begin
+      match_data = '0;
+      for (int i = 0; i < WRITE_PENDING; i++) begin
+        match[i] = pending_valid[i] & (pending_addr[i] == issue_addr[p]);
+        if (match[i]) begin
+          match_data = match_data | pending_data[i];
+        end
+      end
+      for (int q = 0; q < QUEUES; q++) begin
+        select[q] = (issue_queue[p] == QB'(q));
+      end
+      for (int i = 0; i < 32; i++) begin
+        place[i] = ({issue_addr[p][0], issue_addr[p][2:1], issue_addr[p][4:3]} == 5'(i));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_valid[p] <= 1'b0;
+      end else begin
+        slot_valid[p] <= issue_valid[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      slot_cancel[p] <= issue_error[p];
+      slot_queue[p] <= issue_queue[p];
+      slot_select[p] <= select;
+      slot_addr[p] <= issue_addr[p];
+      slot_place[p] <= place;
+      slot_hit[p] <= |match;
+      slot_hit_data[p] <= match_data;
+    end
+
+    // returned entry: macro and lane select, or the queued write
+    logic [LINK_ENTRY_W-1:0] ram_entry;
+    logic [LINK_ENTRY_W-1:0] entry;
+
+    always_comb begin
+      ram_entry = '0;
+      for (int m = 0; m < LINK_MACROS; m++) begin
+        for (int l = 0; l < 4; l++) begin
+          if (slot_place[p][4*m+l]) begin
+            ram_entry = ram_entry | ram_rdata[m][16*l +: 16];
+          end
+        end
+      end
+    end
+
+    assign entry = slot_hit[p] ? slot_hit_data[p] : ram_entry;
+
+    assign arrive_valid[p] = slot_valid[p] & ~slot_cancel[p];
+    assign arrive_queue[p] = slot_queue[p];
+    assign arrive_select[p] = slot_select[p];
+    assign arrive_addr[p] = slot_addr[p];
+    assign arrive_ptr[p] = entry[PTR_W-1:0];
+    assign arrive_eop[p] = entry[PTR_W];
+    assign arrive_error[p] = ^entry[PTR_W+1:0];
+  end
+
+  assign busy = (|held_valid) | (|slot_valid);
+
+  // invariants
+  read_queue_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    keep_count <= 4'(READ_HELD));
+
+endmodule

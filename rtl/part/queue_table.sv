@@ -1,0 +1,508 @@
+// Queue table of one partition
+//
+// Every queue keeps in flops its length, its tail and up to three known cells from the head
+// (P0, P1 and the prefetched third), filled by links while the queue is short and by chase
+// reads otherwise. Each cycle applies, in this order, the chase data that arrives, up to two
+// dequeues of different queues and up to two link operations (a batch to one queue in slot
+// order), then asks for the next chase read of every queue that is short of known cells. A
+// parity error in chase data, or in the write that would fill the third cell directly, cuts
+// the queue at the cell whose entry failed.
+module queue_table
+  import qm_pkg::*;
+#(
+  parameter int QUEUES = 64
+) (
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         scan_en,
+
+  input  logic [1:0]                   deq_valid,
+  input  logic [1:0][QB-1:0]           deq_queue,
+  input  logic [1:0][QUEUES-1:0]       deq_select,
+
+  input  logic [1:0]                   link_valid,
+  input  logic [1:0][QB-1:0]           link_queue,
+  input  logic [1:0][QUEUES-1:0]       link_select,
+  input  logic [1:0][PTR_W-1:0]        link_ptr,
+  input  logic [1:0]                   link_eop,
+
+  input  logic [1:0]                   arrive_valid,
+  input  logic [1:0][QB-1:0]           arrive_queue,
+  input  logic [1:0][QUEUES-1:0]       arrive_select,
+  input  logic [1:0][PTR_W-1:0]        arrive_addr,
+  input  logic [1:0][PTR_W-1:0]        arrive_ptr,
+  input  logic [1:0]                   arrive_eop,
+  input  logic [1:0]                   arrive_error,
+
+  input  logic                         inject_arm,
+  output logic                         inject_pending,
+
+  output logic [1:0]                   ret_empty,
+  output logic [1:0]                   ret_eop,
+  output logic [1:0][PTR_W-1:0]        ret_ptr,
+  output logic [1:0]                   dequeued,
+
+  output logic [3:0]                   read_valid,
+  output logic [3:0][QB-1:0]           read_queue,
+  output logic [3:0][PTR_W-1:0]        read_addr,
+  output logic [3:0]                   read_error,
+
+  output logic [1:0]                   write_valid,
+  output logic [1:0][PTR_W-1:0]        write_addr,
+  output logic [1:0][15:0]             write_data,
+
+  output logic [1:0]                   error_count,
+  output logic [PTR_W-1:0]             error_ptr,
+  output logic [1:0][LEN_W-1:0]        cut_lost,
+  output logic [1:0]                   discard_lost,
+  output logic [1:0]                   fill_lost
+);
+
+  // per-queue state
+  logic [QUEUES-1:0][LEN_W-1:0]      length;
+  logic [QUEUES-1:0][2:0]            known;
+  logic [QUEUES-1:0][2:0][PTR_W-1:0] slot_ptr;
+  logic [QUEUES-1:0][2:0]            slot_eop;
+  logic [QUEUES-1:0][PTR_W-1:0]      tail_ptr;
+  logic [QUEUES-1:0]                 tail_eop;
+  logic [QUEUES-1:0]                 reading;
+  logic [QUEUES-1:0]                 discard;
+
+  logic [QUEUES-1:0][LEN_W-1:0]      length_next;
+  logic [QUEUES-1:0][2:0]            known_next;
+  logic [QUEUES-1:0][2:0][PTR_W-1:0] slot_ptr_next;
+  logic [QUEUES-1:0][2:0]            slot_eop_next;
+  logic [QUEUES-1:0][PTR_W-1:0]      tail_ptr_next;
+  logic [QUEUES-1:0]                 tail_eop_next;
+  logic [QUEUES-1:0]                 reading_next;
+  logic [QUEUES-1:0]                 discard_next;
+  logic [QUEUES-1:0]                 entry_enable;
+  logic [QUEUES-1:0]                 fill_error;
+  logic [QUEUES-1:0][1:0]            fill_error_lost;
+  logic [QUEUES-1:0][3:0]            at_least;
+
+  logic [1:0] write_inject;
+
+  // length classes, taken straight from the registers
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      at_least[q][0] = |length[q];
+      at_least[q][1] = |length[q][LEN_W-1:1];
+      at_least[q][2] = (|length[q][LEN_W-1:2]) | (&length[q][1:0]);
+      at_least[q][3] = |length[q][LEN_W-1:2];
+    end
+  end
+
+  // next state of every entry
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      logic             arrive_0;
+      logic             arrive_1;
+      logic             arrive;
+      logic             cut;
+      logic             good;
+      logic [PTR_W-1:0] data_ptr;
+      logic             data_eop;
+      logic [2:0][PTR_W-1:0] after_ptr;
+      logic [2:0]       after_eop;
+      logic [2:0]       after_known;
+      logic [3:0]       after_least;
+      logic             after_discard;
+      logic [PTR_W-1:0] after_tail;
+      logic             after_tail_eop;
+      logic             dequeue;
+      logic             leave;
+      logic [2:0][PTR_W-1:0] left_ptr;
+      logic [2:0]       left_eop;
+      logic [2:0]       left_known;
+      logic [2:0]       left_least;
+      logic             link_0;
+      logic             link_1;
+      logic             kept_0;
+      logic             kept_1;
+      logic             discard_mid;
+      logic             fill_0;
+      logic             fill_1;
+      logic [2:0]       fill_0_slot;
+      logic [2:0]       fill_1_slot;
+      logic [2:0]       mid_known;
+      logic [2:0]       mid_least;
+      logic [LEN_W-1:0] base_length;
+      logic             new_read;
+      logic             linked_tail_eop;
+
+      // chase data
+      arrive_0 = arrive_valid[0] & arrive_select[0][q];
+      arrive_1 = arrive_valid[1] & arrive_select[1][q];
+      arrive = arrive_0 | arrive_1;
+      cut = (arrive_0 & arrive_error[0]) | (arrive_1 & arrive_error[1]);
+      good = arrive & ~cut;
+      data_ptr = arrive_1 ? arrive_ptr[1] : arrive_ptr[0];
+      data_eop = arrive_1 ? arrive_eop[1] : arrive_eop[0];
+
+      // The data is written into the next unknown slot even on a cut, where the known count
+      // keeps it invisible. That keeps the parity check off the slot data path.
+      after_ptr = slot_ptr[q];
+      after_eop = slot_eop[q];
+      if (arrive & ~known[q][0]) begin
+        after_ptr[0] = data_ptr;
+        after_eop[0] = data_eop;
+      end
+      if (arrive & known[q][0] & ~known[q][1]) begin
+        after_ptr[1] = data_ptr;
+        after_eop[1] = data_eop;
+      end
+      if (arrive & known[q][1]) begin
+        after_ptr[2] = data_ptr;
+        after_eop[2] = data_eop;
+      end
+
+      // a cut keeps the known cells, the last of them ends its packet
+      if (cut & known[q][0] & ~known[q][1]) begin
+        after_eop[0] = 1'b1;
+      end
+      if (cut & known[q][1] & ~known[q][2]) begin
+        after_eop[1] = 1'b1;
+      end
+      after_known[0] = known[q][0] | good;
+      after_known[1] = known[q][1] | (good & known[q][0]);
+      after_known[2] = known[q][2] | (good & known[q][1]);
+      after_least = cut ? {1'b0, known[q]} : at_least[q];
+      after_tail = cut ? (arrive_1 ? arrive_addr[1] : arrive_addr[0]) : tail_ptr[q];
+      after_tail_eop = cut | tail_eop[q];
+      after_discard = discard[q] | (cut & ~tail_eop[q]);
+
+      // dequeue
+      dequeue = (deq_valid[0] & deq_select[0][q]) | (deq_valid[1] & deq_select[1][q]);
+      leave = dequeue & after_least[0];
+      left_ptr[0] = leave ? after_ptr[1] : after_ptr[0];
+      left_ptr[1] = leave ? after_ptr[2] : after_ptr[1];
+      left_ptr[2] = after_ptr[2];
+      left_eop[0] = leave ? after_eop[1] : after_eop[0];
+      left_eop[1] = leave ? after_eop[2] : after_eop[1];
+      left_eop[2] = after_eop[2];
+      left_known = leave ? {1'b0, after_known[2:1]} : after_known;
+      left_least = leave ? after_least[3:1] : after_least[2:0];
+
+      // links in slot order
+      link_0 = link_valid[0] & link_select[0][q];
+      link_1 = link_valid[1] & link_select[1][q];
+      kept_0 = link_0 & ~after_discard;
+      discard_mid = link_0 ? (after_discard & ~link_eop[0]) : after_discard;
+      kept_1 = link_1 & ~discard_mid;
+      discard_next[q] = link_1 ? (discard_mid & ~link_eop[1]) : discard_mid;
+
+      // a link fills the next slot directly while every cell before it is known
+      fill_0 = kept_0 & (left_known[1:0] == left_least[1:0]) & ~left_least[2];
+      fill_0_slot = {left_least[1], left_least[0] & ~left_least[1], ~left_least[0]};
+      mid_known[0] = left_known[0] | fill_0;
+      mid_known[1] = left_known[1] | (fill_0 & left_known[0]);
+      mid_known[2] = left_known[2] | (fill_0 & left_known[1]);
+      mid_least[0] = left_least[0] | kept_0;
+      mid_least[1] = kept_0 ? left_least[0] : left_least[1];
+      mid_least[2] = kept_0 ? left_least[1] : left_least[2];
+      fill_1 = kept_1 & (mid_known[1:0] == mid_least[1:0]) & ~mid_least[2];
+      fill_1_slot = {mid_least[1], mid_least[0] & ~mid_least[1], ~mid_least[0]};
+      known_next[q][0] = mid_known[0] | fill_1;
+      known_next[q][1] = mid_known[1] | (fill_1 & mid_known[0]);
+      known_next[q][2] = mid_known[2] | (fill_1 & mid_known[1]);
+
+      slot_ptr_next[q] = left_ptr;
+      slot_eop_next[q] = left_eop;
+      for (int s = 0; s < 3; s++) begin
+        if (fill_0 & fill_0_slot[s]) begin
+          slot_ptr_next[q][s] = link_ptr[0];
+          slot_eop_next[q][s] = link_eop[0];
+        end
+        if (fill_1 & fill_1_slot[s]) begin
+          slot_ptr_next[q][s] = link_ptr[1];
+          slot_eop_next[q][s] = link_eop[1];
+        end
+      end
+
+      base_length = cut ? LEN_W'(known[q][0]) + LEN_W'(known[q][1]) + LEN_W'(known[q][2]) : length[q];
+      length_next[q] = base_length - LEN_W'(leave) + LEN_W'(kept_0) + LEN_W'(kept_1);
+      tail_ptr_next[q] = kept_1 ? link_ptr[1] : (kept_0 ? link_ptr[0] : after_tail);
+      tail_eop_next[q] = kept_1 ? link_eop[1] : (kept_0 ? link_eop[0] : after_tail_eop);
+      linked_tail_eop = tail_eop_next[q];
+
+      // The third cell filled from a link whose write carries an injected parity error is
+      // cut at once, as the chase read of that entry would.
+      fill_error[q] = (fill_0 & fill_0_slot[2] & write_inject[0]) | (fill_1 & fill_1_slot[2] & write_inject[1]);
+      fill_error_lost[q] = (fill_0 & fill_0_slot[2]) ? 2'(1 + kept_1) : 2'd1;
+      if (fill_error[q]) begin
+        known_next[q] = 3'b011;
+        length_next[q] = LEN_W'(2);
+        tail_ptr_next[q] = slot_ptr_next[q][1];
+        tail_eop_next[q] = 1'b1;
+        slot_eop_next[q][1] = 1'b1;
+        discard_next[q] = discard_next[q] | ~linked_tail_eop;
+      end
+
+      // next chase read
+      new_read = left_known[0] & ~left_known[2] & (left_known[1] ? left_least[2] : left_least[1]);
+      reading_next[q] = ~cut & ((reading[q] & ~arrive) | new_read);
+
+      entry_enable[q] = reset | arrive | dequeue | link_0 | link_1;
+    end
+  end
+
+  // entries, each behind its own clock gate
+  for (genvar q = 0; q < QUEUES; q++) begin : g_entry
+    logic                  entry_clk;
+    logic [LEN_W-1:0]      entry_length;
+    logic [2:0]            entry_known;
+    logic                  entry_reading;
+    logic                  entry_discard;
+    logic                  entry_tail_eop;
+    logic [2:0][PTR_W-1:0] entry_slot_ptr;
+    logic [2:0]            entry_slot_eop;
+    logic [PTR_W-1:0]      entry_tail_ptr;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable[q]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (reset) begin
+        entry_length <= '0;
+        entry_known <= '0;
+        entry_reading <= 1'b0;
+        entry_discard <= 1'b0;
+        entry_tail_eop <= 1'b1;
+      end else begin
+        entry_length <= length_next[q];
+        entry_known <= known_next[q];
+        entry_reading <= reading_next[q];
+        entry_discard <= discard_next[q];
+        entry_tail_eop <= tail_eop_next[q];
+      end
+    end
+
+    always_ff @(posedge entry_clk) begin
+      entry_slot_ptr <= slot_ptr_next[q];
+      entry_slot_eop <= slot_eop_next[q];
+      entry_tail_ptr <= tail_ptr_next[q];
+    end
+
+    assign length[q] = entry_length;
+    assign known[q] = entry_known;
+    assign reading[q] = entry_reading;
+    assign discard[q] = entry_discard;
+    assign tail_eop[q] = entry_tail_eop;
+    assign slot_ptr[q] = entry_slot_ptr;
+    assign slot_eop[q] = entry_slot_eop;
+    assign tail_ptr[q] = entry_tail_ptr;
+  end
+
+  // lanes: answer, and the chase read that a dequeue asks for
+  for (genvar k = 0; k < 2; k++) begin : g_lane
+    logic [3:0]       lane_least;
+    logic [2:0]       lane_known;
+    logic             lane_reading;
+    logic [PTR_W-1:0] lane_head;
+    logic             lane_head_eop;
+    logic [PTR_W-1:0] lane_third;
+    logic [1:0]       lane_arrive;
+    logic             lane_cut;
+    logic [1:0]       lane_left;
+    logic             lane_empty;
+
+    always_comb begin
+      lane_least = '0;
+      lane_known = '0;
+      lane_reading = 1'b0;
+      lane_head = '0;
+      lane_head_eop = 1'b0;
+      lane_third = '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (deq_select[k][q]) begin
+          lane_least = lane_least | at_least[q];
+          lane_known = lane_known | known[q];
+          lane_reading = lane_reading | reading[q];
+          lane_head = lane_head | slot_ptr[q][0];
+          lane_head_eop = lane_head_eop | slot_eop[q][0];
+          lane_third = lane_third | slot_ptr[q][2];
+        end
+      end
+    end
+
+    assign lane_arrive[0] = arrive_valid[0] & (arrive_queue[0] == deq_queue[k]);
+    assign lane_arrive[1] = arrive_valid[1] & (arrive_queue[1] == deq_queue[k]);
+    assign lane_cut = (lane_arrive[0] & arrive_error[0]) | (lane_arrive[1] & arrive_error[1]);
+    assign lane_empty = lane_cut ? ~lane_known[0] : ~lane_least[0];
+
+    assign ret_empty[k] = lane_empty;
+    assign ret_eop[k] = ~lane_empty & (lane_head_eop | (lane_cut & ~lane_known[1]));
+    assign ret_ptr[k] = lane_empty ? '0 : lane_head;
+    assign dequeued[k] = deq_valid[k] & ~lane_empty;
+
+    // known cells after the arrival and the dequeue: one or two
+    assign lane_left[0] = (|lane_arrive) ? (lane_known[0] & ~lane_known[1]) : (lane_known[1] & ~lane_known[2]);
+    assign lane_left[1] = (|lane_arrive) ? (lane_known[1] & ~lane_known[2]) : lane_known[2];
+
+    assign read_valid[k] = deq_valid[k] & lane_least[0] & (~lane_reading | (|lane_arrive))
+                         & ((lane_left[0] & lane_least[2]) | (lane_left[1] & lane_least[3]));
+    assign read_queue[k] = deq_queue[k];
+    assign read_addr[k] = lane_arrive[1] ? arrive_ptr[1] : (lane_arrive[0] ? arrive_ptr[0] : lane_third);
+    assign read_error[k] = lane_cut;
+
+    head_known : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      !(deq_valid[k] && !lane_empty && !lane_known[0]));
+  end
+
+  // chase data that asks for the next read without a dequeue of its queue
+  for (genvar r = 0; r < 2; r++) begin : g_follow
+    logic [2:0] follow_known;
+    logic [3:0] follow_least;
+    logic       follow_dequeue;
+
+    always_comb begin
+      follow_known = '0;
+      follow_least = '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (arrive_select[r][q]) begin
+          follow_known = follow_known | known[q];
+          follow_least = follow_least | at_least[q];
+        end
+      end
+    end
+
+    assign follow_dequeue = (deq_valid[0] & (deq_queue[0] == arrive_queue[r]))
+                          | (deq_valid[1] & (deq_queue[1] == arrive_queue[r]));
+
+    assign read_valid[2+r] = arrive_valid[r] & ~follow_dequeue & ~follow_known[1]
+                           & (follow_known[0] ? follow_least[2] : follow_least[1]);
+    assign read_queue[2+r] = arrive_queue[r];
+    assign read_addr[2+r] = arrive_ptr[r];
+    assign read_error[2+r] = arrive_error[r];
+  end
+
+  // link writes: the old tail's entry, or the batch's first cell's
+  logic [1:0][PTR_W-1:0] link_tail;
+  logic [1:0]            link_tail_eop;
+  logic [1:0]            link_discard;
+  logic [1:0][2:0]       link_known;
+  logic [1:0][1:0]       link_least;
+  logic [1:0]            link_dequeue;
+  logic [1:0]            link_cut;
+  logic [1:0][PTR_W-1:0] link_cut_addr;
+  logic [1:0]            link_before;
+  logic [1:0]            link_drop;
+  logic [1:0]            link_kept;
+  logic [1:0][PTR_W-1:0] link_pred;
+  logic                  batch;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      link_tail[l] = '0;
+      link_tail_eop[l] = 1'b0;
+      link_discard[l] = 1'b0;
+      link_known[l] = '0;
+      link_least[l] = '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (link_select[l][q]) begin
+          link_tail[l] = link_tail[l] | tail_ptr[q];
+          link_tail_eop[l] = link_tail_eop[l] | tail_eop[q];
+          link_discard[l] = link_discard[l] | discard[q];
+          link_known[l] = link_known[l] | known[q];
+          link_least[l] = link_least[l] | at_least[q][1:0];
+        end
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_link
+    logic [1:0] link_arrive;
+
+    assign link_arrive[0] = arrive_valid[0] & (arrive_queue[0] == link_queue[l]);
+    assign link_arrive[1] = arrive_valid[1] & (arrive_queue[1] == link_queue[l]);
+    assign link_cut[l] = (link_arrive[0] & arrive_error[0]) | (link_arrive[1] & arrive_error[1]);
+    assign link_cut_addr[l] = link_arrive[1] ? arrive_addr[1] : arrive_addr[0];
+    assign link_dequeue[l] = (deq_valid[0] & (deq_queue[0] == link_queue[l]))
+                           | (deq_valid[1] & (deq_queue[1] == link_queue[l]));
+
+    // a cell stays before the link after this cycle's cut and dequeue
+    assign link_before[l] = link_cut[l] ? (link_dequeue[l] ? link_known[l][1] : link_known[l][0])
+                                        : (link_dequeue[l] ? link_least[l][1] : link_least[l][0]);
+    assign link_drop[l] = link_discard[l] | (link_cut[l] & ~link_tail_eop[l]);
+    assign link_pred[l] = link_cut[l] ? link_cut_addr[l] : link_tail[l];
+  end
+
+  assign batch = link_valid[0] & link_valid[1] & (link_queue[0] == link_queue[1]);
+
+  assign link_kept[0] = link_valid[0] & ~link_drop[0];
+  assign link_kept[1] = link_valid[1] & ~(batch ? (link_drop[1] & ~link_eop[0]) : link_drop[1]);
+
+  assign write_valid[0] = link_kept[0] & link_before[0];
+  assign write_valid[1] = link_kept[1] & ((batch & link_kept[0]) | link_before[1]);
+  assign write_addr[0] = link_pred[0];
+  assign write_addr[1] = (batch & link_kept[0]) ? link_ptr[0] : link_pred[1];
+
+  // parity injection takes the first link write after it is armed
+  assign write_inject[0] = inject_pending & write_valid[0];
+  assign write_inject[1] = inject_pending & ~write_valid[0] & write_valid[1];
+
+  for (genvar l = 0; l < 2; l++) begin : g_write_data
+    assign write_data[l] = {2'b00, (^{link_eop[l], link_ptr[l]}) ^ write_inject[l], link_eop[l], link_ptr[l]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      inject_pending <= 1'b0;
+    end else begin
+      inject_pending <= (inject_pending & ~(|write_valid)) | inject_arm;
+    end
+  end
+
+  // error and loss events for the registers
+  logic                         any_fill_error;
+  logic [1:0]                   any_fill_lost;
+  logic [1:0][LEN_W-1:0]        arrive_length;
+  logic [1:0][2:0]              arrive_known;
+
+  always_comb begin
+    any_fill_error = |fill_error;
+    any_fill_lost = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (fill_error[q]) begin
+        any_fill_lost = any_fill_lost | fill_error_lost[q];
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      arrive_length[r] = '0;
+      arrive_known[r] = '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (arrive_select[r][q]) begin
+          arrive_length[r] = arrive_length[r] | length[q];
+          arrive_known[r] = arrive_known[r] | known[q];
+        end
+      end
+    end
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_cut
+    logic [LEN_W-1:0] cells_cut;
+
+    assign cells_cut = arrive_length[r] - LEN_W'(arrive_known[r][0]) - LEN_W'(arrive_known[r][1]) - LEN_W'(arrive_known[r][2]);
+    assign cut_lost[r] = (arrive_valid[r] & arrive_error[r]) ? cells_cut : '0;
+  end
+
+  assign error_count = 2'(arrive_valid[0] & arrive_error[0]) + 2'(arrive_valid[1] & arrive_error[1])
+                     + 2'(any_fill_error);
+  assign error_ptr = (arrive_valid[0] & arrive_error[0]) ? arrive_addr[0]
+                   : (arrive_valid[1] & arrive_error[1]) ? arrive_addr[1]
+                   : write_inject[0] ? write_addr[0] : write_addr[1];
+  assign discard_lost = 2'(link_valid[0] & !link_kept[0]) + 2'(link_valid[1] & !link_kept[1]);
+  assign fill_lost = any_fill_error ? any_fill_lost : 2'd0;
+
+  // invariants
+  lanes_differ : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(deq_valid[0] && deq_valid[1] && deq_queue[0] == deq_queue[1]));
+  chase_expected : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(|((({QUEUES{arrive_valid[0]}} & arrive_select[0]) | ({QUEUES{arrive_valid[1]}} & arrive_select[1])) & ~reading)));
+
+endmodule
