@@ -473,7 +473,7 @@ class Block:
                 self.enqueue_buckets[dest].take(0)
 
         arrivals = [[] for _ in range(PIPES)]
-        for pipe, lane, queue, tag in dequeues:
+        for pipe, lane, queue, tag in sorted(dequeues, key=lambda d: (d[0], d[1])):
             arrivals[pipe].append(Request(lane, queue, tag, edge))
         for pipe in range(PIPES):
             for request in self.pipes[pipe].edge(arrivals[pipe]):
@@ -557,9 +557,10 @@ OP_MARK = 0x0B
 class Scenario:
     """A directed case: commands for the testbench, with the model's expected answers."""
 
-    def __init__(self, name, title, queues=QUEUES):
+    def __init__(self, name, title, queues=QUEUES, loose=False):
         self.name = name
         self.title = title
+        self.loose = loose
         self.queue_count = queues
         self.block = Block(queues)
         self.words = []
@@ -582,12 +583,13 @@ class Scenario:
         self.words.append(word)
         return cell_id
 
-    def deq(self, pipe, lane, queue):
+    def deq(self, pipe, lane, queue, check=True):
         self.deq_tag += 1
         tag = self.deq_tag
         self.pending_deq.append((pipe, lane, queue, tag))
         word = (OP_DEQ << 56) | (pipe << 54) | (lane << 53) | (queue << 46)
-        self.deq_lines[tag] = len(self.words)
+        if check and not self.loose:
+            self.deq_lines[tag] = len(self.words)
         self.words.append(word)
         return tag
 
@@ -616,12 +618,15 @@ class Scenario:
             self.cells[cell.cell_id] = cell
         self.block.responses = []
         for sample, p, request, cell in self.block.returns:
-            line = self.deq_lines[request.tag]
-            if cell is None:
+            line = self.deq_lines.get(request.tag)
+            if cell is not None:
+                self.block.return_pointer(p, cell.pointer)
+            if line is None:
+                pass
+            elif cell is None:
                 self.words[line] |= (1 << 19) | (1 << 18)
             else:
                 self.words[line] |= (1 << 19) | (int(cell.eop) << 17) | (cell.cell_id << 20)
-                self.block.return_pointer(p, cell.pointer)
             self.results[request.tag] = cell
         self.block.returns = []
 
@@ -724,24 +729,22 @@ def enqueue_dequeue_same_cycle(queues):
 
 @scenario
 def two_lanes_one_queue(queues):
-    """Both lanes of a pipe name one queue at one edge."""
+    """Both lanes of a pipe name one queue at one edge, lane 1 first in the test's own order."""
     s = Scenario("two_lanes_one_queue", "two lanes on one queue leave one after the other", queues)
-    cells = [s.enq(1, 0, 17) for _ in range(1)]
-    s.step(1)
-    cells.append(s.enq(1, 0, 17))
-    s.step(1)
-    cells.append(s.enq(1, 0, 17))
-    s.step(12)
+    cells = []
+    for _ in range(3):
+        cells.append(s.enq(1, 0, 17))
+        s.step(2)
+    s.step(10)
     t0 = s.deq(0, 0, 17)
     t1 = s.deq(0, 1, 17)
-    s.step(1)
-    s.step(3)
+    s.step(4)
     t2 = s.deq(0, 1, 17)
     t3 = s.deq(0, 0, 17)
     s.step(1)
     s.drain()
-    expect([s.result(t).cell_id for t in (t0, t1, t2)] == cells, "lane order on one queue")
-    expect(s.result(t3) is None, "queue ends")
+    expect([s.result(t).cell_id for t in (t0, t1, t3)] == cells, "lane 0 goes first on one queue")
+    expect(s.result(t2) is None, "the later request finds the queue empty")
     return s
 
 
@@ -751,7 +754,7 @@ COUNTEREXAMPLE = {"seed": 147, "queue_set": 3, "hot": 0.3}
 @scenario
 def one_macro_chase(queues):
     """Replay of the shortest one-macro trace in which a dequeue finds its head unknown."""
-    s = Scenario("one_macro_chase", "chase reads of both lanes and of new links on one macro", queues)
+    s = Scenario("one_macro_chase", "chase reads of both lanes and of new links on one macro", queues, loose=True)
     s.alloc(0, 0x7, 0x0)
     s.drain()
     trace = dequeue_bound(3, 400, stop_at_fault=True, **COUNTEREXAMPLE)
@@ -759,7 +762,8 @@ def one_macro_chase(queues):
     expected = {}
     for cycle in range(len(stimulus) - 1):
         enqueue_queues = stimulus[cycle + 1][0]
-        for ingress, queue in enumerate(enqueue_queues):
+        for slot, queue in enumerate(enqueue_queues):
+            ingress = (2 * cycle + slot) % INGRESS
             expected.setdefault(queue, []).append(s.enq(ingress, 0, queue, nbytes=64))
         for lane, queue in stimulus[cycle][1]:
             s.deq(0, lane, queue)
@@ -815,34 +819,32 @@ def write_queue_burst(queues):
 
 @scenario
 def batch_same_queue(queues):
-    """Two single-cell packets of one ingress pair for one queue, and a packet's later cells."""
+    """Two single-cell packets for one queue in one cycle, then a packet whose later cells name other queues."""
     s = Scenario("batch_same_queue", "same-queue cells in one cycle and a packet's repeated fields", queues)
-    a = s.enq(0, 1, 30, eop=True, nbytes=64)
-    b = s.enq(1, 1, 31, eop=True, nbytes=65)
-    s.step(1)
+    pair = [s.enq(0, 1, 30, eop=True, nbytes=64), s.enq(1, 1, 30, eop=True, nbytes=65)]
+    s.step(2)
     c = s.enq(0, 1, 30, eop=False, nbytes=256)
-    s.step(1)
+    s.step(2)
     d = s.enq(0, 2, 7, eop=False, nbytes=256)
-    s.step(1)
+    s.step(2)
     e = s.enq(0, 3, 1, eop=True, nbytes=12)
     s.step(12)
-    tags = [s.deq(1, 0, 30), s.deq(1, 1, 31)]
-    s.step(2)
-    tags += [s.deq(1, 0, 30)]
+    first = [s.deq(1, 0, 30, check=False)]
     s.step(1)
-    tags += [s.deq(1, 0, 30)]
+    first.append(s.deq(1, 1, 30, check=False))
     s.step(1)
-    tags += [s.deq(1, 0, 30)]
-    s.step(1)
-    tags += [s.deq(1, 0, 30)]
-    s.step(1)
+    tags = []
+    for lane in (0, 1, 0, 1):
+        tags.append(s.deq(1, lane, 30))
+        s.step(1)
     s.drain()
     ids = [None if s.result(t) is None else s.result(t).cell_id for t in tags]
-    expect(ids == [a, b, c, d, e, None], "packet cells follow the open packet's queue: %s" % ids)
-    expect(s.result(tags[5 - 1]).eop, "last cell ends the packet")
-    for p, q, packets, nbytes in ((1, 30, 2, 64 + 256 + 256 + 12), (1, 31, 1, 65)):
-        expect(s.reg_read(counter_address(p, 0, q, 0)) == nbytes, "byte count")
-        expect(s.reg_read(counter_address(p, 0, q, 1)) == packets << 8, "packet count")
+    expect(sorted(s.result(t).cell_id for t in first) == sorted(pair), "the pair leaves first, in either order")
+    expect(ids == [c, d, e, None], "packet cells follow the open packet's queue: %s" % ids)
+    expect(s.result(tags[2]).eop, "last cell ends the packet")
+    expect(s.reg_read(counter_address(1, 0, 30, 0)) == 64 + 65 + 256 + 256 + 12, "byte count")
+    expect(s.reg_read(counter_address(1, 0, 30, 1)) == 3 << 8, "packet count")
+    expect(s.reg_read(counter_address(2, 0, 7, 0)) == 0, "a later cell's queue field is ignored")
     return s
 
 
@@ -1000,7 +1002,10 @@ def build_scenarios(queues):
 
 
 def case_words(s):
-    return [(OP_MARK << 56) | SCENARIO_NAMES.index(s.name)] + s.words + [OP_END << 56]
+    """A loose case lets the testbench hold cells at the input, so its dequeue
+    results are left to the scoreboard."""
+    mark = (OP_MARK << 56) | (int(s.loose) << 16) | SCENARIO_NAMES.index(s.name)
+    return [mark] + s.words + [OP_END << 56]
 
 
 def write_cases(directory, queues):
