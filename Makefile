@@ -1,0 +1,62 @@
+# Beid-QM build
+#   make synth|floorplan|pdn|gpl|place|views|picture LEVEL=qm_partition
+
+LEVEL ?= qm_partition
+THREADS ?= 4
+QUEUES ?= 64
+PYTHON ?= python3
+BUILD := build
+TECH := $(BUILD)/tech
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE tech synth floorplan pdn gpl place views picture
+FORCE:
+
+include tools/tools.mk
+
+# A stamp holds the sha256 of every input of a stage and its settings, and is rewritten only when that
+# content changes, so make redoes a stage when its inputs change, never because a date moved.
+STAMP := $(PYTHON) flow/common/stamp.py
+
+# Runs a stage command with its log, and the wall time at the end of the log
+# $(call logged,LOG,COMMAND)
+logged = start=$$SECONDS; $(2) > $(1) 2>&1 || { tail -40 $(1); exit 1; }; \
+	echo "wall time $$((SECONDS - start)) s with $(THREADS) threads" | tee -a $(1)
+
+# Technology set-up from the installed kit
+TECH_VT := RVT LVT SLVT
+TECH_MACROS := fakeregfile_128x64 fakeregfile_64x64
+TECH_INPUTS := flow/tech/make_tech.py flow/tech/dont_use.txt flow/tech/dont_use_synth.txt
+TECH_FILES := $(TECH)/setup.tcl $(TECH)/rc.tcl $(TECH)/tracks.tcl
+
+$(TECH)/stamp: FORCE
+	@$(STAMP) $@ --set "$(FLOW_HOME) $(TECH_VT) $(TECH_MACROS)" -- $(TECH_INPUTS)
+
+$(TECH_FILES) &: $(TECH)/stamp
+	$(PYTHON) flow/tech/make_tech.py --platform $(FLOW_HOME)/platforms/asap7 --out $(TECH) \
+	  --vt $(TECH_VT) --macros $(TECH_MACROS) \
+	  --dont-use flow/tech/dont_use.txt --dont-use-synth flow/tech/dont_use_synth.txt
+
+tech: $(TECH_FILES)
+
+# Layout stage: reads INPUT, runs flow/LEVEL/STAGE.tcl and writes build/LEVEL/STAGE/LEVEL.odb
+# $(call layout_stage,LEVEL,STAGE,INPUT,OTHER_INPUTS,SETTINGS)
+LAYOUT_COMMON := $(sort $(wildcard flow/common/*.tcl))
+
+define layout_stage
+$(BUILD)/$(1)/$(2)/stamp: $(3) $(4) $(TECH_FILES) FORCE
+	@$$(STAMP) $$@ --set "$(5) THREADS=$(THREADS)" --set "$(LAYOUT_VERSION)" \
+	  -- $(3) $(4) $(TECH_FILES) flow/$(1)/$(2).tcl $(LAYOUT_COMMON) tools/tools.mk
+
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/stamp
+	@rm -f $$@
+	@echo "$(1) $(2)"
+	@$$(call logged,$(BUILD)/$(1)/$(2)/$(2).log,env LEVEL=$(1) TECH_DIR=$(TECH) THREADS=$(THREADS) \
+	  OUT_DIR=$(BUILD)/$(1)/$(2) INPUT=$(3) $(5) $(LAYOUT_RUN) flow/$(1)/$(2).tcl)
+endef
+
+include $(sort $(wildcard flow/*.mk))
+
+synth floorplan pdn gpl place views picture: %: $(LEVEL)-%

@@ -1,0 +1,79 @@
+# Partition qm_partition: synthesis, floorplan, power grid, placement and views
+
+PART := qm_partition
+PART_BUILD := $(BUILD)/$(PART)
+PART_SDC ?= constraints/qm_partition/flow.sdc
+PART_VIEWS_SDC ?= constraints/qm_partition/views.sdc
+PART_RTL := rtl/qm_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv))
+PART_NETLIST := $(PART_BUILD)/synth/$(PART).v
+
+.PHONY: $(PART)-synth $(PART)-floorplan $(PART)-pdn $(PART)-gpl $(PART)-place $(PART)-views $(PART)-picture
+
+# Synthesis
+PART_SYNTH_SETTINGS := TOP=$(PART) PARAMETERS="QUEUES=$(QUEUES)" BLACKBOXES="" SDC=$(PART_SDC) SDC_DIR=/opt/signoff
+
+$(PART_BUILD)/synth/stamp: $(PART_RTL) $(PART_SDC) $(TECH_FILES) FORCE
+	@$(STAMP) $@ --set "$(PART_SYNTH_SETTINGS)" --set "$(SYNTH_VERSION)" \
+	  -- $(PART_RTL) $(PART_SDC) $(TECH_FILES) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(PART_NETLIST): $(PART_BUILD)/synth/stamp
+	@rm -rf $(PART_BUILD)/synth/stages
+	@echo "$(PART) synthesis"
+	@$(call logged,$(PART_BUILD)/synth/synth.log,env $(PART_SYNTH_SETTINGS) RTL_FILES="$(PART_RTL)" \
+	  TECH_DIR=$(TECH) OUT_DIR=$(PART_BUILD)/synth THREADS=$(THREADS) $(SYNTH_RUN))
+	$(PYTHON) flow/common/cell_report.py $@ $(PART) --max-slvt 35 --out $(PART_BUILD)/synth/cells.rpt
+
+$(PART)-synth: $(PART_NETLIST)
+
+# Floorplan: outline at 54% of the core less the macros, 100 x 85 um in shape
+PART_FLOORPLAN_SETTINGS := SDC=$(PART_SDC) CORE_UTILIZATION=0.54 CORE_ASPECT=1.18 \
+  MACRO_MASTER=fakeregfile_128x64 MACRO_CHANNEL=6.0 MACRO_HALO=1.0 \
+  PIN_LAYER=M5 PIN_TRACK_STEP=3 PIN_GROUP_GAP=2.0
+$(eval $(call layout_stage,$(PART),floorplan,$(PART_NETLIST),$(PART_SDC) flow/$(PART)/scan_swap.tcl,$(PART_FLOORPLAN_SETTINGS)))
+
+# Taps and power grid
+PART_PDN_SETTINGS := TAP_DISTANCE=25 TAP_REACH=30 MACRO_MASTER=fakeregfile_128x64 MACRO_HALO=1.0 \
+  M5_WIDTH=0.12 M5_SPACING=0.072 M5_PITCH=5.4 M5_OFFSET=0.3 \
+  M6_WIDTH=0.288 M6_SPACING=0.096 M6_PITCH=5.4 M6_OFFSET=0.513 \
+  MACRO_M5_PITCH=2.4 MACRO_M5_OFFSET=0.6
+$(eval $(call layout_stage,$(PART),pdn,$(PART_BUILD)/floorplan/$(PART).odb,,$(PART_PDN_SETTINGS)))
+
+# Global placement and scan chains
+PART_GPL_SETTINGS := SDC=$(PART_SDC) ROUTING_LAYERS=M2-M6 PLACE_DENSITY=0.62 \
+  SCAN_CHAINS=4 SCAN_BAND=2.7 SCAN_DIR=$(PART_BUILD)/scan
+$(eval $(call layout_stage,$(PART),gpl,$(PART_BUILD)/pdn/$(PART).odb,$(PART_SDC) flow/$(PART)/scan_stitch.tcl,$(PART_GPL_SETTINGS)))
+
+# Repair and detailed placement
+PART_PLACE_SETTINGS := SDC=$(PART_SDC) ROUTING_LAYERS=M2-M6 TIE_SEPARATION=5 SETUP_MARGIN=0
+$(eval $(call layout_stage,$(PART),place,$(PART_BUILD)/gpl/$(PART).odb,$(PART_SDC),$(PART_PLACE_SETTINGS)))
+
+$(PART_BUILD)/place/cells.rpt: $(PART_BUILD)/place/$(PART).odb
+	$(PYTHON) flow/common/cell_report.py $(PART_BUILD)/place/$(PART).v $(PART) --max-slvt 35 --out $@
+
+$(PART)-floorplan: $(PART_BUILD)/floorplan/$(PART).odb
+$(PART)-pdn: $(PART_BUILD)/pdn/$(PART).odb
+$(PART)-gpl: $(PART_BUILD)/gpl/$(PART).odb
+$(PART)-place: $(PART_BUILD)/place/$(PART).odb $(PART_BUILD)/place/cells.rpt
+
+# Views for the top: abstract LEF and one timing model per corner, each in its own session
+PART_VIEWS := $(foreach corner,slow typical fast,$(PART_BUILD)/views/$(PART)_$(corner).lib)
+
+$(PART_BUILD)/views/stamp: $(PART_BUILD)/place/$(PART).odb $(PART_VIEWS_SDC) $(TECH_FILES) FORCE
+	@$(STAMP) $@ --set "SDC=$(PART_VIEWS_SDC) THREADS=$(THREADS)" --set "$(LAYOUT_VERSION)" \
+	  -- $(PART_BUILD)/place/$(PART).odb $(PART_VIEWS_SDC) $(TECH_FILES) flow/$(PART)/views.tcl $(LAYOUT_COMMON)
+
+$(PART_BUILD)/views/$(PART)_%.lib: $(PART_BUILD)/views/stamp
+	@echo "$(PART) views $*"
+	@$(call logged,$(PART_BUILD)/views/views_$*.log,env LEVEL=$(PART) CORNER=$* TECH_DIR=$(TECH) THREADS=$(THREADS) \
+	  OUT_DIR=$(PART_BUILD)/views INPUT=$(PART_BUILD)/place/$(PART).odb SDC=$(PART_VIEWS_SDC) $(LAYOUT_RUN) flow/$(PART)/views.tcl)
+
+$(PART_BUILD)/views/$(PART).lef: $(PART_BUILD)/views/$(PART)_slow.lib ;
+
+$(PART)-views: $(PART_VIEWS) $(PART_BUILD)/views/$(PART).lef
+
+# Picture of the placed block
+$(PART_BUILD)/place/$(PART).png: $(PART_BUILD)/place/$(PART).odb flow/$(PART)/picture.tcl
+	@$(call logged,$(PART_BUILD)/place/picture.log,env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH) \
+	  INPUT=$(PART_BUILD)/place/$(PART).def OUTPUT=$@ openroad -exit -no_init flow/$(PART)/picture.tcl)
+
+$(PART)-picture: $(PART_BUILD)/place/$(PART).png
