@@ -94,6 +94,30 @@ module count_delta
     end
   end
 
+  // Increments are formed once here and only selected per queue. Both slots name one queue
+  // only in a batch, which takes the sum.
+  logic [1:0][DELTA_PKTS_W-1:0]  slot_enq_pkts;
+  logic [1:0][DELTA_PKTS_W-1:0]  slot_drop_pkts;
+  logic [1:0][DELTA_BYTES_W-1:0] slot_enq_bytes;
+  logic [1:0][DELTA_BYTES_W-1:0] slot_drop_bytes;
+  logic [DELTA_PKTS_W-1:0]       pair_enq_pkts;
+  logic [DELTA_PKTS_W-1:0]       pair_drop_pkts;
+  logic [DELTA_BYTES_W-1:0]      pair_enq_bytes;
+  logic [DELTA_BYTES_W-1:0]      pair_drop_bytes;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_enq_pkts[s] = DELTA_PKTS_W'(!count_drop[s] && count_sop[s]);
+      slot_drop_pkts[s] = DELTA_PKTS_W'(count_drop[s] & count_sop[s]);
+      slot_enq_bytes[s] = count_drop[s] ? '0 : DELTA_BYTES_W'(count_bytes[s]);
+      slot_drop_bytes[s] = count_drop[s] ? DELTA_BYTES_W'(count_bytes[s]) : '0;
+    end
+    pair_enq_pkts = slot_enq_pkts[0] + slot_enq_pkts[1];
+    pair_drop_pkts = slot_drop_pkts[0] + slot_drop_pkts[1];
+    pair_enq_bytes = slot_enq_bytes[0] + slot_enq_bytes[1];
+    pair_drop_bytes = slot_drop_bytes[0] + slot_drop_bytes[1];
+  end
+
   // entries, each behind its own clock gate
   for (genvar q = 0; q < QUEUES; q++) begin : g_entry
     logic                     entry_clk;
@@ -106,25 +130,39 @@ module count_delta
     logic [DELTA_PKTS_W-1:0]  entry_drop_pkts;
     logic [DELTA_BYTES_W-1:0] entry_enq_bytes;
     logic [DELTA_BYTES_W-1:0] entry_drop_bytes;
+    logic                     keep;
 
     assign hit[0] = count_valid[0] & count_select[0][q];
     assign hit[1] = count_valid[1] & count_select[1][q];
+    assign keep = ~pick[q];
 
     always_comb begin
-      add_enq_pkts = '0;
-      add_drop_pkts = '0;
-      add_enq_bytes = '0;
-      add_drop_bytes = '0;
-      for (int s = 0; s < 2; s++) begin
-        if (hit[s] && !count_drop[s]) begin
-          add_enq_pkts = add_enq_pkts + DELTA_PKTS_W'(count_sop[s]);
-          add_enq_bytes = add_enq_bytes + DELTA_BYTES_W'(count_bytes[s]);
+      case (hit)
+        2'b01: begin
+          add_enq_pkts = slot_enq_pkts[0];
+          add_drop_pkts = slot_drop_pkts[0];
+          add_enq_bytes = slot_enq_bytes[0];
+          add_drop_bytes = slot_drop_bytes[0];
         end
-        if (hit[s] && count_drop[s]) begin
-          add_drop_pkts = add_drop_pkts + DELTA_PKTS_W'(count_sop[s]);
-          add_drop_bytes = add_drop_bytes + DELTA_BYTES_W'(count_bytes[s]);
+        2'b10: begin
+          add_enq_pkts = slot_enq_pkts[1];
+          add_drop_pkts = slot_drop_pkts[1];
+          add_enq_bytes = slot_enq_bytes[1];
+          add_drop_bytes = slot_drop_bytes[1];
         end
-      end
+        2'b11: begin
+          add_enq_pkts = pair_enq_pkts;
+          add_drop_pkts = pair_drop_pkts;
+          add_enq_bytes = pair_enq_bytes;
+          add_drop_bytes = pair_drop_bytes;
+        end
+        default: begin
+          add_enq_pkts = '0;
+          add_drop_pkts = '0;
+          add_enq_bytes = '0;
+          add_drop_bytes = '0;
+        end
+      endcase
     end
 
     clock_gate u_gate (
@@ -134,22 +172,18 @@ module count_delta
       .gated_clk   (entry_clk)
     );
 
+    // a flushed entry restarts from this cycle's additions
     always_ff @(posedge entry_clk) begin
       if (reset) begin
         entry_enq_pkts <= '0;
         entry_drop_pkts <= '0;
         entry_enq_bytes <= '0;
         entry_drop_bytes <= '0;
-      end else if (pick[q]) begin
-        entry_enq_pkts <= add_enq_pkts;
-        entry_drop_pkts <= add_drop_pkts;
-        entry_enq_bytes <= add_enq_bytes;
-        entry_drop_bytes <= add_drop_bytes;
       end else begin
-        entry_enq_pkts <= entry_enq_pkts + add_enq_pkts;
-        entry_drop_pkts <= entry_drop_pkts + add_drop_pkts;
-        entry_enq_bytes <= entry_enq_bytes + add_enq_bytes;
-        entry_drop_bytes <= entry_drop_bytes + add_drop_bytes;
+        entry_enq_pkts <= (keep ? entry_enq_pkts : '0) + add_enq_pkts;
+        entry_drop_pkts <= (keep ? entry_drop_pkts : '0) + add_drop_pkts;
+        entry_enq_bytes <= (keep ? entry_enq_bytes : '0) + add_enq_bytes;
+        entry_drop_bytes <= (keep ? entry_drop_bytes : '0) + add_drop_bytes;
       end
     end
 

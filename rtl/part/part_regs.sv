@@ -60,17 +60,23 @@ module part_regs
   // error and loss events, registered before they are added
   logic [1:0]            event_errors;
   logic [PTR_W-1:0]      event_ptr;
-  logic [LEN_W-1:0]      event_lost;
+  logic [1:0][LEN_W-1:0] event_cut;
+  logic [1:0]            event_discard;
+  logic [1:0]            event_fill;
   logic                  event_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       event_errors <= '0;
-      event_lost <= '0;
+      event_cut <= '0;
+      event_discard <= '0;
+      event_fill <= '0;
       event_valid <= 1'b0;
     end else begin
       event_errors <= error_count;
-      event_lost <= cut_lost[0] + cut_lost[1] + LEN_W'(discard_lost) + LEN_W'(fill_lost);
+      event_cut <= cut_lost;
+      event_discard <= discard_lost;
+      event_fill <= fill_lost;
       event_valid <= (|error_count) | (|discard_lost);
     end
   end
@@ -95,7 +101,7 @@ module part_regs
       lost_cells <= '0;
     end else begin
       parity_errors <= errors_sum[16] ? 16'hFFFF : errors_sum[15:0];
-      lost_cells <= lost_cells + event_lost;
+      lost_cells <= lost_cells + event_cut[0] + event_cut[1] + LEN_W'(event_discard) + LEN_W'(event_fill);
       if (write && cfg_addr == PARITY_STATUS) begin
         status_valid <= 1'b0;
         status_ptr <= '0;

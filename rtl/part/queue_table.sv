@@ -127,7 +127,15 @@ module queue_table
       logic [2:0]       fill_1_slot;
       logic [2:0]       mid_known;
       logic [2:0]       mid_least;
-      logic [LEN_W-1:0] base_length;
+      logic             plain_leave;
+      logic             plain_kept_0;
+      logic             plain_kept_1;
+      logic [LEN_W-1:0] plain_length;
+      logic             cut_discard;
+      logic             cut_leave;
+      logic             cut_kept_0;
+      logic             cut_kept_1;
+      logic [2:0]       cut_length;
       logic             new_read;
       logic             linked_tail_eop;
 
@@ -220,8 +228,18 @@ module queue_table
         end
       end
 
-      base_length = cut ? LEN_W'(known[q][0]) + LEN_W'(known[q][1]) + LEN_W'(known[q][2]) : length[q];
-      length_next[q] = base_length - LEN_W'(leave) + LEN_W'(kept_0) + LEN_W'(kept_1);
+      // The length is formed for both outcomes of the parity check and chosen last, so the
+      // adder stays off the chase data path.
+      plain_leave = dequeue & at_least[q][0];
+      plain_kept_0 = link_0 & ~discard[q];
+      plain_kept_1 = link_1 & ~(link_0 ? (discard[q] & ~link_eop[0]) : discard[q]);
+      plain_length = length[q] - LEN_W'(plain_leave) + LEN_W'(plain_kept_0) + LEN_W'(plain_kept_1);
+      cut_discard = discard[q] | ~tail_eop[q];
+      cut_leave = dequeue & known[q][0];
+      cut_kept_0 = link_0 & ~cut_discard;
+      cut_kept_1 = link_1 & ~(link_0 ? (cut_discard & ~link_eop[0]) : cut_discard);
+      cut_length = 3'(known[q][0]) + 3'(known[q][1]) + 3'(known[q][2]) - 3'(cut_leave) + 3'(cut_kept_0) + 3'(cut_kept_1);
+      length_next[q] = cut ? LEN_W'(cut_length) : plain_length;
       tail_ptr_next[q] = kept_1 ? link_ptr[1] : (kept_0 ? link_ptr[0] : after_tail);
       tail_eop_next[q] = kept_1 ? link_eop[1] : (kept_0 ? link_eop[0] : after_tail_eop);
       linked_tail_eop = tail_eop_next[q];
@@ -333,7 +351,9 @@ module queue_table
     assign lane_arrive[0] = arrive_valid[0] & (arrive_queue[0] == deq_queue[k]);
     assign lane_arrive[1] = arrive_valid[1] & (arrive_queue[1] == deq_queue[k]);
     assign lane_cut = (lane_arrive[0] & arrive_error[0]) | (lane_arrive[1] & arrive_error[1]);
-    assign lane_empty = lane_cut ? ~lane_known[0] : ~lane_least[0];
+    // A cut that leaves no cell under a dequeue would mean the head was unknown, which the
+    // assertion below excludes, so the answer takes the length alone and stays off the parity path.
+    assign lane_empty = ~lane_least[0];
 
     assign ret_empty[k] = lane_empty;
     assign ret_eop[k] = ~lane_empty & (lane_head_eop | (lane_cut & ~lane_known[1]));
