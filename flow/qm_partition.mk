@@ -39,7 +39,7 @@ PART_PDN_SETTINGS := TAP_DISTANCE=25 TAP_REACH=30 MACRO_MASTER=fakeregfile_128x6
 $(eval $(call layout_stage,$(PART),pdn,$(PART_BUILD)/floorplan/$(PART).odb,,$(PART_PDN_SETTINGS)))
 
 # Global placement and scan chains
-PART_GPL_SETTINGS := SDC=$(PART_SDC) ROUTING_LAYERS=M2-M6 PLACE_DENSITY=0.62 \
+PART_GPL_SETTINGS := SDC=$(PART_SDC) ROUTING_LAYERS=M2-M6 PLACE_DENSITY=0.70 \
   SCAN_CHAINS=4 SCAN_BAND=2.7 SCAN_DIR=$(PART_BUILD)/scan
 $(eval $(call layout_stage,$(PART),gpl,$(PART_BUILD)/pdn/$(PART).odb,$(PART_SDC) flow/$(PART)/scan_stitch.tcl,$(PART_GPL_SETTINGS)))
 

@@ -68,14 +68,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid
-# The M6 straps end at the die edge and are the block's supply pins for the top.
+# The M6 straps are the block's supply pins over their whole length, so that the top's M7 straps
+# can drop vias onto them anywhere.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $::env(M5_WIDTH) -spacing $::env(M5_SPACING) \
   -pitch $::env(M5_PITCH) -offset $::env(M5_OFFSET) -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width $::env(M6_WIDTH) -spacing $::env(M6_SPACING) \
-  -pitch $::env(M6_PITCH) -offset $::env(M6_OFFSET) -snap_to_grid -extend_to_boundary
+  -pitch $::env(M6_PITCH) -offset $::env(M6_OFFSET) -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

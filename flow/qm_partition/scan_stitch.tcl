@@ -42,11 +42,11 @@ foreach inst [$block getInsts] {
   if {![regexp {^SDF([HL])} $master -> edge]} {
     continue
   }
-  lassign [driving_port [[$inst findITerm SE] getNet] {BUF* A 0 INV* A 1}] port inversions
+  lassign [driving_port [[$inst findITerm SE] getNet] {BUF* A 0 HB* A 0 INV* A 1 CKINV* A 1}] port inversions
   if {$port != "scan_en" || $inversions % 2 != 0} {
     flow_fail "scan flop [$inst getName] has SE off scan_en"
   }
-  lassign [driving_port [[$inst findITerm CLK] getNet] {BUF* A 0 INV* A 1 ICG* CLK 0}] clock inversions
+  lassign [driving_port [[$inst findITerm CLK] getNet] {BUF* A 0 HB* A 0 INV* A 1 CKINV* A 1 ICG* CLK 0}] clock inversions
   if {$clock == "" || $inversions % 2 != 0} {
     flow_fail "no clock port found behind [$inst getName]"
   }
