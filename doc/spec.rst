@@ -126,18 +126,20 @@ leaves. The second oldest leaves with it when a second token is there, it
 came on the other lane and it names another queue, so the two slots of a
 partition never name one queue.
 
-Suppose queue 5 of pipe 1 holds the cells ``0x2A7``, ``0x114`` and ``0x3C2``,
-and lane 0 asks for queue 5. The table keeps the first two cells of every
-queue in flops (P0 and P1). At the table stage (edge 3) the partition returns
-P0 = ``0x2A7`` with its end-of-packet bit, P1 = ``0x114`` becomes P0, and a
-chase read of the link entry of ``0x114`` is issued. The read data
-(``0x3C2``) comes back in the next cycle and fills P1. The pointer is on
-``ret_ptr`` after edge 4.
+Suppose queue 5 of pipe 1 holds the cells ``0x2A7``, ``0x114``, ``0x3C2``
+and ``0x0F8``, and lane 0 asks for queue 5. The table keeps up to three
+cells of every queue in flops (P0, P1 and P2), so it knows the first three.
+At the table stage (edge 3) the partition returns P0 = ``0x2A7`` with its
+end-of-packet bit, the other two move up, and a chase read of the link entry
+of ``0x3C2`` is issued. The read data (``0x0F8``) comes back in the next
+cycle and fills P2. The pointer is on ``ret_ptr`` after edge 4.
 
-Because the table knows two cells ahead, a chase read that is delayed by one
-cycle (two reads meeting on one macro) never holds a dequeue. A dequeue of the
-same queue in the very next cycle returns ``0x114``, and the data arriving in
-that cycle is bypassed into P1 and into the next read address.
+Because the table knows more cells than one dequeue per cycle can use up, a
+chase read that is delayed (two reads meeting on one macro) never holds a
+dequeue. A dequeue of the same queue in the very next cycle returns
+``0x114`` without waiting for the read. When data arrives in the cycle of a
+dequeue of its queue, it is bypassed into the table and into the next read
+address in that cycle.
 
 Queue table
 -----------
@@ -152,31 +154,34 @@ order) and up to two dequeues of different queues.
 
    * - Field, per queue
      - Bits
-   * - P0 (head) with its end-of-packet bit
-     - 13
-   * - P1 (second cell) with end-of-packet and valid bits
-     - 14
+   * - P0, P1 and P2, each with its end-of-packet bit
+     - 3 x 13
+   * - known cells (one bit per slot)
+     - 3
    * - tail with its end-of-packet bit
      - 13
-   * - length (linked cells)
-     - 13
-   * - discard to end of packet
-     - 1
-   * - parity of the last admitted cell
-     - 1
+   * - length (linked cells) and its classes (at least 1, 2, 3, 4)
+     - 13 + 4
+   * - chase read pending, discard to end of packet
+     - 1 + 1
+   * - occupancy for admission, preferred parity
+     - 13 + 1
    * - count deltas (enqueued packets and bytes, dropped packets and bytes)
-     - 4 + 12 + 4 + 12
+       and flush wanted
+     - 4 + 12 + 4 + 12 + 1
    * - total
-     - 87
+     - 121
 
-Admission compares a queue's occupancy, its length plus its cells still in
-the link delay, against ``QUEUE_LIMIT``.
+Admission keeps its own occupancy per queue (cells admitted and not yet
+dequeued) and compares it against ``QUEUE_LIMIT``.
 
 A link entry is written once, when the cell's successor is linked, so the
 tail's entry is never read. The tail's end-of-packet bit waits in the table
 until then. A chase read is issued only for a cell that is neither the tail
-nor being linked in the same cycle. Links that reach a queue holding no more
-than its tail fill P0 and P1 directly.
+nor being linked in the same cycle. While a queue is short, links fill P0,
+P1 and P2 directly. The link entry behind a directly filled P2 is never
+read, so the table takes the parity of the write itself, and an injected
+error cuts the queue there as a chase read would.
 
 Link RAM
 --------
@@ -349,9 +354,10 @@ spine. The channels between the partitions are 12 um wide, the most that any
 plain channel may be.
 
 The counter macros (8.36 x 28 um) stand upright along the spine, two per
-partition. Upright they need a spine about 30 um high. The top die comes out
-at about 212 x 200 um (100 + 12 + 100 by 85 + 30 + 85) plus a core margin of
-about 1 um on each side.
+partition. Upright they need a spine about 30 um high. For a partition
+outline of W by H, the top die is therefore about 2W + 12 by 2H + 30 um plus
+a core margin of about 1 um on each side. With the plan's 100 x 85 um that
+is 212 x 200 um.
 
 .. list-table:: Top size (planned)
    :header-rows: 1
@@ -364,7 +370,7 @@ about 1 um on each side.
      - 1,480 um2 (flops at 0.29 um2, other cells at 0.075 um2)
    * - spine area less the macros (212 x 30 less 1,873 um2 and halos)
      - about 4,200 um2
-   * - spine utilization
+   * - spine utilization at a 212 um width
      - about 35%
 
 The spine is sized by the macros' height, not by its cells, so its
@@ -378,46 +384,62 @@ Partition
 
    * - Item
      - Estimate
-   * - outline
+   * - plan's outline
      - 100 x 85 um, core 98 x 83 um (8,134 um2)
    * - macros
      - 8 x 8.36 x 33.6 um = 2,247 um2
    * - core less the macros
      - 5,887 um2
-   * - flops
-     - 6,600 (5,568 in the queue table, about 1,000 in buffers, delay line,
-       write queue and registers)
-   * - other cells
-     - 17,400 (24,000 in total)
-   * - synthesized cell area
-     - 6,600 x 0.29 + 17,400 x 0.075 = 3,230 um2
-   * - starting utilization
-     - 3,230 / 5,887 = 55%, against the target of 54%
+   * - cell area that fits at 54%
+     - 3,180 um2
+   * - plan's cell count
+     - 24,000
+   * - flops in the RTL
+     - about 9,200 (121 per queue, 7,744 in all, and about 1,500 in the
+       one-hot queue selects, buffers, delay line, write queues and
+       registers)
+   * - synthesized cell area, flops only
+     - 9,200 x 0.29 = 2,670 um2
+   * - synthesized cell area, with the plan's 14,800 other cells at 0.075 um2
+     - 3,780 um2
+   * - outline at 54% in the plan's shape
+     - at least 106 x 90 um
 
 Utilization counts the synthesized netlist's cell area over the core less the
-macros. Scan flops (SDFH, 0.36 um2) add about 480 um2, and the clock tree,
-hold buffers and repair typically add 8 to 24% more. The routed density is
-therefore planned at 68 to 78%, which is high enough that a run missing
-timing can lose slack in legalisation. If the first synthesis comes out more
-than 5% above this estimate, the outline grows in height and the pin edge
-stays 100 um.
+macros. The RTL keeps three known cells, the occupancy and the count deltas
+of every queue in flops, and carries queue numbers one-hot, so its flops
+alone take 84% of the cell area that fits in 100 x 85 um at 54%. The plan's cell count is therefore too low, and the
+first synthesis sets the size. The flow sizes the core from the synthesized
+cell area at 54% and keeps the plan's shape (100 to 85), so the outline
+grows in both directions. The pin and drop figures below use 100 x 85 um,
+the smallest outline, and only improve as it grows.
+
+Scan flops (SDFH, 0.36 um2 against 0.29 um2) add about 25% to the flops'
+area, and the clock tree, hold buffers and repair typically add 8 to 24%
+more. The routed density therefore lands at 68 to 78%, which is high enough
+that a run missing timing can lose slack in legalisation.
 
 The eight register files stand upright in a row along the edge away from the
-spine (north in ``u_part0``). They are placed in pairs, one of each pair
-mirrored about the y axis, so that the pin edges of a pair (M4, the long
-edge) face a shared channel of about 6 um. The even bank takes the western
-two pairs and the odd bank the eastern two. The row takes 4 x (2 x 8.36 + 6)
-= 91 um plus gaps between the pairs, and about 35 um of the height. The queue
-table fills the band between the macros and the pin edge (about 98 x 48 um).
+spine (north in ``u_part0``). They are placed in pairs, the left one of each
+pair mirrored about the y axis, so that the pin edges of a pair (M4, the
+long edge) face a shared channel of 6 um. Each pair is centred in a quarter
+of the core width, the even bank in the western two quarters and the odd
+bank in the eastern two. A pair takes 2 x 8.36 + 6 = 22.7 um of its quarter
+(24.5 um at 98 um of core width) and about 35 um of the height with its
+halo. The queue table fills the band between the macros and the pin edge
+(about 98 x 48 um at the plan's outline).
 
 Pins
 ----
 
 A partition has 131 input and 140 output signal pins, 271 in all. They sit on
-the spine-facing edge on M5 at two tracks (0.096 um), which takes 26 um of the
-100 um edge. The clock pin is in the middle of the edge, so every partition's
-clock pin is the same distance from the clock root. Enqueue and response pins
-are grouped on one side of it and dequeue and return pins on the other.
+the spine-facing edge on M5 at every third track (0.144 um), with 2 um
+between groups, which takes about 50 um of the 100 um edge. Enqueue and
+response pins start at the west corner and dequeue and return pins end at
+the east corner, toward the ends of the spine where their top registers
+are. The free-pointer, flush, register, clock, reset and scan pins sit in
+the middle, so every partition's clock pin is about the same distance from
+the clock root.
 
 .. list-table:: Top pins per edge
    :header-rows: 1
@@ -510,16 +532,16 @@ partition pin. We split the usable cycle (1,120 - 35 = 1,085 ps) at the pin.
    * - top (register, spine wire, pin), set as the partition's input and
        output delay
      - 600 ps
-     - up to 230 ps (70 ps clock to output, up to 210 um of wire at about
-       0.4 ps/um, repeaters)
+     - up to 270 ps (86 ps clock to output of a scan flop, up to 210 um of
+       M5 repeated at about 90 ps per 100 um)
    * - partition (pin to its register, or register to pin)
      - 485 ps
      - about 110 ps (register within 10 um of its pin)
 
 The longest crossing runs from the crossbar register at the west end to the
 pins of ``u_part1``. Its wire estimate uses the layer RC of M5 (19 ohm/um,
-0.17 fF/um) with optimal repeaters. Both sides keep more than twice their
-estimate, so the budgets hold even if the top's clock skew to the partitions'
+0.17 fF/um) at the slow corner. Both sides keep about twice their estimate,
+so the budgets hold even if the top's clock skew to the partitions'
 registers eats 50 ps. The minimum input and output delays are 0 ns.
 
 The two one-cycle loops
@@ -604,9 +626,8 @@ Threshold voltages
 ------------------
 
 Cells are RVT by default, with LVT and SLVT only where timing needs them.
-SLVT stays at or below 35% of the cells at each level (8,400 of 24,000 in a
-partition, 4,900 of 14,000 at the top). The two loops' shared stages need a
-few hundred SLVT cells per partition. The read and write-back fanout of the
+SLVT stays at or below 35% of the cells at each level. The two loops'
+shared stages need a few hundred SLVT cells per partition. The read and write-back fanout of the
 table is LVT.
 
 Hold at the macros
@@ -614,12 +635,11 @@ Hold at the macros
 
 Every macro input needs 50 ps of hold (typical model), about five delay
 buffers each. A macro has 144 inputs besides its clocks, so padding each one
-would cost 8 x 144 x 5 = 5,760 buffers per partition. The write data (one
-16-bit entry per bank, copied to four lanes), the write masks (one bit per
-lane) and the enables are therefore driven from one register per bank or
-lane and padded before they fan out to the macros. Only the 14 address bits
-of each macro are padded on their own. That comes to about 1,000 hold buffers
-per partition (planned).
+would cost 8 x 144 x 5 = 5,760 buffers per partition. The write data of a
+macro is one 16-bit entry copied to four lanes, and its mask is one bit per
+lane copied sixteen times, so padding them before the copies covers 128 pins
+with 20 signals. With the 14 address bits and two enables, a macro needs 36
+padded signals, about 1,440 hold buffers per partition (planned).
 
 
 Clock gating and idle power
@@ -659,21 +679,21 @@ not counted in either figure.
    * - Part
      - Full load
      - Idle
-   * - partition, each (1,000 ungated flops, entries touched, logic at 10%
+   * - partition, each (1,500 ungated flops, entries touched, logic at 10%
        activity, leakage)
-     - 4.3 mW
+     - 5.3 mW
      - 0.05 mW (leakage, gate closed)
    * - top (spine registers, clock tree to the root gates, logic)
      - 3.6 mW
      - 1.2 mW (always clocked registers, root tree, leakage)
    * - total
-     - 21 mW
-     - 1.4 mW, about 7%
+     - 25 mW
+     - 1.4 mW, about 6%
 
-The target holds with a margin of about two. It depends on the partition
-gates closing, which saves about 12 mW, and on the spine's data registers
+The target holds with a margin of more than two. It depends on the partition
+gates closing, which saves about 15 mW, and on the spine's data registers
 being gated by their enables. Without the spine's gating the idle share would
-reach about 18%.
+reach about 15%, the limit itself.
 
 
 Resets
@@ -716,7 +736,7 @@ Full scan uses mux-D scan flops in 20 chains. No chain mixes clocks.
      - Flops per chain (planned)
    * - four in each partition
      - 4p + c for chain c of partition p
-     - about 1,650
+     - about 2,300
    * - three for the top's ``clk`` logic
      - 16 to 18
      - about 600
@@ -726,7 +746,7 @@ Full scan uses mux-D scan flops in 20 chains. No chain mixes clocks.
 
 ``scan_en`` is also the test enable of every clock gate, so shift reaches the
 flops behind closed gates. Shift runs at 100 MHz, and the partition chains
-set the load time at about 16.5 us a pattern. The chains are stitched by
+set the load time at about 23 us a pattern. The chains are stitched by
 location after the first placement. The flow's constraints leave ``scan_en``
 free, so the shift paths behind the clock gates get hold repair. Only the
 sign-off modes hold it by case analysis.
@@ -751,6 +771,10 @@ macros count 2.5 mW each (128x64) and 1.5 mW each (64x64).
    * - partition
      - M5, M6
      - straps, 0.12 um and 0.288 um wide at a 5.4 um pitch, supply pins on M6
+       over their whole length
+   * - partition
+     - M5 over the macros
+     - straps at a 2.4 um pitch, joined to the macros' M4 rails
    * - top
      - M7
      - straps, also over the partitions, fed down to their M6 pins
@@ -761,26 +785,27 @@ macros count 2.5 mW each (128x64) and 1.5 mW each (64x64).
      - M9
      - feed points at the bump pitch
 
-A partition draws 20 mW in its macros and about 4.3 mW in cells, 35 mA in
+A partition draws 20 mW in its macros and about 5.3 mW in cells, 36 mA in
 all. The drop inside it is small.
 
-* Rails: 0.56 uA per um of rail, 28 ohm/um for M1 and M2 together, 5.4 um
-  between straps, so j r L^2 / 8 = 0.06 mV.
-* Over a macro: each macro draws 3.6 mA over its 33.6 um height. One or two
-  M5 straps cross it and M6 feeds them every 5.4 um, which gives about 1 mV,
-  plus up to 1.7 mV along the macro's own M4 stripes.
-* The partition's drop is about 3 mV (0.4%), well inside 1.5%.
+* Rails: 0.7 uA per um of rail, 28 ohm/um for M1 and M2 together, 5.4 um
+  between straps, so j r L^2 / 8 = 0.07 mV.
+* Over a macro: each macro draws 3.6 mA over its 33.6 um height. Its own M5
+  straps at a 2.4 um pitch (three or four per macro) carry 0.03 mA per um
+  each, and M6 feeds them every 5.4 um, which gives about 0.4 mV. The
+  macro's M4 stripes, fed by three or four straps, add a few tenths of a mV.
+* The partition's drop is about 1 mV (0.15%), well inside 1.5%.
 
-The top's share is the tight one. The whole block draws about 113 mW, 161 mA
-over about 0.043 mm2 (J = 3.7 uA/um2). For a mesh fed at points on a
+The top's share is the tight one. The whole block draws about 117 mW, 167 mA
+over about 0.043 mm2 (J = 3.9 uA/um2). For a mesh fed at points on a
 square grid of pitch s, the drop is about J Rs s^2 / (2 pi) ln(s / r0), where
 Rs is the mesh's sheet resistance and r0 the radius over which the feeds are
 spread. M8 and M9 are about 0.4 ohm per square, so straps covering 15% of each
 layer per rail give Rs of about 2.6 ohm per square. At a bump pitch of 50 um
-per rail, a single via per bump (r0 about 0.5 um) gives about 18 mV, well
+per rail, a single via per bump (r0 about 0.5 um) gives about 19 mV, well
 over the share. Feed points spread along the straps under each bump's pad (r0
-about 8 um) give about 7 mV (1.0%), which leaves 3.5 mV for M7, the vias and
-the counter macros. The top is therefore fed at several points under each
+about 8 um) give about 7.5 mV (1.1%), which leaves 3 mV for M7, the vias and
+the counter macros. A larger partition outline lowers J and this drop. The top is therefore fed at several points under each
 pad, not at one. The bump pitch is the chip's, and 50 um is our assumption
 until the bump map is known.
 
@@ -874,11 +899,11 @@ measured figures as the runs are made.
      - Run that gives it
      - Measured
    * - partition cells after synthesis
-     - 24,000 planned
+     - 24,000 planned, about 9,200 of them flops
      - partition synthesis
      - not run
-   * - partition starting utilization
-     - 54% target, 55% planned
+   * - partition outline and starting utilization
+     - 54%, at least 106 x 90 um planned
      - partition floorplan
      - not run
    * - top cells after synthesis
@@ -914,7 +939,7 @@ measured figures as the runs are made.
      - sign-off run
      - not run
    * - hold buffers per partition
-     - about 1,000 planned
+     - about 1,440 planned
      - partition flow
      - not run
    * - SLVT share, each level
@@ -922,19 +947,19 @@ measured figures as the runs are made.
      - sign-off run
      - not run
    * - full-load standard-cell power
-     - 21 mW planned
+     - 25 mW planned
      - sign-off run, sustained workload
      - not run
    * - idle over full-load standard-cell power
-     - at most 15%, 7% planned
+     - at most 15%, 6% planned
      - idle run
      - not run
    * - static IR drop, partition
-     - at most 1.5%, 0.4% planned
+     - at most 1.5%, 0.15% planned
      - partition sign-off run
      - not run
    * - static IR drop, top
-     - at most 1.5%, 1.0% planned
+     - at most 1.5%, 1.1% planned
      - top sign-off run
      - not run
    * - enqueues per cycle, lowest partition
