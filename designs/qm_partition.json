@@ -1,6 +1,6 @@
 {
   "top": "qm_partition",
-  "files": ["rtl/qm_pkg.sv", "rtl/lib/*.sv", "rtl/part/*.sv"],
+  "files": ["rtl/qm_pkg.sv", "rtl/lib/clock_gate.sv", "rtl/lib/ram_1r1w_128x64.sv", "rtl/part/*.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.12, "target_ns": 1.12}
@@ -8,7 +8,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "beid_qm_tb",
-    "files": ["rtl/top/*.sv", "tb/beid_qm_tb.sv"],
+    "files": ["rtl/lib/ram_1r1w_64x64.sv", "rtl/lib/sync_bit.sv", "rtl/top/*.sv", "tb/beid_qm_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_part0",
