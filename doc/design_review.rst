@@ -131,10 +131,11 @@ the reference model into the test cases folder under the names given.
        dequeue of that queue in the next cycle reached the table before its
        read had returned and gave a wrong end-of-packet bit.
      - high
-     - The table keeps two cells of every queue and a chase read fetches
-       the third, so a read one cycle late holds no dequeue.
-     - ``one_macro_chase``, the assertion that no dequeue finds its head
-       unknown
+     - The table knows up to three cells of every queue, filled directly by
+       links while the queue is short and by chase reads after that, so a
+       late read holds no dequeue.
+     - ``one_macro_chase``, the table's assertion that no dequeue finds its
+       head unknown, reference model one-macro check
    * - S3
      - With the allocator paused, one ingress pipe's cell waited in
        ``admit`` for a pointer while its next cell to another partition did
@@ -180,9 +181,10 @@ Status
 The reference model's own checks were run on the current model. All directed
 cases above pass in the model, and the double-enqueue and latency checks
 hold (write queue peak 1, largest latency 5 cycles). The one-macro check of
-S2 fails in the model. In its random runs with every pointer in one macro, a
-dequeue still finds its head unknown, and the fault goes away when a link
-that reaches a short queue also fills the third cell directly. S2 therefore
-stays open until the design settles that rule. No testbench, synthesis or
-sign-off run has been made yet, so none of the RTL, timing or layout columns
+S2 passes only in the model's variant in which links fill the third known
+cell directly, which is what the RTL does. The model's default still fills
+two cells directly, and in its random runs with every pointer in one macro a
+dequeue then finds its head unknown. S2 stays open until the model's default
+follows the RTL and its check passes. No testbench, synthesis or sign-off
+result has been recorded yet, so none of the RTL, timing or layout entries
 above has been seen to pass.
