@@ -17,3 +17,4 @@ report_stage_timing $out_dir/timing.rpt 10
 
 write_db $out_dir/$level.odb
 write_def $out_dir/$level.def
+write_verilog $out_dir/$level.v
