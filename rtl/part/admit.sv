@@ -29,7 +29,7 @@ module admit
   input  logic [LEN_W-1:0]             reserve,
 
   input  logic [1:0]                   deq_done,
-  input  logic [1:0][QUEUES-1:0]       deq_select,
+  input  logic [QUEUES-1:0]            deq_remove,
 
   output logic [1:0]                   rsp_drop,
   output logic [1:0][PTR_W-1:0]        rsp_ptr,
@@ -40,7 +40,6 @@ module admit
   output logic [1:0][PTR_W-1:0]        link_ptr,
   output logic [1:0]                   link_eop,
 
-  output logic [1:0]                   count_valid,
   output logic [1:0][QUEUES-1:0]       count_select,
   output logic [1:0]                   count_drop,
   output logic [1:0]                   count_sop,
@@ -211,7 +210,7 @@ module admit
     logic       entry_prefer;
 
     assign added = 2'(admitted[0] & enq_select[0][q]) + 2'(admitted[1] & enq_select[1][q]);
-    assign removed = (deq_done[0] & deq_select[0][q]) | (deq_done[1] & deq_select[1][q]);
+    assign removed = deq_remove[q];
     assign last_parity = (admitted[1] & enq_select[1][q]) ? parity_1 : parity_0;
 
     clock_gate u_gate (
@@ -276,6 +275,8 @@ module admit
   end
 
   // count events, one cycle behind the decision
+  logic [1:0] count_valid;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       count_valid <= '0;
@@ -284,8 +285,17 @@ module admit
     end
   end
 
+  // The select carries the valid bit, so each queue sees its events straight from a flop.
   always_ff @(posedge clk) begin
-    count_select <= enq_select;
+    if (reset) begin
+      count_select <= '0;
+    end else begin
+      count_select[0] <= (enq_valid[0] & in_range[0]) ? enq_select[0] : '0;
+      count_select[1] <= (enq_valid[1] & in_range[1]) ? enq_select[1] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     count_drop <= drop;
     count_sop <= enq_sop;
     count_bytes <= enq_bytes;

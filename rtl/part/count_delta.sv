@@ -13,7 +13,6 @@ module count_delta
   input  logic                           reset,
   input  logic                           scan_en,
 
-  input  logic [1:0]                     count_valid,
   input  logic [1:0][QUEUES-1:0]         count_select,
   input  logic [1:0]                     count_drop,
   input  logic [1:0]                     count_sop,
@@ -132,8 +131,8 @@ module count_delta
     logic [DELTA_BYTES_W-1:0] entry_drop_bytes;
     logic                     keep;
 
-    assign hit[0] = count_valid[0] & count_select[0][q];
-    assign hit[1] = count_valid[1] & count_select[1][q];
+    assign hit[0] = count_select[0][q];
+    assign hit[1] = count_select[1][q];
     assign keep = ~pick[q];
 
     always_comb begin

@@ -49,7 +49,6 @@ module link_chase
   logic [CANDIDATES-1:0][QB-1:0]    cand_queue;
   logic [CANDIDATES-1:0][PTR_W-1:0] cand_addr;
   logic [CANDIDATES-1:0]            cand_error;
-  logic [CANDIDATES-1:0][2:0]       cand_rank;
   logic [CANDIDATES-1:0][2:0]       cand_macro;
 
   always_comb begin
@@ -70,39 +69,28 @@ module link_chase
     end
   end
 
-  // Ranks come from valid bits and queue numbers only, so they settle early. Held reads are
-  // packed from entry 0, and new reads never share a queue with each other or a held read.
-  logic [2:0] held_count;
-
-  always_comb begin
-    held_count = '0;
-    for (int i = 0; i < READ_HELD; i++) begin
-      held_count = held_count + 3'(held_valid[i]);
-    end
-    for (int i = 0; i < READ_HELD; i++) begin
-      cand_rank[i] = 3'(i);
-    end
-    for (int i = 0; i < 4; i++) begin
-      cand_rank[READ_HELD+i] = held_count;
-      for (int j = 0; j < 4; j++) begin
-        if (read_valid[j] && read_queue[j] < read_queue[i]) begin
-          cand_rank[READ_HELD+i] = cand_rank[READ_HELD+i] + 3'd1;
-        end
-      end
-    end
-  end
-
+  // Order between candidates comes from valid bits and queue numbers only, so it settles
+  // early. Held reads are packed from entry 0, and new reads never share a queue with each
+  // other or with a held read.
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] older;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] ahead;
 
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
       for (int j = 0; j < CANDIDATES; j++) begin
-        ahead[i][j] = cand_valid[j] & (cand_rank[j] < cand_rank[i]);
+        if (j < READ_HELD) begin
+          older[i][j] = (i >= READ_HELD) || (j < i);
+        end else if (i < READ_HELD) begin
+          older[i][j] = 1'b0;
+        end else begin
+          older[i][j] = cand_queue[j] < cand_queue[i];
+        end
+        ahead[i][j] = cand_valid[j] & older[i][j];
       end
     end
   end
 
-  // first read: rank 0
+  // first read: the oldest
   logic [CANDIDATES-1:0] first_pick;
   logic                  first_valid;
   logic [QB-1:0]         first_queue;
@@ -114,7 +102,7 @@ module link_chase
     first_addr = '0;
     first_error = 1'b0;
     for (int i = 0; i < CANDIDATES; i++) begin
-      first_pick[i] = cand_valid[i] & (cand_rank[i] == 3'd0);
+      first_pick[i] = cand_valid[i] & ~(|ahead[i]);
       if (first_pick[i]) begin
         first_queue = first_queue | cand_queue[i];
         first_addr = first_addr | cand_addr[i];
@@ -140,7 +128,7 @@ module link_chase
       second_eligible[i] = cand_valid[i] & ~first_pick[i] & (cand_macro[i] != {first_addr[0], first_addr[2:1]});
     end
     for (int i = 0; i < CANDIDATES; i++) begin
-      second_pick[i] = second_eligible[i] & ~(|(second_eligible & ahead[i]));
+      second_pick[i] = second_eligible[i] & ~(|(second_eligible & older[i]));
       if (second_pick[i]) begin
         second_queue = second_queue | cand_queue[i];
         second_addr = second_addr | cand_addr[i];
@@ -168,7 +156,7 @@ module link_chase
       keep_count = keep_count + 4'(keep[i]);
       place = '0;
       for (int j = 0; j < CANDIDATES; j++) begin
-        place = place + 4'(keep[j] & ahead[i][j]);
+        place = place + 4'(keep[j] & older[i][j]);
       end
       for (int s = 0; s < READ_HELD; s++) begin
         if (keep[i] && place == 4'(s)) begin

@@ -1,7 +1,6 @@
 // Queue partition of one egress pipe: admission, queue table, link RAM and chase reads
 //
-// Every port is registered here. Queue numbers are decoded to one-hot before the input
-// registers, so the table sees registered selects. An enqueue is answered one cycle after its
+// Every port is registered here. An enqueue is answered one cycle after its
 // input register and linked LINK_DELAY cycles later; a dequeue is answered one cycle after
 // its input register.
 module qm_partition
@@ -108,6 +107,17 @@ module qm_partition
     end
   end
 
+  // Queue numbers are decoded behind the input registers. Out-of-range numbers decode to no
+  // queue at all.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        enq_select_q[s][q] = enq_queue_q[s] == QB'(q);
+        deq_select_q[s][q] = deq_queue_q[s] == QB'(q);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     enq_queue_q <= enq_queue;
     enq_sop_q <= enq_sop;
@@ -120,12 +130,6 @@ module qm_partition
     cfg_we_q <= cfg_we;
     cfg_addr_q <= cfg_addr;
     cfg_wdata_q <= cfg_wdata;
-    for (int s = 0; s < 2; s++) begin
-      for (int q = 0; q < QUEUES; q++) begin
-        enq_select_q[s][q] <= enq_queue[s*QB +: QB] == QB'(q);
-        deq_select_q[s][q] <= deq_queue[s*QB +: QB] == QB'(q);
-      end
-    end
   end
 
   // registers
@@ -171,13 +175,16 @@ module qm_partition
   logic [1:0][QUEUES-1:0]  link_select;
   logic [1:0][PTR_W-1:0]   link_ptr;
   logic [1:0]              link_eop;
-  logic [1:0]              count_valid;
   logic [1:0][QUEUES-1:0]  count_select;
   logic [1:0]              count_drop;
   logic [1:0]              count_sop;
   logic [1:0][BYTES_W-1:0] count_bytes;
   logic [1:0]              dequeued;
+  logic [QUEUES-1:0]       deq_remove;
+  logic [QUEUES-1:0]       nonempty;
   logic                    admit_busy;
+
+  assign deq_remove = ((deq_valid_q[0] ? deq_select_q[0] : '0) | (deq_valid_q[1] ? deq_select_q[1] : '0)) & nonempty;
 
   admit #(
     .QUEUES (QUEUES)
@@ -197,7 +204,7 @@ module qm_partition
     .queue_limit  (queue_limit),
     .reserve      (reserve),
     .deq_done     (dequeued),
-    .deq_select   (deq_select_q),
+    .deq_remove   (deq_remove),
     .rsp_drop     (rsp_drop_d),
     .rsp_ptr      (rsp_ptr_d),
     .link_valid   (link_valid),
@@ -205,7 +212,6 @@ module qm_partition
     .link_select  (link_select),
     .link_ptr     (link_ptr),
     .link_eop     (link_eop),
-    .count_valid  (count_valid),
     .count_select (count_select),
     .count_drop   (count_drop),
     .count_sop    (count_sop),
@@ -223,7 +229,6 @@ module qm_partition
     .clk              (clk),
     .reset            (reset),
     .scan_en          (scan_en),
-    .count_valid      (count_valid),
     .count_select     (count_select),
     .count_drop       (count_drop),
     .count_sop        (count_sop),
@@ -297,7 +302,8 @@ module qm_partition
     .error_ptr      (error_ptr),
     .cut_lost       (cut_lost),
     .discard_lost   (discard_lost),
-    .fill_lost      (fill_lost)
+    .fill_lost      (fill_lost),
+    .nonempty       (nonempty)
   );
 
   // link RAM and chase reads

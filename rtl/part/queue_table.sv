@@ -55,7 +55,9 @@ module queue_table
   output logic [PTR_W-1:0]             error_ptr,
   output logic [1:0][LEN_W-1:0]        cut_lost,
   output logic [1:0]                   discard_lost,
-  output logic [1:0]                   fill_lost
+  output logic [1:0]                   fill_lost,
+
+  output logic [QUEUES-1:0]            nonempty
 );
 
   // per-queue state
@@ -78,20 +80,26 @@ module queue_table
   logic [QUEUES-1:0]                 discard_next;
   logic [QUEUES-1:0]                 entry_enable;
   logic [QUEUES-1:0]                 fill_error;
-  logic [QUEUES-1:0][1:0]            fill_error_lost;
   logic [QUEUES-1:0][3:0]            at_least;
+  logic [QUEUES-1:0][3:0]            at_least_next;
 
   logic [1:0] write_inject;
 
-  // length classes, taken straight from the registers
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      at_least[q][0] = |length[q];
-      at_least[q][1] = |length[q][LEN_W-1:1];
-      at_least[q][2] = (|length[q][LEN_W-1:2]) | (&length[q][1:0]);
-      at_least[q][3] = |length[q][LEN_W-1:2];
+  // Length classes (at least 1, 2, 3 and 4 cells) are kept in flops beside the length, so
+  // that every select and decision starts from a register.
+  // The classes of the new length come from its low bits and the change, not from the adder.
+  function automatic logic [3:0] classes(input logic [LEN_W-1:0] cells, input logic [3:0] change);
+    logic [3:0] low;
+    low = {1'b0, cells[2:0]} + change;
+    if (|cells[LEN_W-1:3]) begin
+      classes = 4'b1111;
+    end else begin
+      classes[0] = |low;
+      classes[1] = low[3] | (|low[2:1]);
+      classes[2] = low[3] | low[2] | (&low[1:0]);
+      classes[3] = low[3] | low[2];
     end
-  end
+  endfunction
 
   // next state of every entry
   always_comb begin
@@ -240,6 +248,8 @@ module queue_table
       cut_kept_1 = link_1 & ~(link_0 ? (cut_discard & ~link_eop[0]) : cut_discard);
       cut_length = 3'(known[q][0]) + 3'(known[q][1]) + 3'(known[q][2]) - 3'(cut_leave) + 3'(cut_kept_0) + 3'(cut_kept_1);
       length_next[q] = cut ? LEN_W'(cut_length) : plain_length;
+      at_least_next[q] = cut ? classes(LEN_W'(cut_length), 4'd0)
+                             : classes(length[q], 4'(plain_kept_0) + 4'(plain_kept_1) - 4'(plain_leave));
       tail_ptr_next[q] = kept_1 ? link_ptr[1] : (kept_0 ? link_ptr[0] : after_tail);
       tail_eop_next[q] = kept_1 ? link_eop[1] : (kept_0 ? link_eop[0] : after_tail_eop);
       linked_tail_eop = tail_eop_next[q];
@@ -247,10 +257,10 @@ module queue_table
       // The third cell filled from a link whose write carries an injected parity error is
       // cut at once, as the chase read of that entry would.
       fill_error[q] = (fill_0 & fill_0_slot[2] & write_inject[0]) | (fill_1 & fill_1_slot[2] & write_inject[1]);
-      fill_error_lost[q] = (fill_0 & fill_0_slot[2]) ? 2'(1 + kept_1) : 2'd1;
       if (fill_error[q]) begin
         known_next[q] = 3'b011;
         length_next[q] = LEN_W'(2);
+        at_least_next[q] = 4'b0011;
         tail_ptr_next[q] = slot_ptr_next[q][1];
         tail_eop_next[q] = 1'b1;
         slot_eop_next[q][1] = 1'b1;
@@ -269,6 +279,7 @@ module queue_table
   for (genvar q = 0; q < QUEUES; q++) begin : g_entry
     logic                  entry_clk;
     logic [LEN_W-1:0]      entry_length;
+    logic [3:0]            entry_least;
     logic [2:0]            entry_known;
     logic                  entry_reading;
     logic                  entry_discard;
@@ -287,12 +298,14 @@ module queue_table
     always_ff @(posedge entry_clk) begin
       if (reset) begin
         entry_length <= '0;
+        entry_least <= '0;
         entry_known <= '0;
         entry_reading <= 1'b0;
         entry_discard <= 1'b0;
         entry_tail_eop <= 1'b1;
       end else begin
         entry_length <= length_next[q];
+        entry_least <= at_least_next[q];
         entry_known <= known_next[q];
         entry_reading <= reading_next[q];
         entry_discard <= discard_next[q];
@@ -307,6 +320,7 @@ module queue_table
     end
 
     assign length[q] = entry_length;
+    assign at_least[q] = entry_least;
     assign known[q] = entry_known;
     assign reading[q] = entry_reading;
     assign discard[q] = entry_discard;
@@ -314,6 +328,12 @@ module queue_table
     assign slot_ptr[q] = entry_slot_ptr;
     assign slot_eop[q] = entry_slot_eop;
     assign tail_ptr[q] = entry_tail_ptr;
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      nonempty[q] = at_least[q][0];
+    end
   end
 
   // lanes: answer, and the chase read that a dequeue asks for
@@ -406,7 +426,7 @@ module queue_table
   logic [1:0]            link_tail_eop;
   logic [1:0]            link_discard;
   logic [1:0][2:0]       link_known;
-  logic [1:0][1:0]       link_least;
+  logic [1:0][3:0]       link_least;
   logic [1:0]            link_dequeue;
   logic [1:0]            link_cut;
   logic [1:0][PTR_W-1:0] link_cut_addr;
@@ -415,6 +435,7 @@ module queue_table
   logic [1:0]            link_kept;
   logic [1:0][PTR_W-1:0] link_pred;
   logic                  batch;
+  logic [1:0]            link_third;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -429,7 +450,7 @@ module queue_table
           link_tail_eop[l] = link_tail_eop[l] | tail_eop[q];
           link_discard[l] = link_discard[l] | discard[q];
           link_known[l] = link_known[l] | known[q];
-          link_least[l] = link_least[l] | at_least[q][1:0];
+          link_least[l] = link_least[l] | at_least[q];
         end
       end
     end
@@ -448,8 +469,20 @@ module queue_table
     // a cell stays before the link after this cycle's cut and dequeue
     assign link_before[l] = link_cut[l] ? (link_dequeue[l] ? link_known[l][1] : link_known[l][0])
                                         : (link_dequeue[l] ? link_least[l][1] : link_least[l][0]);
+
     assign link_drop[l] = link_discard[l] | (link_cut[l] & ~link_tail_eop[l]);
     assign link_pred[l] = link_cut[l] ? link_cut_addr[l] : link_tail[l];
+
+    // this link fills the third known cell directly (first link of its queue in the cycle)
+    logic [2:0] known_count;
+    logic [2:0] known_left;
+    logic       cells_left_two;
+
+    assign known_count = 3'(link_known[l][0]) + 3'(link_known[l][1]) + 3'(link_known[l][2]);
+    assign known_left = known_count + 3'(|link_arrive) - 3'(link_dequeue[l]);
+    assign cells_left_two = link_dequeue[l] ? (link_least[l][2] & ~link_least[l][3]) : (link_least[l][1] & ~link_least[l][2]);
+    assign link_third[l] = link_cut[l] ? (link_known[l][1] & ~link_known[l][2] & ~link_dequeue[l])
+                                       : ((known_left == 3'd2) & cells_left_two);
   end
 
   assign batch = link_valid[0] & link_valid[1] & (link_queue[0] == link_queue[1]);
@@ -483,15 +516,14 @@ module queue_table
   logic [1:0]                   any_fill_lost;
   logic [1:0][LEN_W-1:0]        arrive_length;
   logic [1:0][2:0]              arrive_known;
+  logic [1:0]                   link_fill_error;
+
+  assign link_fill_error[0] = write_inject[0] & link_third[0];
+  assign link_fill_error[1] = write_inject[1] & link_third[1] & ~batch;
+  assign any_fill_error = |link_fill_error;
+  assign any_fill_lost = link_fill_error[0] ? 2'(batch && link_kept[1]) + 2'd1 : 2'd1;
 
   always_comb begin
-    any_fill_error = |fill_error;
-    any_fill_lost = '0;
-    for (int q = 0; q < QUEUES; q++) begin
-      if (fill_error[q]) begin
-        any_fill_lost = any_fill_lost | fill_error_lost[q];
-      end
-    end
     for (int r = 0; r < 2; r++) begin
       arrive_length[r] = '0;
       arrive_known[r] = '0;
@@ -520,6 +552,8 @@ module queue_table
   assign fill_lost = any_fill_error ? any_fill_lost : 2'd0;
 
   // invariants
+  fill_error_agrees : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    any_fill_error == (|fill_error));
   lanes_differ : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(deq_valid[0] && deq_valid[1] && deq_queue[0] == deq_queue[1]));
   chase_expected : assert property (@(posedge clk) disable iff (reset !== 1'b0)
