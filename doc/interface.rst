@@ -370,7 +370,7 @@ snapshot.
      - [12:0]
      - RO
      - 0
-     - cells cut off by parity errors or discarded after one
+     - cells cut off by parity errors or discarded after one, wrapping
    * - 7
      - none
      -
@@ -445,6 +445,11 @@ order listed.
        queue, and a queue's first cell after reset takes an even pointer.
        When that parity has no pointer, it takes the other. In one cycle
        slot 0 chooses first.
+   * - A write to ``PARITY_STATUS`` and a parity error in the same cycle
+     - The write wins. The error is counted in ``PARITY_ERRORS``, and its
+       pointer is not kept.
+   * - Two parity errors in one cycle
+     - Both are counted. Which pointer ``PARITY_STATUS`` keeps is free.
    * - A register write to ``QUEUE_LIMIT`` or ``RESERVE`` and packets
        being admitted
      - Packets whose first cell is admitted after the access is
