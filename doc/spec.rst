@@ -395,20 +395,21 @@ Partition
    * - plan's cell count
      - 24,000
    * - flops in the RTL
-     - about 9,200 (121 per queue, 7,744 in all, and about 1,500 in the
+     - about 9,000 (121 per queue, 7,744 in all, and about 1,250 in the
        one-hot queue selects, buffers, delay line, write queues and
        registers)
    * - synthesized cell area, flops only
-     - 9,200 x 0.29 = 2,670 um2
-   * - synthesized cell area, with the plan's 14,800 other cells at 0.075 um2
-     - 3,780 um2
+     - 9,000 x 0.29 = 2,610 um2
+   * - synthesized cell area, with the plan's 15,000 other cells at 0.075 um2
+     - 3,740 um2
    * - outline at 54% in the plan's shape
      - at least 106 x 90 um
 
 Utilization counts the synthesized netlist's cell area over the core less the
 macros. The RTL keeps three known cells, the occupancy and the count deltas
-of every queue in flops, and carries queue numbers one-hot, so its flops
-alone take 84% of the cell area that fits in 100 x 85 um at 54%. The plan's cell count is therefore too low, and the
+of every queue in flops, and carries queue numbers one-hot through the link
+delay and the chase reads, so its flops alone take 82% of the cell area that
+fits in 100 x 85 um at 54%. The plan's cell count is therefore too low, and the
 first synthesis sets the size. The flow sizes the core from the synthesized
 cell area at 54% and keeps the plan's shape (100 to 85), so the outline
 grows in both directions. The pin and drop figures below use 100 x 85 um,
@@ -736,7 +737,7 @@ Full scan uses mux-D scan flops in 20 chains. No chain mixes clocks.
      - Flops per chain (planned)
    * - four in each partition
      - 4p + c for chain c of partition p
-     - about 2,300
+     - about 2,250
    * - three for the top's ``clk`` logic
      - 16 to 18
      - about 600
@@ -899,7 +900,7 @@ measured figures as the runs are made.
      - Run that gives it
      - Measured
    * - partition cells after synthesis
-     - 24,000 planned, about 9,200 of them flops
+     - 24,000 planned, about 9,000 of them flops
      - partition synthesis
      - not run
    * - partition outline and starting utilization
