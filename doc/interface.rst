@@ -481,14 +481,13 @@ ready is 0 and ``reg_ack`` does not rise.
      - It must pass the synchronizer (2 edges) and reset the ``cfg_clk``
        registers (1), with one edge of margin.
 
-``rst_n`` alone clears every ``clk`` state: all queues are empty, every held
-pointer is forgotten, partition registers return to their reset values and
-the counters are cleared again. A transfer accepted at one of the first four
-``clk`` edges after ``rst_n`` falls is lost. Answers, to it or to earlier
-transfers, may still be shown until the fourth edge, and none is shown
-after it. The allocator
-must be reset with the block, since the pointers the block held are free
-again. ``deq_ready`` and ``free_ready`` rise within 8 cycles after ``rst_n``
+``rst_n`` alone clears every ``clk`` state. All queues become empty, every
+held pointer is forgotten, partition registers return to their reset values
+and the counters are cleared again. A transfer accepted at one of the first
+four ``clk`` edges after ``rst_n`` falls is lost. Answers, to it or to
+earlier transfers, may still be shown until the fourth edge, and none is
+shown after it. The allocator must be reset with the block, since the
+pointers the block held are free again. ``deq_ready`` and ``free_ready`` rise within 8 cycles after ``rst_n``
 rises, and ``enq_ready`` after about 70, once every counter word has been
 cleared.
 
@@ -498,9 +497,9 @@ before the reset, and a write then undone by it, or after the reset ends, is
 free.
 
 ``cfg_rst_n`` alone clears the ``cfg_clk`` side. ``reg_ack`` falls within
-three ``cfg_clk`` edges, and an access in flight is abandoned without an acknowledge. If the ``clk``
-side had already started it, it completes, so a write in flight is carried
-out completely or not at all. After the reset the port raises no new
+three ``cfg_clk`` edges, and an access in flight is abandoned without an
+acknowledge. If the ``clk`` side had already started it, it completes, so a
+write in flight is carried out completely or not at all. After the reset the port raises no new
 request toward ``clk`` until it sees the previous acknowledge low, so a
 stale acknowledge is never taken for a new access. A ``reg_req`` that is
 still high when ``cfg_rst_n`` ends starts a new access. Traffic is not
