@@ -356,7 +356,7 @@ plain channel may be.
 The counter macros (8.36 x 28 um) stand upright along the spine, two per
 partition. Upright they need a spine about 30 um high. For a partition
 outline of W by H, the top die is therefore about 2W + 12 by 2H + 30 um plus
-a core margin of about 1 um on each side. With the plan's 100 x 85 um that
+a core margin of about 1 um on each side. With the starting 100 x 85 um that
 is 212 x 200 um.
 
 .. list-table:: Top size (planned)
@@ -384,7 +384,7 @@ Partition
 
    * - Item
      - Estimate
-   * - plan's outline
+   * - starting outline
      - 100 x 85 um, core 98 x 83 um (8,134 um2)
    * - macros
      - 8 x 8.36 x 33.6 um = 2,247 um2
@@ -392,7 +392,7 @@ Partition
      - 5,887 um2
    * - cell area that fits at 54%
      - 3,180 um2
-   * - plan's cell count
+   * - first cell estimate
      - 24,000
    * - flops in the RTL
      - about 9,000 (121 per queue, 7,744 in all, and about 1,250 in the
@@ -400,18 +400,18 @@ Partition
        registers)
    * - synthesized cell area, flops only
      - 9,000 x 0.29 = 2,610 um2
-   * - synthesized cell area, with the plan's 15,000 other cells at 0.075 um2
+   * - synthesized cell area, with 15,000 other cells at 0.075 um2
      - 3,740 um2
-   * - outline at 54% in the plan's shape
+   * - outline at 54% in the starting shape
      - at least 106 x 90 um
 
 Utilization counts the synthesized netlist's cell area over the core less the
 macros. The RTL keeps three known cells, the occupancy and the count deltas
 of every queue in flops, and carries queue numbers one-hot through the link
 delay and the chase reads, so its flops alone take 82% of the cell area that
-fits in 100 x 85 um at 54%. The plan's cell count is therefore too low, and the
+fits in 100 x 85 um at 54%. The first estimate of 24,000 cells is therefore too low, and the
 first synthesis sets the size. The flow sizes the core from the synthesized
-cell area at 54% and keeps the plan's shape (100 to 85), so the outline
+cell area at 54% and keeps the starting shape (100 to 85), so the outline
 grows in both directions. The pin and drop figures below use 100 x 85 um,
 the smallest outline, and only improve as it grows.
 
@@ -428,7 +428,7 @@ of the core width, the even bank in the western two quarters and the odd
 bank in the eastern two. A pair takes 2 x 8.36 + 6 = 22.7 um of its quarter
 (24.5 um at 98 um of core width) and about 35 um of the height with its
 halo. The queue table fills the band between the macros and the pin edge
-(about 98 x 48 um at the plan's outline).
+(about 98 x 48 um at the starting outline).
 
 Pins
 ----
@@ -882,21 +882,22 @@ review.
 Status
 ======
 
-No synthesis, layout, sign-off or testbench run has been made yet. Every
-figure above is a planned estimate derived by hand from the design's
+No synthesis, layout, sign-off or testbench result is recorded here yet.
+Every figure above is a planned estimate derived by hand from the RTL's
 contents, the kit's cell and macro views, and the timing estimates of the
-plan's review. The reference model's own checks were run and agree with two
+design review. The reference model's own checks were run and agree with two
 of the derivations. In its runs with every pointer in one macro, the link
 write queue never holds more than one entry and no dequeue takes more than
-five cycles. The same runs still find a dequeue whose head is unknown, which
-the Beid-QM design review keeps open under S2. The table below takes the
-measured figures as the runs are made.
+five cycles. In its default, which fills only two known cells directly, the
+same runs still find a dequeue whose head is unknown, so the Beid-QM design
+review keeps S2 open. The table below takes the measured figures as the
+runs are made.
 
 .. list-table:: Measured results
    :header-rows: 1
 
    * - Figure
-     - Limit or plan
+     - Limit or planned value
      - Run that gives it
      - Measured
    * - partition cells after synthesis
