@@ -2,11 +2,10 @@
 Beid-QM design review
 =====================
 
-The plan was reviewed twice before its RTL was written, each time by people
-who had no part in it and worked concrete cases through it by hand. The first
-review (R1 to R11) covered ordinary operation, limits, errors and mode
-changes, and the budgets. The second (S1 to S6) worked the corrected plan
-again. Every case below held for the plan it was found in, and the design in
+The plan was reviewed twice before its RTL was written, each time by working
+concrete cases through it by hand. The first review (R1 to R11) covered
+ordinary operation, limits, errors and mode changes, and the budgets. The
+second (S1 to S6) went through the corrected plan again. Every case below held for the plan it was found in, and the design in
 the Beid-QM specification includes every fix. Directed cases are written by
 the reference model into the test cases folder under the names given.
 
