@@ -11,8 +11,12 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 source flow/qm_partition/scan_stitch.tcl
 
+# Timing-driven placement inserts buffers, whose supply pins join the grid here.
+global_connect
 estimate_parasitics -placement
 check_constrained
+check_macros
+check_supplies
 report_stage_timing $out_dir/timing.rpt 10
 
 write_db $out_dir/$level.odb
