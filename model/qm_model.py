@@ -552,6 +552,7 @@ OP_ALLOC = 0x08
 OP_PAUSE = 0x09
 OP_CONTENT_CHECK = 0x0A
 OP_MARK = 0x0B
+OP_REG_READ_POINTER = 0x0C
 
 
 class Scenario:
@@ -637,6 +638,14 @@ class Scenario:
     def reg_read(self, address):
         value = self.block.read(address)
         self.words.append((OP_REG_READ << 56) | (address << 32) | value)
+        return value
+
+    def reg_read_pointer(self, address, cell_id):
+        """A register that holds a cell's pointer: the testbench knows the pointer, the model only the cell."""
+        value = self.block.read(address)
+        if value != ((1 << 31) | self.cells[cell_id].pointer):
+            raise ModelError("%s: register 0x%04x does not hold cell %d" % (self.name, address, cell_id))
+        self.words.append((OP_REG_READ_POINTER << 56) | (address << 32) | (1 << 31) | cell_id)
         return value
 
     def alloc(self, partition, mask, value):
@@ -922,8 +931,7 @@ def parity_truncation(queues):
     s.drain()
     expect(s.reg_read(partition_register_address(p, REG_PARITY_INJECT)) == 0, "inject used")
     expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == 1, "one error")
-    pointer_b = s.cells[b].pointer
-    expect(s.reg_read(partition_register_address(p, REG_PARITY_STATUS)) == (1 << 31) | pointer_b, "status")
+    s.reg_read_pointer(partition_register_address(p, REG_PARITY_STATUS), b)
     expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 1, "one lost")
     d = s.enq(3, p, 20)
     s.step(12)
