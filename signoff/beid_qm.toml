@@ -82,6 +82,8 @@ reason = "the flops become scan flops after the floorplan and the chains are sti
 # therefore run an M9 strap of each net through the centre of every bump column.
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [
   ["M9", 25.0, 19.0], ["M9", 25.0, 25.0], ["M9", 25.0, 31.0],
   ["M9", 25.0, 69.0], ["M9", 25.0, 75.0], ["M9", 25.0, 81.0],

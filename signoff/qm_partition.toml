@@ -63,3 +63,5 @@ reason = "the flops become scan flops after the floorplan and the chains are sti
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
