@@ -68,8 +68,9 @@ proc check_macros {} {
   puts "macro check: [expr {[llength $boxes] / 2}] macros legal"
 }
 
-# Every supply pin on a supply net of its kind, and each supply net in one piece
-proc check_supplies {} {
+# Every supply pin on a supply net of its kind, and each supply net in one piece.
+# Before legalization the cells stand off the rails, so only their connections are checked.
+proc check_supplies {{legal 1}} {
   set block [ord::get_db_block]
   set open 0
   foreach inst [$block getInsts] {
@@ -90,7 +91,7 @@ proc check_supplies {} {
   if {$open > 0} {
     flow_fail "$open supply pins unconnected"
   }
-  foreach net [$block getNets] {
+  foreach net [expr {$legal ? [$block getNets] : {}}] {
     if {[$net isSpecial] && ([$net getSigType] == "POWER" || [$net getSigType] == "GROUND")} {
       if {[catch {check_power_grid -net [$net getName]} message]} {
         flow_fail "supply net [$net getName]: $message"

@@ -16,7 +16,7 @@ global_connect
 estimate_parasitics -placement
 check_constrained
 check_macros
-check_supplies
+check_supplies 0
 report_stage_timing $out_dir/timing.rpt 10
 
 write_db $out_dir/$level.odb
