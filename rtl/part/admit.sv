@@ -44,6 +44,7 @@ module admit
   output logic [1:0]                   count_drop,
   output logic [1:0]                   count_sop,
   output logic [1:0][BYTES_W-1:0]      count_bytes,
+  output logic [BYTES_W:0]             count_pair_bytes,
 
   output logic [LEN_W-1:0]             held_cells,
   output logic                         busy
@@ -299,6 +300,7 @@ module admit
     count_drop <= drop;
     count_sop <= enq_sop;
     count_bytes <= enq_bytes;
+    count_pair_bytes <= {1'b0, enq_bytes[0]} + {1'b0, enq_bytes[1]};
   end
 
   assign busy = (|delay_valid) | (|link_valid) | (|count_valid);

@@ -17,6 +17,7 @@ module count_delta
   input  logic [1:0]                     count_drop,
   input  logic [1:0]                     count_sop,
   input  logic [1:0][BYTES_W-1:0]        count_bytes,
+  input  logic [BYTES_W:0]               count_pair_bytes,
 
   input  logic                           request_valid,
   input  logic [QB-1:0]                  request_queue,
@@ -51,20 +52,17 @@ module count_delta
   logic              pick_valid;
 
   always_comb begin
-    logic found;
-    found = 1'b0;
     pick_queue = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      pick[q] = request_valid ? (request_queue == QB'(q)) : (wanted[q] & ~found);
-      found = found | wanted[q];
+      pick[q] = request_valid ? (request_queue == QB'(q)) : (wanted[q] & ~(|(wanted & ((QUEUES'(1) << q) - QUEUES'(1)))));
       if (!request_valid && pick[q]) begin
-        pick_queue = QB'(q);
+        pick_queue = pick_queue | QB'(q);
       end
     end
     if (request_valid) begin
       pick_queue = request_queue;
     end
-    pick_valid = request_valid | found;
+    pick_valid = request_valid | (|wanted);
   end
 
   // message
@@ -94,7 +92,7 @@ module count_delta
   end
 
   // Increments are formed once here and only selected per queue. Both slots name one queue
-  // only in a batch, which takes the sum.
+  // only in a batch, which takes the sum registered with the bytes.
   logic [1:0][DELTA_PKTS_W-1:0]  slot_enq_pkts;
   logic [1:0][DELTA_PKTS_W-1:0]  slot_drop_pkts;
   logic [1:0][DELTA_BYTES_W-1:0] slot_enq_bytes;
@@ -113,8 +111,20 @@ module count_delta
     end
     pair_enq_pkts = slot_enq_pkts[0] + slot_enq_pkts[1];
     pair_drop_pkts = slot_drop_pkts[0] + slot_drop_pkts[1];
-    pair_enq_bytes = slot_enq_bytes[0] + slot_enq_bytes[1];
-    pair_drop_bytes = slot_drop_bytes[0] + slot_drop_bytes[1];
+    case (count_drop)
+      2'b00: begin
+        pair_enq_bytes = DELTA_BYTES_W'(count_pair_bytes);
+        pair_drop_bytes = '0;
+      end
+      2'b11: begin
+        pair_enq_bytes = '0;
+        pair_drop_bytes = DELTA_BYTES_W'(count_pair_bytes);
+      end
+      default: begin
+        pair_enq_bytes = slot_enq_bytes[0] | slot_enq_bytes[1];
+        pair_drop_bytes = slot_drop_bytes[0] | slot_drop_bytes[1];
+      end
+    endcase
   end
 
   // entries, each behind its own clock gate
@@ -179,10 +189,10 @@ module count_delta
         entry_enq_bytes <= '0;
         entry_drop_bytes <= '0;
       end else begin
-        entry_enq_pkts <= (keep ? entry_enq_pkts : '0) + add_enq_pkts;
-        entry_drop_pkts <= (keep ? entry_drop_pkts : '0) + add_drop_pkts;
-        entry_enq_bytes <= (keep ? entry_enq_bytes : '0) + add_enq_bytes;
-        entry_drop_bytes <= (keep ? entry_drop_bytes : '0) + add_drop_bytes;
+        entry_enq_pkts <= keep ? (entry_enq_pkts + add_enq_pkts) : add_enq_pkts;
+        entry_drop_pkts <= keep ? (entry_drop_pkts + add_drop_pkts) : add_drop_pkts;
+        entry_enq_bytes <= keep ? (entry_enq_bytes + add_enq_bytes) : add_enq_bytes;
+        entry_drop_bytes <= keep ? (entry_drop_bytes + add_drop_bytes) : add_drop_bytes;
       end
     end
 

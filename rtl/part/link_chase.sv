@@ -90,23 +90,47 @@ module link_chase
     end
   end
 
+  // Every candidate is compared with the writes still waiting before the pick, so the pick
+  // only selects the result.
+  logic [CANDIDATES-1:0]                    cand_hit;
+  logic [CANDIDATES-1:0][LINK_ENTRY_W-1:0]  cand_hit_data;
+
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      cand_hit[i] = 1'b0;
+      cand_hit_data[i] = '0;
+      for (int j = 0; j < WRITE_PENDING; j++) begin
+        if (pending_valid[j] && pending_addr[j] == cand_addr[i]) begin
+          cand_hit[i] = 1'b1;
+          cand_hit_data[i] = cand_hit_data[i] | pending_data[j];
+        end
+      end
+    end
+  end
+
   // first read: the oldest
   logic [CANDIDATES-1:0] first_pick;
   logic                  first_valid;
   logic [QB-1:0]         first_queue;
   logic [PTR_W-1:0]      first_addr;
   logic                  first_error;
+  logic                  first_hit;
+  logic [LINK_ENTRY_W-1:0] first_hit_data;
 
   always_comb begin
     first_queue = '0;
     first_addr = '0;
     first_error = 1'b0;
+    first_hit = 1'b0;
+    first_hit_data = '0;
     for (int i = 0; i < CANDIDATES; i++) begin
       first_pick[i] = cand_valid[i] & ~(|ahead[i]);
       if (first_pick[i]) begin
         first_queue = first_queue | cand_queue[i];
         first_addr = first_addr | cand_addr[i];
         first_error = first_error | cand_error[i];
+        first_hit = first_hit | cand_hit[i];
+        first_hit_data = first_hit_data | cand_hit_data[i];
       end
     end
     first_valid = |first_pick;
@@ -119,11 +143,15 @@ module link_chase
   logic [QB-1:0]         second_queue;
   logic [PTR_W-1:0]      second_addr;
   logic                  second_error;
+  logic                  second_hit;
+  logic [LINK_ENTRY_W-1:0] second_hit_data;
 
   always_comb begin
     second_queue = '0;
     second_addr = '0;
     second_error = 1'b0;
+    second_hit = 1'b0;
+    second_hit_data = '0;
     for (int i = 0; i < CANDIDATES; i++) begin
       second_eligible[i] = cand_valid[i] & ~first_pick[i] & (cand_macro[i] != {first_addr[0], first_addr[2:1]});
     end
@@ -133,6 +161,8 @@ module link_chase
         second_queue = second_queue | cand_queue[i];
         second_addr = second_addr | cand_addr[i];
         second_error = second_error | cand_error[i];
+        second_hit = second_hit | cand_hit[i];
+        second_hit_data = second_hit_data | cand_hit_data[i];
       end
     end
     second_valid = |second_pick;
@@ -198,11 +228,15 @@ module link_chase
   logic [1:0][QB-1:0]                  issue_queue;
   logic [1:0][PTR_W-1:0]               issue_addr;
   logic [1:0]                          issue_error;
+  logic [1:0]                          issue_hit;
+  logic [1:0][LINK_ENTRY_W-1:0]        issue_hit_data;
 
   assign issue_valid = {second_valid, first_valid};
   assign issue_queue = {second_queue, first_queue};
   assign issue_addr = {second_addr, first_addr};
   assign issue_error = {second_error, first_error};
+  assign issue_hit = {second_hit, first_hit};
+  assign issue_hit_data = {second_hit_data, first_hit_data};
 
   logic [1:0]                          slot_valid;
   logic [1:0]                          slot_cancel;
@@ -214,19 +248,10 @@ module link_chase
   logic [1:0][LINK_ENTRY_W-1:0]        slot_hit_data;
 
   for (genvar p = 0; p < 2; p++) begin : g_slot
-    logic [WRITE_PENDING-1:0]   match;
-    logic [LINK_ENTRY_W-1:0]    match_data;
     logic [QUEUES-1:0]          select;
     logic [31:0]                place;
 
     always_comb begin
-      match_data = '0;
-      for (int i = 0; i < WRITE_PENDING; i++) begin
-        match[i] = pending_valid[i] & (pending_addr[i] == issue_addr[p]);
-        if (match[i]) begin
-          match_data = match_data | pending_data[i];
-        end
-      end
       for (int q = 0; q < QUEUES; q++) begin
         select[q] = (issue_queue[p] == QB'(q));
       end
@@ -249,8 +274,8 @@ module link_chase
       slot_select[p] <= select;
       slot_addr[p] <= issue_addr[p];
       slot_place[p] <= place;
-      slot_hit[p] <= |match;
-      slot_hit_data[p] <= match_data;
+      slot_hit[p] <= issue_hit[p];
+      slot_hit_data[p] <= issue_hit_data[p];
     end
 
     // returned entry: macro and lane select, or the queued write

@@ -179,6 +179,7 @@ module qm_partition
   logic [1:0]              count_drop;
   logic [1:0]              count_sop;
   logic [1:0][BYTES_W-1:0] count_bytes;
+  logic [BYTES_W:0]        count_pair_bytes;
   logic [1:0]              dequeued;
   logic [QUEUES-1:0]       deq_remove;
   logic [QUEUES-1:0]       nonempty;
@@ -189,35 +190,36 @@ module qm_partition
   admit #(
     .QUEUES (QUEUES)
   ) u_admit (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .enq_valid    (enq_valid_q),
-    .enq_queue    (enq_queue_q),
-    .enq_select   (enq_select_q),
-    .enq_sop      (enq_sop_q),
-    .enq_eop      (enq_eop_q),
-    .enq_bytes    (enq_bytes_q),
-    .enq_src      (enq_src_q),
-    .free_valid   (free_valid_q),
-    .free_ptr     (free_ptr_q),
-    .queue_limit  (queue_limit),
-    .reserve      (reserve),
-    .deq_done     (dequeued),
-    .deq_remove   (deq_remove),
-    .rsp_drop     (rsp_drop_d),
-    .rsp_ptr      (rsp_ptr_d),
-    .link_valid   (link_valid),
-    .link_queue   (link_queue),
-    .link_select  (link_select),
-    .link_ptr     (link_ptr),
-    .link_eop     (link_eop),
-    .count_select (count_select),
-    .count_drop   (count_drop),
-    .count_sop    (count_sop),
-    .count_bytes  (count_bytes),
-    .held_cells   (held_cells),
-    .busy         (admit_busy)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .enq_valid        (enq_valid_q),
+    .enq_queue        (enq_queue_q),
+    .enq_select       (enq_select_q),
+    .enq_sop          (enq_sop_q),
+    .enq_eop          (enq_eop_q),
+    .enq_bytes        (enq_bytes_q),
+    .enq_src          (enq_src_q),
+    .free_valid       (free_valid_q),
+    .free_ptr         (free_ptr_q),
+    .queue_limit      (queue_limit),
+    .reserve          (reserve),
+    .deq_done         (dequeued),
+    .deq_remove       (deq_remove),
+    .rsp_drop         (rsp_drop_d),
+    .rsp_ptr          (rsp_ptr_d),
+    .link_valid       (link_valid),
+    .link_queue       (link_queue),
+    .link_select      (link_select),
+    .link_ptr         (link_ptr),
+    .link_eop         (link_eop),
+    .count_select     (count_select),
+    .count_drop       (count_drop),
+    .count_sop        (count_sop),
+    .count_bytes      (count_bytes),
+    .count_pair_bytes (count_pair_bytes),
+    .held_cells       (held_cells),
+    .busy             (admit_busy)
   );
 
   // count deltas
@@ -233,6 +235,7 @@ module qm_partition
     .count_drop       (count_drop),
     .count_sop        (count_sop),
     .count_bytes      (count_bytes),
+    .count_pair_bytes (count_pair_bytes),
     .request_valid    (flush_req_valid_q),
     .request_queue    (flush_req_queue_q),
     .flush_valid      (flush_valid),

@@ -84,6 +84,7 @@ module queue_table
   logic [QUEUES-1:0][3:0]            at_least_next;
 
   logic [1:0] write_inject;
+  logic       inject_second;
 
   // Length classes (at least 1, 2, 3 and 4 cells) are kept in flops beside the length, so
   // that every select and decision starts from a register.
@@ -101,63 +102,117 @@ module queue_table
     end
   endfunction
 
+  // Dequeue and links after the chase data, for one outcome of its parity check. The entry
+  // forms this step for both outcomes from registers and picks one when the check settles,
+  // which keeps the parity tree out of the fill and slot decisions.
+  typedef struct packed {
+    logic [2:0] known;
+    logic [2:0] fill_0;
+    logic [2:0] fill_1;
+    logic       kept_0;
+    logic       kept_1;
+    logic       discard;
+  } step_t;
+
+  // one or two cells known after the dequeue and more behind them: the next chase read
+  function automatic logic asks_read(
+    input logic [2:0] known_in,
+    input logic [3:1] least_in,
+    input logic       leave
+  );
+    logic [2:0] left_known;
+    logic [2:1] left_least;
+    left_known = leave ? {1'b0, known_in[2:1]} : known_in;
+    left_least = leave ? least_in[3:2] : least_in[2:1];
+    asks_read = left_known[0] & ~left_known[2] & (left_known[1] ? left_least[2] : left_least[1]);
+  endfunction
+
+  function automatic step_t link_step(
+    input logic [2:0] known_in,
+    input logic [3:0] least_in,
+    input logic       discard_in,
+    input logic       leave,
+    input logic       link_0,
+    input logic       link_1,
+    input logic       eop_0
+  );
+    logic [2:0] left_known;
+    logic [2:0] left_least;
+    logic [2:0] mid_known;
+    logic [2:0] mid_least;
+    logic       discard_mid;
+    logic       fill_0;
+    logic       fill_1;
+
+    left_known = leave ? {1'b0, known_in[2:1]} : known_in;
+    left_least = leave ? least_in[3:1] : least_in[2:0];
+
+    link_step.kept_0 = link_0 & ~discard_in;
+    discard_mid = link_0 ? (discard_in & ~eop_0) : discard_in;
+    link_step.kept_1 = link_1 & ~discard_mid;
+    link_step.discard = discard_mid;
+
+    // a link fills the next slot directly while every cell before it is known
+    fill_0 = link_step.kept_0 & (left_known[1:0] == left_least[1:0]) & ~left_least[2];
+    link_step.fill_0 = {3{fill_0}} & {left_least[1], left_least[0] & ~left_least[1], ~left_least[0]};
+    mid_known[0] = left_known[0] | fill_0;
+    mid_known[1] = left_known[1] | (fill_0 & left_known[0]);
+    mid_known[2] = left_known[2] | (fill_0 & left_known[1]);
+    mid_least[0] = left_least[0] | link_step.kept_0;
+    mid_least[1] = link_step.kept_0 ? left_least[0] : left_least[1];
+    mid_least[2] = link_step.kept_0 ? left_least[1] : left_least[2];
+    fill_1 = link_step.kept_1 & (mid_known[1:0] == mid_least[1:0]) & ~mid_least[2];
+    link_step.fill_1 = {3{fill_1}} & {mid_least[1], mid_least[0] & ~mid_least[1], ~mid_least[0]};
+    link_step.known[0] = mid_known[0] | fill_1;
+    link_step.known[1] = mid_known[1] | (fill_1 & mid_known[0]);
+    link_step.known[2] = mid_known[2] | (fill_1 & mid_known[1]);
+  endfunction
+
   // next state of every entry
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      logic             arrive_0;
-      logic             arrive_1;
-      logic             arrive;
-      logic             cut;
-      logic             good;
-      logic [PTR_W-1:0] data_ptr;
-      logic             data_eop;
+      logic                  arrive_0;
+      logic                  arrive_1;
+      logic                  arrive;
+      logic                  cut;
+      logic [PTR_W-1:0]      data_ptr;
+      logic                  data_eop;
       logic [2:0][PTR_W-1:0] after_ptr;
-      logic [2:0]       after_eop;
-      logic [2:0]       after_known;
-      logic [3:0]       after_least;
-      logic             after_discard;
-      logic [PTR_W-1:0] after_tail;
-      logic             after_tail_eop;
-      logic             dequeue;
-      logic             leave;
+      logic [2:0]            after_eop;
+      logic [2:0]            plain_known;
+      logic                  dequeue;
+      logic                  leave;
       logic [2:0][PTR_W-1:0] left_ptr;
-      logic [2:0]       left_eop;
-      logic [2:0]       left_known;
-      logic [2:0]       left_least;
-      logic             link_0;
-      logic             link_1;
-      logic             kept_0;
-      logic             kept_1;
-      logic             discard_mid;
-      logic             fill_0;
-      logic             fill_1;
-      logic [2:0]       fill_0_slot;
-      logic [2:0]       fill_1_slot;
-      logic [2:0]       mid_known;
-      logic [2:0]       mid_least;
-      logic             plain_leave;
-      logic             plain_kept_0;
-      logic             plain_kept_1;
-      logic [LEN_W-1:0] plain_length;
-      logic             cut_discard;
-      logic             cut_leave;
-      logic             cut_kept_0;
-      logic             cut_kept_1;
-      logic [2:0]       cut_length;
-      logic             new_read;
-      logic             linked_tail_eop;
+      logic [2:0]            left_eop;
+      logic [2:0]            cut_mark;
+      logic                  link_0;
+      logic                  link_1;
+      logic                  cut_discard;
+      step_t                 plain;
+      step_t                 after_cut;
+      logic [2:0]            chosen_known;
+      logic [2:0]            chosen_fill_0;
+      logic [2:0]            chosen_fill_1;
+      logic                  chosen_discard;
+      logic [3:0]            plain_change;
+      logic [LEN_W-1:0]      plain_length;
+      logic [2:0]            cut_length;
+      logic [PTR_W-1:0]      plain_tail;
+      logic [PTR_W-1:0]      cut_tail;
+      logic                  plain_tail_eop;
+      logic                  cut_tail_eop;
+      logic                  linked_tail_eop;
 
       // chase data
       arrive_0 = arrive_valid[0] & arrive_select[0][q];
       arrive_1 = arrive_valid[1] & arrive_select[1][q];
       arrive = arrive_0 | arrive_1;
       cut = (arrive_0 & arrive_error[0]) | (arrive_1 & arrive_error[1]);
-      good = arrive & ~cut;
       data_ptr = arrive_1 ? arrive_ptr[1] : arrive_ptr[0];
       data_eop = arrive_1 ? arrive_eop[1] : arrive_eop[0];
 
       // The data is written into the next unknown slot even on a cut, where the known count
-      // keeps it invisible. That keeps the parity check off the slot data path.
+      // keeps it invisible.
       after_ptr = slot_ptr[q];
       after_eop = slot_eop[q];
       if (arrive & ~known[q][0]) begin
@@ -172,91 +227,72 @@ module queue_table
         after_ptr[2] = data_ptr;
         after_eop[2] = data_eop;
       end
+      plain_known[0] = known[q][0] | arrive;
+      plain_known[1] = known[q][1] | (arrive & known[q][0]);
+      plain_known[2] = known[q][2] | (arrive & known[q][1]);
 
-      // a cut keeps the known cells, the last of them ends its packet
-      if (cut & known[q][0] & ~known[q][1]) begin
-        after_eop[0] = 1'b1;
-      end
-      if (cut & known[q][1] & ~known[q][2]) begin
-        after_eop[1] = 1'b1;
-      end
-      after_known[0] = known[q][0] | good;
-      after_known[1] = known[q][1] | (good & known[q][0]);
-      after_known[2] = known[q][2] | (good & known[q][1]);
-      after_least = cut ? {1'b0, known[q]} : at_least[q];
-      after_tail = cut ? (arrive_1 ? arrive_addr[1] : arrive_addr[0]) : tail_ptr[q];
-      after_tail_eop = cut | tail_eop[q];
-      after_discard = discard[q] | (cut & ~tail_eop[q]);
-
-      // dequeue
+      // dequeue; a cut that would leave no head is excluded by the head assertion
       dequeue = (deq_valid[0] & deq_select[0][q]) | (deq_valid[1] & deq_select[1][q]);
-      leave = dequeue & after_least[0];
+      leave = dequeue & at_least[q][0];
       left_ptr[0] = leave ? after_ptr[1] : after_ptr[0];
       left_ptr[1] = leave ? after_ptr[2] : after_ptr[1];
       left_ptr[2] = after_ptr[2];
       left_eop[0] = leave ? after_eop[1] : after_eop[0];
       left_eop[1] = leave ? after_eop[2] : after_eop[1];
       left_eop[2] = after_eop[2];
-      left_known = leave ? {1'b0, after_known[2:1]} : after_known;
-      left_least = leave ? after_least[3:1] : after_least[2:0];
 
-      // links in slot order
+      // a cut ends the packet at the last known cell, wherever the dequeue moved it
+      cut_mark[0] = leave ? (known[q][1] & ~known[q][2]) : (known[q][0] & ~known[q][1]);
+      cut_mark[1] = leave ? known[q][2] : (known[q][1] & ~known[q][2]);
+      cut_mark[2] = 1'b0;
+
+      // links, for both outcomes
       link_0 = link_valid[0] & link_select[0][q];
       link_1 = link_valid[1] & link_select[1][q];
-      kept_0 = link_0 & ~after_discard;
-      discard_mid = link_0 ? (after_discard & ~link_eop[0]) : after_discard;
-      kept_1 = link_1 & ~discard_mid;
-      discard_next[q] = link_1 ? (discard_mid & ~link_eop[1]) : discard_mid;
+      cut_discard = discard[q] | ~tail_eop[q];
+      plain = link_step(plain_known, at_least[q], discard[q], leave, link_0, link_1, link_eop[0]);
+      after_cut = link_step(known[q], {1'b0, known[q]}, cut_discard, leave, link_0, link_1, link_eop[0]);
+      chosen_known = cut ? after_cut.known : plain.known;
+      chosen_fill_0 = cut ? after_cut.fill_0 : plain.fill_0;
+      chosen_fill_1 = cut ? after_cut.fill_1 : plain.fill_1;
+      chosen_discard = cut ? after_cut.discard : plain.discard;
 
-      // a link fills the next slot directly while every cell before it is known
-      fill_0 = kept_0 & (left_known[1:0] == left_least[1:0]) & ~left_least[2];
-      fill_0_slot = {left_least[1], left_least[0] & ~left_least[1], ~left_least[0]};
-      mid_known[0] = left_known[0] | fill_0;
-      mid_known[1] = left_known[1] | (fill_0 & left_known[0]);
-      mid_known[2] = left_known[2] | (fill_0 & left_known[1]);
-      mid_least[0] = left_least[0] | kept_0;
-      mid_least[1] = kept_0 ? left_least[0] : left_least[1];
-      mid_least[2] = kept_0 ? left_least[1] : left_least[2];
-      fill_1 = kept_1 & (mid_known[1:0] == mid_least[1:0]) & ~mid_least[2];
-      fill_1_slot = {mid_least[1], mid_least[0] & ~mid_least[1], ~mid_least[0]};
-      known_next[q][0] = mid_known[0] | fill_1;
-      known_next[q][1] = mid_known[1] | (fill_1 & mid_known[0]);
-      known_next[q][2] = mid_known[2] | (fill_1 & mid_known[1]);
+      known_next[q] = chosen_known;
+      discard_next[q] = link_1 ? (chosen_discard & ~link_eop[1]) : chosen_discard;
 
       slot_ptr_next[q] = left_ptr;
-      slot_eop_next[q] = left_eop;
+      slot_eop_next[q] = left_eop | (cut ? cut_mark : 3'b000);
       for (int s = 0; s < 3; s++) begin
-        if (fill_0 & fill_0_slot[s]) begin
+        if (chosen_fill_0[s]) begin
           slot_ptr_next[q][s] = link_ptr[0];
           slot_eop_next[q][s] = link_eop[0];
         end
-        if (fill_1 & fill_1_slot[s]) begin
+        if (chosen_fill_1[s]) begin
           slot_ptr_next[q][s] = link_ptr[1];
           slot_eop_next[q][s] = link_eop[1];
         end
       end
 
-      // The length is formed for both outcomes of the parity check and chosen last, so the
-      // adder stays off the chase data path.
-      plain_leave = dequeue & at_least[q][0];
-      plain_kept_0 = link_0 & ~discard[q];
-      plain_kept_1 = link_1 & ~(link_0 ? (discard[q] & ~link_eop[0]) : discard[q]);
-      plain_length = length[q] - LEN_W'(plain_leave) + LEN_W'(plain_kept_0) + LEN_W'(plain_kept_1);
-      cut_discard = discard[q] | ~tail_eop[q];
-      cut_leave = dequeue & known[q][0];
-      cut_kept_0 = link_0 & ~cut_discard;
-      cut_kept_1 = link_1 & ~(link_0 ? (cut_discard & ~link_eop[0]) : cut_discard);
-      cut_length = 3'(known[q][0]) + 3'(known[q][1]) + 3'(known[q][2]) - 3'(cut_leave) + 3'(cut_kept_0) + 3'(cut_kept_1);
+      // length and its classes
+      plain_change = 4'(plain.kept_0) + 4'(plain.kept_1) - 4'(leave);
+      plain_length = length[q] + {{(LEN_W-4){plain_change[3]}}, plain_change};
+      cut_length = 3'(known[q][0]) + 3'(known[q][1]) + 3'(known[q][2]) - 3'(leave) + 3'(after_cut.kept_0) + 3'(after_cut.kept_1);
       length_next[q] = cut ? LEN_W'(cut_length) : plain_length;
       at_least_next[q] = cut ? classes(LEN_W'(cut_length), 4'd0)
-                             : classes(length[q], 4'(plain_kept_0) + 4'(plain_kept_1) - 4'(plain_leave));
-      tail_ptr_next[q] = kept_1 ? link_ptr[1] : (kept_0 ? link_ptr[0] : after_tail);
-      tail_eop_next[q] = kept_1 ? link_eop[1] : (kept_0 ? link_eop[0] : after_tail_eop);
+                             : classes(length[q], plain_change);
+
+      // tail
+      plain_tail = plain.kept_1 ? link_ptr[1] : (plain.kept_0 ? link_ptr[0] : tail_ptr[q]);
+      cut_tail = after_cut.kept_1 ? link_ptr[1] : (after_cut.kept_0 ? link_ptr[0] : (arrive_1 ? arrive_addr[1] : arrive_addr[0]));
+      plain_tail_eop = plain.kept_1 ? link_eop[1] : (plain.kept_0 ? link_eop[0] : tail_eop[q]);
+      cut_tail_eop = after_cut.kept_1 ? link_eop[1] : (after_cut.kept_0 ? link_eop[0] : 1'b1);
+      tail_ptr_next[q] = cut ? cut_tail : plain_tail;
+      tail_eop_next[q] = cut ? cut_tail_eop : plain_tail_eop;
       linked_tail_eop = tail_eop_next[q];
 
       // The third cell filled from a link whose write carries an injected parity error is
       // cut at once, as the chase read of that entry would.
-      fill_error[q] = (fill_0 & fill_0_slot[2] & write_inject[0]) | (fill_1 & fill_1_slot[2] & write_inject[1]);
+      fill_error[q] = (chosen_fill_0[2] & inject_pending) | (chosen_fill_1[2] & inject_second);
       if (fill_error[q]) begin
         known_next[q] = 3'b011;
         length_next[q] = LEN_W'(2);
@@ -268,8 +304,7 @@ module queue_table
       end
 
       // next chase read
-      new_read = left_known[0] & ~left_known[2] & (left_known[1] ? left_least[2] : left_least[1]);
-      reading_next[q] = ~cut & ((reading[q] & ~arrive) | new_read);
+      reading_next[q] = ~cut & ((reading[q] & ~arrive) | asks_read(plain_known, at_least[q][3:1], leave));
 
       entry_enable[q] = reset | arrive | dequeue | link_0 | link_1;
     end
@@ -498,6 +533,10 @@ module queue_table
   // parity injection takes the first link write after it is armed
   assign write_inject[0] = inject_pending & write_valid[0];
   assign write_inject[1] = inject_pending & ~write_valid[0] & write_valid[1];
+
+  // A direct fill of the third cell always writes, so only the second link needs to know
+  // whether the first one took the injection.
+  assign inject_second = inject_pending & ~write_valid[0];
 
   for (genvar l = 0; l < 2; l++) begin : g_write_data
     assign write_data[l] = {2'b00, (^{link_eop[l], link_ptr[l]}) ^ write_inject[l], link_eop[l], link_ptr[l]};
