@@ -2,6 +2,11 @@
 include = "signoff/beid_qm.limits.toml"
 design = "designs/beid_qm.json"
 
+# An early run can time the partition by the views of its placed database, with
+# -D part_views=build/qm_partition/views.
+[vars]
+part_views = "build/qm_partition/final"
+
 # The final database and GDS come from the flow's last stage. Until it exists, an early run is
 # pointed at build/beid_qm/synth/beid_qm.v.
 [files]
@@ -24,9 +29,9 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 # The hardened partition, placed four times. Its timing views are written one corner to a session.
 [[macro]]
 name = "qm_partition"
-lef = "build/qm_partition/final/qm_partition.lef"
+lef = "$part_views/qm_partition.lef"
 gds = "build/qm_partition/final/qm_partition.gds"
-lib = { slow = "build/qm_partition/final/qm_partition_SS.lib", typical = "build/qm_partition/final/qm_partition_TT.lib", fast = "build/qm_partition/final/qm_partition_FF.lib" }
+lib = { slow = "$part_views/qm_partition_slow.lib", typical = "$part_views/qm_partition_typical.lib", fast = "$part_views/qm_partition_fast.lib" }
 
 [[mode]]
 name = "func"
