@@ -1,0 +1,85 @@
+# Top beid_qm: synthesis against the partition's views, floorplan, power grid and placement
+
+TOP := beid_qm
+TOP_BUILD := $(BUILD)/$(TOP)
+TOP_SDC ?= constraints/beid_qm/flow.sdc
+TOP_SDC_FILES := $(sort $(wildcard constraints/beid_qm/*.sdc))
+TOP_RTL := rtl/qm_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
+
+# The partition as the top sees it: abstract LEF and the timing view of each corner
+TOP_PART_MASTER := qm_partition
+TOP_PART_VIEW_DIR := $(BUILD)/$(TOP_PART_MASTER)/views
+TOP_PART_LEF := $(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER).lef
+TOP_PART_VIEWS := $(TOP_PART_LEF) $(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER)_slow.lib
+TOP_BLOCKS := PART_MASTER=$(TOP_PART_MASTER) PART_VIEW_DIR=$(TOP_PART_VIEW_DIR) COUNTER_MASTER=fakeregfile_64x64
+TOP_LAYOUT_INPUTS := $(TOP_PART_VIEWS) $(TOP_SDC_FILES) flow/$(TOP)/libraries.tcl
+
+.PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-gpl $(TOP)-place $(TOP)-picture
+
+# Synthesis, with the partitions as cells of their slow view
+TOP_SYNTH_SETTINGS := TOP=$(TOP) PARAMETERS=QUEUES=$(QUEUES) BLACKBOXES=$(TOP_PART_MASTER) \
+  SDC=$(TOP_SDC) SDC_DIR=/opt/signoff PART_LEF=$(TOP_PART_LEF) \
+  PART_LIBERTY=$(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER)_slow.lib
+TOP_SYNTH_SCRIPT := tools/synth_top.tcl
+
+$(TOP_BUILD)/synth/stamp: $(TOP_RTL) $(TOP_SDC_FILES) $(TOP_PART_VIEWS) $(TECH_FILES) FORCE
+	@$(STAMP) $@ --set "$(TOP_SYNTH_SETTINGS)" --set "$(SYNTH_VERSION)" \
+	  -- $(TOP_RTL) $(TOP_SDC_FILES) $(TOP_PART_VIEWS) $(TECH_FILES) $(TOP_SYNTH_SCRIPT) tools/tools.mk
+
+$(TOP_NETLIST): SYNTH_SCRIPT := $(TOP_SYNTH_SCRIPT)
+$(TOP_NETLIST): $(TOP_BUILD)/synth/stamp
+	@rm -rf $(TOP_BUILD)/synth/stages
+	@echo "$(TOP) synthesis"
+	@$(call logged,$(TOP_BUILD)/synth/synth.log,env $(TOP_SYNTH_SETTINGS) RTL_FILES="$(TOP_RTL)" \
+	  TECH_DIR=$(TECH) OUT_DIR=$(TOP_BUILD)/synth THREADS=$(THREADS) $(SYNTH_RUN))
+	$(PYTHON) flow/common/cell_report.py $@ $(TOP) --max-slvt 35 --out $(TOP_BUILD)/synth/cells.rpt
+
+$(TOP)-synth: $(TOP_NETLIST)
+
+# Floorplan
+# Channels of 12 um at most, the spine sized for its cells at 50% beside the counter macros.
+# The M7 strap settings are shared with the grid, since the free-pointer pins keep off the straps.
+TOP_M7 := M7_WIDTH=0.544 M7_SPACING=4.856 M7_PITCH=10.8 M7_OFFSET=2.5
+TOP_FLOORPLAN_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) $(TOP_M7) CORE_MARGIN=2.0 CHANNEL_WIDTH=12.0 \
+  SPINE_UTILIZATION=0.50 MACRO_HALO=1.0 MACRO_CLEARANCE=1.0 MACRO_CHANNEL=6.0 MACRO_PAIR_GAP=4.0 \
+  PIN_TRACK_STEP=2 SIDE_PIN_LAYER=M4 CHANNEL_PIN_LAYER=M5 \
+  OVER_PIN_LAYER=M7
+$(eval $(call layout_stage,$(TOP),floorplan,$(TOP_NETLIST),$(TOP_LAYOUT_INPUTS) flow/$(TOP_PART_MASTER)/scan_swap.tcl,$(TOP_FLOORPLAN_SETTINGS)))
+
+# Taps and power grid
+# M8 and M9 straps cover 16% of their layer per net. Bumps at 50 um per net, the first VDD bump
+# at (25, 25) um and VSS bumps 25 um east of VDD, each feeding its M9 strap at three points.
+TOP_PDN_SETTINGS := $(TOP_BLOCKS) $(TOP_M7) TAP_DISTANCE=25 TAP_REACH=30 MACRO_HALO=1.0 \
+  M5_WIDTH=0.12 M5_SPACING=0.072 M5_PITCH=5.4 M5_OFFSET=0.3 \
+  M6_WIDTH=0.288 M6_SPACING=0.096 M6_PITCH=5.4 M6_OFFSET=0.513 \
+  M8_WIDTH=1.6 M8_SPACING=3.4 M8_PITCH=10.0 M8_OFFSET=2.0 \
+  M9_WIDTH=1.6 M9_SPACING=3.4 M9_PITCH=10.0 \
+  V6_CUT_PITCH=0.078 V8_CUT_PITCH=0.114 MACRO_M5_PITCH=2.4 MACRO_M5_OFFSET=0.6 \
+  BUMP_PITCH=50 BUMP_OFFSET=25 PAD_SIZE=16 FEED_POINTS=3
+$(eval $(call layout_stage,$(TOP),pdn,$(TOP_BUILD)/floorplan/$(TOP).odb,$(TOP_LAYOUT_INPUTS),$(TOP_PDN_SETTINGS)))
+
+# Global placement and scan chains 16 to 18 on clk and 19 on cfg_clk
+TOP_GPL_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) ROUTING_LAYERS=M2-M7 PLACE_DENSITY=0.60 \
+  SCAN_PLAN=16:clk,17:clk,18:clk,19:cfg_clk SCAN_BAND=2.7 SCAN_DIR=$(TOP_BUILD)/scan
+$(eval $(call layout_stage,$(TOP),gpl,$(TOP_BUILD)/pdn/$(TOP).odb,$(TOP_LAYOUT_INPUTS) flow/$(TOP)/scan_stitch.tcl,$(TOP_GPL_SETTINGS)))
+
+# Repair and detailed placement
+TOP_PLACE_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) ROUTING_LAYERS=M2-M7 TIE_SEPARATION=5 SETUP_MARGIN=0
+$(eval $(call layout_stage,$(TOP),place,$(TOP_BUILD)/gpl/$(TOP).odb,$(TOP_LAYOUT_INPUTS),$(TOP_PLACE_SETTINGS)))
+
+$(TOP_BUILD)/place/cells.rpt: $(TOP_BUILD)/place/$(TOP).odb
+	$(PYTHON) flow/common/cell_report.py $(TOP_BUILD)/place/$(TOP).v $(TOP) --max-slvt 35 --out $@
+
+$(TOP)-floorplan: $(TOP_BUILD)/floorplan/$(TOP).odb
+$(TOP)-pdn: $(TOP_BUILD)/pdn/$(TOP).odb
+$(TOP)-gpl: $(TOP_BUILD)/gpl/$(TOP).odb
+$(TOP)-place: $(TOP_BUILD)/place/$(TOP).odb $(TOP_BUILD)/place/cells.rpt
+
+# Picture of the placed top
+$(TOP_BUILD)/place/$(TOP).png: $(TOP_BUILD)/place/$(TOP).odb flow/$(TOP)/picture.tcl
+	@$(call logged,$(TOP_BUILD)/place/picture.log,env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH) \
+	  PART_LEF=$(TOP_PART_LEF) INPUT=$(TOP_BUILD)/place/$(TOP).def OUTPUT=$@ \
+	  openroad -exit -no_init flow/$(TOP)/picture.tcl)
+
+$(TOP)-picture: $(TOP_BUILD)/place/$(TOP).png

@@ -1,0 +1,179 @@
+# Top taps and power grid: spine rails and M5/M6 straps, M7 to M9 over the whole die, feed points on M9
+source flow/common/checks.tcl
+source flow/beid_qm/checks.tcl
+source flow/beid_qm/libraries.tcl
+
+read_db $::env(INPUT)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Taps
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# Every site must lie within the tap reach of a tap in its own row.
+set taps_by_y [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == $tap_cell} {
+    dict lappend taps_by_y [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+  }
+}
+set reach [expr {round($::env(TAP_REACH) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set xs {}
+  if {[dict exists $taps_by_y [$box yMin]]} {
+    foreach x [dict get $taps_by_y [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        lappend xs $x
+      }
+    }
+  }
+  set last [expr {[$box xMin] - $reach}]
+  foreach x [concat [lsort -integer $xs] [expr {[$box xMax] + $reach}]] {
+    if {$x - $last > 2 * $reach} {
+      flow_fail "row [$row getName] has sites beyond the tap reach"
+    }
+    set last $x
+  }
+}
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M9 under the bumps
+# Bumps stand on a square grid of BUMP_PITCH per net, VSS half a pitch east of VDD. A VDD strap
+# must run under every VDD bump column and a VSS strap, half an M9 pitch later, under every VSS
+# one. Strap offsets count to the strap's centre line from the core's edge.
+set core [$block getCoreArea]
+set m9_pitch [expr {round($::env(M9_PITCH) * $dbu)}]
+set bump_pitch [expr {round($::env(BUMP_PITCH) * $dbu)}]
+if {($bump_pitch / 2 - $m9_pitch / 2) % $m9_pitch != 0 || $::env(M9_SPACING) + $::env(M9_WIDTH) != $::env(M9_PITCH) / 2.0} {
+  flow_fail "M9 straps at a pitch of $::env(M9_PITCH) um cannot meet both nets' bumps"
+}
+set first_bump [expr {round($::env(BUMP_OFFSET) * $dbu)}]
+set m9_offset [um [expr {($first_bump - [$core xMin]) % $m9_pitch}]]
+
+# Core grid
+# Rails and M5/M6 straps feed the spine's and channels' rows and stop at the blocks. M7, M8 and
+# M9 run over the whole core, partitions included.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $::env(M5_WIDTH) -spacing $::env(M5_SPACING) \
+  -pitch $::env(M5_PITCH) -offset $::env(M5_OFFSET) -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width $::env(M6_WIDTH) -spacing $::env(M6_SPACING) \
+  -pitch $::env(M6_PITCH) -offset $::env(M6_OFFSET) -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width $::env(M7_WIDTH) -spacing $::env(M7_SPACING) \
+  -pitch $::env(M7_PITCH) -offset $::env(M7_OFFSET)
+add_pdn_stripe -grid core -layer M8 -width $::env(M8_WIDTH) -spacing $::env(M8_SPACING) \
+  -pitch $::env(M8_PITCH) -offset $::env(M8_OFFSET)
+add_pdn_stripe -grid core -layer M9 -width $::env(M9_WIDTH) -spacing $::env(M9_SPACING) \
+  -pitch $::env(M9_PITCH) -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The kit's rules want the V6 and V8 cuts of wide straps farther apart than the via generator
+# places them by default, so both connections get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(V6_CUT_PITCH)
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(V8_CUT_PITCH)
+
+# Partitions: their M6 supply pins join the M7 straps that cross them.
+define_pdn_grid -name partitions -macro -cells $::env(PART_MASTER) -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $::env(V6_CUT_PITCH)
+
+# Counter macros: supply rails on M4, crossed by M5 straps of their own that join the M6 straps.
+define_pdn_grid -name counters -macro -cells $::env(COUNTER_MASTER) -voltage_domains CORE \
+  -halo [lrepeat 4 $::env(MACRO_HALO)] -grid_over_boundary
+add_pdn_stripe -grid counters -layer M5 -width $::env(M5_WIDTH) -spacing $::env(M5_SPACING) \
+  -pitch $::env(MACRO_M5_PITCH) -offset $::env(MACRO_M5_OFFSET) -snap_to_grid
+add_pdn_connect -grid counters -layers {M4 M5}
+add_pdn_connect -grid counters -layers {M5 M6}
+
+pdngen
+
+check_macros
+check_top_supplies
+
+# No strap may cover a top signal pin.
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pin_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getName]]
+    }
+  }
+}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [[$wire getTechLayer] getName]
+      foreach pin $pin_boxes {
+        lassign $pin pin_layer x0 y0 x1 y1 name
+        if {$pin_layer == $layer && [$wire xMin] < $x1 && $x0 < [$wire xMax] && [$wire yMin] < $y1 && $y0 < [$wire yMax]} {
+          flow_fail "[$net getName] strap on $layer covers pin $name"
+        }
+      }
+    }
+  }
+}
+
+# Feed points
+# A bump's pad covers PAD_SIZE, and it feeds the M9 strap of its own net under it at FEED_POINTS
+# points spread along the strap, which keeps the drop of thin M9 near the bump low.
+set pad [expr {round($::env(PAD_SIZE) * $dbu)}]
+set points $::env(FEED_POINTS)
+set die [$block getDieArea]
+
+proc strap_under {net x y0 y1} {
+  foreach swire [[$::block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] == "M9"
+          && [$wire xMin] <= $x && $x <= [$wire xMax] && [$wire yMin] <= $y0 && $y1 <= [$wire yMax]} {
+        return $wire
+      }
+    }
+  }
+  return "NULL"
+}
+
+file mkdir $out_dir
+set sources [open $out_dir/sources.txt w]
+puts $sources "# net layer x_um y_um: supply feed points at the bumps, $::env(BUMP_PITCH) um per net"
+set counts [dict create VDD 0 VSS 0]
+foreach {net shift} [list VDD 0 VSS [expr {$bump_pitch / 2}]] {
+  for {set x [expr {$first_bump + $shift}]} {$x < [$die xMax]} {incr x $bump_pitch} {
+    for {set y $first_bump} {$y < [$die yMax]} {incr y $bump_pitch} {
+      set spread [expr {$pad * 3 / 4}]
+      set y0 [expr {max($y - $spread / 2, [$die yMin])}]
+      set y1 [expr {min($y + $spread / 2, [$die yMax])}]
+      set strap [strap_under $net $x $y0 $y1]
+      if {$strap == "NULL"} {
+        flow_fail "no M9 strap of $net under the bump at [um $x] [um $y]"
+      }
+      for {set i 0} {$i < $points} {incr i} {
+        set py [expr {$points == 1 ? $y : $y0 + ($y1 - $y0) * $i / ($points - 1)}]
+        puts $sources [format "%s M9 %.3f %.3f" $net [um $x] [um $py]]
+        dict incr counts $net
+      }
+    }
+  }
+}
+close $sources
+puts "pdn: feed points VDD [dict get $counts VDD], VSS [dict get $counts VSS] in $out_dir/sources.txt"
+
+write_db $out_dir/$level.odb
+write_def $out_dir/$level.def
