@@ -1,8 +1,8 @@
 // Queue partition of one egress pipe: admission, queue table, link RAM and chase reads
 //
-// Every port is registered here. An enqueue is answered one cycle after its
-// input register and linked LINK_DELAY cycles later; a dequeue is answered one cycle after
-// its input register.
+// Every port is registered here. An enqueue is answered one cycle after its input register
+// and linked LINK_DELAY cycles later, and a dequeue is answered one cycle after its input
+// register.
 module qm_partition
   import qm_pkg::*;
 #(
