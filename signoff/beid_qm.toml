@@ -45,13 +45,11 @@ sdc = ["constraints/beid_qm/shift.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
 reason = "asserted asynchronously at the pin and released through the two-flop synchronizer of clk, behind which every flop resets synchronously"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-modes = ["func"]
 reason = "asserted asynchronously at the pin and released through the two-flop synchronizer of cfg_clk, behind which every flop resets synchronously"
 
 [[crossing]]
