@@ -50,7 +50,7 @@ $(eval $(call layout_stage,$(TOP),floorplan,$(TOP_NETLIST),$(TOP_LAYOUT_INPUTS) 
 # Taps and power grid
 # M8 and M9 straps cover 16% of their layer per net. Bumps at 50 um per net, the first VDD bump
 # at (25, 25) um and VSS bumps 25 um east of VDD, each feeding its M9 strap at three points.
-TOP_PDN_SETTINGS := $(TOP_BLOCKS) $(TOP_M7) TAP_DISTANCE=25 TAP_REACH=30 MACRO_HALO=1.0 \
+TOP_PDN_SETTINGS := $(TOP_BLOCKS) $(TOP_M7) OVER_PIN_LAYER=M7 TAP_DISTANCE=25 TAP_REACH=30 MACRO_HALO=1.0 \
   M5_WIDTH=0.12 M5_SPACING=0.072 M5_PITCH=5.4 M5_OFFSET=0.3 \
   M6_WIDTH=0.288 M6_SPACING=0.096 M6_PITCH=5.4 M6_OFFSET=0.513 \
   M8_WIDTH=1.6 M8_SPACING=3.4 M8_PITCH=10.0 M8_OFFSET=2.0 \
@@ -61,7 +61,8 @@ $(eval $(call layout_stage,$(TOP),pdn,$(TOP_BUILD)/floorplan/$(TOP).odb,$(TOP_LA
 
 # Global placement and scan chains 16 to 18 on clk and 19 on cfg_clk
 TOP_GPL_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) ROUTING_LAYERS=M2-M7 PLACE_DENSITY=0.60 \
-  SCAN_PLAN=16:clk,17:clk,18:clk,19:cfg_clk SCAN_BAND=2.7 SCAN_DIR=$(TOP_BUILD)/scan
+  SCAN_EN_BUFFER=BUFx12f_ASAP7_75t_R \
+  SCAN_PLAN=16:clk/17:clk/18:clk/19:cfg_clk SCAN_BAND=2.7 SCAN_DIR=$(TOP_BUILD)/scan
 $(eval $(call layout_stage,$(TOP),gpl,$(TOP_BUILD)/pdn/$(TOP).odb,$(TOP_LAYOUT_INPUTS) flow/$(TOP)/scan_stitch.tcl,$(TOP_GPL_SETTINGS)))
 
 # Repair and detailed placement

@@ -175,8 +175,17 @@ foreach index {0 1 2 3} {
 }
 check_macros
 
-# Rows clear of the blocks, and a soft blockage in each counter pair's pin channel for its wiring
+# Rows clear of the blocks
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width [expr {2 * $::env(MACRO_HALO)}]
+
+# Soft blockages
+# The channels between the partitions carry the north and south signals to the spine, so global
+# placement leaves them to the wires, and repair may still put repeaters there. The same holds
+# for each counter pair's pin channel.
+set lower_left [[[dict get $partitions 2] getBBox] xMax]
+set lower_right [[[dict get $partitions 3] getBBox] xMin]
+create_blockage -soft -region [list [um $channel_left] [um $spine_top] [um $channel_right] [um [expr {$die_height - $margin}]]]
+create_blockage -soft -region [list [um $lower_left] [um $margin] [um $lower_right] [um $spine_bottom]]
 foreach index {0 1 2 3} {
   set left_box [[dict get $counters $index enq] getBBox]
   set right_box [[dict get $counters $index drop] getBBox]
@@ -330,7 +339,7 @@ puts [format "floorplan: clk pin %.3f um from the die's centre line" [um [expr {
 set strap_pitch [dbu $::env(M7_PITCH)]
 set strap_width [dbu $::env(M7_WIDTH)]
 set strap_second [dbu [expr {$::env(M7_WIDTH) + $::env(M7_SPACING)}]]
-set keep [[$tech findLayer $::env(OVER_PIN_LAYER)] getPitch]
+set keep [expr {[[$tech findLayer $::env(OVER_PIN_LAYER)] getPitch] + [[$tech findLayer $::env(OVER_PIN_LAYER)] getWidth] / 2}]
 set straps {}
 for {set x [expr {$margin + [dbu $::env(M7_OFFSET)] - $strap_width / 2}]} {$x < $die_width} {incr x $strap_pitch} {
   foreach left [list $x [expr {$x + $strap_second}]] {
@@ -356,8 +365,6 @@ foreach column {0 1} {
 }
 
 set south [concat scan_en [lane_order [pins_matching {scan_in* scan_out*}] 20]]
-set lower_left [[[dict get $partitions 2] getBBox] xMax]
-set lower_right [[[dict get $partitions 3] getBBox] xMin]
 place_on_tracks $south $::env(CHANNEL_PIN_LAYER) south \
   [centred [free_tracks $::env(CHANNEL_PIN_LAYER) [expr {$lower_left + $halo}] [expr {$lower_right - $halo}] $step {}] \
     [llength $south] $die_center_x]

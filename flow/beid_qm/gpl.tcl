@@ -80,6 +80,23 @@ foreach index {0 1 2 3} {
     [$inst getName] [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}] [expr {double($reach) / $dbu}]]
 }
 
+# scan_en
+# The top's own scan flops and clock gates take scan_en behind one buffer, which leaves the port's
+# net to the four partitions alone and lets repair give it a chain of its own. On one shared tree
+# the partitions end up several stages deep, and their setup on the pin leaves the top too little
+# time. The buffer is kept from the placer, which would otherwise drop it as an inner buffer.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set top_loads {}
+foreach iterm [$scan_en_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] != $::env(PART_MASTER)} {
+    lappend top_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set scan_en_top [insert_buffer -buffer_cell $::env(SCAN_EN_BUFFER) -load_pins $top_loads \
+  -buffer_name scan_en_top -net_name scan_en_top \
+  -location [list [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]]]
+set_dont_touch $scan_en_top
+
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 

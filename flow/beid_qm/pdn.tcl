@@ -105,31 +105,37 @@ pdngen
 check_macros
 check_top_supplies
 
-# No strap may cover a top signal pin.
-set pin_boxes {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      lappend pin_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getName]]
-    }
-  }
-}
+# The free-pointer pins over the partitions must stand clear of the M7 straps, since their wires
+# come straight down on their own tracks.
+set layer [[ord::get_db_tech] findLayer $::env(OVER_PIN_LAYER)]
+set keep [$layer getPitch]
+set straps {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia]} {
-        continue
-      }
-      set layer [[$wire getTechLayer] getName]
-      foreach pin $pin_boxes {
-        lassign $pin pin_layer x0 y0 x1 y1 name
-        if {$pin_layer == $layer && [$wire xMin] < $x1 && $x0 < [$wire xMax] && [$wire yMin] < $y1 && $y0 < [$wire yMax]} {
-          flow_fail "[$net getName] strap on $layer covers pin $name"
-        }
+      if {![$wire isVia] && [$wire getTechLayer] == $layer} {
+        lappend straps [list [expr {[$wire xMin] - $keep}] [expr {[$wire xMax] + $keep}]]
       }
     }
   }
 }
+set checked 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] != $layer} {
+        continue
+      }
+      foreach strap $straps {
+        if {[$box xMin] < [lindex $strap 1] && [lindex $strap 0] < [$box xMax]} {
+          flow_fail "pin [$bterm getName] stands under an $::env(OVER_PIN_LAYER) strap"
+        }
+      }
+      incr checked
+    }
+  }
+}
+puts "pdn: $checked pins on $::env(OVER_PIN_LAYER) clear of its straps"
 
 # Feed points
 # A bump's pad covers PAD_SIZE, and it feeds the M9 strap of its own net under it at FEED_POINTS

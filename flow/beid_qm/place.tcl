@@ -28,7 +28,7 @@ global_connect
 # Reports and checks
 estimate_parasitics -placement
 report_stage_timing $out_dir/timing.rpt 20
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} > $out_dir/paths.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} > $out_dir/paths.rpt
 report_design_area
 check_constrained
 check_macros

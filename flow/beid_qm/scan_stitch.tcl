@@ -1,5 +1,5 @@
 # Top scan chains stitched by location after global placement
-# SCAN_PLAN gives each chain's port index with its clock port (16:clk,...), so no chain mixes clocks.
+# SCAN_PLAN gives each chain's port index with its clock port (16:clk/17:clk/...), so no chain mixes clocks.
 # SDFH has only QN, so every flop inverts the shifted bit.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 
 set plan [dict create]
-foreach entry [split $::env(SCAN_PLAN) ,] {
+foreach entry [split $::env(SCAN_PLAN) /] {
   lassign [split $entry :] index clock
   dict lappend plan $clock $index
 }
@@ -144,7 +144,7 @@ dict for {clock indices} $plan {
     # A synchronizer's first stage goes right before its second stage, so that its output feeds
     # no flop but the second stage and a chain never ends on it.
     foreach inst $flops {
-      if {![regexp {sync\.stage\[0\]} [$inst getName]]} {
+      if {![regexp {sync\.stage\\?\[0\\?\]} [$inst getName]]} {
         continue
       }
       set second [next_stage $inst]
