@@ -10,3 +10,6 @@ SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
 
 # Layout stages are OpenROAD Tcl scripts, run to the end or the first error.
 LAYOUT_RUN = laypnr -exit
+
+# Equivalence of a stage's netlist with the RTL: the reference from synthesis, the proof by eqcheck
+EQUIV_RUN = tools/equiv.sh
