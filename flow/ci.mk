@@ -1,0 +1,42 @@
+# Checks of every landing: function, the partition through global placement, equivalence,
+# early sign-off of both levels, and the floorplan and scan targets
+
+.PHONY: ci ci-function ci-partition ci-equiv ci-floorplan ci-early equiv check-floorplan
+
+CI_OUT := $(BUILD)/ci
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+SIGNOFF ?= signoff
+
+# Equivalence of the globally placed partition with its RTL (scan stitched, scan_en held low)
+equiv: $(PART_BUILD)/gpl/$(PART).odb
+	@echo "$(PART) equivalence of the global placement netlist"
+	@$(call logged,$(PART_BUILD)/equiv.log,env THREADS=$(THREADS) TECH_DIR=$(TECH) \
+	  $(EQUIV_RUN) $(PART) $(PART_BUILD)/gpl/$(PART).v $(PART_BUILD)/equiv $(PART_BUILD)/synth/stages "$(PART_RTL)")
+
+# Floorplan and scan targets of the placed partition
+PLACED_DEF ?= $(PART_BUILD)/place/$(PART).def
+check-floorplan:
+	$(PYTHON) flow/common/check_floorplan.py --level $(PART) \
+	  --placed $(PLACED_DEF) --floorplan $(PART_BUILD)/floorplan/$(PART).def \
+	  --netlist $(PART_NETLIST) --chains $(PART_BUILD)/scan/chains.txt --settings flow/$(PART).mk \
+	  --lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeregfile_128x64.lef
+
+ci-function:
+	$(SIGNOFF) run signoff/beid_qm.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+ci-partition:
+	$(MAKE) gpl LEVEL=$(PART) THREADS=$(THREADS)
+
+ci-equiv: ci-partition
+	$(MAKE) equiv LEVEL=$(PART) THREADS=$(THREADS)
+
+ci-floorplan: ci-partition
+	$(MAKE) check-floorplan PLACED_DEF=$(PART_BUILD)/gpl/$(PART).def
+
+ci-early: ci-partition
+	$(SIGNOFF) run signoff/$(PART).toml --early $(PART_BUILD)/gpl/$(PART).def --out $(CI_OUT)/early_$(PART)
+	$(MAKE) synth LEVEL=beid_qm THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/beid_qm.toml --early $(BUILD)/beid_qm/synth/beid_qm.v --out $(CI_OUT)/early_beid_qm
+
+ci: ci-function ci-partition ci-equiv ci-floorplan ci-early
