@@ -19,7 +19,7 @@
   "model": "model/qm_model.py",
   "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "qm_partition"],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/beid_qm/flow.sdc"]},
+  "flow": {"config": "flow/beid_qm.mk", "sdc": ["constraints/beid_qm/flow.sdc"]},
   "goal": {"figure": "period_ns", "claimed": 1.12},
   "lineage": {"kind": "own", "documents": []}
 }
