@@ -7,7 +7,8 @@ PART_VIEWS_SDC ?= constraints/qm_partition/views.sdc
 PART_RTL := rtl/qm_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv))
 PART_NETLIST := $(PART_BUILD)/synth/$(PART).v
 
-.PHONY: $(PART)-synth $(PART)-floorplan $(PART)-pdn $(PART)-gpl $(PART)-place $(PART)-views $(PART)-picture
+.PHONY: $(PART)-synth $(PART)-floorplan $(PART)-pdn $(PART)-gpl $(PART)-place $(PART)-cts \
+  $(PART)-views $(PART)-picture
 
 # Synthesis
 PART_SYNTH_SETTINGS := TOP=$(PART) PARAMETERS="QUEUES=$(QUEUES)" BLACKBOXES="" SDC=$(PART_SDC) SDC_DIR=/opt/signoff
@@ -54,6 +55,16 @@ $(PART)-floorplan: $(PART_BUILD)/floorplan/$(PART).odb
 $(PART)-pdn: $(PART_BUILD)/pdn/$(PART).odb
 $(PART)-gpl: $(PART_BUILD)/gpl/$(PART).odb
 $(PART)-place: $(PART_BUILD)/place/$(PART).odb $(PART_BUILD)/place/cells.rpt
+
+# Clock tree, then setup and hold repair with the slow and fast corners loaded together
+# The tree's wires are estimated on M5, which carries its trunks.
+PART_CTS_SETTINGS := SDC=$(PART_SDC) CORNERS=slow:fast ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 \
+  CLOCK_WIRE_LAYER=M5 CTS_BUFFERS=BUFx4_ASAP7_75t_L:BUFx8_ASAP7_75t_L:BUFx12f_ASAP7_75t_L \
+  CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_MACRO_BUFFER=BUFx8_ASAP7_75t_L CTS_MAX_SLEW=45 CTS_MAX_SKEW=30 \
+  SETUP_MARGIN=15 HOLD_MARGIN=15
+$(eval $(call layout_stage,$(PART),cts,$(PART_BUILD)/place/$(PART).odb,$(PART_SDC),$(PART_CTS_SETTINGS)))
+
+$(PART)-cts: $(PART_BUILD)/cts/$(PART).odb
 
 # Views for the top: abstract LEF and one timing model per corner, each in its own session
 PART_VIEWS := $(foreach corner,slow typical fast,$(PART_BUILD)/views/$(PART)_$(corner).lib)
