@@ -143,7 +143,6 @@ class PointerSource:
         self.rng = random.Random(seed * 7919 + partition)
         self.mask = 0
         self.value = 0
-        self.paused = False
         self.in_use = set()
         self._rebuild()
 
@@ -161,7 +160,7 @@ class PointerSource:
             self.pool[pointer & 1].append(pointer)
 
     def take(self, parity):
-        if self.paused or not self.pool[parity]:
+        if not self.pool[parity]:
             return None
         pointer = self.pool[parity].popleft()
         self.in_use.add(pointer)
@@ -179,9 +178,8 @@ class Partition:
     # Cells a link may place in the table without a chase read (P0 and P1)
     direct_fill_default = 2
 
-    def __init__(self, index, queues=QUEUES, known_limit=3, source=None, strict_tail=False):
+    def __init__(self, index, queues=QUEUES, known_limit=3, source=None):
         self.index = index
-        self.strict_tail = strict_tail
         self.direct_fill = self.direct_fill_default
         self.queue_count = queues
         self.known_limit = known_limit
@@ -368,8 +366,6 @@ class Partition:
                 continue
             if state.known >= len(state.cells):
                 continue
-            if self.strict_tail and state.cells[state.known].pointer in linked_now:
-                continue
             if state.cells[state.known - 1].pointer in linked_now:
                 continue
             read = ChaseRead(queue, state.cells[state.known - 1].pointer, edge, self.read_order)
@@ -549,7 +545,6 @@ OP_REG_WRITE = 0x05
 OP_REG_READ = 0x06
 OP_DRAIN = 0x07
 OP_ALLOC = 0x08
-OP_PAUSE = 0x09
 OP_CONTENT_CHECK = 0x0A
 OP_MARK = 0x0B
 OP_REG_READ_POINTER = 0x0C
@@ -651,10 +646,6 @@ class Scenario:
     def alloc(self, partition, mask, value):
         self.block.sources[partition].restrict(mask, value)
         self.words.append((OP_ALLOC << 56) | (partition << 52) | (mask << 12) | value)
-
-    def pause(self, partition, paused):
-        self.block.sources[partition].paused = paused
-        self.words.append((OP_PAUSE << 56) | (partition << 52) | int(paused))
 
     def content_check(self, partition, on):
         self.words.append((OP_CONTENT_CHECK << 56) | (partition << 52) | int(on))
