@@ -1,9 +1,9 @@
 // Per-queue count deltas and their flush messages to the top's counters
 //
-// Each queue adds its enqueued and dropped packets and bytes into small deltas. A delta with
-// its top bit set asks for a flush, and a flush request from the top forces one, which goes
-// first. One queue is flushed per cycle: its deltas leave in the message and restart from
-// this cycle's additions.
+// Each queue keeps small deltas of its enqueued and dropped packets and bytes. The queues of
+// the two slots are read, added to in two shared adders and written back. A delta with its
+// top bit set asks for a flush, and a flush request from the top forces one, which goes first.
+// One queue is flushed per cycle and restarts from this cycle's additions.
 module count_delta
   import qm_pkg::*;
 #(
@@ -91,8 +91,7 @@ module count_delta
     end
   end
 
-  // Increments are formed once here and only selected per queue. Both slots name one queue
-  // only in a batch, which takes the sum registered with the bytes.
+  // Increments per slot, and for a batch the pair, whose byte sum comes registered.
   logic [1:0][DELTA_PKTS_W-1:0]  slot_enq_pkts;
   logic [1:0][DELTA_PKTS_W-1:0]  slot_drop_pkts;
   logic [1:0][DELTA_BYTES_W-1:0] slot_enq_bytes;
@@ -127,82 +126,109 @@ module count_delta
     endcase
   end
 
-  // entries, each behind its own clock gate
-  for (genvar q = 0; q < QUEUES; q++) begin : g_entry
-    logic                     entry_clk;
-    logic [1:0]               hit;
+  // Shared adders: each slot reads its queue's deltas, adds its events and hands the sum back.
+  // In a batch both slots name one queue and slot 0 carries the pair sum, so slot 1 is only
+  // written where slot 0 is not.
+  logic [1:0][DELTA_PKTS_W-1:0]  base_enq_pkts;
+  logic [1:0][DELTA_PKTS_W-1:0]  base_drop_pkts;
+  logic [1:0][DELTA_BYTES_W-1:0] base_enq_bytes;
+  logic [1:0][DELTA_BYTES_W-1:0] base_drop_bytes;
+  logic [1:0]                    picked;
+  logic                          batch;
+  logic [1:0][DELTA_PKTS_W-1:0]  sum_enq_pkts;
+  logic [1:0][DELTA_PKTS_W-1:0]  sum_drop_pkts;
+  logic [1:0][DELTA_BYTES_W-1:0] sum_enq_bytes;
+  logic [1:0][DELTA_BYTES_W-1:0] sum_drop_bytes;
+
+  assign batch = |(count_select[0] & count_select[1]);
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      base_enq_pkts[s] = '0;
+      base_drop_pkts[s] = '0;
+      base_enq_bytes[s] = '0;
+      base_drop_bytes[s] = '0;
+      picked[s] = |(count_select[s] & pick);
+      for (int q = 0; q < QUEUES; q++) begin
+        if (count_select[s][q]) begin
+          base_enq_pkts[s] = base_enq_pkts[s] | enq_pkts[q];
+          base_drop_pkts[s] = base_drop_pkts[s] | drop_pkts[q];
+          base_enq_bytes[s] = base_enq_bytes[s] | enq_bytes[q];
+          base_drop_bytes[s] = base_drop_bytes[s] | drop_bytes[q];
+        end
+      end
+    end
+  end
+
+  // a flushed entry restarts from this cycle's additions
+  for (genvar s = 0; s < 2; s++) begin : g_adder
     logic [DELTA_PKTS_W-1:0]  add_enq_pkts;
     logic [DELTA_PKTS_W-1:0]  add_drop_pkts;
     logic [DELTA_BYTES_W-1:0] add_enq_bytes;
     logic [DELTA_BYTES_W-1:0] add_drop_bytes;
+    logic [DELTA_PKTS_W-1:0]  kept_enq_pkts;
+    logic [DELTA_PKTS_W-1:0]  kept_drop_pkts;
+    logic [DELTA_BYTES_W-1:0] kept_enq_bytes;
+    logic [DELTA_BYTES_W-1:0] kept_drop_bytes;
+
+    if (s == 0) begin : g_pair
+      assign add_enq_pkts = batch ? pair_enq_pkts : slot_enq_pkts[0];
+      assign add_drop_pkts = batch ? pair_drop_pkts : slot_drop_pkts[0];
+      assign add_enq_bytes = batch ? pair_enq_bytes : slot_enq_bytes[0];
+      assign add_drop_bytes = batch ? pair_drop_bytes : slot_drop_bytes[0];
+    end else begin : g_single
+      assign add_enq_pkts = slot_enq_pkts[1];
+      assign add_drop_pkts = slot_drop_pkts[1];
+      assign add_enq_bytes = slot_enq_bytes[1];
+      assign add_drop_bytes = slot_drop_bytes[1];
+    end
+
+    assign kept_enq_pkts = picked[s] ? '0 : base_enq_pkts[s];
+    assign kept_drop_pkts = picked[s] ? '0 : base_drop_pkts[s];
+    assign kept_enq_bytes = picked[s] ? '0 : base_enq_bytes[s];
+    assign kept_drop_bytes = picked[s] ? '0 : base_drop_bytes[s];
+
+    assign sum_enq_pkts[s] = kept_enq_pkts + add_enq_pkts;
+    assign sum_drop_pkts[s] = kept_drop_pkts + add_drop_pkts;
+    assign sum_enq_bytes[s] = kept_enq_bytes + add_enq_bytes;
+    assign sum_drop_bytes[s] = kept_drop_bytes + add_drop_bytes;
+
+    delta_no_wrap : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      !(|count_select[s]) || picked[s]
+      || ({1'b0, base_enq_bytes[s]} + {1'b0, add_enq_bytes} < (DELTA_BYTES_W+1)'(1 << DELTA_BYTES_W)));
+  end
+
+  // entries, each behind its own clock gate; reset and a flush without events load zero
+  for (genvar q = 0; q < QUEUES; q++) begin : g_entry
+    logic                     entry_clk;
+    logic                     load_0;
+    logic                     load_1;
     logic [DELTA_PKTS_W-1:0]  entry_enq_pkts;
     logic [DELTA_PKTS_W-1:0]  entry_drop_pkts;
     logic [DELTA_BYTES_W-1:0] entry_enq_bytes;
     logic [DELTA_BYTES_W-1:0] entry_drop_bytes;
-    logic                     keep;
 
-    assign hit[0] = count_select[0][q];
-    assign hit[1] = count_select[1][q];
-    assign keep = ~pick[q];
-
-    always_comb begin
-      case (hit)
-        2'b01: begin
-          add_enq_pkts = slot_enq_pkts[0];
-          add_drop_pkts = slot_drop_pkts[0];
-          add_enq_bytes = slot_enq_bytes[0];
-          add_drop_bytes = slot_drop_bytes[0];
-        end
-        2'b10: begin
-          add_enq_pkts = slot_enq_pkts[1];
-          add_drop_pkts = slot_drop_pkts[1];
-          add_enq_bytes = slot_enq_bytes[1];
-          add_drop_bytes = slot_drop_bytes[1];
-        end
-        2'b11: begin
-          add_enq_pkts = pair_enq_pkts;
-          add_drop_pkts = pair_drop_pkts;
-          add_enq_bytes = pair_enq_bytes;
-          add_drop_bytes = pair_drop_bytes;
-        end
-        default: begin
-          add_enq_pkts = '0;
-          add_drop_pkts = '0;
-          add_enq_bytes = '0;
-          add_drop_bytes = '0;
-        end
-      endcase
-    end
+    assign load_0 = ~reset & count_select[0][q];
+    assign load_1 = ~reset & count_select[1][q] & ~count_select[0][q];
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (reset | (|hit) | pick[q]),
+      .enable      (reset | count_select[0][q] | count_select[1][q] | pick[q]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
-    // a flushed entry restarts from this cycle's additions
     always_ff @(posedge entry_clk) begin
-      if (reset) begin
-        entry_enq_pkts <= '0;
-        entry_drop_pkts <= '0;
-        entry_enq_bytes <= '0;
-        entry_drop_bytes <= '0;
-      end else begin
-        entry_enq_pkts <= keep ? (entry_enq_pkts + add_enq_pkts) : add_enq_pkts;
-        entry_drop_pkts <= keep ? (entry_drop_pkts + add_drop_pkts) : add_drop_pkts;
-        entry_enq_bytes <= keep ? (entry_enq_bytes + add_enq_bytes) : add_enq_bytes;
-        entry_drop_bytes <= keep ? (entry_drop_bytes + add_drop_bytes) : add_drop_bytes;
-      end
+      entry_enq_pkts <= ({DELTA_PKTS_W{load_0}} & sum_enq_pkts[0]) | ({DELTA_PKTS_W{load_1}} & sum_enq_pkts[1]);
+      entry_drop_pkts <= ({DELTA_PKTS_W{load_0}} & sum_drop_pkts[0]) | ({DELTA_PKTS_W{load_1}} & sum_drop_pkts[1]);
+      entry_enq_bytes <= ({DELTA_BYTES_W{load_0}} & sum_enq_bytes[0]) | ({DELTA_BYTES_W{load_1}} & sum_enq_bytes[1]);
+      entry_drop_bytes <= ({DELTA_BYTES_W{load_0}} & sum_drop_bytes[0]) | ({DELTA_BYTES_W{load_1}} & sum_drop_bytes[1]);
     end
 
     assign enq_pkts[q] = entry_enq_pkts;
     assign drop_pkts[q] = entry_drop_pkts;
     assign enq_bytes[q] = entry_enq_bytes;
     assign drop_bytes[q] = entry_drop_bytes;
-
-    delta_no_wrap : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-      pick[q] || ({1'b0, enq_bytes[q]} + {1'b0, add_enq_bytes} < (DELTA_BYTES_W+1)'(1 << DELTA_BYTES_W)));
   end
 
   assign busy = (|wanted) | flush_valid;
