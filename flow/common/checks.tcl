@@ -23,9 +23,39 @@ proc check_constrained {} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints
   set text [sta::redirect_string_end]
-  if {[regexp {There (is|are) ([0-9]+) unconstrained endpoint} $text -> verb count]} {
+  if {![regexp {There (is|are) ([0-9]+) unconstrained endpoint} $text -> verb count]} {
+    return
+  }
+
+  # check_setup also lists a synchronizer's first stage that only set_max_delay from an
+  # asynchronous input bounds. Such an endpoint has a timed path with a slack, so only the
+  # endpoints without one fail.
+  set listed 0
+  set open {}
+  foreach line [lrange [split $text "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name == ""} {
+      continue
+    }
+    incr listed
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+      set pins [get_ports -quiet $name]
+    }
+    if {[llength $pins] == 0} {
+      lappend open $name
+      continue
+    }
+    sta::redirect_string_begin
+    report_checks -to $pins -format end
+    set paths [sta::redirect_string_end]
+    if {![regexp {\((MET|VIOLATED)\)} $paths]} {
+      lappend open $name
+    }
+  }
+  if {$listed != $count || [llength $open] > 0} {
     puts $text
-    flow_fail "$count unconstrained endpoints"
+    flow_fail "[expr {max([llength $open], $count - $listed)}] unconstrained endpoints"
   }
 }
 
