@@ -617,11 +617,9 @@ class Scenario:
             line = self.deq_lines.get(request.tag)
             if cell is not None:
                 self.block.return_pointer(p, cell.pointer)
-            if line is None:
-                pass
-            elif cell is None:
+            if line is not None and cell is None:
                 self.words[line] |= (1 << 19) | (1 << 18)
-            else:
+            elif line is not None:
                 self.words[line] |= (1 << 19) | (int(cell.eop) << 17) | (cell.cell_id << 20)
             self.results[request.tag] = cell
         self.block.returns = []
@@ -748,7 +746,8 @@ def two_lanes_one_queue(queues):
     return s
 
 
-COUNTEREXAMPLE = {"seed": 147, "queue_set": 3, "hot": 0.3}
+# The shortest trace found with the allocator's one even pointer per cycle
+COUNTEREXAMPLE = {"seed": 145, "queue_set": 3, "hot": 0.0, "supply_limit": 3}
 
 
 @scenario
@@ -1024,9 +1023,11 @@ def write_cases(directory, queues):
 # --------------------------------------------------------------------------
 # Dequeue bound on the one-macro worst case
 
-def dequeue_bound(known_limit=3, cycles=20000, seed=1, queue_set=4, hot=0.0, stop_at_fault=False):
+def dequeue_bound(known_limit=3, cycles=20000, seed=1, queue_set=4, hot=0.0, stop_at_fault=False, supply_limit=None):
     """Random dequeues on both lanes of one pipe and enqueues to the same queues, with
-    every pointer in macro 0 of the even bank. A hot share sends lane 0 to queue 0."""
+    every pointer in macro 0 of the even bank. A hot share sends lane 0 to queue 0.
+    With a supply limit, the allocator's one even pointer per cycle fills a store of
+    that many pointers (the partition's four and the top's two), and a cell needs one."""
     rng = random.Random(seed)
     source = PointerSource(0, seed)
     source.restrict(0x7, 0x0)
@@ -1039,7 +1040,10 @@ def dequeue_bound(known_limit=3, cycles=20000, seed=1, queue_set=4, hot=0.0, sto
     cell_id = 0
     stimulus = []
     first_fault = None
+    supply = supply_limit
     for edge in range(1, cycles + 1):
+        if supply is not None:
+            supply = min(supply_limit, supply + 1)
         arrivals = []
         if pipe.ready:
             lanes = rng.choice([1, 2, 2, 2])
@@ -1051,6 +1055,9 @@ def dequeue_bound(known_limit=3, cycles=20000, seed=1, queue_set=4, hot=0.0, sto
         offered = []
         want = rng.choice([0, 1, 1, 2]) if partition.held < 400 else 0
         count = min(want, bucket.tokens)
+        if supply is not None:
+            count = min(count, supply)
+            supply -= count
         for slot in range(count):
             cell_id += 1
             offered.append(Cell(cell_id, rng.randrange(queue_set), True, True, 64, slot))
@@ -1113,7 +1120,7 @@ def run_checks(queues, case_dir):
     for seed in range(1, 9):
         for queue_set in (2, 3, 4):
             for hot in (0.0, 0.5):
-                trace = dequeue_bound(3, 4000, seed, queue_set, hot)
+                trace = dequeue_bound(3, 4000, seed, queue_set, hot, supply_limit=6)
                 worst = max(worst, trace["latency"])
                 peak = max(peak, trace["write_peak"])
                 problems.extend(trace["violations"])
@@ -1128,7 +1135,7 @@ def run_checks(queues, case_dir):
     for seed in range(1, 9):
         for queue_set in (2, 3, 4):
             for hot in (0.0, 0.5):
-                problems.extend(dequeue_bound(3, 4000, seed, queue_set, hot)["violations"])
+                problems.extend(dequeue_bound(3, 4000, seed, queue_set, hot, supply_limit=6)["violations"])
     Partition.direct_fill_default = 2
     check(not problems, "same case when a link fills the third cell directly: %d faults" % len(problems))
 
