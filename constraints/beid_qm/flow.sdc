@@ -7,6 +7,15 @@ source [file join [file dirname [info script]] functional.sdc]
 set_input_delay {*}$clk_arrival -max 448 [get_ports scan_en]
 set_input_delay {*}$clk_arrival -min 0 [get_ports scan_en]
 
+# scan_en is held low in the functional mode and switches only between shift and capture, with clk
+# at 10 ns, so no path at 1120 ps depends on it. A single cycle here left 140 ps for the 230 um to
+# the partitions' scan_en pins, behind their own 482 ps of setup. Its clk paths get five cycles
+# instead: 5600 ps less the 448 ps input delay leave 5152 ps, inside the 6000 ps that shift gives
+# after its 4000 ps input delay, so a layout that meets this also meets shift. Hold stays on the
+# launch edge.
+set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -hold 4 -from [get_ports scan_en] -to [get_clocks clk]
+
 # scan_en changes only between shift and capture, with both clocks at 10 ns, so its paths to the
 # cfg_clk flops and gates are bounded like a crossing rather than timed against clk edges 80 ps apart.
 set_max_delay 1120 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cfg_clk]
