@@ -19,7 +19,7 @@ IDLE_POWER_MAX_PCT := 15
 # $(call checked_run,LOG,PASS_LINE,SECONDS,COMMAND)
 checked_run = mkdir -p $(dir $(1)); $(CHECK_TIMEOUT) $(3) $(4) > $(1) 2>&1; status=$$?; \
   if [ $$status -ne 0 ] || ! grep -q '^$(2)$$' $(1); then \
-    grep -m 20 -i 'error\|fail' $(1); tail -5 $(1); echo "$(2) not reached (exit $$status), see $(1)"; exit 1; fi; \
+    grep -m 20 -E 'ERROR|Error|FAIL' $(1); tail -5 $(1); echo "$(2) not reached (exit $$status), see $(1)"; exit 1; fi; \
   grep -B2 '^$(2)$$' $(1)
 
 # Four-state run of the top's RTL from an all-X start
@@ -47,3 +47,43 @@ cell-report: $(foreach level,$(CELL_LEVELS),$(CHECKS)/cells/$(level)_at_floorpla
 	  $(foreach level,$(CELL_LEVELS),\
 	    --row $(level) synth $(BUILD)/$(level)/synth/$(level).v $(CHECKS)/cells/$(level)_at_floorplan.area \
 	    --row $(level) place $(BUILD)/$(level)/place/$(level).v $(CHECKS)/cells/$(level)_at_place.area)
+
+# Cell models of every threshold flavour for netlist runs
+# The kit gives RVT models only; the LVT and SLVT cells share their function, so they get renamed copies.
+CELL_MODEL_DIR := $(CHECKS)/cell_models
+CELL_MODEL_SOURCES := $(filter-out %/dff.v,$(sort $(wildcard $(STDCELL_MODELS)/*.v)))
+
+$(CELL_MODEL_DIR)/models.f: $(CELL_MODEL_SOURCES)
+	@rm -rf $(CELL_MODEL_DIR) && mkdir -p $(CELL_MODEL_DIR)
+	@[ -n "$(CELL_MODEL_SOURCES)" ] || { echo "no cell models in $(STDCELL_MODELS)"; exit 1; }
+	@for source in $(CELL_MODEL_SOURCES); do \
+	  name=$$(basename $$source .v); \
+	  echo $$source >> $@.tmp; \
+	  for flavour in L SL; do \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g' $$source > $(CELL_MODEL_DIR)/$${name}_$$flavour.v; \
+	    echo $(CELL_MODEL_DIR)/$${name}_$$flavour.v >> $@.tmp; \
+	  done; \
+	done
+	@mv $@.tmp $@
+
+# Scan shift through every chain of a level's final netlist, or its placed one before the final exists
+# The top runs with the partition's own netlist in each of its four instances.
+level_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).v) $(BUILD)/$(1)/place/$(1).v)
+SCAN_NETLISTS_qm_partition = $(call level_netlist,qm_partition)
+SCAN_NETLISTS_beid_qm = $(call level_netlist,beid_qm) $(call level_netlist,qm_partition)
+SCAN_PLAN_qm_partition := --chains $(BUILD)/qm_partition/scan/chains.txt --ports 4
+SCAN_PLAN_beid_qm := --chains $(BUILD)/beid_qm/scan/chains.txt \
+  --partition-chains $(BUILD)/qm_partition/scan/chains.txt --partitions 4 --ports 20
+SCAN_TIMEOUT := 1800
+
+scan-shift: $(CELL_MODEL_DIR)/models.f
+	@[ -n "$(SCAN_PLAN_$(LEVEL))" ] || { echo "scan-shift: no scan plan for LEVEL=$(LEVEL)"; exit 1; }
+	@for netlist in $(SCAN_NETLISTS_$(LEVEL)); do \
+	  [ -f $$netlist ] || { echo "scan-shift: missing $$netlist"; exit 1; }; echo "scan-shift: $$netlist"; done
+	@mkdir -p $(CHECKS)/scan_$(LEVEL)
+	@$(PYTHON) flow/checks/scan_plan.py $(SCAN_PLAN_$(LEVEL)) --out $(CHECKS)/scan_$(LEVEL)/plan.args \
+	  > $(CHECKS)/scan_$(LEVEL)/plan.txt || { cat $(CHECKS)/scan_$(LEVEL)/plan.txt; exit 1; }
+	@$(call checked_run,$(CHECKS)/scan_$(LEVEL)/shift.log,SCAN SHIFT PASS,$(SCAN_TIMEOUT),\
+	  $(SIM_RUN) $(SIM_NETLIST_OPTIONS) -f $(CELL_MODEL_DIR)/models.f $(sort $(wildcard rtl/macros/*.sv)) \
+	  $(SCAN_NETLISTS_$(LEVEL)) tests/scan/scan_chain_check.sv tests/scan/$(LEVEL)_shift_tb.sv \
+	  -f $(CHECKS)/scan_$(LEVEL)/plan.args $(SIM_TOP) $(LEVEL)_shift_tb)
