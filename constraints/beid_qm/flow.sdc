@@ -18,5 +18,8 @@ set_multicycle_path -hold 4 -from [get_ports scan_en] -to [get_clocks clk]
 
 # scan_en changes only between shift and capture, with both clocks at 10 ns, so its paths to the
 # cfg_clk flops and gates are bounded like a crossing rather than timed against clk edges 80 ps apart.
-set_max_delay 1120 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cfg_clk]
+# The bound is the five clk cycles of the clk side. Once the tree is built, the input delay counts
+# from the clk registers' mean arrival (about 500 ps at SS), which -ignore_clock_latency does not
+# take off, so a one-cycle bound left 170 ps for the 280 um to the register port.
+set_max_delay 5600 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks cfg_clk]
