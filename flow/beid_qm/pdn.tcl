@@ -76,8 +76,11 @@ add_pdn_stripe -grid core -layer M7 -width $::env(M7_WIDTH) -spacing $::env(M7_S
   -pitch $::env(M7_PITCH) -offset $::env(M7_OFFSET)
 add_pdn_stripe -grid core -layer M8 -width $::env(M8_WIDTH) -spacing $::env(M8_SPACING) \
   -pitch $::env(M8_PITCH) -offset $::env(M8_OFFSET)
+
+# The M9 straps run to the die's edge. Trimmed at the last M8 strap they can stop short of the
+# pad of a bump row near the edge, which then has no strap under its feed points.
 add_pdn_stripe -grid core -layer M9 -width $::env(M9_WIDTH) -spacing $::env(M9_SPACING) \
-  -pitch $::env(M9_PITCH) -offset $m9_offset
+  -pitch $::env(M9_PITCH) -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
