@@ -1,5 +1,5 @@
 # Beid-QM build
-#   make synth|floorplan|pdn|gpl|place|cts|views|picture LEVEL=qm_partition
+#   make synth|floorplan|pdn|gpl|place|cts|grt|route|eco|final|views|picture LEVEL=qm_partition
 
 LEVEL ?= qm_partition
 THREADS ?= 4
@@ -11,7 +11,7 @@ TECH := $(BUILD)/tech
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE tech synth floorplan pdn gpl place cts views picture
+.PHONY: FORCE tech synth floorplan pdn gpl place cts grt route eco final views picture
 FORCE:
 
 include tools/tools.mk
@@ -59,4 +59,4 @@ endef
 
 include $(sort $(wildcard flow/*.mk))
 
-synth floorplan pdn gpl place cts views picture: %: $(LEVEL)-%
+synth floorplan pdn gpl place cts grt route eco final views picture: %: $(LEVEL)-%

@@ -1,4 +1,4 @@
-# Top beid_qm: synthesis against the partition's views, floorplan, power grid and placement
+# Top beid_qm: synthesis against the partition's views, then the layout stages to GDS
 
 TOP := beid_qm
 TOP_BUILD := $(BUILD)/$(TOP)
@@ -9,13 +9,14 @@ TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
 
 # The partition as the top sees it: abstract LEF and the timing view of each corner
 TOP_PART_MASTER := qm_partition
-TOP_PART_VIEW_DIR := $(BUILD)/$(TOP_PART_MASTER)/views
+TOP_PART_VIEW_DIR := $(BUILD)/$(TOP_PART_MASTER)/final
 TOP_PART_LEF := $(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER).lef
 TOP_PART_VIEWS := $(TOP_PART_LEF) $(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER)_slow.lib
 TOP_BLOCKS := PART_MASTER=$(TOP_PART_MASTER) PART_VIEW_DIR=$(TOP_PART_VIEW_DIR) COUNTER_MASTER=fakeregfile_64x64
 TOP_LAYOUT_INPUTS := $(TOP_PART_VIEWS) $(TOP_SDC_FILES) flow/$(TOP)/libraries.tcl
 
-.PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-gpl $(TOP)-place $(TOP)-picture
+.PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-gpl $(TOP)-place $(TOP)-cts $(TOP)-grt $(TOP)-route \
+  $(TOP)-eco $(TOP)-final $(TOP)-picture
 
 # Synthesis, with the partitions as cells of their slow view
 TOP_SYNTH_SETTINGS := TOP=$(TOP) PARAMETERS=QUEUES=$(QUEUES) BLACKBOXES=$(TOP_PART_MASTER) \
@@ -39,10 +40,12 @@ $(TOP)-synth: $(TOP_NETLIST)
 
 # Floorplan
 # Channels of 12 um at most, the spine sized for its cells at 50% beside the counter macros.
+# Over a counter pair only M6 runs east to west, and about 1,030 nets cross the western pairs, so
+# the spine keeps 6 um of rows above and below the macros. With 1 um the global route overflowed.
 # The M7 strap settings are shared with the grid, since the free-pointer pins keep off the straps.
 TOP_M7 := M7_WIDTH=0.544 M7_SPACING=4.856 M7_PITCH=10.8 M7_OFFSET=2.5
 TOP_FLOORPLAN_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) $(TOP_M7) CORE_MARGIN=2.0 CHANNEL_WIDTH=12.0 \
-  SPINE_UTILIZATION=0.50 MACRO_HALO=1.0 MACRO_CLEARANCE=1.0 MACRO_CHANNEL=6.0 MACRO_PAIR_GAP=4.0 \
+  SPINE_UTILIZATION=0.50 MACRO_HALO=1.0 MACRO_CLEARANCE=6.0 MACRO_CHANNEL=6.0 MACRO_PAIR_GAP=4.0 \
   PIN_TRACK_STEP=2 SIDE_PIN_LAYER=M4 CHANNEL_PIN_LAYER=M5 OVER_PIN_LAYER=M7
 $(eval $(call layout_stage,$(TOP),floorplan,$(TOP_NETLIST),$(TOP_LAYOUT_INPUTS) flow/$(TOP_PART_MASTER)/scan_swap.tcl,$(TOP_FLOORPLAN_SETTINGS)))
 
@@ -76,10 +79,67 @@ $(TOP)-pdn: $(TOP_BUILD)/pdn/$(TOP).odb
 $(TOP)-gpl: $(TOP_BUILD)/gpl/$(TOP).odb
 $(TOP)-place: $(TOP_BUILD)/place/$(TOP).odb $(TOP_BUILD)/place/cells.rpt
 
-# Picture of the placed top
+# Clock tree, then setup and hold repair with the slow and fast corners loaded together
+# The tree's wires are estimated on M5, which carries its trunks.
+TOP_CORNER_INPUTS := $(TOP_LAYOUT_INPUTS) $(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER)_fast.lib \
+  flow/$(TOP)/corners.tcl flow/$(TOP)/checks.tcl flow/$(TOP)/clock_report.tcl
+TOP_CTS_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M2-M7 \
+  CLOCK_WIRE_LAYER=M5 CTS_BUFFERS=BUFx4_ASAP7_75t_L:BUFx8_ASAP7_75t_L:BUFx12f_ASAP7_75t_L \
+  CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_MACRO_BUFFER=BUFx8_ASAP7_75t_L CTS_MAX_SLEW=45 CTS_MAX_SKEW=30 \
+  SETUP_MARGIN=15 HOLD_MARGIN=15
+$(eval $(call layout_stage,$(TOP),cts,$(TOP_BUILD)/place/$(TOP).odb,$(TOP_CORNER_INPUTS),$(TOP_CTS_SETTINGS)))
+
+# Global route and repair on the routes
+TOP_GRT_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M2-M7 \
+  SETUP_MARGIN=10 HOLD_MARGIN=10
+$(eval $(call layout_stage,$(TOP),grt,$(TOP_BUILD)/cts/$(TOP).odb,$(TOP_CORNER_INPUTS),$(TOP_GRT_SETTINGS)))
+
+# Fill and detailed route on M1 to M7
+TOP_ROUTE_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M2-M7 \
+  MIN_LAYER=M1 MAX_LAYER=M7
+$(eval $(call layout_stage,$(TOP),route,$(TOP_BUILD)/grt/$(TOP).odb,$(TOP_CORNER_INPUTS),$(TOP_ROUTE_SETTINGS)))
+
+$(TOP)-cts: $(TOP_BUILD)/cts/$(TOP).odb
+$(TOP)-grt: $(TOP_BUILD)/grt/$(TOP).odb
+$(TOP)-route: $(TOP_BUILD)/route/$(TOP).odb
+
+# Repair on extracted wires, with the changed nets routed again; a layout that meets passes through
+TOP_RCX_RULES := RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+TOP_ECO_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M2-M7 \
+  MIN_LAYER=M1 MAX_LAYER=M7 SETUP_MARGIN=5 HOLD_MARGIN=5 $(TOP_RCX_RULES)
+$(eval $(call layout_stage,$(TOP),eco,$(TOP_BUILD)/route/$(TOP).odb,$(TOP_CORNER_INPUTS),$(TOP_ECO_SETTINGS)))
+
+# Final database, netlist, DEF and SPEF
+TOP_FINAL_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast $(TOP_RCX_RULES)
+$(eval $(call layout_stage,$(TOP),final,$(TOP_BUILD)/eco/$(TOP).odb,$(TOP_CORNER_INPUTS),$(TOP_FINAL_SETTINGS)))
+
+# GDS: the kit's cells and the partition's own GDS, placed four times, two of them mirrored. The
+# counter register files have no layout in the kit and stay empty boxes.
+TOP_PART_GDS := $(BUILD)/$(TOP_PART_MASTER)/final/$(TOP_PART_MASTER).gds
+top_tech_files = $(shell echo 'source $(TECH)/setup.tcl; puts [concat $(1)]' | tclsh)
+
+$(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/$(TOP).odb $(TOP_PART_GDS) $(TOP_PART_LEF) flow/common/gds_merge.py \
+  flow/$(TOP)/check_gds.py
+	@echo "$(TOP) gds"
+	@$(call logged,$(TOP_BUILD)/final/gds.log,$(PYTHON) flow/common/gds_merge.py \
+	  --def $(TOP_BUILD)/final/$(TOP).def --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --lef $(call top_tech_files,$$tech_lef $$cell_lefs $$macro_lefs) $(abspath $(TOP_PART_LEF)) \
+	  --gds $(call top_tech_files,$$cell_gds) $(TOP_PART_GDS) --allow-empty 'fakeregfile_.*' --out $@)
+	@$(PYTHON) flow/$(TOP)/check_gds.py --def $(TOP_BUILD)/final/$(TOP).def --gds $@ --lef $(TOP_PART_LEF) \
+	  | tee -a $(TOP_BUILD)/final/gds.log
+
+$(TOP)-eco: $(TOP_BUILD)/eco/$(TOP).odb
+$(TOP)-final: $(TOP_BUILD)/final/$(TOP).odb $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).png
+
+# Pictures of the placed and the routed top
 $(TOP_BUILD)/place/$(TOP).png: $(TOP_BUILD)/place/$(TOP).odb flow/$(TOP)/picture.tcl
 	@$(call logged,$(TOP_BUILD)/place/picture.log,env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH) \
-	  PART_LEF=$(TOP_PART_LEF) INPUT=$(TOP_BUILD)/place/$(TOP).def OUTPUT=$@ \
+	  PART_LEF=$(TOP_PART_LEF) INPUT=$(TOP_BUILD)/place/$(TOP).def OUTPUT=$@ WIDTH=1400 WIRES=0 \
+	  openroad -exit -no_init flow/$(TOP)/picture.tcl)
+
+$(TOP_BUILD)/final/$(TOP).png: $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/picture.tcl
+	@$(call logged,$(TOP_BUILD)/final/picture.log,env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH) \
+	  PART_LEF=$(TOP_PART_LEF) INPUT=$(TOP_BUILD)/final/$(TOP).def OUTPUT=$@ WIDTH=800 WIRES=1 \
 	  openroad -exit -no_init flow/$(TOP)/picture.tcl)
 
 $(TOP)-picture: $(TOP_BUILD)/place/$(TOP).png

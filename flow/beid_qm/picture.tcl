@@ -1,4 +1,4 @@
-# Picture of the placed top for the documents: cells, macros and partitions, without wires
+# Picture of the top for the documents: cells, macros and partitions, and the signal wires once routed
 source $::env(TECH_DIR)/setup.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs [list $::env(PART_LEF)]] {
@@ -6,7 +6,9 @@ foreach lef [concat $cell_lefs $macro_lefs [list $::env(PART_LEF)]] {
 }
 read_def $::env(INPUT)
 
-save_image -width 1400 \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+# The supply straps cover the whole die, so they stay hidden.
+set wires [expr {$::env(WIRES) ? "true" : "false"}]
+save_image -width $::env(WIDTH) \
+  -display_option [list Nets/Signal $wires] -display_option [list Nets/Clock $wires] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(OUTPUT)

@@ -1,0 +1,153 @@
+# Top clock tree, then setup and hold repair at the slow and fast corners
+source flow/common/checks.tcl
+source flow/beid_qm/checks.tcl
+source flow/common/report.tcl
+source flow/common/corner_report.tcl
+source flow/beid_qm/corners.tcl
+source flow/beid_qm/clock_report.tcl
+
+read_db $::env(INPUT)
+source flow/common/timing.tcl
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+set block [ord::get_db_block]
+
+# Counter macros off the tree
+# The tree builder would give the register files a macro tree of their own, clocked well before the
+# flops, so their clock pins come off now and go onto the register tree once it is built. The
+# partitions stay on: their views carry their own tree's insertion delay, which the builder
+# balances against the top's registers.
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets [[$block findBTerm [get_full_name $source]] getNet]
+  }
+}
+set macro_pins {}
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] && [$master getName] != $::env(PART_MASTER)} {
+      lappend macro_pins $iterm [$net getName]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [expr {[llength $macro_pins] / 2}] macro clock pins taken off the tree"
+
+clock_tree_synthesis -buf_list [split $::env(CTS_BUFFERS) :] -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -no_inverters
+
+# Counter macro clock buffers
+# A register file's two clock pins load 50 fF, more than a register leaf can take, so each macro
+# gets a buffer of its own beside its pins, fed from the net above the nearest register leaf of
+# the same clock. The macro then sees its edge with the flops around it.
+proc root_net {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] == "CLK"} {
+      set buffer [$driver getInst]
+      lappend leaves [list [root_net $net] [[$buffer findITerm A] getNet] [center [$buffer getBBox]]]
+      break
+    }
+  }
+}
+
+set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pins_by_macro [dict create]
+foreach {iterm root} $macro_pins {
+  dict lappend pins_by_macro [[$iterm getInst] getName] $iterm $root
+}
+set index 0
+dict for {name pins} $pins_by_macro {
+  lassign $pins first root
+  lassign [center [$first getBBox]] x y
+  set best NULL
+  foreach leaf $leaves {
+    lassign $leaf leaf_root parent position
+    set distance [expr {abs([lindex $position 0] - $x) + abs([lindex $position 1] - $y)}]
+    if {$leaf_root == $root && ($best == "NULL" || $distance < $best_distance)} {
+      set best $parent
+      set best_distance $distance
+    }
+  }
+  if {$best == "NULL"} {
+    flow_fail "no register leaf of $root near $name"
+  }
+
+  # The buffer stands in the pin channel of the pair, beside the pins, and is legalized with the repairs.
+  set macro_box [[$block findInst $name] getBBox]
+  set side [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  foreach {iterm root} $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$x + $side * 2 * $dbu}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s from %s, %.1f um from the leaf" $name [$net getName] [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+  incr index
+}
+global_connect
+
+# Constraints against the built tree
+# The port budgets now count from the registers' mean clock arrival, so the constraints are read again.
+set ::clock_tree_built 1
+source flow/common/timing.tcl
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+
+report_insertion $out_dir/insertion_tree.rpt $corners
+tee -file $out_dir/clock.rpt {report_clock_latency -digits 1}
+tee -append -file $out_dir/clock.rpt {report_clock_skew -digits 1}
+report_corner_timing $out_dir/timing_tree.rpt $corners
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 > $out_dir/worst_tree.rpt
+
+# Repair against the tree
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Reports and checks
+estimate_parasitics -placement
+report_insertion $out_dir/insertion.rpt $corners
+tee -append -file $out_dir/clock.rpt {report_clock_skew -digits 1}
+report_corner_timing $out_dir/timing_corners.rpt $corners
+report_stage_timing $out_dir/timing.rpt 10
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $out_dir/hold.rpt
+report_design_area
+check_constrained
+check_macros
+check_top_supplies
+
+write_db $out_dir/$level.odb
+write_def $out_dir/$level.def
+write_verilog $out_dir/$level.v
