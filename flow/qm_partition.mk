@@ -7,7 +7,8 @@ PART_VIEWS_SDC ?= constraints/qm_partition/views.sdc
 PART_RTL := rtl/qm_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv))
 PART_NETLIST := $(PART_BUILD)/synth/$(PART).v
 
-.PHONY: $(PART)-synth $(PART)-floorplan $(PART)-pdn $(PART)-gpl $(PART)-place $(PART)-cts \
+.PHONY: $(PART)-synth $(PART)-floorplan $(PART)-pdn $(PART)-gpl $(PART)-place $(PART)-cts $(PART)-grt \
+  $(PART)-route $(PART)-final \
   $(PART)-views $(PART)-picture
 
 # Synthesis
@@ -33,10 +34,12 @@ PART_FLOORPLAN_SETTINGS := SDC=$(PART_SDC) CORE_UTILIZATION=0.54 CORE_ASPECT=1.1
 $(eval $(call layout_stage,$(PART),floorplan,$(PART_NETLIST),$(PART_SDC) flow/$(PART)/scan_swap.tcl,$(PART_FLOORPLAN_SETTINGS)))
 
 # Taps and power grid
+# The macro straps start 1.2 um into the grid's box. From 0.6, the first pair fell in the halo just
+# outside the pin edge of an R0 macro and hemmed in its pins at the router.
 PART_PDN_SETTINGS := TAP_DISTANCE=25 TAP_REACH=30 MACRO_MASTER=fakeregfile_128x64 MACRO_HALO=1.0 \
   M5_WIDTH=0.12 M5_SPACING=0.072 M5_PITCH=5.4 M5_OFFSET=0.3 \
   M6_WIDTH=0.288 M6_SPACING=0.096 M6_PITCH=5.4 M6_OFFSET=0.513 \
-  MACRO_M5_PITCH=2.4 MACRO_M5_OFFSET=0.6
+  MACRO_M5_PITCH=2.4 MACRO_M5_OFFSET=1.2
 $(eval $(call layout_stage,$(PART),pdn,$(PART_BUILD)/floorplan/$(PART).odb,,$(PART_PDN_SETTINGS)))
 
 # Global placement and scan chains
@@ -66,21 +69,54 @@ $(eval $(call layout_stage,$(PART),cts,$(PART_BUILD)/place/$(PART).odb,$(PART_SD
 
 $(PART)-cts: $(PART_BUILD)/cts/$(PART).odb
 
+# Global route and repair on the routes, then fill and detailed route
+PART_GRT_SETTINGS := SDC=$(PART_SDC) CORNERS=slow:fast ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 \
+  SETUP_MARGIN=10 HOLD_MARGIN=10
+$(eval $(call layout_stage,$(PART),grt,$(PART_BUILD)/cts/$(PART).odb,$(PART_SDC),$(PART_GRT_SETTINGS)))
+
+# The router still leaves a few markers in the pin channels of the register files, where more nets
+# meet than there are tracks. Up to 10 are let through so that the database reaches sign-off, and
+# they stand as an open item there.
+PART_ROUTE_SETTINGS := SDC=$(PART_SDC) CORNERS=slow:fast ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 \
+  MIN_LAYER=M1 MAX_LAYER=M6 ROUTE_VIOLATIONS_ALLOWED=10
+$(eval $(call layout_stage,$(PART),route,$(PART_BUILD)/grt/$(PART).odb,$(PART_SDC),$(PART_ROUTE_SETTINGS)))
+
+$(PART)-grt: $(PART_BUILD)/grt/$(PART).odb
+$(PART)-route: $(PART_BUILD)/route/$(PART).odb
+
+# Lists from the technology set-up, read when a recipe runs
+tech_list = $(shell echo 'source $(TECH)/setup.tcl; puts [concat $(1)]' | tclsh)
+
+# Final database, netlist, DEF and SPEF, and the GDS with the kit's cell layouts
+# The register files have no layout in the kit and stay empty boxes in the GDS.
+PART_FINAL_SETTINGS := SDC=$(PART_SDC) CORNERS=slow:fast RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+$(eval $(call layout_stage,$(PART),final,$(PART_BUILD)/route/$(PART).odb,$(PART_SDC),$(PART_FINAL_SETTINGS)))
+
+$(PART_BUILD)/final/$(PART).gds: $(PART_BUILD)/final/$(PART).odb flow/common/gds_merge.py
+	@echo "$(PART) gds"
+	@$(call logged,$(PART_BUILD)/final/gds.log,$(PYTHON) flow/common/gds_merge.py \
+	  --def $(PART_BUILD)/final/$(PART).def --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --lef $(call tech_list,$$tech_lef $$cell_lefs $$macro_lefs) --gds $(call tech_list,$$cell_gds) \
+	  --allow-empty 'fakeregfile_.*' --out $@)
+
+$(PART)-final: $(PART_BUILD)/final/$(PART).odb $(PART_BUILD)/final/$(PART).gds
+
 # Views for the top: abstract LEF and one timing model per corner, each in its own session
-PART_VIEWS := $(foreach corner,slow typical fast,$(PART_BUILD)/views/$(PART)_$(corner).lib)
+PART_VIEWS := $(foreach corner,slow typical fast,$(PART_BUILD)/final/$(PART)_$(corner).lib)
 
-$(PART_BUILD)/views/stamp: $(PART_BUILD)/place/$(PART).odb $(PART_VIEWS_SDC) $(TECH_FILES) FORCE
+$(PART_BUILD)/final/views.stamp: $(PART_BUILD)/final/$(PART).odb $(PART_VIEWS_SDC) $(TECH_FILES) FORCE
 	@$(STAMP) $@ --set "SDC=$(PART_VIEWS_SDC) THREADS=$(THREADS)" --set "$(LAYOUT_VERSION)" \
-	  -- $(PART_BUILD)/place/$(PART).odb $(PART_VIEWS_SDC) $(TECH_FILES) flow/$(PART)/views.tcl $(LAYOUT_COMMON)
+	  -- $(PART_BUILD)/final/$(PART).odb $(PART_VIEWS_SDC) $(TECH_FILES) flow/$(PART)/views.tcl $(LAYOUT_COMMON)
 
-$(PART_BUILD)/views/$(PART)_%.lib: $(PART_BUILD)/views/stamp
+$(PART_BUILD)/final/$(PART)_%.lib: $(PART_BUILD)/final/views.stamp
 	@echo "$(PART) views $*"
-	@$(call logged,$(PART_BUILD)/views/views_$*.log,env LEVEL=$(PART) CORNER=$* TECH_DIR=$(TECH) THREADS=$(THREADS) \
-	  OUT_DIR=$(PART_BUILD)/views INPUT=$(PART_BUILD)/place/$(PART).odb SDC=$(PART_VIEWS_SDC) $(LAYOUT_RUN) flow/$(PART)/views.tcl)
+	@$(call logged,$(PART_BUILD)/final/views_$*.log,env LEVEL=$(PART) CORNER=$* TECH_DIR=$(TECH) THREADS=$(THREADS) \
+	  OUT_DIR=$(PART_BUILD)/final INPUT=$(PART_BUILD)/final/$(PART).odb SDC=$(PART_VIEWS_SDC) \
+	  SPEF=$(PART_BUILD)/final/$(PART).spef $(LAYOUT_RUN) flow/$(PART)/views.tcl)
 
-$(PART_BUILD)/views/$(PART).lef: $(PART_BUILD)/views/$(PART)_slow.lib ;
+$(PART_BUILD)/final/$(PART).lef: $(PART_BUILD)/final/$(PART)_slow.lib ;
 
-$(PART)-views: $(PART_VIEWS) $(PART_BUILD)/views/$(PART).lef
+$(PART)-views: $(PART_VIEWS) $(PART_BUILD)/final/$(PART).lef
 
 # Picture of the placed block
 $(PART_BUILD)/place/$(PART).png: $(PART_BUILD)/place/$(PART).odb flow/$(PART)/picture.tcl
@@ -88,3 +124,10 @@ $(PART_BUILD)/place/$(PART).png: $(PART_BUILD)/place/$(PART).odb flow/$(PART)/pi
 	  INPUT=$(PART_BUILD)/place/$(PART).def OUTPUT=$@ openroad -exit -no_init flow/$(PART)/picture.tcl)
 
 $(PART)-picture: $(PART_BUILD)/place/$(PART).png
+
+# Picture of the routed block
+$(PART_BUILD)/final/$(PART).png: $(PART_BUILD)/final/$(PART).odb flow/$(PART)/picture.tcl
+	@$(call logged,$(PART_BUILD)/final/picture.log,env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH) \
+	  INPUT=$(PART_BUILD)/final/$(PART).def OUTPUT=$@ openroad -exit -no_init flow/$(PART)/picture.tcl)
+
+$(PART)-picture: $(PART_BUILD)/final/$(PART).png

@@ -11,6 +11,10 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set block [ord::get_db_block]
 
+# Input buffers
+# Every data input gets a buffer of its own, so the top's wire ends on one pin.
+buffer_ports -inputs
+
 # Macros off the tree
 # The tree builder would put the register files on a macro tree of their own, clocked well before
 # the flops, so their clock pins are taken off now and hung on the register tree once it is built.

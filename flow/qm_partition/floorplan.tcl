@@ -124,14 +124,58 @@ if {$slot < 2 * $macro_width + $channel + 2 * $::env(MACRO_HALO)} {
 # The macro pins sit on the M4 tracks when the macro origin is on the M4 pitch.
 set m4_pitch [to_um [[$tech findLayer M4] getPitch]]
 set y [expr {floor(($core_top - $macro_height) / $m4_pitch) * $m4_pitch}]
+
+# The pins are 24 nm squares on the pin edge. Where an M5 track crosses them the router reaches
+# them with a V4 via whose M4 enclosure reaches into the macro and breaks spacing to its M4 rails,
+# so each macro steps out by whole sites until its pin strip lies between M5 tracks.
+set pin_left $macro_width
+set pin_right 0.0
+foreach mterm [[[lindex $macros 0] getMaster] getMTerms] {
+  if {[$mterm getSigType] != "SIGNAL"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set pin_left [expr {min($pin_left, [to_um [$box xMin]])}]
+      set pin_right [expr {max($pin_right, [to_um [$box xMax]])}]
+    }
+  }
+}
+set m5_tracks [lmap x [[$block findTrackGrid [$tech findLayer M5]] getGridX] {to_um $x}]
+
+proc clear_of_tracks {x orientation step} {
+  global macro_width pin_left pin_right m5_tracks site_um
+  for {set tries 0} {$tries < 8} {incr tries} {
+    if {$orientation == "MY"} {
+      set low [expr {$x + $macro_width - $pin_right}]
+      set high [expr {$x + $macro_width - $pin_left}]
+    } else {
+      set low [expr {$x + $pin_left}]
+      set high [expr {$x + $pin_right}]
+    }
+    set crossed 0
+    foreach track $m5_tracks {
+      if {$track > $low - 0.001 && $track < $high + 0.001} {
+        set crossed 1
+        break
+      }
+    }
+    if {!$crossed} {
+      return $x
+    }
+    set x [expr {$x + $step * $site_um}]
+  }
+  flow_fail "no site within eight of $x keeps the macro pins off the M5 tracks"
+}
+
 foreach pair {0 1 2 3} {
   set center [expr {$core_left + ($pair + 0.5) * $slot}]
   set left [lindex $ordered [expr {2 * $pair}] 2]
   set right [lindex $ordered [expr {2 * $pair + 1}] 2]
   place_macro -macro_name [$left getName] -orientation MY \
-    -location [list [on_site [expr {$center - $channel / 2.0 - $macro_width}]] $y]
+    -location [list [clear_of_tracks [on_site [expr {$center - $channel / 2.0 - $macro_width}]] MY -1] $y]
   place_macro -macro_name [$right getName] -orientation R0 \
-    -location [list [on_site [expr {$center + $channel / 2.0}]] $y]
+    -location [list [clear_of_tracks [on_site [expr {$center + $channel / 2.0}]] R0 1] $y]
 }
 foreach inst $macros {
   $inst setPlacementStatus FIRM

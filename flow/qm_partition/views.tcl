@@ -1,4 +1,4 @@
-# Abstract views of the placed partition: LEF, and a timing model of one corner per session
+# Abstract views of the routed partition: LEF, and a timing model of one corner per session
 source flow/common/checks.tcl
 source flow/common/libraries.tcl
 
@@ -8,8 +8,8 @@ read_db $::env(INPUT)
 # and derates would be counted again at the top.
 tee -quiet -variable sdc_log [list read_sdc $::env(SDC)]
 check_sdc_log $sdc_log
-source $::env(TECH_DIR)/rc.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
 if {$corner == "slow"} {
