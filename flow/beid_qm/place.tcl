@@ -8,6 +8,9 @@ read_db $::env(INPUT)
 source flow/common/timing.tcl
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 
+# A buffer at each port
+buffer_ports
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design
