@@ -8,3 +8,6 @@ SIM_PARAMETER := -G
 
 # Netlists run on the cells' function alone, with zero delay
 SIM_NETLIST_OPTIONS := -nospecify
+
+# Value change dump of the whole design
+SIM_VCD := -vcd
