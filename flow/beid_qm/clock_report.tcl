@@ -45,72 +45,84 @@ proc spread {values} {
   return [list [lindex $values 0] $mean [lindex $values end]]
 }
 
-proc report_insertion {file corners} {
-  set block [ord::get_db_block]
+proc is_gate {cell} {
+  return [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]
+}
 
-  # Sinks by kind
-  set partitions {}
-  set macro_pins {}
-  foreach inst [$block getInsts] {
+proc partition_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] == $::env(PART_MASTER)} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort $names]
+}
+
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    if {![$master isBlock] || [$master getName] == $::env(PART_MASTER)} {
       continue
     }
-    if {[$master getName] == $::env(PART_MASTER)} {
-      lappend partitions [$inst getName]
-    } else {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [string match *clk [[$iterm getMTerm] getName]]} {
-          lappend macro_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [string match *clk [[$iterm getMTerm] getName]]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Clock pins of the top's flops, or with boundary set, of those that a partition port reaches
+proc top_registers {{boundary 0}} {
+  set wanted [dict create]
+  if {$boundary} {
+    foreach name [partition_names] {
+      set starts [get_fanin -to [get_pins -quiet $name/* -filter "direction == input"] -startpoints_only]
+      set ends [get_fanout -from [get_pins -quiet $name/* -filter "direction == output"] -endpoints_only]
+      foreach pin [concat $starts $ends] {
+        if {![get_property $pin is_port]} {
+          dict set wanted [get_full_name [get_cells -of_objects $pin]] 1
         }
       }
     }
   }
-  set partitions [lsort $partitions]
   set registers {}
   foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {![get_property $cell is_macro] && ![string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
+    if {[get_property $cell is_macro] || [is_gate $cell]} {
+      continue
+    }
+    if {!$boundary || [dict exists $wanted [get_full_name $cell]]} {
       lappend registers $pin
     }
   }
+  return $registers
+}
 
-  # The top's registers on the partitions' ports
-  set boundary [dict create]
-  foreach name $partitions {
-    set inputs [get_pins -quiet $name/* -filter "direction == input"]
-    set outputs [get_pins -quiet $name/* -filter "direction == output"]
-    foreach pin [get_fanin -to $inputs -startpoints_only] {
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      if {![get_property $cell is_macro]} {
-        dict set boundary [get_full_name $cell] 1
-      }
-    }
-    foreach pin [get_fanout -from $outputs -endpoints_only] {
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      if {![get_property $cell is_macro] && ![string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
-        dict set boundary [get_full_name $cell] 1
-      }
+proc mean_arrival {pins corner} {
+  set times {}
+  foreach pin $pins {
+    set at [clock_arrival $pin $corner]
+    if {$at != ""} {
+      lappend times $at
     }
   }
-  set boundary_registers {}
-  foreach pin $registers {
-    if {[dict exists $boundary [get_full_name [get_cells -of_objects $pin]]]} {
-      lappend boundary_registers $pin
-    }
-  }
+  return [lindex [spread $times] 1]
+}
+
+proc report_insertion {file corners} {
+  set registers [top_registers]
+  set boundary_registers [top_registers 1]
+  set macro_pins [macro_clock_pins]
 
   set out [open $file w]
   puts $out [format "%-6s %-44s %8s %8s %8s" corner sinks min mean max]
   foreach corner $corners {
     lassign [view_insertion $::env(PART_VIEW_DIR)/$::env(PART_MASTER)_$corner.lib] inside_min inside_max
-    foreach name $partitions {
+    foreach name [partition_names] {
       set at [clock_arrival [get_pins $name/clk] $corner]
       puts $out [format "%-6s %-44s %8.1f %8s %8.1f" $corner [format "%s registers (pin %.1f + view)" $name $at] \
         [expr {$at + $inside_min}] "" [expr {$at + $inside_max}]]

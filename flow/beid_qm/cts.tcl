@@ -123,6 +123,40 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
+# Partition branches
+# The tree builder balances the top's registers against the longest path in the partition's view,
+# that to its register files, while the partition's port registers sit near its shortest path.
+# Delay buffers go in before each partition's clock pin, one at a time, until the top's port
+# registers and the partition's shortest path are BRANCH_TOLERANCE apart at SS or less.
+set port_registers [top_registers 1]
+set target [mean_arrival $port_registers slow]
+lassign [view_insertion $::env(PART_VIEW_DIR)/$::env(PART_MASTER)_slow.lib] inside_min inside_max
+set spine_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+foreach name [partition_names] {
+  set pin [get_pins $name/clk]
+  lassign [center [[[$block findInst $name] findITerm clk] getBBox]] x y
+  set y [expr {$y + ($spine_y > $y ? 2 : -2) * $dbu}]
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set count 0
+  while {1} {
+    set gap [expr {$target - [clock_arrival $pin slow] - $inside_min}]
+    if {$gap <= $::env(BRANCH_TOLERANCE) || $count >= $::env(BRANCH_BUFFERS_MAX)} {
+      break
+    }
+    set buffer [insert_buffer -buffer_cell $::env(BRANCH_BUFFER) -load_pins $pin -location $location \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "cts: %s behind %d delay buffers, its shortest path %.1f ps before the top's port registers at SS" \
+    $name $count $gap]
+  if {$gap > $::env(BRANCH_TOLERANCE)} {
+    flow_fail "$name stays [format %.1f $gap] ps ahead of the top's port registers"
+  }
+}
+global_connect
+
 report_insertion $out_dir/insertion_tree.rpt $corners
 tee -file $out_dir/clock.rpt {report_clock_latency -digits 1}
 tee -append -file $out_dir/clock.rpt {report_clock_skew -digits 1}
