@@ -16,7 +16,7 @@ TOP_BLOCKS := PART_MASTER=$(TOP_PART_MASTER) PART_VIEW_DIR=$(TOP_PART_VIEW_DIR) 
 TOP_LAYOUT_INPUTS := $(TOP_PART_VIEWS) $(TOP_SDC_FILES) flow/$(TOP)/libraries.tcl
 
 .PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-gpl $(TOP)-place $(TOP)-cts $(TOP)-grt $(TOP)-route \
-  $(TOP)-eco $(TOP)-final $(TOP)-picture
+  $(TOP)-eco $(TOP)-final $(TOP)-views $(TOP)-picture
 
 # Synthesis, with the partitions as cells of their slow view
 TOP_SYNTH_SETTINGS := TOP=$(TOP) PARAMETERS=QUEUES=$(QUEUES) BLACKBOXES=$(TOP_PART_MASTER) \
@@ -144,3 +144,24 @@ $(TOP_BUILD)/final/$(TOP).png: $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/picture
 	  openroad -exit -no_init flow/$(TOP)/picture.tcl)
 
 $(TOP)-picture: $(TOP_BUILD)/place/$(TOP).png
+
+# Views for the chip: abstract LEF and one timing model per corner, each in its own session
+TOP_VIEWS_SDC := constraints/beid_qm/views.sdc
+TOP_VIEWS := $(foreach corner,slow typical fast,$(TOP_BUILD)/final/$(TOP)_$(corner).lib)
+TOP_VIEW_INPUTS := $(TOP_BUILD)/final/$(TOP).odb $(TOP_VIEWS_SDC) $(TOP_PART_LEF) \
+  $(foreach corner,slow typical fast,$(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER)_$(corner).lib) \
+  $(TECH_FILES) flow/$(TOP)/views.tcl flow/$(TOP)/libraries.tcl $(LAYOUT_COMMON)
+
+$(TOP_BUILD)/final/views.stamp: $(TOP_VIEW_INPUTS) FORCE
+	@$(STAMP) $@ --set "SDC=$(TOP_VIEWS_SDC) $(TOP_BLOCKS) THREADS=$(THREADS)" --set "$(LAYOUT_VERSION)" \
+	  -- $(TOP_VIEW_INPUTS)
+
+$(TOP_BUILD)/final/$(TOP)_%.lib: $(TOP_BUILD)/final/views.stamp
+	@echo "$(TOP) views $*"
+	@$(call logged,$(TOP_BUILD)/final/views_$*.log,env LEVEL=$(TOP) CORNER=$* TECH_DIR=$(TECH) THREADS=$(THREADS) \
+	  OUT_DIR=$(TOP_BUILD)/final INPUT=$(TOP_BUILD)/final/$(TOP).odb SDC=$(TOP_VIEWS_SDC) $(TOP_BLOCKS) \
+	  SPEF=$(TOP_BUILD)/final/$(TOP).spef $(LAYOUT_RUN) flow/$(TOP)/views.tcl)
+
+$(TOP_BUILD)/final/$(TOP).lef: $(TOP_BUILD)/final/$(TOP)_slow.lib ;
+
+$(TOP)-views: $(TOP_VIEWS) $(TOP_BUILD)/final/$(TOP).lef
