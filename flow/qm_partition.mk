@@ -8,7 +8,7 @@ PART_RTL := rtl/qm_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl
 PART_NETLIST := $(PART_BUILD)/synth/$(PART).v
 
 .PHONY: $(PART)-synth $(PART)-floorplan $(PART)-pdn $(PART)-gpl $(PART)-place $(PART)-cts $(PART)-grt \
-  $(PART)-route $(PART)-final \
+  $(PART)-route $(PART)-eco $(PART)-final \
   $(PART)-views $(PART)-picture
 
 # Synthesis
@@ -81,8 +81,15 @@ PART_ROUTE_SETTINGS := SDC=$(PART_SDC) CORNERS=slow:fast ROUTING_LAYERS=M2-M6 CL
   MIN_LAYER=M1 MAX_LAYER=M6 ROUTE_VIOLATIONS_ALLOWED=10
 $(eval $(call layout_stage,$(PART),route,$(PART_BUILD)/grt/$(PART).odb,$(PART_SDC),$(PART_ROUTE_SETTINGS)))
 
+# Repair on extracted wires, with the changed nets routed again
+PART_ECO_SETTINGS := SDC=$(PART_SDC) CORNERS=slow:fast ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 \
+  MIN_LAYER=M1 MAX_LAYER=M6 ROUTE_VIOLATIONS_ALLOWED=10 SETUP_MARGIN=0 HOLD_MARGIN=0 \
+  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+$(eval $(call layout_stage,$(PART),eco,$(PART_BUILD)/route/$(PART).odb,$(PART_SDC),$(PART_ECO_SETTINGS)))
+
 $(PART)-grt: $(PART_BUILD)/grt/$(PART).odb
 $(PART)-route: $(PART_BUILD)/route/$(PART).odb
+$(PART)-eco: $(PART_BUILD)/eco/$(PART).odb
 
 # Lists from the technology set-up, read when a recipe runs
 tech_list = $(shell echo 'source $(TECH)/setup.tcl; puts [concat $(1)]' | tclsh)
@@ -90,7 +97,7 @@ tech_list = $(shell echo 'source $(TECH)/setup.tcl; puts [concat $(1)]' | tclsh)
 # Final database, netlist, DEF and SPEF, and the GDS with the kit's cell layouts
 # The register files have no layout in the kit and stay empty boxes in the GDS.
 PART_FINAL_SETTINGS := SDC=$(PART_SDC) CORNERS=slow:fast RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-$(eval $(call layout_stage,$(PART),final,$(PART_BUILD)/route/$(PART).odb,$(PART_SDC),$(PART_FINAL_SETTINGS)))
+$(eval $(call layout_stage,$(PART),final,$(PART_BUILD)/eco/$(PART).odb,$(PART_SDC),$(PART_FINAL_SETTINGS)))
 
 $(PART_BUILD)/final/$(PART).gds: $(PART_BUILD)/final/$(PART).odb flow/common/gds_merge.py
 	@echo "$(PART) gds"
