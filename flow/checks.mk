@@ -11,6 +11,8 @@ KIT_CELL_LEFS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_
 CHECK_RTL = rtl/qm_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/macros/*.sv)) \
   $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
+PARTITIONS := u_part0 u_part1 u_part2 u_part3
+
 # Limits of the specification that sign-off does not measure
 SLVT_MAX := 35
 IDLE_POWER_MAX_PCT := 15
@@ -87,3 +89,44 @@ scan-shift: $(CELL_MODEL_DIR)/models.f
 	  $(SIM_RUN) $(SIM_NETLIST_OPTIONS) -f $(CELL_MODEL_DIR)/models.f $(sort $(wildcard rtl/macros/*.sv)) \
 	  $(SCAN_NETLISTS_$(LEVEL)) tests/scan/scan_chain_check.sv tests/scan/$(LEVEL)_shift_tb.sv \
 	  -f $(CHECKS)/scan_$(LEVEL)/plan.args $(SIM_TOP) $(LEVEL)_shift_tb)
+
+# Flat timing of the top with the four partitions' netlists and parasitics, each corner and mode
+# in a session of its own. A level without its final database is taken at its clock tree stage,
+# else at placement, with wires estimated from where the cells stand.
+FLAT_DIR := $(CHECKS)/flat
+FLAT_CORNERS := slow fast
+FLAT_MODES := func shift
+FLAT_STAGES := final cts place
+FLAT_TIMEOUT := 1800
+FLAT_PARTITIONS := $(shell echo $(PARTITIONS) | tr ' ' :)
+flat_stage = $(firstword $(foreach stage,$(FLAT_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).v),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).odb),$(stage)))) missing)
+flat_netlist = $(BUILD)/$(1)/$(call flat_stage,$(1))/$(1).v
+flat_spef = $(if $(and $(filter final,$(call flat_stage,$(1))),$(wildcard $(BUILD)/$(1)/final/$(1).spef)),$(BUILD)/$(1)/final/$(1).spef,$(FLAT_DIR)/$(1)_estimate.spef)
+FLAT_ESTIMATE_SETTINGS_qm_partition :=
+FLAT_ESTIMATE_SETTINGS_beid_qm := PART_MASTER=qm_partition PART_VIEW_DIR=$(BUILD)/qm_partition/views
+
+$(FLAT_DIR)/%_estimate.spef: FORCE
+	@mkdir -p $(dir $@)
+	@[ "$(call flat_stage,$*)" != missing ] || { echo "flat-timing: no netlist and database of $*"; exit 1; }
+	@echo "flat-timing: $* wires estimated from $(BUILD)/$*/$(call flat_stage,$*)/$*.odb"
+	@env LEVEL=$* TECH_DIR=$(TECH) THREADS=$(THREADS) OUT_DIR=$(FLAT_DIR) INPUT=$(BUILD)/$*/$(call flat_stage,$*)/$*.odb \
+	  SPEF=$@ $(FLAT_ESTIMATE_SETTINGS_$*) $(CHECK_TIMEOUT) $(FLAT_TIMEOUT) $(LAYOUT_RUN) flow/checks/estimate_spef.tcl \
+	  > $(FLAT_DIR)/$*_estimate.log 2>&1 || { rm -f $@; tail -20 $(FLAT_DIR)/$*_estimate.log; exit 1; }
+
+# $(call flat_run,SCRIPT,MODE,CORNER,LOG)
+flat_run = echo "$(notdir $(1)): $(2) at $(3), $(call flat_netlist,beid_qm) with $(call flat_netlist,qm_partition)"; \
+  env TECH_DIR=$(TECH) THREADS=$(THREADS) OUT_DIR=$(FLAT_DIR) CORNER=$(3) MODE=$(2) \
+    SDC=constraints/beid_qm/$(2).sdc PARTITIONS=$(FLAT_PARTITIONS) \
+    CLOCK_TREE_BUILT=$(if $(filter place,$(call flat_stage,beid_qm)),0,1) \
+    TOP_NETLIST=$(call flat_netlist,beid_qm) PART_NETLIST=$(call flat_netlist,qm_partition) \
+    TOP_SPEF=$(call flat_spef,beid_qm) PART_SPEF=$(call flat_spef,qm_partition) \
+    $(CHECK_TIMEOUT) $(FLAT_TIMEOUT) $(LAYOUT_RUN) $(1) > $(4).tmp 2>&1 || { tail -20 $(4).tmp; exit 1; }; \
+  mv $(4).tmp $(4)
+
+$(FLAT_DIR)/%.timing.log: $(call flat_spef,beid_qm) $(call flat_spef,qm_partition) FORCE
+	@$(call flat_run,flow/checks/flat_timing.tcl,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$@)
+
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).timing.log))
+	@$(PYTHON) flow/checks/flat_table.py --out $(FLAT_DIR)/flat.rpt \
+	  --stages "beid_qm $(call flat_stage,beid_qm) $(call flat_spef,beid_qm)" \
+	  --stages "qm_partition $(call flat_stage,qm_partition) $(call flat_spef,qm_partition)" $^
