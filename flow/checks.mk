@@ -130,3 +130,36 @@ flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLA
 	@$(PYTHON) flow/checks/flat_table.py --out $(FLAT_DIR)/flat.rpt \
 	  --stages "beid_qm $(call flat_stage,beid_qm) $(call flat_spef,beid_qm)" \
 	  --stages "qm_partition $(call flat_stage,qm_partition) $(call flat_spef,qm_partition)" $^
+
+# Flow correlation of a routed level: per-layer wire RC of the technology set-up against extraction,
+# and post-CTS setup slack against sign-off's. The final database and its SPEF are taken where they
+# exist, else the routed database is extracted here with the kit's rules.
+CORRELATION_DIR := $(CHECKS)/correlation
+CORRELATION_LAYERS_qm_partition := M1 M2 M3 M4 M5 M6
+CORRELATION_LAYERS_beid_qm := M1 M2 M3 M4 M5 M6 M7
+CORRELATION_MIN_SHARE := 2
+CORRELATION_CAP_PCT := 5
+CORRELATION_RES_PCT := 10
+CORRELATION_WNS_PS := 30
+RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+correlation_final = $(and $(wildcard $(BUILD)/$(1)/final/$(1).def),$(wildcard $(BUILD)/$(1)/final/$(1).spef))
+correlation_def = $(if $(call correlation_final,$(1)),$(BUILD)/$(1)/final/$(1).def,$(BUILD)/$(1)/route/$(1).def)
+correlation_spef = $(if $(call correlation_final,$(1)),$(BUILD)/$(1)/final/$(1).spef,$(CORRELATION_DIR)/$(1)_route.spef)
+
+$(CORRELATION_DIR)/%_route.spef: FORCE
+	@mkdir -p $(dir $@)
+	@[ -f $(BUILD)/$*/route/$*.odb ] || { echo "correlation: $* has no routed database ($(BUILD)/$*/route/$*.odb)"; exit 1; }
+	@echo "correlation: extracting $(BUILD)/$*/route/$*.odb"
+	@env LEVEL=$* TECH_DIR=$(TECH) THREADS=$(THREADS) OUT_DIR=$(CORRELATION_DIR) INPUT=$(BUILD)/$*/route/$*.odb \
+	  RCX_RULES=$(RCX_RULES) SPEF=$@ $(FLAT_ESTIMATE_SETTINGS_$*) \
+	  $(CHECK_TIMEOUT) $(FLAT_TIMEOUT) $(LAYOUT_RUN) flow/checks/extract.tcl > $(CORRELATION_DIR)/$*_extract.log 2>&1 \
+	  || { rm -f $@; tail -20 $(CORRELATION_DIR)/$*_extract.log; exit 1; }
+
+correlation: $(call correlation_spef,$(LEVEL))
+	@[ -n "$(CORRELATION_LAYERS_$(LEVEL))" ] || { echo "correlation: no layers for LEVEL=$(LEVEL)"; exit 1; }
+	@$(PYTHON) flow/checks/correlation.py --level $(LEVEL) --rc $(TECH)/rc.tcl \
+	  --def $(call correlation_def,$(LEVEL)) --spef $(call correlation_spef,$(LEVEL)) \
+	  --layers $(CORRELATION_LAYERS_$(LEVEL)) --min-share $(CORRELATION_MIN_SHARE) \
+	  --cap-pct $(CORRELATION_CAP_PCT) --res-pct $(CORRELATION_RES_PCT) \
+	  --cts-report $(BUILD)/$(LEVEL)/cts/timing.rpt --signoff-report $(BUILD)/signoff/$(LEVEL)/report.json \
+	  --wns-ps $(CORRELATION_WNS_PS) --out $(CORRELATION_DIR)/$(LEVEL).rpt
