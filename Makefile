@@ -3,7 +3,7 @@
 
 LEVEL ?= qm_partition
 THREADS ?= 4
-QUEUES ?= 64
+QUEUES ?= 48
 PYTHON ?= python3
 BUILD := build
 TECH := $(BUILD)/tech

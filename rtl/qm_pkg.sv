@@ -2,6 +2,9 @@
 package qm_pkg;
 
   localparam int QB = 6;
+
+  // queues per partition: 48 comes nearest the planned partition size
+  localparam int QUEUES_DEFAULT = 48;
   localparam int PTR_W = 12;
   localparam int POOL_CELLS = 4096;
   localparam int LEN_W = 13;

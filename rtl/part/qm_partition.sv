@@ -6,7 +6,7 @@
 module qm_partition
   import qm_pkg::*;
 #(
-  parameter int QUEUES = 64
+  parameter int QUEUES = QUEUES_DEFAULT
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

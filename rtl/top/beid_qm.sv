@@ -2,7 +2,7 @@
 module beid_qm
   import qm_pkg::*;
 #(
-  parameter int QUEUES = 64
+  parameter int QUEUES = QUEUES_DEFAULT
 ) (
   input  logic                         clk,
   input  logic                         cfg_clk,
@@ -290,9 +290,7 @@ module beid_qm
   );
 
   // partitions
-  qm_partition #(
-    .QUEUES (QUEUES)
-  ) u_part0 (
+  qm_partition u_part0 (
     .clk              (part_clk[0]),
     .rst_n            (part_rst_n[0]),
     .scan_en          (scan_en),
@@ -334,9 +332,7 @@ module beid_qm
     .idle             (part_idle[0])
   );
 
-  qm_partition #(
-    .QUEUES (QUEUES)
-  ) u_part1 (
+  qm_partition u_part1 (
     .clk              (part_clk[1]),
     .rst_n            (part_rst_n[1]),
     .scan_en          (scan_en),
@@ -378,9 +374,7 @@ module beid_qm
     .idle             (part_idle[1])
   );
 
-  qm_partition #(
-    .QUEUES (QUEUES)
-  ) u_part2 (
+  qm_partition u_part2 (
     .clk              (part_clk[2]),
     .rst_n            (part_rst_n[2]),
     .scan_en          (scan_en),
@@ -422,9 +416,7 @@ module beid_qm
     .idle             (part_idle[2])
   );
 
-  qm_partition #(
-    .QUEUES (QUEUES)
-  ) u_part3 (
+  qm_partition u_part3 (
     .clk              (part_clk[3]),
     .rst_n            (part_rst_n[3]),
     .scan_en          (scan_en),
