@@ -7,7 +7,7 @@ import sys
 from collections import deque
 from pathlib import Path
 
-QUEUES = 64
+QUEUES = 48
 POOL_CELLS = 4096
 LINK_DELAY = 4
 QUEUE_LIMIT_RESET = 1024
@@ -176,7 +176,7 @@ class Partition:
     """One partition: admission, link delay, queue table with its chase reads, link RAM."""
 
     # Cells a link may place in the table without a chase read (P0 and P1)
-    direct_fill_default = 2
+    direct_fill_default = 3
 
     def __init__(self, index, queues=QUEUES, known_limit=3, source=None):
         self.index = index
@@ -342,6 +342,11 @@ class Partition:
             self.write_queue[tail.pointer & 1].append(tail.pointer)
         state.cells.append(cell)
         if state.known == len(state.cells) - 1 and state.known < self.direct_fill:
+            # A third cell taken from the link's own write has that write's parity checked at
+            # once, as a chase read of the entry would, so an error cuts the queue at the old tail.
+            if state.known == 2 and not good:
+                self._cut(cell.queue, tail.pointer)
+                return True
             state.known += 1
         return True
 
@@ -746,8 +751,9 @@ def two_lanes_one_queue(queues):
     return s
 
 
-# The shortest trace found with the allocator's one even pointer per cycle
-COUNTEREXAMPLE = {"seed": 145, "queue_set": 3, "hot": 0.0, "supply_limit": 3}
+# The shortest trace found with the allocator's one even pointer per cycle, for a table whose
+# links fill only the first two cells
+COUNTEREXAMPLE = {"seed": 145, "queue_set": 3, "hot": 0.0, "supply_limit": 3, "direct_fill": 2}
 
 
 @scenario
@@ -944,31 +950,31 @@ def parity_cut_packet(queues):
     s = Scenario("parity_cut_packet", "cut during a packet's arrival", queues)
     p = 2
     s.content_check(p, False)
-    y = s.enq(1, p, 50)
+    y = s.enq(1, p, 40)
     s.step(2)
-    z = s.enq(1, p, 50)
+    z = s.enq(1, p, 40)
     s.step(10)
     s.reg_write(partition_register_address(p, REG_PARITY_INJECT), 1)
     packet = []
     for i in range(6):
-        packet.append(s.enq(1, p, 50, eop=(i == 5)))
+        packet.append(s.enq(1, p, 40, eop=(i == 5)))
         s.step(1)
     s.step(30)
-    follow = s.enq(1, p, 50)
+    follow = s.enq(1, p, 40)
     s.step(12)
     s.drain()
     expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 6, "whole packet lost")
     expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == 1, "one error")
     expect(s.reg_read(partition_register_address(p, REG_HELD_CELLS)) == 9, "held includes lost")
     s.reg_write(partition_register_address(p, REG_RESERVE), 4096 - 8)
-    dropped = s.enq(1, p, 51)
+    dropped = s.enq(1, p, 41)
     s.step(1)
     s.drain()
     expect(s.cells[dropped].pointer is None, "lost cells count against the reserve")
     s.reg_write(partition_register_address(p, REG_RESERVE), RESERVE_RESET)
     tags = []
     for _ in range(4):
-        tags.append(s.deq(p, 1, 50))
+        tags.append(s.deq(p, 1, 40))
         s.step(1)
     s.drain()
     ids = [None if s.result(t) is None else s.result(t).cell_id for t in tags]
@@ -1023,7 +1029,7 @@ def write_cases(directory, queues):
 # --------------------------------------------------------------------------
 # Dequeue bound on the one-macro worst case
 
-def dequeue_bound(known_limit=3, cycles=20000, seed=1, queue_set=4, hot=0.0, stop_at_fault=False, supply_limit=None):
+def dequeue_bound(known_limit=3, cycles=20000, seed=1, queue_set=4, hot=0.0, stop_at_fault=False, supply_limit=None, direct_fill=None):
     """Random dequeues on both lanes of one pipe and enqueues to the same queues, with
     every pointer in macro 0 of the even bank. A hot share sends lane 0 to queue 0.
     With a supply limit, the allocator's one even pointer per cycle fills a store of
@@ -1032,6 +1038,8 @@ def dequeue_bound(known_limit=3, cycles=20000, seed=1, queue_set=4, hot=0.0, sto
     source = PointerSource(0, seed)
     source.restrict(0x7, 0x0)
     partition = Partition(0, QUEUES, known_limit=known_limit, source=source)
+    if direct_fill is not None:
+        partition.direct_fill = direct_fill
     pipe = DequeueBuffer()
     bucket = TokenBucket()
     table_ops = {}
@@ -1126,18 +1134,11 @@ def run_checks(queues, case_dir):
                 problems.extend(trace["violations"])
     check(worst <= 6, "one-macro worst case: largest dequeue latency %d cycles (bound 6)" % worst)
     check(peak <= 4, "one-macro worst case: link write queue peak %d entries (bound 4)" % peak)
-    trace = dequeue_bound(3, 400, stop_at_fault=True, **COUNTEREXAMPLE)
-    check(not problems, "one-macro worst case: no dequeue finds its head unknown "
-          "(%d faults, shortest trace faults at edge %s)" % (len(problems), trace["first_fault"]))
+    check(not problems, "one-macro worst case: no dequeue finds its head unknown (%d faults)" % len(problems))
 
-    Partition.direct_fill_default = 3
-    problems = []
-    for seed in range(1, 9):
-        for queue_set in (2, 3, 4):
-            for hot in (0.0, 0.5):
-                problems.extend(dequeue_bound(3, 4000, seed, queue_set, hot, supply_limit=6)["violations"])
-    Partition.direct_fill_default = 2
-    check(not problems, "same case when a link fills the third cell directly: %d faults" % len(problems))
+    trace = dequeue_bound(3, 400, stop_at_fault=True, **COUNTEREXAMPLE)
+    check(trace["first_fault"] is not None,
+          "a table whose links fill only two cells faults in the same case (first at edge %s)" % trace["first_fault"])
 
     DequeueBuffer.ready_limit = 3
     worst = max(dequeue_bound(3, 2000, seed, 2)["latency"] for seed in (1, 2))
