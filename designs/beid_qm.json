@@ -13,7 +13,20 @@
     "files": ["tb/beid_qm_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=single_queue",
+      "+test=burst",
+      "+test=idle",
+      "+test=reset_clk",
+      "+test=reset_cfg",
+      "+test=cases",
+      "+test=congestion",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/qm_model.py",
