@@ -163,3 +163,10 @@ correlation: $(call correlation_spef,$(LEVEL))
 	  --cap-pct $(CORRELATION_CAP_PCT) --res-pct $(CORRELATION_RES_PCT) \
 	  --cts-report $(BUILD)/$(LEVEL)/cts/timing.rpt --signoff-report $(BUILD)/signoff/$(LEVEL)/report.json \
 	  --wns-ps $(CORRELATION_WNS_PS) --out $(CORRELATION_DIR)/$(LEVEL).rpt
+
+# Clock insertion delay and skew across the hierarchy, on the same flat design in func mode
+$(FLAT_DIR)/%.clock.log: $(call flat_spef,beid_qm) $(call flat_spef,qm_partition) FORCE
+	@$(call flat_run,flow/checks/clock_tree.tcl,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$@)
+
+clock-tree-report: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/func_$(corner).clock.log)
+	@$(PYTHON) flow/checks/clock_table.py --out $(FLAT_DIR)/clock_tree.rpt $^
