@@ -41,11 +41,12 @@ $(TOP)-synth: $(TOP_NETLIST)
 # Floorplan
 # Channels of 12 um at most, the spine sized for its cells at 50% beside the counter macros.
 # Over a counter pair only M6 runs east to west, and about 1,030 nets cross the western pairs, so
-# the spine keeps 6 um of rows above and below the macros. With 1 um the global route overflowed.
+# the spine keeps 8 um of rows above and below the macros. With 1 um the global route overflowed,
+# and with 6 um the router left 94 markers over the macros once repair had sized more cells.
 # The M7 strap settings are shared with the grid, since the free-pointer pins keep off the straps.
 TOP_M7 := M7_WIDTH=0.544 M7_SPACING=4.856 M7_PITCH=10.8 M7_OFFSET=2.5
 TOP_FLOORPLAN_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) $(TOP_M7) CORE_MARGIN=2.0 CHANNEL_WIDTH=12.0 \
-  SPINE_UTILIZATION=0.50 MACRO_HALO=1.0 MACRO_CLEARANCE=6.0 MACRO_CHANNEL=6.0 MACRO_PAIR_GAP=4.0 \
+  SPINE_UTILIZATION=0.50 MACRO_HALO=1.0 MACRO_CLEARANCE=8.0 MACRO_CHANNEL=6.0 MACRO_PAIR_GAP=4.0 \
   PIN_TRACK_STEP=2 SIDE_PIN_LAYER=M4 CHANNEL_PIN_LAYER=M5 OVER_PIN_LAYER=M7
 $(eval $(call layout_stage,$(TOP),floorplan,$(TOP_NETLIST),$(TOP_LAYOUT_INPUTS) flow/$(TOP_PART_MASTER)/scan_swap.tcl,$(TOP_FLOORPLAN_SETTINGS)))
 
@@ -80,19 +81,20 @@ $(TOP)-gpl: $(TOP_BUILD)/gpl/$(TOP).odb
 $(TOP)-place: $(TOP_BUILD)/place/$(TOP).odb $(TOP_BUILD)/place/cells.rpt
 
 # Clock tree, then setup and hold repair with the slow and fast corners loaded together
-# The tree's wires are estimated on M5, which carries its trunks.
+# The tree's wires are estimated on M5, which carries its trunks. Repair margins from here on are
+# the stage margins of the specification.
 TOP_CORNER_INPUTS := $(TOP_LAYOUT_INPUTS) $(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER)_fast.lib \
   flow/$(TOP)/corners.tcl flow/$(TOP)/checks.tcl flow/$(TOP)/clock_report.tcl
 TOP_CTS_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M2-M7 \
   CLOCK_WIRE_LAYER=M5 CTS_BUFFERS=BUFx4_ASAP7_75t_L:BUFx8_ASAP7_75t_L:BUFx12f_ASAP7_75t_L \
   CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_MACRO_BUFFER=BUFx8_ASAP7_75t_L CTS_MAX_SLEW=45 CTS_MAX_SKEW=30 \
-  BRANCH_BUFFER=BUFx4_ASAP7_75t_R BRANCH_TOLERANCE=10 BRANCH_BUFFERS_MAX=8 \
-  SETUP_MARGIN=15 HOLD_MARGIN=15
+  BRANCH_BUFFER=BUFx4_ASAP7_75t_R BRANCH_AIM=20 BRANCH_TOLERANCE=10 BRANCH_BUFFERS_MAX=8 \
+  SETUP_MARGIN=30 HOLD_MARGIN=10
 $(eval $(call layout_stage,$(TOP),cts,$(TOP_BUILD)/place/$(TOP).odb,$(TOP_CORNER_INPUTS),$(TOP_CTS_SETTINGS)))
 
 # Global route and repair on the routes
 TOP_GRT_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M2-M7 \
-  SETUP_MARGIN=10 HOLD_MARGIN=10
+  SETUP_MARGIN=20 HOLD_MARGIN=5
 $(eval $(call layout_stage,$(TOP),grt,$(TOP_BUILD)/cts/$(TOP).odb,$(TOP_CORNER_INPUTS),$(TOP_GRT_SETTINGS)))
 
 # Fill and detailed route on M1 to M7

@@ -127,7 +127,10 @@ estimate_parasitics -placement
 # The tree builder balances the top's registers against the longest path in the partition's view,
 # that to its register files, while the partition's port registers sit near its shortest path.
 # Delay buffers go in before each partition's clock pin, one at a time, until the top's port
-# registers and the partition's shortest path are BRANCH_TOLERANCE apart at SS or less.
+# registers follow the partition's shortest path by BRANCH_AIM at SS, within BRANCH_TOLERANCE or
+# half of what the last buffer took up, whichever is more. The aim is not zero because the
+# placement estimate reads the top's deep tree 10 to 30 ps later than extraction does, and a
+# partition's short branch only 5 ps later.
 set port_registers [top_registers 1]
 set target [mean_arrival $port_registers slow]
 lassign [view_insertion $::env(PART_VIEW_DIR)/$::env(PART_MASTER)_slow.lib] inside_min inside_max
@@ -138,21 +141,22 @@ foreach name [partition_names] {
   set y [expr {$y + ($spine_y > $y ? 2 : -2) * $dbu}]
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set count 0
-  while {1} {
-    set gap [expr {$target - [clock_arrival $pin slow] - $inside_min}]
-    if {$gap <= $::env(BRANCH_TOLERANCE) || $count >= $::env(BRANCH_BUFFERS_MAX)} {
-      break
-    }
+  set step 0
+  set gap [expr {$target - [clock_arrival $pin slow] - $inside_min - $::env(BRANCH_AIM)}]
+  while {$gap > $::env(BRANCH_TOLERANCE) && $gap > $step / 2 && $count < $::env(BRANCH_BUFFERS_MAX)} {
     set buffer [insert_buffer -buffer_cell $::env(BRANCH_BUFFER) -load_pins $pin -location $location \
       -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
     set_dont_touch $buffer
     estimate_parasitics -placement
     incr count
+    set before $gap
+    set gap [expr {$target - [clock_arrival $pin slow] - $inside_min - $::env(BRANCH_AIM)}]
+    set step [expr {$before - $gap}]
   }
   puts [format "cts: %s behind %d delay buffers, its shortest path %.1f ps before the top's port registers at SS" \
-    $name $count $gap]
-  if {$gap > $::env(BRANCH_TOLERANCE)} {
-    flow_fail "$name stays [format %.1f $gap] ps ahead of the top's port registers"
+    $name $count [expr {$gap + $::env(BRANCH_AIM)}]]
+  if {$gap > $::env(BRANCH_TOLERANCE) && $gap > $step / 2} {
+    flow_fail "$name stays [format %.1f [expr {$gap + $::env(BRANCH_AIM)}]] ps ahead of the top's port registers"
   }
 }
 global_connect
