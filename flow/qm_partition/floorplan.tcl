@@ -125,9 +125,9 @@ if {$slot < 2 * $macro_width + $channel + 2 * $::env(MACRO_HALO)} {
 set m4_pitch [to_um [[$tech findLayer M4] getPitch]]
 set y [expr {floor(($core_top - $macro_height) / $m4_pitch) * $m4_pitch}]
 
-# The pins are 24 nm squares on the pin edge. Where an M5 track crosses them the router reaches
-# them with a V4 via whose M4 enclosure reaches into the macro and breaks spacing to its M4 rails,
-# so each macro steps out by whole sites until its pin strip lies between M5 tracks.
+# The pins are 24 nm squares on the pin edge. Where an M3 or M5 track crosses them the router
+# reaches them with a via whose M4 enclosure reaches into the macro and breaks spacing to its M4
+# rails, so each macro steps out by whole sites until its pin strip lies between the tracks of both.
 set pin_left $macro_width
 set pin_right 0.0
 foreach mterm [[[lindex $macros 0] getMaster] getMTerms] {
@@ -141,11 +141,14 @@ foreach mterm [[[lindex $macros 0] getMaster] getMTerms] {
     }
   }
 }
-set m5_tracks [lmap x [[$block findTrackGrid [$tech findLayer M5]] getGridX] {to_um $x}]
+set vertical_tracks {}
+foreach layer {M3 M5} {
+  lappend vertical_tracks {*}[lmap x [[$block findTrackGrid [$tech findLayer $layer]] getGridX] {to_um $x}]
+}
 
 proc clear_of_tracks {x orientation step} {
-  global macro_width pin_left pin_right m5_tracks site_um
-  for {set tries 0} {$tries < 8} {incr tries} {
+  global macro_width pin_left pin_right vertical_tracks site_um
+  for {set tries 0} {$tries < 16} {incr tries} {
     if {$orientation == "MY"} {
       set low [expr {$x + $macro_width - $pin_right}]
       set high [expr {$x + $macro_width - $pin_left}]
@@ -154,7 +157,7 @@ proc clear_of_tracks {x orientation step} {
       set high [expr {$x + $pin_right}]
     }
     set crossed 0
-    foreach track $m5_tracks {
+    foreach track $vertical_tracks {
       if {$track > $low - 0.001 && $track < $high + 0.001} {
         set crossed 1
         break
@@ -165,7 +168,7 @@ proc clear_of_tracks {x orientation step} {
     }
     set x [expr {$x + $step * $site_um}]
   }
-  flow_fail "no site within eight of $x keeps the macro pins off the M5 tracks"
+  flow_fail "no site within sixteen of $x keeps the macro pins off the M3 and M5 tracks"
 }
 
 foreach pair {0 1 2 3} {
