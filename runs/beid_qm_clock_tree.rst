@@ -44,10 +44,14 @@ at SS (176 to 191 ps) and 116 ps at FF. That left the top's port registers about
 partition's port registers at SS. The partition's budgets allow 50 ps between the two.
 
 The tree stage now puts delay buffers (``BUFx4_ASAP7_75t_R``) before each partition's clock pin,
-one at a time, until the partition's shortest path is within 10 ps of the mean of the top's port
-registers at SS. Two buffers were needed on every branch.
+one at a time, measured on the placement estimate at SS. Aimed at zero, two buffers per branch
+ended 11 ps late on one layout and, on a layout with a deeper spine tree, three buffers ended 50
+ps late after extraction. The estimate reads the top's deep tree 10 to 30 ps later than
+extraction does, and a partition's short branch only about 5 ps later. The aim is therefore 20
+ps early at the tree stage, and a buffer goes in only while the gap exceeds half of what the last
+one took up. One buffer per branch now does it.
 
-.. list-table:: Clock arrival, routed and extracted, ps (mean of the four partitions' pins)
+.. list-table:: Clock arrival after extraction, ps (partition pins as the mean of the four)
    :header-rows: 1
 
    * - Sinks
@@ -57,41 +61,40 @@ registers at SS. Two buffers were needed on every branch.
      - FF
    * - partition clock pins
      - 191.6
-     - 266.9
+     - 224.4
      - 116.3
-     - 153.3
+     - 131.3
    * - partition port registers (pin + 185 or 116)
      - 377.0
-     - 452.3
+     - 409.8
      - 231.8
-     - 268.8
+     - 246.8
    * - top's registers at partition ports (831), mean
      - 441.8
-     - 440.8
+     - 405.5
      - 272.5
-     - 271.7
-   * - top's registers at partition ports minus partition's
+     - 245.1
+   * - top's port registers minus partition's
      - +64.8
-     - -11.5
+     - -4.3
      - +40.7
-     - +2.9
+     - -1.7
    * - top's registers (2131), min to max
      -
-     - 431.8 to 489.5
+     - 399.3 to 440.6
      -
-     - 265.2 to 297.0
+     - 239.4 to 262.4
    * - counter macro clock pins (16), min to max
      -
-     - 476.2 to 489.6
+     - 434.3 to 441.2
      -
-     - 290.5 to 297.5
+     - 259.3 to 263.0
 
-Sign-off's clock check on the same layout reads a mean ``clk`` latency of 443 ps at SS, a skew of
-18 ps, a port skew of 11 ps and 30 ps of clock slew at TT.
-
-Timing at the tree stage (after repair, estimated wires) was +35.8 ps setup at SS and +18.7 ps
-hold at FF, against +30 and +10 ps for the stage. Before repair hold missed by 56 ps at SS and 46
-ps at FF.
+The columns without branch delay come from the first routed top (spine rows 6 um), the others
+from the routed top of the final settings (spine rows 8 um, stage margins of the
+specification). Timing at the tree stage there (after repair, estimated wires) was +87.1 ps setup
+at SS and +18.7 ps hold at FF, against +30 and +10 ps for the stage. Before repair hold missed by
+56 ps at SS and 41 ps at FF.
 
 Not checked
 -----------

@@ -13,11 +13,12 @@ macros block M1 to M4 over 28 of the spine's 32.4 um. Over the partitions no hor
 free, so M6 over the macros and two thin strips of rows above and below them were all that was
 left.
 
-We kept 6 um of rows above and below the macros (``MACRO_CLEARANCE`` 1 to 6 um) in place of
-moving the macros out of the spine, where they serve their own pipe's counters. The spine grew
-from 32.4 to 43.2 um and the die from 287.3 to 298.1 um in height. The spine's cell
-utilization drops to 12%, which costs nothing but area. Channels between the partitions stay at
-11.7 um.
+We kept rows above and below the macros (``MACRO_CLEARANCE``) in place of moving the macros out
+of the spine, where they serve their own pipe's counters. With 6 um the global route closed and
+the router left no violation, but once the tree stage repaired to a larger margin the router left
+94 markers, 66 of them on M6 over the macros. With 8 um the spine is 47.5 um high and the die
+309.7 x 302.4 um. The spine's cell utilization drops to 11%, which costs nothing but area.
+Channels between the partitions stay at 11.7 um.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +38,13 @@ utilization drops to 12%, which costs nothing but area. Channels between the par
      - 0 (after three extra passes)
      - 120%, at the eastern pairs
      - 264,346 um
+   * - clearance 8 um
+     - 47.5 um
+     - 0
+     - 122%, at the western pairs
+     - 249,291 um
 
-Detailed routing of the 6 um layout ended with no violation in 13 s.
+Detailed routing of the 8 um layout ended with no violation with either repair margin.
 
 Before these runs the grid stage had stopped on the smaller partition (146.9 x 125.3 um), because
 the M9 straps ended at the last M8 strap, below the pad of the northern bump row. They now run to
