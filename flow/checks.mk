@@ -40,7 +40,7 @@ $(CHECKS)/cells/%.area: FORCE
 	@level=$(firstword $(subst _at_, ,$*)); stage=$(lastword $(subst _at_, ,$*)); \
 	  database=$(BUILD)/$$level/$$stage/$$level.odb; \
 	  [ -f $$database ] || { echo "cell-report: missing $$database"; exit 1; }; \
-	  env INPUT=$$database $(LAYOUT_RUN) flow/checks/utilization.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }; \
+	  env INPUT=$$database $(CHECK_TIMEOUT) 600 $(LAYOUT_RUN) flow/checks/utilization.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }; \
 	  grep '^AREA ' $@.log > $@ || { tail $@.log; rm -f $@; exit 1; }
 
 cell-report: $(foreach level,$(CELL_LEVELS),$(CHECKS)/cells/$(level)_at_floorplan.area $(CHECKS)/cells/$(level)_at_place.area)
@@ -51,7 +51,7 @@ cell-report: $(foreach level,$(CELL_LEVELS),$(CHECKS)/cells/$(level)_at_floorpla
 	    --row $(level) place $(BUILD)/$(level)/place/$(level).v $(CHECKS)/cells/$(level)_at_place.area)
 
 # Cell models of every threshold flavour for netlist runs
-# The kit gives RVT models only; the LVT and SLVT cells share their function, so they get renamed copies.
+# The kit gives RVT models only. The LVT and SLVT cells share their function, so they get renamed copies.
 CELL_MODEL_DIR := $(CHECKS)/cell_models
 CELL_MODEL_SOURCES := $(filter-out %/dff.v,$(sort $(wildcard $(STDCELL_MODELS)/*.v)))
 
@@ -89,6 +89,65 @@ scan-shift: $(CELL_MODEL_DIR)/models.f
 	  $(SIM_RUN) $(SIM_NETLIST_OPTIONS) -f $(CELL_MODEL_DIR)/models.f $(sort $(wildcard rtl/macros/*.sv)) \
 	  $(SCAN_NETLISTS_$(LEVEL)) tests/scan/scan_chain_check.sv tests/scan/$(LEVEL)_shift_tb.sv \
 	  -f $(CHECKS)/scan_$(LEVEL)/plan.args $(SIM_TOP) $(LEVEL)_shift_tb)
+
+# Idle against full-load standard-cell power
+# The bench runs on the netlists, the top's with the partition's in all four instances, so that every
+# net of the timed netlist has its activity from the dump by name, gated clocks included.
+POWER_DIR := $(CHECKS)/power
+POWER_INPUTS := $(POWER_DIR)/inputs
+POWER_RUNS := idle workload
+POWER_LEVELS := qm_partition beid_qm
+level_database = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).odb) $(BUILD)/$(1)/place/$(1).odb)
+level_spef = $(if $(wildcard $(BUILD)/$(1)/final/$(1).odb),$(wildcard $(BUILD)/$(1)/final/$(1).spef))
+# One partition stands for all four, since the workload loads each of them with one cell per cycle.
+POWER_SETTINGS_qm_partition = SDC=constraints/qm_partition/flow.sdc VCD_SCOPE=beid_qm_tb/dut/u_part0
+POWER_SETTINGS_beid_qm = SDC=constraints/beid_qm/flow.sdc VCD_SCOPE=beid_qm_tb/dut \
+  PART_MASTER=qm_partition PART_VIEW_DIR=$(BUILD)/qm_partition/views
+POWER_TIMEOUT := 1800
+
+# The netlist, database and SPEF of each level are copied first, so that a stage rerun in the
+# meantime cannot give the simulation and the power run different netlists. The stamp then holds
+# their content, and a run is redone only when that changes.
+$(POWER_DIR)/inputs.stamp: $(CELL_MODEL_DIR)/models.f FORCE
+	@mkdir -p $(POWER_INPUTS)
+	@$(foreach level,$(POWER_LEVELS),\
+	  for file in $(call level_netlist,$(level)) $(call level_database,$(level)) $(call level_spef,$(level)); do \
+	    [ -f $$file ] || { echo "idle-power: missing $$file"; exit 1; }; \
+	    cmp -s $$file $(POWER_INPUTS)/$$(basename $$file) || cp $$file $(POWER_INPUTS)/; \
+	  done; \
+	  $(if $(call level_spef,$(level)),,rm -f $(POWER_INPUTS)/$(level).spef;) \
+	  echo "idle-power: $(level) from $(dir $(call level_database,$(level)))";)
+	@$(STAMP) $@ --set "$(SIM_VERSION) $(LAYOUT_VERSION)" -- $(CELL_MODEL_DIR)/models.f tb/beid_qm_tb.sv \
+	  $(wildcard rtl/macros/*.sv) tools/simulator.mk flow/checks/power.tcl \
+	  $(foreach level,$(POWER_LEVELS),$(POWER_INPUTS)/$(level).v $(POWER_INPUTS)/$(level).odb)
+
+POWER_NETLISTS = $(foreach level,beid_qm qm_partition,$(POWER_INPUTS)/$(level).v)
+
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/inputs.stamp
+	@echo "idle-power: bench +test=$*"
+	@$(call checked_run,$(POWER_DIR)/$*_sim.log,BENCH PASS,$(POWER_TIMEOUT),\
+	  $(SIM_RUN) $(SIM_NETLIST_OPTIONS) -f $(CELL_MODEL_DIR)/models.f $(sort $(wildcard rtl/macros/*.sv)) \
+	  $(POWER_NETLISTS) tb/beid_qm_tb.sv $(SIM_TOP) beid_qm_tb $(SIM_VCD) $@ +test=$* +period_ns=1.12)
+
+# $(call power_report,LEVEL,RUN)
+define power_report
+$(POWER_DIR)/$(1)_$(2).rpt: $(POWER_DIR)/$(2).vcd $(POWER_DIR)/inputs.stamp
+	@window=$$$$($(PYTHON) flow/checks/power_ratio.py window $(POWER_DIR)/$(2)_sim.log $$< $(2)) || exit 1; \
+	  set -- $$$$window; \
+	  spef=$$$$(ls $(POWER_INPUTS)/$(1).spef 2>/dev/null); \
+	  echo "idle-power: $(1) under +test=$(2) with $$$${spef:-placement estimates}"; \
+	  env LEVEL=$(1) CORNER=typical TECH_DIR=$(TECH) THREADS=$(THREADS) OUT_DIR=$(POWER_DIR) \
+	    INPUT=$(POWER_INPUTS)/$(1).odb SPEF=$$$$spef $(POWER_SETTINGS_$(1)) \
+	    VCD=$$< BEGIN=$$$$1 END=$$$$2 $(CHECK_TIMEOUT) $(POWER_TIMEOUT) $(LAYOUT_RUN) flow/checks/power.tcl > $$@.log 2>&1 \
+	    || { tail -20 $$@.log; exit 1; }
+	@mv $$@.log $$@
+endef
+$(foreach level,$(POWER_LEVELS),$(foreach run,$(POWER_RUNS),$(eval $(call power_report,$(level),$(run)))))
+
+idle-power: $(foreach level,$(POWER_LEVELS),$(POWER_DIR)/$(level)_idle.rpt $(POWER_DIR)/$(level)_workload.rpt)
+	@$(PYTHON) flow/checks/power_ratio.py ratio --max-pct $(IDLE_POWER_MAX_PCT) --out $(POWER_DIR)/power.rpt \
+	  --block beid_qm qm_partition $(words $(PARTITIONS)) \
+	  $(foreach level,$(POWER_LEVELS),--level $(level) $(POWER_DIR)/$(level)_idle.rpt $(POWER_DIR)/$(level)_workload.rpt)
 
 # Flat timing of the top with the four partitions' netlists and parasitics, each corner and mode
 # in a session of its own. A level without its final database is taken at its clock tree stage,
