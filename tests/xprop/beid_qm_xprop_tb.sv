@@ -5,7 +5,7 @@ module beid_qm_xprop_tb;
 
   import qm_pkg::*;
 
-  parameter int QUEUES = 64;
+  parameter int QUEUES = QUEUES_DEFAULT;
   parameter int IDLE_CYCLES = 300;
   parameter int RESET_CYCLES = 16;
 
