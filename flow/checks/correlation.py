@@ -148,7 +148,9 @@ def wns_ps(cts_report, signoff_report, mode, corner):
     if not wns or not first:
         fail(f"no setup WNS and worst path in {cts_report}")
     post_cts = min(float(wns.group(1)), float(first.group(1))) if float(wns.group(1)) < 0 else float(first.group(1))
-    figures = json.loads(read(signoff_report).read_text()).get("figures", {})
+    if not pathlib.Path(signoff_report).is_file():
+        return post_cts, None
+    figures = json.loads(pathlib.Path(signoff_report).read_text()).get("figures", {})
     key = f"setup_slack_{mode}_{corner}_ns"
     if figures.get(key) is None:
         return post_cts, None
@@ -221,7 +223,7 @@ def main():
     lines.append("")
     if signoff is None:
         lines.append(f"setup worst slack, func at SS: post-CTS {post_cts:.1f} ps, sign-off has none")
-        misses.append(f"no setup_slack_func_SS_ns in {args.signoff_report}")
+        misses.append(f"no setup_slack_func_SS_ns in {args.signoff_report}, or no such report")
     else:
         lines.append(f"setup worst slack, func at SS: post-CTS {post_cts:.1f} ps, sign-off {signoff:.1f} ps, "
                      f"difference {post_cts - signoff:+.1f} ps (limit {args.wns_ps:g} ps)")
