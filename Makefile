@@ -28,8 +28,8 @@ logged = start=$$SECONDS; $(2) > $(1) 2>&1 || { tail -40 $(1); exit 1; }; \
 # Technology set-up from the installed kit
 TECH_VT := RVT LVT SLVT
 TECH_MACROS := fakeregfile_128x64 fakeregfile_64x64
-TECH_INPUTS := flow/tech/make_tech.py flow/tech/dont_use.txt flow/tech/dont_use_synth.txt
-TECH_FILES := $(TECH)/setup.tcl $(TECH)/rc.tcl $(TECH)/tracks.tcl
+TECH_INPUTS := flow/tech/make_tech.py flow/tech/dont_use.txt flow/tech/dont_use_synth.txt flow/tech/layer_capacitance.csv
+TECH_FILES := $(TECH)/setup.tcl $(TECH)/rc.tcl $(TECH)/rc_qm_partition.tcl $(TECH)/rc_beid_qm.tcl $(TECH)/tracks.tcl
 
 $(TECH)/stamp: FORCE
 	@$(STAMP) $@ --set "$(FLOW_HOME) $(TECH_VT) $(TECH_MACROS)" -- $(TECH_INPUTS)
@@ -37,7 +37,8 @@ $(TECH)/stamp: FORCE
 $(TECH_FILES) &: $(TECH)/stamp
 	$(PYTHON) flow/tech/make_tech.py --platform $(FLOW_HOME)/platforms/asap7 --out $(TECH) \
 	  --vt $(TECH_VT) --macros $(TECH_MACROS) \
-	  --dont-use flow/tech/dont_use.txt --dont-use-synth flow/tech/dont_use_synth.txt
+	  --dont-use flow/tech/dont_use.txt --dont-use-synth flow/tech/dont_use_synth.txt \
+	  --layer-capacitance flow/tech/layer_capacitance.csv
 
 tech: $(TECH_FILES)
 

@@ -216,7 +216,7 @@ $(CORRELATION_DIR)/%_route.spef: FORCE
 
 correlation: $(call correlation_spef,$(LEVEL))
 	@[ -n "$(CORRELATION_LAYERS_$(LEVEL))" ] || { echo "correlation: no layers for LEVEL=$(LEVEL)"; exit 1; }
-	@$(PYTHON) flow/checks/correlation.py --level $(LEVEL) --rc $(TECH)/rc.tcl \
+	@$(PYTHON) flow/checks/correlation.py --level $(LEVEL) --rc $(TECH)/rc_$(LEVEL).tcl \
 	  --def $(call correlation_def,$(LEVEL)) --spef $(call correlation_spef,$(LEVEL)) \
 	  --layers $(CORRELATION_LAYERS_$(LEVEL)) --min-share $(CORRELATION_MIN_SHARE) \
 	  --cap-pct $(CORRELATION_CAP_PCT) --res-pct $(CORRELATION_RES_PCT) \

@@ -107,6 +107,7 @@ def main():
     parser.add_argument("--macros", nargs="*", default=[])
     parser.add_argument("--dont-use", required=True)
     parser.add_argument("--dont-use-synth", required=True)
+    parser.add_argument("--layer-capacitance", required=True)
     args = parser.parse_args()
 
     platform = args.platform
@@ -177,6 +178,41 @@ def main():
         "# Signal estimate over the lower routing layers, clock on the layer that carries the trunks",
         "set_wire_rc -signal -layers {M2 M3 M4}",
         "set_wire_rc -clock -layers {M4 M5}",
+        "",
+    ]
+    # Each level's own wire capacitance, measured on its routed database, replaces the rules'
+    # figure in a file of its own, which rc.tcl reads for that level.
+    measured = {}
+    with open(args.layer_capacitance) as handle:
+        for line in handle:
+            words = line.strip().split(",")
+            if not line.strip() or line.startswith("#") or words[0] == "level":
+                continue
+            if len(words) != 3 or words[1] not in ROUTING_LAYERS:
+                sys.exit(f"bad line in {args.layer_capacitance}: {line.strip()}")
+            measured.setdefault(words[0], {})[words[1]] = float(words[2])
+    for level, layers in sorted(measured.items()):
+        own = [f"# Per-layer RC of {level}: capacitance measured on its routed database where listed", ""]
+        for line in rc:
+            words = line.split()
+            if len(words) == 7 and words[:2] == ["set_layer_rc", "-layer"] and words[2] in layers:
+                words[6] = f"{layers[words[2]]:.6g}"
+                line = " ".join(words)
+            if not line.startswith("#"):
+                own.append(line)
+        with open(f"{args.out}/rc_{level}.tcl", "w") as handle:
+            handle.write("\n".join(own))
+    rc += [
+        "# A level with measured wire capacitance reads its own figures instead",
+        "foreach name {LEVEL TOP} {",
+        "  if {[info exists ::env($name)]} {",
+        "    set level_rc [file join [file dirname [info script]] rc_$::env($name).tcl]",
+        "    if {[file exists $level_rc]} {",
+        "      source $level_rc",
+        "    }",
+        "    break",
+        "  }",
+        "}",
         "",
     ]
     with open(f"{args.out}/rc.tcl", "w") as handle:
