@@ -1001,6 +1001,54 @@ def out_of_range_queue(queues):
     return s
 
 
+@scenario
+def counter_snapshot(queues):
+    """The high half reads the block's one snapshot, whatever its address."""
+    s = Scenario("counter_snapshot", "counter snapshot across other accesses", queues)
+    for i in range(3):
+        s.enq(i, 0, 5, nbytes=100 + i)
+        s.step(2)
+    s.drain()
+    missing = queues if queues < 64 else 5
+    expect(s.reg_read(counter_address(0, 0, 5, 0)) == 303, "byte count")
+    s.reg_write(counter_address(0, 0, missing, 0), 0x1234)
+    s.reg_read(0x5000)
+    s.reg_read(partition_register_address(0, REG_HELD_CELLS))
+    s.reg_write(partition_register_address(0, REG_QUEUE_LIMIT), QUEUE_LIMIT_RESET)
+    expect(s.reg_read(counter_address(0, 0, 9, 1)) == 3 << 8, "other accesses keep the snapshot")
+    if queues < 64:
+        expect(s.reg_read(counter_address(0, 0, missing, 0)) == 0, "missing queue reads 0")
+        expect(s.reg_read(counter_address(0, 0, 5, 1)) == 0, "a missing queue's low half clears the snapshot")
+    s.reg_read(counter_address(0, 0, 5, 0) | (1 << 8))
+    expect(s.reg_read(counter_address(0, 0, 5, 1)) == 0, "bits 10:7 set read 0 in both halves")
+    return s
+
+
+@scenario
+def delta_flush(queues):
+    """One queue takes more packets and bytes than its count deltas hold."""
+    s = Scenario("delta_flush", "count deltas flushed before they wrap", queues)
+    for i in range(20):
+        s.enq(i % INGRESS, 0, 45, nbytes=256)
+        s.step(2)
+    s.drain()
+    s.reg_write(partition_register_address(0, REG_QUEUE_LIMIT), 1)
+    for i in range(20):
+        s.enq(i % INGRESS, 0, 45, nbytes=250)
+        s.step(2)
+    s.drain()
+    expect(s.reg_read(counter_address(0, 0, 45, 0)) == 20 * 256, "enqueue bytes")
+    expect(s.reg_read(counter_address(0, 0, 45, 1)) == 20 << 8, "enqueue packets")
+    expect(s.reg_read(counter_address(0, 1, 45, 0)) == 20 * 250, "drop bytes")
+    expect(s.reg_read(counter_address(0, 1, 45, 1)) == 20 << 8, "drop packets")
+    s.reg_write(partition_register_address(0, REG_QUEUE_LIMIT), QUEUE_LIMIT_RESET)
+    for i in range(21):
+        s.deq(0, i & 1, 45)
+        s.step(1)
+    s.drain()
+    return s
+
+
 def build_scenarios(queues):
     return [globals()[name](queues) for name in SCENARIO_NAMES]
 
