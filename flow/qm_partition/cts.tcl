@@ -11,9 +11,10 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set block [ord::get_db_block]
 
-# Input buffers
-# Every data input gets a buffer of its own, so the top's wire ends on one pin.
-buffer_ports -inputs
+# Port buffers
+# Every data port gets a buffer of its own, so that the top's wire ends on one pin and a scan
+# chain's last flop, which also feeds logic, does not drive the port itself.
+buffer_ports -inputs -outputs
 
 # Macros off the tree
 # The tree builder would put the register files on a macro tree of their own, clocked well before
