@@ -5,19 +5,22 @@ Beid-QM specification
 Beid-QM keeps the cell queues of a 24x100G Ethernet switch with four 600 Gb/s
 pipes and a 4 MB shared buffer of 256-byte cells. The buffer holds 16,384
 cells. Each egress pipe owns a quarter of them (4,096, so a cell pointer is 12
-bits wide) and 64 queues, and each pipe has its own copy of the hardened
+bits wide) and 48 queues, and each pipe has its own copy of the hardened
 partition ``qm_partition`` (instances ``u_part0`` to ``u_part3``, numbered by
 egress pipe). The top ``beid_qm`` routes cell enqueues from the four ingress
 pipes to the partitions, passes the egress schedulers' dequeue requests,
 counts enqueued and dropped traffic per queue, and holds the register port.
-The block is built in ASAP7 with about 110,000 placed instances and 40
-register-file macros.
+The block is built in ASAP7 with 40 register-file macros. As built it has
+about 214,000 placed cells (four partitions of 50,400 and a top of 12,600),
+about twice the 110,000 of the first estimate, for the reasons given under
+Partition size.
 
 What is seen at the ports and registers, with every rule that a testbench
 checks, is given in the Beid-QM interface. This document explains how the
 design works and derives its sizes and margins. Figures marked *planned* are
-hand estimates made before any run. Figures that rest on the macro models,
-which have a typical view only, are estimates as well.
+hand estimates made before any run, and each measured figure names the run or
+report that gave it. Figures that rest on the macro models, which have a
+typical view only, are estimates as well.
 
 
 Clocks
@@ -214,8 +217,11 @@ end-of-packet bit of that next cell ([12]), even parity over bits 12 to 0
 Writes go by mask. At most one read and one write reach a macro in a cycle.
 Two link writes that meet on one macro go through a write queue of four
 entries per bank, and a read of an address that is in the write queue, or
-that is written at the same edge, takes the queued data. Reads are arbitrated
-oldest first, and a read that loses waits one cycle.
+that is written at the same edge, takes the queued data. Up to four chase
+reads can ask in a cycle (two from dequeues, two following data that has just
+arrived), and two go out at most, one per macro. Reads held from earlier
+cycles go first, oldest first, then new reads by queue number. A read that
+loses is held, in order, for the next cycle, and up to four are held.
 
 The write queue cannot overflow. Each link operation writes at most one entry
 (the old tail's), and the enqueue token bucket lets at most n + 1 cells into a
@@ -259,7 +265,8 @@ Counters
 ``stat_count`` counts enqueued and dropped packets and bytes per queue in
 eight ``fakeregfile_64x64`` macros, one enqueue and one drop macro per
 partition, one 64-bit word per queue (24-bit packet count, 40-bit byte count).
-``QUEUES`` therefore cannot exceed 64, and the accepted range is 48 to 64.
+``QUEUES`` therefore cannot exceed 64, and the accepted range is 48 to 64. The
+design is built with 48, and the words of queues 48 to 63 stay unused.
 
 A macro has one read port, so it cannot take a read-modify-write for every
 cell and still serve register reads. The partition's table keeps small count
@@ -337,7 +344,7 @@ Top
    enq_*| enq_xbar  stat_count  clock_root  stat_count  deq_arb | deq_*
         |           reg_port (under the channel)               | ret_*
         +-----------------------+--+-----------------------+
-        | u_part2 (mirrored)    |ch| u_part3 (mirrored)    |
+        | u_part2 (MX)          |ch| u_part3 (MX)          |
         | pins on north edge    |  |                       |
         +-----------------------+--+-----------------------+
                             south: scan_*
@@ -349,98 +356,124 @@ the allocator, register port, clocks and resets come from the north. Every
 top port is registered at the spine, next to its pin where the pin is on the
 spine's edge, and every partition port is registered inside the partition,
 so no path crosses a boundary without a flop on each side. The lower
-partitions are mirrored about the x axis, so all four pin edges face the
-spine. The channels between the partitions are 12 um wide, the most that any
-plain channel may be.
+partitions are mirrored about the x axis (MX), so all four pin edges face the
+spine.
 
-The counter macros (8.36 x 28 um) stand upright along the spine, two per
-partition. Upright they need a spine about 30 um high. For a partition
-outline of W by H, the top die is therefore about 2W + 12 by 2H + 30 um plus
-a core margin of about 1 um on each side. With the starting 100 x 85 um that
-is 212 x 200 um.
+The die follows from the partition outline (W by H), the channel between
+the partitions and the spine's height. The channel is the 12 um limit for a
+plain channel, rounded down to the blocks' placement grid (11.66 um). The
+counter macros (8.36 x 28 um) stand upright in the spine in pairs, and the
+spine keeps 8 um of rows above and below them. With 1 um halos that asks for
+28 + 2 + 16 = 46 um, rounded up to 47.52 um of whole row pairs. At 6 um the
+router still left markers over the macros, and at 1 um global routing did not
+converge at all, since every east-west net from the west pins crosses the
+spine over the western counters. The top's own cells would need only 19 um
+at 50% utilization, so the spine is set by the macros and the wiring.
 
-.. list-table:: Top size (planned)
+.. list-table:: Top size
    :header-rows: 1
 
    * - Item
-     - Estimate
-   * - cells at synthesis
-     - 14,000, of them about 2,000 flops
-   * - synthesized cell area
-     - 1,480 um2 (flops at 0.29 um2, other cells at 0.075 um2)
-   * - spine area less the macros (212 x 30 less 1,873 um2 and halos)
-     - about 4,200 um2
-   * - spine utilization at a 212 um width
+     - Planned
+     - As built
+     - Source
+   * - die
+     - 212 x 200 um
+     - 282.96 x 276.48 um (2W + 11.66 + 4.32 by 2H + 47.52 + 4.32)
+     - top floorplan log, final DEF
+   * - cells after synthesis
+     - 14,000
+     - 9,795 (2,260 flops), 1,399 um2
+     - cell report
+   * - cells after placement
+     -
+     - 12,630, 1,828 um2
+     - cell report
+   * - spine utilization
      - about 35%
+     - 12.3%
+     - top floorplan log
 
-The spine is sized by the macros' height, not by its cells, so its
-utilization stays low. The spare area serves the crossbar's wiring.
+Note that the recorded top runs T4 to T6 were laid out against the earlier
+64-queue partition (146.9 x 125.3 um), which gave a die of 309.7 x 302.4 um.
+The final DEF above was built against the 48-queue partition's views and has
+no run record of its own yet.
 
-Partition
----------
+Partition size
+--------------
 
-.. list-table:: Partition size (planned)
+At 64 queues the first netlists that were laid out had 69,400 cells and,
+after the count-delta rework (about 3,100 cells) and changes to the table's
+selects, 59,500 (partition runs 1 to 6). That is well over twice the
+hand-off sheet's estimate of 24,000 cells. The queue table keeps about 120
+flops per queue (three known cells, tail, length and its classes, occupancy,
+preferred parity and the count deltas), and every entry has its own
+next-state logic, so the partition grows with ``QUEUES`` almost linearly. We
+therefore build with 48 queues, the lower end of the accepted range and the
+size nearest the planned partition. It synthesizes to 46,800 cells and places
+at 50,400, still about twice the estimate. Of its 7,250 flops, 48 x 121 =
+5,808 sit in the queue entries.
+
+.. list-table:: Partition size at 48 queues
    :header-rows: 1
 
    * - Item
-     - Estimate
-   * - starting outline
-     - 100 x 85 um, core 98 x 83 um (8,134 um2)
-   * - macros
-     - 8 x 8.36 x 33.6 um = 2,247 um2
-   * - core less the macros
-     - 5,887 um2
-   * - cell area that fits at 54%
-     - 3,180 um2
-   * - first cell estimate
-     - 24,000
-   * - flops in the RTL
-     - about 9,000 (121 per queue, 7,744 in all, and about 1,250 in the
-       one-hot queue selects, buffers, delay line, write queues and
-       registers)
-   * - synthesized cell area, flops only
-     - 9,000 x 0.29 = 2,610 um2
-   * - synthesized cell area, with 15,000 other cells at 0.075 um2
-     - 3,740 um2
-   * - outline at 54% in the starting shape
-     - at least 106 x 90 um
+     - Value
+     - Source
+   * - cells after synthesis
+     - 46,822 (7,250 flops), 6,597 um2
+     - cell report, sign-off run 3
+   * - cells after placement
+     - 50,425, 7,443 um2
+     - cell report
+   * - SLVT share, synthesis and placement
+     - 13.6% and 9.6%
+     - cell report
+   * - outline (die)
+     - 133.92 x 112.32 um
+     - partition floorplan log, final DEF
+   * - core
+     - 131.76 x 110.16 um (14,515 um2), 2,247 um2 of it macros
+     - partition floorplan log
+   * - starting utilization
+     - 53.9% (cell area over the core less the macros)
+     - partition floorplan log
+   * - routed utilization (cells, taps, macros)
+     - 68.8%
+     - sign-off run 3
 
-Utilization counts the synthesized netlist's cell area over the core less the
-macros. The RTL keeps three known cells, the occupancy and the count deltas
-of every queue in flops, and carries queue numbers one-hot through the link
-delay and the chase reads, so its flops alone take 82% of the cell area that
-fits in 100 x 85 um at 54%. The first estimate of 24,000 cells is therefore too low, and the
-first synthesis sets the size. The flow sizes the core from the synthesized
-cell area at 54% and keeps the starting shape (100 to 85), so the outline
-grows in both directions. The pin and drop figures below use 100 x 85 um,
-the smallest outline, and only improve as it grows.
-
-Scan flops (SDFH, 0.36 um2 against 0.29 um2) add about 25% to the flops'
-area, and the clock tree, hold buffers and repair typically add 8 to 24%
-more. The routed density therefore lands at 68 to 78%, which is high enough
-that a run missing timing can lose slack in legalisation.
+The flow sizes the core from the synthesized cell area at 54% and a fixed
+aspect ratio (1.18), and steps the die by whole row pairs and track pitches.
+The routed density lands at 68.8%, inside the 68 to 78% that the scan flops,
+clock tree, hold buffers and repair were expected to add.
 
 The eight register files stand upright in a row along the edge away from the
 spine (north in ``u_part0``). They are placed in pairs, the left one of each
-pair mirrored about the y axis, so that the pin edges of a pair (M4, the
+pair mirrored about the y axis (MY), so that the pin edges of a pair (M4, the
 long edge) face a shared channel of 6 um. Each pair is centred in a quarter
 of the core width, the even bank in the western two quarters and the odd
 bank in the eastern two. A pair takes 2 x 8.36 + 6 = 22.7 um of its quarter
-(24.5 um at 98 um of core width) and about 35 um of the height with its
-halo. The queue table fills the band between the macros and the pin edge
-(about 98 x 48 um at the starting outline).
+(32.9 um at 131.76 um of core width). The queue table fills the band between
+the macros and the pin edge.
+
+Each macro is moved out by whole sites until its pin strip lies between the
+tracks of both M3 and M5. Where a track crossed the 24 nm pins, the router
+reached them with a via whose enclosure met the macro's own M4 supply rails,
+which left up to 1,766 markers (record on pin access at the register files).
+The macro straps also start 1.2 um into the macro's grid box, so that none
+lies just outside a pin edge.
 
 Pins
 ----
 
 A partition has 131 input and 140 output signal pins, 271 in all. They sit on
 the spine-facing edge on M5 at every third track (0.144 um), with 2 um
-between groups, which takes about 50 um of the 100 um edge. Enqueue and
+between groups, which takes about 50 um of the 133.9 um edge. Enqueue and
 response pins start at the west corner and dequeue and return pins end at
 the east corner, toward the ends of the spine where their top registers
 are. The free-pointer, flush, register, clock, reset and scan pins sit in
-the middle, so every partition's clock pin is about the same distance from
-the clock root.
+the middle, so every partition's clock pin (at x = 66.06 um) is about the same
+distance from the clock root.
 
 .. list-table:: Top pins per edge
    :header-rows: 1
@@ -448,27 +481,27 @@ the clock root.
    * - Edge
      - Ports
      - Pins
-     - Room at two tracks
+     - Layer
    * - west (spine)
      - ``enq_*``
      - 144
-     - 13.8 um of 30 um on M4
+     - M4, every second track
    * - east (spine)
      - ``deq_*``, ``ret_*``
      - 184
-     - 17.7 um of 30 um on M4
+     - M4, every second track
    * - north, channel
      - ``reg_*``, clocks and resets
      - 87
-     - 8.4 um of the 12 um channel on M5 (125 pins fit)
+     - M5, ``clk`` on the channel's centre line
    * - north, over ``u_part0`` and ``u_part1``
      - ``free_*`` (pipes 0 and 2 over ``u_part0``, 1 and 3 over ``u_part1``)
      - 2 x 56
-     - 7.2 um each on M7 (0.128 um)
+     - M7, clear of the M7 straps
    * - south, lower channel
      - ``scan_*``
      - 41
-     - 3.9 um of 12 um on M5
+     - M5
 
 The north edge at first carried about 240 pins, more than the 12 um channel
 holds at two tracks. Scan moved to the south edge, and the free-pointer pins
@@ -479,7 +512,7 @@ Layers
 ------
 
 Partitions route signals on M1 to M6, the top on M1 to M7. M8 and M9 carry
-power only.
+power only. No signal wire of the routed top runs on M8 or M9 (top run T6).
 
 
 Timing
@@ -516,6 +549,16 @@ driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
 The enqueue response and free-pointer ports sit on the enqueue path and get
 its budget. The free-pointer pins are about 90 um from their registers at the
 spine, which costs about 40 ps of repeated M7 wire, well inside 0.585 ns.
+
+``scan_en`` switches only between shift and capture, with both clocks at 10
+ns, and the sign-off modes hold it by case analysis (0 in ``func``, 1 in
+``shift``). The flow's constraints leave it free (see Scan) and give its
+``clk`` paths at the top five cycles, because one cycle left 140 ps for the
+230 um to the partitions' ``scan_en`` pins, which ask 482 ps of setup (top
+placement record on ``scan_en``). Five cycles less the 448 ps input delay
+leave 5,152 ps, inside the 6,000 ps that shift leaves after its 4 ns port
+budget. Its paths into ``cfg_clk`` are bounded at the same 5,600 ps. This is
+a budget of the flow only and never applies in sign-off.
 
 Budgets across the partition boundary
 -------------------------------------
@@ -627,9 +670,11 @@ Threshold voltages
 ------------------
 
 Cells are RVT by default, with LVT and SLVT only where timing needs them.
-SLVT stays at or below 35% of the cells at each level. The two loops'
-shared stages need a few hundred SLVT cells per partition. The read and write-back fanout of the
-table is LVT.
+SLVT stays at or below 35% of the cells at each level. We expected the two
+loops' shared stages to need a few hundred SLVT cells per partition.
+Synthesis chose far more (6,379, 13.6% of the partition), and placement
+repair brought them down to 4,832 (9.6%). The top uses 3.6% after synthesis
+and 7.2% after placement (cell report).
 
 Hold at the macros
 ------------------
@@ -642,6 +687,12 @@ lane copied sixteen times, so padding them before the copies covers 128 pins
 with 20 signals. With the 14 address bits and two enables, a macro needs 36
 padded signals, about 1,440 hold buffers per partition (planned).
 
+The clock tree stage of partition run 2 (64 queues) repaired hold with 963
+buffers, close to that plan. In run 1 the register files hung on a distant
+register leaf and saw their clock 300 ps after the flops, and hold repair
+then took 6,197 buffers (record on register files on the clock tree). Each
+register file now gets a ``BUFx8`` of its own beside its clock pins.
+
 
 Clock gating and idle power
 ===========================
@@ -649,9 +700,40 @@ Clock gating and idle power
 The clock enters at the north and reaches ``clock_root`` at the centre of the
 spine through the north channel. There the tree splits into the spine's own
 branches and one gated branch per partition. All four gates sit together at
-the root, so the gate's delay is the same in every partition's branch, and
-the top's tree balances the partitions' internal insertion (estimated at 200
-ps) against the spine's registers.
+the root, so the gate's delay is the same in every partition's branch.
+
+The top's tree builder balances against each partition's own tree, which the
+partition's timing view carries as its shortest and longest clock paths.
+Left to itself, it put the top's registers between the partition's
+shortest and longest paths, about 65 ps after the partition's port
+registers at SS, against the 50 ps that the boundary budgets allow. The top
+therefore puts one delay buffer (``BUFx4_ASAP7_75t_R``) before each
+partition's clock pin, aimed 20 ps early at the tree stage because the
+estimate reads the top's deep tree later than extraction does. The port
+registers on both sides of the boundary then meet within a few ps (record
+on the top clock tree).
+
+.. list-table:: Clock arrival in the top's final database, ps (insertion report)
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - FF
+   * - partition clock pins
+     - 215 to 216
+     - 126
+   * - partition registers (pin and the view's own tree)
+     - 378 to 448
+     - 228 to 269
+   * - top registers at partition ports (831), mean
+     - 380
+     - 229
+   * - all top registers (2,131)
+     - 370 to 419
+     - 221 to 248
+   * - counter macro clock pins (16)
+     - 407 to 419
+     - 242 to 248
 
 A partition's gate is open while the reset is asserted, so the partition's
 synchronously reset flops always see the reset. It opens one cycle before any
@@ -674,6 +756,32 @@ The idle target is an idle standard-cell power of at most 15% of the power at
 full load, because links idle under Energy Efficient Ethernet. Macro power is
 not counted in either figure.
 
+.. list-table:: Standard-cell power at TT, 0.7 V, measured (idle power check)
+   :header-rows: 1
+
+   * - Level
+     - Full load
+     - Idle
+     - Idle share
+   * - partition, each
+     - 8.64 mW
+     - 0.11 mW
+     - 1.3%
+   * - top alone
+     - 8.90 mW
+     - 2.07 mW
+     - 23.2%
+   * - block (top and four partitions)
+     - 43.5 mW
+     - 2.52 mW
+     - 5.8%
+
+The check uses the activity of a zero-delay netlist simulation of the
+workload and idle runs, and takes each partition as the one measured. The
+block meets the limit. Note that the top alone does not (23%), because its
+registers outside the partition gates, its root tree and its counter logic
+run whether or not traffic flows. The planned figures were the following.
+
 .. list-table:: Standard-cell power at TT, 0.7 V (planned)
    :header-rows: 1
 
@@ -691,10 +799,9 @@ not counted in either figure.
      - 25 mW
      - 1.4 mW, about 6%
 
-The target holds with a margin of more than two. It depends on the partition
-gates closing, which saves about 15 mW, and on the spine's data registers
-being gated by their enables. Without the spine's gating the idle share would
-reach about 15%, the limit itself.
+The plan expected the target to hold with a margin of more than two, and
+the measured 5.8% bears that out. It depends on the partition gates closing
+and on the spine's data registers being gated by their enables.
 
 
 Resets
@@ -735,22 +842,28 @@ Full scan uses mux-D scan flops in 20 chains. No chain mixes clocks.
    * - Chains
      - Scan port index
      - Flops per chain (planned)
+     - Flops per chain (as built)
    * - four in each partition
      - 4p + c for chain c of partition p
      - about 2,250
+     - 1,812 or 1,813
    * - three for the top's ``clk`` logic
      - 16 to 18
      - about 600
+     - 707 or 708
    * - one for the ``cfg_clk`` logic
      - 19
      - about 100
+     - 137
 
 ``scan_en`` is also the test enable of every clock gate, so shift reaches the
 flops behind closed gates. Shift runs at 100 MHz, and the partition chains
-set the load time at about 23 us a pattern. The chains are stitched by
+set the load time at about 18 us a pattern. The chains are stitched by
 location after the first placement. The flow's constraints leave ``scan_en``
 free, so the shift paths behind the clock gates get hold repair. Only the
-sign-off modes hold it by case analysis.
+sign-off modes hold it by case analysis. The scan shift check shifts 64
+pattern bits through every chain of both levels' final netlists with no
+error (scan shift check).
 
 
 Power grid and IR drop
@@ -786,8 +899,13 @@ macros count 2.5 mW each (128x64) and 1.5 mW each (64x64).
      - M9
      - feed points at the bump pitch
 
+As built, the top's M7 straps are 0.544 um wide at a 10.8 um pitch, and its
+M8 and M9 straps 1.6 um wide at a 10 um pitch per pair, so each rail covers
+16% of each layer. The bumps are taken on a 50 um grid per net, VSS half a
+pitch east of VDD, with three feed points under each 16 um pad.
+
 A partition draws 20 mW in its macros and about 5.3 mW in cells, 36 mA in
-all. The drop inside it is small.
+all (planned). The drop inside it is small.
 
 * Rails: 0.7 uA per um of rail, 28 ohm/um for M1 and M2 together, 5.4 um
   between straps, so j r L^2 / 8 = 0.07 mV.
@@ -796,6 +914,11 @@ all. The drop inside it is small.
   each, and M6 feeds them every 5.4 um, which gives about 0.4 mV. The
   macro's M4 stripes, fed by three or four straps, add a few tenths of a mV.
 * The partition's drop is about 1 mV (0.15%), well inside 1.5%.
+
+Sign-off run 3 measured 0.49% (3.5 mV) in the partition, three times the
+estimate but inside its 1.5% share. Its power analysis gave 65.8 mW, of which
+59.5 mW in the macros, so the partition draws far more than the 25 mW that
+the estimate assumed.
 
 The top's share is the tight one. The whole block draws about 117 mW, 167 mA
 over about 0.043 mm2 (J = 3.9 uA/um2). For a mesh fed at points on a
@@ -806,9 +929,12 @@ layer per rail give Rs of about 2.6 ohm per square. At a bump pitch of 50 um
 per rail, a single via per bump (r0 about 0.5 um) gives about 19 mV, well
 over the share. Feed points spread along the straps under each bump's pad (r0
 about 8 um) give about 7.5 mV (1.1%), which leaves 3 mV for M7, the vias and
-the counter macros. A larger partition outline lowers J and this drop. The top is therefore fed at several points under each
+the counter macros. The top is therefore fed at several points under each
 pad, not at one. The bump pitch is the chip's, and 50 um is our assumption
-until the bump map is known.
+until the bump map is known. The estimate was made for a 212 x 200 um die.
+The die as built covers 0.078 mm2, which lowers J, but the partitions also
+draw more than planned. The top's drop has not been analysed yet, because
+no whole sign-off run of the top has been made.
 
 The analysis runs at the typical corner. The macros' 2.5 mW and 1.5 mW are
 given figures, not model outputs.
@@ -860,119 +986,220 @@ own runs.
 
 On the routed block at each level, the flow's pre-route wire capacitance per
 layer must lie within 5% of extraction and its resistance within 10%, and the
-post-CTS setup WNS within 30 ps of the sign-off WNS. The flow's layer RC
-table is generated from the kit and corrected against the extraction of the
-first routed partition.
+post-CTS setup WNS within 30 ps of the sign-off WNS.
+
+Resistance comes from the kit's rules and matched extraction within 0.1% on
+every layer that carries at least 2% of a level's wire. Capacitance did not.
+The rules give one figure per layer for half-filled neighbour tracks, and
+extraction of the first routed databases at 48 queues differed from it by 4
+to 35% in the partition, whose lower layers are full, and by 13 to 55% at
+the top, whose layers are sparse (correlation check). The flow therefore
+keeps a capacitance per layer and per level, measured as the mean of
+extraction over each level's routed nets, and the technology set-up writes
+each level's own RC file from it. The correlation check has not been run
+again since, so whether the table holds within 5% on a rebuilt layout is
+not yet shown.
+
+.. list-table:: Layer capacitance, fF/um (correlation check, before the per-level table)
+   :header-rows: 1
+
+   * - Layer
+     - Rules
+     - Partition, extracted
+     - Top, extracted
+   * - M2
+     - 0.1885
+     - 0.2329
+     - 0.1662
+   * - M3
+     - 0.2007
+     - 0.1718
+     - 0.1310
+   * - M4
+     - 0.2163
+     - 0.2081
+     - 0.1746
+   * - M5
+     - 0.2142
+     - 0.1588
+     - 0.1417
+   * - M6
+     - 0.2192
+     - 0.1810
+     - 0.1616
+   * - M7
+     - 0.2390
+     -
+     - 0.1541
 
 
 Verification
 ============
 
 Correctness rests on a reference model, a self-checking testbench with
-assertions, and directed cases where requests collide. The testbench drives the top and checks every response against the model. Its
-sustained workload offers one enqueue and one dequeue per partition per cycle
-and reports the lowest partition's accepted rate and the largest dequeue
-latency. An idle run gives the activity for the idle power figure. A scan
-shift simulation runs through every chain, and a short four-state simulation
-checks that no control output is unknown after reset. The cases that the
-design reviews found are listed with their tests in the Beid-QM design
-review.
+assertions, and directed cases where requests collide. The testbench drives
+the top and checks every response against the model.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``workload``
+     - one enqueue and one dequeue offered per partition per cycle for 6,000
+       cycles, with counter reads throughout, and the figures below
+   * - ``single_queue``
+     - the same with every cell of a partition in one queue
+   * - ``burst``
+     - bursts of two enqueues and two dequeues after quieter cycles
+   * - ``idle``
+     - both resets, then 2,000 idle cycles for the idle power figure, then
+       lone transfers after long idles
+   * - ``reset_clk``
+     - ``rst_n`` alone in traffic at 16 cycles and longer, with a register
+       write across it, and traffic offered through the release
+   * - ``reset_cfg``
+     - ``cfg_rst_n`` at each of 14 offsets into an access, an access in the
+       first cycle after it, then both resets together at their minimum length
+   * - ``cases``
+     - the model's directed cases, each on all four partitions with its
+       queues moved
+   * - ``congestion``
+     - egress 0 paused while the others run at one cell per cycle, a pointer
+       wait, and one queue drained while two others hold
+   * - ``random``, seeds 1 to 4
+     - random traffic, limits and pauses, with out-of-range fields
+
+The workload run prints ``FIGURE enq_per_cycle`` and ``FIGURE deq_per_cycle``
+(the lowest partition's accepted operations per cycle) and ``FIGURE
+deq_latency_cycles`` (the largest latency seen). A scan shift simulation
+runs through every chain, and a short four-state simulation checks that no
+control output is unknown after reset. The reference model's own check
+replays the one-macro worst case, the double-enqueue and two-lane cases and
+the directed cases, and checks that each test case file matches the model.
+The cases that the design reviews found are listed with their tests in the
+Beid-QM design review.
 
 
 Status
 ======
 
-No synthesis, layout, sign-off or testbench result is recorded here yet.
-Every figure above is a planned estimate derived by hand from the RTL's
-contents, the kit's cell and macro views, and the timing estimates of the
-design review. The reference model's own checks were run and agree with two
-of the derivations. In its runs with every pointer in one macro, the link
-write queue never holds more than one entry and no dequeue takes more than
-five cycles. In its default, which fills only two known cells directly, the
-same runs still find a dequeue whose head is unknown, so the Beid-QM design
-review keeps S2 open. The table below takes the measured figures as the
-runs are made.
+The partition has been laid out to GDS at 48 queues and taken through three
+whole sign-off runs. Its last recorded run (run 3) passed timing, routing,
+LVS, power and the IR drop, and failed on one DRC marker (rule V0.M1.AUX.3),
+one unbuffered port (``scan_out[2]``, fixed since in the flow but not yet
+through a whole run), the mutant score and the gate-level simulation from an
+all-ones start. The top has been laid out to GDS against the partition's
+views, and only its slack, electrical and clock groups have been run in
+sign-off (top run T6, on the earlier 64-queue partition). Flat timing across
+both levels misses hold at FF by 3.8 ps. Neither level is signed off, and
+the open items are kept with their figures in the project's pending list
+under signoff.
 
 .. list-table:: Measured results
    :header-rows: 1
 
    * - Figure
      - Limit or planned value
-     - Run that gives it
      - Measured
+     - Run or report
    * - partition cells after synthesis
-     - 24,000 planned, about 9,000 of them flops
-     - partition synthesis
-     - not run
-   * - partition outline and starting utilization
-     - 54%, at least 106 x 90 um planned
-     - partition floorplan
-     - not run
+     - 24,000 planned
+     - 46,822 at 48 queues (59,500 to 69,400 at 64)
+     - cell report, partition runs 1 to 8
+   * - partition outline, starting utilization
+     - 54%, 100 x 85 um planned
+     - 133.92 x 112.32 um, 53.9%
+     - partition floorplan log
    * - top cells after synthesis
      - 14,000 planned
-     - top synthesis
-     - not run
-   * - partition setup WNS by stage
-     - see Flow margins
-     - partition flow, each stage
-     - not run
-   * - top setup WNS by stage
-     - see Flow margins
-     - top flow, each stage
-     - not run
-   * - post-CTS less sign-off setup WNS, each level
+     - 9,795
+     - cell report
+   * - top die
+     - 212 x 200 um planned
+     - 282.96 x 276.48 um
+     - top floorplan log
+   * - partition setup WNS, post-CTS and sign-off (SS)
+     - stage margins above
+     - +50.2 ps and +68.4 ps
+     - partition sign-off run 3
+   * - top setup WNS by stage (SS)
+     - stage margins above
+     - placement +131.1, tree +87.1, global route +117.3, sign-off +132.1 ps
+     - top run T6
+   * - sign-off less post-CTS setup WNS
      - at most 30 ps
-     - flow and sign-off run
-     - not run
-   * - worst layer capacitance and resistance error, each level
-     - 5% and 10%
-     - correlation record
-     - not run
-   * - table loop slack
+     - partition 18 ps, top 45 ps (missed)
+     - partition sign-off run 3, top run T6
+   * - worst layer capacitance error, judged layers
+     - 5%
+     - partition 34.9%, top 55.1% (before the per-level table), not run since
+     - correlation check
+   * - worst layer resistance error, judged layers
+     - 10%
+     - 0.1%
+     - correlation check
+   * - table loop slack (SS)
      - +118 ps planned
-     - partition sign-off run
-     - not run
-   * - chase loop slack
+     - +71.5 ps
+     - final timing report of the partition
+   * - chase loop slack (SS)
      - +175 ps planned (typical macro model)
-     - partition sign-off run
-     - not run
-   * - hold WNS at FF, each level
+     - +70.0 ps (estimate, typical macro model)
+     - final timing report of the partition
+   * - hold WNS at FF
      - 0 ps or better
-     - sign-off run
-     - not run
+     - partition +11.8 ps, top +8.1 ps, flat -3.8 ps
+     - partition sign-off run 3, top run T6, flat timing check
    * - hold buffers per partition
      - about 1,440 planned
-     - partition flow
-     - not run
-   * - SLVT share, each level
+     - 963 at 64 queues
+     - partition run 2
+   * - SLVT share after placement
      - at most 35%
-     - sign-off run
-     - not run
-   * - full-load standard-cell power
+     - partition 9.6%, top 7.2%
+     - cell report
+   * - standard-cell power at full load (TT)
      - 25 mW planned
-     - sign-off run, sustained workload
-     - not run
+     - 43.5 mW
+     - idle power check
    * - idle over full-load standard-cell power
      - at most 15%, 6% planned
-     - idle run
-     - not run
+     - 5.8%
+     - idle power check
    * - static IR drop, partition
      - at most 1.5%, 0.15% planned
-     - partition sign-off run
-     - not run
+     - 0.49%
+     - partition sign-off run 3
    * - static IR drop, top
      - at most 1.5%, 1.1% planned
-     - top sign-off run
      - not run
+     -
    * - enqueues per cycle, lowest partition
      - at least 1.0
-     - testbench, sustained workload
-     - not run
+     - 1.000
+     - testbench, workload run
    * - dequeues per cycle, lowest partition
      - at least 1.0
-     - testbench, sustained workload
-     - not run
+     - 1.000
+     - testbench, workload run
    * - largest dequeue latency
      - at most 6 cycles
-     - testbench, sustained workload
-     - not run
+     - 4 in the workload run, 5 in the burst, cases and random runs
+     - testbench
+   * - one-macro worst case in the model
+     - latency at most 6, no unknown head
+     - latency 5, write queue peak 1, no unknown head
+     - reference model check
+   * - scan shift, every chain
+     - no error
+     - 20 chains, 0 errors
+     - scan shift check
+   * - unknown control outputs after reset
+     - none
+     - none in 639 cycles
+     - four-state check
+   * - mutants caught
+     - at least 85%
+     - 66.7% (20 of 30)
+     - partition sign-off
