@@ -5,19 +5,23 @@ Beid-QM design review
 The plan was reviewed twice before its RTL was written, each time by working
 concrete cases through it by hand. The first review (R1 to R11) covered
 ordinary operation, limits, errors and mode changes, and the budgets. The
-second (S1 to S6) went through the corrected plan again. Every case below held for the plan it was found in, and the design in
-the Beid-QM specification includes every fix. Directed cases are written by
-the reference model into the test cases folder under the names given.
+second (S1 to S6) went through the corrected plan again. M1 was found later
+by the reference model's one-macro check, and its fix changed the queue
+table. Every case below held for the design it was found in, and the design
+in the Beid-QM specification includes every fix. Directed cases are written
+by the reference model into the test cases folder under the names given, and
+the testbench's ``cases`` run replays each of them on all four partitions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 20
+   :widths: 5 30 7 24 20 14
 
    * - Id
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Status
    * - R1
      - A partition's root clock gate opened only for work, so a reset with no
        traffic never reached its synchronously reset flops and the first
@@ -28,8 +32,8 @@ the reference model into the test cases folder under the names given.
      - Root and entry gates are open during reset. A root gate closes only
        after a 15-cycle hold count since the last transfer of any kind and
        an idle report.
-     - ``reset_then_empty``, four-state run after reset, testbench lone
-       transfers after a long idle
+     - ``reset_then_empty`` on all four partitions, the idle run's lone transfers after long idles, four-state check after reset
+     - passes
    * - R2
      - With egress 0 paused its pool ran dry while every queue was under
        its limit. The next first cell for partition 0 then waited for a
@@ -38,8 +42,8 @@ the reference model into the test cases folder under the names given.
      - high
      - Admission also drops a packet when the free cells fall below
        ``RESERVE``, so an admitted cell never waits for egress.
-     - ``limit_and_reserve``, testbench run with partition 0 congested and
-       the others at 1.0 cells per cycle
+     - ``limit_and_reserve``, congestion run with egress 0 paused (partitions 1 to 3 take 600 cells in 600 cycles)
+     - passes
    * - R3
      - Single cells alternating between two queues gave one queue only even
        and the other only odd pointers. Holding the odd queue used up the odd
@@ -48,8 +52,8 @@ the reference model into the test cases folder under the names given.
      - A cell takes the parity opposite its predecessor in its own queue,
        and the other parity when one is empty. A batch's two link writes
        then land in different banks.
-     - ``batch_same_queue``, testbench drain by strict priority with two
-       held queues
+     - ``batch_same_queue``, congestion run draining one queue while two hold, the testbench's check that no queue takes one parity twice running while the other is free
+     - passes
    * - R4
      - The chase read of a tail's entry, never written since reset, counted
        false parity errors. A real error followed as read handed out a
@@ -58,8 +62,8 @@ the reference model into the test cases folder under the names given.
      - No chase read of the tail or of a cell being linked. On an error the
        link is not followed, the queue ends, and the error is counted and
        kept.
-     - ``parity_truncation``, four-state run, queues drained to their last
-       cell with no error counted
+     - ``parity_truncation``, four-state check, every run's final check of the error count
+     - passes
    * - R5
      - One counter update per cell kept the counter macro's read port busy
        at full load, so a register read was never acknowledged. A
@@ -70,8 +74,8 @@ the reference model into the test cases folder under the names given.
        or on a counter read. The ``clk`` side abandons an access whose
        request falls, and the ``cfg_clk`` side waits for the acknowledge to
        be low after its reset.
-     - testbench counter reads at full load with exact totals, a
-       ``cfg_rst_n`` pulse mid-access then a write and read-back
+     - workload run with counter reads throughout and exact totals at the end, reset_cfg run (``cfg_rst_n`` at 14 offsets into an access, then a write and its read-back)
+     - passes
    * - R6
      - ``QUEUES`` = 80 needed 160 counter words against 128 and could not be
        named in 6 bits. At 48, queues 48 to 63 took pointers that nothing
@@ -79,7 +83,8 @@ the reference model into the test cases folder under the names given.
      - medium
      - ``QUEUES`` is held to 48 to 64, and a queue number at or above it is
        dropped or answered empty.
-     - ``out_of_range_queue``, run at the chosen ``QUEUES`` if below 64
+     - ``out_of_range_queue`` at 48 queues, random runs with out-of-range fields
+     - passes
    * - R7
      - With a registered ready, two lanes on one queue or two chase reads
        on one macro left more accepted requests than registers to hold
@@ -87,15 +92,15 @@ the reference model into the test cases folder under the names given.
      - high
      - Request buffers with ready from their registered occupancy and a
        two-token bucket per egress pipe.
-     - ``two_lanes_one_queue``, reference model one-macro latency check,
-       largest dequeue latency of the sustained workload
+     - reference model one-macro check (largest latency 5), ``two_lanes_one_queue``, largest latency 4 in the workload run and 5 in the burst run
+     - passes
    * - R8
      - A cell enqueued to an empty queue could be returned one cycle after
        its answer, before the ingress had written it.
      - high
      - The link waits ``LINK_DELAY`` = 4 cycles after admission.
-     - ``link_delay_poll``, testbench assertion on ``ret_ptr`` against
-       recent ``enq_rsp``
+     - ``link_delay_poll``, the testbench's check in every run that no pointer returns within ``LINK_DELAY`` cycles of its response
+     - passes
    * - R9
      - In ``shift`` with ``scan_en`` held at 1, the flow's timer saw no clock
        through the gates, so chain heads behind them missed hold at the
@@ -103,19 +108,22 @@ the reference model into the test cases folder under the names given.
      - medium
      - The flow's constraints leave ``scan_en`` free. Only the sign-off
        modes hold it.
-     - sign-off of ``shift`` at the fast corner after the clock tree
+     - sign-off of ``shift`` at FF at each level, flat timing across both levels
+     - open: passes at each level (partition sign-off run 3, top run T6), flat timing misses hold at FF by 3.8 ps in both modes
    * - R10
      - The control-port budget named ``cfg_*``, which matches only the
        clock and reset, so it bound nothing.
      - medium
      - The budget names ``reg_*``.
      - sign-off constraint check at the top in ``func``
+     - open: the check has run on the partition only, not yet on the top
    * - R11
      - About 240 north pins do not fit a 12 um channel at two tracks.
      - low
      - Scan moved to the south edge. Free-pointer pins sit over the upper
        partitions and reach the spine on M7.
-     - floorplan check of pin sides, top placement
+     - floorplan check of the partition's pin side, top floorplan and routing
+     - passes: 568 top pins placed by interface and routed (top run T6)
    * - S1
      - Cells to two queues every cycle, all old tails in one macro. Two
        link writes per cycle met one write port, and the four-entry write
@@ -123,8 +131,8 @@ the reference model into the test cases folder under the names given.
      - high
      - An enqueue token bucket per partition (two tokens, one per cycle).
        The backlog then stays at one entry.
-     - ``write_queue_burst``, reference model double-enqueue check (peak 1
-       with the bucket, overflow without)
+     - ``write_queue_burst``, reference model double-enqueue check (peak 1 with the bucket, 100 without), the link RAM's write queue assertion
+     - passes
    * - S2
      - Two queues' chase reads met on one macro and one was delayed. A
        dequeue of that queue in the next cycle reached the table before its
@@ -133,8 +141,8 @@ the reference model into the test cases folder under the names given.
      - The table knows up to three cells of every queue, filled directly by
        links while the queue is short and by chase reads after that, so a
        late read holds no dequeue.
-     - ``one_macro_chase``, the table's assertion that no dequeue finds its
-       head unknown, reference model one-macro check
+     - ``one_macro_chase``, the table's assertion that no dequeue finds its head unknown, reference model one-macro check
+     - passes
    * - S3
      - With the allocator paused, one ingress pipe's cell waited in
        ``admit`` for a pointer while its next cell to another partition did
@@ -142,16 +150,16 @@ the reference model into the test cases folder under the names given.
      - high
      - The crossbar sends a cell only with a pointer credit, so waiting
        happens in the skid buffer and the answer latency is fixed.
-     - testbench allocator pause with one ingress feeding two partitions,
-       the crossbar's assertion of one answer per ingress per cycle
+     - congestion run's pointer wait (partition 0 out of pointers, its ingress waits in order), the crossbar's assertion of one answer per ingress per cycle
+     - passes on the RTL. On netlists from an all-ones start the assertion fired before reset had acted, and the bench now holds assertions off until both resets have acted, not yet rerun
    * - S4
      - Chase-read conflicts stalled the dequeue buffers, and two busy lanes
        then reached seven cycles against the limit of six.
      - medium
      - No stall. The second prefetch of S2 removes it, and a three-entry
        buffer per pipe keeps the worst case within six.
-     - reference model one-macro latency check, ``two_lanes_one_queue``,
-       largest dequeue latency of the sustained workload
+     - reference model one-macro latency check, ``two_lanes_one_queue``, largest latency of the workload run
+     - passes
    * - S5
      - After a parity cut lost 2,999 cells, admission counted them as free,
        admitted a cell that no pointer could serve, and stalled every
@@ -159,6 +167,7 @@ the reference model into the test cases folder under the names given.
      - medium
      - Lost cells stay in ``HELD_CELLS`` until reset.
      - ``parity_cut_packet`` (lost cells count against the reserve)
+     - passes
    * - S6
      - A cut while a packet was arriving left its later cells to be linked
        behind the new tail, and egress saw a packet without its head.
@@ -166,6 +175,22 @@ the reference model into the test cases folder under the names given.
      - If the old tail did not end its packet, the queue's next links are
        discarded through the next end of packet and counted as lost.
      - ``parity_cut_packet``
+     - passes
+   * - M1
+     - In the reference model's one-macro worst case (every pointer of both
+       lanes in one macro), a table whose links fill only the head and the
+       second cell lets chase reads fall behind, and a dequeue finds its
+       head unknown (first fault at edge 67).
+     - high
+     - Links fill all three known cells directly while the queue is short,
+       and chase reads fetch the rest. The link entry behind a directly
+       filled third cell is never read, so the table checks the parity of
+       that write at once and cuts the queue there on an error, as a chase
+       read would.
+     - reference model one-macro check (no unknown head, and the two-cell
+       table still faults on the same trace), ``one_macro_chase``,
+       ``parity_truncation``, the table's head assertion
+     - passes
 
 Besides the faults, the first review estimated the two one-cycle loops at
 the slow corner (table loop -333 ps in RVT, +45 ps in LVT, +244 ps in SLVT,
@@ -177,13 +202,11 @@ facts, and the Beid-QM specification carries them in its timing budgets.
 Status
 ======
 
-The reference model's own checks were run on the current model. All directed
-cases above pass in the model, and the double-enqueue and latency checks
-hold (write queue peak 1, largest latency 5 cycles). The one-macro check of
-S2 passes only in the model's variant in which links fill the third known
-cell directly, which is what the RTL does. The model's default still fills
-two cells directly, and in its random runs with every pointer in one macro a
-dequeue then finds its head unknown. S2 stays open until the model's default
-follows the RTL and its check passes. No testbench, synthesis or sign-off
-result has been recorded yet, so none of the RTL, timing or layout entries
-above has been seen to pass.
+The status column gives the state of the current design. The testbench's
+twelve runs (workload, single_queue, burst, idle, reset_clk, reset_cfg,
+cases, congestion and random with seeds 1 to 4) pass on the RTL at 48
+queues, and the reference model's check passes every case (one-macro worst
+case with largest latency 5, write queue peak 1 and no unknown head). R9 and
+R10 stay open until flat timing meets hold and the top has a whole sign-off
+run. The gate-level runs, which would also cover S3 on the netlists, have not
+passed yet.

@@ -36,8 +36,9 @@ latency of 5.
 Top ports
 =========
 
-``beid_qm`` has the parameter ``QUEUES`` (queues per partition, 64 by
-default, 48 to 64 allowed).
+``beid_qm`` has the parameter ``QUEUES`` (queues per partition, 48 to 64
+allowed). The design is built and signed off with 48, the default, so queue
+numbers 48 to 63 can be named on the 6-bit fields but do not exist.
 
 .. list-table::
    :header-rows: 1
@@ -432,8 +433,9 @@ order listed.
        the same edge
      - The read takes the queued data. Invisible at the ports.
    * - Two chase reads meet on one macro
-     - The older goes first, and the other one cycle later. No dequeue
-       waits for it.
+     - A read held from an earlier cycle goes first, then new reads by queue
+       number, and the other goes a cycle later. No dequeue waits for it,
+       because the table still knows the queue's next cell.
    * - A counter read and the cells of its queue
      - The count includes every cell answered on ``enq_rsp_*`` before
        ``reg_req`` rose and no cell accepted after ``reg_ack`` rose. Cells
