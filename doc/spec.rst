@@ -666,6 +666,14 @@ only, and sign-off derates such instances by 10%, which costs about 27 ps of
 the chase loop's slack. The 218 ps and 50 ps are estimates for the same
 reason.
 
+The budgets above were made for 64 entries. In the flow's timing of the
+final 48-queue partition (SS, extracted wires), the chase loop is the worst
+path at +70.0 ps, from a register file's read data to the chase unit's
+registered hit data, and the table loop follows at +71.5 ps, from the
+dequeue queue register to an entry's length. Both are below the planned
+slack but met, and the chase loop rests on the typical-only macro model. Sign-off run
+3 gave +68.4 ps for the whole partition.
+
 Threshold voltages
 ------------------
 
