@@ -1,0 +1,188 @@
+Runs
+====
+
+The partition ``qm_partition`` is laid out by the flow's own stages (``make final views
+LEVEL=qm_partition THREADS=8``). Every run below used 8 threads. WNS and TNS are setup figures
+at the slow corner (SS), and hold is the worst hold slack over SS and FF. "Met" means no negative
+slack, with the worst slack in brackets where it was recorded. Area is the cell area that the
+stage reports, fill excluded, and for a sign-off run the sign-off's own cell area (no fill or
+taps). A record of each run that decided something sits beside this file, and the routed layout
+of run 9 is shown in ``qm_partition_routed.png``.
+
+Runs 1 to 4 used the 69,400-cell netlist, runs 5 and 6 one of 59,500 cells and runs 7 to 9 one of
+about 47,000 cells. All three have the same ports and behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router markers
+     - Area (um2)
+     - Record
+   * - 1
+     - clock tree
+     - -81.1
+     - -145,981
+     - met
+     - not routed
+     - not routed
+     - 13,118
+     - `Register files on the clock tree <qm_partition_cts_macro_clock.rst>`_
+   * - 2
+     - clock tree
+     - met (+24.3)
+     - 0
+     - met
+     - not routed
+     - not routed
+     - 12,520
+     - same record
+   * - 3
+     - detailed route
+     - met
+     - 0
+     - met
+     - 0
+     - 1,766
+     - 12,533
+     - `Pin access at the register files <qm_partition_route_pin_access.rst>`_
+   * - 4
+     - detailed route
+     - met
+     - 0
+     - met
+     - 0
+     - 17
+     - 12,533
+     - same record
+   * - 5
+     - sign-off run 1
+     - met (+70.5)
+     - 0
+     - +10.9
+     - 0
+     - 11
+     - 9,843
+     - `Whole sign-off runs <qm_partition_signoff.rst>`_
+   * - 6
+     - sign-off run 2
+     - met (+71.1)
+     - 0
+     - +11.9
+     - 0
+     - 8
+     - 9,807
+     - same record
+   * - 7
+     - detailed route
+     - met (+38.5 after the tree)
+     - 0
+     - met
+     - 0
+     - 102
+     - 9,954
+     - `Pin access at the register files <qm_partition_route_pin_access.rst>`_
+   * - 8
+     - sign-off run 3
+     - met (+68.4)
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 7,601
+     - `Whole sign-off runs <qm_partition_signoff.rst>`_
+   * - 9
+     - sign-off run 4
+     - met (+78.9)
+     - 0
+     - +14.2
+     - 0
+     - 1
+     - 7,664
+     - same record
+
+The sign-off runs report slack from their own extraction. Runs 1 to 4 report the flow's own
+estimate at the stage reached.
+
+Top
+---
+
+The top ``beid_qm`` is laid out by ``make final views LEVEL=beid_qm THREADS=8`` against the
+partition's views. Its runs take a minute or two from synthesis to GDS, so each row is a whole
+run up to the stage reached. Area here is the top's own cell area, the design area less the four
+partitions and the eight counter macros. Rows T1 to T3 used the views of the placed partition
+(150.3 x 127.4 um), the others its final views (146.9 x 125.3 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router markers
+     - Area (um2)
+     - Record
+   * - T1
+     - placement
+     - -40.8
+     - -117.3
+     - not timed
+     - not routed
+     - not routed
+     - 1,890
+     - `scan_en into the partitions <beid_qm_scan_en.rst>`_
+   * - T2
+     - placement
+     - met (+90.3)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - not reported
+     - same record
+   * - T3
+     - global route
+     - met
+     - 0
+     - met
+     - stopped, 262% at the western counters
+     - not routed
+     - not reported
+     - `Room over the counter macros <beid_qm_global_route.rst>`_
+   * - T4
+     - signoff slack, electrical, clocks
+     - met (+106.7)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 2,241
+     - `Clock tree <beid_qm_clock_tree.rst>`_, `routed top <beid_qm_routed.rst>`_
+   * - T5
+     - detailed route
+     - met
+     - 0
+     - met
+     - 0
+     - 94
+     - not reported
+     - `Room over the counter macros <beid_qm_global_route.rst>`_
+   * - T6
+     - signoff slack, electrical, clocks
+     - met (+132.1)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,131
+     - `Routed top <beid_qm_routed.rst>`_
+
+T4 and T6 report sign-off's own extraction, the others the flow's estimate at the stage reached.
