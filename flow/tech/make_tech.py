@@ -198,6 +198,8 @@ def main():
             if len(words) == 7 and words[:2] == ["set_layer_rc", "-layer"] and words[2] in layers:
                 words[6] = f"{layers[words[2]]:.6g}"
                 line = " ".join(words)
+            if line.startswith("set_wire_rc -signal"):
+                line = "set_wire_rc -signal -layers {" + " ".join(sorted(layers)) + "}"
             if not line.startswith("#"):
                 own.append(line)
         with open(f"{args.out}/rc_{level}.tcl", "w") as handle:
