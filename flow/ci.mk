@@ -8,7 +8,7 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 SIGNOFF ?= signoff
 
 # Equivalence of the globally placed partition with its RTL (scan stitched, scan_en held low)
-equiv: $(PART_BUILD)/gpl/$(PART).odb
+equiv: $(BUILD)/qm_partition/gpl/qm_partition.odb
 	@echo "$(PART) equivalence of the global placement netlist"
 	@$(call logged,$(PART_BUILD)/equiv.log,env THREADS=$(THREADS) TECH_DIR=$(TECH) \
 	  $(EQUIV_RUN) $(PART) $(PART_BUILD)/gpl/$(PART).v $(PART_BUILD)/equiv $(PART_BUILD)/synth/stages "$(PART_RTL)")
