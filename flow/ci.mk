@@ -31,8 +31,11 @@ ci-partition:
 ci-equiv: ci-partition
 	$(MAKE) equiv LEVEL=$(PART) THREADS=$(THREADS)
 
+# Global placement leaves cells over the macro halos until legalization, so the targets are held
+# on the legalized placement, one stage further.
 ci-floorplan: ci-partition
-	$(MAKE) check-floorplan PLACED_DEF=$(PART_BUILD)/gpl/$(PART).def
+	$(MAKE) place LEVEL=$(PART) THREADS=$(THREADS)
+	$(MAKE) check-floorplan
 
 ci-early: ci-partition
 	$(SIGNOFF) run signoff/$(PART).toml --early $(PART_BUILD)/gpl/$(PART).def --out $(CI_OUT)/early_$(PART)
