@@ -22,18 +22,18 @@ TOP_LAYOUT_INPUTS := $(TOP_PART_VIEWS) $(TOP_SDC_FILES) flow/$(TOP)/libraries.tc
 TOP_SYNTH_SETTINGS := TOP=$(TOP) PARAMETERS=QUEUES=$(QUEUES) BLACKBOXES=$(TOP_PART_MASTER) \
   SDC=$(TOP_SDC) SDC_DIR=/opt/signoff PART_LEF=$(TOP_PART_LEF) \
   PART_LIBERTY=$(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER)_slow.lib
-TOP_SYNTH_SCRIPT := tools/synth_top.tcl
+include tools/synth_top.mk
+TOP_SYNTH_SCRIPT := $(SYNTH_TOP_SCRIPT)
 
 $(TOP_BUILD)/synth/stamp: $(TOP_RTL) $(TOP_SDC_FILES) $(TOP_PART_VIEWS) $(TECH_FILES) FORCE
 	@$(STAMP) $@ --set "$(TOP_SYNTH_SETTINGS)" --set "$(SYNTH_VERSION)" \
-	  -- $(TOP_RTL) $(TOP_SDC_FILES) $(TOP_PART_VIEWS) $(TECH_FILES) $(TOP_SYNTH_SCRIPT) tools/tools.mk
+	  -- $(TOP_RTL) $(TOP_SDC_FILES) $(TOP_PART_VIEWS) $(TECH_FILES) $(TOP_SYNTH_SCRIPT) tools/tools.mk tools/synth_top.mk
 
-$(TOP_NETLIST): SYNTH_SCRIPT := $(TOP_SYNTH_SCRIPT)
 $(TOP_NETLIST): $(TOP_BUILD)/synth/stamp
 	@rm -rf $(TOP_BUILD)/synth/stages
 	@echo "$(TOP) synthesis"
 	@$(call logged,$(TOP_BUILD)/synth/synth.log,env $(TOP_SYNTH_SETTINGS) RTL_FILES="$(TOP_RTL)" \
-	  TECH_DIR=$(TECH) OUT_DIR=$(TOP_BUILD)/synth THREADS=$(THREADS) $(SYNTH_RUN))
+	  TECH_DIR=$(TECH) OUT_DIR=$(TOP_BUILD)/synth THREADS=$(THREADS) $(SYNTH_TOP_RUN))
 	$(PYTHON) flow/common/cell_report.py $@ $(TOP) --max-slvt 35 --out $(TOP_BUILD)/synth/cells.rpt
 
 $(TOP)-synth: $(TOP_NETLIST)
