@@ -209,3 +209,29 @@ foreach chain [lsort -integer -index 0 $chains] {
   puts "scan: chain $index on $clock with $length flops"
 }
 close $report
+
+# Ties and buffers whose output now reaches nothing go, with their nets, until none is left. The
+# RTL's tied scan outputs came with a buffer, and a dead buffer on a net that keeps a port's name
+# would stand as a second driver of that port in the written netlist.
+set swept 1
+while {$swept} {
+  set swept 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        puts "scan: dead [[$inst getMaster] getName] [$inst getName] on [$net getName] removed"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set swept 1
+        break
+      }
+    }
+  }
+}
