@@ -83,6 +83,7 @@ reason = "the flops become scan flops after the floorplan and the chains are sti
 # whole die. A bump's 16 um pad lands on the M9 strap of its own net, so each bump feeds three
 # points 6 um apart along that strap rather than one, which the drop on thin M9 needs. The top's
 # grid runs an M9 strap of each net under every bump column.
+# The sources lists below are written by flow/beid_qm/sources_toml.py from the grid stage's feed points.
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
@@ -93,37 +94,37 @@ sources.VDD = [
   ["M9", 25.0, 119.0], ["M9", 25.0, 125.0], ["M9", 25.0, 131.0],
   ["M9", 25.0, 169.0], ["M9", 25.0, 175.0], ["M9", 25.0, 181.0],
   ["M9", 25.0, 219.0], ["M9", 25.0, 225.0], ["M9", 25.0, 231.0],
-  ["M9", 25.0, 269.0], ["M9", 25.0, 275.0], ["M9", 25.0, 281.0],
+  ["M9", 25.0, 269.0], ["M9", 25.0, 272.7], ["M9", 25.0, 276.5],
   ["M9", 75.0, 19.0], ["M9", 75.0, 25.0], ["M9", 75.0, 31.0],
   ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0],
   ["M9", 75.0, 119.0], ["M9", 75.0, 125.0], ["M9", 75.0, 131.0],
   ["M9", 75.0, 169.0], ["M9", 75.0, 175.0], ["M9", 75.0, 181.0],
   ["M9", 75.0, 219.0], ["M9", 75.0, 225.0], ["M9", 75.0, 231.0],
-  ["M9", 75.0, 269.0], ["M9", 75.0, 275.0], ["M9", 75.0, 281.0],
+  ["M9", 75.0, 269.0], ["M9", 75.0, 272.7], ["M9", 75.0, 276.5],
   ["M9", 125.0, 19.0], ["M9", 125.0, 25.0], ["M9", 125.0, 31.0],
   ["M9", 125.0, 69.0], ["M9", 125.0, 75.0], ["M9", 125.0, 81.0],
   ["M9", 125.0, 119.0], ["M9", 125.0, 125.0], ["M9", 125.0, 131.0],
   ["M9", 125.0, 169.0], ["M9", 125.0, 175.0], ["M9", 125.0, 181.0],
   ["M9", 125.0, 219.0], ["M9", 125.0, 225.0], ["M9", 125.0, 231.0],
-  ["M9", 125.0, 269.0], ["M9", 125.0, 275.0], ["M9", 125.0, 281.0],
+  ["M9", 125.0, 269.0], ["M9", 125.0, 272.7], ["M9", 125.0, 276.5],
   ["M9", 175.0, 19.0], ["M9", 175.0, 25.0], ["M9", 175.0, 31.0],
   ["M9", 175.0, 69.0], ["M9", 175.0, 75.0], ["M9", 175.0, 81.0],
   ["M9", 175.0, 119.0], ["M9", 175.0, 125.0], ["M9", 175.0, 131.0],
   ["M9", 175.0, 169.0], ["M9", 175.0, 175.0], ["M9", 175.0, 181.0],
   ["M9", 175.0, 219.0], ["M9", 175.0, 225.0], ["M9", 175.0, 231.0],
-  ["M9", 175.0, 269.0], ["M9", 175.0, 275.0], ["M9", 175.0, 281.0],
+  ["M9", 175.0, 269.0], ["M9", 175.0, 272.7], ["M9", 175.0, 276.5],
   ["M9", 225.0, 19.0], ["M9", 225.0, 25.0], ["M9", 225.0, 31.0],
   ["M9", 225.0, 69.0], ["M9", 225.0, 75.0], ["M9", 225.0, 81.0],
   ["M9", 225.0, 119.0], ["M9", 225.0, 125.0], ["M9", 225.0, 131.0],
   ["M9", 225.0, 169.0], ["M9", 225.0, 175.0], ["M9", 225.0, 181.0],
   ["M9", 225.0, 219.0], ["M9", 225.0, 225.0], ["M9", 225.0, 231.0],
-  ["M9", 225.0, 269.0], ["M9", 225.0, 275.0], ["M9", 225.0, 281.0],
+  ["M9", 225.0, 269.0], ["M9", 225.0, 272.7], ["M9", 225.0, 276.5],
   ["M9", 275.0, 19.0], ["M9", 275.0, 25.0], ["M9", 275.0, 31.0],
   ["M9", 275.0, 69.0], ["M9", 275.0, 75.0], ["M9", 275.0, 81.0],
   ["M9", 275.0, 119.0], ["M9", 275.0, 125.0], ["M9", 275.0, 131.0],
   ["M9", 275.0, 169.0], ["M9", 275.0, 175.0], ["M9", 275.0, 181.0],
   ["M9", 275.0, 219.0], ["M9", 275.0, 225.0], ["M9", 275.0, 231.0],
-  ["M9", 275.0, 269.0], ["M9", 275.0, 275.0], ["M9", 275.0, 281.0]
+  ["M9", 275.0, 269.0], ["M9", 275.0, 272.7], ["M9", 275.0, 276.5]
 ]
 sources.VSS = [
   ["M9", 50.0, 19.0], ["M9", 50.0, 25.0], ["M9", 50.0, 31.0],
@@ -131,35 +132,29 @@ sources.VSS = [
   ["M9", 50.0, 119.0], ["M9", 50.0, 125.0], ["M9", 50.0, 131.0],
   ["M9", 50.0, 169.0], ["M9", 50.0, 175.0], ["M9", 50.0, 181.0],
   ["M9", 50.0, 219.0], ["M9", 50.0, 225.0], ["M9", 50.0, 231.0],
-  ["M9", 50.0, 269.0], ["M9", 50.0, 275.0], ["M9", 50.0, 281.0],
+  ["M9", 50.0, 269.0], ["M9", 50.0, 272.7], ["M9", 50.0, 276.5],
   ["M9", 100.0, 19.0], ["M9", 100.0, 25.0], ["M9", 100.0, 31.0],
   ["M9", 100.0, 69.0], ["M9", 100.0, 75.0], ["M9", 100.0, 81.0],
   ["M9", 100.0, 119.0], ["M9", 100.0, 125.0], ["M9", 100.0, 131.0],
   ["M9", 100.0, 169.0], ["M9", 100.0, 175.0], ["M9", 100.0, 181.0],
   ["M9", 100.0, 219.0], ["M9", 100.0, 225.0], ["M9", 100.0, 231.0],
-  ["M9", 100.0, 269.0], ["M9", 100.0, 275.0], ["M9", 100.0, 281.0],
+  ["M9", 100.0, 269.0], ["M9", 100.0, 272.7], ["M9", 100.0, 276.5],
   ["M9", 150.0, 19.0], ["M9", 150.0, 25.0], ["M9", 150.0, 31.0],
   ["M9", 150.0, 69.0], ["M9", 150.0, 75.0], ["M9", 150.0, 81.0],
   ["M9", 150.0, 119.0], ["M9", 150.0, 125.0], ["M9", 150.0, 131.0],
   ["M9", 150.0, 169.0], ["M9", 150.0, 175.0], ["M9", 150.0, 181.0],
   ["M9", 150.0, 219.0], ["M9", 150.0, 225.0], ["M9", 150.0, 231.0],
-  ["M9", 150.0, 269.0], ["M9", 150.0, 275.0], ["M9", 150.0, 281.0],
+  ["M9", 150.0, 269.0], ["M9", 150.0, 272.7], ["M9", 150.0, 276.5],
   ["M9", 200.0, 19.0], ["M9", 200.0, 25.0], ["M9", 200.0, 31.0],
   ["M9", 200.0, 69.0], ["M9", 200.0, 75.0], ["M9", 200.0, 81.0],
   ["M9", 200.0, 119.0], ["M9", 200.0, 125.0], ["M9", 200.0, 131.0],
   ["M9", 200.0, 169.0], ["M9", 200.0, 175.0], ["M9", 200.0, 181.0],
   ["M9", 200.0, 219.0], ["M9", 200.0, 225.0], ["M9", 200.0, 231.0],
-  ["M9", 200.0, 269.0], ["M9", 200.0, 275.0], ["M9", 200.0, 281.0],
+  ["M9", 200.0, 269.0], ["M9", 200.0, 272.7], ["M9", 200.0, 276.5],
   ["M9", 250.0, 19.0], ["M9", 250.0, 25.0], ["M9", 250.0, 31.0],
   ["M9", 250.0, 69.0], ["M9", 250.0, 75.0], ["M9", 250.0, 81.0],
   ["M9", 250.0, 119.0], ["M9", 250.0, 125.0], ["M9", 250.0, 131.0],
   ["M9", 250.0, 169.0], ["M9", 250.0, 175.0], ["M9", 250.0, 181.0],
   ["M9", 250.0, 219.0], ["M9", 250.0, 225.0], ["M9", 250.0, 231.0],
-  ["M9", 250.0, 269.0], ["M9", 250.0, 275.0], ["M9", 250.0, 281.0],
-  ["M9", 300.0, 19.0], ["M9", 300.0, 25.0], ["M9", 300.0, 31.0],
-  ["M9", 300.0, 69.0], ["M9", 300.0, 75.0], ["M9", 300.0, 81.0],
-  ["M9", 300.0, 119.0], ["M9", 300.0, 125.0], ["M9", 300.0, 131.0],
-  ["M9", 300.0, 169.0], ["M9", 300.0, 175.0], ["M9", 300.0, 181.0],
-  ["M9", 300.0, 219.0], ["M9", 300.0, 225.0], ["M9", 300.0, 231.0],
-  ["M9", 300.0, 269.0], ["M9", 300.0, 275.0], ["M9", 300.0, 281.0]
+  ["M9", 250.0, 269.0], ["M9", 250.0, 272.7], ["M9", 250.0, 276.5]
 ]
