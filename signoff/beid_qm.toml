@@ -89,72 +89,72 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [
-  ["M9", 25.0, 19.0], ["M9", 25.0, 25.0], ["M9", 25.0, 31.0],
-  ["M9", 25.0, 69.0], ["M9", 25.0, 75.0], ["M9", 25.0, 81.0],
-  ["M9", 25.0, 119.0], ["M9", 25.0, 125.0], ["M9", 25.0, 131.0],
-  ["M9", 25.0, 169.0], ["M9", 25.0, 175.0], ["M9", 25.0, 181.0],
-  ["M9", 25.0, 219.0], ["M9", 25.0, 225.0], ["M9", 25.0, 231.0],
-  ["M9", 25.0, 269.0], ["M9", 25.0, 272.7], ["M9", 25.0, 276.5],
-  ["M9", 75.0, 19.0], ["M9", 75.0, 25.0], ["M9", 75.0, 31.0],
-  ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0],
-  ["M9", 75.0, 119.0], ["M9", 75.0, 125.0], ["M9", 75.0, 131.0],
-  ["M9", 75.0, 169.0], ["M9", 75.0, 175.0], ["M9", 75.0, 181.0],
-  ["M9", 75.0, 219.0], ["M9", 75.0, 225.0], ["M9", 75.0, 231.0],
-  ["M9", 75.0, 269.0], ["M9", 75.0, 272.7], ["M9", 75.0, 276.5],
-  ["M9", 125.0, 19.0], ["M9", 125.0, 25.0], ["M9", 125.0, 31.0],
-  ["M9", 125.0, 69.0], ["M9", 125.0, 75.0], ["M9", 125.0, 81.0],
-  ["M9", 125.0, 119.0], ["M9", 125.0, 125.0], ["M9", 125.0, 131.0],
-  ["M9", 125.0, 169.0], ["M9", 125.0, 175.0], ["M9", 125.0, 181.0],
-  ["M9", 125.0, 219.0], ["M9", 125.0, 225.0], ["M9", 125.0, 231.0],
-  ["M9", 125.0, 269.0], ["M9", 125.0, 272.7], ["M9", 125.0, 276.5],
-  ["M9", 175.0, 19.0], ["M9", 175.0, 25.0], ["M9", 175.0, 31.0],
-  ["M9", 175.0, 69.0], ["M9", 175.0, 75.0], ["M9", 175.0, 81.0],
-  ["M9", 175.0, 119.0], ["M9", 175.0, 125.0], ["M9", 175.0, 131.0],
-  ["M9", 175.0, 169.0], ["M9", 175.0, 175.0], ["M9", 175.0, 181.0],
-  ["M9", 175.0, 219.0], ["M9", 175.0, 225.0], ["M9", 175.0, 231.0],
-  ["M9", 175.0, 269.0], ["M9", 175.0, 272.7], ["M9", 175.0, 276.5],
-  ["M9", 225.0, 19.0], ["M9", 225.0, 25.0], ["M9", 225.0, 31.0],
-  ["M9", 225.0, 69.0], ["M9", 225.0, 75.0], ["M9", 225.0, 81.0],
-  ["M9", 225.0, 119.0], ["M9", 225.0, 125.0], ["M9", 225.0, 131.0],
-  ["M9", 225.0, 169.0], ["M9", 225.0, 175.0], ["M9", 225.0, 181.0],
-  ["M9", 225.0, 219.0], ["M9", 225.0, 225.0], ["M9", 225.0, 231.0],
-  ["M9", 225.0, 269.0], ["M9", 225.0, 272.7], ["M9", 225.0, 276.5],
-  ["M9", 275.0, 19.0], ["M9", 275.0, 25.0], ["M9", 275.0, 31.0],
-  ["M9", 275.0, 69.0], ["M9", 275.0, 75.0], ["M9", 275.0, 81.0],
-  ["M9", 275.0, 119.0], ["M9", 275.0, 125.0], ["M9", 275.0, 131.0],
-  ["M9", 275.0, 169.0], ["M9", 275.0, 175.0], ["M9", 275.0, 181.0],
-  ["M9", 275.0, 219.0], ["M9", 275.0, 225.0], ["M9", 275.0, 231.0],
-  ["M9", 275.0, 269.0], ["M9", 275.0, 272.7], ["M9", 275.0, 276.5]
+  ["M9", 25.000, 19.000], ["M9", 25.000, 25.000], ["M9", 25.000, 31.000],
+  ["M9", 25.000, 69.000], ["M9", 25.000, 75.000], ["M9", 25.000, 81.000],
+  ["M9", 25.000, 119.000], ["M9", 25.000, 125.000], ["M9", 25.000, 131.000],
+  ["M9", 25.000, 169.000], ["M9", 25.000, 175.000], ["M9", 25.000, 181.000],
+  ["M9", 25.000, 219.000], ["M9", 25.000, 225.000], ["M9", 25.000, 231.000],
+  ["M9", 25.000, 269.000], ["M9", 25.000, 272.740], ["M9", 25.000, 276.480],
+  ["M9", 75.000, 19.000], ["M9", 75.000, 25.000], ["M9", 75.000, 31.000],
+  ["M9", 75.000, 69.000], ["M9", 75.000, 75.000], ["M9", 75.000, 81.000],
+  ["M9", 75.000, 119.000], ["M9", 75.000, 125.000], ["M9", 75.000, 131.000],
+  ["M9", 75.000, 169.000], ["M9", 75.000, 175.000], ["M9", 75.000, 181.000],
+  ["M9", 75.000, 219.000], ["M9", 75.000, 225.000], ["M9", 75.000, 231.000],
+  ["M9", 75.000, 269.000], ["M9", 75.000, 272.740], ["M9", 75.000, 276.480],
+  ["M9", 125.000, 19.000], ["M9", 125.000, 25.000], ["M9", 125.000, 31.000],
+  ["M9", 125.000, 69.000], ["M9", 125.000, 75.000], ["M9", 125.000, 81.000],
+  ["M9", 125.000, 119.000], ["M9", 125.000, 125.000], ["M9", 125.000, 131.000],
+  ["M9", 125.000, 169.000], ["M9", 125.000, 175.000], ["M9", 125.000, 181.000],
+  ["M9", 125.000, 219.000], ["M9", 125.000, 225.000], ["M9", 125.000, 231.000],
+  ["M9", 125.000, 269.000], ["M9", 125.000, 272.740], ["M9", 125.000, 276.480],
+  ["M9", 175.000, 19.000], ["M9", 175.000, 25.000], ["M9", 175.000, 31.000],
+  ["M9", 175.000, 69.000], ["M9", 175.000, 75.000], ["M9", 175.000, 81.000],
+  ["M9", 175.000, 119.000], ["M9", 175.000, 125.000], ["M9", 175.000, 131.000],
+  ["M9", 175.000, 169.000], ["M9", 175.000, 175.000], ["M9", 175.000, 181.000],
+  ["M9", 175.000, 219.000], ["M9", 175.000, 225.000], ["M9", 175.000, 231.000],
+  ["M9", 175.000, 269.000], ["M9", 175.000, 272.740], ["M9", 175.000, 276.480],
+  ["M9", 225.000, 19.000], ["M9", 225.000, 25.000], ["M9", 225.000, 31.000],
+  ["M9", 225.000, 69.000], ["M9", 225.000, 75.000], ["M9", 225.000, 81.000],
+  ["M9", 225.000, 119.000], ["M9", 225.000, 125.000], ["M9", 225.000, 131.000],
+  ["M9", 225.000, 169.000], ["M9", 225.000, 175.000], ["M9", 225.000, 181.000],
+  ["M9", 225.000, 219.000], ["M9", 225.000, 225.000], ["M9", 225.000, 231.000],
+  ["M9", 225.000, 269.000], ["M9", 225.000, 272.740], ["M9", 225.000, 276.480],
+  ["M9", 275.000, 19.000], ["M9", 275.000, 25.000], ["M9", 275.000, 31.000],
+  ["M9", 275.000, 69.000], ["M9", 275.000, 75.000], ["M9", 275.000, 81.000],
+  ["M9", 275.000, 119.000], ["M9", 275.000, 125.000], ["M9", 275.000, 131.000],
+  ["M9", 275.000, 169.000], ["M9", 275.000, 175.000], ["M9", 275.000, 181.000],
+  ["M9", 275.000, 219.000], ["M9", 275.000, 225.000], ["M9", 275.000, 231.000],
+  ["M9", 275.000, 269.000], ["M9", 275.000, 272.740], ["M9", 275.000, 276.480]
 ]
 sources.VSS = [
-  ["M9", 50.0, 19.0], ["M9", 50.0, 25.0], ["M9", 50.0, 31.0],
-  ["M9", 50.0, 69.0], ["M9", 50.0, 75.0], ["M9", 50.0, 81.0],
-  ["M9", 50.0, 119.0], ["M9", 50.0, 125.0], ["M9", 50.0, 131.0],
-  ["M9", 50.0, 169.0], ["M9", 50.0, 175.0], ["M9", 50.0, 181.0],
-  ["M9", 50.0, 219.0], ["M9", 50.0, 225.0], ["M9", 50.0, 231.0],
-  ["M9", 50.0, 269.0], ["M9", 50.0, 272.7], ["M9", 50.0, 276.5],
-  ["M9", 100.0, 19.0], ["M9", 100.0, 25.0], ["M9", 100.0, 31.0],
-  ["M9", 100.0, 69.0], ["M9", 100.0, 75.0], ["M9", 100.0, 81.0],
-  ["M9", 100.0, 119.0], ["M9", 100.0, 125.0], ["M9", 100.0, 131.0],
-  ["M9", 100.0, 169.0], ["M9", 100.0, 175.0], ["M9", 100.0, 181.0],
-  ["M9", 100.0, 219.0], ["M9", 100.0, 225.0], ["M9", 100.0, 231.0],
-  ["M9", 100.0, 269.0], ["M9", 100.0, 272.7], ["M9", 100.0, 276.5],
-  ["M9", 150.0, 19.0], ["M9", 150.0, 25.0], ["M9", 150.0, 31.0],
-  ["M9", 150.0, 69.0], ["M9", 150.0, 75.0], ["M9", 150.0, 81.0],
-  ["M9", 150.0, 119.0], ["M9", 150.0, 125.0], ["M9", 150.0, 131.0],
-  ["M9", 150.0, 169.0], ["M9", 150.0, 175.0], ["M9", 150.0, 181.0],
-  ["M9", 150.0, 219.0], ["M9", 150.0, 225.0], ["M9", 150.0, 231.0],
-  ["M9", 150.0, 269.0], ["M9", 150.0, 272.7], ["M9", 150.0, 276.5],
-  ["M9", 200.0, 19.0], ["M9", 200.0, 25.0], ["M9", 200.0, 31.0],
-  ["M9", 200.0, 69.0], ["M9", 200.0, 75.0], ["M9", 200.0, 81.0],
-  ["M9", 200.0, 119.0], ["M9", 200.0, 125.0], ["M9", 200.0, 131.0],
-  ["M9", 200.0, 169.0], ["M9", 200.0, 175.0], ["M9", 200.0, 181.0],
-  ["M9", 200.0, 219.0], ["M9", 200.0, 225.0], ["M9", 200.0, 231.0],
-  ["M9", 200.0, 269.0], ["M9", 200.0, 272.7], ["M9", 200.0, 276.5],
-  ["M9", 250.0, 19.0], ["M9", 250.0, 25.0], ["M9", 250.0, 31.0],
-  ["M9", 250.0, 69.0], ["M9", 250.0, 75.0], ["M9", 250.0, 81.0],
-  ["M9", 250.0, 119.0], ["M9", 250.0, 125.0], ["M9", 250.0, 131.0],
-  ["M9", 250.0, 169.0], ["M9", 250.0, 175.0], ["M9", 250.0, 181.0],
-  ["M9", 250.0, 219.0], ["M9", 250.0, 225.0], ["M9", 250.0, 231.0],
-  ["M9", 250.0, 269.0], ["M9", 250.0, 272.7], ["M9", 250.0, 276.5]
+  ["M9", 50.000, 19.000], ["M9", 50.000, 25.000], ["M9", 50.000, 31.000],
+  ["M9", 50.000, 69.000], ["M9", 50.000, 75.000], ["M9", 50.000, 81.000],
+  ["M9", 50.000, 119.000], ["M9", 50.000, 125.000], ["M9", 50.000, 131.000],
+  ["M9", 50.000, 169.000], ["M9", 50.000, 175.000], ["M9", 50.000, 181.000],
+  ["M9", 50.000, 219.000], ["M9", 50.000, 225.000], ["M9", 50.000, 231.000],
+  ["M9", 50.000, 269.000], ["M9", 50.000, 272.740], ["M9", 50.000, 276.480],
+  ["M9", 100.000, 19.000], ["M9", 100.000, 25.000], ["M9", 100.000, 31.000],
+  ["M9", 100.000, 69.000], ["M9", 100.000, 75.000], ["M9", 100.000, 81.000],
+  ["M9", 100.000, 119.000], ["M9", 100.000, 125.000], ["M9", 100.000, 131.000],
+  ["M9", 100.000, 169.000], ["M9", 100.000, 175.000], ["M9", 100.000, 181.000],
+  ["M9", 100.000, 219.000], ["M9", 100.000, 225.000], ["M9", 100.000, 231.000],
+  ["M9", 100.000, 269.000], ["M9", 100.000, 272.740], ["M9", 100.000, 276.480],
+  ["M9", 150.000, 19.000], ["M9", 150.000, 25.000], ["M9", 150.000, 31.000],
+  ["M9", 150.000, 69.000], ["M9", 150.000, 75.000], ["M9", 150.000, 81.000],
+  ["M9", 150.000, 119.000], ["M9", 150.000, 125.000], ["M9", 150.000, 131.000],
+  ["M9", 150.000, 169.000], ["M9", 150.000, 175.000], ["M9", 150.000, 181.000],
+  ["M9", 150.000, 219.000], ["M9", 150.000, 225.000], ["M9", 150.000, 231.000],
+  ["M9", 150.000, 269.000], ["M9", 150.000, 272.740], ["M9", 150.000, 276.480],
+  ["M9", 200.000, 19.000], ["M9", 200.000, 25.000], ["M9", 200.000, 31.000],
+  ["M9", 200.000, 69.000], ["M9", 200.000, 75.000], ["M9", 200.000, 81.000],
+  ["M9", 200.000, 119.000], ["M9", 200.000, 125.000], ["M9", 200.000, 131.000],
+  ["M9", 200.000, 169.000], ["M9", 200.000, 175.000], ["M9", 200.000, 181.000],
+  ["M9", 200.000, 219.000], ["M9", 200.000, 225.000], ["M9", 200.000, 231.000],
+  ["M9", 200.000, 269.000], ["M9", 200.000, 272.740], ["M9", 200.000, 276.480],
+  ["M9", 250.000, 19.000], ["M9", 250.000, 25.000], ["M9", 250.000, 31.000],
+  ["M9", 250.000, 69.000], ["M9", 250.000, 75.000], ["M9", 250.000, 81.000],
+  ["M9", 250.000, 119.000], ["M9", 250.000, 125.000], ["M9", 250.000, 131.000],
+  ["M9", 250.000, 169.000], ["M9", 250.000, 175.000], ["M9", 250.000, 181.000],
+  ["M9", 250.000, 219.000], ["M9", 250.000, 225.000], ["M9", 250.000, 231.000],
+  ["M9", 250.000, 269.000], ["M9", 250.000, 272.740], ["M9", 250.000, 276.480]
 ]

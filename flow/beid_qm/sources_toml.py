@@ -20,7 +20,7 @@ def main():
                 continue
             if len(words) != 4:
                 sys.exit(f"bad feed point line: {line.strip()}")
-            points.setdefault(words[0], []).append(f'["{words[1]}", {float(words[2]):.1f}, {float(words[3]):.1f}]')
+            points.setdefault(words[0], []).append(f'["{words[1]}", {float(words[2]):.3f}, {float(words[3]):.3f}]')
     if sorted(points) != ["VDD", "VSS"]:
         sys.exit(f"expected feed points of VDD and VSS, found {sorted(points)}")
     text = open(config_path).read()
