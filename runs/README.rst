@@ -105,6 +105,24 @@ about 47,000 cells. All three have the same ports and behaviour.
      - 1
      - 7,664
      - same record
+   * - 10
+     - ECO of the router markers
+     - met
+     - 0
+     - met
+     - 0
+     - 4, then 5 opens
+     - not reported
+     - `Router markers <qm_partition_router_markers.rst>`_
+   * - 11
+     - sign-off run 5
+     - met (+66.1)
+     - 0
+     - +16.8
+     - 0
+     - 0
+     - 7,651
+     - `Whole sign-off runs <qm_partition_signoff.rst>`_, `layer RC <layer_rc_correlation.rst>`_
 
 The sign-off runs report slack from their own extraction. Runs 1 to 4 report the flow's own
 estimate at the stage reached.
@@ -184,5 +202,9 @@ partitions and the eight counter macros. Rows T1 to T3 used the views of the pla
      - 0
      - 2,131
      - `Routed top <beid_qm_routed.rst>`_
+
+T7 is the whole sign-off run of the top on the 48-queue partition (`whole sign-off run <beid_qm_signoff.rst>`_):
+setup +122.2 ps at SS, TNS 0, hold +10.0 ps at FF, no overflow, no router marker, cell area
+2,090 um2, and static IR drop 4.75% (VDD) and 5.18% (VSS) against 1.5%.
 
 T4 and T6 report sign-off's own extraction, the others the flow's estimate at the stage reached.

@@ -203,3 +203,54 @@ then ran for real: the flow's extraction read hold at FF 5.0 ps short on one sca
 (``enq_bytes_q[2]/SI``), one hold buffer went in, and the route after it left an M6 short. With
 20 ps of hold kept at global route the same end still read -4.6 ps, and this time the ECO route
 left only the AOI221x1 marker that the route stage had already left.
+
+Run 5
+-----
+
+The layout built with the second round of measured layer capacitance and the signal estimate
+over M2 to M6 (record on layer RC). The router left no marker on this build, the ECO stage found
+both corners met on extracted wires, and the run was recorded.
+
+.. code-block:: text
+
+   PASS  routing      6 of 7 items passed       (the seventh is the stale pending row, since removed)
+   FAIL  drc          3 of 4 items passed
+           fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 ...' at (41.55, 33.88)
+           note: the deck ran on 36 of the die's 168 windows
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught
+   PASS  slack, clocks, electrical, sdc, constrained, exceptions, equiv, rtl, gatesim, lvs,
+         power, ir, coverage, crossings, structure, placement, grid, macros, size
+   SIGNOFF FAIL qm_partition (not signed off): 24 passed; failed: routing, drc; open: mutants
+
+.. list-table:: Run 4 against run 5
+   :header-rows: 1
+
+   * - Figure
+     - Run 4
+     - Run 5
+   * - setup WNS at SS
+     - +78.9 ps
+     - +66.1 ps
+   * - hold WNS at FF
+     - +14.2 ps
+     - +16.8 ps
+   * - post-CTS setup WNS, difference to sign-off
+     - +42.4 ps, 36.5 ps
+     - +52.0 ps, 14.1 ps
+   * - router markers
+     - 1
+     - 0
+   * - DRC deck markers beyond a stock block's
+     - 0 (other windows)
+     - 1 (V0.M1.AUX.3)
+   * - static IR drop
+     - 0.50%
+     - 0.49%
+   * - mutants caught
+     - 22 of 30
+     - 23 of 30
+
+The DRC marker lies inside AO21x1 ``_077216_`` near its left edge, beside AO22x1 ``remap9204``.
+Its cause has not been read from the layout, and it stays an open item. The deck samples windows,
+so a run with another ``--seed`` may find markers elsewhere; that has not been run.
