@@ -39,6 +39,7 @@ ci-floorplan: ci-partition
 
 ci-early: ci-partition
 	$(SIGNOFF) run signoff/$(PART).toml --early $(PART_BUILD)/gpl/$(PART).def --out $(CI_OUT)/early_$(PART)
+	$(MAKE) views LEVEL=$(PART) THREADS=$(THREADS)
 	$(MAKE) synth LEVEL=beid_qm THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/beid_qm.toml --early $(BUILD)/beid_qm/synth/beid_qm.v --out $(CI_OUT)/early_beid_qm
 
