@@ -25,3 +25,8 @@ guide them anew. That stage is not kept. The route and ECO stages now let up to 
 through so that the level reaches sign-off, where each marker fails the routing check and
 stands in the open items with its place. Not tried yet: padding only the cells at the two M1
 markers before detailed placement, and a wider channel for the second macro pair.
+
+The layout of partition sign-off run 5, rebuilt from synthesis with the same scripts, routed
+with no marker, and sign-off's routing check passed on it. The count still varies from build to
+build, so the limit of ten at the route and ECO stages stays, and any marker that reaches
+sign-off fails there.
