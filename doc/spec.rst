@@ -1092,17 +1092,15 @@ Beid-QM design review.
 Status
 ======
 
-The partition has been laid out to GDS at 48 queues and taken through three
-whole sign-off runs. Its last recorded run (run 3) passed timing, routing,
-LVS, power and the IR drop, and failed on one DRC marker (rule V0.M1.AUX.3),
-one unbuffered port (``scan_out[2]``, fixed since in the flow but not yet
-through a whole run), the mutant score and the gate-level simulation from an
-all-ones start. The top has been laid out to GDS against the partition's
-views, and only its slack, electrical and clock groups have been run in
-sign-off (top run T6, on the earlier 64-queue partition). Flat timing across
-both levels misses hold at FF by 3.8 ps. Neither level is signed off, and
-the open items are kept with their figures in the project's pending list
-under signoff.
+Both levels have been laid out to GDS at 48 queues and taken through whole
+sign-off runs. The partition's last run (run 5) passed timing, routing, LVS,
+gate-level simulation, power and the IR drop, and failed on one DRC marker
+(rule V0.M1.AUX.3) and the mutant score. The top's last run (T7) passed
+timing, routing, DRC and LVS, and missed the IR drop (4.75% on VDD and 5.18%
+on VSS against 1.5%) and the mutant score, and cannot pass its levels check
+while the partition fails. Flat timing across both levels meets setup and
+hold. Neither level is signed off, and the open items are kept with their
+figures in the project's pending list under signoff.
 
 .. list-table:: Measured results
    :header-rows: 1
@@ -1129,20 +1127,20 @@ under signoff.
      - top floorplan log
    * - partition setup WNS, post-CTS and sign-off (SS)
      - stage margins above
-     - +50.2 ps and +68.4 ps
-     - partition sign-off run 3
+     - +52.0 ps and +66.1 ps
+     - partition sign-off run 5
    * - top setup WNS by stage (SS)
      - stage margins above
      - placement +131.1, tree +87.1, global route +117.3, sign-off +132.1 ps
      - top run T6
    * - sign-off less post-CTS setup WNS
      - at most 30 ps
-     - partition 18 ps, top 45 ps (missed)
-     - partition sign-off run 3, top run T6
+     - partition 14.1 ps, top 20.3 ps
+     - partition sign-off run 5, top run T7
    * - worst layer capacitance error, judged layers
      - 5%
-     - partition 34.9%, top 55.1% (before the per-level table), not run since
-     - correlation check
+     - partition 1.5%, top 2.4% except M7 at 10.8% (missed)
+     - correlation check on partition sign-off run 5 and top run T7
    * - worst layer resistance error, judged layers
      - 10%
      - 0.1%
@@ -1157,8 +1155,8 @@ under signoff.
      - final timing report of the partition
    * - hold WNS at FF
      - 0 ps or better
-     - partition +11.8 ps, top +8.1 ps, flat -3.8 ps
-     - partition sign-off run 3, top run T6, flat timing check
+     - partition +16.8 ps, top +10.0 ps, flat +9.3 ps
+     - partition sign-off run 5, top run T7, flat timing check
    * - hold buffers per partition
      - about 1,440 planned
      - 963 at 64 queues
@@ -1178,11 +1176,11 @@ under signoff.
    * - static IR drop, partition
      - at most 1.5%, 0.15% planned
      - 0.49%
-     - partition sign-off run 3
+     - partition sign-off run 5
    * - static IR drop, top
      - at most 1.5%, 1.1% planned
-     - not run
-     -
+     - 4.75% VDD, 5.18% VSS (missed)
+     - top run T7, power and IR only
    * - enqueues per cycle, lowest partition
      - at least 1.0
      - 1.000
@@ -1209,5 +1207,5 @@ under signoff.
      - four-state check
    * - mutants caught
      - at least 85%
-     - 66.7% (20 of 30)
-     - partition sign-off
+     - partition 76.7% (23 of 30), top 70.0% (21 of 30)
+     - partition sign-off run 5, top run T7
