@@ -109,21 +109,21 @@ the testbench's ``cases`` run replays each of them on all four partitions.
      - The flow's constraints leave ``scan_en`` free. Only the sign-off
        modes hold it.
      - sign-off of ``shift`` at FF at each level, flat timing across both levels
-     - open: passes at each level (partition sign-off run 3, top run T6), flat timing misses hold at FF by 3.8 ps in both modes
+     - passes: shift hold at FF +16.8 ps in the partition (sign-off run 5) and +10.0 ps at the top (run T7), flat timing across both levels +9.3 ps in both modes
    * - R10
      - The control-port budget named ``cfg_*``, which matches only the
        clock and reset, so it bound nothing.
      - medium
      - The budget names ``reg_*``.
      - sign-off constraint check at the top in ``func``
-     - open: the check has run on the partition only, not yet on the top
+     - passes: the top's sign-off constraint check in run T7 holds ``reg_*`` to 4 ns
    * - R11
      - About 240 north pins do not fit a 12 um channel at two tracks.
      - low
      - Scan moved to the south edge. Free-pointer pins sit over the upper
        partitions and reach the spine on M7.
      - floorplan check of the partition's pin side, top floorplan and routing
-     - passes: 568 top pins placed by interface and routed (top run T6)
+     - passes: 568 top pins placed by interface and routed (top runs T6 and T7), partition pins all on the south edge (floorplan check)
    * - S1
      - Cells to two queues every cycle, all old tails in one macro. Two
        link writes per cycle met one write port, and the four-entry write
@@ -206,7 +206,7 @@ The status column gives the state of the current design. The testbench's
 twelve runs (workload, single_queue, burst, idle, reset_clk, reset_cfg,
 cases, congestion and random with seeds 1 to 4) pass on the RTL at 48
 queues, and the reference model's check passes every case (one-macro worst
-case with largest latency 5, write queue peak 1 and no unknown head). R9 and
-R10 stay open until flat timing meets hold and the top has a whole sign-off
-run. The gate-level runs, which would also cover S3 on the netlists, have not
-passed yet.
+case with largest latency 5, write queue peak 1 and no unknown head). The
+gate-level runs of both whole sign-off runs (partition run 5, top run T7) pass
+all twelve runs from random and all-ones starts, which covers S3 on the
+netlists too.
