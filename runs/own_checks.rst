@@ -38,10 +38,10 @@ the final netlists of partition sign-off run 5 and top run T7 unless the table s
      - FAIL: M7 capacitance +10.8% (other layers within 2.4%), resistance 0.1%, 20.3 ps
    * - ``make idle-power``
      - idle standard-cell power at most 15% of full load
-     - block 5.8% (partition 1.3%, top alone 23.2%), on the final netlists of the previous
-       build (partition sign-off run 4 layout); see below for the rerun
+     - block 6.6% (partition 1.5%, top alone 23.0%): idle 2.48 mW against 37.38 mW at full
+       load, typical corner (an earlier build read 5.8%)
 
-The top alone idles at 23.2% because its own clock tree keeps running; the limit is judged on
+The top alone idles at 23.0% because its own clock tree keeps running; the limit is judged on
 the block, where the gated partitions dominate.
 
 Landing checks
