@@ -782,7 +782,7 @@ not counted in either figure.
    * - block (top and four partitions)
      - 43.5 mW
      - 2.52 mW
-     - 5.8%
+     - 6.6% (idle power check on the final netlists)
 
 The check uses the activity of a zero-delay netlist simulation of the
 workload and idle runs, and takes each partition as the one measured. The
@@ -1171,7 +1171,7 @@ figures in the project's pending list under signoff.
      - idle power check
    * - idle over full-load standard-cell power
      - at most 15%, 6% planned
-     - 5.8%
+     - 6.6% (idle power check on the final netlists)
      - idle power check
    * - static IR drop, partition
      - at most 1.5%, 0.15% planned
