@@ -772,17 +772,17 @@ not counted in either figure.
      - Idle
      - Idle share
    * - partition, each
-     - 8.64 mW
+     - 7.13 mW
      - 0.11 mW
-     - 1.3%
+     - 1.5%
    * - top alone
-     - 8.90 mW
-     - 2.07 mW
-     - 23.2%
+     - 8.87 mW
+     - 2.04 mW
+     - 23.0%
    * - block (top and four partitions)
-     - 43.5 mW
-     - 2.52 mW
-     - 6.6% (idle power check on the final netlists)
+     - 37.4 mW
+     - 2.48 mW
+     - 6.6%
 
 The check uses the activity of a zero-delay netlist simulation of the
 workload and idle runs, and takes each partition as the one measured. The
@@ -808,7 +808,7 @@ run whether or not traffic flows. The planned figures were the following.
      - 1.4 mW, about 6%
 
 The plan expected the target to hold with a margin of more than two, and
-the measured 5.8% bears that out. It depends on the partition gates closing
+the measured 6.6% (final netlists of partition sign-off run 5 and top run T7) bears that out. It depends on the partition gates closing
 and on the spine's data registers being gated by their enables.
 
 
