@@ -1167,7 +1167,7 @@ figures in the project's pending list under signoff.
      - cell report
    * - standard-cell power at full load (TT)
      - 25 mW planned
-     - 43.5 mW
+     - 37.4 mW
      - idle power check
    * - idle over full-load standard-cell power
      - at most 15%, 6% planned
