@@ -55,4 +55,7 @@ equivalence target read the partition's settings before they were defined, and t
 check ran on the global placement, where 131 cells still overlap the macro halos before
 legalization. After the fixes ``make ci-equiv ci-floorplan ci-early`` passed on that clone
 (equivalence proved in 19 s; the top's early run, after all three partition views were
-written, PARTIAL with sdc, constrained and exceptions passing).
+written, PARTIAL with sdc, constrained and exceptions passing). A last full ``.ci/run`` on a
+fresh clone of the landed commits, with an empty home folder and the machine otherwise idle,
+exited 0 in 18 minutes 21 seconds: design and bench PASS, mutants OPEN on their listed item,
+floorplan check PASS, and both early runs PARTIAL with every check they run passing.
