@@ -74,16 +74,15 @@ PART_GRT_SETTINGS := SDC=$(PART_SDC) CORNERS=slow:fast ROUTING_LAYERS=M2-M6 CLOC
   SETUP_MARGIN=10 HOLD_MARGIN=20
 $(eval $(call layout_stage,$(PART),grt,$(PART_BUILD)/cts/$(PART).odb,$(PART_SDC),$(PART_GRT_SETTINGS)))
 
-# The router can leave a few markers at crowded M1 pins and in a macro channel. Up to ten go on
-# to sign-off, where each stands as an open item; routing the marker nets again in the ECO stage
-# left them open instead.
+# Signal wires start on M2, as in global route. The cells' M1 pins lie off the M1 tracks, so a
+# routed M1 wire or patch beside a pin widened the M1 over its V0 (deck rule V0.M1.AUX.3).
 PART_ROUTE_SETTINGS := SDC=$(PART_SDC) CORNERS=slow:fast ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 \
-  MIN_LAYER=M1 MAX_LAYER=M6 ROUTE_VIOLATIONS_ALLOWED=10
+  MIN_LAYER=M2 MAX_LAYER=M6
 $(eval $(call layout_stage,$(PART),route,$(PART_BUILD)/grt/$(PART).odb,$(PART_SDC),$(PART_ROUTE_SETTINGS)))
 
 # Repair on extracted wires, with the changed nets routed again
 PART_ECO_SETTINGS := SDC=$(PART_SDC) CORNERS=slow:fast ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 \
-  MIN_LAYER=M1 MAX_LAYER=M6 ROUTE_VIOLATIONS_ALLOWED=10 SETUP_MARGIN=0 HOLD_MARGIN=0 \
+  MIN_LAYER=M2 MAX_LAYER=M6 SETUP_MARGIN=0 HOLD_MARGIN=0 \
   RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 $(eval $(call layout_stage,$(PART),eco,$(PART_BUILD)/route/$(PART).odb,$(PART_SDC),$(PART_ECO_SETTINGS)))
 

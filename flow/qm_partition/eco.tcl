@@ -117,7 +117,7 @@ if {$misses > 0} {
   set count [regexp -all {violation type:} [read $handle]]
   close $handle
   puts "eco: $count routing violations"
-  if {$count > $::env(ROUTE_VIOLATIONS_ALLOWED)} {
+  if {$count > 0} {
     flow_fail "$count routing violations left, see $out_dir/drc.rpt"
   }
   set antennas [check_antennas -report_file $out_dir/antenna.rpt]

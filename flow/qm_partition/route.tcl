@@ -29,7 +29,7 @@ proc violations {report} {
 
 lassign [violations $out_dir/drc.rpt] count nets
 puts "route: $count routing violations on [llength $nets] nets"
-if {$count > $::env(ROUTE_VIOLATIONS_ALLOWED)} {
+if {$count > 0} {
   flow_fail "$count routing violations left, see $out_dir/drc.rpt"
 }
 
