@@ -59,7 +59,10 @@ def main():
         if cell.cell_index() not in keep:
             layout.delete_cell(cell.cell_index())
 
-    layout.write(args.out)
+    # The stream carries no dates, so that two builds of one database give the same file.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds merge: {args.out}, {len(used)} cells, {len(missing)} without layout ({', '.join(missing) or 'none'})")
 
 
