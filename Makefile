@@ -31,6 +31,10 @@ TECH_MACROS := fakeregfile_128x64 fakeregfile_64x64
 TECH_INPUTS := flow/tech/make_tech.py flow/tech/dont_use.txt flow/tech/dont_use_synth.txt flow/tech/layer_capacitance.csv
 TECH_FILES := $(TECH)/setup.tcl $(TECH)/rc.tcl $(TECH)/rc_qm_partition.tcl $(TECH)/rc_beid_qm.tcl $(TECH)/tracks.tcl
 
+# A level's stages depend on the common set-up and on its own RC file only, so a new measured
+# table for one level leaves the other level's stamps as they are.
+tech_files_of = $(TECH)/setup.tcl $(TECH)/rc.tcl $(TECH)/rc_$(1).tcl $(TECH)/tracks.tcl
+
 $(TECH)/stamp: FORCE
 	@$(STAMP) $@ --set "$(FLOW_HOME) $(TECH_VT) $(TECH_MACROS)" -- $(TECH_INPUTS)
 
@@ -47,9 +51,9 @@ tech: $(TECH_FILES)
 LAYOUT_COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 define layout_stage
-$(BUILD)/$(1)/$(2)/stamp: $(3) $(4) $(TECH_FILES) FORCE
+$(BUILD)/$(1)/$(2)/stamp: $(3) $(4) $(call tech_files_of,$(1)) FORCE
 	@$$(STAMP) $$@ --set "$(5) THREADS=$(THREADS)" --set "$(LAYOUT_VERSION)" \
-	  -- $(3) $(4) $(TECH_FILES) flow/$(1)/$(2).tcl $(LAYOUT_COMMON) tools/tools.mk
+	  -- $(3) $(4) $(call tech_files_of,$(1)) flow/$(1)/$(2).tcl $(LAYOUT_COMMON) tools/tools.mk
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/stamp
 	@rm -f $$@

@@ -25,9 +25,9 @@ TOP_SYNTH_SETTINGS := TOP=$(TOP) PARAMETERS=QUEUES=$(QUEUES) BLACKBOXES=$(TOP_PA
 include tools/synth_top.mk
 TOP_SYNTH_SCRIPT := $(SYNTH_TOP_SCRIPT)
 
-$(TOP_BUILD)/synth/stamp: $(TOP_RTL) $(TOP_SDC_FILES) $(TOP_PART_VIEWS) $(TECH_FILES) FORCE
+$(TOP_BUILD)/synth/stamp: $(TOP_RTL) $(TOP_SDC_FILES) $(TOP_PART_VIEWS) $(call tech_files_of,$(TOP)) FORCE
 	@$(STAMP) $@ --set "$(TOP_SYNTH_SETTINGS)" --set "$(SYNTH_VERSION)" \
-	  -- $(TOP_RTL) $(TOP_SDC_FILES) $(TOP_PART_VIEWS) $(TECH_FILES) $(TOP_SYNTH_SCRIPT) tools/tools.mk tools/synth_top.mk
+	  -- $(TOP_RTL) $(TOP_SDC_FILES) $(TOP_PART_VIEWS) $(call tech_files_of,$(TOP)) $(TOP_SYNTH_SCRIPT) tools/tools.mk tools/synth_top.mk
 
 $(TOP_NETLIST): $(TOP_BUILD)/synth/stamp
 	@rm -rf $(TOP_BUILD)/synth/stages
@@ -152,7 +152,7 @@ TOP_VIEWS_SDC := constraints/beid_qm/views.sdc
 TOP_VIEWS := $(foreach corner,slow typical fast,$(TOP_BUILD)/final/$(TOP)_$(corner).lib)
 TOP_VIEW_INPUTS := $(TOP_BUILD)/final/$(TOP).odb $(TOP_VIEWS_SDC) $(TOP_PART_LEF) \
   $(foreach corner,slow typical fast,$(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER)_$(corner).lib) \
-  $(TECH_FILES) flow/$(TOP)/views.tcl flow/$(TOP)/libraries.tcl $(LAYOUT_COMMON)
+  $(call tech_files_of,$(TOP)) flow/$(TOP)/views.tcl flow/$(TOP)/libraries.tcl $(LAYOUT_COMMON)
 
 $(TOP_BUILD)/final/views.stamp: $(TOP_VIEW_INPUTS) FORCE
 	@$(STAMP) $@ --set "SDC=$(TOP_VIEWS_SDC) $(TOP_BLOCKS) THREADS=$(THREADS)" --set "$(LAYOUT_VERSION)" \

@@ -14,9 +14,9 @@ PART_NETLIST := $(PART_BUILD)/synth/$(PART).v
 # Synthesis
 PART_SYNTH_SETTINGS := TOP=$(PART) PARAMETERS="QUEUES=$(QUEUES)" BLACKBOXES="" SDC=$(PART_SDC) SDC_DIR=/opt/signoff
 
-$(PART_BUILD)/synth/stamp: $(PART_RTL) $(PART_SDC) $(TECH_FILES) FORCE
+$(PART_BUILD)/synth/stamp: $(PART_RTL) $(PART_SDC) $(call tech_files_of,$(PART)) FORCE
 	@$(STAMP) $@ --set "$(PART_SYNTH_SETTINGS)" --set "$(SYNTH_VERSION)" \
-	  -- $(PART_RTL) $(PART_SDC) $(TECH_FILES) $(SYNTH_SCRIPT) tools/tools.mk
+	  -- $(PART_RTL) $(PART_SDC) $(call tech_files_of,$(PART)) $(SYNTH_SCRIPT) tools/tools.mk
 
 $(PART_NETLIST): $(PART_BUILD)/synth/stamp
 	@rm -rf $(PART_BUILD)/synth/stages
@@ -111,9 +111,9 @@ $(PART)-final: $(PART_BUILD)/final/$(PART).odb $(PART_BUILD)/final/$(PART).gds
 # Views for the top: abstract LEF and one timing model per corner, each in its own session
 PART_VIEWS := $(foreach corner,slow typical fast,$(PART_BUILD)/final/$(PART)_$(corner).lib)
 
-$(PART_BUILD)/final/views.stamp: $(PART_BUILD)/final/$(PART).odb $(PART_VIEWS_SDC) $(TECH_FILES) FORCE
+$(PART_BUILD)/final/views.stamp: $(PART_BUILD)/final/$(PART).odb $(PART_VIEWS_SDC) $(call tech_files_of,$(PART)) FORCE
 	@$(STAMP) $@ --set "SDC=$(PART_VIEWS_SDC) THREADS=$(THREADS)" --set "$(LAYOUT_VERSION)" \
-	  -- $(PART_BUILD)/final/$(PART).odb $(PART_VIEWS_SDC) $(TECH_FILES) flow/$(PART)/views.tcl $(LAYOUT_COMMON)
+	  -- $(PART_BUILD)/final/$(PART).odb $(PART_VIEWS_SDC) $(call tech_files_of,$(PART)) flow/$(PART)/views.tcl $(LAYOUT_COMMON)
 
 $(PART_BUILD)/final/$(PART)_%.lib: $(PART_BUILD)/final/views.stamp
 	@echo "$(PART) views $*"
