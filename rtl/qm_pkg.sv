@@ -28,7 +28,7 @@ package qm_pkg;
 
   localparam int LINK_MACROS = 8;
   localparam int LINK_ENTRY_W = 16;
-  localparam int WRITE_QUEUE_DEPTH = 4;
+  localparam int WRITE_QUEUE_DEPTH = 2;
   localparam int WRITE_PENDING = 2 + 2 * WRITE_QUEUE_DEPTH;
   localparam int READ_HELD = 4;
 

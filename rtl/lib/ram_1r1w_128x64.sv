@@ -1,4 +1,8 @@
 // Link RAM macro wrapper, one clock for both ports
+//
+// Each port's clock is gated by its enable, because the register file draws its clock energy on
+// every edge of rclk and wclk, read or not. Their test enables are tied low here, and scan
+// insertion joins them to scan_en as it does for the inferred gates.
 module ram_1r1w_128x64 (
   input  logic        clk,
   input  logic        ren,
@@ -10,12 +14,29 @@ module ram_1r1w_128x64 (
   input  logic [63:0] wmask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (ren),
+    .test_enable (1'b0),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wen),
+    .test_enable (1'b0),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (ren),
     .raddr_in  (raddr),
     .rdata_out (rdata),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (wen),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
