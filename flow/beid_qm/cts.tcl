@@ -13,36 +13,53 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set block [ord::get_db_block]
 
-# Counter macros off the tree
-# The tree builder would give the register files a macro tree of their own, clocked well before the
-# flops, so their clock pins come off now and go onto the register tree once it is built. The
-# partitions stay on: their views carry their own tree's insertion delay, which the builder
-# balances against the top's registers.
+# Counter register-file clock gates off the tree
+# Each counter macro's clock pins are driven by a clock gate of their own, which the tree builder
+# would give a subtree clocked well before the flops, so the gates come off the root now and go
+# onto the register tree once it is built. The partitions stay on: their views carry their own
+# tree's insertion delay, which the builder balances against the top's registers.
 set clock_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_nets [[$block findBTerm [get_full_name $source]] getNet]
   }
 }
-set macro_pins {}
+set gate_pins {}
 foreach net $clock_nets {
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] && [$master getName] != $::env(PART_MASTER)} {
-      lappend macro_pins $iterm [$net getName]
-      $iterm disconnect
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
     }
+    set macro_pins {}
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      set macro [[$load getInst] getMaster]
+      if {[$macro isBlock] && [$macro getName] != $::env(PART_MASTER)} {
+        lappend macro_pins $load
+      }
+    }
+    if {[llength $macro_pins] == 0} {
+      continue
+    }
+    if {[llength $macro_pins] != 1} {
+      flow_fail "clock gate [$gate getName] drives [llength $macro_pins] register-file pins"
+    }
+    lappend gate_pins $iterm [$net getName] [lindex $macro_pins 0]
+    $iterm disconnect
   }
 }
-puts "cts: [expr {[llength $macro_pins] / 2}] macro clock pins taken off the tree"
+if {[llength $gate_pins] == 0} {
+  flow_fail "no register-file clock gate on the clock roots"
+}
+puts "cts: [expr {[llength $gate_pins] / 3}] register-file clock gates taken off the tree"
 
 clock_tree_synthesis -buf_list [split $::env(CTS_BUFFERS) :] -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -no_inverters
 
-# Counter macro clock buffers
-# A register file's two clock pins load 50 fF, more than a register leaf can take, so each macro
-# gets a buffer of its own beside its pins, fed from the net above the nearest register leaf of
-# the same clock. The macro then sees its edge with the flops around it.
+# Register-file clock gates on the tree
+# Each gate is fed from the net above the nearest register leaf, so the register file's edge
+# arrives with the flops around it, one clock gate and buffer later. A clock pin loads 25 fF,
+# which the clock gate cannot drive within the slew limit, so a buffer stands between them.
 proc root_net {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver [$net getFirstOutput]
@@ -75,14 +92,14 @@ foreach net [$block getNets] {
 
 set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set pins_by_macro [dict create]
-foreach {iterm root} $macro_pins {
-  dict lappend pins_by_macro [[$iterm getInst] getName] $iterm $root
+set gates_by_macro [dict create]
+foreach {iterm root pin} $gate_pins {
+  dict lappend gates_by_macro [[$pin getInst] getName] $iterm $root $pin
 }
 set index 0
-dict for {name pins} $pins_by_macro {
-  lassign $pins first root
-  lassign [center [$first getBBox]] x y
+dict for {name gates} $gates_by_macro {
+  lassign $gates first root first_pin
+  lassign [center [$first_pin getBBox]] x y
   set best NULL
   foreach leaf $leaves {
     lassign $leaf leaf_root parent position
@@ -96,22 +113,27 @@ dict for {name pins} $pins_by_macro {
     flow_fail "no register leaf of $root near $name"
   }
 
-  # The buffer stands in the pin channel of the pair, beside the pins, and is legalized with the repairs.
+  # Each buffer stands in the pin channel beside its pin, and is legalized with the repairs.
   set macro_box [[$block findInst $name] getBBox]
   set side [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  foreach {iterm root} $pins {
-    $iterm connect $net
+  foreach {iterm root pin} $gates {
+    $iterm connect $best
+    set gated [[[$iterm getInst] findITerm GCLK] getNet]
+    $gated setSigType CLOCK
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lassign [center [$pin getBBox]] pin_x pin_y
+    $buffer setLocation [expr {$pin_x + $side * 2 * $dbu}] $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s/%s behind %s on %s, %.1f um from the leaf" $name [[$pin getMTerm] getName] \
+      [[$iterm getInst] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    incr index
   }
-  $buffer setLocation [expr {$x + $side * 2 * $dbu}] $y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s from %s, %.1f um from the leaf" $name [$net getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
-  incr index
 }
 global_connect
 
