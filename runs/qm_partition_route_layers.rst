@@ -41,7 +41,8 @@ and compared every stage's outputs. The netlists, DEF files, SPEF, reports and r
 reports were identical from synthesis to the final stage, and the logs differed only in run
 times, the path of the build folder and the router's progress lines, which it prints by the
 clock. The first difference was the merged GDS, whose library and cell records carry the time
-of writing. The GDS merge now writes no timestamps. The router itself gave the same wires and
+of writing. The GDS merge now writes no timestamps, and two merges of the final DEF, run half
+an hour after the build, gave files identical to each other and to the build's GDS. The router itself gave the same wires and
 the same four markers both times, in 428 s and 349 s. The earlier counts of 0, 1, 4, 7 and
 102 therefore came from changed inputs (netlist, layer RC table, floorplan) and not from the
 builds themselves. Other thread counts were not compared.
@@ -82,6 +83,10 @@ comes from ``signoff run signoff/qm_partition.toml --only drc`` on the whole bui
      - 2
      - not run
      - 0
+   * - V0.M1.AUX.3, whole GDS
+     - 2
+     - not run
+     - 0
    * - setup and hold at SS and FF, flow's extraction
      - met
      - met
@@ -90,8 +95,8 @@ comes from ``signoff run signoff/qm_partition.toml --only drc`` on the whole bui
 What was not run
 ----------------
 
-The whole-GDS count of V0.M1.AUX.3 is a KLayout run outside the project, and it is not part of
-the flow. On the whole build after the fix it was still running when this record was written.
+The whole-GDS count of V0.M1.AUX.3 is a KLayout run outside the project (ten minutes), and it
+is not part of the flow. It found the two markers on the layout before the fix and none after.
 No whole sign-off run was made on the new layout, and the pending row of the DRC marker is
 still listed, which is why the ``drc`` group above fails. The top still routes signals on M1
 and was not checked for this rule.
