@@ -1,7 +1,7 @@
-# Checks of every landing: function, the partition through global placement, equivalence,
+# Checks of every landing: function and coverage, the partition through global placement, equivalence,
 # early sign-off of both levels, and the floorplan and scan targets
 
-.PHONY: ci ci-function ci-partition ci-equiv ci-floorplan ci-early equiv check-floorplan
+.PHONY: ci ci-layout ci-function ci-partition ci-equiv ci-floorplan ci-early equiv check-floorplan
 
 CI_OUT := $(BUILD)/ci
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -23,7 +23,7 @@ check-floorplan:
 	    $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeregfile_128x64.lef
 
 ci-function:
-	$(SIGNOFF) run signoff/beid_qm.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	$(SIGNOFF) run signoff/beid_qm.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
 
 ci-partition:
 	$(MAKE) gpl LEVEL=$(PART) THREADS=$(THREADS)
@@ -43,4 +43,13 @@ ci-early: ci-partition
 	$(MAKE) synth LEVEL=beid_qm THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/beid_qm.toml --early $(BUILD)/beid_qm/synth/beid_qm.v --out $(CI_OUT)/early_beid_qm
 
-ci: ci-function ci-partition ci-equiv ci-floorplan ci-early
+# The function checks need only the sources, so they run beside the layout steps, which follow
+# one another because they share the partition's build.
+ci-layout:
+	$(MAKE) ci-partition
+	$(MAKE) ci-equiv
+	$(MAKE) ci-floorplan
+	$(MAKE) ci-early
+
+ci:
+	$(MAKE) -j2 ci-function ci-layout
