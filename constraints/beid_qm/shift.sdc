@@ -1,13 +1,9 @@
-# Beid-QM top, scan shift sign-off mode: both clocks at 10 ns
+# Beid-QM top, scan sign-off mode: shift and capture with both clocks at 10 ns
 
 set constraints [file dirname [info script]]
 
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
-
-# Every chain shifts in this mode: scan_en high selects each flop's scan input and opens every
-# clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
 
 source [file join $constraints common.sdc]
 
@@ -16,7 +12,10 @@ set clk_arrival [at_mean_arrival clk]
 set cfg_arrival [at_mean_arrival cfg_clk]
 
 # clk ports
-set clk_inputs [get_ports [concat {enq_valid* enq_dest* enq_queue* enq_eop* enq_bytes* free_valid* free_ptr* deq_valid* deq_queue*} $clk_scan_in]]
+# scan_en is timed as a clk input, not held high, so that its fan-out to every scan flop, clock gate
+# and partition pin and its fall from shift to capture are checked at the shift clock. Its cfg_clk
+# endpoints are timed against cfg_clk edges, which run in phase with clk at 10 ns in this mode.
+set clk_inputs [get_ports [concat {enq_valid* enq_dest* enq_queue* enq_eop* enq_bytes* free_valid* free_ptr* deq_valid* deq_queue* scan_en} $clk_scan_in]]
 set clk_outputs [get_ports [concat {enq_ready* enq_rsp_* free_ready* deq_ready* ret_*} $clk_scan_out]]
 set_input_delay {*}$clk_arrival -max 4000 $clk_inputs
 set_input_delay {*}$clk_arrival -min 0 $clk_inputs
