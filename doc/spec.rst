@@ -542,7 +542,7 @@ driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
    * - ``reg_*`` (``cfg_clk``)
      - 4.0 ns
      - 5.965 ns
-   * - ``scan_*`` in ``shift``
+   * - every port in ``shift``, ``scan_en`` included
      - 4.0 ns
      - 5.965 ns
 
@@ -551,14 +551,19 @@ its budget. The free-pointer pins are about 90 um from their registers at the
 spine, which costs about 40 ps of repeated M7 wire, well inside 0.585 ns.
 
 ``scan_en`` switches only between shift and capture, with both clocks at 10
-ns, and the sign-off modes hold it by case analysis (0 in ``func``, 1 in
-``shift``). The flow's constraints leave it free (see Scan) and give its
-``clk`` paths at the top five cycles, because one cycle left 140 ps for the
-230 um to the partitions' ``scan_en`` pins, which ask 482 ps of setup (top
-placement record on ``scan_en``). Five cycles less the 448 ps input delay
-leave 5,152 ps, inside the 6,000 ps that shift leaves after its 4 ns port
-budget. Its paths into ``cfg_clk`` are bounded at the same 5,600 ps. This is
-a budget of the flow only and never applies in sign-off.
+ns. The ``func`` mode holds it low by case analysis. The ``shift`` mode times
+it as a ``clk`` input with the 4 ns budget of every port in that mode (5 ns at
+the partition's pin), so its paths to every scan flop, clock gate and
+partition pin, and its fall from shift to capture, are checked at 10 ns. With
+``scan_en`` free, that mode times the capture paths at 10 ns as well.
+
+The flow's constraints also leave it free (see Scan) and give its ``clk``
+paths at the top five cycles, because one cycle left 140 ps for the 230 um to
+the partitions' ``scan_en`` pins, which ask 482 ps of setup (top placement
+record on ``scan_en``). Five cycles less the 448 ps input delay leave 5,152
+ps, inside the 6,000 ps that the ``shift`` mode leaves after its 4 ns budget.
+Its paths into ``cfg_clk`` are bounded at the same 5,600 ps. These are budgets
+of the flow only, and the ``shift`` mode checks the same paths at 10 ns.
 
 Budgets across the partition boundary
 -------------------------------------
@@ -701,6 +706,132 @@ register leaf and saw their clock 300 ps after the flops, and hold repair
 then took 6,197 buffers (record on register files on the clock tree). Each
 register file now gets a ``BUFx8`` of its own beside its clock pins.
 
+
+Timing exceptions
+-----------------
+
+Every exception stands in the SDC with its reason written next to it. A
+multicycle or false path inside one clock needs a proof or a testbench
+assertion. The crossings between ``clk`` and ``cfg_clk`` and from the reset
+pins are proven by the crossing check of sign-off against the crossing
+entries of the top's sign-off configuration. Their bounds end on the flops'
+D pins, so that ``scan_en`` reaches the same flops' SE pins under no bound of
+one ``clk`` cycle.
+
+At the top, sign-off reads the twelve crossing exceptions in both modes and
+one case analysis in ``func``, 13 in all. The ``shift`` mode held ``scan_en``
+high as well until it was timed as an input (14 before). The flow reads the
+twelve crossing exceptions and four of its own on ``scan_en``.
+
+.. list-table:: Exceptions of the top
+   :header-rows: 1
+
+   * - Exception
+     - Read by
+     - Endpoints
+     - Reason
+     - Proof
+   * - ``set_max_delay 1120`` from ``rst_n``
+     - both modes, flow
+     - 1, first stage of the ``clk`` reset synchronizer
+     - asynchronous at the pin, one ``clk`` period bounds the wire
+     - crossing check (reset)
+   * - ``set_false_path -hold`` from ``rst_n``
+     - both modes, flow
+     - 1, as above
+     - hold means nothing for an asynchronous edge
+     - crossing check (reset)
+   * - ``set_max_delay 1120`` from ``cfg_rst_n``
+     - both modes, flow
+     - 1, first stage of the ``cfg_clk`` reset synchronizer
+     - as for ``rst_n``
+     - crossing check (reset)
+   * - ``set_false_path -hold`` from ``cfg_rst_n``
+     - both modes, flow
+     - 1, as above
+     - as for ``rst_n``
+     - crossing check (reset)
+   * - ``set_max_delay 1120`` from ``cfg_clk``
+     - both modes, flow
+     - 1, ``u_req_sync`` first stage D
+     - the request level enters a two-flop synchronizer in ``clk``
+     - crossing check (synchronizer)
+   * - ``set_false_path -hold`` from ``cfg_clk``
+     - both modes, flow
+     - 1, as above
+     - as above
+     - crossing check (synchronizer)
+   * - ``set_max_delay 1120`` from ``cfg_clk``
+     - both modes, flow
+     - 49, D of ``access_we``, ``access_addr``, ``access_wdata``
+     - held stable from before the request until the acknowledge, loaded
+       only after the synchronized request
+     - crossing check (qualified)
+   * - ``set_false_path -hold`` from ``cfg_clk``
+     - both modes, flow
+     - 49, as above
+     - as above
+     - crossing check (qualified)
+   * - ``set_max_delay 1120`` from ``clk``
+     - both modes, flow
+     - 1, ``u_ack_sync`` first stage D
+     - the acknowledge level enters a two-flop synchronizer in ``cfg_clk``
+     - crossing check (synchronizer)
+   * - ``set_false_path -hold`` from ``clk``
+     - both modes, flow
+     - 1, as above
+     - as above
+     - crossing check (synchronizer)
+   * - ``set_max_delay 1120`` from ``clk``
+     - both modes, flow
+     - 32, D of ``reg_rdata``
+     - changes at the edge that raises the acknowledge, loaded only after
+       the synchronized acknowledge
+     - crossing check (qualified)
+   * - ``set_false_path -hold`` from ``clk``
+     - both modes, flow
+     - 32, as above
+     - as above
+     - crossing check (qualified)
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - ``func``
+     - every scan flop's SE and clock gate's test pin
+     - scan is off in functional operation
+     - the top testbench holds ``scan_en`` low in every run
+   * - ``set_multicycle_path -setup 5`` from ``scan_en`` to ``clk``
+     - flow
+     - ``scan_en`` into ``clk`` (scan flops, clock gates, partition pins)
+     - ``scan_en`` changes only with ``clk`` at 10 ns
+     - scan shift testbench assertion, and timed at 10 ns in ``shift``
+   * - ``set_multicycle_path -hold 4`` from ``scan_en`` to ``clk``
+     - flow
+     - as above
+     - keeps hold on the launch edge
+     - as above
+   * - ``set_max_delay 5600`` from ``scan_en`` to ``cfg_clk``
+     - flow
+     - ``scan_en`` into ``cfg_clk`` flops and gates
+     - bounded like a crossing at the five cycles of the ``clk`` side
+     - timed at 10 ns in ``shift``
+   * - ``set_false_path -hold`` from ``scan_en`` to ``cfg_clk``
+     - flow
+     - as above
+     - as above
+     - timed at 10 ns in ``shift``
+
+The assertion in both scan shift testbenches takes one capture edge after the
+chains are checked and fails when the ``clk`` edges before and after a change
+of ``scan_en`` lie less than 5.6 ns (five cycles) apart.
+
+The partition has one exception, the case analysis that holds ``scan_en`` low
+in ``func``, on its 7,797 scan-enable endpoints (7,653 scan flops and 144
+clock gates). Its flow constraints and its ``shift`` mode have none, and its
+``shift`` mode times ``scan_en`` at 5 ns.
+
+In the ``shift`` mode the worst ``scan_en`` slack is +4.479 ns setup at SS in
+the partition and +4.966 ns at the top. Hold is tightest at FF, +32.1 ps in
+the partition and +41.0 ps at the top (run record on ``scan_en`` in the shift
+mode).
 
 Clock gating and idle power
 ===========================
