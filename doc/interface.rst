@@ -463,8 +463,8 @@ Resets
 
 Each reset is asserted asynchronously at its pin and passes a two-flop
 synchronizer of its own domain. Both clocks must run while their reset is
-low. While a domain is in reset, none of its ports accepts a transfer. Every
-ready is 0 and ``reg_ack`` does not rise.
+low. Both resets must be applied at power-up, at least at their minimum
+length, and they may start from any state of the flops and memories.
 
 .. list-table::
    :header-rows: 1
@@ -483,31 +483,46 @@ ready is 0 and ``reg_ack`` does not rise.
      - It must pass the synchronizer (2 edges) and reset the ``cfg_clk``
        registers (1), with one edge of margin.
 
+While a domain is in reset, none of its ports accepts a transfer. Once
+``rst_n`` has been low for four ``clk`` edges, every ready is 0 and the
+``clk`` side takes no register access. Once ``cfg_rst_n`` has been low for
+three ``cfg_clk`` edges, ``reg_ack`` is 0 and the port starts no access.
+
 ``rst_n`` alone clears every ``clk`` state. All queues become empty, every
 held pointer is forgotten, partition registers return to their reset values
 and the counters are cleared again. A transfer accepted at one of the first
 four ``clk`` edges after ``rst_n`` falls is lost. Answers, to it or to
 earlier transfers, may still be shown until the fourth edge, and none is
 shown after it. The allocator must be reset with the block, since the
-pointers the block held are free again. ``deq_ready`` and ``free_ready`` rise within 8 cycles after ``rst_n``
-rises, and ``enq_ready`` after about 70, once every counter word has been
-cleared.
+pointers the block held are free again. ``deq_ready`` and ``free_ready``
+rise within 8 cycles after ``rst_n`` rises, and ``enq_ready`` between 64
+and 100 cycles after, once every counter word has been cleared. A register
+access is taken no earlier than that either, so an access raised while
+``rst_n`` is low, or just after, is acknowledged at least 64 ``clk`` cycles
+after ``rst_n`` rises and sees the registers at their reset values.
 
 A register access that is in flight when ``rst_n`` is asserted is not lost.
 ``reg_ack`` rises for it exactly once. Whether it was carried out just
 before the reset, and a write then undone by it, or after the reset ends, is
-free.
+free. An access carried out before the reset can still be acknowledged
+while ``rst_n`` is low, because its acknowledge is already crossing to
+``cfg_clk``, and ``reg_ack`` then rises within four ``cfg_clk`` edges after
+``rst_n`` falls. An acknowledge that comes less than 64 ``clk`` cycles after
+``rst_n`` rises therefore belongs to an access carried out before the
+reset. Note that a read then returns the value from before the reset.
 
 ``cfg_rst_n`` alone clears the ``cfg_clk`` side. ``reg_ack`` falls within
 three ``cfg_clk`` edges, and an access in flight is abandoned without an
 acknowledge. If the ``clk`` side had already started it, it completes, so a
-write in flight is carried out completely or not at all. After the reset the port raises no new
-request toward ``clk`` until it sees the previous acknowledge low, so a
-stale acknowledge is never taken for a new access. A ``reg_req`` that is
-still high when ``cfg_rst_n`` ends starts a new access. Traffic is not
-affected.
+write in flight is carried out completely or not at all. After the reset the
+port raises no new request toward ``clk`` until it sees the previous
+acknowledge low, so a stale acknowledge is never taken for a new access. A
+``reg_req`` that is still high when ``cfg_rst_n`` ends starts a new access,
+and so does one raised in the first cycle after. Traffic is not affected.
 
-Both resets together behave as each alone, in any order of release.
+Both resets together behave as each alone, in any order of release. A
+register access raised after both have ended is acknowledged once the
+counters are clear, with the registers at their reset values.
 
 
 Partition ports
