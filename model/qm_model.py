@@ -10,6 +10,7 @@ from pathlib import Path
 QUEUES = 48
 POOL_CELLS = 4096
 LINK_DELAY = 4
+WRITE_QUEUE_DEPTH = 2
 QUEUE_LIMIT_RESET = 1024
 RESERVE_RESET = 256
 PIPES = 4
@@ -362,7 +363,7 @@ class Partition:
                     done.add(macro)
             self.write_queue[bank] = remaining
             self.write_queue_peak = max(self.write_queue_peak, len(remaining))
-            if len(remaining) > 4:
+            if len(remaining) > WRITE_QUEUE_DEPTH:
                 self.violations.append("link write queue of bank %d holds %d writes" % (bank, len(remaining)))
 
     def _issue_reads(self, edge, linked_now):
@@ -816,7 +817,7 @@ def write_queue_burst(queues):
             got[q].append(cell.cell_id)
     for q in range(8):
         expect(got[q] == expected[q][:len(got[q])], "queue %d order through the write queue" % q)
-    expect(s.block.partitions[2].write_queue_peak <= 4, "write queue overflow")
+    expect(s.block.partitions[2].write_queue_peak <= WRITE_QUEUE_DEPTH, "write queue overflow")
     expect(not s.violations(), "; ".join(s.violations()))
     s.alloc(2, 0, 0)
     return s
@@ -1181,7 +1182,7 @@ def run_checks(queues, case_dir):
                 peak = max(peak, trace["write_peak"])
                 problems.extend(trace["violations"])
     check(worst <= 6, "one-macro worst case: largest dequeue latency %d cycles (bound 6)" % worst)
-    check(peak <= 4, "one-macro worst case: link write queue peak %d entries (bound 4)" % peak)
+    check(peak <= WRITE_QUEUE_DEPTH, "one-macro worst case: link write queue peak %d entries (bound %d)" % (peak, WRITE_QUEUE_DEPTH))
     check(not problems, "one-macro worst case: no dequeue finds its head unknown (%d faults)" % len(problems))
 
     trace = dequeue_bound(3, 400, stop_at_fault=True, **COUNTEREXAMPLE)
@@ -1194,9 +1195,9 @@ def run_checks(queues, case_dir):
     check(worst > 6, "the latency check flags a request buffer that accepts with three entries (%d cycles)" % worst)
 
     peak, violations = double_enqueue_write_queue(True)
-    check(peak <= 4 and not violations, "double enqueues with the token bucket: write queue peak %d" % peak)
+    check(peak <= WRITE_QUEUE_DEPTH and not violations, "double enqueues with the token bucket: write queue peak %d" % peak)
     peak, violations = double_enqueue_write_queue(False)
-    check(peak > 4, "double enqueues without the token bucket overflow the write queue (peak %d)" % peak)
+    check(peak > WRITE_QUEUE_DEPTH, "double enqueues without the token bucket overflow the write queue (peak %d)" % peak)
 
     pipe = DequeueBuffer()
     latencies = []
