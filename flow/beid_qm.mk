@@ -44,20 +44,25 @@ $(TOP)-synth: $(TOP_NETLIST)
 # the spine keeps 8 um of rows above and below the macros. With 1 um the global route overflowed,
 # and with 6 um the router left 94 markers over the macros once repair had sized more cells.
 # The M7 strap settings are shared with the grid, since the free-pointer pins keep off the straps.
-TOP_M7 := M7_WIDTH=0.544 M7_SPACING=4.856 M7_PITCH=10.8 M7_OFFSET=2.5
+# M7 runs in VDD and VSS pairs at the kit's widest M7 width and closest spacing. A pair straddles
+# each partition's centre line (x = 68.904 and 214.056 um), where the IR analysis draws the
+# partition's current from every M6 pin, and the two centre lines lie 27 pair pitches apart.
+TOP_M7 := M7_WIDTH=0.544 M7_SPACING=0.072 M7_PITCH=5.376 M7_OFFSET=1.924
 TOP_FLOORPLAN_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) $(TOP_M7) CORE_MARGIN=2.0 CHANNEL_WIDTH=12.0 \
   SPINE_UTILIZATION=0.50 MACRO_HALO=1.0 MACRO_CLEARANCE=8.0 MACRO_CHANNEL=6.0 MACRO_PAIR_GAP=4.0 \
   PIN_TRACK_STEP=2 SIDE_PIN_LAYER=M4 CHANNEL_PIN_LAYER=M5 OVER_PIN_LAYER=M7
 $(eval $(call layout_stage,$(TOP),floorplan,$(TOP_NETLIST),$(TOP_LAYOUT_INPUTS) flow/$(TOP_PART_MASTER)/scan_swap.tcl,$(TOP_FLOORPLAN_SETTINGS)))
 
 # Taps and power grid
-# M8 and M9 straps cover 16% of their layer per net. Bumps at 50 um per net, the first VDD bump
-# at (25, 25) um and VSS bumps 25 um east of VDD, each feeding its M9 strap at three points.
+# M8 and M9 straps of 0.46 um at 0.04 um spacing cover 46% of their layer per net. Below 0.5 um
+# the kit asks only its minimum spacing, while wider straps need 0.5 or 1 um and cover at most a
+# third. Bumps at 50 um per net, the first VDD bump at (25, 25) um and VSS bumps 25 um east of VDD.
+# Each 16 um pad lands on the 16 M9 straps of its net beneath it, fed at three points each.
 TOP_PDN_SETTINGS := $(TOP_BLOCKS) $(TOP_M7) OVER_PIN_LAYER=M7 TAP_DISTANCE=25 TAP_REACH=30 MACRO_HALO=1.0 \
   M5_WIDTH=0.12 M5_SPACING=0.072 M5_PITCH=5.4 M5_OFFSET=0.3 \
   M6_WIDTH=0.288 M6_SPACING=0.096 M6_PITCH=5.4 M6_OFFSET=0.513 \
-  M8_WIDTH=1.6 M8_SPACING=3.4 M8_PITCH=10.0 M8_OFFSET=2.0 \
-  M9_WIDTH=1.6 M9_SPACING=3.4 M9_PITCH=10.0 \
+  M8_WIDTH=0.46 M8_SPACING=0.04 M8_PITCH=1.0 M8_OFFSET=2.0 \
+  M9_WIDTH=0.46 M9_SPACING=0.04 M9_PITCH=1.0 \
   V6_CUT_PITCH=0.078 V8_CUT_PITCH=0.114 MACRO_M5_PITCH=2.4 MACRO_M5_OFFSET=0.6 \
   BUMP_PITCH=50 BUMP_OFFSET=25 PAD_SIZE=16 FEED_POINTS=3
 $(eval $(call layout_stage,$(TOP),pdn,$(TOP_BUILD)/floorplan/$(TOP).odb,$(TOP_LAYOUT_INPUTS),$(TOP_PDN_SETTINGS)))

@@ -50,17 +50,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M9 under the bumps
-# Bumps stand on a square grid of BUMP_PITCH per net, VSS half a pitch east of VDD. A VDD strap
-# must run under every VDD bump column and a VSS strap, half an M9 pitch later, under every VSS
-# one. Strap offsets count to the strap's centre line from the core's edge.
+# Bumps stand on a square grid of BUMP_PITCH per net, VSS half a bump pitch east of VDD. VDD
+# straps run a quarter M9 pitch east of the VDD bump columns and VSS straps, half an M9 pitch later,
+# a quarter pitch west of the VSS columns, so every pad of either net covers the same number of
+# straps of its own net. Strap offsets count to the strap's centre line from the core's edge.
 set core [$block getCoreArea]
 set m9_pitch [expr {round($::env(M9_PITCH) * $dbu)}]
 set bump_pitch [expr {round($::env(BUMP_PITCH) * $dbu)}]
-if {($bump_pitch / 2 - $m9_pitch / 2) % $m9_pitch != 0 || $::env(M9_SPACING) + $::env(M9_WIDTH) != $::env(M9_PITCH) / 2.0} {
-  flow_fail "M9 straps at a pitch of $::env(M9_PITCH) um cannot meet both nets' bumps"
+if {($bump_pitch / 2) % $m9_pitch != 0 || $m9_pitch % 4 != 0 || $::env(M9_SPACING) + $::env(M9_WIDTH) != $::env(M9_PITCH) / 2.0} {
+  flow_fail "M9 straps at a pitch of $::env(M9_PITCH) um cannot meet both nets' bumps alike"
 }
 set first_bump [expr {round($::env(BUMP_OFFSET) * $dbu)}]
-set m9_offset [um [expr {($first_bump - [$core xMin]) % $m9_pitch}]]
+set m9_offset [um [expr {($first_bump + $m9_pitch / 4 - [$core xMin]) % $m9_pitch}]]
 
 # Core grid
 # Rails and M5/M6 straps feed the spine's and channels' rows and stop at the blocks. M7, M8 and
@@ -141,48 +142,54 @@ foreach bterm [$block getBTerms] {
 puts "pdn: $checked pins on $::env(OVER_PIN_LAYER) clear of its straps"
 
 # Feed points
-# A bump's pad covers PAD_SIZE, and it feeds the M9 strap of its own net under it at FEED_POINTS
-# points spread along the strap, which keeps the drop of thin M9 near the bump low.
+# A bump's pad covers PAD_SIZE and lands on every M9 strap of its own net that lies whole under it.
+# Each such strap is fed at FEED_POINTS points spread along it over three quarters of the pad.
 set pad [expr {round($::env(PAD_SIZE) * $dbu)}]
 set points $::env(FEED_POINTS)
 set die [$block getDieArea]
 
-proc strap_under {net x y0 y1} {
+proc straps_under {net x0 x1 y0 y1} {
+  set found {}
   foreach swire [[$::block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia] && [[$wire getTechLayer] getName] == "M9"
-          && [$wire xMin] <= $x && $x <= [$wire xMax] && [$wire yMin] <= $y0 && $y1 <= [$wire yMax]} {
-        return $wire
+          && $x0 <= [$wire xMin] && [$wire xMax] <= $x1 && [$wire yMin] <= $y0 && $y1 <= [$wire yMax]} {
+        lappend found [expr {([$wire xMin] + [$wire xMax]) / 2}]
       }
     }
   }
-  return "NULL"
+  return [lsort -integer -unique $found]
 }
 
 file mkdir $out_dir
 set sources [open $out_dir/sources.txt w]
 puts $sources "# net layer x_um y_um: supply feed points at the bumps, $::env(BUMP_PITCH) um per net"
 set counts [dict create VDD 0 VSS 0]
+set per_pad {}
 foreach {net shift} [list VDD 0 VSS [expr {$bump_pitch / 2}]] {
   for {set x [expr {$first_bump + $shift}]} {$x < [$die xMax]} {incr x $bump_pitch} {
     for {set y $first_bump} {$y < [$die yMax]} {incr y $bump_pitch} {
       set spread [expr {$pad * 3 / 4}]
       set y0 [expr {max($y - $spread / 2, [$die yMin])}]
       set y1 [expr {min($y + $spread / 2, [$die yMax])}]
-      set strap [strap_under $net $x $y0 $y1]
-      if {$strap == "NULL"} {
+      set straps [straps_under $net [expr {$x - $pad / 2}] [expr {$x + $pad / 2}] $y0 $y1]
+      if {[llength $straps] == 0} {
         flow_fail "no M9 strap of $net under the bump at [um $x] [um $y]"
       }
-      for {set i 0} {$i < $points} {incr i} {
-        set py [expr {$points == 1 ? $y : $y0 + ($y1 - $y0) * $i / ($points - 1)}]
-        puts $sources [format "%s M9 %.3f %.3f" $net [um $x] [um $py]]
-        dict incr counts $net
+      lappend per_pad [llength $straps]
+      foreach strap $straps {
+        for {set i 0} {$i < $points} {incr i} {
+          set py [expr {$points == 1 ? $y : $y0 + ($y1 - $y0) * $i / ($points - 1)}]
+          puts $sources [format "%s M9 %.3f %.3f" $net [um $strap] [um $py]]
+          dict incr counts $net
+        }
       }
     }
   }
 }
 close $sources
-puts "pdn: feed points VDD [dict get $counts VDD], VSS [dict get $counts VSS] in $out_dir/sources.txt"
+puts "pdn: feed points VDD [dict get $counts VDD], VSS [dict get $counts VSS] in $out_dir/sources.txt,\
+  [tcl::mathfunc::min {*}$per_pad] to [tcl::mathfunc::max {*}$per_pad] straps under a pad"
 
 write_db $out_dir/$level.odb
 write_def $out_dir/$level.def
