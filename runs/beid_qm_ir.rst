@@ -115,10 +115,21 @@ pad then lands on 14 to 16 straps of its net.
      - 1,692 / 1,440
      - 0
      - 8,982 um
-     - see below
+     - 1.23% / 1.40%
 
 Both grids built and routed with no router marker at the last iteration of the route stage, and
 the free-pointer pins found their M7 tracks between the straps (112 pins).
+
+Grid 2 passes at the full 321 mW (run ``--only power,ir`` with the partitions counted at the
+65.9 mW of their own run):
+
+.. code-block:: text
+
+   drop/VDD pass 1.2304 % (at most 1.5), 8.61 mV at g_count[1].u_stat_count.u_drop_ram.u_macro (207.652, 137.04)
+   drop/VSS pass 1.4013 % (at most 1.5), 9.81 mV at g_count[2].u_stat_count.u_enq_ram.u_macro (75.028, 137.04)
+
+The worst point has moved from the partitions' centres to the counter macros in the spine. The
+split of grid 2's drop has not been read yet.
 
 What failed
 -----------
