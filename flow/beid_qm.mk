@@ -147,23 +147,50 @@ $(TOP_BUILD)/final/$(TOP).png: $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/picture
 
 $(TOP)-picture: $(TOP_BUILD)/place/$(TOP).png
 
-# Views for the chip: abstract LEF and one timing model per corner, each in its own session
+# Views for the chip, written as the partition's are, each in a session of its own from the final
+# database and recorded against the views stamp. The partition's views of every corner go into the
+# stamp, since the top's timing models hold the partitions' own.
+TOP_FINAL := $(TOP_BUILD)/final
 TOP_VIEWS_SDC := constraints/beid_qm/views.sdc
-TOP_VIEWS := $(foreach corner,slow typical fast,$(TOP_BUILD)/final/$(TOP)_$(corner).lib)
-TOP_VIEW_INPUTS := $(TOP_BUILD)/final/$(TOP).odb $(TOP_VIEWS_SDC) $(TOP_PART_LEF) \
-  $(foreach corner,slow typical fast,$(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER)_$(corner).lib) \
+TOP_VIEW_CORNERS := slow typical fast
+TOP_VIEW_MODES := func shift
+TOP_VIEWS := $(TOP_FINAL)/$(TOP).lef \
+  $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_FINAL)/$(TOP)_$(corner).lib $(TOP_FINAL)/$(TOP)_$(corner).spef) \
+  $(foreach mode,$(TOP_VIEW_MODES),$(TOP_FINAL)/$(TOP)_$(mode).sdc)
+TOP_VIEW_RECORDS := $(TOP_FINAL)/views_abstract.record \
+  $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_FINAL)/views_timing_$(corner).record) \
+  $(foreach mode,$(TOP_VIEW_MODES),$(TOP_FINAL)/views_constraints_$(mode).record)
+TOP_VIEW_INPUTS := $(TOP_FINAL)/$(TOP).odb $(TOP_SDC_FILES) /opt/signoff/sdc.tcl $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+  $(TOP_PART_LEF) $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER)_$(corner).lib) \
   $(call tech_files_of,$(TOP)) flow/$(TOP)/views.tcl flow/$(TOP)/libraries.tcl $(LAYOUT_COMMON)
+TOP_VIEW_RUN = env LEVEL=$(TOP) TECH_DIR=$(TECH) THREADS=$(THREADS) OUT_DIR=$(TOP_FINAL) INPUT=$(TOP_FINAL)/$(TOP).odb $(TOP_BLOCKS)
 
-$(TOP_BUILD)/final/views.stamp: $(TOP_VIEW_INPUTS) FORCE
+$(TOP_FINAL)/views.stamp: $(TOP_VIEW_INPUTS) FORCE
 	@$(STAMP) $@ --set "SDC=$(TOP_VIEWS_SDC) $(TOP_BLOCKS) THREADS=$(THREADS)" --set "$(LAYOUT_VERSION)" \
 	  -- $(TOP_VIEW_INPUTS)
 
-$(TOP_BUILD)/final/$(TOP)_%.lib: $(TOP_BUILD)/final/views.stamp
+$(TOP_FINAL)/$(TOP).lef $(TOP_FINAL)/views_abstract.record &: $(TOP_FINAL)/views.stamp
+	@rm -f $(TOP_FINAL)/$(TOP).lef $(TOP_FINAL)/views_abstract.record
+	@echo "$(TOP) views abstract"
+	@$(call logged,$(TOP_FINAL)/views_abstract.log,$(TOP_VIEW_RUN) VIEW=abstract $(LAYOUT_RUN) flow/$(TOP)/views.tcl)
+	@sha256sum $< $(TOP_FINAL)/$(TOP).lef > $(TOP_FINAL)/views_abstract.record
+
+$(TOP_FINAL)/$(TOP)_%.lib $(TOP_FINAL)/$(TOP)_%.spef $(TOP_FINAL)/views_timing_%.record: $(TOP_FINAL)/views.stamp
+	@rm -f $(TOP_FINAL)/$(TOP)_$*.lib $(TOP_FINAL)/$(TOP)_$*.spef $(TOP_FINAL)/views_timing_$*.record
 	@echo "$(TOP) views $*"
-	@$(call logged,$(TOP_BUILD)/final/views_$*.log,env LEVEL=$(TOP) CORNER=$* TECH_DIR=$(TECH) THREADS=$(THREADS) \
-	  OUT_DIR=$(TOP_BUILD)/final INPUT=$(TOP_BUILD)/final/$(TOP).odb SDC=$(TOP_VIEWS_SDC) $(TOP_BLOCKS) \
-	  SPEF=$(TOP_BUILD)/final/$(TOP).spef $(LAYOUT_RUN) flow/$(TOP)/views.tcl)
+	@$(call logged,$(TOP_FINAL)/views_timing_$*.log,$(TOP_VIEW_RUN) VIEW=timing CORNER=$* SDC=$(TOP_VIEWS_SDC) \
+	  $(TOP_RCX_RULES) $(LAYOUT_RUN) flow/$(TOP)/views.tcl)
+	@sha256sum $< $(TOP_FINAL)/$(TOP)_$*.lib $(TOP_FINAL)/$(TOP)_$*.spef > $(TOP_FINAL)/views_timing_$*.record
 
-$(TOP_BUILD)/final/$(TOP).lef: $(TOP_BUILD)/final/$(TOP)_slow.lib ;
+$(TOP_FINAL)/$(TOP)_%.sdc $(TOP_FINAL)/views_constraints_%.record: $(TOP_FINAL)/views.stamp $(TOP_FINAL)/$(TOP)_slow.spef
+	@rm -f $(TOP_FINAL)/$(TOP)_$*.sdc $(TOP_FINAL)/views_constraints_$*.record
+	@echo "$(TOP) views $* constraints"
+	@$(call logged,$(TOP_FINAL)/views_constraints_$*.log,$(TOP_VIEW_RUN) VIEW=constraints MODE=$* \
+	  SDC=constraints/$(TOP)/$*.sdc SPEF=$(TOP_FINAL)/$(TOP)_slow.spef $(LAYOUT_RUN) flow/$(TOP)/views.tcl)
+	@sha256sum $< $(TOP_FINAL)/$(TOP)_$*.sdc > $(TOP_FINAL)/views_constraints_$*.record
 
-$(TOP)-views: $(TOP_VIEWS) $(TOP_BUILD)/final/$(TOP).lef
+$(TOP)-views: $(TOP_VIEWS) $(TOP_VIEW_RECORDS)
+
+# Hand-off: the GDS, DEF and netlist of the final stage with the views above
+HANDOFF_FILES_$(TOP) := $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).v $(TOP_VIEWS)
+HANDOFF_RECORDS_$(TOP) := $(TOP_VIEW_RECORDS)

@@ -108,22 +108,54 @@ $(PART_BUILD)/final/$(PART).gds: $(PART_BUILD)/final/$(PART).odb flow/common/gds
 
 $(PART)-final: $(PART_BUILD)/final/$(PART).odb $(PART_BUILD)/final/$(PART).gds
 
-# Views for the top: abstract LEF and one timing model per corner, each in its own session
-PART_VIEWS := $(foreach corner,slow typical fast,$(PART_BUILD)/final/$(PART)_$(corner).lib)
+# Views for the top and the hand-off, each written in a session of its own from the final database:
+# the abstract LEF, per corner the timing model with the SPEF of its own extraction, and per mode
+# the constraints with every value resolved on the built tree. The views stamp holds the content of
+# the database and of all that the views read. Each session then records the stamp it ran against
+# and the content of what it wrote, so that a view is never taken for one of a later database.
+PART_FINAL := $(PART_BUILD)/final
+PART_VIEW_CORNERS := slow typical fast
+PART_VIEW_MODES := func shift
+PART_RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+PART_VIEWS := $(PART_FINAL)/$(PART).lef \
+  $(foreach corner,$(PART_VIEW_CORNERS),$(PART_FINAL)/$(PART)_$(corner).lib $(PART_FINAL)/$(PART)_$(corner).spef) \
+  $(foreach mode,$(PART_VIEW_MODES),$(PART_FINAL)/$(PART)_$(mode).sdc)
+PART_VIEW_RECORDS := $(PART_FINAL)/views_abstract.record \
+  $(foreach corner,$(PART_VIEW_CORNERS),$(PART_FINAL)/views_timing_$(corner).record) \
+  $(foreach mode,$(PART_VIEW_MODES),$(PART_FINAL)/views_constraints_$(mode).record)
+PART_VIEW_INPUTS := $(PART_FINAL)/$(PART).odb $(sort $(wildcard constraints/$(PART)/*.sdc)) /opt/signoff/sdc.tcl \
+  $(PART_RCX_RULES) $(call tech_files_of,$(PART)) flow/$(PART)/views.tcl $(LAYOUT_COMMON)
+PART_VIEW_RUN = env LEVEL=$(PART) TECH_DIR=$(TECH) THREADS=$(THREADS) OUT_DIR=$(PART_FINAL) INPUT=$(PART_FINAL)/$(PART).odb
 
-$(PART_BUILD)/final/views.stamp: $(PART_BUILD)/final/$(PART).odb $(PART_VIEWS_SDC) $(call tech_files_of,$(PART)) FORCE
-	@$(STAMP) $@ --set "SDC=$(PART_VIEWS_SDC) THREADS=$(THREADS)" --set "$(LAYOUT_VERSION)" \
-	  -- $(PART_BUILD)/final/$(PART).odb $(PART_VIEWS_SDC) $(call tech_files_of,$(PART)) flow/$(PART)/views.tcl $(LAYOUT_COMMON)
+$(PART_FINAL)/views.stamp: $(PART_VIEW_INPUTS) FORCE
+	@$(STAMP) $@ --set "SDC=$(PART_VIEWS_SDC) THREADS=$(THREADS)" --set "$(LAYOUT_VERSION)" -- $(PART_VIEW_INPUTS)
 
-$(PART_BUILD)/final/$(PART)_%.lib: $(PART_BUILD)/final/views.stamp
+$(PART_FINAL)/$(PART).lef $(PART_FINAL)/views_abstract.record &: $(PART_FINAL)/views.stamp
+	@rm -f $(PART_FINAL)/$(PART).lef $(PART_FINAL)/views_abstract.record
+	@echo "$(PART) views abstract"
+	@$(call logged,$(PART_FINAL)/views_abstract.log,$(PART_VIEW_RUN) VIEW=abstract $(LAYOUT_RUN) flow/$(PART)/views.tcl)
+	@sha256sum $< $(PART_FINAL)/$(PART).lef > $(PART_FINAL)/views_abstract.record
+
+$(PART_FINAL)/$(PART)_%.lib $(PART_FINAL)/$(PART)_%.spef $(PART_FINAL)/views_timing_%.record: $(PART_FINAL)/views.stamp
+	@rm -f $(PART_FINAL)/$(PART)_$*.lib $(PART_FINAL)/$(PART)_$*.spef $(PART_FINAL)/views_timing_$*.record
 	@echo "$(PART) views $*"
-	@$(call logged,$(PART_BUILD)/final/views_$*.log,env LEVEL=$(PART) CORNER=$* TECH_DIR=$(TECH) THREADS=$(THREADS) \
-	  OUT_DIR=$(PART_BUILD)/final INPUT=$(PART_BUILD)/final/$(PART).odb SDC=$(PART_VIEWS_SDC) \
-	  SPEF=$(PART_BUILD)/final/$(PART).spef $(LAYOUT_RUN) flow/$(PART)/views.tcl)
+	@$(call logged,$(PART_FINAL)/views_timing_$*.log,$(PART_VIEW_RUN) VIEW=timing CORNER=$* SDC=$(PART_VIEWS_SDC) \
+	  RCX_RULES=$(PART_RCX_RULES) $(LAYOUT_RUN) flow/$(PART)/views.tcl)
+	@sha256sum $< $(PART_FINAL)/$(PART)_$*.lib $(PART_FINAL)/$(PART)_$*.spef > $(PART_FINAL)/views_timing_$*.record
 
-$(PART_BUILD)/final/$(PART).lef: $(PART_BUILD)/final/$(PART)_slow.lib ;
+# The modes' port budgets follow the clock tree, which the slow corner's extraction times.
+$(PART_FINAL)/$(PART)_%.sdc $(PART_FINAL)/views_constraints_%.record: $(PART_FINAL)/views.stamp $(PART_FINAL)/$(PART)_slow.spef
+	@rm -f $(PART_FINAL)/$(PART)_$*.sdc $(PART_FINAL)/views_constraints_$*.record
+	@echo "$(PART) views $* constraints"
+	@$(call logged,$(PART_FINAL)/views_constraints_$*.log,$(PART_VIEW_RUN) VIEW=constraints MODE=$* \
+	  SDC=constraints/$(PART)/$*.sdc SPEF=$(PART_FINAL)/$(PART)_slow.spef $(LAYOUT_RUN) flow/$(PART)/views.tcl)
+	@sha256sum $< $(PART_FINAL)/$(PART)_$*.sdc > $(PART_FINAL)/views_constraints_$*.record
 
-$(PART)-views: $(PART_VIEWS) $(PART_BUILD)/final/$(PART).lef
+$(PART)-views: $(PART_VIEWS) $(PART_VIEW_RECORDS)
+
+# Hand-off: the GDS, DEF and netlist of the final stage with the views above
+HANDOFF_FILES_$(PART) := $(PART_FINAL)/$(PART).gds $(PART_FINAL)/$(PART).def $(PART_FINAL)/$(PART).v $(PART_VIEWS)
+HANDOFF_RECORDS_$(PART) := $(PART_VIEW_RECORDS)
 
 # Picture of the placed block
 $(PART_BUILD)/place/$(PART).png: $(PART_BUILD)/place/$(PART).odb flow/$(PART)/picture.tcl
