@@ -1,5 +1,6 @@
 # Beid-QM build
 #   make synth|floorplan|pdn|gpl|place|cts|grt|route|eco|final|views|picture LEVEL=qm_partition
+#   make handoff
 
 LEVEL ?= qm_partition
 THREADS ?= 4
