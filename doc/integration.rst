@@ -15,52 +15,65 @@ in the Beid-QM specification.
 Hand-off views
 ==============
 
-Every view is written by the build into the level's final folder,
-``build/LEVEL/final``, where ``LEVEL`` is ``qm_partition`` or ``beid_qm``.
-The partition is built first, since the top reads its final views.
+``make handoff THREADS=8`` builds both levels and collects the views of
+each into a folder of its own, ``build/handoff/LEVEL``, where ``LEVEL`` is
+``qm_partition`` or ``beid_qm``. Every file of a level comes from its final
+database in that build. The partition's folder holds exactly the files that
+the top's stages, views and GDS read, and the top's folder holds the top
+built against them.
 
-.. list-table::
+.. list-table:: Files in each level's hand-off folder
    :header-rows: 1
 
-   * - View
-     - File
+   * - File
+     - View
      - Written by
-   * - GDS (the top's holds the partition's own GDS four times)
-     - ``LEVEL.gds``
-     - ``make final LEVEL=...``
-   * - DEF of the routed level
-     - ``LEVEL.def``
-     - ``make final LEVEL=...``
-   * - netlist, with scan and the buffers and clock tree of the layout
-     - ``LEVEL.v``
-     - ``make final LEVEL=...``
-   * - parasitics from extraction of the routed level
-     - ``LEVEL.spef``
-     - ``make final LEVEL=...``
-   * - abstract LEF
-     - ``LEVEL.lef``
-     - ``make views LEVEL=...``
-   * - Liberty timing model per corner
-     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - ``make views LEVEL=...``
-   * - constraints of the functional mode
-     - ``constraints/LEVEL/func.sdc``
-     - kept in the repository
-   * - constraints of the scan shift mode
-     - ``constraints/LEVEL/shift.sdc``
-     - kept in the repository
+   * - ``LEVEL.gds``
+     - GDS with the kit's cell layouts (the top's holds the partition's own GDS
+       four times)
+     - the GDS merge of the final DEF
+   * - ``LEVEL.def``
+     - DEF of the routed level
+     - the final stage
+   * - ``LEVEL.v``
+     - netlist, with scan and the buffers and clock tree of the layout
+     - the final stage
+   * - ``LEVEL.lef``
+     - abstract LEF
+     - a session of its own
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Liberty timing model at SS, TT and FF
+     - one session per corner
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics of the level's own nets
+     - the corner's session, which extracts them for its timing model
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of the functional and the scan shift mode
+     - one session per mode
 
-The Liberty models are written from the routed and extracted database with
-constraints that hold the clocks alone (``constraints/LEVEL/views.sdc``), so
-that the chip's own input drivers and derates are not counted twice. Each
-model carries the level's own clock tree as its shortest and longest clock
-paths. The flow's constraints (``flow.sdc``) are a budget for the layout
-stages and are not meant for the chip.
+The Liberty models are written with constraints that hold the clocks alone
+(``constraints/LEVEL/views.sdc``), so that the chip's own input drivers and
+derates are not counted twice. Each model carries the level's own clock tree
+as its shortest and longest clock paths, and the top's models hold the
+partitions' models of the same corner. The typical models are there for
+power analysis. The kit has one set of extraction rules, so the three SPEF
+files hold the same parasitics.
 
-Note that the views must come from the same final database as the GDS. At
-the time of writing, the top's LEF and Liberty files in the build are older
-than its final DEF (the LEF gives 309.744 x 298.08 um, the DEF 282.96 x 276.48
-um), so ``make views LEVEL=beid_qm`` has to run again before a hand-off.
+The mode constraints are those that sign-off reads
+(``constraints/LEVEL/func.sdc`` and ``shift.sdc``), read on the final
+database with the slow corner's parasitics and written out with every value
+resolved, so they need no other file. Their port delays count from the mean
+clock arrival at the level's registers and name, as ``-reference_pin``, the
+register whose clock arrives nearest that mean. In the top the partitions
+are abstract views there, so that register is one of the top's own. The
+flow's constraints (``flow.sdc``) are a budget for the layout stages and are
+not meant for the chip.
+
+Every view in a folder comes from the same final database as its GDS.
+Before it copies a level, ``make handoff`` checks that each view was written
+from that database and from the inputs as they are now, and it fails on a
+missing file or a failed step. The Beid-QM flow (Hand-off views) describes
+the checks.
 
 
 Outline, pins and layers

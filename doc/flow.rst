@@ -1,0 +1,307 @@
+=============
+Beid-QM flow
+=============
+
+Both levels go from RTL to GDS through our own stages. Synthesis writes a netlist, and the
+layout stages follow it: floorplan (with the swap to scan flops), taps and power grid, global
+placement (with the scan stitching), repair and detailed placement, clock tree, global route,
+detailed route, repair on extracted wires and the final database. Each layout stage is a Tcl
+script in ``flow/LEVEL/`` that keeps to OpenROAD's commands, takes its settings from
+``flow/LEVEL.mk``, reads the database of the stage before it and writes its own to
+``build/LEVEL/STAGE``. The partition ``qm_partition`` is built first, because the top
+``beid_qm`` places it four times as a hard block and reads its views. Which tool runs each step
+is kept in ``tools/README.rst``.
+
+Make decides what to redo by content, not by date. Every stage has a stamp
+(``flow/common/stamp.py``) that holds the sha256 of each input file and the text of its
+settings, the tool's version and the thread count among them. A stamp is rewritten only when
+that text changes, so a comment added to a script redoes the stages that read it, and a stage
+rerun that writes the same database redoes nothing after it. Note that builds must use the
+same ``THREADS`` to share stages.
+
+
+Technology set-up
+=================
+
+Nothing from the kit is copied into the project or edited. ``flow/tech/make_tech.py`` reads the
+installed ASAP7 platform (``$FLOW_HOME/platforms/asap7``) and three files of ours, and writes the
+set-up that every stage reads into ``build/tech``. It stops on any file that it can't find. Its
+stamp holds the script, the three files, the kit's path, the threshold flavours (RVT, LVT, SLVT)
+and the two register file macros, so a change to any of them writes the set-up again.
+
+.. list-table:: Files written by the technology set-up
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Taken from
+   * - ``setup.tcl``
+     - Liberty files of each corner (slow SS, typical TT, fast FF), flavour by flavour in the
+       order RVT, LVT, SLVT, the macros last because the first file sets the units; cell and
+       macro LEFs, cell GDS, site, tap and tie cells, the clock gate ``ICGx1_ASAP7_75t_R``, fill
+       and decap cells, and the two don't-use lists
+     - the kit's ``lib/NLDM``, ``lef`` and ``gds``; the cell lists below
+   * - ``rc.tcl``
+     - resistance and capacitance per layer from the kit's extraction rules, via resistance,
+       and the layers of the signal and clock wire estimates; it then reads the level's own file
+     - the kit's ``rcx_patterns.rules`` and ``setRC.tcl``
+   * - ``rc_qm_partition.tcl``, ``rc_beid_qm.tcl``
+     - the same with the level's measured capacitance in place of the rules' figure, and the
+       signal estimate over every layer listed for the level
+     - ``flow/tech/layer_capacitance.csv``
+   * - ``tracks.tcl``
+     - routing tracks of M1 to M9
+     - the kit's ``openRoad/make_tracks.tcl``
+
+The kit ships two FF releases of the RVT SIMPLE library, and the set-up takes the older one,
+which matches the other corners. From the rules, a layer's capacitance is the mean of the row at
+minimum spacing and the row with one free track between wires, since a placed block routes about
+half its neighbour tracks. That single figure turned out 13 to 55% off on our layouts, which is
+why each level has its own table (see `Layer RC`_).
+
+A stage's stamp holds ``setup.tcl``, ``rc.tcl``, ``tracks.tcl`` and its own level's RC file only,
+so a new table for the top leaves the partition's stages as they are.
+
+
+Cell lists
+==========
+
+``flow/tech/dont_use.txt`` bars cells from every step (synthesis, repair, clock tree and
+placement), and ``flow/tech/dont_use_synth.txt`` bars more in synthesis alone. Each line is a
+pattern and its reason, and the set-up refuses a line without a reason. Every pattern covers the
+cell in all three flavours (``_ASAP7_75t_R``, ``_L`` and ``_SL``), and the kit's three cell
+libraries hold the same 212 cells, so each name below stands for three.
+
+.. list-table:: Barred cells, as the patterns match the kit's cell LEFs
+   :header-rows: 1
+
+   * - Pattern
+     - Cells
+     - Where
+     - Why
+   * - ``*x1p*_ASAP7_*``
+     - NAND2x1p5, NOR2x1p5
+     - every step
+     - Their pins crowd one track and congest routing. The kit's own flow bars them too.
+   * - ``*xp*_ASAP7_*``
+     - A2O1A1Ixp33, A2O1A1O1Ixp25, AOI211xp5, AOI21xp33, AOI21xp5, AOI221xp5, AOI222xp33,
+       AOI22xp33, AOI22xp5, AOI311xp33, AOI31xp33, AOI31xp67, AOI321xp33, AOI322xp5, AOI32xp33,
+       AOI331xp33, AOI332xp33, AOI333xp33, AOI33xp33, FILLERxp5, HAxp5, HB1xp67, HB2xp67,
+       HB3xp67, HB4xp67, INVxp33, INVxp67, MAJIxp5, NAND2xp33, NAND2xp5, NAND2xp67, NAND3xp33,
+       NAND4xp25, NAND4xp75, NAND5xp2, NOR2xp33, NOR2xp67, NOR3xp33, NOR4xp25, NOR4xp75,
+       NOR5xp2, O2A1O1Ixp33, O2A1O1Ixp5, OAI211xp5, OAI21xp33, OAI21xp5, OAI221xp5,
+       OAI222xp33, OAI22xp33, OAI22xp5, OAI311xp33, OAI31xp33, OAI31xp67, OAI321xp33,
+       OAI322xp33, OAI32xp33, OAI331xp33, OAI332xp33, OAI333xp33, OAI33xp33, XNOR2xp5, XOR2xp5
+       (62 cells)
+     - every step
+     - The fractional drive sizes, barred by the kit for the same reason. The pattern also
+       takes the HB delay cells from hold repair, which uses buffers instead. FILLERxp5 is still
+       placed, because the fill step names its cells itself (14,507 of them in the partition of
+       sign-off run 5).
+   * - ``DFFHQx4_ASAP7_*``
+     - DFFHQx4
+     - every step
+     - No scan twin, since SDFH has only QN, so full scan could not cover it.
+   * - ``DFFLQx4_ASAP7_*``
+     - DFFLQx4
+     - every step
+     - No scan twin, as DFFHQx4.
+   * - ``DFFASRHQNx1_ASAP7_*``
+     - DFFASRHQNx1
+     - every step
+     - Asynchronous set and clear and no scan twin, while every register of the design resets
+       synchronously.
+   * - ``DHLx*_ASAP7_*``
+     - DHLx1, DHLx2, DHLx3
+     - every step
+     - The design has no latches, so a latch from synthesis would be a fault.
+   * - ``DLLx*_ASAP7_*``
+     - DLLx1, DLLx2, DLLx3
+     - every step
+     - As DHL. The scan stitching places its own lockup latches if a chain ever needs one.
+   * - ``ICGx*DC_ASAP7_*``
+     - ICGx2p67DC, ICGx4DC, ICGx5p33DC, ICGx6p67DC, ICGx8DC
+     - every step
+     - Duty-cycle variants of the clock gate, five times the area of ICGx1 for the same
+       function.
+   * - ``SDFH*_ASAP7_*``
+     - SDFHx1, SDFHx2, SDFHx3, SDFHx4
+     - synthesis
+     - Scan flops are swapped in after the floorplan, and a scan flop used as a mux-flop would
+       confuse the swap.
+   * - ``SDFL*_ASAP7_*``
+     - SDFLx1, SDFLx2, SDFLx3, SDFLx4
+     - synthesis
+     - As SDFH.
+
+That is 78 cells per flavour in every step and 86 in synthesis. The kit's own flow also bars
+every scan flop and every clock gate. We let the layout stages use them, because the scan swap
+places SDFH flops and the clock gating needs ICGx1.
+
+
+Layer RC
+========
+
+The stages estimate wires with the per-layer figures below. Resistance is the kit's, and
+capacitance is the mean of extraction over each level's routed nets, kept in
+``flow/tech/layer_capacitance.csv``. A layer that carries less than 2% of a level's wire keeps
+the rules' figure and is not judged. The first layouts at 48 queues gave both levels' figures,
+and the partition's were measured a second time on the layout built with the first. The rules'
+figures and the first differences are in the Beid-QM specification (Flow margins and
+correlation), and the run record *Layer RC against extraction* tells how the table came about.
+
+The table compares each figure with extraction of the final database of partition sign-off run
+5 and of top run T7 (``make correlation``). The limits are 5% for capacitance and 10% for
+resistance.
+
+.. list-table:: Per-layer wire RC of the flow against extraction (partition sign-off run 5, top run T7)
+   :header-rows: 1
+
+   * - Layer
+     - Resistance (ohm/um)
+     - Partition C (fF/um)
+     - Partition wire, C off extraction
+     - Top C (fF/um)
+     - Top wire, C off extraction
+   * - M1
+     - 31.29
+     - 0.1875 (rules)
+     - 0.1%, not judged
+     - 0.1875 (rules)
+     - 0.2%, not judged
+   * - M2
+     - 29.71
+     - 0.2427
+     - 17.4%, +1.5%
+     - 0.1662
+     - 15.6%, -2.1%
+   * - M3
+     - 31.29
+     - 0.1764
+     - 31.2%, -0.6%
+     - 0.1310
+     - 20.5%, -1.0%
+   * - M4
+     - 18.04
+     - 0.2056
+     - 21.5%, +0.2%
+     - 0.1746
+     - 26.9%, -1.5%
+   * - M5
+     - 18.99
+     - 0.1695
+     - 17.6%, -0.5%
+     - 0.1417
+     - 15.2%, -1.5%
+   * - M6
+     - 11.88
+     - 0.1732
+     - 12.1%, +0.2%
+     - 0.1616
+     - 17.7%, +2.4%
+   * - M7
+     - 12.51
+     -
+     -
+     - 0.1541
+     - 3.9%, +10.8% (missed)
+
+Resistance matched extraction within 0.1% on every judged layer of both levels. Vias take the
+kit's figures (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for V8). M8 and
+M9 carry power only. The top's M7 figure is still the first measurement, and the top's table
+waits for a second round, which stands as an open item.
+
+The clock tree's wires are estimated on M5, which carries the trunks (``CLOCK_WIRE_LAYER`` in
+each level's settings), and each level's signal estimate averages all the layers listed for it.
+
+
+Stage margins
+=============
+
+Each repair stage repairs to the setup and hold margins set in ``flow/LEVEL.mk``
+(``SETUP_MARGIN``, ``HOLD_MARGIN``), with the slow and fast corners loaded together from the clock
+tree on. The targets that these margins serve, and the reason for each, are derived in the
+Beid-QM specification (Flow margins and correlation). The table gives the margins and the worst
+slack that each stage left, read from the stage logs and reports of the builds that partition
+sign-off run 5 and top run T7 checked. Setup is at SS, hold the worst over SS and FF.
+
+.. list-table:: Repair margins and slack after each stage, ps (partition sign-off run 5, top run T7)
+   :header-rows: 1
+
+   * - Stage
+     - Partition margins, setup / hold
+     - Partition slack, setup / hold
+     - Top margins, setup / hold
+     - Top slack, setup / hold
+   * - placement, layer RC, ideal clocks
+     - 0 / none
+     - +63.5 / not reported
+     - 0 / none
+     - +111.3 / not reported
+   * - clock tree, layer RC, propagated clocks
+     - 15 / 15
+     - +52.0 / +15.0
+     - 30 / 10
+     - +101.9 / +10.0
+   * - global route, global-route RC
+     - 10 / 20
+     - +37.7 / +20.0
+     - 20 / 5
+     - +122.0 / +11.0
+   * - detailed route
+     - not repaired
+     - met / met
+     - not repaired
+     - met / met
+   * - repair on extracted wires
+     - 0 / 0, only on a miss
+     - nothing to repair
+     - 5 / 5, only on a miss
+     - nothing to repair
+   * - final database, the flow's extraction
+     - none
+     - +62.1 / +11.4
+     - none
+     - +119.6 / +9.3
+   * - sign-off, its own extraction, 5% OCV
+     - 0 / 0
+     - +66.1 / +16.8
+     - 0 / 0
+     - +122.2 / +10.0
+
+The hold figures after the clock tree and global route are the hold repair's own result, and the
+final ones come from the final stage's worst hold path at FF. The detailed route stage reports
+only whether each corner meets. Synthesis is given no margin, because its report times ideal
+clocks with wires by fanout.
+
+Post-CTS setup slack lay 14.1 ps below sign-off's in the partition and 20.3 ps in the top,
+within the 30 ps that the specification allows.
+
+
+Hand-off views
+==============
+
+``make handoff THREADS=8`` builds both levels as far as needed and collects every hand-off view
+of each into ``build/handoff/LEVEL``. The files are listed in the Beid-QM integration notes
+(Hand-off views). Each view is written from the final database in a session of its own: the
+abstract LEF, one session per corner for its timing model and SPEF, and one per mode for the
+constraints, which are written out with every value resolved on the built tree.
+
+A view can't be older than its database. The views stamp (``build/LEVEL/final/views.stamp``)
+holds the content of the final database and of all that the views read (constraints, scripts,
+the kit's extraction rules and, for the top, the partition's views), and each view session writes
+a record with the sha256 of that stamp and of the files it wrote. The GDS has its own stamp over
+the final database, the DEF and what the merge reads. Before it copies anything,
+``make handoff`` checks for each level that:
+
+* every input named in the final stage's, the GDS's and the views' stamps still has the content
+  that the stamp holds;
+* the database, DEF and netlist are newer than the final stage's stamp, and the GDS newer than
+  its own;
+* every view still has the content that its session recorded against the current views stamp.
+
+It then writes the level's folder anew and compares every copy with its source. Last, it checks
+that every partition file named in the top's stamps (stages, views and GDS) equals the copy in
+the partition's hand-off folder, so the top in the hand-off was built from exactly the partition
+that is handed off. Any failed check, missing file or failed session stops ``make handoff`` with
+a message naming the level and the file.
