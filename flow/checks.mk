@@ -102,7 +102,7 @@ level_spef = $(if $(wildcard $(BUILD)/$(1)/final/$(1).odb),$(wildcard $(BUILD)/$
 # One partition stands for all four, since the workload loads each of them with one cell per cycle.
 POWER_SETTINGS_qm_partition = SDC=constraints/qm_partition/flow.sdc VCD_SCOPE=beid_qm_tb/dut/u_part0
 POWER_SETTINGS_beid_qm = SDC=constraints/beid_qm/flow.sdc VCD_SCOPE=beid_qm_tb/dut \
-  PART_MASTER=qm_partition PART_VIEW_DIR=$(BUILD)/qm_partition/views
+  PART_MASTER=qm_partition PART_VIEW_DIR=$(BUILD)/qm_partition/final
 POWER_TIMEOUT := 1800
 
 # The netlist, database and SPEF of each level are copied first, so that a stage rerun in the
@@ -162,7 +162,7 @@ flat_stage = $(firstword $(foreach stage,$(FLAT_STAGES),$(if $(wildcard $(BUILD)
 flat_netlist = $(BUILD)/$(1)/$(call flat_stage,$(1))/$(1).v
 flat_spef = $(if $(and $(filter final,$(call flat_stage,$(1))),$(wildcard $(BUILD)/$(1)/final/$(1).spef)),$(BUILD)/$(1)/final/$(1).spef,$(FLAT_DIR)/$(1)_estimate.spef)
 FLAT_ESTIMATE_SETTINGS_qm_partition :=
-FLAT_ESTIMATE_SETTINGS_beid_qm := PART_MASTER=qm_partition PART_VIEW_DIR=$(BUILD)/qm_partition/views
+FLAT_ESTIMATE_SETTINGS_beid_qm := PART_MASTER=qm_partition PART_VIEW_DIR=$(BUILD)/qm_partition/final
 
 $(FLAT_DIR)/%_estimate.spef: FORCE
 	@mkdir -p $(dir $@)
