@@ -210,3 +210,37 @@ case with largest latency 5, write queue peak 1 and no unknown head). The
 gate-level runs of both whole sign-off runs (partition run 5, top run T7) pass
 all twelve runs from random and all-ones starts, which covers S3 on the
 netlists too.
+
+Review of the frozen design
+===========================
+
+A review of the frozen RTL against its sign-off reports found three points. The first two led
+to RTL changes, which are listed with their reasons in the RTL freeze record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 15
+
+   * - Id
+     - Finding
+     - Action
+     - Status
+   * - F1
+     - The register files' Liberty charges 1.345 pJ on every edge of rclk and wclk, and the
+       wrappers clocked every macro on every cycle, read or not. The 40 macros drew most of the
+       top's 321 mW in top run T7 and set its static IR drop.
+     - Each macro's read and write clocks are gated by their enables behind the RAM wrappers.
+     - closed: the partition's power fell from 65.8 to 27.0 mW
+   * - F2
+     - The enqueue token bucket keeps a bank's link write queue within two entries, so entries
+       three and four of the four-entry queue were never written.
+     - The queue holds two entries per bank. The RTL assertion ``write_queue_overflow`` and the
+       model's one-macro worst case and ``write_queue_burst`` bound it.
+     - closed
+   * - F3
+     - The top alone idles at 23.0% of its full-load standard-cell power (the block at 6.6%
+       meets the 15% limit).
+     - No change. The top's ingress skid buffers and register-port synchronizers must sample
+       their inputs on every edge, because an enqueue or a register request arrives with no
+       warning, so their clock cannot be gated in idle without an activity detect ahead of them.
+     - open, within the block's limit
