@@ -208,3 +208,37 @@ setup +122.2 ps at SS, TNS 0, hold +10.0 ps at FF, no overflow, no router marker
 2,090 um2, and static IR drop 4.75% (VDD) and 5.18% (VSS) against 1.5%.
 
 T4 and T6 report sign-off's own extraction, the others the flow's estimate at the stage reached.
+
+Closure runs
+------------
+
+These runs followed T7 and partition sign-off run 5. Each ran on one level with ``--only``, or
+was a build compared with another, and each has its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it decided
+     - Record
+   * - C1
+     - Gated register-file clocks and a two-entry write queue on the partition: power 65.8 to
+       27.0 mW, setup +72.6 ps, hold +11.8 ps, equivalence passes (``--only
+       equiv,power,ir,slack,clocks,electrical``)
+     - `RTL freeze <rtl_freeze.rst>`_
+   * - C2
+     - Two builds of one commit match from synthesis to the final stage; the GDS differed only in
+       its dates. Routing signals from M2 leaves no router marker and no V0.M1.AUX.3 marker
+     - `Router markers <qm_partition_router_markers.rst>`_, `route layers <qm_partition_route_layers.rst>`_
+   * - C3
+     - Split of T7's IR drop, and the top grid with M7 pairs over each partition's centre line and
+       narrow M8 and M9 straps: 1.23% (VDD) and 1.40% (VSS) at T7's 321 mW
+     - `Top IR drop <beid_qm_ir.rst>`_
+   * - C4
+     - scan_en timed as an input in the shift mode at both levels: every timing check passes
+       (``--only timing``), worst scan_en setup +4.479 ns and hold +32.1 ps at the partition
+     - `scan_en in the shift mode <shift_mode_scan_en.rst>`_
+   * - C5
+     - Second round of the top's layer table: M7 +4.8% against extraction (was +10.8%), post-CTS
+       setup WNS 59.2 ps below sign-off's
+     - `Layer RC <layer_rc_correlation.rst>`_
