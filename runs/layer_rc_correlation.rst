@@ -60,3 +60,24 @@ Stage margins of the partition's flow (``flow/qm_partition.mk``): placement repa
 setup; the clock tree stage to +15 ps of setup and +15 ps of hold; global route to +10 ps of
 setup and +20 ps of hold, because the flow's extraction read up to 5 ps less hold at FF than the
 routed estimate; the ECO stage repairs only a check that misses, to 0 ps.
+
+Second round of the top
+-----------------------
+
+The top's table took every judged layer from T7's extraction, and the top was rebuilt on the
+gated register-file clocks. ``make correlation LEVEL=beid_qm`` on that layout, against a
+``--only power,ir,slack,clocks`` run of it:
+
+.. code-block:: text
+
+   M2  16.6%  0.1698 / 0.1676  +1.3%      M5  14.2%  0.1438 / 0.1480  -2.8%
+   M3  21.8%  0.1323 / 0.1368  -3.3%      M6  16.3%  0.1578 / 0.1586  -0.5%
+   M4  26.3%  0.1772 / 0.1770  +0.1%      M7   4.5%  0.1390 / 0.1326  +4.8%
+   setup worst slack, func at SS: post-CTS 56.3 ps, sign-off 115.5 ps, difference -59.2 ps (limit 30 ps)
+   CORRELATION FAIL
+
+Every layer now lies within 5%. The slack difference moved from 20.3 to 59.2 ps: after the clock
+tree the worst path runs from a counter macro's read data (its clock now one gate and buffer
+later) through the counter adder to ``read_word``, with three hold buffers, and the global-route
+stage's sizing of all cells recovers 60 to 80 ps on it (134.9 ps on the same path at the final
+stage with the flow's own extraction). The item stays open.
