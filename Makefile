@@ -3,7 +3,8 @@
 #   make handoff
 
 LEVEL ?= qm_partition
-THREADS ?= 4
+# Results repeat exactly at one thread count, and every record was made at 8
+THREADS ?= 8
 QUEUES ?= 48
 PYTHON ?= python3
 BUILD := build

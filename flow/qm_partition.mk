@@ -34,12 +34,14 @@ PART_FLOORPLAN_SETTINGS := SDC=$(PART_SDC) CORE_UTILIZATION=0.54 CORE_ASPECT=1.1
 $(eval $(call layout_stage,$(PART),floorplan,$(PART_NETLIST),$(PART_SDC) flow/$(PART)/scan_swap.tcl,$(PART_FLOORPLAN_SETTINGS)))
 
 # Taps and power grid
-# The macro straps start 1.2 um into the grid's box. From 0.6, the first pair fell in the halo just
-# outside the pin edge of an R0 macro and hemmed in its pins at the router.
+# The macro straps start 2.7 um into the grid's box (halo and macro), so three straps stand at least
+# 1.7 um inside either edge, and the pin edge is clear in both orientations. From 0.6 the first pair
+# fell in the halo outside an R0 macro's pin edge, and from 1.2 one strap lay within 1 um of the pin
+# edge, where the router left up to 22 markers at 4 threads.
 PART_PDN_SETTINGS := TAP_DISTANCE=25 TAP_REACH=30 MACRO_MASTER=fakeregfile_128x64 MACRO_HALO=1.0 \
   M5_WIDTH=0.12 M5_SPACING=0.072 M5_PITCH=5.4 M5_OFFSET=0.3 \
   M6_WIDTH=0.288 M6_SPACING=0.096 M6_PITCH=5.4 M6_OFFSET=0.513 \
-  MACRO_M5_PITCH=2.4 MACRO_M5_OFFSET=1.2
+  MACRO_M5_PITCH=2.4 MACRO_M5_OFFSET=2.7
 $(eval $(call layout_stage,$(PART),pdn,$(PART_BUILD)/floorplan/$(PART).odb,,$(PART_PDN_SETTINGS)))
 
 # Global placement and scan chains
@@ -60,11 +62,12 @@ $(PART)-gpl: $(PART_BUILD)/gpl/$(PART).odb
 $(PART)-place: $(PART_BUILD)/place/$(PART).odb $(PART_BUILD)/place/cells.rpt
 
 # Clock tree, then setup and hold repair with the slow and fast corners loaded together
-# The tree's wires are estimated on M5, which carries its trunks.
+# The tree's wires are estimated on M5, which carries its trunks. The setup margin covers what the
+# global-route estimate takes from the placement estimate (34 ps) and the next stage's 10 ps.
 PART_CTS_SETTINGS := SDC=$(PART_SDC) CORNERS=slow:fast ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 \
   CLOCK_WIRE_LAYER=M5 CTS_BUFFERS=BUFx4_ASAP7_75t_L:BUFx8_ASAP7_75t_L:BUFx12f_ASAP7_75t_L \
   CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_MACRO_BUFFER=BUFx8_ASAP7_75t_L CTS_MAX_SLEW=45 CTS_MAX_SKEW=30 \
-  SETUP_MARGIN=15 HOLD_MARGIN=15
+  SETUP_MARGIN=45 HOLD_MARGIN=15
 $(eval $(call layout_stage,$(PART),cts,$(PART_BUILD)/place/$(PART).odb,$(PART_SDC),$(PART_CTS_SETTINGS)))
 
 $(PART)-cts: $(PART_BUILD)/cts/$(PART).odb

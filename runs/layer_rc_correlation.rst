@@ -81,3 +81,68 @@ tree the worst path runs from a counter macro's read data (its clock now one gat
 later) through the counter adder to ``read_word``, with three hold buffers, and the global-route
 stage's sizing of all cells recovers 60 to 80 ps on it (134.9 ps on the same path at the final
 stage with the flow's own extraction). The item stays open.
+
+Post-CTS slack against sign-off
+-------------------------------
+
+The whole sign-off run at ``ceadc2f`` left both levels outside the 30 ps:
+
+.. code-block:: text
+
+   qm_partition  post-CTS +22.0 ps   sign-off +71.1 ps   difference -49.1 ps
+   beid_qm       post-CTS +49.2 ps   sign-off (run T7's layout) +115.5 ps
+
+The causes differ by level. In the partition the clock-tree stage repaired to its 15 ps margin and
+stopped, and global routing then read the same paths 34 ps worse (post-CTS +22.0 ps, global-route
+estimate before repair -11.7 ps, a clock-gate enable of ``u_ram.g_macro[3]`` with a 113 ps slew on
+its ENA). The global-route stage's repair then resized 13,712 cells and left +45 ps, so the clock
+tree stage's database was not the one that the later stages timed. In the top the clock-tree
+stage's hold repair put three hold buffers on a counter macro's read path (``read_word``) after
+setup had been repaired, and only the global-route stage's sizing recovered it.
+
+The fixes are in the flow. The partition's clock-tree stage now repairs setup to 45 ps, the 34 ps
+that global routing takes plus that stage's 10 ps. Both levels' clock-tree stages repair setup a
+second time after the hold buffers, to the same margin. Measured with ``signoff run --only slack``
+on the rebuilt layouts (macro straps from 2.7 um, 8 threads):
+
+.. list-table:: Setup slack at SS, ps
+   :header-rows: 1
+
+   * - Level
+     - Placement
+     - Clock tree
+     - Global route
+     - Final (flow extraction)
+     - Sign-off
+     - Post-CTS less sign-off
+   * - qm_partition, before
+     - +63.5
+     - +22.0
+     - +45.0
+     - +62.8
+     - +71.1
+     - -49.1
+   * - qm_partition, after
+     - +83.1
+     - +68.0
+     - +27.0
+     - +58.9
+     - +61.3
+     - +6.7
+   * - beid_qm, before
+     - not read
+     - +49.2
+     - +94.2
+     - +94.9
+     - +115.5 (T7)
+     - -66.3
+   * - beid_qm, after
+     - +82.1
+     - +78.2
+     - +97.9
+     - +92.1
+     - +102.9
+     - -24.7
+
+Hold at FF after the change: +16.3 ps in the partition and +10.1 ps at the top (sign-off). The
+figures of record are those of the next whole sign-off run.

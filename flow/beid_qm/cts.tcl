@@ -190,8 +190,11 @@ report_corner_timing $out_dir/timing_tree.rpt $corners
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 > $out_dir/worst_tree.rpt
 
 # Repair against the tree
+# Hold buffers can land on setup-critical paths (the counter macros' read data at the top),
+# so setup is repaired again after them, to the same margin.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect
