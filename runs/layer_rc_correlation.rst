@@ -116,7 +116,7 @@ on the rebuilt layouts (macro straps from 2.7 um, 8 threads):
      - Sign-off
      - Post-CTS less sign-off
    * - qm_partition, before
-     - +63.5
+     - +52.5
      - +22.0
      - +45.0
      - +62.8
@@ -130,7 +130,7 @@ on the rebuilt layouts (macro straps from 2.7 um, 8 threads):
      - +61.3
      - +6.7
    * - beid_qm, before
-     - not read
+     - +114.9
      - +49.2
      - +94.2
      - +94.9
