@@ -81,7 +81,18 @@ $(TOP_BUILD)/place/cells.rpt: $(TOP_BUILD)/place/$(TOP).odb
 	$(PYTHON) flow/common/cell_report.py $(TOP_BUILD)/place/$(TOP).v $(TOP) --max-slvt 35 --out $@
 
 $(TOP)-floorplan: $(TOP_BUILD)/floorplan/$(TOP).odb
-$(TOP)-pdn: $(TOP_BUILD)/pdn/$(TOP).odb
+$(TOP)-pdn: $(TOP_BUILD)/pdn/$(TOP).odb $(TOP_BUILD)/pdn/sources.checked
+
+# Sign-off's feed points
+# The sign-off configuration lists the grid's feed points, which move with the die, so a level
+# whose configuration lists other points stops here.
+$(TOP_BUILD)/pdn/sources.checked: $(TOP_BUILD)/pdn/$(TOP).odb signoff/$(TOP).toml flow/$(TOP)/sources_toml.py
+	$(PYTHON) flow/$(TOP)/sources_toml.py --check $(TOP_BUILD)/pdn/sources.txt signoff/$(TOP).toml
+	@touch $@
+
+.PHONY: $(TOP)-power-sources
+$(TOP)-power-sources: $(TOP_BUILD)/pdn/$(TOP).odb
+	$(PYTHON) flow/$(TOP)/sources_toml.py $(TOP_BUILD)/pdn/sources.txt signoff/$(TOP).toml
 $(TOP)-gpl: $(TOP_BUILD)/gpl/$(TOP).odb
 $(TOP)-place: $(TOP_BUILD)/place/$(TOP).odb $(TOP_BUILD)/place/cells.rpt
 
@@ -137,7 +148,7 @@ $(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/$(TOP).odb $(TOP_PART_GDS) $(T
 	  | tee -a $(TOP_BUILD)/final/gds.log
 
 $(TOP)-eco: $(TOP_BUILD)/eco/$(TOP).odb
-$(TOP)-final: $(TOP_BUILD)/final/$(TOP).odb $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).png
+$(TOP)-final: $(TOP_BUILD)/final/$(TOP).odb $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).png $(TOP_BUILD)/pdn/sources.checked
 
 # Pictures of the placed and the routed top
 $(TOP_BUILD)/place/$(TOP).png: $(TOP_BUILD)/place/$(TOP).odb flow/$(TOP)/picture.tcl

@@ -3,7 +3,7 @@
 
 Reads the feed points that the top's power grid stage writes (net, layer, x, y in um) and
 replaces the sources.VDD and sources.VSS lists in the configuration, so that the points follow
-the die when it changes.
+the die when it changes. With --check it only compares them and fails on a difference.
 """
 
 import re
@@ -11,7 +11,8 @@ import sys
 
 
 def main():
-    points_path, config_path = sys.argv[1], sys.argv[2]
+    check = "--check" in sys.argv[1:]
+    points_path, config_path = [arg for arg in sys.argv[1:] if arg != "--check"]
     points = {}
     with open(points_path) as handle:
         for line in handle:
@@ -30,6 +31,12 @@ def main():
         text, count = re.subn(rf"sources\.{net} = \[.*?\n\]", block, text, count=1, flags=re.S)
         if count != 1:
             sys.exit(f"no sources.{net} list in {config_path}")
+    if check:
+        if text != open(config_path).read():
+            sys.exit(f"{config_path}: the [power] sources differ from the grid's feed points in {points_path}; "
+                     f"run make {config_path.split('/')[-1].split('.')[0]}-power-sources")
+        print(f"{config_path}: [power] sources match {points_path}")
+        return
     with open(config_path, "w") as handle:
         handle.write(text)
     print(f"{config_path}: {len(points['VDD'])} VDD and {len(points['VSS'])} VSS feed points")
