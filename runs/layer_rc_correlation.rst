@@ -144,5 +144,23 @@ on the rebuilt layouts (macro straps from 2.7 um, 8 threads):
      - +102.9
      - -24.7
 
-Hold at FF after the change: +16.3 ps in the partition and +10.1 ps at the top (sign-off). The
-figures of record are those of the next whole sign-off run.
+Hold at FF after the change: +16.3 ps in the partition and +10.1 ps at the top (sign-off).
+
+Third round of the top
+----------------------
+
+The same run at ``ceadc2f`` read the top's M7 at -9.7% and, on the rebuilt layout above, M6 at
+-6.1% and M7 at -12.1%. Power grid 2 (M7 pairs over the partitions' centre lines, M8 at 46% per
+net) puts more grounded metal beside and above the top's M6 and M7 signal wires than the grid of
+run T7, from which the second round was taken. The table now takes every judged layer of the top
+from that rebuilt layout. Built again with it:
+
+.. code-block:: text
+
+   M2  16.6%  0.1722 / 0.1706  +0.9%      M5  15.6%  0.1452 / 0.1406  +3.3%
+   M3  21.0%  0.1372 / 0.1408  -2.5%      M6  17.2%  0.1680 / 0.1675  +0.3%
+   M4  25.7%  0.1755 / 0.1739  +0.9%      M7   3.7%  0.1581 / 0.1653  -4.4%
+   setup worst slack, func at SS: post-CTS 101.5 ps, sign-off 127.8 ps (--only slack), difference -26.3 ps
+
+Every judged layer lies within 5% and the slack within 30 ps. M7 carries 3.7% of the wire and
+stays the closest to its limit. The figures of record are those of the next whole sign-off run.

@@ -235,6 +235,7 @@ def main():
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.out:
+        pathlib.Path(args.out).parent.mkdir(parents=True, exist_ok=True)
         pathlib.Path(args.out).write_text(text)
     if misses:
         sys.exit(1)
