@@ -26,7 +26,7 @@ include tools/synth_top.mk
 TOP_SYNTH_SCRIPT := $(SYNTH_TOP_SCRIPT)
 
 $(TOP_BUILD)/synth/stamp: $(TOP_RTL) $(TOP_SDC_FILES) $(TOP_PART_VIEWS) $(call tech_files_of,$(TOP)) FORCE
-	@$(STAMP) $@ --set "$(TOP_SYNTH_SETTINGS)" --set "$(SYNTH_VERSION)" \
+	@$(STAMP) $@ --set "$(TOP_SYNTH_SETTINGS) THREADS=$(THREADS)" --set "$(SYNTH_VERSION)" \
 	  -- $(TOP_RTL) $(TOP_SDC_FILES) $(TOP_PART_VIEWS) $(call tech_files_of,$(TOP)) $(TOP_SYNTH_SCRIPT) tools/tools.mk tools/synth_top.mk
 
 $(TOP_NETLIST): $(TOP_BUILD)/synth/stamp
@@ -45,9 +45,10 @@ $(TOP)-synth: $(TOP_NETLIST)
 # and with 6 um the router left 94 markers over the macros once repair had sized more cells.
 # The M7 strap settings are shared with the grid, since the free-pointer pins keep off the straps.
 # M7 runs in VDD and VSS pairs at the kit's widest M7 width and closest spacing. A pair straddles
-# each partition's centre line (x = 68.904 and 214.056 um), where the IR analysis draws the
-# partition's current from every M6 pin, and the two centre lines lie 27 pair pitches apart.
-TOP_M7 := M7_WIDTH=0.544 M7_SPACING=0.072 M7_PITCH=5.376 M7_OFFSET=1.924
+# each partition's centre line (x = 67.176 and 208.872 um for the 130.032 um partition), where the
+# IR analysis draws the partition's current from every M6 pin, and the two centre lines lie 27 pair
+# pitches (82 M7 tracks each) apart. The grid stage fails if a pair misses a centre line.
+TOP_M7 := M7_WIDTH=0.544 M7_SPACING=0.072 M7_PITCH=5.248 M7_OFFSET=1.732
 TOP_FLOORPLAN_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) $(TOP_M7) CORE_MARGIN=2.0 CHANNEL_WIDTH=12.0 \
   SPINE_UTILIZATION=0.50 MACRO_HALO=1.0 MACRO_CLEARANCE=8.0 MACRO_CHANNEL=6.0 MACRO_PAIR_GAP=4.0 \
   PIN_TRACK_STEP=2 SIDE_PIN_LAYER=M4 CHANNEL_PIN_LAYER=M5 OVER_PIN_LAYER=M7

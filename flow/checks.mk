@@ -173,7 +173,8 @@ $(FLAT_DIR)/%_estimate.spef: FORCE
 	  > $(FLAT_DIR)/$*_estimate.log 2>&1 || { rm -f $@; tail -20 $(FLAT_DIR)/$*_estimate.log; exit 1; }
 
 # $(call flat_run,SCRIPT,MODE,CORNER,LOG)
-flat_run = echo "$(notdir $(1)): $(2) at $(3), $(call flat_netlist,beid_qm) with $(call flat_netlist,qm_partition)"; \
+flat_run = mkdir -p $(FLAT_DIR); \
+  echo "$(notdir $(1)): $(2) at $(3), $(call flat_netlist,beid_qm) with $(call flat_netlist,qm_partition)"; \
   env TECH_DIR=$(TECH) THREADS=$(THREADS) OUT_DIR=$(FLAT_DIR) CORNER=$(3) MODE=$(2) \
     SDC=constraints/beid_qm/$(2).sdc PARTITIONS=$(FLAT_PARTITIONS) \
     CLOCK_TREE_BUILT=$(if $(filter place,$(call flat_stage,beid_qm)),0,1) \

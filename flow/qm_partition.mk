@@ -15,7 +15,7 @@ PART_NETLIST := $(PART_BUILD)/synth/$(PART).v
 PART_SYNTH_SETTINGS := TOP=$(PART) PARAMETERS="QUEUES=$(QUEUES)" BLACKBOXES="" SDC=$(PART_SDC) SDC_DIR=/opt/signoff
 
 $(PART_BUILD)/synth/stamp: $(PART_RTL) $(PART_SDC) $(call tech_files_of,$(PART)) FORCE
-	@$(STAMP) $@ --set "$(PART_SYNTH_SETTINGS)" --set "$(SYNTH_VERSION)" \
+	@$(STAMP) $@ --set "$(PART_SYNTH_SETTINGS) THREADS=$(THREADS)" --set "$(SYNTH_VERSION)" \
 	  -- $(PART_RTL) $(PART_SDC) $(call tech_files_of,$(PART)) $(SYNTH_SCRIPT) tools/tools.mk
 
 $(PART_NETLIST): $(PART_BUILD)/synth/stamp

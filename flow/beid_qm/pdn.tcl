@@ -109,6 +109,41 @@ pdngen
 check_macros
 check_top_supplies
 
+# The IR analysis draws a partition's current from its M6 pins, which are longest at its centre
+# line, so a VDD and VSS pair of M7 straps must straddle that line. A pitch or offset left from
+# another outline would leave the pair off it without any other sign.
+proc m7_centres {net} {
+  set centres {}
+  foreach swire [[$::block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] == "M7" && [$wire getDY] > [$wire getDX]} {
+        lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      }
+    }
+  }
+  return [lsort -integer -unique $centres]
+}
+set vdd_straps [m7_centres VDD]
+set vss_straps [m7_centres VSS]
+set pair [expr {round(($::env(M7_WIDTH) + $::env(M7_SPACING)) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != $::env(PART_MASTER)} {
+    continue
+  }
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set straddled 0
+  foreach strap $vdd_straps {
+    if {abs($strap + $pair / 2 - $centre) <= 1 && [lsearch -exact $vss_straps [expr {$strap + $pair}]] >= 0} {
+      set straddled 1
+    }
+  }
+  if {!$straddled} {
+    flow_fail "no M7 VDD and VSS pair straddles the centre line of [$inst getName] at [um $centre] um"
+  }
+}
+puts "pdn: an M7 pair straddles the centre line of every partition"
+
 # The free-pointer pins over the partitions must stand clear of the M7 straps, since their wires
 # come straight down on their own tracks.
 set layer [[ord::get_db_tech] findLayer $::env(OVER_PIN_LAYER)]
