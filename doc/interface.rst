@@ -415,6 +415,10 @@ order listed.
        left.
    * - Cells of one ingress pipe to different partitions
      - Leave and are answered in the order sent.
+   * - Three or four ingress pipes offer cells for one partition in one
+       cycle
+     - Two leave at most, picked by rotating priority. The others wait in
+       their skid buffers. Which pipes go first is free.
    * - An enqueue and a dequeue of one queue reach the table in one cycle
      - The dequeue sees the queue as it was before the link. If the
        dequeue takes the queue's only cell, the linked cell becomes the new
@@ -442,6 +446,20 @@ order listed.
        in between are included or not, freely. The count is exact.
    * - A counter read and an automatic flush of the same queue
      - Both are added, in either order. The count is exact.
+   * - A flush and the cells of its queue in one cycle
+     - The flush carries the deltas up to the cycle before. The cells of
+       that cycle start the new deltas. Invisible at the ports, and the
+       count is exact.
+   * - A forced flush (counter read) and an automatic flush in one cycle
+     - The forced flush goes first and the automatic one a cycle later.
+       Among automatic flushes the lowest queue number goes first. No delta
+       can wrap while it waits. Invisible at the ports.
+   * - A register write to a counter address and the cells of its queue
+     - The write is ignored, and counting goes on unchanged.
+   * - A register read of ``HELD_CELLS``, ``PARITY_ERRORS`` or
+       ``LOST_CELLS`` during traffic
+     - Returns the value at one cycle between the request and the
+       acknowledge. Which cycle is free.
    * - Parity choice
      - A cell takes the parity opposite the last admitted cell of its
        queue, and a queue's first cell after reset takes an even pointer.
@@ -452,6 +470,14 @@ order listed.
        pointer is not kept.
    * - Two parity errors in one cycle
      - Both are counted. Which pointer ``PARITY_STATUS`` keeps is free.
+   * - ``PARITY_INJECT`` is armed and two link writes of the partition come
+       in one cycle
+     - The write of slot 0 (the earlier cell) takes the inverted parity, and
+       the other is written correctly. A write in the cycle of the arming
+       write itself does not take it.
+   * - ``PARITY_INJECT`` is written with 1 while it is armed
+     - It stays armed, and one write only takes the inverted parity. A
+       write of 0 neither arms nor disarms it.
    * - A register write to ``QUEUE_LIMIT`` or ``RESERVE`` and packets
        being admitted
      - Packets whose first cell is admitted after the access is
@@ -483,10 +509,40 @@ length, and they may start from any state of the flops and memories.
      - It must pass the synchronizer (2 edges) and reset the ``cfg_clk``
        registers (1), with one edge of margin.
 
-While a domain is in reset, none of its ports accepts a transfer. Once
-``rst_n`` has been low for four ``clk`` edges, every ready is 0 and the
-``clk`` side takes no register access. Once ``cfg_rst_n`` has been low for
-three ``cfg_clk`` edges, ``reg_ack`` is 0 and the port starts no access.
+While a domain is in reset, none of its ports accepts a transfer, and every
+port stays closed until the logic behind it has left reset. Once ``rst_n``
+has been low for four ``clk`` edges, every ready is 0 and the ``clk`` side
+takes no register access. Once ``cfg_rst_n`` has been low for three
+``cfg_clk`` edges, ``reg_ack`` is 0 and the port starts no access.
+
+.. list-table:: Ports around a reset
+   :header-rows: 1
+
+   * - Port
+     - Closed from
+     - Opens
+     - Held until
+   * - ``enq_*``
+     - 4th ``clk`` edge after ``rst_n`` falls
+     - ``enq_ready`` between 64 and 100 cycles after ``rst_n`` rises
+     - the partitions are out of reset and every counter word is clear
+   * - ``free_*``
+     - as above
+     - ``free_ready`` within 8 cycles
+     - the partitions are out of reset
+   * - ``deq_*``
+     - as above
+     - ``deq_ready`` within 8 cycles
+     - the partitions are out of reset
+   * - register port, ``clk`` side
+     - as above
+     - with ``enq_ready``
+     - every counter word is clear
+   * - register port, ``cfg_clk`` side
+     - 3rd ``cfg_clk`` edge after ``cfg_rst_n`` falls
+     - takes ``reg_req`` at the 3rd ``cfg_clk`` edge after ``cfg_rst_n`` rises
+     - its synchronized reset has ended, and it raises a request toward
+       ``clk`` only once it sees the acknowledge low
 
 ``rst_n`` alone clears every ``clk`` state. All queues become empty, every
 held pointer is forgotten, partition registers return to their reset values
