@@ -33,7 +33,8 @@ the testbench's ``cases`` run replays each of them on all four partitions.
        after a 15-cycle hold count since the last transfer of any kind and
        an idle report.
      - ``reset_then_empty`` on all four partitions, the idle run's lone transfers after long idles, four-state check after reset
-     - passes
+     - closed: the cases and idle runs pass on the RTL and on the partition's netlists
+       in the whole sign-off run at ceadc2f
    * - R2
      - With egress 0 paused its pool ran dry while every queue was under
        its limit. The next first cell for partition 0 then waited for a
@@ -43,7 +44,8 @@ the testbench's ``cases`` run replays each of them on all four partitions.
      - Admission also drops a packet when the free cells fall below
        ``RESERVE``, so an admitted cell never waits for egress.
      - ``limit_and_reserve``, congestion run with egress 0 paused (partitions 1 to 3 take 600 cells in 600 cycles)
-     - passes
+     - closed: the congestion run passes on the RTL and on the partition's netlists in
+       the whole sign-off run at ceadc2f
    * - R3
      - Single cells alternating between two queues gave one queue only even
        and the other only odd pointers. Holding the odd queue used up the odd
@@ -53,7 +55,7 @@ the testbench's ``cases`` run replays each of them on all four partitions.
        and the other parity when one is empty. A batch's two link writes
        then land in different banks.
      - ``batch_same_queue``, congestion run draining one queue while two hold, the testbench's check that no queue takes one parity twice running while the other is free
-     - passes
+     - closed: the cases and congestion runs pass in the whole sign-off run at ceadc2f
    * - R4
      - The chase read of a tail's entry, never written since reset, counted
        false parity errors. A real error followed as read handed out a
@@ -63,7 +65,8 @@ the testbench's ``cases`` run replays each of them on all four partitions.
        link is not followed, the queue ends, and the error is counted and
        kept.
      - ``parity_truncation``, four-state check, every run's final check of the error count
-     - passes
+     - closed: the cases run and every run's error count check pass in
+       the whole sign-off run at ceadc2f
    * - R5
      - One counter update per cell kept the counter macro's read port busy
        at full load, so a register read was never acknowledged. A
@@ -75,7 +78,7 @@ the testbench's ``cases`` run replays each of them on all four partitions.
        request falls, and the ``cfg_clk`` side waits for the acknowledge to
        be low after its reset.
      - workload run with counter reads throughout and exact totals at the end, reset_cfg run (``cfg_rst_n`` at 14 offsets into an access, then a write and its read-back)
-     - passes
+     - closed: the workload and reset_cfg runs pass in the whole sign-off run at ceadc2f
    * - R6
      - ``QUEUES`` = 80 needed 160 counter words against 128 and could not be
        named in 6 bits. At 48, queues 48 to 63 took pointers that nothing
@@ -84,7 +87,7 @@ the testbench's ``cases`` run replays each of them on all four partitions.
      - ``QUEUES`` is held to 48 to 64, and a queue number at or above it is
        dropped or answered empty.
      - ``out_of_range_queue`` at 48 queues, random runs with out-of-range fields
-     - passes
+     - closed: the cases and random runs pass in the whole sign-off run at ceadc2f
    * - R7
      - With a registered ready, two lanes on one queue or two chase reads
        on one macro left more accepted requests than registers to hold
@@ -93,37 +96,43 @@ the testbench's ``cases`` run replays each of them on all four partitions.
      - Request buffers with ready from their registered occupancy and a
        two-token bucket per egress pipe.
      - reference model one-macro check (largest latency 5), ``two_lanes_one_queue``, largest latency 4 in the workload run and 5 in the burst run
-     - passes
+     - closed: largest latency 4 in the workload run and 5 over all runs in
+       the whole sign-off run at ceadc2f
    * - R8
      - A cell enqueued to an empty queue could be returned one cycle after
        its answer, before the ingress had written it.
      - high
      - The link waits ``LINK_DELAY`` = 4 cycles after admission.
      - ``link_delay_poll``, the testbench's check in every run that no pointer returns within ``LINK_DELAY`` cycles of its response
-     - passes
+     - closed: the cases run and the return check pass in every run of
+       the whole sign-off run at ceadc2f
    * - R9
      - In ``shift`` with ``scan_en`` held at 1, the flow's timer saw no clock
        through the gates, so chain heads behind them missed hold at the
        fast corner.
      - medium
-     - The flow's constraints leave ``scan_en`` free. Only the sign-off
-       modes hold it.
+     - The flow's constraints leave ``scan_en`` free. Sign-off's ``func``
+       mode holds it low, and its ``shift`` mode times it as an input.
      - sign-off of ``shift`` at FF at each level, flat timing across both levels
-     - passes: shift hold at FF +16.8 ps in the partition (sign-off run 5) and +10.0 ps at the top (run T7), flat timing across both levels +9.3 ps in both modes
+     - closed: hold at FF in ``shift`` +8.6 ps in the partition and
+       +7.9 ps at the top (the whole sign-off run at ceadc2f), flat timing across both
+       levels +9.3 ps (top run T7)
    * - R10
      - The control-port budget named ``cfg_*``, which matches only the
        clock and reset, so it bound nothing.
      - medium
      - The budget names ``reg_*``.
      - sign-off constraint check at the top in ``func``
-     - passes: the top's sign-off constraint check in run T7 holds ``reg_*`` to 4 ns
+     - closed: the top's constraint and port checks hold ``reg_*`` to 4 ns
+       (the whole sign-off run at ceadc2f)
    * - R11
      - About 240 north pins do not fit a 12 um channel at two tracks.
      - low
      - Scan moved to the south edge. Free-pointer pins sit over the upper
        partitions and reach the spine on M7.
      - floorplan check of the partition's pin side, top floorplan and routing
-     - passes: 568 top pins placed by interface and routed (top runs T6 and T7), partition pins all on the south edge (floorplan check)
+     - closed: 568 top pins placed by interface and routed (the whole sign-off run at ceadc2f),
+       partition pins all on the south edge (floorplan check)
    * - S1
      - Cells to two queues every cycle, all old tails in one macro. Two
        link writes per cycle met one write port, and the four-entry write
@@ -132,7 +141,8 @@ the testbench's ``cases`` run replays each of them on all four partitions.
      - An enqueue token bucket per partition (two tokens, one per cycle).
        The backlog then stays at one entry.
      - ``write_queue_burst``, reference model double-enqueue check (peak 1 with the bucket, 100 without), the link RAM's write queue assertion
-     - passes
+     - closed: the cases run passes in the whole sign-off run at ceadc2f with the two-entry queue,
+       and the model's double-enqueue check gives a peak of 1
    * - S2
      - Two queues' chase reads met on one macro and one was delayed. A
        dequeue of that queue in the next cycle reached the table before its
@@ -142,7 +152,8 @@ the testbench's ``cases`` run replays each of them on all four partitions.
        links while the queue is short and by chase reads after that, so a
        late read holds no dequeue.
      - ``one_macro_chase``, the table's assertion that no dequeue finds its head unknown, reference model one-macro check
-     - passes
+     - closed: the cases run passes in the whole sign-off run at ceadc2f, and the table's head
+       assertion never fires
    * - S3
      - With the allocator paused, one ingress pipe's cell waited in
        ``admit`` for a pointer while its next cell to another partition did
@@ -151,7 +162,8 @@ the testbench's ``cases`` run replays each of them on all four partitions.
      - The crossbar sends a cell only with a pointer credit, so waiting
        happens in the skid buffer and the answer latency is fixed.
      - congestion run's pointer wait (partition 0 out of pointers, its ingress waits in order), the crossbar's assertion of one answer per ingress per cycle
-     - passes on the RTL. On netlists from an all-ones start the assertion fired before reset had acted, and the bench now holds assertions off until both resets have acted, not yet rerun
+     - closed: the congestion run passes on the RTL and on the partition's netlists from
+       three random starts and all ones in the whole sign-off run at ceadc2f
    * - S4
      - Chase-read conflicts stalled the dequeue buffers, and two busy lanes
        then reached seven cycles against the limit of six.
@@ -159,7 +171,7 @@ the testbench's ``cases`` run replays each of them on all four partitions.
      - No stall. The second prefetch of S2 removes it, and a three-entry
        buffer per pipe keeps the worst case within six.
      - reference model one-macro latency check, ``two_lanes_one_queue``, largest latency of the workload run
-     - passes
+     - closed: largest latency 5 over all runs in the whole sign-off run at ceadc2f
    * - S5
      - After a parity cut lost 2,999 cells, admission counted them as free,
        admitted a cell that no pointer could serve, and stalled every
@@ -167,7 +179,7 @@ the testbench's ``cases`` run replays each of them on all four partitions.
      - medium
      - Lost cells stay in ``HELD_CELLS`` until reset.
      - ``parity_cut_packet`` (lost cells count against the reserve)
-     - passes
+     - closed: the cases run passes in the whole sign-off run at ceadc2f
    * - S6
      - A cut while a packet was arriving left its later cells to be linked
        behind the new tail, and egress saw a packet without its head.
@@ -175,7 +187,7 @@ the testbench's ``cases`` run replays each of them on all four partitions.
      - If the old tail did not end its packet, the queue's next links are
        discarded through the next end of packet and counted as lost.
      - ``parity_cut_packet``
-     - passes
+     - closed: the cases run passes in the whole sign-off run at ceadc2f
    * - M1
      - In the reference model's one-macro worst case (every pointer of both
        lanes in one macro), a table whose links fill only the head and the
@@ -190,7 +202,8 @@ the testbench's ``cases`` run replays each of them on all four partitions.
      - reference model one-macro check (no unknown head, and the two-cell
        table still faults on the same trace), ``one_macro_chase``,
        ``parity_truncation``, the table's head assertion
-     - passes
+     - closed: the cases run passes in the whole sign-off run at ceadc2f, and the model's
+       one-macro check finds no unknown head
 
 Besides the faults, the first review estimated the two one-cycle loops at
 the slow corner (table loop -333 ps in RVT, +45 ps in LVT, +244 ps in SLVT,
@@ -202,14 +215,16 @@ facts, and the Beid-QM specification carries them in its timing budgets.
 Status
 ======
 
-The status column gives the state of the current design. The testbench's
-twelve runs (workload, single_queue, burst, idle, reset_clk, reset_cfg,
-cases, congestion and random with seeds 1 to 4) pass on the RTL at 48
-queues, and the reference model's check passes every case (one-macro worst
-case with largest latency 5, write queue peak 1 and no unknown head). The
-gate-level runs of both whole sign-off runs (partition run 5, top run T7) pass
-all twelve runs from random and all-ones starts, which covers S3 on the
-netlists too.
+The status column gives the state of the design as it now stands, with the
+register-file clock gates and the two-entry write queue. In the whole
+sign-off run at ceadc2f the testbench's twelve runs (workload, single_queue,
+burst, idle, reset_clk, reset_cfg, cases, congestion and random with seeds 1
+to 4) pass on the RTL at 48 queues, and pass again on the partition's
+synthesized and final netlists from three random starts and from all ones.
+The reference model's check passes every case (one-macro worst case with
+largest latency 5, write queue peak 1 and no unknown head). Every row is
+closed. The open items of the design as a whole are those of the sign-off
+runs, which the Beid-QM specification lists under Status.
 
 Review of the frozen design
 ===========================
@@ -230,17 +245,24 @@ to RTL changes, which are listed with their reasons in the RTL freeze record.
        wrappers clocked every macro on every cycle, read or not. The 40 macros drew most of the
        top's 321 mW in top run T7 and set its static IR drop.
      - Each macro's read and write clocks are gated by their enables behind the RAM wrappers.
-     - closed: the partition's power fell from 65.8 to 27.0 mW
+     - closed: the partition's power as sign-off counts it fell from 65.8 mW
+       (sign-off run 3) to 27.0 mW (the whole sign-off run at ceadc2f). That
+       analysis shows no switching on the gated macro clocks, so the macros'
+       clock energy is missing from the new figure (about 4.8 mW per partition
+       at one read and one write per cycle, an estimate).
    * - F2
      - The enqueue token bucket keeps a bank's link write queue within two entries, so entries
        three and four of the four-entry queue were never written.
      - The queue holds two entries per bank. The RTL assertion ``write_queue_overflow`` and the
        model's one-macro worst case and ``write_queue_burst`` bound it.
-     - closed
+     - closed: ``write_queue_burst`` and the assertion pass in the cases run of
+       the whole sign-off run at ceadc2f
    * - F3
      - The top alone idles at 23.0% of its full-load standard-cell power (the block at 6.6%
        meets the 15% limit).
      - No change. The top's ingress skid buffers and register-port synchronizers must sample
        their inputs on every edge, because an enqueue or a register request arrives with no
        warning, so their clock cannot be gated in idle without an activity detect ahead of them.
-     - open, within the block's limit
+     - closed without change: the limit applies to the block, which idles at
+       6.6% (idle power check), and the specification gives the reason under
+       Clock gating and idle power
