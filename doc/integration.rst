@@ -79,9 +79,12 @@ the checks.
 Outline, pins and layers
 ========================
 
-The top's die is 282.96 x 276.48 um in its final DEF, and the partition's
-133.92 x 112.32 um. Both are rectangles. The top routes signals on M1 to M7
-and keeps M8 and M9 for power. The partition routes on M1 to M6.
+The top's die is 276.048 x 276.48 um (76,322 um2) and the partition's
+130.032 x 112.32 um (14,605 um2), both rectangles, in the final DEF files of
+the whole sign-off run at ceadc2f. The partition routes signals on M2 to M6
+and leaves M1 to the cells' pins and rails. The top routes signals on M1 to
+M7 and keeps M8 and M9 for power. Its M8 and M9 straps lie at minimum
+spacing over the whole die, so no chip wire can cross the block on them.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -113,7 +116,7 @@ and keeps M8 and M9 for power. The partition routes on M1 to M6.
 
 ``clk`` sits on the north edge within 1 um of the die's vertical centre line,
 right above the clock root. The partition's 271 signal pins are on its south
-edge on M5, and its ``clk`` pin is at x = 66.06 um. In the top, ``u_part0``
+edge on M5, and its ``clk`` pin is at x = 64.092 um. In the top, ``u_part0``
 and ``u_part1`` stand in R0 north of the spine, and ``u_part2`` and
 ``u_part3`` in MX south of it, so every partition's pin edge faces the spine.
 
@@ -149,35 +152,37 @@ The top's tree is balanced against the partitions' own trees, as their views
 give them, so that the registers on both sides of each partition boundary
 see the clock within a few ps.
 
-.. list-table:: Clock insertion in the top's final database, ps (insertion report)
+.. list-table:: Clock insertion in the top's final database, ps (insertion report of the whole sign-off run at ceadc2f)
    :header-rows: 1
 
    * - Sinks
      - SS
      - FF
    * - partition clock pins
-     - 215 to 216
-     - 126
+     - 262 to 263
+     - 150 to 151
    * - the partitions' own trees (from their views)
-     - 163 to 232
-     - 103 to 143
+     - 163 to 273
+     - 103 to 164
    * - partition registers
-     - 378 to 448
-     - 228 to 269
+     - 426 to 536
+     - 253 to 315
    * - top registers at partition ports, mean
-     - 380
-     - 229
+     - 459
+     - 272
    * - all top registers
-     - 370 to 419
-     - 221 to 248
+     - 454 to 516
+     - 265 to 302
    * - counter register file clock pins
-     - 407 to 419
-     - 242 to 248
+     - 507 to 540
+     - 292 to 312
 
 The chip balances its ``clk`` against the mean insertion of the top's
-registers, 381 ps at SS and 229 ps at FF, since the top's port registers are
-the ones that meet the chip's own. The ``cfg_clk`` tree is small (66 to 139
-ps in the top's clock report) and is asynchronous to ``clk``.
+registers, 460 ps at SS and 272 ps at FF, since the top's port registers are
+the ones that meet the chip's own. The ``cfg_clk`` tree is small (62 to 120
+ps in the top's clock report) and is asynchronous to ``clk``. The longest
+paths of each partition's own tree end at its register files, whose clocks
+pass a clock gate of their own.
 
 The top's clock tree record explains how the branch delay was chosen. When
 the partition is rebuilt, its views change, and the top's tree and branch
@@ -188,19 +193,56 @@ Power
 =====
 
 The partition's supply pins are its M6 straps (``VDD`` and ``VSS``), which
-run the whole core width (1.08 to 132.84 um) at a 5.4 um pitch, so the top's
-M7 straps can drop vias onto them anywhere. The top's M7 straps (0.544 um at
-a 10.8 um pitch) cross the partitions, and M8 and M9 straps (1.6 um at a 10
-um pitch per pair) cover the die. The block is fed on M9 at the chip's bumps,
-which the grid takes on a square grid of 50 um per net at an offset of 25 um,
-with ``VSS`` half a pitch east of ``VDD``, and three feed points under each
-16 um pad. The 50 um pitch is an assumption until the
-chip's bump map is known, and a different pitch or offset needs the top's
-grid built again.
+run the whole core width at a 5.4 um pitch, so the top's M7 straps can drop
+vias onto them anywhere. In the top, M7 runs in ``VDD`` and ``VSS`` pairs
+every 5.376 um over the whole die. M8 and M9 carry straps of 0.46 um at
+minimum spacing, alternating by net, so each net covers 46% of each layer.
+
+The chip must feed the block on M9 as follows:
+
+* one bump per net on a square grid of 50 um, the first ``VDD`` bump at
+  (25, 25) um from the block's origin and every ``VSS`` bump 25 um east of a
+  ``VDD`` bump;
+* a pad of 16 um over each bump, landing on the M9 straps of its net beneath
+  it (16 straps), which the top's grid feeds at three points each.
 
 The static IR drop limit of 3% per rail is shared equally between the top and
-the partition (1.5% each). The partition measured 0.49% in its sign-off run
-3. The top's drop has not been analysed yet.
+the partition (1.5% each), because their drops add. Most of the top's drop
+lies in spreading the current through the M8 and M9 mesh from each bump.
+That part grows with the square of the bump pitch (about 5.5 times from 50 to
+100 um), so the top's 1.5% share holds only with a feed at least as dense as
+above. A sparser or shifted bump map needs the top's grid built and analysed
+again, and 50 um is our assumption until the chip's bump map is known.
+
+.. list-table:: Static IR drop against the 1.5% share of each level
+   :header-rows: 1
+
+   * - Level
+     - Power (sign-off analysis)
+     - Drop VDD / VSS
+     - Run
+   * - partition
+     - 27.0 mW
+     - 0.31% / 0.30%
+     - the whole sign-off run at ceadc2f
+   * - top, ungated register files
+     - 321 mW
+     - 1.23% / 1.40%
+     - ``--only power,ir`` run on the top's grid 2 (record on the top's IR
+       drop)
+   * - top, gated register files
+     - 129.7 mW
+     - not measured / 0.83%
+     - the whole sign-off run at ceadc2f
+
+The sign-off analysis runs at the typical corner on the workload run's
+activity, and counts each register file at its Liberty power plus 2.5 mW
+(128x64) or 1.5 mW (64x64). In the partition it shows no switching on the
+gated register-file clocks, so the clock energy of the partition's macros is
+missing from the gated figures above, while the top's counter macros are
+counted with theirs. At one read and one write per cycle per partition that energy is
+about 4.8 mW per partition (an estimate), which the partition's drop of
+0.31% has ample room for.
 
 
 Resets and the register port
@@ -229,23 +271,40 @@ The requester must not time out sooner than that.
 What is not signed off
 ======================
 
-Neither level is signed off. Each open item is listed with its figure in the
+Neither level is signed off. Each open item stands with its figure in the
 project's pending list (``signoff/pending``), and the specification's
-measured results give the rest. As this note is written, these are open:
+Status section gives the measured results. In the whole sign-off run at
+ceadc2f these were open:
 
-* The partition's last recorded sign-off run (run 3) failed on one DRC marker
-  of rule V0.M1.AUX.3, on an unbuffered ``scan_out[2]`` (fixed in the flow
-  since, not yet through a whole run), on the mutant score (66.7% against
-  85%) and on gate-level simulation from an all-ones start.
-* The top has had only the slack, electrical and clock groups of sign-off
-  (top run T6, against the earlier 64-queue partition). DRC, LVS, the power
-  analysis, the IR drop and the routing trace have not been run on it.
-* Flat timing across both levels misses hold at FF by 3.8 ps (flat timing
-  check).
-* The top's post-CTS setup slack is 45 ps below sign-off's, against the
-  30 ps allowed (top run T6).
-* The per-level layer capacitance table has not been checked against
-  extraction of a rebuilt layout.
-* The counter register files have no layout in the kit, so their cells in
-  the top's GDS are empty, and every timing figure that passes through a
-  register file rests on its typical-only model and is an estimate.
+* The mutant score misses 85% at both levels, the partition at 80.0% (24 of
+  30) and the top at 76.7% (23 of 30). The survivors named in the pending
+  list sit in logic that no testbench run reaches yet (a parity cut in the same cycle as a link to
+  that queue, two chase reads held on one macro, dequeues right behind a
+  two-cell batch into an empty queue), and a few only keep a clock gate open
+  longer, which no port shows.
+* The top cannot pass its levels check while the partition's run is open.
+* The top's post-CTS setup slack lies 59.2 ps below sign-off's, against the
+  30 ps allowed (record on layer RC). Every judged layer's capacitance is
+  within 5% of extraction at both levels (partition sign-off run 5, and the
+  top's second round in the same record).
+* The partition's run failed its record check only because the run table
+  still holds the figures of sign-off run 5 (power 65.9 mW, 46,891 cells
+  after synthesis, two exceptions). Every other check of the partition
+  passed. The top's record check failed in the same way against top run T7.
+* The top's IR check measured ``VSS`` only (0.83%). For ``VDD`` it stopped,
+  because the feed points in the top's sign-off configuration were written
+  for the earlier, wider die, and one of them (x = 274.25 um) no longer lies
+  on a ``VDD`` strap.
+
+Besides these items:
+
+* The register files have no layout in the kit, so their cells in both
+  levels' GDS are empty, and every timing and power figure that passes
+  through a register file rests on its typical-only model and is an
+  estimate.
+* The partition's power analysis shows no switching on its gated
+  register-file clocks, so the macros' clock energy (about 4.8 mW per
+  partition, an estimate) is missing from the gated power and drop figures.
+* The top has not been counted for deck rule V0.M1.AUX.3 over its whole GDS,
+  and its detailed router may still route signals on M1.
+* The 50 um bump pitch is an assumption until the chip's bump map is known.
