@@ -10,10 +10,11 @@ partition ``qm_partition`` (instances ``u_part0`` to ``u_part3``, numbered by
 egress pipe). The top ``beid_qm`` routes cell enqueues from the four ingress
 pipes to the partitions, passes the egress schedulers' dequeue requests,
 counts enqueued and dropped traffic per queue, and holds the register port.
-The block is built in ASAP7 with 40 register-file macros. As built it has
-about 214,000 placed cells (four partitions of 50,400 and a top of 12,600),
-about twice the 110,000 of the first estimate, for the reasons given under
-Partition size.
+The block is built in ASAP7 with 40 register-file macros. As built, synthesis
+gives 45,240 cells per partition and 9,842 in the top (cell reports of the
+whole sign-off run at ceadc2f), about 190,800 in all before placement adds
+buffers, clock trees and hold repair. That is well over the 110,000 of the
+first estimate, for the reasons given under Partition size.
 
 What is seen at the ports and registers, with every rule that a testbench
 checks, is given in the Beid-QM interface. This document explains how the
@@ -215,18 +216,21 @@ end-of-packet bit of that next cell ([12]), even parity over bits 12 to 0
      - 21
 
 Writes go by mask. At most one read and one write reach a macro in a cycle.
-Two link writes that meet on one macro go through a write queue of four
-entries per bank, and a read of an address that is in the write queue, or
-that is written at the same edge, takes the queued data. Up to four chase
-reads can ask in a cycle (two from dequeues, two following data that has just
-arrived), and two go out at most, one per macro. Reads held from earlier
+Two link writes that meet on one macro go through a write queue of two
+entries per bank (``WRITE_QUEUE_DEPTH``), and a read of an address that is in
+the write queue, or that is written at the same edge, takes the queued data.
+Up to four chase reads can ask in a cycle (two from dequeues, two following
+data that has just arrived), and two go out at most, one per macro. Reads held from earlier
 cycles go first, oldest first, then new reads by queue number. A read that
 loses is held, in order, for the next cycle, and up to four are held.
 
 The write queue cannot overflow. Each link operation writes at most one entry
 (the old tail's), and the enqueue token bucket lets at most n + 1 cells into a
 partition in n cycles. Even when every write lands on one macro, which retires
-one write per cycle, the backlog is therefore never more than one entry.
+one write per cycle, the backlog is therefore never more than one entry. The
+queue was planned with four entries and cut to two after the freeze, because
+the last two could never be written. The RTL assertion
+``write_queue_overflow`` fails if a bank's queue would pass its depth.
 
 Admission and pointers
 ----------------------
@@ -379,25 +383,27 @@ at 50% utilization, so the spine is set by the macros and the wiring.
      - Source
    * - die
      - 212 x 200 um
-     - 282.96 x 276.48 um (2W + 11.66 + 4.32 by 2H + 47.52 + 4.32)
-     - top floorplan log, final DEF
+     - 276.048 x 276.48 um (2W + 11.664 + 4.32 by 2H + 47.52 + 4.32)
+     - top floorplan log
+   * - core
+     -
+     - 271.728 x 272.16 um (73,953 um2)
+     - top floorplan log
    * - cells after synthesis
      - 14,000
-     - 9,795 (2,260 flops), 1,399 um2
+     - 9,842 (2,260 flops, 328 clock gates)
      - cell report
-   * - cells after placement
+   * - cell area after placement, partitions and macros excluded
      -
-     - 12,630, 1,828 um2
-     - cell report
+     - 1,843 um2
+     - top placement log
    * - spine utilization
      - about 35%
-     - 12.3%
+     - 12.7%
      - top floorplan log
 
-Note that the recorded top runs T4 to T6 were laid out against the earlier
-64-queue partition (146.9 x 125.3 um), which gave a die of 309.7 x 302.4 um.
-The final DEF above was built against the 48-queue partition's views and has
-no run record of its own yet.
+Every figure in this table comes from the build of the whole sign-off run at
+ceadc2f, which was laid out against the partition of the same build.
 
 Partition size
 --------------
@@ -410,9 +416,9 @@ flops per queue (three known cells, tail, length and its classes, occupancy,
 preferred parity and the count deltas), and every entry has its own
 next-state logic, so the partition grows with ``QUEUES`` almost linearly. We
 therefore build with 48 queues, the lower end of the accepted range and the
-size nearest the planned partition. It synthesizes to 46,800 cells and places
-at 50,400, still about twice the estimate. Of its 7,250 flops, 48 x 121 =
-5,808 sit in the queue entries.
+size nearest the planned partition. It synthesizes to 45,240 cells, still
+about twice the estimate. Of its 7,134 flops, 48 x 121 = 5,808 sit in the
+queue entries.
 
 .. list-table:: Partition size at 48 queues
    :header-rows: 1
@@ -421,31 +427,33 @@ at 50,400, still about twice the estimate. Of its 7,250 flops, 48 x 121 =
      - Value
      - Source
    * - cells after synthesis
-     - 46,822 (7,250 flops), 6,597 um2
-     - cell report, sign-off run 3
-   * - cells after placement
-     - 50,425, 7,443 um2
-     - cell report
-   * - SLVT share, synthesis and placement
-     - 13.6% and 9.6%
+     - 45,240 (7,134 flops, 567 clock gates), 6,395 um2
+     - cell report, partition floorplan log
+   * - SLVT share after synthesis
+     - 12.2%
      - cell report
    * - outline (die)
-     - 133.92 x 112.32 um
-     - partition floorplan log, final DEF
+     - 130.032 x 112.32 um (14,605 um2)
+     - partition floorplan log
    * - core
-     - 131.76 x 110.16 um (14,515 um2), 2,247 um2 of it macros
+     - 127.872 x 110.16 um (14,086 um2), 2,247 um2 of it macros
      - partition floorplan log
    * - starting utilization
-     - 53.9% (cell area over the core less the macros)
+     - 54.0% (cell area over the core less the macros)
      - partition floorplan log
    * - routed utilization (cells, taps, macros)
-     - 68.8%
-     - sign-off run 3
+     - 70%
+     - final stage log
 
-The flow sizes the core from the synthesized cell area at 54% and a fixed
-aspect ratio (1.18), and steps the die by whole row pairs and track pitches.
-The routed density lands at 68.8%, inside the 68 to 78% that the scan flops,
-clock tree, hold buffers and repair were expected to add.
+Every figure in this table comes from the build of the whole sign-off run at
+ceadc2f. The netlists of 64 queues, and the 48-queue netlist before the
+write queue was cut to two entries, are described in the partition's run
+records.
+
+The flow sizes the core from the synthesized cell area at 54% and an aspect
+ratio of 1.18, and steps the die by whole row pairs and track pitches, which
+gives 1.16. The routed density lands at 70%, inside the 68 to 78% that the
+scan flops, clock tree, hold buffers and repair were expected to add.
 
 The eight register files stand upright in a row along the edge away from the
 spine (north in ``u_part0``). They are placed in pairs, the left one of each
@@ -453,7 +461,7 @@ pair mirrored about the y axis (MY), so that the pin edges of a pair (M4, the
 long edge) face a shared channel of 6 um. Each pair is centred in a quarter
 of the core width, the even bank in the western two quarters and the odd
 bank in the eastern two. A pair takes 2 x 8.36 + 6 = 22.7 um of its quarter
-(32.9 um at 131.76 um of core width). The queue table fills the band between
+(32.0 um at 127.87 um of core width). The queue table fills the band between
 the macros and the pin edge.
 
 Each macro is moved out by whole sites until its pin strip lies between the
@@ -468,11 +476,11 @@ Pins
 
 A partition has 131 input and 140 output signal pins, 271 in all. They sit on
 the spine-facing edge on M5 at every third track (0.144 um), with 2 um
-between groups, which takes about 50 um of the 133.9 um edge. Enqueue and
+between groups, which takes about 50 um of the 130.0 um edge. Enqueue and
 response pins start at the west corner and dequeue and return pins end at
 the east corner, toward the ends of the spine where their top registers
 are. The free-pointer, flush, register, clock, reset and scan pins sit in
-the middle, so every partition's clock pin (at x = 66.06 um) is about the same
+the middle, so every partition's clock pin (at x = 64.092 um) is about the same
 distance from the clock root.
 
 .. list-table:: Top pins per edge
@@ -511,8 +519,17 @@ do not use.
 Layers
 ------
 
-Partitions route signals on M1 to M6, the top on M1 to M7. M8 and M9 carry
-power only. No signal wire of the routed top runs on M8 or M9 (top run T6).
+The partition routes signals on M2 to M6. M1 carries only the cells' own pins
+and the rails. The cells' M1 pins sit on a 27 nm grid between the M1 tracks,
+so a router wire or patch on M1 beside a pin widened the M1 over the pin's V0,
+which deck rule V0.M1.AUX.3 forbids. Routing from M2 reaches every pin with a
+via from above and left no such marker over the whole GDS (record on routing
+from M2).
+
+The top's global route uses M2 to M7, and its detailed router may still use
+M1 to M7. M8 and M9 carry power only. The top's DRC passed in the whole
+sign-off run at ceadc2f on the windows that the deck checks, but the top has
+not been counted for V0.M1.AUX.3 over its whole GDS.
 
 
 Timing
@@ -672,12 +689,15 @@ the chase loop's slack. The 218 ps and 50 ps are estimates for the same
 reason.
 
 The budgets above were made for 64 entries. In the flow's timing of the
-final 48-queue partition (SS, extracted wires), the chase loop is the worst
-path at +70.0 ps, from a register file's read data to the chase unit's
-registered hit data, and the table loop follows at +71.5 ps, from the
-dequeue queue register to an entry's length. Both are below the planned
-slack but met, and the chase loop rests on the typical-only macro model. Sign-off run
-3 gave +68.4 ps for the whole partition.
+48-queue partition before the register-file clock gates (SS, extracted
+wires), the chase loop is the worst path at +70.0 ps, from a register
+file's read data to the chase unit's registered hit data, and the table loop
+follows at +71.5 ps, from the dequeue queue register to an entry's length.
+Both are below the planned slack but met, and the chase loop rests on the
+typical-only macro model. With
+the register-file clock gates, the whole sign-off run at ceadc2f gives +71.1
+ps for the whole partition, on a chase path from a register file's read data
+to a queue entry's tail pointer.
 
 Threshold voltages
 ------------------
@@ -719,9 +739,9 @@ D pins, so that ``scan_en`` reaches the same flops' SE pins under no bound of
 one ``clk`` cycle.
 
 At the top, sign-off reads the twelve crossing exceptions in both modes and
-one case analysis in ``func``, 13 in all. The ``shift`` mode held ``scan_en``
-high as well until it was timed as an input (14 before). The flow reads the
-twelve crossing exceptions and four of its own on ``scan_en``.
+one case analysis in ``func``, 13 in all. The flow reads the twelve crossing
+exceptions and four of its own on ``scan_en``. The macros' wider derates in
+the common constraints are not exceptions and are explained there.
 
 .. list-table:: Exceptions of the top
    :header-rows: 1
@@ -824,9 +844,25 @@ chains are checked and fails when the ``clk`` edges before and after a change
 of ``scan_en`` lie less than 5.6 ns (five cycles) apart.
 
 The partition has one exception, the case analysis that holds ``scan_en`` low
-in ``func``, on its 7,797 scan-enable endpoints (7,653 scan flops and 144
-clock gates). Its flow constraints and its ``shift`` mode have none, and its
-``shift`` mode times ``scan_en`` at 5 ns.
+in ``func``. It reaches every scan flop's SE pin and every clock gate's test
+pin (7,797 endpoints in the run record on ``scan_en`` in the shift mode). Its
+flow constraints and its ``shift`` mode have none, and its ``shift`` mode
+times ``scan_en`` at 5 ns.
+
+.. list-table:: Exceptions of the partition
+   :header-rows: 1
+
+   * - Exception
+     - Read by
+     - Endpoints
+     - Reason
+     - Proof
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - ``func``
+     - every scan flop's SE and clock gate's test pin
+     - scan is off in functional operation
+     - the partition's ``scan_en`` comes from the top's port, which the top
+       testbench holds low in every run
 
 In the ``shift`` mode the worst ``scan_en`` slack is +4.479 ns setup at SS in
 the partition and +4.966 ns at the top. Hold is tightest at FF, +32.1 ps in
@@ -852,27 +888,27 @@ estimate reads the top's deep tree later than extraction does. The port
 registers on both sides of the boundary then meet within a few ps (record
 on the top clock tree).
 
-.. list-table:: Clock arrival in the top's final database, ps (insertion report)
+.. list-table:: Clock arrival in the top's final database, ps (insertion report of the whole sign-off run at ceadc2f)
    :header-rows: 1
 
    * - Sinks
      - SS
      - FF
    * - partition clock pins
-     - 215 to 216
-     - 126
+     - 262 to 263
+     - 150 to 151
    * - partition registers (pin and the view's own tree)
-     - 378 to 448
-     - 228 to 269
+     - 426 to 536
+     - 253 to 315
    * - top registers at partition ports (831), mean
-     - 380
-     - 229
+     - 459
+     - 272
    * - all top registers (2,131)
-     - 370 to 419
-     - 221 to 248
+     - 454 to 516
+     - 265 to 302
    * - counter macro clock pins (16)
-     - 407 to 419
-     - 242 to 248
+     - 507 to 540
+     - 292 to 312
 
 A partition's gate is open while the reset is asserted, so the partition's
 synchronously reset flops always see the reset. It opens one cycle before any
@@ -891,6 +927,13 @@ Inside the partition each queue entry has its own gate, open while the reset
 is asserted. Elsewhere a register that holds its value is gated by its load
 enable.
 
+Each register file sits behind two gates in its RAM wrapper, one on ``rclk``
+enabled by the read enable and one on ``wclk`` enabled by the write enable.
+The macros' Liberty charges every clock edge whether the macro is used or
+not, and ungated they drew most of the block's power (see Power grid and IR
+drop). The gates are the clock gate wrappers used everywhere else, with
+``scan_en`` as their test enable.
+
 The idle target is an idle standard-cell power of at most 15% of the power at
 full load, because links idle under Energy Efficient Ethernet. Macro power is
 not counted in either figure.
@@ -902,24 +945,45 @@ not counted in either figure.
      - Full load
      - Idle
      - Idle share
+     - Run
    * - partition, each
-     - 7.13 mW
-     - 0.11 mW
-     - 1.5%
+     - 6.74 mW
+     - 0.087 mW
+     - 1.3%
+     - whole sign-off run at ceadc2f
    * - top alone
-     - 8.87 mW
-     - 2.04 mW
-     - 23.0%
+     - 5.92 mW
+     - 1.82 mW
+     - 30.8%
+     - whole sign-off run at ceadc2f
    * - block (top and four partitions)
+     - 32.9 mW
+     - 2.17 mW
+     - 6.6%
+     - whole sign-off run at ceadc2f
+   * - block, before the register-file gates
      - 37.4 mW
      - 2.48 mW
      - 6.6%
+     - final netlists of partition sign-off run 5 and top run T7
 
 The check uses the activity of a zero-delay netlist simulation of the
 workload and idle runs, and takes each partition as the one measured. The
-block meets the limit. Note that the top alone does not (23%), because its
-registers outside the partition gates, its root tree and its counter logic
-run whether or not traffic flows. The planned figures were the following.
+block meets the limit, and the limit applies to the block.
+
+The top alone idles at 30.8% of its own full-load figure (23.0% on the
+netlists of top run T7), and we leave it there. Three parts of the top run whether or not traffic flows:
+
+* The four ingress skid buffers and the register port's synchronizers must
+  sample their inputs on every edge, because an enqueue or a register
+  request arrives with no warning. Gating them in idle would need an activity
+  detect ahead of them, which would itself have to sample every edge.
+* The root tree of ``clk`` runs up to the partition gates and the spine's own
+  gates.
+* The counter logic runs whether or not traffic flows.
+
+The top's full-load figure is small next to the four partitions', so its idle
+share hardly moves the block's figure.
 
 .. list-table:: Standard-cell power at TT, 0.7 V (planned)
    :header-rows: 1
@@ -939,7 +1003,7 @@ run whether or not traffic flows. The planned figures were the following.
      - 1.4 mW, about 6%
 
 The plan expected the target to hold with a margin of more than two, and
-the measured 6.6% (final netlists of partition sign-off run 5 and top run T7) bears that out. It depends on the partition gates closing
+the measured 6.6% bears that out. It depends on the partition gates closing
 and on the spine's data registers being gated by their enables.
 
 
@@ -985,7 +1049,7 @@ Full scan uses mux-D scan flops in 20 chains. No chain mixes clocks.
    * - four in each partition
      - 4p + c for chain c of partition p
      - about 2,250
-     - 1,812 or 1,813
+     - 1,783 or 1,784
    * - three for the top's ``clk`` logic
      - 16 to 18
      - about 600
@@ -995,88 +1059,192 @@ Full scan uses mux-D scan flops in 20 chains. No chain mixes clocks.
      - about 100
      - 137
 
+The as-built lengths are those of the chain files of the whole sign-off run
+at ceadc2f.
+
 ``scan_en`` is also the test enable of every clock gate, so shift reaches the
 flops behind closed gates. Shift runs at 100 MHz, and the partition chains
 set the load time at about 18 us a pattern. The chains are stitched by
-location after the first placement. The flow's constraints leave ``scan_en``
-free, so the shift paths behind the clock gates get hold repair. Only the
-sign-off modes hold it by case analysis. The scan shift check shifts 64
-pattern bits through every chain of both levels' final netlists with no
-error (scan shift check).
+location after the first placement.
+
+The flow's constraints leave ``scan_en`` free, so the shift paths behind the
+clock gates get hold repair. In sign-off, the ``func`` mode holds it low by
+case analysis, and the ``shift`` mode times it as an input with the shift
+budget (4 ns at the top's pin, 5 ns at the partition's). Its paths to every
+scan flop's SE pin, every clock gate's test pin and the partitions' pins,
+and its fall from shift to capture, are therefore checked at the 10 ns shift
+clock (see Timing exceptions for the top's five-cycle flow budget). The scan
+shift testbenches leave shift for one capture edge and come back, and fail
+when a change of ``scan_en`` leaves less than five ``clk`` cycles (5.6 ns)
+between the ``clk`` edges around it.
 
 
 Power grid and IR drop
 ======================
 
-The static drop limit is 3% per rail, shared equally, 1.5% (10.5 mV at 0.7
-V) in the partition and 1.5% in the top, because the two drops add. The
-macros count 2.5 mW each (128x64) and 1.5 mW each (64x64).
+The static drop limit is 3% per rail. Because the drops of the two levels
+add, it is shared equally, 1.5% (10.5 mV at 0.7 V) in the partition and 1.5%
+in the top. The analysis runs at the typical corner on the power of the
+workload run.
 
-.. list-table:: Grid (planned)
+Grid as built
+-------------
+
+.. list-table::
    :header-rows: 1
 
    * - Level
      - Layer
-     - Use
+     - Straps
    * - partition
      - M1, M2
      - rails on the rows
    * - partition
      - M5, M6
-     - straps, 0.12 um and 0.288 um wide at a 5.4 um pitch, supply pins on M6
-       over their whole length
+     - 0.12 um and 0.288 um wide, a pair every 5.4 um. The M6 straps run the
+       whole core width and are the partition's supply pins.
    * - partition
      - M5 over the macros
-     - straps at a 2.4 um pitch, joined to the macros' M4 rails
+     - a pair every 2.4 um, joined to the macros' M4 rails
+   * - top, spine
+     - M1, M2, M5, M6
+     - as in the partition
    * - top
      - M7
-     - straps, also over the partitions, fed down to their M6 pins
+     - VDD and VSS pairs of 0.544 um at 0.072 um spacing, a pair every
+       5.376 um, at an offset chosen to put a pair on each partition's
+       centre line
    * - top
      - M8, M9
-     - straps, at least 15% of each layer per rail
+     - 0.46 um at 0.04 um spacing, alternating VDD and VSS, so each net
+       covers 46% of each layer
    * - top
-     - M9
-     - feed points at the bump pitch
+     - M9 feed
+     - one bump per net on a 50 um grid, the first VDD bump at (25, 25) um
+       and each VSS bump 25 um east of a VDD bump. Each 16 um pad lands on
+       the 16 M9 straps of its net beneath it, fed at three points on each.
 
-As built, the top's M7 straps are 0.544 um wide at a 10.8 um pitch, and its
-M8 and M9 straps 1.6 um wide at a 10 um pitch per pair, so each rail covers
-16% of each layer. The bumps are taken on a 50 um grid per net, VSS half a
-pitch east of VDD, with three feed points under each 16 um pad.
+Below 0.5 um the kit asks only its minimum spacing on M8 and M9, while wider
+straps need 0.5 or 1 um of space and cover at most a third of the layer. The
+narrow straps therefore give the most metal per net, and they also put many
+straps of each net under every pad. The M7 pairs are meant to sit on the
+partitions' centre lines, because the analysis draws each partition's current
+from its M6 pins there. The offset was set for the earlier partition of
+133.92 um. At the present width of 130.032 um, a pair still straddles the
+centre line of ``u_part1`` and ``u_part3`` (x = 208.87 um), but the nearest
+pair of ``u_part0`` and ``u_part2`` lies at x = 68.60 and 69.21 um, 1.4 um
+east of their centre line (x = 67.18 um), and the worst ``VSS`` drop of the
+whole sign-off run at ceadc2f sits on that line in ``u_part2``.
 
-A partition draws 20 mW in its macros and about 5.3 mW in cells, 36 mA in
-all (planned). The drop inside it is small.
+Macro power as the analysis counts it
+-------------------------------------
 
-* Rails: 0.7 uA per um of rail, 28 ohm/um for M1 and M2 together, 5.4 um
-  between straps, so j r L^2 / 8 = 0.07 mV.
-* Over a macro: each macro draws 3.6 mA over its 33.6 um height. Its own M5
-  straps at a 2.4 um pitch (three or four per macro) carry 0.03 mA per um
-  each, and M6 feeds them every 5.4 um, which gives about 0.4 mV. The
-  macro's M4 stripes, fed by three or four straps, add a few tenths of a mV.
-* The partition's drop is about 1 mV (0.15%), well inside 1.5%.
+The register files' Liberty charges 1.345 pJ on every edge of ``rclk`` and of
+``wclk``, read or not. A macro clocked on both ports in every cycle therefore
+draws 4 x 1.345 pJ x 893 MHz = 4.8 mW. Sign-off adds the specification's
+figure (2.5 mW per 128x64, 1.5 mW per 64x64) on top of each macro's own
+Liberty power, so before the clock gating below it counted about 7.3 mW per
+128x64 and 6.3 mW per 64x64. In top run T7 the block drew 321 mW, of which
+237.8 mW went to the 32 partition macros and 51.5 mW to the 8 counter
+macros, and that current set the static drop.
 
-Sign-off run 3 measured 0.49% (3.5 mV) in the partition, three times the
-estimate but inside its 1.5% share. Its power analysis gave 65.8 mW, of which
-59.5 mW in the macros, so the partition draws far more than the 25 mW that
-the estimate assumed.
+The RAM wrappers now gate each macro's read clock with its read enable and
+its write clock with its write enable. A macro then draws Liberty power only
+in the cycles it is used, while the added figure stays. Note that the
+partition's analysis shows no switching on its gated macro clocks, and counts
+only the macros' leakage besides the added figure, so the clock energy of the
+partition's macros is missing from the gated figures below. At one read and
+one write per cycle per partition it is 2 x 2 x 1.345 pJ x 893 MHz = 4.8 mW
+per partition (an estimate). The top's counter macros are counted with their
+clock energy.
 
-The top's share is the tight one. The whole block draws about 117 mW, 167 mA
-over about 0.043 mm2 (J = 3.9 uA/um2). For a mesh fed at points on a
-square grid of pitch s, the drop is about J Rs s^2 / (2 pi) ln(s / r0), where
-Rs is the mesh's sheet resistance and r0 the radius over which the feeds are
-spread. M8 and M9 are about 0.4 ohm per square, so straps covering 15% of each
-layer per rail give Rs of about 2.6 ohm per square. At a bump pitch of 50 um
-per rail, a single via per bump (r0 about 0.5 um) gives about 19 mV, well
-over the share. Feed points spread along the straps under each bump's pad (r0
-about 8 um) give about 7.5 mV (1.1%), which leaves 3 mV for M7, the vias and
-the counter macros. The top is therefore fed at several points under each
-pad, not at one. The bump pitch is the chip's, and 50 um is our assumption
-until the bump map is known. The estimate was made for a 212 x 200 um die.
-The die as built covers 0.078 mm2, which lowers J, but the partitions also
-draw more than planned. The top's drop has not been analysed yet, because
-no whole sign-off run of the top has been made.
+.. list-table:: Power by the sign-off analysis, mW (typical corner, workload run)
+   :header-rows: 1
 
-The analysis runs at the typical corner. The macros' 2.5 mW and 1.5 mW are
-given figures, not model outputs.
+   * - Part
+     - Before gating
+     - After gating
+   * - partition, total
+     - 65.8 (sign-off run 3)
+     - 27.0
+   * - partition, its eight macros
+     - 59.5 (sign-off run 3)
+     - 21.0 (20.0 of it the added figure, 1.0 leakage)
+   * - block (top with four partitions)
+     - 321 (top run T7)
+     - 129.7
+
+The after-gating figures come from the whole sign-off run at ceadc2f.
+
+Drop in the partition
+---------------------
+
+A partition's drop is small. Its rails carry about 0.7 uA per um over the
+5.4 um between straps, and each macro draws its current through its own M5
+straps at a 2.4 um pitch, fed by M6 every 5.4 um. The planned estimate was
+about 1 mV (0.15%) at 25 mW. Sign-off run 5 measured 0.49% at 65.9 mW, three
+times the estimate with most of the power in the macros, and the whole
+sign-off run at ceadc2f measured 0.31% (2.14 mV) on VDD and 0.30% on VSS at
+27.0 mW.
+
+Drop in the top
+---------------
+
+The top's share is the tight one, because it carries the whole block's
+current from the bumps. For a mesh fed at points on a square grid of pitch
+s, the drop is about J Rs s^2 / (2 pi) ln(s / r0), where J is the current per
+unit area, Rs the mesh's sheet resistance and r0 the radius over which each
+feed is spread. With M8 and M9 at about 0.4 ohm per square, straps covering
+46% of each layer per net give Rs of about 0.87 ohm per square. At T7's 321
+mW the block draws 459 mA over 0.0763 mm2 (J = 6.0 uA/um2), and a pad fed
+over its whole 16 um (r0 about 8 um) at s = 50 um gives about 3.8 mV from
+the mesh alone. M7, the vias, the partitions' M6 pin runs and the counter
+macros' own rails add to that.
+
+.. list-table:: Static drop of the top against its 1.5% share
+   :header-rows: 1
+
+   * - Grid
+     - M8 and M9 per net
+     - Feed points VDD / VSS
+     - Power
+     - Drop VDD / VSS
+     - Run
+   * - first grid
+     - 1.6 um straps every 10 um, 16%
+     - 108 / 90
+     - 321 mW
+     - 4.75% / 5.18%
+     - top run T7
+   * - grid 2, before gating
+     - 0.46 um straps every 1 um, 46%
+     - 1,692 / 1,440
+     - 321 mW
+     - 1.23% / 1.40%
+     - ``--only power,ir`` run on the T7 power (record on the top's IR drop)
+   * - grid 2, gated macros
+     - as above
+     - as above
+     - 129.7 mW
+     - not measured / 0.83%
+     - whole sign-off run at ceadc2f
+
+In T7 the M8 and M9 mesh carried the largest part of every worst drop (14.5
+to 20.3 mV of 22 to 36 mV), and the rest lay mostly in the partitions' M6
+pin runs to the nearest M7 strap. Grid 2 reduces both. At T7's power the
+worst points of grid 2 lay at the counter macros in the spine. With the gated
+macros the block draws 129.7 mW, and the worst ``VSS`` drop (5.83 mV) lies
+at the centre of ``u_part2``, where the M7 pair is off the centre line.
+
+The mesh term grows with the square of the bump pitch. At a pitch of 100 um
+per net it would be about 5.5 times the figure at 50 um, so the top's share
+holds only while the chip feeds it at least as densely as assumed here. The
+bump pitch and offset are the chip's, and a different bump map needs the
+top's grid built again.
+
+The macros' added 2.5 mW and 1.5 mW are given figures, not model outputs,
+and the macros' Liberty views are typical only, so every macro power and
+drop above is an estimate.
 
 
 Flow margins and correlation
@@ -1135,9 +1303,14 @@ to 35% in the partition, whose lower layers are full, and by 13 to 55% at
 the top, whose layers are sparse (correlation check). The flow therefore
 keeps a capacitance per layer and per level, measured as the mean of
 extraction over each level's routed nets, and the technology set-up writes
-each level's own RC file from it. The correlation check has not been run
-again since, so whether the table holds within 5% on a rebuilt layout is
-not yet shown.
+each level's own RC file from it. On the rebuilt layouts every judged layer
+lies within 5%: the partition within 1.5% (partition sign-off run 5), and the
+top within 4.8% after a second round of its table, M7 being the worst (record
+on layer RC). The top's post-CTS setup slack, however, lies 59.2 ps below
+sign-off's on the layout with gated register-file clocks, against the 30 ps
+allowed. After the clock tree its worst path runs from a counter macro's read
+data through the counter adder to ``read_word``, and the global-route stage's
+sizing of all cells recovers 60 to 80 ps on it. That item is open.
 
 .. list-table:: Layer capacitance, fF/um (correlation check, before the per-level table)
    :header-rows: 1
@@ -1223,18 +1396,32 @@ Beid-QM design review.
 Status
 ======
 
-Both levels have been laid out to GDS at 48 queues and taken through whole
-sign-off runs. The partition's last run (run 5) passed timing, routing, LVS,
-gate-level simulation, power and the IR drop, and failed on one DRC marker
-(rule V0.M1.AUX.3) and the mutant score. The top's last run (T7) passed
-timing, routing, DRC and LVS, and missed the IR drop (4.75% on VDD and 5.18%
-on VSS against 1.5%) and the mutant score, and cannot pass its levels check
-while the partition fails. Flat timing across both levels meets setup and
-hold. Neither level is signed off, and the open items are kept with their
-figures in the project's pending list under signoff.
+Both levels are built from one checkout by ``make signoff``, which lays out
+the partition and the top to GDS at 48 queues, runs sign-off on each, and
+then runs the project's own checks. In the whole sign-off run at ceadc2f the
+partition passed every check but two. Its mutant score is open (80.0%
+against 85%), and its record check failed because the run table still holds
+the figures of sign-off run 5. The top passed timing, routing, DRC, LVS,
+power and the gate-level runs. Its mutant score is open (76.7%), its levels
+check is open while the partition's run fails, and its record check failed
+for the same reason as the partition's. Its IR check could measure only
+``VSS`` (0.83%), because the feed points in the top's sign-off configuration
+were written for the earlier, wider die, and one of them no longer lies on a
+``VDD`` strap. Of the project's own checks, the scan shift, the four-state
+run, the cell report and the idle power check passed. The correlation and
+flat timing checks left no report in that run, so their figures below come
+from earlier runs. Neither level is signed off, and the open items are kept
+with their figures in the project's pending list under signoff.
+
+The table gives each figure with the run that measured it. Where a run is
+named "ceadc2f", the figure comes from the whole sign-off run at ceadc2f,
+either from sign-off's own report or from the build and checks of that run.
+When a later whole run replaces it, the figures in the Measured column and
+the run named beside them are updated together.
 
 .. list-table:: Measured results
    :header-rows: 1
+   :widths: 26 18 34 22
 
    * - Figure
      - Limit or planned value
@@ -1242,101 +1429,125 @@ figures in the project's pending list under signoff.
      - Run or report
    * - partition cells after synthesis
      - 24,000 planned
-     - 46,822 at 48 queues (59,500 to 69,400 at 64)
-     - cell report, partition runs 1 to 8
+     - 45,240 (7,134 flops)
+     - ceadc2f, cell report
+   * - partition cells after placement
+     -
+     - 48,574
+     - ceadc2f, cell report
    * - partition outline, starting utilization
-     - 54%, 100 x 85 um planned
-     - 133.92 x 112.32 um, 53.9%
-     - partition floorplan log
+     - 100 x 85 um at 54% planned
+     - 130.032 x 112.32 um, 54.0%
+     - ceadc2f, partition floorplan log
    * - top cells after synthesis
      - 14,000 planned
-     - 9,795
-     - cell report
+     - 9,842
+     - ceadc2f, cell report
    * - top die
-     - 212 x 200 um planned
-     - 282.96 x 276.48 um
-     - top floorplan log
-   * - partition setup WNS, post-CTS and sign-off (SS)
-     - stage margins above
-     - +52.0 ps and +66.1 ps
-     - partition sign-off run 5
-   * - top setup WNS by stage (SS)
-     - stage margins above
-     - placement +131.1, tree +87.1, global route +117.3, sign-off +132.1 ps
-     - top run T6
+     - 212 x 200 um planned, at most 79,800 um2
+     - 276.048 x 276.48 um (76,322 um2)
+     - ceadc2f, top floorplan log
+   * - setup WNS at SS, sign-off
+     - 0 ps or better
+     - partition +71.1 ps, top +97.8 ps
+     - ceadc2f
+   * - hold WNS at FF, sign-off
+     - 0 ps or better
+     - partition +8.6 ps, top +7.9 ps
+     - ceadc2f
+   * - hold WNS at FF, flat across both levels
+     - 0 ps or better
+     - +9.3 ps
+     - flat timing check on partition sign-off run 5 and top run T7
+   * - worst setup at SS in ``shift``
+     - 0 ps or better
+     - partition +4.469 ns (``scan_en`` to an SE pin), top +0.907 ns (a
+       ``cfg_clk`` to ``clk`` crossing bound)
+     - ceadc2f
    * - sign-off less post-CTS setup WNS
      - at most 30 ps
-     - partition 14.1 ps, top 20.3 ps
-     - partition sign-off run 5, top run T7
+     - partition 14.1 ps, top 59.2 ps (missed)
+     - partition sign-off run 5, record on layer RC (top)
    * - worst layer capacitance error, judged layers
      - 5%
-     - partition 1.5%, top 2.4% except M7 at 10.8% (missed)
-     - correlation check on partition sign-off run 5 and top run T7
+     - partition 1.5%, top 4.8% (M7)
+     - partition sign-off run 5, record on layer RC (top)
    * - worst layer resistance error, judged layers
      - 10%
      - 0.1%
-     - correlation check
-   * - table loop slack (SS)
+     - correlation check, partition sign-off run 5 and top run T7
+   * - table loop slack at SS
      - +118 ps planned
      - +71.5 ps
-     - final timing report of the partition
-   * - chase loop slack (SS)
+     - flow's final timing of the partition before the register-file gates
+   * - chase loop slack at SS
      - +175 ps planned (typical macro model)
-     - +70.0 ps (estimate, typical macro model)
-     - final timing report of the partition
-   * - hold WNS at FF
-     - 0 ps or better
-     - partition +16.8 ps, top +10.0 ps, flat +9.3 ps
-     - partition sign-off run 5, top run T7, flat timing check
+     - +71.1 ps, register file read data to a queue entry's tail (estimate,
+       typical macro model)
+     - ceadc2f, worst setup path of the partition
    * - hold buffers per partition
      - about 1,440 planned
      - 963 at 64 queues
      - partition run 2
-   * - SLVT share after placement
+   * - SLVT share after synthesis and after placement
      - at most 35%
-     - partition 9.6%, top 7.2%
-     - cell report
+     - partition 12.2% and 10.3%, top 2.9% and 7.1%
+     - ceadc2f, cell report
    * - standard-cell power at full load (TT)
      - 25 mW planned
-     - 37.4 mW
-     - idle power check
+     - 32.9 mW
+     - ceadc2f, idle power check
    * - idle over full-load standard-cell power
      - at most 15%, 6% planned
-     - 6.6% (idle power check on the final netlists)
-     - idle power check
+     - block 6.6% (partition 1.3%, top alone 30.8%)
+     - ceadc2f, idle power check
+   * - power by the sign-off analysis (TT, workload run)
+     - 25 mW per partition and 117 mW in all planned
+     - partition 27.0 mW, block 129.7 mW (the partitions' gated macro
+       clocks not counted, see Power grid and IR drop)
+     - ceadc2f
    * - static IR drop, partition
      - at most 1.5%, 0.15% planned
-     - 0.49%
-     - partition sign-off run 5
+     - 0.31% VDD, 0.30% VSS
+     - ceadc2f
    * - static IR drop, top
      - at most 1.5%, 1.1% planned
-     - 4.75% VDD, 5.18% VSS (missed)
-     - top run T7, power and IR only
+     - 0.83% VSS, VDD not measured (the configuration's feed points no
+       longer lie on the rebuilt grid)
+     - ceadc2f
+   * - DRC beyond the kit's stock markers, LVS
+     - none, clean
+     - none and clean at both levels
+     - ceadc2f
    * - enqueues per cycle, lowest partition
      - at least 1.0
      - 1.000
-     - testbench, workload run
+     - ceadc2f, workload run
    * - dequeues per cycle, lowest partition
      - at least 1.0
      - 1.000
-     - testbench, workload run
+     - ceadc2f, workload run
    * - largest dequeue latency
      - at most 6 cycles
-     - 4 in the workload run, 5 in the burst, cases and random runs
-     - testbench
+     - 4 in the workload run, 5 over all runs
+     - ceadc2f, testbench
    * - one-macro worst case in the model
      - latency at most 6, no unknown head
      - latency 5, write queue peak 1, no unknown head
      - reference model check
+   * - line and branch coverage
+     - at least 90%
+     - partition 98.6% and 92.8%, top 98.7% and 95.1%
+     - ceadc2f
+   * - mutants caught
+     - at least 85%
+     - partition 80.0% (24 of 30), top 76.7% (23 of 30)
+     - ceadc2f
    * - scan shift, every chain
      - no error
      - 20 chains, 0 errors
-     - scan shift check
+     - ceadc2f, scan shift check
    * - unknown control outputs after reset
      - none
      - none in 639 cycles
-     - four-state check
-   * - mutants caught
-     - at least 85%
-     - partition 76.7% (23 of 30), top 70.0% (21 of 30)
-     - partition sign-off run 5, top run T7
+     - ceadc2f, four-state check
