@@ -264,5 +264,6 @@ to RTL changes, which are listed with their reasons in the RTL freeze record.
        their inputs on every edge, because an enqueue or a register request arrives with no
        warning, so their clock cannot be gated in idle without an activity detect ahead of them.
      - closed without change: the limit applies to the block, which idles at
-       6.6% (idle power check), and the specification gives the reason under
+       6.6% with the top alone at 30.8% (idle power check of the whole
+       sign-off run at ceadc2f), and the specification gives the reason under
        Clock gating and idle power
