@@ -200,10 +200,10 @@ minimum spacing, alternating by net, so each net covers 46% of each layer.
 
 The chip must feed the block on M9 as follows:
 
-* one bump per net on a square grid of 50 um, the first ``VDD`` bump at
+* One bump per net on a square grid of 50 um, the first ``VDD`` bump at
   (25, 25) um from the block's origin and every ``VSS`` bump 25 um east of a
-  ``VDD`` bump;
-* a pad of 16 um over each bump, landing on the M9 straps of its net beneath
+  ``VDD`` bump.
+* A pad of 16 um over each bump, landing on the M9 straps of its net beneath
   it (16 straps), which the top's grid feeds at three points each.
 
 The static IR drop limit of 3% per rail is shared equally between the top and
