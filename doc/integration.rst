@@ -204,7 +204,9 @@ The chip must feed the block on M9 as follows:
   (25, 25) um from the block's origin and every ``VSS`` bump 25 um east of a
   ``VDD`` bump.
 * A pad of 16 um over each bump, landing on the M9 straps of its net beneath
-  it (16 straps), which the top's grid feeds at three points each.
+  it, which the top's grid feeds at three points each. A pad lands on 16
+  straps inside the die and on as few as 7 where it overhangs the die's
+  edge (grid stage log of the whole sign-off run at ceadc2f).
 
 The static IR drop limit of 3% per rail is shared equally between the top and
 the partition (1.5% each), because their drops add. Most of the top's drop

@@ -1122,7 +1122,8 @@ Grid as built
      - M9 feed
      - one bump per net on a 50 um grid, the first VDD bump at (25, 25) um
        and each VSS bump 25 um east of a VDD bump. Each 16 um pad lands on
-       the 16 M9 straps of its net beneath it, fed at three points on each.
+       the M9 straps of its net beneath it (16 inside the die, as few as 7
+       at its edge), fed at three points on each.
 
 Below 0.5 um the kit asks only its minimum spacing on M8 and M9, while wider
 straps need 0.5 or 1 um of space and cover at most a third of the layer. The
@@ -1224,7 +1225,7 @@ macros' own rails add to that.
      - ``--only power,ir`` run on the T7 power (record on the top's IR drop)
    * - grid 2, gated macros
      - as above
-     - as above
+     - 1,566 / 1,440 (narrower die)
      - 129.7 mW
      - not measured / 0.83%
      - whole sign-off run at ceadc2f
