@@ -246,10 +246,11 @@ to RTL changes, which are listed with their reasons in the RTL freeze record.
        top's 321 mW in top run T7 and set its static IR drop.
      - Each macro's read and write clocks are gated by their enables behind the RAM wrappers.
      - closed: the partition's power as sign-off counts it fell from 65.8 mW
-       (sign-off run 3) to 27.0 mW (the whole sign-off run at ceadc2f). That
-       analysis shows no switching on the partition's gated macro clocks, so
-       their clock energy is missing from the new figure (about 4.8 mW per partition
-       at one read and one write per cycle, an estimate).
+       (sign-off run 3) to 27.0 mW (the whole sign-off run at ceadc2f). In that
+       run's workload activity no macro read or write enable of the partition is
+       ever asserted, because its queues stay within the cells that the queue
+       table holds, so the figure has no macro clock energy. Deeper queues add up
+       to 4.8 mW per partition at one read and one write per cycle (an estimate).
    * - F2
      - The enqueue token bucket keeps a bank's link write queue within two entries, so entries
        three and four of the four-entry queue were never written.

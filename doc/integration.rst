@@ -239,12 +239,14 @@ again, and 50 um is our assumption until the chip's bump map is known.
 
 The sign-off analysis runs at the typical corner on the workload run's
 activity, and counts each register file at its Liberty power plus 2.5 mW
-(128x64) or 1.5 mW (64x64). In the partition it shows no switching on the
-gated register-file clocks, so the clock energy of the partition's macros is
-missing from the gated figures above, while the top's counter macros are
-counted with theirs. At one read and one write per cycle per partition that energy is
-about 4.8 mW per partition (an estimate), which the partition's drop of
-0.31% has ample room for.
+(128x64) or 1.5 mW (64x64). In the workload run no read or write enable of a
+partition's register files is asserted, because every queue stays within the
+cells that the queue table holds, so the gated register-file clocks never
+switch and the partition figures above hold no macro clock energy. The top's
+counter macros are written every cycle and are counted with theirs. With
+deeper queues a partition reads and writes its links in every cycle, which
+adds about 4.8 mW per partition (an estimate), and the partition's drop of
+0.31% has ample room for it.
 
 
 Resets and the register port
@@ -304,9 +306,9 @@ Besides these items:
   levels' GDS are empty, and every timing and power figure that passes
   through a register file rests on its typical-only model and is an
   estimate.
-* The partition's power analysis shows no switching on its gated
-  register-file clocks, so the macros' clock energy (about 4.8 mW per
-  partition, an estimate) is missing from the gated power and drop figures.
+* The workload run keeps every queue within the cells that the queue table
+  holds, so the partition's power and drop figures hold no register-file
+  clock energy. Deeper queues add about 4.8 mW per partition (an estimate).
 * The top has not been counted for deck rule V0.M1.AUX.3 over its whole GDS,
   and its detailed router may still route signals on M1.
 * The 50 um bump pitch is an assumption until the chip's bump map is known.

@@ -1151,13 +1151,15 @@ macros, and that current set the static drop.
 
 The RAM wrappers now gate each macro's read clock with its read enable and
 its write clock with its write enable. A macro then draws Liberty power only
-in the cycles it is used, while the added figure stays. Note that the
-partition's analysis shows no switching on its gated macro clocks, and counts
-only the macros' leakage besides the added figure, so the clock energy of the
-partition's macros is missing from the gated figures below. At one read and
-one write per cycle per partition it is 2 x 2 x 1.345 pJ x 893 MHz = 4.8 mW
-per partition (an estimate). The top's counter macros are counted with their
-clock energy.
+in the cycles it is used, while the added figure stays. Note that in the
+workload run no read or write enable of a partition's register files is ever
+asserted, because every queue stays within the three cells that the queue
+table holds and no link goes to the link RAM. The partition's figure below
+therefore counts only the macros' leakage besides the added figure. A
+partition whose queues run deeper reads and writes links in every cycle,
+which adds 2 x 2 x 1.345 pJ x 893 MHz = 4.8 mW per partition (an estimate).
+The top's counter macros are written in every cycle and are counted with
+their clock energy.
 
 .. list-table:: Power by the sign-off analysis, mW (typical corner, workload run)
    :header-rows: 1
