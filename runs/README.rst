@@ -242,3 +242,8 @@ was a build compared with another, and each has its record.
      - Second round of the top's layer table: M7 +4.8% against extraction (was +10.8%), post-CTS
        setup WNS 59.2 ps below sign-off's
      - `Layer RC <layer_rc_correlation.rst>`_
+   * - C6
+     - The first whole ``make signoff`` at ``ceadc2f``: both levels fail on the run table's old
+       figures, the top's IR on feed points of the old die, and both correlations; flat timing and
+       the clock tree report could not open their logs
+     - `Whole run at ceadc2f <whole_run_ceadc2f.rst>`_
