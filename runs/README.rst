@@ -247,3 +247,13 @@ was a build compared with another, and each has its record.
        figures, the top's IR on feed points of the old die, and both correlations; flat timing and
        the clock tree report could not open their logs
      - `Whole run at ceadc2f <whole_run_ceadc2f.rst>`_
+   * - C7
+     - At 4 threads the partition's route stage left 22 markers beside two macros' pin edges, where
+       an M5 macro strap stood within 1 um; with the straps 1.7 um clear, 4 and 8 threads route
+       alike with none
+     - `Partition routing at another thread count <qm_partition_macro_straps.rst>`_
+   * - C8
+     - Clock-tree stages repair setup again after hold, the partition's to 45 ps, and the top's
+       layer table takes a third round on grid 2: post-CTS slack 6.7 ps (partition) and 26.3 ps
+       (top) from sign-off's, every judged layer within 5% (``--only slack``)
+     - `Layer RC <layer_rc_correlation.rst>`_
