@@ -1292,7 +1292,13 @@ can use it. Hold is judged at the fast corner.
 
 The partition keeps its 10 ps of hold margin after the tree, because in flat
 timing its boundary registers see the top's tree, not the mean arrival of its
-own runs.
+own runs. Its clock-tree stage repairs setup to 45 ps rather than 30 ps. The
+global-route estimate read the partition's paths 34 ps lower than the
+placement estimate after the tree (a clock gate's enable, +22.0 ps after the
+tree and -11.7 ps at global route), and global route must still keep its own
+10 ps. At both levels setup is repaired a second time after the hold
+buffers, since those can land on setup-critical paths (a counter macro's read
+data at the top).
 
 On the routed block at each level, the flow's pre-route wire capacitance per
 layer must lie within 5% of extraction and its resistance within 10%, and the
@@ -1306,14 +1312,13 @@ to 35% in the partition, whose lower layers are full, and by 13 to 55% at
 the top, whose layers are sparse (correlation check). The flow therefore
 keeps a capacitance per layer and per level, measured as the mean of
 extraction over each level's routed nets, and the technology set-up writes
-each level's own RC file from it. On the rebuilt layouts every judged layer
-lies within 5%: the partition within 1.5% (partition sign-off run 5), and the
-top within 4.8% after a second round of its table, M7 being the worst (record
-on layer RC). The top's post-CTS setup slack, however, lies 59.2 ps below
-sign-off's on the layout with gated register-file clocks, against the 30 ps
-allowed. After the clock tree its worst path runs from a counter macro's read
-data through the counter adder to ``read_word``, and the global-route stage's
-sizing of all cells recovers 60 to 80 ps on it. That item is open.
+each level's own RC file from it. The partition's table is the second round,
+taken from a layout built with the first. The top's is the third, because
+power grid 2 (M7 pairs over the partitions, dense M8) put more grounded
+metal beside and above its M6 and M7 wires and moved them by 6 and 12%. The
+post-CTS slack came within 30 ps of sign-off's at both levels once the stage
+margins above were set (record on layer RC). The figures of record are those
+in the status table below.
 
 .. list-table:: Layer capacitance, fF/um (correlation check, before the per-level table)
    :header-rows: 1
