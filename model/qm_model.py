@@ -1050,6 +1050,233 @@ def delta_flush(queues):
     return s
 
 
+# An enqueue accepted at edge e links at edge e + 7. A dequeue accepted at edge d reaches the
+# table at d + 2 and its chase read returns at d + 3, so a dequeue offered four cycles after an
+# enqueue has its chase data arrive in the cycle of that enqueue's link.
+CHASE_MEETS_LINK = ENQ_TO_ADMIT + LINK_DELAY - DEQ_LEAVE_TO_TABLE - 2
+
+
+def queue_of_three(s, ingress, p, queue):
+    cells = []
+    for _ in range(3):
+        cells.append(s.enq(ingress, p, queue))
+        s.step(1)
+    return cells
+
+
+def dequeue_all(s, p, queue, count):
+    tags = []
+    for n in range(count):
+        tags.append(s.deq(p, n & 1, queue))
+        s.step(1)
+    return tags
+
+
+def cell_ids(s, tags):
+    return [None if s.result(t) is None else s.result(t).cell_id for t in tags]
+
+
+@scenario
+def parity_cut_meets_link(queues):
+    """Parity cuts in the cycle in which a link reaches the same queue."""
+    s = Scenario("parity_cut_meets_link", "a parity cut and a link to its queue in one cycle", queues)
+    p = 1
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    s.content_check(p, False)
+
+    # old tail ends its packet, the link is kept behind the cut cell
+    a, b, c = queue_of_three(s, 0, p, 10)
+    s.step(12)
+    s.reg_write(inject, 1)
+    s.enq(0, p, 10)
+    s.step(1)
+    s.enq(0, p, 10)
+    s.step(12)
+    g = s.enq(1, p, 10)
+    s.step(CHASE_MEETS_LINK)
+    s.deq(p, 0, 10)
+    s.step(12)
+    tags = dequeue_all(s, p, 10, 4)
+    s.drain()
+    expect(cell_ids(s, tags) == [b, c, g, None], "kept link behind the cut %s" % cell_ids(s, tags))
+    expect(s.result(tags[1]).eop, "the cut cell ends its packet")
+    s.reg_read(partition_register_address(p, REG_PARITY_ERRORS))
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 2, "two cells cut")
+
+    # old tail in mid-packet, the link in the cut cycle and the packet's last cell are discarded
+    a, b, c = queue_of_three(s, 0, p, 11)
+    s.step(12)
+    s.reg_write(inject, 1)
+    s.enq(1, p, 11, eop=False)
+    s.step(1)
+    s.enq(1, p, 11, eop=False)
+    s.step(12)
+    s.enq(1, p, 11, eop=False)
+    s.step(CHASE_MEETS_LINK)
+    s.deq(p, 1, 11)
+    s.step(1)
+    s.enq(1, p, 11, eop=True)
+    s.step(12)
+    i = s.enq(0, p, 11)
+    s.step(12)
+    tags = dequeue_all(s, p, 11, 4)
+    s.drain()
+    expect(cell_ids(s, tags) == [b, c, i, None], "discard through the packet's end %s" % cell_ids(s, tags))
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 6, "four more cells lost")
+
+    # a cut, a dequeue and a link in one cycle, with the link in either enqueue slot: the slot
+    # order follows the crossbar's rotating priority, which the last single cell (ingress 1) sets
+    for queue, other, ingress_pair in ((12, 13, (2, 3)), (14, 15, (3, 2))):
+        a, b, c = queue_of_three(s, 1, p, queue)
+        s.step(12)
+        s.reg_write(inject, 1)
+        s.enq(1, p, queue)
+        s.step(1)
+        s.enq(1, p, queue)
+        s.step(12)
+        g = s.enq(ingress_pair[0], p, queue)
+        o = s.enq(ingress_pair[1], p, other)
+        s.step(CHASE_MEETS_LINK)
+        s.deq(p, 0, queue)
+        s.step(1)
+        s.deq(p, 1, queue)
+        s.step(1)
+        h = s.enq(1, p, queue)
+        s.step(12)
+        tags = dequeue_all(s, p, queue, 4)
+        tags.append(s.deq(p, 0, other))
+        s.step(1)
+        s.drain()
+        expect(cell_ids(s, tags) == [c, g, h, None, o], "queue %d after the cut %s" % (queue, cell_ids(s, tags)))
+
+    # a direct fill of the third cell with a bad write, in the cycle of a dequeue
+    a, b, c = queue_of_three(s, 1, p, 16)
+    s.step(12)
+    s.reg_write(inject, 1)
+    s.enq(1, p, 16)
+    s.step(CHASE_MEETS_LINK + 1)
+    s.deq(p, 0, 16)
+    s.step(12)
+    tags = dequeue_all(s, p, 16, 3)
+    s.drain()
+    expect(cell_ids(s, tags) == [b, c, None], "fill error behind a dequeue %s" % cell_ids(s, tags))
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == 5, "five errors")
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 11, "eleven cells lost")
+    s.reg_read(partition_register_address(p, REG_HELD_CELLS))
+    return s
+
+
+@scenario
+def parity_cut_every_queue(queues):
+    """A cut in mid-packet on every queue, whose packet's rest is then discarded."""
+    s = Scenario("parity_cut_every_queue", "a parity cut in mid-packet on every queue", queues)
+    p = 0
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    s.content_check(p, False)
+    first = {}
+    for queue in range(queues):
+        first[queue] = queue_of_three(s, queue % INGRESS, p, queue)
+    s.step(12)
+    last = {}
+    for group in range(0, queues, INGRESS):
+        members = range(group, min(group + INGRESS, queues))
+        for queue in members:
+            s.reg_write(inject, 1)
+            s.enq(queue % INGRESS, p, queue, eop=False)
+            s.step(1)
+            s.enq(queue % INGRESS, p, queue, eop=False)
+            s.step(12)
+        for queue in members:
+            s.deq(p, queue & 1, queue)
+            s.step(4)
+        s.step(8)
+        for queue in members:
+            s.enq(queue % INGRESS, p, queue, eop=True)
+            s.step(1)
+        s.step(2)
+        for queue in members:
+            last[queue] = s.enq(queue % INGRESS, p, queue)
+            s.step(1)
+        s.step(12)
+    tags = {}
+    for queue in range(queues):
+        tags[queue] = dequeue_all(s, p, queue, 4)
+    s.drain()
+    for queue in range(queues):
+        expected = first[queue][1:] + [last[queue], None]
+        expect(cell_ids(s, tags[queue]) == expected, "queue %d after its cut %s" % (queue, cell_ids(s, tags[queue])))
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == queues, "one error per queue")
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 3 * queues, "three cells lost per queue")
+    s.reg_read(partition_register_address(p, REG_HELD_CELLS))
+    return s
+
+
+@scenario
+def parity_cut_link_every_queue(queues):
+    """On every queue: a cut meets a link in slot 0, a cut and a dequeue meet a link in slot 1,
+    and a bad direct fill in slot 1 meets a dequeue."""
+    s = Scenario("parity_cut_link_every_queue", "parity cuts that meet links, on every queue", queues)
+    p = 0
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    s.content_check(p, False)
+
+    # Pairs come from ingress 2 (slot 0) and 3 (slot 1), after a single cell from ingress 1 has
+    # left the crossbar's rotating priority pointing at ingress 2.
+    for queue in range(queues):
+        a, b, c = queue_of_three(s, 1, p, queue)
+        s.step(12)
+        s.reg_write(inject, 1)
+        s.enq(1, p, queue)
+        s.step(12)
+        g = s.enq(0, p, queue)
+        s.step(CHASE_MEETS_LINK)
+        s.deq(p, 0, queue)
+        s.step(12)
+        tags = dequeue_all(s, p, queue, 4)
+        s.step(4)
+        expect(cell_ids(s, tags) == [b, c, g, None], "slot 0 link at the cut, queue %d" % queue)
+
+    for queue in range(queues):
+        other = (queue + 1) % queues
+        a, b, c = queue_of_three(s, 1, p, queue)
+        s.step(12)
+        s.reg_write(inject, 1)
+        s.enq(1, p, queue)
+        s.step(12)
+        o = s.enq(2, p, other)
+        g = s.enq(3, p, queue)
+        s.step(CHASE_MEETS_LINK)
+        s.deq(p, 0, queue)
+        s.step(1)
+        s.deq(p, 1, queue)
+        s.step(1)
+        h = s.enq(1, p, queue)
+        s.step(12)
+        tags = dequeue_all(s, p, queue, 4) + dequeue_all(s, p, other, 1)
+        s.step(4)
+        expect(cell_ids(s, tags) == [c, g, h, None, o], "slot 1 link at the cut, queue %d" % queue)
+
+    for queue in range(queues):
+        other = (queue + 1) % queues
+        a, b, c = queue_of_three(s, 1, p, queue)
+        s.step(12)
+        s.reg_write(inject, 1)
+        o = s.enq(2, p, other)
+        s.enq(3, p, queue)
+        s.step(CHASE_MEETS_LINK + 1)
+        s.deq(p, 0, queue)
+        s.step(12)
+        tags = dequeue_all(s, p, queue, 3) + dequeue_all(s, p, other, 1)
+        s.step(4)
+        expect(cell_ids(s, tags) == [b, c, None, o], "slot 1 bad fill behind a dequeue, queue %d" % queue)
+
+    s.drain()
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == 3 * queues, "three errors per queue")
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 3 * queues, "three cells lost per queue")
+    s.reg_read(partition_register_address(p, REG_HELD_CELLS))
+    return s
+
+
 def build_scenarios(queues):
     return [globals()[name](queues) for name in SCENARIO_NAMES]
 
