@@ -1214,7 +1214,7 @@ def parity_cut_every_queue(queues):
 @scenario
 def parity_cut_link_every_queue(queues):
     """On every queue: a cut meets a link in slot 0, a cut and a dequeue meet a link in slot 1,
-    and a bad direct fill in slot 1 meets a dequeue."""
+    and a bad direct fill in slot 1 comes with and without a dequeue."""
     s = Scenario("parity_cut_link_every_queue", "parity cuts that meet links, on every queue", queues)
     p = 0
     inject = partition_register_address(p, REG_PARITY_INJECT)
@@ -1270,10 +1270,111 @@ def parity_cut_link_every_queue(queues):
         s.step(4)
         expect(cell_ids(s, tags) == [b, c, None, o], "slot 1 bad fill behind a dequeue, queue %d" % queue)
 
+    # The same bad fill in slot 1 without the dequeue, while the queues not yet visited hold
+    # three cells each, so that a table lookup that mixes in another queue shows.
+    last = queues - 1
+    for queue in range(queues):
+        if queue != last:
+            queue_of_three(s, 1, p, queue)
+    s.step(12)
+    for queue in list(range(last)) + [last]:
+        other = 0 if queue == last else last
+        if queue == last:
+            queue_of_three(s, 1, p, queue)
+            s.step(12)
+        s.deq(p, 0, queue)
+        s.step(12)
+        s.reg_write(inject, 1)
+        o = s.enq(2, p, other)
+        s.enq(3, p, queue)
+        s.step(12)
+        tags = dequeue_all(s, p, queue, 3) + dequeue_all(s, p, other, 1)
+        s.step(4)
+        expect(cell_ids(s, tags)[2:] == [None, o], "slot 1 bad fill, queue %d" % queue)
+
     s.drain()
-    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == 3 * queues, "three errors per queue")
-    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 3 * queues, "three cells lost per queue")
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == 4 * queues, "four errors per queue")
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 4 * queues, "four cells lost per queue")
     s.reg_read(partition_register_address(p, REG_HELD_CELLS))
+    return s
+
+
+def flush_pointers(s, p, queue=40, count=20):
+    """Send the pointers that the block took before an allocator filter through one queue."""
+    for n in range(count):
+        s.enq(n % INGRESS, p, queue, nbytes=64)
+        s.step(1)
+    s.step(12)
+    dequeue_all(s, p, queue, count + 1)
+    s.drain()
+
+
+@scenario
+def write_queue_head(queues):
+    """A link write that meets the write queue's head on its macro, in the even and the odd bank."""
+    s = Scenario("write_queue_head", "a link write behind a queued write to the same macro", queues)
+    p = 3
+    s.alloc(p, 0x6, 0x0)
+    s.drain()
+    flush_pointers(s, p)
+    expected = {}
+    for depth, queue_set in ((3, (20, 21, 22)), (4, (30, 31, 32))):
+        for queue in queue_set:
+            expected[queue] = []
+            for _ in range(depth):
+                expected[queue].append(s.enq(queue % INGRESS, p, queue))
+                s.step(2)
+        s.step(12)
+
+        # The first two old tails share a macro, so one write waits, and the third meets it there
+        expected[queue_set[0]].append(s.enq(0, p, queue_set[0]))
+        expected[queue_set[1]].append(s.enq(1, p, queue_set[1]))
+        s.step(1)
+        expected[queue_set[2]].append(s.enq(2, p, queue_set[2]))
+        s.step(12)
+        for queue in queue_set:
+            expected[queue].append(s.enq(3, p, queue))
+            s.step(2)
+        s.step(12)
+        for queue in queue_set:
+            tags = dequeue_all(s, p, queue, depth + 3)
+            s.drain()
+            expect(cell_ids(s, tags) == expected[queue] + [None], "queue %d through the write queue" % queue)
+    s.alloc(p, 0, 0)
+    return s
+
+
+@scenario
+def parity_cut_second_read(queues):
+    """A parity error in the second of two chase reads issued in one cycle."""
+    s = Scenario("parity_cut_second_read", "a cut from the second chase read of a cycle", queues)
+    p = 0
+    s.content_check(p, False)
+    s.alloc(p, 0x6, 0x0)
+    s.drain()
+    flush_pointers(s, p)
+
+    # Queue 0 loses its first cell, so its next chase read is in the odd bank and queue 1's
+    # (the bad entry) in the even bank. Both go out in one cycle, queue 0's first.
+    other = []
+    for _ in range(5):
+        other.append(s.enq(0, p, 0))
+        s.step(1)
+    a, b, c = queue_of_three(s, 1, p, 1)
+    s.step(12)
+    s.deq(p, 0, 0)
+    s.step(12)
+    s.reg_write(partition_register_address(p, REG_PARITY_INJECT), 1)
+    s.enq(1, p, 1)
+    s.step(12)
+    s.deq(p, 0, 0)
+    s.deq(p, 1, 1)
+    s.step(12)
+    tags = dequeue_all(s, p, 1, 3) + dequeue_all(s, p, 0, 4)
+    s.drain()
+    expect(cell_ids(s, tags) == [b, c, None] + other[2:] + [None], "cut by the second read %s" % cell_ids(s, tags))
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 1, "one cell cut")
+    s.alloc(p, 0, 0)
     return s
 
 
