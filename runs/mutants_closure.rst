@@ -90,8 +90,9 @@ The partition's run with bench, coverage and mutants reported::
 Its mutants check still reports FAIL, because the open row for the partition's mutant score
 has nothing left under it and must be removed.
 
-The top's figures after the fix come from the top's mutant build rerun with the new testbench,
-one survivor at a time, on the ``cases`` run. A whole mutants run of the top with the new
+The top's run of the same three checks passed bench (16 of 16 items) and coverage (3 of 3).
+Its figures after the fix come from the top's mutant build rerun with the new testbench, one
+survivor at a time, on the ``cases`` run. A whole mutants run of the top with the new
 testbench was started and had not finished when this record was written.
 
 Survivors left
