@@ -1378,6 +1378,46 @@ def parity_cut_second_read(queues):
     return s
 
 
+
+@scenario
+def parity_cut_second_read_every_queue(queues):
+    """The second-read cut on every queue, each with the queue below it as the first reader.
+    The table's arrival logic is unrolled per queue, so one queue per partition leaves the rest
+    untried."""
+    s = Scenario("parity_cut_second_read_every_queue", "a cut from the second chase read of a cycle, on every queue", queues)
+    p = 0
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    s.content_check(p, False)
+    s.alloc(p, 0x6, 0x0)
+    s.drain()
+    for n, queue in enumerate(range(queues)):
+        first = (queue - 1) % queues
+        flush_pointers(s, p, queue=(queue + queues // 2) % queues)
+
+        # Each pass starts from the same pointer store, so the first reader's next read is in
+        # the odd bank and the cut queue's in the even bank, and both go out in one cycle.
+        other = []
+        for _ in range(5):
+            other.append(s.enq(0, p, first))
+            s.step(1)
+        a, b, c = queue_of_three(s, 1, p, queue)
+        s.step(12)
+        s.deq(p, 0, first)
+        s.step(12)
+        s.reg_write(inject, 1)
+        s.enq(1, p, queue)
+        s.step(12)
+        s.deq(p, 0, first)
+        s.deq(p, 1, queue)
+        s.step(12)
+        tags = dequeue_all(s, p, queue, 3) + dequeue_all(s, p, first, 4)
+        s.drain()
+        expect(cell_ids(s, tags) == [b, c, None] + other[2:] + [None],
+               "queue %d cut by the second read %s" % (queue, cell_ids(s, tags)))
+        expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == n + 1, "one cell cut on queue %d" % queue)
+    s.alloc(p, 0, 0)
+    return s
+
 def build_scenarios(queues):
     return [globals()[name](queues) for name in SCENARIO_NAMES]
 
