@@ -149,3 +149,23 @@ not settle them in its time.
 
 With the default draw the top can therefore reach 25 of 30 at most with tests, one short of its
 limit of 26. Top mutant 93 is the one visible survivor left.
+
+Second-read cut on every queue
+------------------------------
+
+``parity_cut_second_read_every_queue`` makes the second-read cut on each of the 48 queues, with
+the queue below it as the first reader and the pointer store refilled before each pass, and the
+testbench runs it at its four shifts, so every queue of every partition takes one such cut. It
+adds 70 us to the ``cases`` run (260 us, 14.2 s of wall time), and the twelve runs take 31.5 s.
+A ``--only bench,coverage,mutants`` run of the top with it:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   survivors (all): 5, 12, 13, 25, 30; survivor (control): 109
+
+Top mutant 93 is caught, so the control set reaches 19 of 20. The top stays at 25 of 30, one
+short of 26, with the five survivors above that change no port. The item stays open in the
+pending list with that figure.
