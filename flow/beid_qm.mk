@@ -114,9 +114,11 @@ TOP_GRT_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast ROUTING_LAYER
   SETUP_MARGIN=20 HOLD_MARGIN=5
 $(eval $(call layout_stage,$(TOP),grt,$(TOP_BUILD)/cts/$(TOP).odb,$(TOP_CORNER_INPUTS),$(TOP_GRT_SETTINGS)))
 
-# Fill and detailed route on M1 to M7
+# Fill and detailed route on M2 to M7
+# Signal wires start on M2, as in the partition. A routed M1 wire beside a cell's off-track M1 pin
+# widened the M1 over its V0 (deck rule V0.M1.AUX.3, one marker in the top's GDS).
 TOP_ROUTE_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M2-M7 \
-  MIN_LAYER=M1 MAX_LAYER=M7
+  MIN_LAYER=M2 MAX_LAYER=M7
 $(eval $(call layout_stage,$(TOP),route,$(TOP_BUILD)/grt/$(TOP).odb,$(TOP_CORNER_INPUTS),$(TOP_ROUTE_SETTINGS)))
 
 $(TOP)-cts: $(TOP_BUILD)/cts/$(TOP).odb
@@ -126,7 +128,7 @@ $(TOP)-route: $(TOP_BUILD)/route/$(TOP).odb
 # Repair on extracted wires, with the changed nets routed again; a layout that meets passes through
 TOP_RCX_RULES := RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 TOP_ECO_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M2-M7 \
-  MIN_LAYER=M1 MAX_LAYER=M7 SETUP_MARGIN=5 HOLD_MARGIN=5 $(TOP_RCX_RULES)
+  MIN_LAYER=M2 MAX_LAYER=M7 SETUP_MARGIN=5 HOLD_MARGIN=5 $(TOP_RCX_RULES)
 $(eval $(call layout_stage,$(TOP),eco,$(TOP_BUILD)/route/$(TOP).odb,$(TOP_CORNER_INPUTS),$(TOP_ECO_SETTINGS)))
 
 # Final database, netlist, DEF and SPEF
