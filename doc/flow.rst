@@ -145,16 +145,16 @@ Layer RC
 The stages estimate wires with the per-layer figures below. Resistance is the kit's, and
 capacitance is the mean of extraction over each level's routed nets, kept in
 ``flow/tech/layer_capacitance.csv``. A layer that carries less than 2% of a level's wire keeps
-the rules' figure and is not judged. The first layouts at 48 queues gave both levels' figures,
-and the partition's were measured a second time on the layout built with the first. The rules'
-figures and the first differences are in the Beid-QM specification (Flow margins and
-correlation), and the run record *Layer RC against extraction* tells how the table came about.
+the rules' figure and is not judged. The partition's figures are the second round, measured on
+a layout built with the first. The top's are the third, measured on its layout with power grid
+2, whose M7 pairs and dense M8 moved its M6 and M7 by 6 and 12%. The rules' figures and the
+first differences are in the Beid-QM specification (Flow margins and correlation), and the run
+record *Layer RC against extraction* tells how the table came about.
 
-The table compares each figure with extraction of the final database of partition sign-off run
-5 and of top run T7 (``make correlation``). The limits are 5% for capacitance and 10% for
-resistance.
+The table compares each figure with extraction of the final databases of release 1.0 (``make
+correlation``). The limits are 5% for capacitance and 10% for resistance.
 
-.. list-table:: Per-layer wire RC of the flow against extraction (partition sign-off run 5, top run T7)
+.. list-table:: Per-layer wire RC of the flow against extraction (release 1.0)
    :header-rows: 1
 
    * - Layer
@@ -166,50 +166,51 @@ resistance.
    * - M1
      - 31.29
      - 0.1875 (rules)
-     - 0.1%, not judged
+     - 0.0%, not judged
      - 0.1875 (rules)
      - 0.2%, not judged
    * - M2
      - 29.71
      - 0.2427
-     - 17.4%, +1.5%
-     - 0.1662
-     - 15.6%, -2.1%
+     - 14.8%, +0.2%
+     - 0.1722
+     - 13.8%, +1.7%
    * - M3
      - 31.29
      - 0.1764
-     - 31.2%, -0.6%
-     - 0.1310
-     - 20.5%, -1.0%
+     - 28.3%, -0.6%
+     - 0.1372
+     - 17.6%, +3.5%
    * - M4
      - 18.04
      - 0.2056
-     - 21.5%, +0.2%
-     - 0.1746
-     - 26.9%, -1.5%
+     - 22.1%, -2.3%
+     - 0.1755
+     - 27.7%, +0.1%
    * - M5
      - 18.99
      - 0.1695
-     - 17.6%, -0.5%
-     - 0.1417
-     - 15.2%, -1.5%
+     - 21.7%, -4.4%
+     - 0.1452
+     - 18.7%, -1.1%
    * - M6
      - 11.88
      - 0.1732
-     - 12.1%, +0.2%
-     - 0.1616
-     - 17.7%, +2.4%
+     - 13.2%, -1.4%
+     - 0.1680
+     - 18.1%, -2.1%
    * - M7
      - 12.51
      -
      -
-     - 0.1541
-     - 3.9%, +10.8% (missed)
+     - 0.1581
+     - 4.0%, -6.5% (missed)
 
-Resistance matched extraction within 0.1% on every judged layer of both levels. Vias take the
-kit's figures (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for V8). M8 and
-M9 carry power only. The top's M7 figure is still the first measurement, and the top's table
-waits for a second round, which stands as an open item.
+The top's M7 misses because its table was measured on a layout routed from M1, and routing from
+M2 moved its M7 wires; the next round of the table takes M7 from the release layout. Resistance
+matched extraction within 0.2% on every judged layer of both levels. Vias take the kit's
+figures (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for V8). M8 and M9
+carry power only.
 
 The clock tree's wires are estimated on M5, which carries the trunks (``CLOCK_WIRE_LAYER`` in
 each level's settings), and each level's signal estimate averages all the layers listed for it.
@@ -222,10 +223,11 @@ Each repair stage repairs to the setup and hold margins set in ``flow/LEVEL.mk``
 (``SETUP_MARGIN``, ``HOLD_MARGIN``), with the slow and fast corners loaded together from the clock
 tree on. The targets that these margins serve, and the reason for each, are derived in the
 Beid-QM specification (Flow margins and correlation). The table gives the margins and the worst
-slack that each stage left, read from the stage logs and reports of the builds that partition
-sign-off run 5 and top run T7 checked. Setup is at SS, hold the worst over SS and FF.
+slack that each stage left, read from the stage logs and reports of the build of release 1.0
+(commit ``8fd5e4c``, 8 threads) and from that release's whole sign-off run. Setup is at SS, hold
+the worst over SS and FF.
 
-.. list-table:: Repair margins and slack after each stage, ps (partition sign-off run 5, top run T7)
+.. list-table:: Repair margins and slack after each stage, ps (release 1.0)
    :header-rows: 1
 
    * - Stage
@@ -235,19 +237,19 @@ sign-off run 5 and top run T7 checked. Setup is at SS, hold the worst over SS an
      - Top slack, setup / hold
    * - placement, layer RC, ideal clocks
      - 0 / none
-     - +63.5 / not reported
+     - +52.4 / not reported
      - 0 / none
-     - +111.3 / not reported
+     - +112.5 / not reported
    * - clock tree, layer RC, propagated clocks
-     - 15 / 15
-     - +52.0 / +15.0
+     - 45 / 15
+     - +70.3 / +15.0
      - 30 / 10
-     - +101.9 / +10.0
+     - +88.0 / +10.0
    * - global route, global-route RC
      - 10 / 20
-     - +37.7 / +20.0
+     - +27.4 / +20.0
      - 20 / 5
-     - +122.0 / +11.0
+     - +121.2 / +10.6
    * - detailed route
      - not repaired
      - met / met
@@ -260,22 +262,25 @@ sign-off run 5 and top run T7 checked. Setup is at SS, hold the worst over SS an
      - nothing to repair
    * - final database, the flow's extraction
      - none
-     - +62.1 / +11.4
+     - +62.1 / +11.2
      - none
-     - +119.6 / +9.3
+     - +114.0 / +10.9
    * - sign-off, its own extraction, 5% OCV
      - 0 / 0
-     - +66.1 / +16.8
+     - +71.6 / +11.2
      - 0 / 0
-     - +122.2 / +10.0
+     - +117.5 / +10.4
 
 The hold figures after the clock tree and global route are the hold repair's own result, and the
-final ones come from the final stage's worst hold path at FF. The detailed route stage reports
-only whether each corner meets. Synthesis is given no margin, because its report times ideal
-clocks with wires by fanout.
+final ones come from the final stage's worst hold path at FF. The clock-tree stages repair setup a
+second time after their hold buffers. The partition's global-route stage reads its paths about
+40 ps lower than the clock-tree stage, because the global-route estimate is longer than the
+placement estimate, and it only repairs what falls under its 10 ps. The detailed route stage
+reports only whether each corner meets. Synthesis is given no margin, because its report times
+ideal clocks with wires by fanout.
 
-Post-CTS setup slack lay 14.1 ps below sign-off's in the partition and 20.3 ps in the top,
-within the 30 ps that the specification allows.
+Post-CTS setup slack lies 1.3 ps from sign-off's in the partition and 29.5 ps in the top, within
+the 30 ps that the specification allows (correlation check of release 1.0).
 
 
 Hand-off views

@@ -275,32 +275,22 @@ The requester must not time out sooner than that.
 What is not signed off
 ======================
 
-Neither level is signed off. Each open item stands with its figure in the
-project's pending list (``signoff/pending``), and the specification's
-Status section gives the measured results. In the whole sign-off run at
-ceadc2f these were open:
+The partition ``qm_partition`` is signed off: the whole sign-off run of release 1.0 gives
+SIGNOFF PASS, and the project's own checks pass for it. The top ``beid_qm`` is not. Its two
+open items stand with their figures in the project's pending list (``signoff/pending``), and the
+specification's Status section gives the measured results.
 
-* The mutant score misses 85% at both levels, the partition at 80.0% (24 of
-  30) and the top at 76.7% (23 of 30). The survivors named in the pending
-  list sit in logic that no testbench run reaches yet (a parity cut in the same cycle as a link to
-  that queue, two chase reads held on one macro, dequeues right behind a
-  two-cell batch into an empty queue), and a few only keep a clock gate open
-  longer, which no port shows.
-* The top cannot pass its levels check while the partition's run is open.
-* The top's post-CTS setup slack lies 59.2 ps below sign-off's, against the
-  30 ps allowed (record on layer RC). Every judged layer's capacitance is
-  within 5% of extraction at both levels (partition sign-off run 5, and the
-  top's second round in the same record).
-* The partition's run failed its record check only because the run table
-  still holds the figures of sign-off run 5 (power 65.9 mW, 46,891 cells
-  after synthesis, two exceptions). Every other check of the partition
-  passed. The top's record check failed in the same way against top run T7.
-* The top's IR check measured ``VSS`` only (0.83%). For ``VDD`` it stopped,
-  because the feed points in the top's sign-off configuration were written
-  for the earlier, wider die, and one of them (x = 274.25 um) no longer lies
-  on a ``VDD`` strap.
+* The top's mutant score is 83.3% (25 of 30, at least 26 needed), with 19 of 20 in the control
+  set. The five survivors change nothing that reaches a port: the tail's end-of-packet bit after
+  a cut is replaced before any read, one queue's chase-read flag matters only for a dequeue that
+  ``deq_ready`` holds off, and three only hold a clock gate open longer. Three rounds of directed
+  cases caught every other survivor.
+* The project's correlation check finds the top's M7 wire capacitance 6.5% under extraction,
+  against 5%. The top's layer table was measured before its signals were routed from M2, which
+  moved its M7 wires (4.0% of its wire). Every other judged layer lies within 3.5%, and post-CTS
+  setup slack lies 29.5 ps from sign-off's, within the 30 ps allowed.
 
-Besides these items:
+Besides this item:
 
 * The register files have no layout in the kit, so their cells in both
   levels' GDS are empty, and every timing and power figure that passes
@@ -309,6 +299,7 @@ Besides these items:
 * The workload run keeps every queue within the cells that the queue table
   holds, so the partition's power and drop figures hold no register-file
   clock energy. Deeper queues add about 4.8 mW per partition (an estimate).
-* The top has not been counted for deck rule V0.M1.AUX.3 over its whole GDS,
-  and its detailed router may still route signals on M1.
+* The DRC deck samples windows of each die, so a marker outside them is not
+  seen. Both levels route signals from M2, which removed the one class
+  (V0.M1.AUX.3) that the samples had shown at either level.
 * The 50 um bump pitch is an assumption until the chip's bump map is known.

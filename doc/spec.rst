@@ -526,10 +526,11 @@ which deck rule V0.M1.AUX.3 forbids. Routing from M2 reaches every pin with a
 via from above and left no such marker over the whole GDS (record on routing
 from M2).
 
-The top's global route uses M2 to M7, and its detailed router may still use
-M1 to M7. M8 and M9 carry power only. The top's DRC passed in the whole
-sign-off run at ceadc2f on the windows that the deck checks, but the top has
-not been counted for V0.M1.AUX.3 over its whole GDS.
+The top routes its signals on M2 to M7 as well, and M8 and M9 carry power
+only. Its detailed router had still used M1 until release 1.0, and the
+first release attempt found one V0.M1.AUX.3 marker in the top's GDS. Since
+the top routes from M2 its final DEF holds no M1 wire, and its DRC passes
+(release record).
 
 
 Timing
@@ -1404,30 +1405,9 @@ Beid-QM design review.
 Status
 ======
 
-Both levels are built from one checkout by ``make signoff``, which lays out
-the partition and the top to GDS at 48 queues, runs sign-off on each, and
-then runs the project's own checks. In the whole sign-off run at ceadc2f the
-partition passed every check but two. Its mutant score is open (80.0%
-against 85%), and its record check failed because the run table still holds
-the figures of sign-off run 5. The top passed timing, routing, DRC, LVS,
-power and the gate-level runs. Its mutant score is open (76.7%), its levels
-check is open while the partition's run fails, and its record check failed
-for the same reason as the partition's. Its IR check could measure only
-``VSS`` (0.83%), because the feed points in the top's sign-off configuration
-were written for the earlier, wider die, and one of them no longer lies on a
-``VDD`` strap. Of the project's own checks, the scan shift, the four-state
-run, the cell report and the idle power check passed. The correlation and
-flat timing checks left no report in that run, so their figures below come
-from earlier runs. Neither level is signed off, and the open items are kept
-with their figures in the project's pending list under signoff.
+Both levels are built from one checkout by ``make signoff``, which lays out the partition and the top to GDS at 48 queues, runs sign-off on each, and then runs the project's own checks. Release 1.0 (commit 8fd5e4c) was run that way from a clean checkout. The partition passed every check of sign-off and every own check, so it is signed off. The top passed every check of sign-off but the mutant score, which stays open at 25 of 30 (at least 26), and the project's correlation check found its M7 wire capacitance 6.5% under extraction, against 5%. Routing the top's signals from M2, the last change before the release, moved its M7 wires after its layer table had been measured. Both items stand with their figures in the project's pending list under signoff, and the top is not signed off. The release record gives the report lines.
 
-The table gives each figure with the run that measured it. Where a run is
-named "ceadc2f", the figure comes from the whole sign-off run at ceadc2f,
-either from sign-off's own report or from the build and checks of that run.
-When a later whole run replaces it, the figures in the Measured column and
-the run named beside them are updated together.
-
-.. list-table:: Measured results
+.. list-table:: Measured results (release 1.0, commit 8fd5e4c, unless named)
    :header-rows: 1
    :widths: 26 18 34 22
 
@@ -1438,124 +1418,104 @@ the run named beside them are updated together.
    * - partition cells after synthesis
      - 24,000 planned
      - 45,240 (7,134 flops)
-     - ceadc2f, cell report
+     - cell report
    * - partition cells after placement
      -
      - 48,574
-     - ceadc2f, cell report
+     - cell report
    * - partition outline, starting utilization
-     - 100 x 85 um at 54% planned
-     - 130.032 x 112.32 um, 54.0%
-     - ceadc2f, partition floorplan log
+     - 100 x 85 um at 54% planned, 14,600 to 15,400 um2
+     - 130.032 x 112.32 um (14,605 um2), 54.0%
+     - sign-off goals, floorplan log
    * - top cells after synthesis
      - 14,000 planned
-     - 9,842
-     - ceadc2f, cell report
+     - 9,883
+     - cell report
    * - top die
      - 212 x 200 um planned, at most 79,800 um2
      - 276.048 x 276.48 um (76,322 um2)
-     - ceadc2f, top floorplan log
+     - sign-off goals
    * - setup WNS at SS, sign-off
      - 0 ps or better
-     - partition +71.1 ps, top +97.8 ps
-     - ceadc2f
+     - partition +71.6 ps, top +117.5 ps
+     - sign-off
    * - hold WNS at FF, sign-off
      - 0 ps or better
-     - partition +8.6 ps, top +7.9 ps
-     - ceadc2f
-   * - hold WNS at FF, flat across both levels
+     - partition +11.2 ps, top +10.4 ps
+     - sign-off
+   * - setup and hold WNS, flat across both levels
      - 0 ps or better
-     - +9.3 ps
-     - flat timing check on partition sign-off run 5 and top run T7
-   * - worst setup at SS in ``shift``
-     - 0 ps or better
-     - partition +4.469 ns (``scan_en`` to an SE pin), top +0.907 ns (a
-       ``cfg_clk`` to ``clk`` crossing bound)
-     - ceadc2f
+     - +62.1 ps at SS, +3.6 ps at FF
+     - flat timing check
    * - sign-off less post-CTS setup WNS
      - at most 30 ps
-     - partition 14.1 ps, top 59.2 ps (missed)
-     - partition sign-off run 5, record on layer RC (top)
+     - partition 1.3 ps, top 29.5 ps
+     - correlation check
    * - worst layer capacitance error, judged layers
      - 5%
-     - partition 1.5%, top 4.8% (M7)
-     - partition sign-off run 5, record on layer RC (top)
+     - partition 4.4% (M5), top 6.5% (M7, missed)
+     - correlation check
    * - worst layer resistance error, judged layers
      - 10%
-     - 0.1%
-     - correlation check, partition sign-off run 5 and top run T7
-   * - table loop slack at SS
-     - +118 ps planned
-     - +71.5 ps
-     - flow's final timing of the partition before the register-file gates
+     - 0.2%
+     - correlation check
    * - chase loop slack at SS
      - +175 ps planned (typical macro model)
-     - +71.1 ps, register file read data to a queue entry's tail (estimate,
-       typical macro model)
-     - ceadc2f, worst setup path of the partition
-   * - hold buffers per partition
-     - about 1,440 planned
-     - 963 at 64 queues
-     - partition run 2
+     - +71.6 ps, register file read data to a queue entry's tail (estimate, typical macro model)
+     - worst setup path of the partition
    * - SLVT share after synthesis and after placement
      - at most 35%
-     - partition 12.2% and 10.3%, top 2.9% and 7.1%
-     - ceadc2f, cell report
+     - partition 12.2% and 10.3%, top 2.7% and 7.3%
+     - cell report
    * - standard-cell power at full load (TT)
      - 25 mW planned
-     - 32.9 mW
-     - ceadc2f, idle power check
+     - 33.5 mW
+     - idle power check
    * - idle over full-load standard-cell power
      - at most 15%, 6% planned
-     - block 6.6% (partition 1.3%, top alone 30.8%)
-     - ceadc2f, idle power check
+     - block 6.6% (partition 1.5%, top alone 31.5%)
+     - idle power check
    * - power by the sign-off analysis (TT, workload run)
      - 25 mW per partition and 117 mW in all planned
-     - partition 27.0 mW, block 129.7 mW (the partitions' gated macro
-       clocks not counted, see Power grid and IR drop)
-     - ceadc2f
+     - partition 27.3 mW, block 130.4 mW (the partitions' register files idle in this run, see Power grid and IR drop)
+     - sign-off
    * - static IR drop, partition
      - at most 1.5%, 0.15% planned
-     - 0.31% VDD, 0.30% VSS
-     - ceadc2f
+     - 0.31% VDD, 0.24% VSS
+     - sign-off
    * - static IR drop, top
      - at most 1.5%, 1.1% planned
-     - 0.83% VSS, VDD not measured (the configuration's feed points no
-       longer lie on the rebuilt grid)
-     - ceadc2f
+     - 0.47% VDD, 0.52% VSS
+     - sign-off
    * - DRC beyond the kit's stock markers, LVS
      - none, clean
      - none and clean at both levels
-     - ceadc2f
-   * - enqueues per cycle, lowest partition
+     - sign-off
+   * - enqueues and dequeues per cycle, lowest partition
      - at least 1.0
-     - 1.000
-     - ceadc2f, workload run
-   * - dequeues per cycle, lowest partition
-     - at least 1.0
-     - 1.000
-     - ceadc2f, workload run
+     - 1.000 and 1.000
+     - testbench workload run
    * - largest dequeue latency
      - at most 6 cycles
      - 4 in the workload run, 5 over all runs
-     - ceadc2f, testbench
+     - testbench
    * - one-macro worst case in the model
      - latency at most 6, no unknown head
      - latency 5, write queue peak 1, no unknown head
-     - reference model check
+     - reference model check (not part of the release run)
    * - line and branch coverage
      - at least 90%
-     - partition 98.6% and 92.8%, top 98.7% and 95.1%
-     - ceadc2f
-   * - mutants caught
-     - at least 85%
-     - partition 80.0% (24 of 30), top 76.7% (23 of 30)
-     - ceadc2f
+     - partition 99.1% and 98.6%, top 99.1% and 98.7%
+     - sign-off
+   * - mutants caught, all and control
+     - at least 85% and 70%
+     - partition 93.3% and 100%, top 83.3% (missed) and 95%
+     - sign-off
    * - scan shift, every chain
      - no error
      - 20 chains, 0 errors
-     - ceadc2f, scan shift check
+     - scan shift check
    * - unknown control outputs after reset
      - none
-     - none in 639 cycles
-     - ceadc2f, four-state check
+     - none
+     - four-state check

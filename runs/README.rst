@@ -257,3 +257,8 @@ was a build compared with another, and each has its record.
        layer table takes a third round on grid 2: post-CTS slack 6.7 ps (partition) and 26.3 ps
        (top) from sign-off's, every judged layer within 5% (``--only slack``)
      - `Layer RC <layer_rc_correlation.rst>`_
+   * - R1
+     - Release 1.0 at ``8fd5e4c`` from a clean checkout: the partition signs off, the top is open
+       on its mutant score (25 of 30) and misses its M7 capacitance (-6.5%); the first attempt at
+       ``f2e5db3`` found a V0.M1.AUX.3 marker at the top, which now routes from M2
+     - `Release 1.0 <release_1.0.rst>`_
