@@ -92,4 +92,6 @@ build of the run above.
    signoff run signoff/qm_partition.toml --release
    SIGNOFF PASS qm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-__TOP_RELEASE__
+The top's release run (``signoff run signoff/beid_qm.toml --release``) was still running when
+this record was committed, and its verdict is not recorded here. Its mutant score is open in the
+run above, so the release bars, under which nothing may be open, cannot pass.
