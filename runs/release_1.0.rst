@@ -92,6 +92,13 @@ build of the run above.
    signoff run signoff/qm_partition.toml --release
    SIGNOFF PASS qm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run (``signoff run signoff/beid_qm.toml --release``) was still running when
-this record was committed, and its verdict is not recorded here. Its mutant score is open in the
-run above, so the release bars, under which nothing may be open, cannot pass.
+.. code-block:: text
+
+   signoff run signoff/beid_qm.toml --release
+   FAIL  mutants  fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL beid_qm (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars nothing may be open, so the top's open mutant score fails it. Every other
+check of the top passed again. The release therefore hands off a signed-off partition and a top
+that is not signed off, with the two items of the pending list: the mutant score and the M7
+capacitance of the correlation check.
