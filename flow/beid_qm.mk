@@ -99,14 +99,17 @@ $(TOP)-place: $(TOP_BUILD)/place/$(TOP).odb $(TOP_BUILD)/place/cells.rpt
 
 # Clock tree, then setup and hold repair with the slow and fast corners loaded together
 # The tree's wires are estimated on M5, which carries its trunks. Repair margins from here on are
-# the stage margins of the specification.
+# the stage margins of the specification. The repair after the tree sizes every cell down to the
+# setup margin for area, and repair on the global routes sizes the worst paths up again: at a margin
+# of 30 ps the worst post-tree path (102.1 ps) met sign-off at 125.0 ps on the same extraction, and
+# the stage read 30.3 ps below sign-off. At 45 ps the tree stage reads 113.8 ps, 21.2 below sign-off.
 TOP_CORNER_INPUTS := $(TOP_LAYOUT_INPUTS) $(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER)_fast.lib \
   flow/$(TOP)/corners.tcl flow/$(TOP)/checks.tcl flow/$(TOP)/clock_report.tcl
 TOP_CTS_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M2-M7 \
   CLOCK_WIRE_LAYER=M5 CTS_BUFFERS=BUFx4_ASAP7_75t_L:BUFx8_ASAP7_75t_L:BUFx12f_ASAP7_75t_L \
   CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_MACRO_BUFFER=BUFx8_ASAP7_75t_L CTS_MAX_SLEW=45 CTS_MAX_SKEW=30 \
   BRANCH_BUFFER=BUFx4_ASAP7_75t_R BRANCH_AIM=20 BRANCH_TOLERANCE=10 BRANCH_BUFFERS_MAX=8 \
-  SETUP_MARGIN=30 HOLD_MARGIN=10
+  SETUP_MARGIN=45 HOLD_MARGIN=10
 $(eval $(call layout_stage,$(TOP),cts,$(TOP_BUILD)/place/$(TOP).odb,$(TOP_CORNER_INPUTS),$(TOP_CTS_SETTINGS)))
 
 # Global route and repair on the routes
