@@ -162,13 +162,13 @@ HANDOFF_RECORDS_$(PART) := $(PART_VIEW_RECORDS)
 # Picture of the placed block
 $(PART_BUILD)/place/$(PART).png: $(PART_BUILD)/place/$(PART).odb flow/$(PART)/picture.tcl
 	@$(call logged,$(PART_BUILD)/place/picture.log,env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH) \
-	  INPUT=$(PART_BUILD)/place/$(PART).def OUTPUT=$@ openroad -exit -no_init flow/$(PART)/picture.tcl)
+	  INPUT=$(PART_BUILD)/place/$(PART).def OUTPUT=$@ WIDTH=1200 openroad -exit -no_init flow/$(PART)/picture.tcl)
 
 $(PART)-picture: $(PART_BUILD)/place/$(PART).png
 
 # Picture of the routed block
 $(PART_BUILD)/final/$(PART).png: $(PART_BUILD)/final/$(PART).odb flow/$(PART)/picture.tcl
 	@$(call logged,$(PART_BUILD)/final/picture.log,env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH) \
-	  INPUT=$(PART_BUILD)/final/$(PART).def OUTPUT=$@ openroad -exit -no_init flow/$(PART)/picture.tcl)
+	  INPUT=$(PART_BUILD)/final/$(PART).def OUTPUT=$@ WIDTH=600 openroad -exit -no_init flow/$(PART)/picture.tcl)
 
 $(PART)-picture: $(PART_BUILD)/final/$(PART).png
