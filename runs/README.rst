@@ -262,3 +262,8 @@ was a build compared with another, and each has its record.
        on its mutant score (25 of 30) and misses its M7 capacitance (-6.5%); the first attempt at
        ``f2e5db3`` found a V0.M1.AUX.3 marker at the top, which now routes from M2
      - `Release 1.0 <release_1.0.rst>`_
+   * - C9
+     - Fourth round of the top's layer table, from the release layout, and a 45 ps setup margin
+       at the top's clock tree: every judged top layer within 3.2%, post-CTS setup 21.2 ps from
+       sign-off's (30.3 ps at the old 30 ps margin), sign-off setup +135.0 ps (``--only slack``)
+     - `Layer RC <layer_rc_correlation.rst>`_

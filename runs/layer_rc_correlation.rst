@@ -164,3 +164,49 @@ from that rebuilt layout. Built again with it:
 
 Every judged layer lies within 5% and the slack within 30 ps. M7 carries 3.7% of the wire and
 stays the closest to its limit. The figures of record are those of the next whole sign-off run.
+
+Fourth round of the top, and its clock-tree margin
+--------------------------------------------------
+
+Release 1.0 read the top's M7 at -6.5% (the correlation check of its whole run). The third round
+had been measured on a layout whose signals still routed from M1, and routing from M2 moved the
+top's M7 wires. The fourth round takes every judged layer of the top from the release layout's
+extraction (``make correlation LEVEL=beid_qm`` on a rebuild of ``8fd5e4c``, which reproduced the
+release's figures: post-CTS 88.0 ps, M7 -6.5%). Built again with it, at 8 threads:
+
+.. code-block:: text
+
+   M2  14.6%  0.1694 / 0.1676  +1.1%      M5  18.9%  0.1468 / 0.1477  -0.6%
+   M3  17.5%  0.1326 / 0.1369  -3.2%      M6  17.3%  0.1717 / 0.1674  +2.6%
+   M4  27.8%  0.1754 / 0.1781  -1.5%      M7   3.9%  0.1692 / 0.1647  +2.7%
+   setup worst slack, func at SS: post-CTS 102.1 ps, sign-off 132.4 ps (--only slack), difference -30.3 ps
+
+Every layer now lies within 3.2%, but the slack missed the 30 ps by 0.3 ps. We timed the
+post-CTS worst path (``g_ingress[2].u_skid.out_data[12]`` to ``g_ingress[0].u_skid.out_valid``)
+in the databases of each later stage, on the placement estimate, and on the flow's extraction of
+the final database:
+
+.. code-block:: text
+
+   clock-tree database, placement estimate              102.1 ps
+   global-route database, placement estimate            138.7 ps   (also route, ECO and final)
+   final database, the flow's extraction                125.0 ps   (worst path of that endpoint)
+
+The estimate is not what moves: on one database it reads 13.7 ps above extraction. The layout
+changes between the stages. The clock-tree stage's setup repair sizes every cell for slack and
+area: it sized 1,958 cells down and 268 up, most of them on paths that met (stage log). The
+global-route stage's repair, which sizes the same way, then sized 887 cells up and 23 down, and
+the endpoint flop of this path grew from SDFHx1 to SDFHx2. Neither stage's margin (30 and 20 ps)
+comes near this path's slack, so the sizing, not the repair of failing paths, sets the gap.
+
+A higher clock-tree margin keeps more of that slack at the tree. Both were built from the same
+partition and compared on the same checks:
+
+.. code-block:: text
+
+   margin 45 ps: post-CTS 113.8 ps, sign-off 135.0 ps, difference -21.2 ps, hold at FF +11.0 ps
+   margin 60 ps: post-CTS 126.6 ps, sign-off 142.6 ps, difference -16.0 ps, hold at FF +11.5 ps
+
+The final design area differed by 10 um2 (62,556 and 62,566 um2, against 62,580 at 30 ps). The
+top now uses 45 ps, as the partition does, which leaves 8.8 ps to the 30 ps limit. A rebuild of
+the committed flow in the main checkout gave the same 113.8 and 135.0 ps.
