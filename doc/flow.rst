@@ -146,15 +146,16 @@ The stages estimate wires with the per-layer figures below. Resistance is the ki
 capacitance is the mean of extraction over each level's routed nets, kept in
 ``flow/tech/layer_capacitance.csv``. A layer that carries less than 2% of a level's wire keeps
 the rules' figure and is not judged. The partition's figures are the second round, measured on
-a layout built with the first. The top's are the third, measured on its layout with power grid
-2, whose M7 pairs and dense M8 moved its M6 and M7 by 6 and 12%. The rules' figures and the
+a layout built with the first. The top's are the fourth, measured on the layout of release 1.0,
+whose signals start on M2. The third had been measured on power grid 2 before that change, and
+read the top's M7 6.5% off in release 1.0. The rules' figures and the
 first differences are in the Beid-QM specification (Flow margins and correlation), and the run
 record *Layer RC against extraction* tells how the table came about.
 
-The table compares each figure with extraction of the final databases of release 1.0 (``make
+The table compares each figure with extraction of the final databases of release 1.1 (``make
 correlation``). The limits are 5% for capacitance and 10% for resistance.
 
-.. list-table:: Per-layer wire RC of the flow against extraction (release 1.0)
+.. list-table:: Per-layer wire RC of the flow against extraction (release 1.1)
    :header-rows: 1
 
    * - Layer
@@ -168,47 +169,45 @@ correlation``). The limits are 5% for capacitance and 10% for resistance.
      - 0.1875 (rules)
      - 0.0%, not judged
      - 0.1875 (rules)
-     - 0.2%, not judged
+     - 0.0%, not judged
    * - M2
      - 29.71
      - 0.2427
      - 14.8%, +0.2%
-     - 0.1722
-     - 13.8%, +1.7%
+     - 0.1694
+     - 14.7%, -2.8%
    * - M3
      - 31.29
      - 0.1764
      - 28.3%, -0.6%
-     - 0.1372
-     - 17.6%, +3.5%
+     - 0.1326
+     - 17.9%, -3.6%
    * - M4
      - 18.04
      - 0.2056
      - 22.1%, -2.3%
-     - 0.1755
-     - 27.7%, +0.1%
+     - 0.1754
+     - 27.4%, +2.2%
    * - M5
      - 18.99
      - 0.1695
      - 21.7%, -4.4%
-     - 0.1452
-     - 18.7%, -1.1%
+     - 0.1468
+     - 19.1%, 0.0%
    * - M6
      - 11.88
      - 0.1732
      - 13.2%, -1.4%
-     - 0.1680
-     - 18.1%, -2.1%
+     - 0.1717
+     - 17.6%, +2.6%
    * - M7
      - 12.51
      -
      -
-     - 0.1581
-     - 4.0%, -6.5% (missed)
+     - 0.1692
+     - 3.4%, +2.4%
 
-The top's M7 misses because its table was measured on a layout routed from M1, and routing from
-M2 moved its M7 wires; the next round of the table takes M7 from the release layout. Resistance
-matched extraction within 0.2% on every judged layer of both levels. Vias take the kit's
+Resistance matched extraction within 0.2% on every judged layer of both levels. Vias take the kit's
 figures (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for V8). M8 and M9
 carry power only.
 
@@ -223,11 +222,12 @@ Each repair stage repairs to the setup and hold margins set in ``flow/LEVEL.mk``
 (``SETUP_MARGIN``, ``HOLD_MARGIN``), with the slow and fast corners loaded together from the clock
 tree on. The targets that these margins serve, and the reason for each, are derived in the
 Beid-QM specification (Flow margins and correlation). The table gives the margins and the worst
-slack that each stage left, read from the stage logs and reports of the build of release 1.0
-(commit ``8fd5e4c``, 8 threads) and from that release's whole sign-off run. Setup is at SS, hold
+slack that each stage left, read from the stage logs and reports of the build of release 1.1
+(commit ``045423d``, 8 threads) and from that release's whole sign-off run. The partition's
+layout is that of release 1.0, and its figures are unchanged. Setup is at SS, hold
 the worst over SS and FF.
 
-.. list-table:: Repair margins and slack after each stage, ps (release 1.0)
+.. list-table:: Repair margins and slack after each stage, ps (release 1.1)
    :header-rows: 1
 
    * - Stage
@@ -239,17 +239,17 @@ the worst over SS and FF.
      - 0 / none
      - +52.4 / not reported
      - 0 / none
-     - +112.5 / not reported
+     - +93.0 / not reported
    * - clock tree, layer RC, propagated clocks
      - 45 / 15
      - +70.3 / +15.0
-     - 30 / 10
-     - +88.0 / +10.0
+     - 45 / 10
+     - +113.8 / +9.9
    * - global route, global-route RC
      - 10 / 20
      - +27.4 / +20.0
      - 20 / 5
-     - +121.2 / +10.6
+     - +128.9 / +9.9
    * - detailed route
      - not repaired
      - met / met
@@ -264,23 +264,26 @@ the worst over SS and FF.
      - none
      - +62.1 / +11.2
      - none
-     - +114.0 / +10.9
+     - +128.9 / +11.2
    * - sign-off, its own extraction, 5% OCV
      - 0 / 0
      - +71.6 / +11.2
      - 0 / 0
-     - +117.5 / +10.4
+     - +135.0 / +11.0
 
 The hold figures after the clock tree and global route are the hold repair's own result, and the
 final ones come from the final stage's worst hold path at FF. The clock-tree stages repair setup a
 second time after their hold buffers. The partition's global-route stage reads its paths about
 40 ps lower than the clock-tree stage, because the global-route estimate is longer than the
-placement estimate, and it only repairs what falls under its 10 ps. The detailed route stage
+placement estimate, and it only repairs what falls under its 10 ps. At the top the clock-tree
+stage sizes cells on met paths down for area as far as its margin, and the global-route stage
+sizes the worst of them up again, which is why the top's clock-tree margin is 45 ps (record on
+layer RC). The detailed route stage
 reports only whether each corner meets. Synthesis is given no margin, because its report times
 ideal clocks with wires by fanout.
 
-Post-CTS setup slack lies 1.3 ps from sign-off's in the partition and 29.5 ps in the top, within
-the 30 ps that the specification allows (correlation check of release 1.0).
+Post-CTS setup slack lies 1.3 ps from sign-off's in the partition and 21.2 ps in the top, within
+the 30 ps that the specification allows (correlation check of release 1.1).
 
 
 Hand-off views

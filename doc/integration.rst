@@ -275,20 +275,17 @@ The requester must not time out sooner than that.
 What is not signed off
 ======================
 
-The partition ``qm_partition`` is signed off: the whole sign-off run of release 1.0 gives
-SIGNOFF PASS, and the project's own checks pass for it. The top ``beid_qm`` is not. Its two
-open items stand with their figures in the project's pending list (``signoff/pending``), and the
-specification's Status section gives the measured results.
+The partition ``qm_partition`` is signed off: the whole sign-off run of release 1.1 gives
+SIGNOFF PASS, and the project's own checks pass for it. The top ``beid_qm`` is not. Its open
+item stands with its figure in the project's pending list (``signoff/pending``), and the
+specification's Status section gives the measured results. Every own check of the top passes.
 
 * The top's mutant score is 83.3% (25 of 30, at least 26 needed), with 19 of 20 in the control
-  set. The five survivors change nothing that reaches a port: the tail's end-of-packet bit after
-  a cut is replaced before any read, one queue's chase-read flag matters only for a dequeue that
-  ``deq_ready`` holds off, and three only hold a clock gate open longer. Three rounds of directed
-  cases caught every other survivor.
-* The project's correlation check finds the top's M7 wire capacitance 6.5% under extraction,
-  against 5%. The top's layer table was measured before its signals were routed from M2, which
-  moved its M7 wires (4.0% of its wire). Every other judged layer lies within 3.5%, and post-CTS
-  setup slack lies 29.5 ps from sign-off's, within the 30 ps allowed.
+  set. Read one by one, the five survivors change nothing that reaches a port: the tail's
+  end-of-packet bit after a cut is replaced before any read, one queue's chase-read flag matters
+  only for a dequeue that ``deq_ready`` holds off, and three only hold a clock gate open longer.
+  Three rounds of directed cases caught every other survivor, and sign-off's own proof settled
+  none of the five.
 
 Besides this item:
 

@@ -1293,11 +1293,15 @@ can use it. Hold is judged at the fast corner.
 
 The partition keeps its 10 ps of hold margin after the tree, because in flat
 timing its boundary registers see the top's tree, not the mean arrival of its
-own runs. Its clock-tree stage repairs setup to 45 ps rather than 30 ps. The
-global-route estimate read the partition's paths 34 ps lower than the
-placement estimate after the tree (a clock gate's enable, +22.0 ps after the
-tree and -11.7 ps at global route), and global route must still keep its own
-10 ps. At both levels setup is repaired a second time after the hold
+own runs. The clock-tree stages of both levels repair setup to 45 ps rather
+than 30 ps. The global-route estimate read the partition's paths 34 ps lower
+than the placement estimate after the tree (a clock gate's enable, +22.0 ps
+after the tree and -11.7 ps at global route), and global route must still
+keep its own 10 ps. At the top the gap runs the other way: the repair after
+the tree sizes cells on paths that meet down for area, as far as its margin,
+and the repair on the global routes sizes the worst of them up again, so at a
+30 ps margin the tree stage read 30.3 ps below sign-off, and at 45 ps 21.2 ps
+(record on layer RC). At both levels setup is repaired a second time after the hold
 buffers, since those can land on setup-critical paths (a counter macro's read
 data at the top).
 
@@ -1314,9 +1318,11 @@ the top, whose layers are sparse (correlation check). The flow therefore
 keeps a capacitance per layer and per level, measured as the mean of
 extraction over each level's routed nets, and the technology set-up writes
 each level's own RC file from it. The partition's table is the second round,
-taken from a layout built with the first. The top's is the third, because
-power grid 2 (M7 pairs over the partitions, dense M8) put more grounded
-metal beside and above its M6 and M7 wires and moved them by 6 and 12%. The
+taken from a layout built with the first. The top's is the fourth. The
+third followed power grid 2 (M7 pairs over the partitions, dense M8), which
+put more grounded metal beside and above its M6 and M7 wires and moved them
+by 6 and 12%, and the fourth was measured on the layout of release 1.0,
+after the top's signals had been moved to start on M2. The
 post-CTS slack came within 30 ps of sign-off's at both levels once the stage
 margins above were set (record on layer RC). The figures of record are those
 in the status table below.
@@ -1405,9 +1411,9 @@ Beid-QM design review.
 Status
 ======
 
-Both levels are built from one checkout by ``make signoff``, which lays out the partition and the top to GDS at 48 queues, runs sign-off on each, and then runs the project's own checks. Release 1.0 (commit 8fd5e4c) was run that way from a clean checkout. The partition passed every check of sign-off and every own check, so it is signed off. The top passed every check of sign-off but the mutant score, which stays open at 25 of 30 (at least 26), and the project's correlation check found its M7 wire capacitance 6.5% under extraction, against 5%. Routing the top's signals from M2, the last change before the release, moved its M7 wires after its layer table had been measured. Both items stand with their figures in the project's pending list under signoff, and the top is not signed off. The release record gives the report lines.
+Both levels are built from one checkout by ``make signoff``, which lays out the partition and the top to GDS at 48 queues, runs sign-off on each, and then runs the project's own checks. Release 1.1 (commit 045423d) was run that way from a clean checkout. The partition passed every check of sign-off and every own check, so it is signed off. The top passed every check of sign-off but the mutant score, which stays open at 25 of 30 (at least 26) after three rounds of directed cases, and it passed every own check. The item stands with its figure in the project's pending list under signoff, and the top is not signed off. Release 1.1 differs from release 1.0 (commit 8fd5e4c) only in the top's layout: its layer table takes a fourth round and its clock-tree stage a 45 ps setup margin (Flow margins and correlation). In release 1.0 the correlation check had found the top's M7 wire capacitance 6.5% under extraction. The release records give the report lines.
 
-.. list-table:: Measured results (release 1.0, commit 8fd5e4c, unless named)
+.. list-table:: Measured results (release 1.1, commit 045423d, unless named)
    :header-rows: 1
    :widths: 26 18 34 22
 
@@ -1429,7 +1435,7 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - sign-off goals, floorplan log
    * - top cells after synthesis
      - 14,000 planned
-     - 9,883
+     - 9,926
      - cell report
    * - top die
      - 212 x 200 um planned, at most 79,800 um2
@@ -1437,23 +1443,23 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - sign-off goals
    * - setup WNS at SS, sign-off
      - 0 ps or better
-     - partition +71.6 ps, top +117.5 ps
+     - partition +71.6 ps, top +135.0 ps
      - sign-off
    * - hold WNS at FF, sign-off
      - 0 ps or better
-     - partition +11.2 ps, top +10.4 ps
+     - partition +11.2 ps, top +11.0 ps
      - sign-off
    * - setup and hold WNS, flat across both levels
      - 0 ps or better
-     - +62.1 ps at SS, +3.6 ps at FF
+     - +62.1 ps at SS, +11.2 ps at FF
      - flat timing check
    * - sign-off less post-CTS setup WNS
      - at most 30 ps
-     - partition 1.3 ps, top 29.5 ps
+     - partition 1.3 ps, top 21.2 ps
      - correlation check
    * - worst layer capacitance error, judged layers
      - 5%
-     - partition 4.4% (M5), top 6.5% (M7, missed)
+     - partition 4.4% (M5), top 3.6% (M3)
      - correlation check
    * - worst layer resistance error, judged layers
      - 10%
@@ -1465,15 +1471,15 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - worst setup path of the partition
    * - SLVT share after synthesis and after placement
      - at most 35%
-     - partition 12.2% and 10.3%, top 2.7% and 7.3%
+     - partition 12.2% and 10.3%, top 3.4% and 6.9%
      - cell report
    * - standard-cell power at full load (TT)
      - 25 mW planned
-     - 33.5 mW
+     - 33.6 mW
      - idle power check
    * - idle over full-load standard-cell power
      - at most 15%, 6% planned
-     - block 6.6% (partition 1.5%, top alone 31.5%)
+     - block 6.6% (partition 1.5%, top alone 31.4%)
      - idle power check
    * - power by the sign-off analysis (TT, workload run)
      - 25 mW per partition and 117 mW in all planned
@@ -1485,7 +1491,7 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - sign-off
    * - static IR drop, top
      - at most 1.5%, 1.1% planned
-     - 0.47% VDD, 0.52% VSS
+     - 0.51% VDD, 0.51% VSS
      - sign-off
    * - DRC beyond the kit's stock markers, LVS
      - none, clean

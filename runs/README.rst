@@ -267,3 +267,8 @@ was a build compared with another, and each has its record.
        at the top's clock tree: every judged top layer within 3.2%, post-CTS setup 21.2 ps from
        sign-off's (30.3 ps at the old 30 ps margin), sign-off setup +135.0 ps (``--only slack``)
      - `Layer RC <layer_rc_correlation.rst>`_
+   * - R2
+     - Release 1.1 at ``045423d`` from a clean checkout: the partition signs off, the top is open
+       on its mutant score alone (25 of 30), and every own check passes at both levels (post-CTS
+       setup 21.2 ps from sign-off at the top, flat hold +11.2 ps)
+     - `Release 1.1 <release_1.1.rst>`_

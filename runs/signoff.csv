@@ -8,19 +8,19 @@ beid_qm,bench_idle_end_ns,2889.3
 beid_qm,bench_idle_start_ns,649.3
 beid_qm,bench_workload_end_ns,6869
 beid_qm,bench_workload_start_ns,149
-beid_qm,cell_area_um2,2137.21
+beid_qm,cell_area_um2,2146.58
 beid_qm,core_area_um2,73953.5
 beid_qm,die_area_um2,76321.8
 beid_qm,excepted_endpoints,340
 beid_qm,exceptions,13
-beid_qm,hold_slack_ns,0.010392
+beid_qm,hold_slack_ns,0.010959
 beid_qm,max_delays_ns,1.12
 beid_qm,period_ns,1.12
-beid_qm,power_mw,130.351
-beid_qm,setup_slack_ns,0.117545
-beid_qm,synth_cells,9883
+beid_qm,power_mw,130.409
+beid_qm,setup_slack_ns,0.134981
+beid_qm,synth_cells,9926
 beid_qm,timed_endpoints,14930
-beid_qm,wire_length_um,217256
+beid_qm,wire_length_um,219852
 qm_partition,bench_cycles,6000
 qm_partition,bench_deq_latency_cycles,4
 qm_partition,bench_deq_latency_seen,4
