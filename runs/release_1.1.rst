@@ -67,4 +67,26 @@ that the top's power counts the partitions' own 27.26 mW.
 
 The top's DRC ran its deck on 157 of the die's 784 windows, as sign-off draws them, so markers
 elsewhere are not excluded. The top's bench runs took 55 s together in this run, under the load of
-the run itself, against sign-off's advice of 40 s; they took 31.5 s on an idle machine.
+the run itself, against sign-off's advice of 40 s; the record *Mutant survivors closed by directed
+cases* measured the twelve runs at 31.5 s.
+
+Release bars
+------------
+
+``signoff run --release`` then ran on each level in the release checkout, against the build of
+the run above, with the top's figures in ``runs/signoff.csv`` recorded again as described.
+
+.. code-block:: text
+
+   signoff run signoff/qm_partition.toml --release
+   SIGNOFF PASS qm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   signoff run signoff/beid_qm.toml --release
+   FAIL  mutants  fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL beid_qm (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars nothing may be open, so the top's open mutant score fails it, and every
+other check of the top passed again. Release 1.1 therefore hands off a signed-off partition and a
+top that is not signed off, on its mutant score alone.
