@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the design at commit ``8fd5e4c``, tagged ``v1.0``. The release was run as the
+Release 1.0 is the design at commit ``8fd5e4cba17d8e4c5956e4d9a8ac818d35c9889d`` on ``main``. The release was run as the
 hand-off sheet asks: a clean checkout of the release commit, one ``make signoff THREADS=8`` end to
 end, then ``signoff run --release`` on each level against that build.
 

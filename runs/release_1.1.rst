@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is the design at commit ``045423d``, tagged ``v1.1``. It differs from release 1.0
+Release 1.1 is the design at commit ``045423deb47e1f525b99eb234b953cda65b54448`` on ``main``. It differs from release 1.0
 (commit ``8fd5e4c``) in the top's layout alone: the top's layer RC table takes its fourth round,
 measured on the layout of release 1.0, and the top's clock-tree stage repairs setup to a 45 ps
 margin (run C9, record *Layer RC against extraction*). The RTL, the partition's flow and the
