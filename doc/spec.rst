@@ -1007,6 +1007,82 @@ The plan expected the target to hold with a margin of more than two, and
 the measured 6.6% bears that out. It depends on the partition gates closing
 and on the spine's data registers being gated by their enables.
 
+When a gate must be closed
+--------------------------
+
+Every gate has a rule that says in which cycles its clock must have no
+rising edge. A rule names only what can be seen beside the gate, at the pins
+of the unit or macro that it serves, and never the gate's own enable, so that
+a wrong enable is caught rather than copied. Edges are counted at the gate's
+output. The rules hold with ``scan_en`` low, and a gate may close more often
+than its rule asks. That a gate opens where it must is left to the
+testbench, because a missing edge loses data.
+
+The partition gate is held against two rules. The first counts transfers at
+the partition's own pins, where the gate's hold count starts. The second
+counts them at the block's ports, so that a partition kept busy by the top
+without cause is caught as well. Its 80 cycles cover the top's buffers
+emptying into the partition (at most about 12 cycles), a backlog of up to
+48 counter delta flushes sent one per cycle after the partition's last
+enqueue (50), and the two edges of the idle flag, with margin for pointer
+credit waits. The runs of the gate check reached at most 20.
+
+.. list-table:: Cycles in which a gated clock has no edge
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Gate
+     - Instances
+     - No edge
+   * - partition gate, at its pins (``u_clock_root``)
+     - 4
+     - after the 15th edge that follows the edge capturing the partition's
+       last transfer (``enq_valid``, ``free_valid``, ``deq_valid``,
+       ``flush_req_valid`` or ``cfg_valid`` high, or ``rst_n`` low, at its
+       pins), and after the 2nd edge that follows the edge launching its last
+       message (``rsp_valid``, ``ret_valid``, ``flush_valid`` or
+       ``cfg_rvalid``)
+   * - partition gate, at the block's ports
+     - 4
+     - after the 80th edge that follows the edge accepting the last
+       enqueue, free pointer or dequeue request at any port, while
+       ``reg_req`` and ``reg_ack`` stay low and ``rst_n`` high
+   * - queue entry (``queue_table``)
+     - 48 per partition
+     - at the end of a cycle in which the table gets no dequeue, no link and
+       no chase data (cut or not) of the entry's queue, and its reset is low
+   * - occupancy entry (``admit``)
+     - 48 per partition
+     - at the end of a cycle with no admitted enqueue of the entry's queue
+       (``enq_valid`` and its ``enq_select`` high, ``rsp_drop`` low), no
+       removal (``deq_remove``) and no reset
+   * - counter delta entry (``count_delta``)
+     - 48 per partition
+     - at the end of a cycle with no count event of the entry's queue
+       (``count_select``) and no reset, unless the next cycle carries a flush
+       message for that queue (``flush_valid`` with ``flush_queue``)
+   * - register file read gate (``ram_1r1w_128x64``, ``ram_1r1w_64x64``)
+     - 8 per partition, 8 in the top
+     - at which the macro's ``ren_in`` pin is low
+   * - register file write gate
+     - 8 per partition, 8 in the top
+     - at which the macro's ``wen_in`` pin is low
+   * - gates that synthesis infers from load enables, in the spine and the
+       partition
+     - no RTL name
+     - at which the load enable of the registers behind the gate is low
+
+The gate check (``make gate-check``) runs every run of the testbench on the
+RTL with a monitor beside the unchanged testbench. It counts the edges of
+every named gate in the cycles that its rule marks closed and fails on any,
+and also when a class of gate had no gate or no closed cycle to judge. The
+inferred gates exist only in netlists, where synthesis gives them no name
+that the RTL knows, and the gate names of the RTL are lost as well, so the
+check runs on the RTL alone. A netlist keeps the rules unchecked. Equivalence
+proves that the registers behind an inferred gate hold as the RTL's do, but
+neither sign-off's netlist runs nor the idle power check's netlist runs look
+at gate edges, and an open gate shows there only as a higher idle figure.
+
 
 Resets
 ======
