@@ -2,7 +2,7 @@
 
 include tools/simulator.mk
 
-.PHONY: xprop cell-report scan-shift idle-power flat-timing correlation clock-tree-report
+.PHONY: xprop gate-check cell-report scan-shift idle-power flat-timing correlation clock-tree-report
 
 CHECKS := $(BUILD)/checks
 CHECK_TIMEOUT := timeout --kill-after=10
@@ -31,6 +31,32 @@ xprop:
 	@$(call checked_run,$(CHECKS)/xprop/xprop.log,XPROP PASS,600,\
 	  $(SIM_RUN) $(CHECK_RTL) $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/xprop/beid_qm_xprop_tb.sv \
 	  $(SIM_TOP) beid_qm_xprop_tb $(SIM_PARAMETER) QUEUES=$(QUEUES) $(SIM_PARAMETER) RESET_CYCLES=$(XPROP_RESET_CYCLES))
+
+# Clock gating rules of the specification on the RTL, over every run of the sign-off bench
+# GATE_RTL names another RTL folder, so that a changed copy can be checked outside the repository.
+GATE_RTL ?= rtl
+GATE_DIR ?= $(CHECKS)/gating
+GATE_TIMEOUT := 300
+GATE_SOURCES = $(GATE_RTL)/qm_pkg.sv $(sort $(wildcard $(GATE_RTL)/lib/*.sv)) $(sort $(wildcard $(GATE_RTL)/macros/*.sv)) \
+  $(sort $(wildcard $(GATE_RTL)/part/*.sv)) $(sort $(wildcard $(GATE_RTL)/top/*.sv)) \
+  $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/beid_qm_tb.sv tests/gating/gate_rule.sv tests/gating/gate_check_tb.sv
+
+gate-check:
+	@[ -f $(GATE_RTL)/qm_pkg.sv ] || { echo "gate-check: no RTL in $(GATE_RTL)"; exit 1; }
+	@rm -rf $(GATE_DIR) && mkdir -p $(GATE_DIR)
+	@$(PYTHON) -c 'import json; design = json.load(open("designs/beid_qm.json")); \
+	  period = design["clocks"][0]["period_ns"]; print("\n".join(f"{runs} +period_ns={period}" for runs in design["bench"]["plusargs"]))' \
+	  > $(GATE_DIR)/runs.txt && [ -s $(GATE_DIR)/runs.txt ] || { echo "gate-check: no bench runs"; exit 1; }
+	@failed=""; \
+	while read -r plusargs; do \
+	  name=$$(echo $${plusargs% +period_ns=*} | tr -d + | tr ' =' '_-'); \
+	  echo "gate-check: $$plusargs on $(GATE_RTL)"; \
+	  ( $(call checked_run,$(GATE_DIR)/$$name.log,GATE CHECK PASS,$(GATE_TIMEOUT),\
+	    $(SIM_RUN) $(GATE_SOURCES) $(SIM_TOP) gate_check_tb $$plusargs) \
+	    && { grep -q '^BENCH PASS$$' $(GATE_DIR)/$$name.log || { echo "gate-check: no BENCH PASS in $$name"; false; }; } ) \
+	    || failed="$$failed $$name"; \
+	done < $(GATE_DIR)/runs.txt; \
+	[ -z "$$failed" ] || { echo "gate-check: failed in$$failed"; exit 1; }
 
 # SLVT share, cell counts by threshold and utilization of both levels, synthesized and placed
 CELL_LEVELS := qm_partition beid_qm
