@@ -1,5 +1,5 @@
-# Checks of every landing: function and coverage, the partition through global placement, equivalence,
-# early sign-off of both levels, and the floorplan and scan targets
+# Checks of every landing: function, coverage and clock gating, the partition through global
+# placement, equivalence, early sign-off of both levels, and the floorplan and scan targets
 
 .PHONY: ci ci-layout ci-function ci-partition ci-equiv ci-floorplan ci-early equiv check-floorplan
 
@@ -24,6 +24,7 @@ check-floorplan:
 
 ci-function:
 	$(SIGNOFF) run signoff/beid_qm.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
+	$(MAKE) gate-check THREADS=$(THREADS)
 
 ci-partition:
 	$(MAKE) gpl LEVEL=$(PART) THREADS=$(THREADS)

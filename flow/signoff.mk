@@ -5,7 +5,7 @@
 .PHONY: signoff
 
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_CHECKS := xprop cell-report idle-power flat-timing clock-tree-report
+OWN_CHECKS := xprop gate-check cell-report idle-power flat-timing clock-tree-report
 
 signoff:
 	@failed=""; \
