@@ -1075,7 +1075,10 @@ credit waits. The runs of the gate check reached at most 20.
 The gate check (``make gate-check``) runs every run of the testbench on the
 RTL with a monitor beside the unchanged testbench. It counts the edges of
 every named gate in the cycles that its rule marks closed and fails on any,
-and also when a class of gate had no gate or no closed cycle to judge. The
+and also when a class of gate had no gate or no closed cycle to judge. Only
+the rule at the block's ports is let off in traffic runs, which never keep
+the ports quiet for 80 cycles, and it must find its closed cycles in the
+idle run. The
 inferred gates exist only in netlists, where synthesis gives them no name
 that the RTL knows, and the gate names of the RTL are lost as well, so the
 check runs on the RTL alone. A netlist keeps the rules unchecked. Equivalence

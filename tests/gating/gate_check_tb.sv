@@ -118,9 +118,9 @@ module gate_check_tb;
       end
       failures += gate_tally::violations[c];
     end
-    $display("gate check: %0d gates, %0d closed cycles in %0d windows, %0d edges in closed cycles",
-             gate_tally::gates.sum(), gate_tally::closed_cycles.sum(), gate_tally::windows.sum(),
-             gate_tally::violations.sum());
+    $display("gate check: %0d gates under %0d rules, %0d closed cycles in %0d windows, %0d edges in closed cycles",
+             gate_tally::gates.sum() - gate_tally::gates[gate_tally::PARTITION_QUIET], gate_tally::gates.sum(),
+             gate_tally::closed_cycles.sum(), gate_tally::windows.sum(), gate_tally::violations.sum());
     if (!checking) begin
       $error("gate check: the bench never released its reset");
       failures++;
