@@ -1480,7 +1480,8 @@ The workload run prints ``FIGURE enq_per_cycle`` and ``FIGURE deq_per_cycle``
 (the lowest partition's accepted operations per cycle) and ``FIGURE
 deq_latency_cycles`` (the largest latency seen). A scan shift simulation
 runs through every chain, and a short four-state simulation checks that no
-control output is unknown after reset. The reference model's own check
+control output is unknown after reset. The gate check holds every run of the
+testbench to the rules of When a gate must be closed. The reference model's own check
 replays the one-macro worst case, the double-enqueue and two-lane cases and
 the directed cases, and checks that each test case file matches the model.
 The cases that the design reviews found are listed with their tests in the
@@ -1604,3 +1605,7 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - none
      - none
      - four-state check
+   * - gated clock edges in cycles where the rules close the gate
+     - none
+     - none in the testbench's twelve runs, 660 gates (run C10, after release 1.1)
+     - gate check

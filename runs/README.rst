@@ -272,3 +272,8 @@ was a build compared with another, and each has its record.
        on its mutant score alone (25 of 30), and every own check passes at both levels (post-CTS
        setup 21.2 ps from sign-off at the top, flat hold +11.2 ps)
      - `Release 1.1 <release_1.1.rst>`_
+   * - C10
+     - Clock gating rules of the specification checked on the RTL over the testbench's twelve
+       runs (``make gate-check``): 660 gates, no edge in a closed cycle, 78 to 84 s at 4
+       threads; each of 13 copies of the RTL with one gate held open failed in every run
+     - `Clock gate check <gate_check.rst>`_
