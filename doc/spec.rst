@@ -1014,18 +1014,20 @@ Every gate has a rule that says in which cycles its clock must have no
 rising edge. A rule names only what can be seen beside the gate, at the pins
 of the unit or macro that it serves, and never the gate's own enable, so that
 a wrong enable is caught rather than copied. Edges are counted at the gate's
-output. The rules hold with ``scan_en`` low, and a gate may close more often
-than its rule asks. That a gate opens where it must is left to the
-testbench, because a missing edge loses data.
+output. The rules hold with ``scan_en`` low, and a gate may also close in
+cycles that its rule leaves open. That a gate opens where it must is left to
+the testbench, because a missing edge loses data.
 
 The partition gate is held against two rules. The first counts transfers at
 the partition's own pins, where the gate's hold count starts. The second
 counts them at the block's ports, so that a partition kept busy by the top
 without cause is caught as well. Its 80 cycles cover the top's buffers
-emptying into the partition (at most about 12 cycles), a backlog of up to
-48 counter delta flushes sent one per cycle after the partition's last
-enqueue (50), and the two edges of the idle flag, with margin for pointer
-credit waits. The runs of the gate check reached at most 20.
+(about 12 cycles from a port to the partition's pins for the last of eight
+cells in the ingress skid buffers, sent two per cycle with credit waits), a
+backlog of up to 48 counter delta flushes sent one per cycle, whose last
+message leaves 51 cycles after the partition's last enqueue, and the idle
+flag's edge after it. That is 64 cycles, and 16 are left as margin. The runs
+of the gate check reached at most 20.
 
 .. list-table:: Cycles in which a gated clock has no edge
    :header-rows: 1
@@ -1078,13 +1080,15 @@ every named gate in the cycles that its rule marks closed and fails on any,
 and also when a class of gate had no gate or no closed cycle to judge. Only
 the rule at the block's ports is let off in traffic runs, which never keep
 the ports quiet for 80 cycles, and it must find its closed cycles in the
-idle run. The
-inferred gates exist only in netlists, where synthesis gives them no name
-that the RTL knows, and the gate names of the RTL are lost as well, so the
-check runs on the RTL alone. A netlist keeps the rules unchecked. Equivalence
-proves that the registers behind an inferred gate hold as the RTL's do, but
-neither sign-off's netlist runs nor the idle power check's netlist runs look
+idle run.
+
+The inferred gates exist only in netlists, under names that the RTL does
+not know, and a netlist loses the names of the RTL's gates as well. The
+check therefore runs on the RTL alone, and no rule is checked on a netlist.
+Sign-off's netlist runs and the idle power check's netlist runs do not look
 at gate edges, and an open gate shows there only as a higher idle figure.
+For the inferred gates, equivalence proves that the registers behind them
+hold as the RTL's do.
 
 
 Resets
