@@ -213,7 +213,7 @@ Closure runs
 ------------
 
 These runs followed T7 and partition sign-off run 5. Each ran on one level with ``--only``, or
-was a build compared with another, and each has its record.
+was a build compared with another, or (C10) a simulation of the RTL, and each has its record.
 
 .. list-table::
    :header-rows: 1
