@@ -1007,6 +1007,89 @@ The plan expected the target to hold with a margin of more than two, and
 the measured 6.6% bears that out. It depends on the partition gates closing
 and on the spine's data registers being gated by their enables.
 
+When a gate must be closed
+--------------------------
+
+Every gate has a rule that says in which cycles its clock must have no
+rising edge. A rule names only what can be seen beside the gate, at the pins
+of the unit or macro that it serves, and never the gate's own enable, so that
+a wrong enable is caught rather than copied. Edges are counted at the gate's
+output. The rules hold with ``scan_en`` low, and a gate may also close in
+cycles that its rule leaves open. That a gate opens where it must is left to
+the testbench, because a missing edge loses data.
+
+The partition gate is held against two rules. The first counts transfers at
+the partition's own pins, where the gate's hold count starts. The second
+counts them at the block's ports, so that a partition kept busy by the top
+without cause is caught as well. Its 80 cycles cover the top's buffers
+(about 12 cycles from a port to the partition's pins for the last of eight
+cells in the ingress skid buffers, sent two per cycle with credit waits), a
+backlog of up to 48 counter delta flushes sent one per cycle, whose last
+message leaves 51 cycles after the partition's last enqueue, and the idle
+flag's edge after it. That is 64 cycles, and 16 are left as margin. The runs
+of the gate check reached at most 20.
+
+.. list-table:: Cycles in which a gated clock has no edge
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Gate
+     - Instances
+     - No edge
+   * - partition gate, at its pins (``u_clock_root``)
+     - 4
+     - after the 15th edge that follows the edge capturing the partition's
+       last transfer (``enq_valid``, ``free_valid``, ``deq_valid``,
+       ``flush_req_valid`` or ``cfg_valid`` high, or ``rst_n`` low, at its
+       pins), and after the 2nd edge that follows the edge launching its last
+       message (``rsp_valid``, ``ret_valid``, ``flush_valid`` or
+       ``cfg_rvalid``)
+   * - partition gate, at the block's ports
+     - 4
+     - after the 80th edge that follows the edge accepting the last
+       enqueue, free pointer or dequeue request at any port, while
+       ``reg_req`` and ``reg_ack`` stay low and ``rst_n`` high
+   * - queue entry (``queue_table``)
+     - 48 per partition
+     - at the end of a cycle in which the table gets no dequeue, no link and
+       no chase data (cut or not) of the entry's queue, and its reset is low
+   * - occupancy entry (``admit``)
+     - 48 per partition
+     - at the end of a cycle with no admitted enqueue of the entry's queue
+       (``enq_valid`` and its ``enq_select`` high, ``rsp_drop`` low), no
+       removal (``deq_remove``) and no reset
+   * - counter delta entry (``count_delta``)
+     - 48 per partition
+     - at the end of a cycle with no count event of the entry's queue
+       (``count_select``) and no reset, unless the next cycle carries a flush
+       message for that queue (``flush_valid`` with ``flush_queue``)
+   * - register file read gate (``ram_1r1w_128x64``, ``ram_1r1w_64x64``)
+     - 8 per partition, 8 in the top
+     - at which the macro's ``ren_in`` pin is low
+   * - register file write gate
+     - 8 per partition, 8 in the top
+     - at which the macro's ``wen_in`` pin is low
+   * - gates that synthesis infers from load enables, in the spine and the
+       partition
+     - no RTL name
+     - at which the load enable of the registers behind the gate is low
+
+The gate check (``make gate-check``) runs every run of the testbench on the
+RTL with a monitor beside the unchanged testbench. It counts the edges of
+every named gate in the cycles that its rule marks closed and fails on any,
+and also when a class of gate had no gate or no closed cycle to judge. Only
+the rule at the block's ports is let off in traffic runs, which never keep
+the ports quiet for 80 cycles, and it must find its closed cycles in the
+idle run.
+
+The inferred gates exist only in netlists, under names that the RTL does
+not know, and a netlist loses the names of the RTL's gates as well. The
+check therefore runs on the RTL alone, and no rule is checked on a netlist.
+Sign-off's netlist runs and the idle power check's netlist runs do not look
+at gate edges, and an open gate shows there only as a higher idle figure.
+For the inferred gates, equivalence proves that the registers behind them
+hold as the RTL's do.
+
 
 Resets
 ======
@@ -1401,7 +1484,8 @@ The workload run prints ``FIGURE enq_per_cycle`` and ``FIGURE deq_per_cycle``
 (the lowest partition's accepted operations per cycle) and ``FIGURE
 deq_latency_cycles`` (the largest latency seen). A scan shift simulation
 runs through every chain, and a short four-state simulation checks that no
-control output is unknown after reset. The reference model's own check
+control output is unknown after reset. The gate check holds every run of the
+testbench to the rules of When a gate must be closed. The reference model's own check
 replays the one-macro worst case, the double-enqueue and two-lane cases and
 the directed cases, and checks that each test case file matches the model.
 The cases that the design reviews found are listed with their tests in the
@@ -1525,3 +1609,7 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - none
      - none
      - four-state check
+   * - gated clock edges in cycles where the rules close the gate
+     - none
+     - none in the testbench's twelve runs, 660 gates (run C10, after release 1.1)
+     - gate check
