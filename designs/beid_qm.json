@@ -15,7 +15,7 @@
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",
-      "+test=single_queue",
+      "+test=shallow",
       "+test=burst",
       "+test=idle",
       "+test=reset_clk",

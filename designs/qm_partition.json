@@ -14,7 +14,7 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=single_queue",
+      "+test=shallow",
       "+test=burst",
       "+test=idle",
       "+test=reset_clk",
