@@ -239,14 +239,15 @@ again, and 50 um is our assumption until the chip's bump map is known.
 
 The sign-off analysis runs at the typical corner on the workload run's
 activity, and counts each register file at its Liberty power plus 2.5 mW
-(128x64) or 1.5 mW (64x64). In the workload run no read or write enable of a
-partition's register files is asserted, because every queue stays within the
-cells that the queue table holds, so the gated register-file clocks never
-switch and the partition figures above hold no macro clock energy. The top's
-counter macros are written every cycle and are counted with theirs. With
-deeper queues a partition reads and writes its links in every cycle, which
-adds about 4.8 mW per partition (an estimate), and the partition's drop of
-0.31% has ample room for it.
+(128x64) or 1.5 mW (64x64). In the workload run of release 1.1 no read or
+write enable of a partition's register files was asserted, because every
+queue stayed within the cells that the queue table holds, so the gated
+register-file clocks never switched and the partition figures above hold no
+macro clock energy. The top's counter macros are written every cycle and are
+counted with theirs. The workload run now keeps standing queues, in which a
+partition reads and writes its links in nearly every cycle. That adds about
+4.8 mW per partition (an estimate), and the partition's drop of 0.31% has
+ample room for it.
 
 
 Resets and the register port
@@ -293,9 +294,11 @@ Besides this item:
   levels' GDS are empty, and every timing and power figure that passes
   through a register file rests on its typical-only model and is an
   estimate.
-* The workload run keeps every queue within the cells that the queue table
-  holds, so the partition's power and drop figures hold no register-file
-  clock energy. Deeper queues add about 4.8 mW per partition (an estimate).
+* The workload run of release 1.1 kept every queue within the cells that the
+  queue table holds, so the partition's power and drop figures hold no
+  register-file clock energy. The workload run now keeps standing queues,
+  which add about 4.8 mW per partition (an estimate) until a sign-off run
+  measures them.
 * The DRC deck samples windows of each die, so a marker outside them is not
   seen. Both levels route signals from M2, which removed the one class
   (V0.M1.AUX.3) that the samples had shown at either level.

@@ -1152,13 +1152,15 @@ macros, and that current set the static drop.
 
 The RAM wrappers now gate each macro's read clock with its read enable and
 its write clock with its write enable. A macro then draws Liberty power only
-in the cycles it is used, while the added figure stays. Note that in the
-workload run no read or write enable of a partition's register files is ever
-asserted, because every queue stays within the three cells that the queue
-table holds and no link goes to the link RAM. The partition's figure below
-therefore counts only the macros' leakage besides the added figure. A
-partition whose queues run deeper reads and writes links in every cycle,
-which adds 2 x 2 x 1.345 pJ x 893 MHz = 4.8 mW per partition (an estimate).
+in the cycles it is used, while the added figure stays. The figures below
+were taken on the workload run as it stood until release 1.1, in which every
+queue stayed within the three cells that the queue table holds. No link went
+to the link RAM in that run, so no read or write enable of a partition's
+register files was asserted, and the partition's figure counts only the
+macros' leakage besides the added figure. The workload run now keeps standing
+queues (see Verification), and every partition writes and chases a link in
+nearly every cycle of its window. That adds about 2 x 2 x 1.345 pJ x 893 MHz
+= 4.8 mW per partition (an estimate), which the next sign-off run will count.
 The top's counter macros are written in every cycle and are counted with
 their clock energy.
 
@@ -1373,10 +1375,14 @@ the top and checks every response against the model.
    * - Run
      - What it does
    * - ``workload``
-     - one enqueue and one dequeue offered per partition per cycle for 6,000
-       cycles, with counter reads throughout, and the figures below
-   * - ``single_queue``
-     - the same with every cell of a partition in one queue
+     - standing queues: every partition takes 1,536 cells with its egress
+       paused, then one enqueue and one dequeue are offered per partition
+       per cycle for 4,000 cycles, with bursts of two, counter reads
+       throughout, and the figures below
+   * - ``shallow``
+     - shallow queues: every cell of a partition in one queue for 3,000
+       cycles, then cells over all queues for 4,000 cycles, each dequeue
+       following a cell
    * - ``burst``
      - bursts of two enqueues and two dequeues after quieter cycles
    * - ``idle``
@@ -1397,9 +1403,51 @@ the top and checks every response against the model.
    * - ``random``, seeds 1 to 4
      - random traffic, limits and pauses, with out-of-range fields
 
-The workload run prints ``FIGURE enq_per_cycle`` and ``FIGURE deq_per_cycle``
-(the lowest partition's accepted operations per cycle) and ``FIGURE
-deq_latency_cycles`` (the largest latency seen). A scan shift simulation
+The workload run is the one that measures the throughput and gives the
+activity for power. Its build-up leaves every partition 1,536 cells (37% of
+its pool), and nearly every queue holds 16 to 64 of them when the window
+opens. In the window the dequeues go to queues with cells, eight in a row to
+one queue, and the queues stay deep. Every 16 cycles the traffic switches
+between one enqueue and one dequeue a cycle and two of each every other
+cycle, on two ingress pipes and both lanes of the pipe. Nearly every
+dequeue then returns a cell that the table took from the link RAM, and nearly
+every enqueue writes a link entry, in both banks. Writes that meet on one
+macro wait in the write queue.
+
+The testbench counts the link RAM's traffic from what it sees at the ports.
+A cell linked while another cell of its queue is still queued (after the
+dequeues of that edge) counts as a link write, because the old tail's entry
+is written then. A returned cell that had at least three cells ahead of it
+when it was linked counts as a chase, because the table holds three cells
+only. The run prints these figures, each over the window:
+
+.. list-table:: Figures of the workload run
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+     - Required
+   * - ``enq_per_cycle``, ``deq_per_cycle``
+     - accepted operations per cycle, lowest partition
+     - at least 1.0
+   * - ``deq_latency_cycles``
+     - largest dequeue latency
+     - at most 6
+   * - ``link_writes``, ``link_chases``
+     - link writes and chases, lowest partition
+     - at least three quarters of ``cycles``
+   * - ``cycles``
+     - length of the window
+     -
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - bounds of the window, the activity for power
+     -
+
+The shallow run prints the same rates, latency and link counts under the
+names ``single_*`` and ``shallow_*``. No link goes to the link RAM there. In
+the runs at commit 697a4c6 the workload run gave 1.000, 1.000, 4 cycles,
+3,955 link writes and 3,744 chases in 4,000 cycles, and the shallow run 1.000
+and 1.000 at 4 cycles in both phases with no link write. A scan shift simulation
 runs through every chain, and a short four-state simulation checks that no
 control output is unknown after reset. The reference model's own check
 replays the one-macro worst case, the double-enqueue and two-lane cases and
@@ -1499,7 +1547,7 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - sign-off
    * - enqueues and dequeues per cycle, lowest partition
      - at least 1.0
-     - 1.000 and 1.000
+     - 1.000 and 1.000 (also with standing queues, workload run at 697a4c6)
      - testbench workload run
    * - largest dequeue latency
      - at most 6 cycles
