@@ -272,3 +272,9 @@ was a build compared with another, and each has its record.
        on its mutant score alone (25 of 30), and every own check passes at both levels (post-CTS
        setup 21.2 ps from sign-off at the top, flat hold +11.2 ps)
      - `Release 1.1 <release_1.1.rst>`_
+   * - C10
+     - The workload run with standing queues (``--only design,bench``): 1,536 cells per partition
+       first, then 1.000 enqueues and 1.000 dequeues per cycle at latency 4 with 3,955 link
+       writes and 3,744 chases in the 4,000-cycle window, where the old run wrote none; the old
+       traffic became the shallow run
+     - `Workload with standing queues <backlog_workload.rst>`_
