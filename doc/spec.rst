@@ -1404,8 +1404,8 @@ the top and checks every response against the model.
      - random traffic, limits and pauses, with out-of-range fields
 
 The workload run is the one that measures the throughput and gives the
-activity for power. Its build-up leaves every partition 1,536 cells (37% of
-its pool), and nearly every queue holds 16 to 64 of them when the window
+activity for power. Its build-up leaves every partition 1,536 cells (37.5%
+of its pool), and nearly every queue holds 16 to 64 of them when the window
 opens. In the window the dequeues go to queues with cells, eight in a row to
 one queue, and the queues stay deep. Every 16 cycles the traffic switches
 between one enqueue and one dequeue a cycle and two of each every other
@@ -1443,12 +1443,14 @@ only. The run prints these figures, each over the window:
      - bounds of the window, the activity for power
      -
 
-The shallow run prints the same rates, latency and link counts under the
-names ``single_*`` and ``shallow_*``. No link goes to the link RAM there. In
-the runs at commit 697a4c6 the workload run gave 1.000, 1.000, 4 cycles,
-3,955 link writes and 3,744 chases in 4,000 cycles, and the shallow run 1.000
-and 1.000 at 4 cycles in both phases with no link write. A scan shift simulation
-runs through every chain, and a short four-state simulation checks that no
+The shallow run prints its rates and latency under the names ``single_*``
+for the single-queue phase and ``shallow_*`` for the all-queue phase, with
+the link counts of the latter. No link goes to the link RAM there. In the
+runs at commit 697a4c6 the workload run gave 1.000, 1.000, 4 cycles, 3,955
+link writes and 3,744 chases in 4,000 cycles, and the shallow run 1.000 and
+1.000 at 4 cycles in both phases with no link write.
+
+A scan shift simulation runs through every chain, and a short four-state simulation checks that no
 control output is unknown after reset. The reference model's own check
 replays the one-macro worst case, the double-enqueue and two-lane cases and
 the directed cases, and checks that each test case file matches the model.
