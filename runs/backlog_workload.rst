@@ -71,6 +71,15 @@ arrived after the choice and failed::
 The check now counts the pointers given by the edge of the choice, with the same limit of six.
 The design was not changed.
 
+The longer runs also broke sign-off's coverage build. The simulator inlines every test into the
+run control's process and then splits that process into functions, and the split left the
+power-up fork's join in one function and its declaration in another::
+
+    Vbench___024root__2.cpp:23:80: error: '__Vfork_1__sync' was not declared in this scope
+
+The testbench at 914162a built, so we moved the power-up release of ``cfg_rst_n`` into a process
+of its own, which the run control waits for, and the coverage build compiles again.
+
 Results
 -------
 
