@@ -69,7 +69,11 @@ arrived after the choice and failed::
     BENCH FAIL partition 1 queue 44 took parity 1 twice running with 6 pointers of parity 0 holding
 
 The check now counts the pointers given by the edge of the choice, with the same limit of six.
-The design was not changed.
+The design was not changed. Against a scratch copy of the RTL whose slot 0 took the other parity
+whenever it had one, the check still failed in the first cycles of the workload, shallow and burst
+runs. A copy whose slot 0 gave up its preferred parity only when one pointer of it was left
+passed those runs, before and after this change, because the testbench cannot tell that case
+from the pointers in flight.
 
 The longer runs also broke sign-off's coverage build. The simulator inlines every test into the
 run control's process and then splits that process into functions, and the split left the
@@ -153,8 +157,12 @@ To compare under one load, we ran the two builds of the bench one run after the 
 The twelve runs took 46.7 s before and 50.8 s after, then 49.0 s and 52.6 s. The workload run
 took the same time (2.5 and 2.0 s), and the shallow run 1.1 to 1.6 s more than the single-queue
 run. On the 31 s that the twelve runs took when the every-queue cases were added, that comes to
-about 34 s.
+about 34 s. At 638f924, with the power-up release moved, the bench check gave the same figures
+and 60.3 s in all at a load average of 9, and coverage reached 99.1% of lines and 98.7% of
+branches at the top (99.1% and 98.6% at the partition). All twelve runs passed at 638f924 on the
+RTL in the simulator at four threads as well, in 61 s of wall time, with the same workload
+figures.
 
-Not run: the netlist runs (sign-off's gate simulation and the idle power check), coverage and
-mutants with the new runs, and the power and IR analysis on the new window. The power and IR
-figures of the specification are still those of the shallow workload.
+Not run: the netlist runs (sign-off's gate simulation and the idle power check) and the power
+and IR analysis on the new window. The power and IR figures of the specification are still those
+of the shallow workload.
