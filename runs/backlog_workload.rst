@@ -75,9 +75,9 @@ runs. A copy whose slot 0 gave up its preferred parity only when one pointer of 
 passed those runs, before and after this change, because the testbench cannot tell that case
 from the pointers in flight.
 
-The longer runs also broke sign-off's coverage build. The simulator inlines every test into the
-run control's process and then splits that process into functions, and the split left the
-power-up fork's join in one function and its declaration in another::
+The longer runs also broke sign-off's coverage build. That build inlines every test into the run
+control's process and then splits the process into functions, and the split left the power-up
+fork's join in one function and its declaration in another::
 
     Vbench___024root__2.cpp:23:80: error: '__Vfork_1__sync' was not declared in this scope
 
@@ -112,8 +112,8 @@ limits the partition at one enqueue and one dequeue per cycle with bursts of two
 
 Every run passed in sign-off's bench check (``--only design,bench -j 4``) of the top and of the
 partition, and on the RTL in the simulator, where the workload and shallow runs printed the same
-figures. The times below are the simulator's CPU times from the top's bench check, which
-sign-off adds up. The machine was loaded by other work (load average 5 before and 13 after), so
+figures. The times below are the CPU times that the top's bench check reports for each run and
+adds up. The machine was loaded by other work (load average 5 before and 13 after), so
 the ``cases`` run, which did not change, took 22.0 s before and 29.1 s after.
 
 .. list-table:: Bench check run times, s
