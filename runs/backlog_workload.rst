@@ -163,6 +163,10 @@ branches at the top (99.1% and 98.6% at the partition). All twelve runs passed a
 RTL in the simulator at four threads as well, in 61 s of wall time, with the same workload
 figures.
 
+The top's mutant check (``--only mutants -j 4``) at 638f924 caught 25 of 30 and 19 of 20 in
+control logic, as before. Its five survivors are those of the pending list, so the standing
+queues did not reach the chase-read flag of ``queue_table.sv:333`` either.
+
 Not run: the netlist runs (sign-off's gate simulation and the idle power check) and the power
 and IR analysis on the new window. The power and IR figures of the specification are still those
 of the shallow workload.
