@@ -277,3 +277,9 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        runs (``make gate-check``): 660 gates, no edge in a closed cycle, 78 to 84 s at 4
        threads; each of 13 copies of the RTL with one gate held open failed in every run
      - `Clock gate check <gate_check.rst>`_
+   * - C11
+     - The workload run with standing queues (``--only design,bench``): 1,536 cells per partition
+       first, then 1.000 enqueues and 1.000 dequeues per cycle at latency 4 with 3,955 link
+       writes and 3,744 chases in the 4,000-cycle window, where the old run wrote none; the old
+       traffic became the shallow run
+     - `Workload with standing queues <backlog_workload.rst>`_
