@@ -268,3 +268,53 @@ to RTL changes, which are listed with their reasons in the RTL freeze record.
        6.6% with the top alone at 30.8% (idle power check of the whole
        sign-off run at ceadc2f), and the specification gives the reason under
        Clock gating and idle power
+
+Review of the verification
+==========================
+
+A review of release 1.1's testbench, with two further draws of sign-off's mutants, found three
+gaps in verification. None was a fault of the design, and the RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 20 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - V1
+     - The directed cases fitted the default draw of mutants. Another draw left the partition
+       at 25 of 30 and the top at 23 of 30 (control 13 of 20). No run carried a counter delta to
+       its top bit or flushed each delta term on its own, no cut met a bad direct fill or a
+       discard met another queue's links on every queue.
+     - medium
+     - Directed cases by class of survivor, from the specification, on every queue of every
+       partition: ``delta_terms_every_queue``, ``discard_meets_link_every_queue``,
+       ``cut_meets_bad_fill_every_queue``, and counter reads during automatic flushes. The
+       mutant record gives each draw's figures.
+     - ``cases`` run; sign-off's mutant check (default draw), review draws in the mutant record
+     - V1_STATUS
+   * - V2
+     - Clock gating had no test. A queue entry's gate held open clocked the entry in every
+       cycle of traffic and idle, and the testbench passed, because the entry reloads its own
+       value.
+     - medium
+     - The specification states when each class of gate must be closed. ``make gate-check``
+       holds every run of the testbench to those rules on the RTL, with monitors beside the
+       unchanged testbench, since sign-off's testbench may not reach inside the design.
+     - ``make gate-check`` (all twelve runs), 13 copies of the RTL with one gate held open
+     - V2_STATUS
+   * - V3
+     - The workload run, which gives the throughput figures and the activity for power, kept
+       every queue within the three cells that the queue table holds, so no link was written
+       to or read from the link RAM.
+     - high
+     - The workload run first builds 1,536 cells per partition, then measures one enqueue and
+       one dequeue per partition per cycle with bursts of two, with links written and chased in
+       both banks, and fails without them. The shallow traffic became a run of its own. Power,
+       IR drop and the idle check take the new window.
+     - ``workload`` and ``shallow`` runs, sign-off's power and IR checks, idle power check
+     - V3_STATUS
