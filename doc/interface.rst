@@ -392,6 +392,14 @@ last cell did not end its packet, the queue's next linked cells are
 discarded up to and including the next end of packet, and count as lost too.
 No pointer is ever returned twice.
 
+A link writes the entry of its queue's old tail, so the first cell linked to
+an empty queue writes no entry. While a queue holds at most two cells that
+are all known, a link places the new cell in the table directly, and its
+entry is never read. The table then checks the parity of the write itself,
+and an injected error there cuts the queue at the old tail at once, as a
+chase read would. The new cell is lost, and if it did not end its packet,
+the rest of that packet is discarded as above.
+
 
 Where requests meet
 ===================
@@ -431,6 +439,11 @@ order listed.
    * - A dequeue and a parity cut of one queue
      - A dequeue that reaches the table after the cut sees the shortened
        queue.
+   * - A link and a parity cut of one queue in one cycle
+     - The cut comes first, and the link is handled as the next one after
+       it. If the old tail did not end its packet, the linked cell is
+       discarded, and when it ends its packet the discard ends with it. A
+       link of another queue in the same cycle changes nothing.
    * - A link write meets another link write on one macro
      - The second waits in the bank's write queue. Invisible at the ports.
    * - A chase read of an entry that is in the write queue or written at

@@ -1418,6 +1418,147 @@ def parity_cut_second_read_every_queue(queues):
     s.alloc(p, 0, 0)
     return s
 
+@scenario
+def delta_terms_every_queue(queues):
+    """Each of the four count deltas of every queue reaches its top bit on its own, with the
+    queue counted in either enqueue slot. Small packets fill a packet delta while its byte
+    delta stays low, and packets of nine cells fill a byte delta while its packet delta stays
+    low, so a flush request that missed one delta would let it wrap. The queues go in pairs,
+    one cell of each per pair of cycles, and swap slots halfway through each step. The two
+    queues of a pair differ in cell size and run one packet apart, so that their sums differ
+    in every cycle that counts both."""
+    s = Scenario("delta_terms_every_queue", "each count delta of every queue flushed on its own", queues)
+    p = 0
+
+    # Ingress 0 takes slot 0: after a pair from ingresses 0 and 1, or a single cell from
+    # ingress 1, the rotating priority starts again at ingress 2.
+    def pairs(slot_0, slot_1, count, bytes_0, bytes_1, packet):
+        for n in range(count):
+            eop = n % packet == packet - 1
+            s.enq(0, p, slot_0, eop=eop, nbytes=bytes_0)
+            s.enq(1, p, slot_1, eop=eop, nbytes=bytes_1)
+            s.step(2)
+
+    small = {}
+    large = {}
+    for drop in (False, True):
+        if drop:
+            s.reg_write(partition_register_address(p, REG_QUEUE_LIMIT), 0)
+        for first in range(0, queues - 1, 2):
+            second = first + 1
+            small[first], small[second] = 1, 2
+            large[first], large[second] = 256, 240
+            s.enq(1, p, first, nbytes=1)
+            s.step(1)
+            pairs(first, second, 8, 1, 2, 1)
+            pairs(second, first, 7, 2, 1, 1)
+            s.enq(1, p, second, nbytes=2)
+            s.step(1)
+            pairs(first, second, 9, 256, 240, 9)
+            pairs(second, first, 9, 240, 256, 9)
+        s.step(12)
+    s.drain()
+    for queue in sorted(small):
+        for drop in (0, 1):
+            expect(s.reg_read(counter_address(p, drop, queue, 0)) == 16 * small[queue] + 18 * large[queue],
+                   "bytes of queue %d" % queue)
+            expect(s.reg_read(counter_address(p, drop, queue, 1)) == 18 << 8, "packets of queue %d" % queue)
+    s.reg_write(partition_register_address(p, REG_QUEUE_LIMIT), QUEUE_LIMIT_RESET)
+    return s
+
+
+@scenario
+def discard_meets_link_every_queue(queues):
+    """On every queue, two cuts in a row, each of a packet in its middle. In the cycle of the
+    first cut a later cell of the packet is linked in enqueue slot 1 beside a link of the next
+    queue in slot 0, and more such pairs follow while the rest of the packet is discarded. The
+    second cut meets the packet's last cell, so the discard ends in the cycle of the cut."""
+    s = Scenario("discard_meets_link_every_queue", "discarded cells beside links of another queue, on every queue", queues)
+    p = 0
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    s.content_check(p, False)
+
+    # Pairs come from ingresses 2 and 1. The single cells before each pair come from ingress 1,
+    # so the crossbar's rotating priority puts ingress 2 in slot 0.
+    for queue in range(queues):
+        other = (queue + 1) % queues
+        kept = []
+        heads = []
+        cells = queue_of_three(s, 1, p, queue)
+        s.step(12)
+        for kind in range(2):
+            s.reg_write(inject, 1)
+            s.enq(1, p, queue, eop=False)
+            s.step(1)
+            s.enq(1, p, queue, eop=False)
+            s.step(12)
+            if kind == 0:
+                kept.append(s.enq(2, p, other))
+            s.enq(1, p, queue, eop=(kind == 1))
+            s.step(CHASE_MEETS_LINK)
+            heads.append(s.deq(p, 0, queue))
+            s.step(2)
+            if kind == 0:
+                for other_eop, eop in ((True, False), (False, False), (True, True)):
+                    kept.append(s.enq(2, p, other, eop=other_eop))
+                    s.enq(1, p, queue, eop=eop)
+                    s.step(2)
+            cells.append(s.enq(1, p, queue))
+            s.step(12)
+        tags = dequeue_all(s, p, queue, 4) + dequeue_all(s, p, other, len(kept) + 1)
+        s.step(4)
+        expect(cell_ids(s, heads) == cells[:2], "heads of queue %d" % queue)
+        expect(cell_ids(s, tags) == cells[2:] + [None] + kept + [None],
+               "queue %d discards beside queue %d %s" % (queue, other, cell_ids(s, tags)))
+    s.drain()
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == 2 * queues, "two errors per queue")
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 9 * queues, "nine cells lost per queue")
+    s.reg_read(partition_register_address(p, REG_HELD_CELLS))
+    return s
+
+
+@scenario
+def cut_meets_bad_fill_every_queue(queues):
+    """On every queue, a cut in the cycle in which the first cell of a new packet is linked in
+    enqueue slot 1 and fills the third known cell with an injected parity error. The fill
+    cuts the queue again at once, and since the filled cell did not end its packet, the rest
+    of that packet is discarded. Slot 0 takes the first cell of the next queue, which writes
+    no entry, so the injection goes to the write of slot 1."""
+    s = Scenario("cut_meets_bad_fill_every_queue", "a cut and a bad direct fill in one cycle, on every queue", queues)
+    p = 0
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    s.content_check(p, False)
+    for queue in range(queues):
+        other = (queue + 1) % queues
+        a, b, c = queue_of_three(s, 1, p, queue)
+        s.step(12)
+        s.reg_write(inject, 1)
+        s.enq(1, p, queue)
+        s.step(12)
+        s.reg_write(inject, 1)
+        o = s.enq(2, p, other)
+        s.enq(1, p, queue, eop=False)
+        s.step(CHASE_MEETS_LINK)
+        head = s.deq(p, 0, queue)
+        s.step(2)
+        s.enq(1, p, queue, eop=False)
+        s.step(1)
+        s.enq(1, p, queue, eop=True)
+        s.step(1)
+        last = s.enq(1, p, queue)
+        s.step(12)
+        tags = dequeue_all(s, p, queue, 4) + dequeue_all(s, p, other, 2)
+        s.step(4)
+        expect(s.result(head).cell_id == a, "head of queue %d" % queue)
+        expect(cell_ids(s, tags) == [b, c, last, None, o, None],
+               "queue %d after a cut and a bad fill %s" % (queue, cell_ids(s, tags)))
+    s.drain()
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == 2 * queues, "two errors per queue")
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 4 * queues, "four cells lost per queue")
+    s.reg_read(partition_register_address(p, REG_HELD_CELLS))
+    return s
+
+
 def build_scenarios(queues):
     return [globals()[name](queues) for name in SCENARIO_NAMES]
 
