@@ -205,6 +205,8 @@ class Partition:
         self.counters = {}
         self.violations = []
         self.write_queue_peak = 0
+        self.follow_reads = 0
+        self.dequeues_behind_held = 0
 
     # admission, between the input and output registers
     def admit(self, edge, slots):
@@ -255,6 +257,8 @@ class Partition:
 
     # table stage: chase data, dequeues, links, then the next chase reads
     def table(self, edge, dequeues):
+        held = {r.queue for r in self.reads if r.arrives is None}
+        self.dequeues_behind_held += len(held & set(dequeues))
         arrived = set()
         for read in [r for r in self.reads if r.arrives == edge]:
             self.reads.remove(read)
@@ -268,7 +272,10 @@ class Partition:
             if self._link(cell):
                 linked_now.add(cell.pointer)
         self._drain_writes()
+        before = set(map(id, self.reads))
         self._issue_reads(edge, linked_now)
+        self.follow_reads += len([r for r in self.reads if id(r) not in before
+                                  and r.queue in arrived and r.queue not in dequeues])
         return answers
 
     def _chase_data(self, read):
@@ -1643,7 +1650,8 @@ def dequeue_bound(known_limit=3, cycles=20000, seed=1, queue_set=4, hot=0.0, sto
             if stop_at_fault:
                 break
     return {"latency": max_latency, "violations": partition.violations,
-            "write_peak": partition.write_queue_peak, "first_fault": first_fault, "stimulus": stimulus}
+            "write_peak": partition.write_queue_peak, "first_fault": first_fault, "stimulus": stimulus,
+            "follow_reads": partition.follow_reads, "behind_held": partition.dequeues_behind_held}
 
 
 def double_enqueue_write_queue(with_bucket=True, cycles=200):
@@ -1683,6 +1691,8 @@ def run_checks(queues, case_dir):
     worst = 0
     problems = []
     peak = 0
+    follow = 0
+    behind = 0
     for seed in range(1, 9):
         for queue_set in (2, 3, 4):
             for hot in (0.0, 0.5):
@@ -1690,13 +1700,22 @@ def run_checks(queues, case_dir):
                 worst = max(worst, trace["latency"])
                 peak = max(peak, trace["write_peak"])
                 problems.extend(trace["violations"])
+                follow += trace["follow_reads"]
+                behind += trace["behind_held"]
     check(worst <= 6, "one-macro worst case: largest dequeue latency %d cycles (bound 6)" % worst)
     check(peak <= WRITE_QUEUE_DEPTH, "one-macro worst case: link write queue peak %d entries (bound %d)" % (peak, WRITE_QUEUE_DEPTH))
     check(not problems, "one-macro worst case: no dequeue finds its head unknown (%d faults)" % len(problems))
+    check(follow == 0 and behind == 0,
+          "one-macro worst case: no chase data asks for a read without a dequeue (%d) and no dequeue "
+          "meets its queue's held read (%d)" % (follow, behind))
 
     trace = dequeue_bound(3, 400, stop_at_fault=True, **COUNTEREXAMPLE)
     check(trace["first_fault"] is not None,
           "a table whose links fill only two cells faults in the same case (first at edge %s)" % trace["first_fault"])
+    trace = dequeue_bound(3, 2000, **dict(COUNTEREXAMPLE, supply_limit=6))
+    check(trace["follow_reads"] > 0 and trace["behind_held"] > 0,
+          "the same table asks for reads after chase data (%d) and dequeues behind held reads (%d)"
+          % (trace["follow_reads"], trace["behind_held"]))
 
     DequeueBuffer.ready_limit = 3
     worst = max(dequeue_bound(3, 2000, seed, 2)["latency"] for seed in (1, 2))
