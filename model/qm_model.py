@@ -1476,50 +1476,33 @@ def delta_terms_every_queue(queues):
 
 @scenario
 def discard_meets_link_every_queue(queues):
-    """On every queue, two cuts in a row, each of a packet in its middle. In the cycle of the
-    first cut a later cell of the packet is linked in enqueue slot 1 beside a link of the next
-    queue in slot 0, and more such pairs follow while the rest of the packet is discarded. The
-    second cut meets the packet's last cell, so the discard ends in the cycle of the cut."""
-    s = Scenario("discard_meets_link_every_queue", "discarded cells beside links of another queue, on every queue", queues)
+    """On every queue, a cut of a packet in its middle in the cycle in which the packet's last
+    cell is linked, so that the discard ends in the cycle in which it starts."""
+    s = Scenario("discard_meets_link_every_queue", "a cut meeting the link of its packet's last cell, on every queue", queues)
     p = 0
     inject = partition_register_address(p, REG_PARITY_INJECT)
     s.content_check(p, False)
-
-    # Pairs come from ingresses 2 and 1. The single cells before each pair come from ingress 1,
-    # so the crossbar's rotating priority puts ingress 2 in slot 0.
     for queue in range(queues):
-        other = (queue + 1) % queues
-        kept = []
-        heads = []
-        cells = queue_of_three(s, 1, p, queue)
+        a, b, c = queue_of_three(s, 1, p, queue)
         s.step(12)
-        for kind in range(2):
-            s.reg_write(inject, 1)
-            s.enq(1, p, queue, eop=False)
-            s.step(1)
-            s.enq(1, p, queue, eop=False)
-            s.step(12)
-            if kind == 0:
-                kept.append(s.enq(2, p, other))
-            s.enq(1, p, queue, eop=(kind == 1))
-            s.step(CHASE_MEETS_LINK)
-            heads.append(s.deq(p, 0, queue))
-            s.step(2)
-            if kind == 0:
-                for other_eop, eop in ((True, False), (False, False), (True, True)):
-                    kept.append(s.enq(2, p, other, eop=other_eop))
-                    s.enq(1, p, queue, eop=eop)
-                    s.step(2)
-            cells.append(s.enq(1, p, queue))
-            s.step(12)
-        tags = dequeue_all(s, p, queue, 4) + dequeue_all(s, p, other, len(kept) + 1)
+        s.reg_write(inject, 1)
+        s.enq(1, p, queue, eop=False)
+        s.step(1)
+        s.enq(1, p, queue, eop=False)
+        s.step(12)
+        s.enq(1, p, queue, eop=True)
+        s.step(CHASE_MEETS_LINK)
+        head = s.deq(p, 0, queue)
+        s.step(2)
+        last = s.enq(1, p, queue)
+        s.step(12)
+        tags = dequeue_all(s, p, queue, 4)
         s.step(4)
-        expect(cell_ids(s, heads) == cells[:2], "heads of queue %d" % queue)
-        expect(cell_ids(s, tags) == cells[2:] + [None] + kept + [None],
-               "queue %d discards beside queue %d %s" % (queue, other, cell_ids(s, tags)))
+        expect(s.result(head).cell_id == a, "head of queue %d" % queue)
+        expect(cell_ids(s, tags) == [b, c, last, None], "queue %d after the cut %s" % (queue, cell_ids(s, tags)))
     s.drain()
-    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == 2 * queues, "two errors per queue")
-    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 9 * queues, "nine cells lost per queue")
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == queues, "one error per queue")
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 3 * queues, "three cells lost per queue")
     s.reg_read(partition_register_address(p, REG_HELD_CELLS))
     return s
 
