@@ -272,3 +272,10 @@ was a build compared with another, and each has its record.
        on its mutant score alone (25 of 30), and every own check passes at both levels (post-CTS
        setup 21.2 ps from sign-off at the top, flat hold +11.2 ps)
      - `Release 1.1 <release_1.1.rst>`_
+   * - C10
+     - Directed cases and two bench tasks by class of surviving mutant: the top's default draw
+       catches 26 of 30 (control 19 of 20) and its mutant row leaves the pending list, the
+       partition stays at 28 of 30 (20 of 20); seed 11 gives 25 of 30 at both levels (16 and 17
+       of 20); the twelve runs about 38 s (``--only bench,coverage,mutants``, ``--only mutants
+       --seed 11``)
+     - `Mutant survivors by class <mutants_classes.rst>`_
