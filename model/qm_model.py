@@ -205,6 +205,8 @@ class Partition:
         self.counters = {}
         self.violations = []
         self.write_queue_peak = 0
+        self.follow_reads = 0
+        self.dequeues_behind_held = 0
 
     # admission, between the input and output registers
     def admit(self, edge, slots):
@@ -255,6 +257,8 @@ class Partition:
 
     # table stage: chase data, dequeues, links, then the next chase reads
     def table(self, edge, dequeues):
+        held = {r.queue for r in self.reads if r.arrives is None}
+        self.dequeues_behind_held += len(held & set(dequeues))
         arrived = set()
         for read in [r for r in self.reads if r.arrives == edge]:
             self.reads.remove(read)
@@ -268,7 +272,10 @@ class Partition:
             if self._link(cell):
                 linked_now.add(cell.pointer)
         self._drain_writes()
+        before = set(map(id, self.reads))
         self._issue_reads(edge, linked_now)
+        self.follow_reads += len([r for r in self.reads if id(r) not in before
+                                  and r.queue in arrived and r.queue not in dequeues])
         return answers
 
     def _chase_data(self, read):
@@ -1418,6 +1425,130 @@ def parity_cut_second_read_every_queue(queues):
     s.alloc(p, 0, 0)
     return s
 
+@scenario
+def delta_terms_every_queue(queues):
+    """Each of the four count deltas of every queue reaches its top bit on its own, with the
+    queue counted in either enqueue slot. Small packets fill a packet delta while its byte
+    delta stays low, and packets of nine cells fill a byte delta while its packet delta stays
+    low, so a flush request that missed one delta would let it wrap. The queues go in pairs,
+    one cell of each per pair of cycles, and swap slots halfway through each step. The two
+    queues of a pair differ in cell size and run one packet apart, so that their sums differ
+    in every cycle that counts both."""
+    s = Scenario("delta_terms_every_queue", "each count delta of every queue flushed on its own", queues)
+    p = 0
+
+    # Ingress 0 takes slot 0: after a pair from ingresses 0 and 1, or a single cell from
+    # ingress 1, the rotating priority starts again at ingress 2.
+    def pairs(slot_0, slot_1, count, bytes_0, bytes_1, packet):
+        for n in range(count):
+            eop = n % packet == packet - 1
+            s.enq(0, p, slot_0, eop=eop, nbytes=bytes_0)
+            s.enq(1, p, slot_1, eop=eop, nbytes=bytes_1)
+            s.step(2)
+
+    small = {}
+    large = {}
+    for drop in (False, True):
+        if drop:
+            s.reg_write(partition_register_address(p, REG_QUEUE_LIMIT), 0)
+        for first in range(0, queues - 1, 2):
+            second = first + 1
+            small[first], small[second] = 1, 2
+            large[first], large[second] = 256, 240
+            s.enq(1, p, first, nbytes=1)
+            s.step(1)
+            pairs(first, second, 8, 1, 2, 1)
+            pairs(second, first, 7, 2, 1, 1)
+            s.enq(1, p, second, nbytes=2)
+            s.step(1)
+            pairs(first, second, 9, 256, 240, 9)
+            pairs(second, first, 9, 240, 256, 9)
+        s.step(12)
+    s.drain()
+    for queue in sorted(small):
+        for drop in (0, 1):
+            expect(s.reg_read(counter_address(p, drop, queue, 0)) == 16 * small[queue] + 18 * large[queue],
+                   "bytes of queue %d" % queue)
+            expect(s.reg_read(counter_address(p, drop, queue, 1)) == 18 << 8, "packets of queue %d" % queue)
+    s.reg_write(partition_register_address(p, REG_QUEUE_LIMIT), QUEUE_LIMIT_RESET)
+    return s
+
+
+@scenario
+def discard_meets_link_every_queue(queues):
+    """On every queue, a cut of a packet in its middle in the cycle in which the packet's last
+    cell is linked, so that the discard ends in the cycle in which it starts."""
+    s = Scenario("discard_meets_link_every_queue", "a cut meeting the link of its packet's last cell, on every queue", queues)
+    p = 0
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    s.content_check(p, False)
+    for queue in range(queues):
+        a, b, c = queue_of_three(s, 1, p, queue)
+        s.step(12)
+        s.reg_write(inject, 1)
+        s.enq(1, p, queue, eop=False)
+        s.step(1)
+        s.enq(1, p, queue, eop=False)
+        s.step(12)
+        s.enq(1, p, queue, eop=True)
+        s.step(CHASE_MEETS_LINK)
+        head = s.deq(p, 0, queue)
+        s.step(2)
+        last = s.enq(1, p, queue)
+        s.step(12)
+        tags = dequeue_all(s, p, queue, 4)
+        s.step(4)
+        expect(s.result(head).cell_id == a, "head of queue %d" % queue)
+        expect(cell_ids(s, tags) == [b, c, last, None], "queue %d after the cut %s" % (queue, cell_ids(s, tags)))
+    s.drain()
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == queues, "one error per queue")
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 3 * queues, "three cells lost per queue")
+    s.reg_read(partition_register_address(p, REG_HELD_CELLS))
+    return s
+
+
+@scenario
+def cut_meets_bad_fill_every_queue(queues):
+    """On every queue, a cut in the cycle in which the first cell of a new packet is linked in
+    enqueue slot 1 and fills the third known cell with an injected parity error. The fill
+    cuts the queue again at once, and since the filled cell did not end its packet, the rest
+    of that packet is discarded. Slot 0 takes the first cell of the next queue, which writes
+    no entry, so the injection goes to the write of slot 1."""
+    s = Scenario("cut_meets_bad_fill_every_queue", "a cut and a bad direct fill in one cycle, on every queue", queues)
+    p = 0
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    s.content_check(p, False)
+    for queue in range(queues):
+        other = (queue + 1) % queues
+        a, b, c = queue_of_three(s, 1, p, queue)
+        s.step(12)
+        s.reg_write(inject, 1)
+        s.enq(1, p, queue)
+        s.step(12)
+        s.reg_write(inject, 1)
+        o = s.enq(2, p, other)
+        s.enq(1, p, queue, eop=False)
+        s.step(CHASE_MEETS_LINK)
+        head = s.deq(p, 0, queue)
+        s.step(2)
+        s.enq(1, p, queue, eop=False)
+        s.step(1)
+        s.enq(1, p, queue, eop=True)
+        s.step(1)
+        last = s.enq(1, p, queue)
+        s.step(12)
+        tags = dequeue_all(s, p, queue, 4) + dequeue_all(s, p, other, 2)
+        s.step(4)
+        expect(s.result(head).cell_id == a, "head of queue %d" % queue)
+        expect(cell_ids(s, tags) == [b, c, last, None, o, None],
+               "queue %d after a cut and a bad fill %s" % (queue, cell_ids(s, tags)))
+    s.drain()
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == 2 * queues, "two errors per queue")
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 4 * queues, "four cells lost per queue")
+    s.reg_read(partition_register_address(p, REG_HELD_CELLS))
+    return s
+
+
 def build_scenarios(queues):
     return [globals()[name](queues) for name in SCENARIO_NAMES]
 
@@ -1502,7 +1633,8 @@ def dequeue_bound(known_limit=3, cycles=20000, seed=1, queue_set=4, hot=0.0, sto
             if stop_at_fault:
                 break
     return {"latency": max_latency, "violations": partition.violations,
-            "write_peak": partition.write_queue_peak, "first_fault": first_fault, "stimulus": stimulus}
+            "write_peak": partition.write_queue_peak, "first_fault": first_fault, "stimulus": stimulus,
+            "follow_reads": partition.follow_reads, "behind_held": partition.dequeues_behind_held}
 
 
 def double_enqueue_write_queue(with_bucket=True, cycles=200):
@@ -1542,6 +1674,8 @@ def run_checks(queues, case_dir):
     worst = 0
     problems = []
     peak = 0
+    follow = 0
+    behind = 0
     for seed in range(1, 9):
         for queue_set in (2, 3, 4):
             for hot in (0.0, 0.5):
@@ -1549,13 +1683,22 @@ def run_checks(queues, case_dir):
                 worst = max(worst, trace["latency"])
                 peak = max(peak, trace["write_peak"])
                 problems.extend(trace["violations"])
+                follow += trace["follow_reads"]
+                behind += trace["behind_held"]
     check(worst <= 6, "one-macro worst case: largest dequeue latency %d cycles (bound 6)" % worst)
     check(peak <= WRITE_QUEUE_DEPTH, "one-macro worst case: link write queue peak %d entries (bound %d)" % (peak, WRITE_QUEUE_DEPTH))
     check(not problems, "one-macro worst case: no dequeue finds its head unknown (%d faults)" % len(problems))
+    check(follow == 0 and behind == 0,
+          "one-macro worst case: no chase data asks for a read without a dequeue (%d) and no dequeue "
+          "meets its queue's held read (%d)" % (follow, behind))
 
     trace = dequeue_bound(3, 400, stop_at_fault=True, **COUNTEREXAMPLE)
     check(trace["first_fault"] is not None,
           "a table whose links fill only two cells faults in the same case (first at edge %s)" % trace["first_fault"])
+    trace = dequeue_bound(3, 2000, **dict(COUNTEREXAMPLE, supply_limit=6))
+    check(trace["follow_reads"] > 0 and trace["behind_held"] > 0,
+          "the same table asks for reads after chase data (%d) and dequeues behind held reads (%d)"
+          % (trace["follow_reads"], trace["behind_held"]))
 
     DequeueBuffer.ready_limit = 3
     worst = max(dequeue_bound(3, 2000, seed, 2)["latency"] for seed in (1, 2))

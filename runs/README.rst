@@ -283,3 +283,10 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        writes and 3,744 chases in the 4,000-cycle window, where the old run wrote none; the old
        traffic became the shallow run
      - `Workload with standing queues <backlog_workload.rst>`_
+   * - C12
+     - Directed cases and two bench tasks by class of surviving mutant: the top's default draw
+       catches 26 of 30 (control 19 of 20) and its mutant row leaves the pending list, the
+       partition stays at 28 of 30 (20 of 20); seed 11 gives 25 of 30 at both levels (16 and 17
+       of 20); the twelve runs about 38 s (``--only bench,coverage,mutants``, ``--only mutants
+       --seed 11``)
+     - `Mutant survivors by class <mutants_classes.rst>`_
