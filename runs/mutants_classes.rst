@@ -70,8 +70,8 @@ Classes and new tests
        again, and the rest of that packet is discarded.
    * - Clock gates held open
      - none here
-     - Listed only. Sign-off's testbench may not reach inside the design, and an own check
-       that names the gates handles them.
+     - None in the testbench, which may not reach inside the design. ``make gate-check``
+       (record *Clock gate check*) fails on each change of this class.
 
 The three cases are written by the model's generator and committed with their generated hex.
 The testbench runs them in its ``cases`` run at its four partition shifts, so every queue of
@@ -209,9 +209,10 @@ Survivors left
 --------------
 
 None of the survivors below changes a port that a test can reach as far as we can tell, and
-sign-off's proof did not settle them in its time. The clock-gate class is listed without a
-reason of its own: those mutants keep a clock running that the design would stop, which an own
-check that names the gates covers.
+sign-off's proof did not settle them in its time. The clock-gate class keeps a clock running
+that the design would stop. It changes no port and no register, only a gated clock, and the gate
+check fails on each such change (record *Clock gate check*, where the same changes were made by
+hand in copies of the RTL), but sign-off's mutant runs do not run that check.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +224,7 @@ check that names the gates covers.
      - ``admit.sv:306``, ``beid_qm.sv:280``, ``clock_gate.sv:9``, ``clock_root.sv:33``,
        ``ram_1r1w_128x64.sv:34``, ``part_regs.sv:146``: a gate enable, or an idle or transfer
        term behind one, held open
-     - Clock-gate class.
+     - Clock-gate class. Each of these changes fails ``make gate-check``.
    * - default top 30, seed-11 top 96
      - ``queue_table.sv:333`` and ``:334``, one queue's chase-read flag stuck at 0 or held in
        reset
@@ -262,7 +263,7 @@ check that names the gates covers.
    * - seed-11 partition 8, 93
      - ``ram_1r1w_128x64.sv:34``, ``admit.sv:306``: a read gate enable, or a busy term behind
        the partition's gate, held open
-     - Clock-gate class.
+     - Clock-gate class. Each of these changes fails ``make gate-check``.
    * - seed-11 partition 25, 91
      - ``queue_table.sv:334``, queue 26's chase-read flag held at 0
      - As default top 30.

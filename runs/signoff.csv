@@ -1,13 +1,23 @@
 name,figure,value
-beid_qm,bench_cycles,6000
+beid_qm,bench_cycles,4000
 beid_qm,bench_deq_latency_cycles,4
 beid_qm,bench_deq_latency_seen,4
 beid_qm,bench_deq_per_cycle,1
 beid_qm,bench_enq_per_cycle,1
 beid_qm,bench_idle_end_ns,2889.3
 beid_qm,bench_idle_start_ns,649.3
-beid_qm,bench_workload_end_ns,6869
-beid_qm,bench_workload_start_ns,149
+beid_qm,bench_link_chases,3744
+beid_qm,bench_link_writes,3955
+beid_qm,bench_shallow_deq_latency_cycles,4
+beid_qm,bench_shallow_deq_per_cycle,1
+beid_qm,bench_shallow_enq_per_cycle,1
+beid_qm,bench_shallow_link_chases,0
+beid_qm,bench_shallow_link_writes,0
+beid_qm,bench_single_deq_latency_cycles,4
+beid_qm,bench_single_deq_per_cycle,1
+beid_qm,bench_single_enq_per_cycle,1
+beid_qm,bench_workload_end_ns,6354.9
+beid_qm,bench_workload_start_ns,1874.9
 beid_qm,cell_area_um2,2146.58
 beid_qm,core_area_um2,73953.5
 beid_qm,die_area_um2,76321.8
@@ -21,15 +31,25 @@ beid_qm,setup_slack_ns,0.134981
 beid_qm,synth_cells,9926
 beid_qm,timed_endpoints,14930
 beid_qm,wire_length_um,219852
-qm_partition,bench_cycles,6000
+qm_partition,bench_cycles,4000
 qm_partition,bench_deq_latency_cycles,4
 qm_partition,bench_deq_latency_seen,4
 qm_partition,bench_deq_per_cycle,1
 qm_partition,bench_enq_per_cycle,1
 qm_partition,bench_idle_end_ns,2889.3
 qm_partition,bench_idle_start_ns,649.3
-qm_partition,bench_workload_end_ns,6869
-qm_partition,bench_workload_start_ns,149
+qm_partition,bench_link_chases,3744
+qm_partition,bench_link_writes,3955
+qm_partition,bench_shallow_deq_latency_cycles,4
+qm_partition,bench_shallow_deq_per_cycle,1
+qm_partition,bench_shallow_enq_per_cycle,1
+qm_partition,bench_shallow_link_chases,0
+qm_partition,bench_shallow_link_writes,0
+qm_partition,bench_single_deq_latency_cycles,4
+qm_partition,bench_single_deq_per_cycle,1
+qm_partition,bench_single_enq_per_cycle,1
+qm_partition,bench_workload_end_ns,6354.9
+qm_partition,bench_workload_start_ns,1874.9
 qm_partition,cell_area_um2,7503.54
 qm_partition,core_area_um2,14086.4
 qm_partition,die_area_um2,14605.2
@@ -37,7 +57,7 @@ qm_partition,excepted_endpoints,0
 qm_partition,exceptions,1
 qm_partition,hold_slack_ns,0.011192
 qm_partition,period_ns,1.12
-qm_partition,power_mw,27.2624
+qm_partition,power_mw,35.7351
 qm_partition,setup_slack_ns,0.071589
 qm_partition,synth_cells,45240
 qm_partition,timed_endpoints,39915
