@@ -26,7 +26,7 @@ beid_qm,exceptions,13
 beid_qm,hold_slack_ns,0.010959
 beid_qm,max_delays_ns,1.12
 beid_qm,period_ns,1.12
-beid_qm,power_mw,130.409
+beid_qm,power_mw,165.574
 beid_qm,setup_slack_ns,0.134981
 beid_qm,synth_cells,9926
 beid_qm,timed_endpoints,14930
