@@ -296,7 +296,8 @@ gaps in verification. None was a fault of the design, and the RTL is unchanged.
        ``cut_meets_bad_fill_every_queue``, and counter reads during automatic flushes. The
        mutant record gives each draw's figures.
      - ``cases`` run; sign-off's mutant check (default draw), review draws in the mutant record
-     - V1_STATUS
+     - closed for the default draw: the top catches 26 of 30 and the partition 28 of 30 in
+       release 1.2; review draws stay under the bar (mutant record)
    * - V2
      - Clock gating had no test. A queue entry's gate held open clocked the entry in every
        cycle of traffic and idle, and the testbench passed, because the entry reloads its own
@@ -306,7 +307,8 @@ gaps in verification. None was a fault of the design, and the RTL is unchanged.
        holds every run of the testbench to those rules on the RTL, with monitors beside the
        unchanged testbench, since sign-off's testbench may not reach inside the design.
      - ``make gate-check`` (all twelve runs), 13 copies of the RTL with one gate held open
-     - V2_STATUS
+     - closed: the gate check passes in release 1.2, 660 gates in twelve runs, and failed on
+       each of 13 copies of the RTL with one gate held open
    * - V3
      - The workload run, which gives the throughput figures and the activity for power, kept
        every queue within the three cells that the queue table holds, so no link was written
@@ -317,4 +319,5 @@ gaps in verification. None was a fault of the design, and the RTL is unchanged.
        both banks, and fails without them. The shallow traffic became a run of its own. Power,
        IR drop and the idle check take the new window.
      - ``workload`` and ``shallow`` runs, sign-off's power and IR checks, idle power check
-     - V3_STATUS
+     - closed: 1.000 / 1.000 at latency 4 with 3,955 link writes and 3,744 chases in the
+       window in release 1.2; partition power 35.7 mW, drops 0.32% and 0.64%

@@ -224,30 +224,26 @@ again, and 50 um is our assumption until the chip's bump map is known.
      - Drop VDD / VSS
      - Run
    * - partition
-     - 27.0 mW
-     - 0.31% / 0.30%
-     - the whole sign-off run at ceadc2f
+     - 35.7 mW
+     - 0.32% / 0.28%
+     - release 1.2
    * - top, ungated register files
      - 321 mW
      - 1.23% / 1.40%
      - ``--only power,ir`` run on the top's grid 2 (record on the top's IR
        drop)
    * - top, gated register files
-     - 129.7 mW
-     - not measured / 0.83%
-     - the whole sign-off run at ceadc2f
+     - 165.6 mW
+     - 0.62% / 0.64%
+     - release 1.2
 
 The sign-off analysis runs at the typical corner on the workload run's
 activity, and counts each register file at its Liberty power plus 2.5 mW
-(128x64) or 1.5 mW (64x64). In the workload run of release 1.1 no read or
-write enable of a partition's register files was asserted, because every
-queue stayed within the cells that the queue table holds, so the gated
-register-file clocks never switched and the partition figures above hold no
-macro clock energy. The top's counter macros are written every cycle and are
-counted with theirs. The workload run now keeps standing queues, in which a
-partition reads and writes its links in nearly every cycle. That adds about
-4.8 mW per partition (an estimate), and the partition's drop of 0.31% has
-ample room for it.
+(128x64) or 1.5 mW (64x64). The workload run keeps standing queues, in which
+a partition writes and chases its links in both banks in nearly every cycle,
+so the figures include the register files' clock energy (4.9 mW per partition
+in release 1.2). Until release 1.1 the run kept every queue within the cells
+that the queue table holds, and the partition drew 27.3 mW.
 
 
 Resets and the register port
@@ -276,30 +272,23 @@ The requester must not time out sooner than that.
 What is not signed off
 ======================
 
-The partition ``qm_partition`` is signed off: the whole sign-off run of release 1.1 gives
-SIGNOFF PASS, and the project's own checks pass for it. The top ``beid_qm`` is not. Its open
-item stands with its figure in the project's pending list (``signoff/pending``), and the
-specification's Status section gives the measured results. Every own check of the top passes.
-
-* The top's mutant score is 83.3% (25 of 30, at least 26 needed), with 19 of 20 in the control
-  set. Read one by one, the five survivors change nothing that reaches a port: the tail's
-  end-of-packet bit after a cut is replaced before any read, one queue's chase-read flag matters
-  only for a dequeue that ``deq_ready`` holds off, and three only hold a clock gate open longer.
-  Three rounds of directed cases caught every other survivor, and sign-off's own proof settled
-  none of the five.
-
-Besides this item:
+Both levels are signed off in release 1.2: ``signoff run --release`` gives SIGNOFF PASS for the
+partition ``qm_partition`` and for the top ``beid_qm``, the project's own checks pass for both,
+and the pending list (``signoff/pending``) holds no item. The specification's Status section
+gives the measured results. What the checks leave out:
 
 * The register files have no layout in the kit, so their cells in both
   levels' GDS are empty, and every timing and power figure that passes
   through a register file rests on its typical-only model and is an
   estimate.
-* The workload run of release 1.1 kept every queue within the cells that the
-  queue table holds, so the partition's power and drop figures hold no
-  register-file clock energy. The workload run now keeps standing queues,
-  which add about 4.8 mW per partition (an estimate) until a sign-off run
-  measures them.
 * The DRC deck samples windows of each die, so a marker outside them is not
   seen. Both levels route signals from M2, which removed the one class
-  (V0.M1.AUX.3) that the samples had shown at either level.
+  (V0.M1.AUX.3) that the samples had shown at either level. Draws with four
+  further seeds at the top and two at the partition found nothing beyond the
+  stock markers, and together covered about half of each die.
+* Sign-off judges the mutants of one draw. Review draws with other seeds
+  leave both levels under the bar for all mutants (the mutant record lists
+  the survivors by class).
+* The clock gating rules are checked on the RTL only, because the netlists
+  lose the gates' names.
 * The 50 um bump pitch is an assumption until the chip's bump map is known.

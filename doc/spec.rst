@@ -948,16 +948,21 @@ not counted in either figure.
      - Idle share
      - Run
    * - partition, each
-     - 6.74 mW
-     - 0.087 mW
-     - 1.3%
-     - whole sign-off run at ceadc2f
+     - 10.0 mW
+     - 0.104 mW
+     - 1.0%
+     - release 1.2
    * - top alone
-     - 5.92 mW
-     - 1.82 mW
-     - 30.8%
-     - whole sign-off run at ceadc2f
+     - 5.90 mW
+     - 1.79 mW
+     - 30.4%
+     - release 1.2
    * - block (top and four partitions)
+     - 45.9 mW
+     - 2.21 mW
+     - 4.8%
+     - release 1.2
+   * - block, shallow queues
      - 32.9 mW
      - 2.17 mW
      - 6.6%
@@ -970,9 +975,12 @@ not counted in either figure.
 
 The check uses the activity of a zero-delay netlist simulation of the
 workload and idle runs, and takes each partition as the one measured. The
-block meets the limit, and the limit applies to the block.
+full-load figure is taken over the workload run's window with standing queues,
+in which the partition's link write queue and chase reads work in nearly
+every cycle, so it rose from 6.74 to 10.0 mW per partition against the shallow
+workload. The block meets the limit, and the limit applies to the block.
 
-The top alone idles at 30.8% of its own full-load figure (23.0% on the
+The top alone idles at 30.4% of its own full-load figure (23.0% on the
 netlists of top run T7), and we leave it there. Three parts of the top run whether or not traffic flows:
 
 * The four ingress skid buffers and the register port's synchronizers must
@@ -1004,7 +1012,7 @@ share hardly moves the block's figure.
      - 1.4 mW, about 6%
 
 The plan expected the target to hold with a margin of more than two, and
-the measured 6.6% bears that out. It depends on the partition gates closing
+the measured 4.8% bears that out. It depends on the partition gates closing
 and on the spine's data registers being gated by their enables.
 
 When a gate must be closed
@@ -1233,37 +1241,41 @@ Liberty power, so before the clock gating below it counted about 7.3 mW per
 237.8 mW went to the 32 partition macros and 51.5 mW to the 8 counter
 macros, and that current set the static drop.
 
-The RAM wrappers now gate each macro's read clock with its read enable and
-its write clock with its write enable. A macro then draws Liberty power only
-in the cycles it is used, while the added figure stays. The figures below
-were taken on the workload run as it stood until release 1.1, in which every
-queue stayed within the three cells that the queue table holds. No link went
-to the link RAM in that run, so no read or write enable of a partition's
-register files was asserted, and the partition's figure counts only the
-macros' leakage besides the added figure. The workload run now keeps standing
-queues (see Verification), and every partition writes and chases a link in
-nearly every cycle of its window. That adds about 2 x 2 x 1.345 pJ x 893 MHz
-= 4.8 mW per partition (an estimate), which the next sign-off run will count.
-The top's counter macros are written in every cycle and are counted with
-their clock energy.
+The RAM wrappers gate each macro's read clock with its read enable and its
+write clock with its write enable. A macro then draws Liberty power only in
+the cycles it is used, while the added figure stays. The workload run keeps
+standing queues (see Verification), so every partition writes a link entry and
+chases one in nearly every cycle of its window, in both banks. That adds about
+2 x 2 x 1.345 pJ x 893 MHz = 4.8 mW per partition to the macros' leakage and
+added figure, and release 1.2 measured 4.9 mW. The top's counter macros are
+written in every cycle and are counted with their clock energy.
 
 .. list-table:: Power by the sign-off analysis, mW (typical corner, workload run)
    :header-rows: 1
 
    * - Part
      - Before gating
-     - After gating
+     - After gating, shallow queues
+     - After gating, standing queues
    * - partition, total
      - 65.8 (sign-off run 3)
-     - 27.0
+     - 27.3 (release 1.1)
+     - 35.7 (release 1.2)
    * - partition, its eight macros
      - 59.5 (sign-off run 3)
      - 21.0 (20.0 of it the added figure, 1.0 leakage)
+     - 25.9 (20.0 of it the added figure)
    * - block (top with four partitions)
      - 321 (top run T7)
-     - 129.7
+     - 130.4 (release 1.1)
+     - 165.6 (release 1.2)
 
-The after-gating figures come from the whole sign-off run at ceadc2f.
+Until release 1.1 the workload run kept every queue within the three cells
+that the queue table holds, so no enable of a partition's register files was
+asserted in its window, and the middle column holds no macro clock energy.
+The standing queues also raise the partition's standard-cell power, from 6.3
+to 9.8 mW, because the link write queue and the chase reads now work in every
+cycle.
 
 Drop in the partition
 ---------------------
@@ -1272,9 +1284,10 @@ A partition's drop is small. Its rails carry about 0.7 uA per um over the
 5.4 um between straps, and each macro draws its current through its own M5
 straps at a 2.4 um pitch, fed by M6 every 5.4 um. The planned estimate was
 about 1 mV (0.15%) at 25 mW. Sign-off run 5 measured 0.49% at 65.9 mW, three
-times the estimate with most of the power in the macros, and the whole
-sign-off run at ceadc2f measured 0.31% (2.14 mV) on VDD and 0.30% on VSS at
-27.0 mW.
+times the estimate with most of the power in the macros. With gated macros
+and standing queues, release 1.2 measured 0.32% (2.22 mV) on VDD and 0.28%
+(1.93 mV) on VSS at 35.7 mW, against 0.31% and 0.24% at 27.3 mW on the shallow
+workload of release 1.1.
 
 Drop in the top
 ---------------
@@ -1317,13 +1330,27 @@ macros' own rails add to that.
      - 129.7 mW
      - not measured / 0.83%
      - whole sign-off run at ceadc2f
+   * - grid 2, gated macros, shallow queues
+     - as above
+     - 1,566 / 1,440
+     - 130.4 mW
+     - 0.51% / 0.51%
+     - release 1.1
+   * - grid 2, gated macros, standing queues
+     - as above
+     - 1,566 / 1,440
+     - 165.6 mW
+     - 0.62% / 0.64%
+     - release 1.2
 
 In T7 the M8 and M9 mesh carried the largest part of every worst drop (14.5
 to 20.3 mV of 22 to 36 mV), and the rest lay mostly in the partitions' M6
 pin runs to the nearest M7 strap. Grid 2 reduces both. At T7's power the
 worst points of grid 2 lay at the counter macros in the spine. With the gated
-macros the block draws 129.7 mW, and the worst ``VSS`` drop (5.83 mV) lies
-at the centre of ``u_part2``, where the M7 pair is off the centre line.
+macros and standing queues the block draws 165.6 mW in release 1.2, and the
+worst drops lie at the partitions' centre lines: 4.46 mV on ``VSS`` in
+``u_part2`` (x = 67.18 um), where the M7 pair is off the centre line, and
+4.34 mV on ``VDD`` in ``u_part3``.
 
 The mesh term grows with the square of the bump pitch. At a pitch of 100 um
 per net it would be about 5.5 times the figure at 50 um, so the top's share
@@ -1529,7 +1556,7 @@ only. The run prints these figures, each over the window:
 The shallow run prints its rates and latency under the names ``single_*``
 for the single-queue phase and ``shallow_*`` for the all-queue phase, with
 the link counts of the latter. No link goes to the link RAM there. In the
-runs at commit 697a4c6 the workload run gave 1.000, 1.000, 4 cycles, 3,955
+sign-off runs of release 1.2 the workload run gave 1.000, 1.000, 4 cycles, 3,955
 link writes and 3,744 chases in 4,000 cycles, and the shallow run 1.000 and
 1.000 at 4 cycles in both phases with no link write.
 
@@ -1545,9 +1572,9 @@ Beid-QM design review.
 Status
 ======
 
-Both levels are built from one checkout by ``make signoff``, which lays out the partition and the top to GDS at 48 queues, runs sign-off on each, and then runs the project's own checks. Release 1.1 (commit 045423d) was run that way from a clean checkout. The partition passed every check of sign-off and every own check, so it is signed off. The top passed every check of sign-off but the mutant score, which stays open at 25 of 30 (at least 26) after three rounds of directed cases, and it passed every own check. The item stands with its figure in the project's pending list under signoff, and the top is not signed off. Release 1.1 differs from release 1.0 (commit 8fd5e4c) only in the top's layout: its layer table takes a fourth round and its clock-tree stage a 45 ps setup margin (Flow margins and correlation). In release 1.0 the correlation check had found the top's M7 wire capacitance 6.5% under extraction. The release records give the report lines.
+Both levels are built from one checkout by ``make signoff``, which lays out the partition and the top to GDS at 48 queues, runs sign-off on each, and then runs the project's own checks. Release 1.2 (commit d64b6db) keeps the RTL and both layouts of release 1.1 (commit 045423d) and changes verification. Directed cases were added by class of surviving mutant, the gate check holds every testbench run to the rules of When a gate must be closed, and the workload run measures with standing queues, so the power and IR figures now include the link RAM's traffic. In the release run both levels passed every own check and every check of sign-off but one, the top's record of its own power, which had been taken without the partitions' whole runs present and was recorded again from that run. The release bars then passed at both levels (SIGNOFF PASS), so both levels are signed off, and the project's pending list holds no item. The release record gives the report lines.
 
-.. list-table:: Measured results (release 1.1, commit 045423d, unless named)
+.. list-table:: Measured results (release 1.2, commit d64b6db, unless named)
    :header-rows: 1
    :widths: 26 18 34 22
 
@@ -1609,23 +1636,23 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - cell report
    * - standard-cell power at full load (TT)
      - 25 mW planned
-     - 33.6 mW
+     - 45.9 mW for the block, 10.0 mW per partition
      - idle power check
    * - idle over full-load standard-cell power
      - at most 15%, 6% planned
-     - block 6.6% (partition 1.5%, top alone 31.4%)
+     - block 4.8% (partition 1.0%, top alone 30.4%)
      - idle power check
    * - power by the sign-off analysis (TT, workload run)
      - 25 mW per partition and 117 mW in all planned
-     - partition 27.3 mW, block 130.4 mW (the partitions' register files idle in this run, see Power grid and IR drop)
+     - partition 35.7 mW, block 165.6 mW (standing queues, see Power grid and IR drop)
      - sign-off
    * - static IR drop, partition
      - at most 1.5%, 0.15% planned
-     - 0.31% VDD, 0.24% VSS
+     - 0.32% VDD, 0.28% VSS
      - sign-off
    * - static IR drop, top
      - at most 1.5%, 1.1% planned
-     - 0.51% VDD, 0.51% VSS
+     - 0.62% VDD, 0.64% VSS
      - sign-off
    * - DRC beyond the kit's stock markers, LVS
      - none, clean
@@ -1633,8 +1660,8 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - sign-off
    * - enqueues and dequeues per cycle, lowest partition
      - at least 1.0
-     - 1.000 and 1.000 (also with standing queues, workload run at 697a4c6)
-     - testbench workload run
+     - 1.000 and 1.000 with standing queues (3,955 link writes and 3,744 chases in 4,000 cycles), 1.000 and 1.000 in the shallow run
+     - testbench workload and shallow runs
    * - largest dequeue latency
      - at most 6 cycles
      - 4 in the workload run, 5 over all runs
@@ -1649,7 +1676,7 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - sign-off
    * - mutants caught, all and control
      - at least 85% and 70%
-     - partition 93.3% and 100%, top 83.3% (missed) and 95%
+     - partition 93.3% and 100%, top 86.7% and 95% (default draw)
      - sign-off
    * - scan shift, every chain
      - no error
@@ -1661,5 +1688,5 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - four-state check
    * - gated clock edges in cycles where the rules close the gate
      - none
-     - none in the testbench's twelve runs, 660 gates (run C10, after release 1.1)
+     - none in the testbench's twelve runs, 660 gates
      - gate check

@@ -290,3 +290,9 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        of 20); the twelve runs about 38 s (``--only bench,coverage,mutants``, ``--only mutants
        --seed 11``)
      - `Mutant survivors by class <mutants_classes.rst>`_
+   * - R3
+     - Release 1.2 at ``d64b6db``: the same layouts as release 1.1 with the new verification;
+       both levels pass the release bars, the top's mutants 26 of 30 on the default draw, power
+       35.7 mW per partition and 165.6 mW for the block with standing queues, IR 0.32% and
+       0.64%; DRC draws with further seeds clean; review draws of the mutants under the bar
+     - `Release 1.2 <release_1.2.rst>`_

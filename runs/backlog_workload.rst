@@ -167,6 +167,8 @@ The top's mutant check (``--only mutants -j 4``) at 638f924 caught 25 of 30 and 
 control logic, as before. Its five survivors are those of the pending list, so the standing
 queues did not reach the chase-read flag of ``queue_table.sv:333`` either.
 
-Not run: the netlist runs (sign-off's gate simulation and the idle power check) and the power
-and IR analysis on the new window. The power and IR figures of the specification are still those
-of the shallow workload.
+The netlist runs (sign-off's gate simulation and the idle power check) and the power and IR
+analysis were not run at 638f924. They ran on the new window in the whole run of release 1.2
+(record *Release 1.2*): every gate-level run passed, the partition's power rose from 27.3 to
+35.7 mW and the block's from 130.4 to 165.6 mW, the drops to 0.32% (partition) and 0.64% (top),
+and the block's idle share fell from 6.6% to 4.8% against the higher full-load figure.

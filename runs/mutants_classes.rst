@@ -126,8 +126,10 @@ Results
 -------
 
 Each figure comes from a ``signoff run ... --only bench,coverage,mutants -j 6`` (default
-draws) or ``--only mutants -j 6 --seed 11`` (review draws) of the level named, on this branch
-after the new tests, and for the before column from the runs named in the note below.
+draws) or ``--only mutants -j 6 --seed 11`` (review draws) of the level named, at commit
+``5a18590`` with the new tests and before the workload run took standing queues, and for the
+before column from the runs named in the note below. The default draws of the release
+testbench are in the record of release 1.2.
 
 .. list-table:: Mutants caught (all, control)
    :header-rows: 1
@@ -282,16 +284,76 @@ hand in copies of the RTL), but sign-off's mutant runs do not run that check.
      - Reachable: it needs the second chase read of a cycle to fail in the cycle of a link to
        its queue. No case makes that cut together with a link yet.
 
+Review draws of the release testbench
+-------------------------------------
+
+Two further seeds, 23 and 37, were drawn on the testbench of release 1.2 (commit ``9bc608c``,
+which adds the standing-queue workload run to the tests above), with ``signoff run ... --only
+mutants -j 4 --seed N``. No test was written against them.
+
+.. list-table:: Review draws, mutants caught (all, control)
+   :header-rows: 1
+
+   * - Draw
+     - ``beid_qm``
+     - ``qm_partition``
+   * - seed 11 (at ``5a18590``)
+     - 25 of 30, 16 of 20
+     - 25 of 30, 17 of 20
+   * - seed 23
+     - 23 of 30, 18 of 20
+     - 20 of 30, 17 of 20
+   * - seed 37
+     - 25 of 30, 15 of 20
+     - 22 of 30, 13 of 20
+
+Both levels stay under the bar for all mutants in the review draws. Their survivors were read
+from the mutant list but not each taken to a test or a reason, so they are listed here as
+weaknesses of the testbench by class:
+
+* Clock gates held open or closed early: seed 23 top 11 (``clock_root.sv:25``, a bit of the
+  hold count stuck at 0) and 18 (``beid_qm.sv:280``, a flush request inverted in the transfer
+  term), partition 0 (``link_chase.sv:307``, ``busy`` held), 6 (an occupancy entry's gate
+  enable at 1), 8 (a link RAM write gate enable at 1) and 95 (``qm_partition.sv:371``, the
+  idle report ignoring a held enqueue). Those that hold a gate open fail the gate check. A
+  hold count cut short, or an idle report given one cycle early, closes a gate earlier than
+  the design means; the gate check judges only that a gate is closed when it must be, and no
+  test yet catches these.
+* Chase read selection between two reads on one macro: seed 23 partition 13
+  (``link_chase.sv:103``), 15 (``:220``), 29 (``:159``) and 92 (``:131``), top 23
+  (``link_chase.sv:192``), and partition 7 (``link_ram.sv:95``, the write queue's merged
+  address). These need two chase reads or two link writes on one macro in one cycle, with a
+  pending read or a parity error beside them, which the standing-queue workload makes only
+  rarely.
+* Known-cell bookkeeping of the queue table: seed 23 top 21 (``queue_table.sv:483``), 24
+  (``:127``), 30 (``:563``), 102 (``:290``) and 110 (``:307``), partition 14 (``:395``).
+* Counters over their full width: seed 23 partition 21 (``count_delta.sv:157``, a dropped-byte
+  delta bit 4) and 25 (``admit.sv:225``, bit 8 of a queue's occupancy, which needs 256 cells on
+  one queue).
+* Seed 37 at the top: 15 (``clock_root.sv:33``, a hold-count bit ignored, so the partition gate
+  may close early) and 16 (``beid_qm.sv:280``, the transfer term inverted) of the clock-gate
+  class; 23, 95 (``queue_table.sv:218``, ``:222``) and 109 (``:296``) of the known-cell and tail
+  bookkeeping; 92 (``link_ram.sv:68``, the write queue's head conflict) and 94
+  (``link_chase.sv:160``) of two accesses on one macro; 30 (``count_delta.sv:157``, a dropped-byte
+  delta bit 11) of the counters; 0 (``deq_arb.sv:72``, the lane of a dequeue entry behind two
+  that leave) and 104 (``admit.sv:111``, an enqueue valid held in the admission decision).
+* Seed 37 at the partition, which also misses the control bar (13 of 20): 5, 30 and 90
+  (``qm_partition.sv:371``, the idle report held or dropped, ``admit.sv:219``, an occupancy
+  gate enable held in reset) of the clock-gate class; 1, 12, 17, 95, 97, 100, 101, 107 and 109
+  (``queue_table.sv`` lines 572, 443, 442, 505, 152, 261, 222, 208, 295) of the known-cell,
+  discard and cut bookkeeping; 4 and 24 (``link_chase.sv:192``, ``:194``) of held chase reads;
+  14 (``queue_table.sv:333``, bit 12 of a queue's length, which needs 4,096 cells on one queue).
+* Free pointer offer: seed 23 top 2 (``admit.sv:128``).
+* Register writes: seed 23 partition 97 (``part_regs.sv:105``, a write to ``PARITY_STATUS``
+  inverted).
+
 Not done
 --------
 
-* The brief asked for two more review seeds at both levels. They were not run: each top run of
-  the mutants takes about 20 minutes here and only one sign-off run may go at a time.
 * The partition's seed-11 before figure was not run again on the old testbench.
 * The bench time after the change is scaled from a loaded machine, not measured on a quiet one.
 * Seed 11 stays under the bar for all mutants at both levels (25 of 30 each). The top's five
   survivors are the clock-gate class and four that no port sequence reaches. The partition's
   include two reachable ones, 16 and 10 (table above), for which no case was written in the
   time.
-* The README, the specification's status and the integration notes still give release 1.1's
-  figure for the top (25 of 30). They describe that release and were left for the next one.
+* No test was written against the survivors of seeds 23 and 37 (section above).
