@@ -373,13 +373,20 @@ snapshot.
      - 0
      - cells cut off by parity errors or discarded after one, wrapping
    * - 7
-     - none
-     -
-     - reads 0
-     -
-     -
+     - ``PEAK_HELD_CELLS``
+     - [12:0]
+     - RO, a write loads it
+     - 0
+     - largest ``HELD_CELLS`` since ``rst_n`` ended or since the last write
+       to this register
 
 Other bits read 0. Writes to read-only registers are ignored.
+
+``PEAK_HELD_CELLS`` lets software size ``RESERVE`` and ``QUEUE_LIMIT`` from
+real traffic. The partition compares it with ``HELD_CELLS`` every cycle and
+takes the larger value one cycle later. A write loads it with ``HELD_CELLS``
+and its data is ignored, so software clears the mark at the start of a
+measurement by writing index 7 and reads it at the end.
 
 Parity errors
 -------------
@@ -473,7 +480,19 @@ order listed.
        ``LOST_CELLS`` during traffic
      - Returns the value at one cycle between the request and the
        acknowledge. Which cycle is free.
-   * - Parity choice
+   * - A register read of ``PEAK_HELD_CELLS`` during traffic
+     - Returns the largest ``HELD_CELLS`` of the cycles from its last load up
+       to the cycle before the one at which a read of ``HELD_CELLS`` would
+       have sampled, at one cycle between the request and the acknowledge.
+       It is never below a ``HELD_CELLS`` value read earlier, and it reads 0
+       from the first cycle after ``rst_n`` until a cell is admitted.
+   * - A write to ``PEAK_HELD_CELLS`` in a cycle that also admits or
+       dequeues cells
+     - The register is loaded with ``HELD_CELLS`` as it stood before that
+       cycle's cells. If the cells admitted in that cycle raise
+       ``HELD_CELLS`` above the loaded value, the register follows one cycle
+       later. A read of the register in the access after the write returns
+       at least the loaded value.
      - A cell takes the parity opposite the last admitted cell of its
        queue, and a queue's first cell after reset takes an even pointer.
        When that parity has no pointer, it takes the other. In one cycle

@@ -8,8 +8,13 @@ CHECKS := $(BUILD)/checks
 CHECK_TIMEOUT := timeout --kill-after=10
 STDCELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_LEFS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef))
-CHECK_RTL = rtl/qm_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/macros/*.sv)) \
-  $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+# CHECK_SOURCE names the folder of another copy of the RTL and testbench, with a closing slash,
+# such as a patched one.
+CHECK_SOURCE ?=
+CHECK_BENCH = $(CHECK_SOURCE)tb/beid_qm_tb.sv
+CHECK_RTL = $(CHECK_SOURCE)rtl/qm_pkg.sv $(sort $(wildcard $(CHECK_SOURCE)rtl/lib/*.sv)) \
+  $(sort $(wildcard $(CHECK_SOURCE)rtl/macros/*.sv)) $(sort $(wildcard $(CHECK_SOURCE)rtl/part/*.sv)) \
+  $(sort $(wildcard $(CHECK_SOURCE)rtl/top/*.sv))
 
 PARTITIONS := u_part0 u_part1 u_part2 u_part3
 
@@ -34,12 +39,12 @@ xprop:
 
 # Clock gating rules of the specification on the RTL, over every run of the sign-off bench
 # GATE_RTL names another RTL folder, so that a changed copy can be checked outside the repository.
-GATE_RTL ?= rtl
+GATE_RTL ?= $(CHECK_SOURCE)rtl
 GATE_DIR ?= $(CHECKS)/gating
 GATE_TIMEOUT := 300
 GATE_SOURCES = $(GATE_RTL)/qm_pkg.sv $(sort $(wildcard $(GATE_RTL)/lib/*.sv)) $(sort $(wildcard $(GATE_RTL)/macros/*.sv)) \
   $(sort $(wildcard $(GATE_RTL)/part/*.sv)) $(sort $(wildcard $(GATE_RTL)/top/*.sv)) \
-  $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/beid_qm_tb.sv tests/gating/gate_rule.sv tests/gating/gate_check_tb.sv
+  $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CHECK_BENCH) tests/gating/gate_rule.sv tests/gating/gate_check_tb.sv
 
 gate-check:
 	@[ -f $(GATE_RTL)/qm_pkg.sv ] || { echo "gate-check: no RTL in $(GATE_RTL)"; exit 1; }
@@ -59,7 +64,9 @@ gate-check:
 	[ -z "$$failed" ] || { echo "gate-check: failed in$$failed"; exit 1; }
 
 # SLVT share, cell counts by threshold and utilization of both levels, synthesized and placed
+# CELL_ROWS pairs the stage of each row's netlist with the stage whose database gives its area.
 CELL_LEVELS := qm_partition beid_qm
+CELL_ROWS ?= synth:floorplan place:place
 
 $(CHECKS)/cells/%.area: FORCE
 	@mkdir -p $(dir $@)
@@ -69,12 +76,14 @@ $(CHECKS)/cells/%.area: FORCE
 	  env INPUT=$$database $(CHECK_TIMEOUT) 600 $(LAYOUT_RUN) flow/checks/utilization.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }; \
 	  grep '^AREA ' $@.log > $@ || { tail $@.log; rm -f $@; exit 1; }
 
-cell-report: $(foreach level,$(CELL_LEVELS),$(CHECKS)/cells/$(level)_at_floorplan.area $(CHECKS)/cells/$(level)_at_place.area)
+cell_stage = $(word $(2),$(subst :, ,$(1)))
+
+cell-report: $(foreach level,$(CELL_LEVELS),$(foreach row,$(CELL_ROWS),$(CHECKS)/cells/$(level)_at_$(call cell_stage,$(row),2).area))
 	@$(PYTHON) flow/checks/cell_table.py --cell-report flow/common/cell_report.py --max-slvt $(SLVT_MAX) \
 	  --lef $(KIT_CELL_LEFS) --out $(CHECKS)/cells/cells.rpt \
-	  $(foreach level,$(CELL_LEVELS),\
-	    --row $(level) synth $(BUILD)/$(level)/synth/$(level).v $(CHECKS)/cells/$(level)_at_floorplan.area \
-	    --row $(level) place $(BUILD)/$(level)/place/$(level).v $(CHECKS)/cells/$(level)_at_place.area)
+	  $(foreach level,$(CELL_LEVELS),$(foreach row,$(CELL_ROWS),\
+	    --row $(level) $(call cell_stage,$(row),1) $(BUILD)/$(level)/$(call cell_stage,$(row),1)/$(level).v \
+	      $(CHECKS)/cells/$(level)_at_$(call cell_stage,$(row),2).area))
 
 # Cell models of every threshold flavour for netlist runs
 # The kit gives RVT models only. The LVT and SLVT cells share their function, so they get renamed copies.
@@ -143,7 +152,7 @@ $(POWER_DIR)/inputs.stamp: $(CELL_MODEL_DIR)/models.f FORCE
 	  done; \
 	  $(if $(call level_spef,$(level)),,rm -f $(POWER_INPUTS)/$(level).spef;) \
 	  echo "idle-power: $(level) from $(dir $(call level_database,$(level)))";)
-	@$(STAMP) $@ --set "$(SIM_VERSION) $(LAYOUT_VERSION)" -- $(CELL_MODEL_DIR)/models.f tb/beid_qm_tb.sv \
+	@$(STAMP) $@ --set "$(SIM_VERSION) $(LAYOUT_VERSION)" -- $(CELL_MODEL_DIR)/models.f $(CHECK_BENCH) \
 	  $(wildcard rtl/macros/*.sv) tools/simulator.mk flow/checks/power.tcl \
 	  $(foreach level,$(POWER_LEVELS),$(POWER_INPUTS)/$(level).v $(POWER_INPUTS)/$(level).odb)
 
@@ -153,7 +162,7 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/inputs.stamp
 	@echo "idle-power: bench +test=$*"
 	@$(call checked_run,$(POWER_DIR)/$*_sim.log,BENCH PASS,$(POWER_TIMEOUT),\
 	  $(SIM_RUN) $(SIM_NETLIST_OPTIONS) -f $(CELL_MODEL_DIR)/models.f $(sort $(wildcard rtl/macros/*.sv)) \
-	  $(POWER_NETLISTS) tb/beid_qm_tb.sv $(SIM_TOP) beid_qm_tb $(SIM_VCD) $@ +test=$* +period_ns=1.12)
+	  $(POWER_NETLISTS) $(CHECK_BENCH) $(SIM_TOP) beid_qm_tb $(SIM_VCD) $@ +test=$* +period_ns=1.12)
 
 # $(call power_report,LEVEL,RUN)
 define power_report
