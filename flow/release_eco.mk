@@ -155,11 +155,11 @@ ECO_TOP_FINAL := $(ECO_TOP)/final
 ECO_TOP_BLOCKS := PART_MASTER=$(TOP_PART_MASTER) PART_VIEW_DIR=$(ECO_PART_FINAL) COUNTER_MASTER=fakeregfile_64x64
 ECO_TOP_PART_VIEWS := $(ECO_PART_FINAL)/$(PART).lef \
   $(foreach corner,$(TOP_VIEW_CORNERS),$(ECO_PART_FINAL)/$(PART)_$(corner).lib)
-ECO_TOP_INPUTS := $(TOP_BUILD)/eco/$(TOP).odb $(ECO_TOP_PART_VIEWS) $(ECO_PART_FINAL)/abstract.checked $(TOP_SDC_FILES) \
+ECO_TOP_INPUTS := $(TOP_BUILD)/eco/$(TOP).odb $(ECO_TOP_PART_VIEWS) $(TOP_SDC_FILES) \
   $(call tech_files_of,$(TOP)) flow/$(TOP)/final.tcl flow/$(TOP)/libraries.tcl flow/$(TOP)/corners.tcl \
   flow/$(TOP)/checks.tcl flow/$(TOP)/clock_report.tcl $(LAYOUT_COMMON) tools/tools.mk
 
-$(ECO_TOP_FINAL)/stamp: $(ECO_TOP_INPUTS) FORCE
+$(ECO_TOP_FINAL)/stamp: $(ECO_TOP_INPUTS) FORCE | $(ECO_PART_FINAL)/abstract.checked
 	@mkdir -p $(dir $@)
 	@$(STAMP) $@ --set "SDC=$(TOP_SDC) $(ECO_TOP_BLOCKS) CORNERS=slow:fast $(TOP_RCX_RULES) THREADS=$(THREADS)" \
 	  --set "$(LAYOUT_VERSION)" -- $(ECO_TOP_INPUTS)
