@@ -219,6 +219,13 @@ $(ECO_TOP_FINAL)/$(TOP)_%.sdc $(ECO_TOP_FINAL)/views_constraints_%.record: $(ECO
 	  SDC=constraints/$(TOP)/$*.sdc SPEF=$(ECO_TOP_FINAL)/$(TOP)_slow.spef $(LAYOUT_RUN) flow/$(TOP)/views.tcl)
 	@sha256sum $< $(ECO_TOP_FINAL)/$(TOP)_$*.sdc > $(ECO_TOP_FINAL)/views_constraints_$*.record
 
+# The top's layout must be the release's: its final DEF and netlist equal release 1.2's byte for byte.
+$(ECO_TOP_FINAL)/unchanged.checked: $(ECO_TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).odb
+	@for file in $(TOP).def $(TOP).v; do \
+	  cmp $(TOP_FINAL)/$$file $(ECO_TOP_FINAL)/$$file || { echo "eco: the top's $$file differs from release 1.2's"; exit 1; }; \
+	done
+	@echo "eco: the top's final DEF and netlist equal release 1.2's" && touch $@
+
 # Files of the release's top that the ECO keeps, for the checks that read them
 ECO_TOP_KEPT := synth/$(TOP).v scan/chains.txt cts/timing.rpt
 $(addprefix $(ECO_TOP)/,$(ECO_TOP_KEPT)): $(ECO_TOP)/%: $(TOP_BUILD)/%
@@ -230,7 +237,7 @@ $(ECO_TOP_FINAL)/$(TOP).png: $(ECO_TOP_FINAL)/$(TOP).odb flow/$(TOP)/picture.tcl
 	  openroad -exit -no_init flow/$(TOP)/picture.tcl)
 
 eco-top: eco-partition $(ECO_TOP_FINAL)/$(TOP).odb $(ECO_TOP_FINAL)/$(TOP).gds $(ECO_TOP_VIEWS) $(ECO_TOP_VIEW_RECORDS) \
-  $(addprefix $(ECO_TOP)/,$(ECO_TOP_KEPT)) $(ECO_TOP_FINAL)/$(TOP).png
+  $(addprefix $(ECO_TOP)/,$(ECO_TOP_KEPT)) $(ECO_TOP_FINAL)/$(TOP).png $(ECO_TOP_FINAL)/unchanged.checked
 
 # Release 1.2's levels, rebuilt from this checkout, must give the release's GDS.
 RELEASE_BASE_GDS := eco/release_1.2.sha256
