@@ -493,6 +493,7 @@ order listed.
        ``HELD_CELLS`` above the loaded value, the register follows one cycle
        later. A read of the register in the access after the write returns
        at least the loaded value.
+   * - Parity choice
      - A cell takes the parity opposite the last admitted cell of its
        queue, and a queue's first cell after reset takes an even pointer.
        When that parity has no pointer, it takes the other. In one cycle

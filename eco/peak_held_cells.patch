@@ -164,7 +164,7 @@ index 1379620..07a82f0 100644
        endcase
      end
 diff --git a/tb/beid_qm_tb.sv b/tb/beid_qm_tb.sv
-index 70952e7..cdbab3b 100644
+index 70952e7..7bf1f52 100644
 --- a/tb/beid_qm_tb.sv
 +++ b/tb/beid_qm_tb.sv
 @@ -388,6 +388,127 @@ module beid_qm_tb;
@@ -370,7 +370,7 @@ index 70952e7..cdbab3b 100644
      end
      drain();
      every_queue_deep();
-+    peak_full_pool(3);
++    peak_full_pool(0);
      final_checks();
    endtask
  

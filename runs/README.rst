@@ -296,3 +296,9 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        35.7 mW per partition and 165.6 mW for the block with standing queues, IR 0.32% and
        0.64%; DRC draws with further seeds clean; review draws of the mutants under the bar
      - `Release 1.2 <release_1.2.rst>`_
+   * - C13
+     - ``PEAK_HELD_CELLS`` in the model and the testbench: every read judged against the held
+       count since its load, first reads after each reset, a partition filled to 4,096 cells;
+       eight faulty copies of the register each fail; the top's default draw 26 of 30 (control
+       19 of 20), the partition's 28 of 30 (20 of 20), on the patched design
+     - `PEAK_HELD_CELLS <peak_held_cells.rst>`_
