@@ -62,3 +62,34 @@ qm_partition,setup_slack_ns,0.071589
 qm_partition,synth_cells,45240
 qm_partition,timed_endpoints,39915
 qm_partition,wire_length_um,383217
+qm_partition-eco,bench_cycles,4000
+qm_partition-eco,bench_deq_latency_cycles,4
+qm_partition-eco,bench_deq_latency_seen,4
+qm_partition-eco,bench_deq_per_cycle,1
+qm_partition-eco,bench_enq_per_cycle,1
+qm_partition-eco,bench_idle_end_ns,2949.8
+qm_partition-eco,bench_idle_start_ns,709.8
+qm_partition-eco,bench_link_chases,3751
+qm_partition-eco,bench_link_writes,3950
+qm_partition-eco,bench_shallow_deq_latency_cycles,4
+qm_partition-eco,bench_shallow_deq_per_cycle,1
+qm_partition-eco,bench_shallow_enq_per_cycle,1
+qm_partition-eco,bench_shallow_link_chases,0
+qm_partition-eco,bench_shallow_link_writes,0
+qm_partition-eco,bench_single_deq_latency_cycles,4
+qm_partition-eco,bench_single_deq_per_cycle,1
+qm_partition-eco,bench_single_enq_per_cycle,1
+qm_partition-eco,bench_workload_end_ns,6419.8
+qm_partition-eco,bench_workload_start_ns,1939.8
+qm_partition-eco,cell_area_um2,7513.57
+qm_partition-eco,core_area_um2,14086.4
+qm_partition-eco,die_area_um2,14605.2
+qm_partition-eco,excepted_endpoints,0
+qm_partition-eco,exceptions,1
+qm_partition-eco,hold_slack_ns,0.011206
+qm_partition-eco,period_ns,1.12
+qm_partition-eco,power_mw,35.6487
+qm_partition-eco,setup_slack_ns,0.071589
+qm_partition-eco,synth_cells,45519
+qm_partition-eco,timed_endpoints,39980
+qm_partition-eco,wire_length_um,384052
