@@ -434,6 +434,7 @@ class Block:
         self.partitions = [Partition(p, queues, source=self.sources[p]) for p in range(PIPES)]
         self.pipes = [DequeueBuffer() for _ in range(PIPES)]
         self.enqueue_buckets = [TokenBucket() for _ in range(PIPES)]
+        self.rotate = [0] * PIPES
         self.edge = 0
         self.open_packet = [None] * INGRESS
         self.admissions = {}
@@ -450,6 +451,7 @@ class Block:
             partition.reset()
         self.pipes = [DequeueBuffer() for _ in range(PIPES)]
         self.enqueue_buckets = [TokenBucket() for _ in range(PIPES)]
+        self.rotate = [0] * PIPES
         self.open_packet = [None] * INGRESS
         self.admissions = {}
         self.table_ops = {}
@@ -470,7 +472,10 @@ class Block:
             cell = Cell(cell_id, queue, sop, eop, nbytes, ingress)
             cell.admitted = edge
             per_partition.setdefault(dest, []).append(cell)
+        # slot order: the crossbar's rotating priority, from the ingress after the last one taken
         for dest, cells in per_partition.items():
+            cells.sort(key=lambda c: (c.source - self.rotate[dest]) % INGRESS)
+            self.rotate[dest] = (cells[-1].source + 1) % INGRESS
             if len(cells) > 2:
                 raise ModelError("more than two cells for partition %d in one cycle" % dest)
             if len(cells) == 2 and cells[0].queue == cells[1].queue and not cells[0].eop:
@@ -1175,7 +1180,9 @@ def parity_cut_meets_link(queues):
 
 @scenario
 def parity_cut_every_queue(queues):
-    """A cut in mid-packet on every queue, whose packet's rest is then discarded."""
+    """A cut in mid-packet on every queue, whose packet's rest is then discarded. A middle cell
+    of the packet is linked in the cut's cycle, another after it, and then the last cell, each
+    alone in enqueue slot 0, so the discard must hold through both middle cells."""
     s = Scenario("parity_cut_every_queue", "a parity cut in mid-packet on every queue", queues)
     p = 0
     inject = partition_register_address(p, REG_PARITY_INJECT)
@@ -1194,9 +1201,14 @@ def parity_cut_every_queue(queues):
             s.enq(queue % INGRESS, p, queue, eop=False)
             s.step(12)
         for queue in members:
+            s.enq(queue % INGRESS, p, queue, eop=False)
+            s.step(CHASE_MEETS_LINK)
             s.deq(p, queue & 1, queue)
             s.step(4)
         s.step(8)
+        for queue in members:
+            s.enq(queue % INGRESS, p, queue, eop=False)
+            s.step(1)
         for queue in members:
             s.enq(queue % INGRESS, p, queue, eop=True)
             s.step(1)
@@ -1213,7 +1225,7 @@ def parity_cut_every_queue(queues):
         expected = first[queue][1:] + [last[queue], None]
         expect(cell_ids(s, tags[queue]) == expected, "queue %d after its cut %s" % (queue, cell_ids(s, tags[queue])))
     expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == queues, "one error per queue")
-    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 3 * queues, "three cells lost per queue")
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 5 * queues, "five cells lost per queue")
     s.reg_read(partition_register_address(p, REG_HELD_CELLS))
     return s
 
@@ -1546,6 +1558,163 @@ def cut_meets_bad_fill_every_queue(queues):
     expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == 2 * queues, "two errors per queue")
     expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 4 * queues, "four cells lost per queue")
     s.reg_read(partition_register_address(p, REG_HELD_CELLS))
+    return s
+
+
+@scenario
+def cut_second_read_meets_link(queues):
+    """A cut from the second chase read of a cycle meets a link of its queue in enqueue slot 0.
+    The cut queue's old tail is in mid-packet, so the link is discarded and counts as lost."""
+    s = Scenario("cut_second_read_meets_link", "a cut from the second chase read meeting a link", queues)
+    p = 0
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    s.content_check(p, False)
+    s.alloc(p, 0x6, 0x0)
+    s.drain()
+    lost = 0
+    for first, queue in ((0, 1), (20, 33)):
+        flush_pointers(s, p, queue=40)
+
+        # as in the second-read case, the first reader's next read is in the odd bank
+        other = []
+        for _ in range(5):
+            other.append(s.enq(0, p, first))
+            s.step(1)
+        a, b, c = queue_of_three(s, 1, p, queue)
+        s.step(12)
+        s.deq(p, 0, first)
+        s.step(12)
+        s.reg_write(inject, 1)
+        s.enq(1, p, queue, eop=False)
+        s.step(12)
+        s.enq(1, p, queue, eop=False)
+        s.step(CHASE_MEETS_LINK)
+        s.deq(p, 0, first)
+        s.deq(p, 1, queue)
+        s.step(2)
+        s.enq(1, p, queue, eop=True)
+        s.step(2)
+        last = s.enq(1, p, queue)
+        s.step(12)
+        tags = dequeue_all(s, p, queue, 4) + dequeue_all(s, p, first, 4)
+        s.drain()
+        expect(cell_ids(s, tags) == [b, c, last, None] + other[2:] + [None],
+               "queue %d cut by the second read beside a link %s" % (queue, cell_ids(s, tags)))
+        lost += 3
+        expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == lost, "three cells lost on queue %d" % queue)
+    s.alloc(p, 0, 0)
+    return s
+
+
+# Random traffic with parity errors: bursts, queue limit and the seed of the one-macro case
+RANDOM_BURST_CYCLES = 48
+RANDOM_BURSTS = 24
+RANDOM_QUEUE_LIMIT = 12
+RANDOM_SEED = 5
+
+
+@scenario
+def random_cuts_one_macro(queues):
+    """Random traffic on every queue of one partition with every pointer in macro 0 of its bank,
+    so that chase reads and link writes meet on one macro in most cycles. Each burst starts with
+    an injected parity error on the next link of one queue, in turn every other queue, and runs
+    random packets of one to four cells, single and paired cells, drops at a low queue limit,
+    and dequeues on both lanes. Cuts then meet held reads, dequeues, links and discards."""
+    s = Scenario("random_cuts_one_macro", "random traffic with a parity error per burst, one macro per bank", queues)
+    rng = random.Random(RANDOM_SEED)
+    p = 0
+    part = s.block.partitions[p]
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    s.content_check(p, False)
+    s.alloc(p, 0x6, 0x0)
+    s.drain()
+    flush_pointers(s, p)
+    s.reg_write(partition_register_address(p, REG_QUEUE_LIMIT), RANDOM_QUEUE_LIMIT)
+
+    # packet in progress of each ingress, and the cycle from which a queue is free for another
+    packet = [None] * INGRESS
+    free_from = [0] * queues
+    now = 0
+    for burst in range(RANDOM_BURSTS):
+        target = (burst * 2 + burst // (queues // 2)) % queues
+        s.step(12)
+        now += 12
+        s.reg_write(inject, 1)
+        if not part.queues[target].cells:
+            s.enq(0, p, target)
+            s.step(12)
+            now += 12
+        s.enq(0, p, target)
+        packet[0] = None
+        free_from[target] = now + 2
+        s.step(1)
+        now += 1
+        for _ in range(RANDOM_BURST_CYCLES):
+            tokens = s.block.enqueue_buckets[p].tokens
+            offers = []
+            for ingress in rng.sample(range(INGRESS), INGRESS):
+                if len(offers) >= tokens or rng.random() < 0.6:
+                    continue
+                if packet[ingress] is None:
+                    queue = rng.randrange(queues)
+                    single = rng.random() < 0.5
+                    taken = [q for _, q, _ in offers]
+                    if free_from[queue] > now:
+                        continue
+                    if queue in taken and not (single and all(e for _, q, e in offers if q == queue)):
+                        continue
+                    left = 1 if single else rng.randint(2, 4)
+                    free_from[queue] = 1 << 30
+                    offers.append((ingress, queue, left == 1))
+                    packet[ingress] = None if left == 1 else [queue, left - 1]
+                    if left == 1:
+                        free_from[queue] = now + 2
+                else:
+                    queue, left = packet[ingress]
+                    offers.append((ingress, queue, left == 1))
+                    if left == 1:
+                        packet[ingress] = None
+                        free_from[queue] = now + 2
+                    else:
+                        packet[ingress] = [queue, left - 1]
+            for ingress, queue, eop in offers:
+                s.enq(ingress, p, queue, eop=eop, nbytes=rng.randint(1, 256))
+            if s.block.deq_ready(p):
+                held = [q for q in range(queues) if part.queues[q].occupancy]
+                for lane in (0, 1):
+                    if rng.random() < 0.45:
+                        queue = rng.choice(held) if held and rng.random() < 0.9 else rng.randrange(64)
+                        s.deq(p, lane, queue)
+            s.step(1)
+            now += 1
+
+        # close every open packet before the next arming
+        while any(packet):
+            for ingress in range(INGRESS):
+                if packet[ingress] is not None and s.block.enqueue_buckets[p].tokens > 0:
+                    queue, left = packet[ingress]
+                    s.enq(ingress, p, queue, eop=left == 1, nbytes=rng.randint(1, 256))
+                    packet[ingress] = None if left == 1 else [queue, left - 1]
+                    free_from[queue] = now + 2
+                    break
+            s.step(1)
+            now += 1
+
+    # empty every queue
+    s.step(12)
+    for queue in range(queues):
+        count = part.queues[queue].occupancy
+        if count:
+            dequeue_all(s, p, queue, count + 1)
+    s.drain()
+    expect(all(not part.queues[q].cells for q in range(queues)), "every queue empty")
+    expect(part.lost_cells > 0 and part.parity_errors >= RANDOM_BURSTS // 2, "cuts made (%d errors, %d cells lost)"
+           % (part.parity_errors, part.lost_cells))
+    s.reg_read(partition_register_address(p, REG_PARITY_ERRORS))
+    s.reg_read(partition_register_address(p, REG_LOST_CELLS))
+    s.reg_read(partition_register_address(p, REG_HELD_CELLS))
+    s.reg_write(partition_register_address(p, REG_QUEUE_LIMIT), QUEUE_LIMIT_RESET)
+    s.alloc(p, 0, 0)
     return s
 
 
