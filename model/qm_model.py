@@ -1564,16 +1564,19 @@ def cut_meets_bad_fill_every_queue(queues):
 @scenario
 def cut_second_read_meets_link(queues):
     """A cut from the second chase read of a cycle meets a link of its queue in enqueue slot 0.
-    The cut queue's old tail is in mid-packet, so the link is discarded and counts as lost."""
+    The cut queue's old tail is in mid-packet, so the link is discarded and counts as lost.
+    PARITY_STATUS is cleared and read before the error and must then hold the cut cell."""
     s = Scenario("cut_second_read_meets_link", "a cut from the second chase read meeting a link", queues)
     p = 0
     inject = partition_register_address(p, REG_PARITY_INJECT)
     s.content_check(p, False)
+    status = partition_register_address(p, REG_PARITY_STATUS)
     s.alloc(p, 0x6, 0x0)
     s.drain()
     lost = 0
     for first, queue in ((0, 1), (20, 33)):
         flush_pointers(s, p, queue=40)
+        s.reg_write(status, 0)
 
         # as in the second-read case, the first reader's next read is in the odd bank
         other = []
@@ -1587,6 +1590,10 @@ def cut_second_read_meets_link(queues):
         s.reg_write(inject, 1)
         s.enq(1, p, queue, eop=False)
         s.step(12)
+
+        # The status is read last before the error, so its register index is still the
+        # partition's last access when the error is kept.
+        expect(s.reg_read(status) == 0, "status clear before the cut")
         s.enq(1, p, queue, eop=False)
         s.step(CHASE_MEETS_LINK)
         s.deq(p, 0, first)
@@ -1600,6 +1607,7 @@ def cut_second_read_meets_link(queues):
         s.drain()
         expect(cell_ids(s, tags) == [b, c, last, None] + other[2:] + [None],
                "queue %d cut by the second read beside a link %s" % (queue, cell_ids(s, tags)))
+        s.reg_read_pointer(status, c)
         lost += 3
         expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == lost, "three cells lost on queue %d" % queue)
     s.alloc(p, 0, 0)
