@@ -7,8 +7,9 @@ module gate_check_tb;
 
   localparam int QUEUES = QUEUES_DEFAULT;
 
-  // A partition gate closes once the hold count has run out after the last transfer at the
-  // partition's inputs and the idle flag has seen the partition's last output message.
+  // A partition gate gives an edge in every cycle of the hold count after a transfer at the
+  // partition's inputs. It closes once the count has run out and the idle flag has seen the
+  // partition's last output message.
   localparam int PARTITION_HOLD = GATE_HOLD_CYCLES + 1;
   localparam int PARTITION_MESSAGE_HOLD = 2;
 
@@ -48,6 +49,10 @@ module gate_check_tb;
     .open_b ((|tb.dut.u_part``P``.rsp_valid) | (|tb.dut.u_part``P``.ret_valid) | tb.dut.u_part``P``.flush_valid \
              | tb.dut.u_part``P``.cfg_rvalid), \
     .open_next (1'b0)); \
+  gate_hold_rule #(.WINDOW(PARTITION_HOLD)) u_part``P``_hold ( \
+    .clk, .checking, .gated_clk (tb.dut.part_clk[P]), \
+    .open_a ((|tb.dut.u_part``P``.enq_valid) | (|tb.dut.u_part``P``.free_valid) | (|tb.dut.u_part``P``.deq_valid) \
+             | tb.dut.u_part``P``.flush_req_valid | tb.dut.u_part``P``.cfg_valid)); \
   gate_rule #(.CLASS(gate_tally::PARTITION_QUIET), .WINDOW_A(QUIET_PORT_CYCLES)) u_part``P``_quiet ( \
     .clk, .checking, .gated_clk (tb.dut.part_clk[P]), .open_a (port_busy), .open_b (1'b0), .open_next (1'b0)); \
   for (genvar q = 0; q < QUEUES; q++) begin : g_part``P``_entry \
@@ -118,6 +123,13 @@ module gate_check_tb;
       end
       failures += gate_tally::violations[c];
     end
+    $display("gate check: %-28s %4d gates, %9d held cycles, %0d without an edge",
+             "partition gate hold", gate_tally::hold_gates, gate_tally::hold_cycles, gate_tally::hold_missing);
+    if (gate_tally::hold_gates == 0 || gate_tally::hold_cycles == 0) begin
+      $error("gate check: no partition gate hold judged");
+      failures++;
+    end
+    failures += gate_tally::hold_missing;
     $display("gate check: %0d gates under %0d rules, %0d closed cycles in %0d windows, %0d edges in closed cycles",
              gate_tally::gates.sum() - gate_tally::gates[gate_tally::PARTITION_QUIET], gate_tally::gates.sum(),
              gate_tally::closed_cycles.sum(), gate_tally::windows.sum(), gate_tally::violations.sum());

@@ -14,6 +14,11 @@ package gate_tally;
     "queue entry gate", "occupancy entry gate", "counter delta gate", "register file read gate",
     "register file write gate"};
 
+  // edges that the partition gate's hold count must give
+  int hold_gates;
+  int hold_cycles;
+  int hold_missing;
+
   int gates [CLASSES];
   int closed_cycles [CLASSES];
   int windows [CLASSES];
@@ -94,6 +99,57 @@ module gate_rule #(
     since_b = (open_b !== 1'b0) ? 0 : (since_b < LONG_AGO ? since_b + 1 : since_b);
     last_open = (since_a < WINDOW_A) | (since_b < WINDOW_B);
     last_since_a = since_a;
+    judged = checking;
+  end
+
+endmodule
+
+// A cycle is held when open_a was high in any of the last WINDOW cycles, and a held cycle must
+// end with an edge of the gated clock. Cycles are judged as in gate_rule.
+module gate_hold_rule #(
+  parameter int WINDOW = 1
+) (
+  input logic clk,
+  input logic checking,
+  input logic gated_clk,
+  input logic open_a
+);
+
+  localparam int REPORTED = 3;
+  localparam int LONG_AGO = 1 << 20;
+
+  int  edges = 0;
+  int  counted = 0;
+  int  since = LONG_AGO;
+  bit  judged = 1'b0;
+  bit  last_held = 1'b0;
+  int  last_since = 0;
+  int  missing = 0;
+
+  initial gate_tally::hold_gates++;
+
+  always @(posedge gated_clk) edges++;
+
+  always @(negedge clk) begin
+    bit edge_seen;
+
+    edge_seen = edges != counted;
+    counted = edges;
+
+    if (judged && last_held) begin
+      gate_tally::hold_cycles++;
+      if (!edge_seen) begin
+        missing++;
+        gate_tally::hold_missing++;
+        if (missing <= REPORTED) begin
+          $error("partition gate %m: no clock edge at %0.2f ns, %0d cycles after a transfer", $realtime, last_since);
+        end
+      end
+    end
+
+    since = (open_a !== 1'b0) ? 0 : (since < LONG_AGO ? since + 1 : since);
+    last_held = since < WINDOW;
+    last_since = since;
     judged = checking;
   end
 
