@@ -1090,6 +1090,16 @@ the rule at the block's ports is let off in traffic runs, which never keep
 the ports quiet for 80 cycles, and it must find its closed cycles in the
 idle run.
 
+The partition gate's hold count is the one place where the check also asks
+for edges. Each of the 16 cycles that start with a transfer at the
+partition's pins (the transfer's own cycle and the 15 of the count) must end
+with an edge. The hold count and the idle report each cover the partition's
+work on their own. The idle report does so from the second edge after a
+transfer, and the count does because that work ends within a few cycles
+(record *Mutant survivors by class*, section Clock gates). A count cut
+short, or an idle report given early, therefore loses no data, and no run of
+the testbench sees it. Only this rule sees the first.
+
 The inferred gates exist only in netlists, under names that the RTL does
 not know, and a netlist loses the names of the RTL's gates as well. The
 check therefore runs on the RTL alone, and no rule is checked on a netlist.
