@@ -273,7 +273,8 @@ Review of the verification
 ==========================
 
 A review of release 1.1's testbench, with two further draws of sign-off's mutants, found three
-gaps in verification. None was a fault of the design, and the RTL is unchanged.
+gaps in verification, and a review of release 1.2's testbench with the draws of seeds 23 and 37
+found a fourth (V4). None was a fault of the design, and the RTL is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +322,24 @@ gaps in verification. None was a fault of the design, and the RTL is unchanged.
      - ``workload`` and ``shallow`` runs, sign-off's power and IR checks, idle power check
      - closed: 1.000 / 1.000 at latency 4 with 3,955 link writes and 3,744 chases in the
        window in release 1.2; partition power 35.7 mW, drops 0.32% and 0.64%
+   * - V4
+     - Seed 37's partition mutant 12 (``queue_table.sv:443``, follow reads of chase data in
+       arrival slot 1) survived every run, and the review draws of seeds 23 and 37 left both
+       levels under the bar for all mutants (partition 20 and 22 of 30, control 13 of 20 at
+       seed 37; top 23 and 25 of 30). No cut met a middle cell's link in its own cycle or a
+       link beside the second chase read, no queue passed 255 cells, and no check saw a clock
+       gate close early.
+     - medium
+     - Tests by class from the interface rules, on every queue of every partition: a cut
+       meeting middle cells of its packet, a cut from the second chase read beside a discarded
+       link with ``PARITY_STATUS`` read before the error, random traffic with a parity error
+       per burst on one macro per bank, every queue past 256 cells against ``QUEUE_LIMIT``,
+       dropped-byte counts of every queue at rest, and a hold rule in the gate check. An early
+       idle report or a hold count cut short reaches no port, for reasons given in the
+       mutant record.
+     - ``cases``, ``congestion`` and ``random`` runs, ``make gate-check``, review draws with
+       seeds 11, 23 and 37 and the draw of seed 53 in the mutant record
+     - open: mutant 12 still survives, and the review draws stay under the bar for all
+       mutants (partition 21 and 22 of 30, top 23 and 25 of 30, and at seed 53 partition 24
+       and top 23 of 30); the default draws still pass (partition 28 of 30 and 20 of 20, top
+       26 of 30 and 19 of 20)

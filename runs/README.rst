@@ -296,3 +296,11 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        35.7 mW per partition and 165.6 mW for the block with standing queues, IR 0.32% and
        0.64%; DRC draws with further seeds clean; review draws of the mutants under the bar
      - `Release 1.2 <release_1.2.rst>`_
+   * - C13
+     - Tests by class for the review draws of seeds 23 and 37: cuts meeting middle cells and a
+       discarded link beside the second chase read, random traffic with parity errors on one
+       macro per bank, every queue past 256 cells, dropped-byte counts at rest and a hold rule
+       in the gate check. Default draws still pass (28 and 26 of 30); review draws stay under
+       the bar (partition 21 and 22, top 23 and 25 of 30), and seed 37's partition mutant 12
+       survives
+     - `Mutant survivors by class <mutants_classes.rst>`_

@@ -347,13 +347,336 @@ weaknesses of the testbench by class:
 * Register writes: seed 23 partition 97 (``part_regs.sv:105``, a write to ``PARITY_STATUS``
   inverted).
 
+Tests for the review draws
+--------------------------
+
+The review draws of seeds 23 and 37 left both levels under the bar for all mutants, and the
+partition's seed 37 also under the control bar. Seed 37's partition mutant 12
+(``queue_table.sv:443``) survived every run. We took the survivors by class again, wrote tests
+from the interface rules for each class on every queue, and judged them on the draws of seeds
+23 and 37 at both levels and of seed 11 at the partition. The RTL is unchanged.
+
+Cause of the survivors
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each survivor that we reached needed a sequence that no run made:
+
+* A cut in mid-packet whose packet goes on had its rest linked only after the cut, never in the
+  cut's own cycle. The discard then runs through the table's plain path, and the path that
+  decides a discard in the cycle of a cut with a link beside it was not tried on a middle cell.
+* The second chase read of a cycle failed parity only with no link of its queue in that
+  cycle.
+* No run let a queue pass 255 cells, so bit 8 of its occupancy, its length and ``HELD_CELLS``
+  never rose.
+* Each random run checked the dropped-byte count of six queues at rest, and few queues were
+  dropped there at all.
+* ``PARITY_STATUS`` was always read after the error, so its index was never the partition's
+  last register access when the error was kept.
+* No check looked for a missing edge of the partition gate, and the testbench cannot see one
+  within the hold count (section Clock gates below).
+
+New tests by class
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Test
+     - What it does
+     - First failure seen
+   * - Discard after a cut
+     - ``parity_cut_every_queue`` (changed)
+     - On every queue, a middle cell of the cut packet is linked in the cut's cycle and another
+       after it, each alone in enqueue slot 0, then the last cell. All three must be discarded.
+     - seed 11, partition, 16 (``queue_table.sv:151``, queue 37): lane 0 queue 37 returned
+       pointer 1256, the model expects cell 165
+   * - Cut from the second chase read
+     - ``cut_second_read_meets_link`` (new)
+     - Two dequeues send reads to both banks in one cycle, and the second read fails parity in
+       the cycle in which a middle cell of its queue is linked in slot 0, so that cell is
+       discarded and counts in ``LOST_CELLS``. ``PARITY_STATUS`` is cleared and read just
+       before the error and must then hold the cut cell.
+     - seed 11, partition, 10 (``queue_table.sv:498``): ``LOST_CELLS`` reads 2, the model says
+       3; seed 23, partition, 97 (``part_regs.sv:105``): ``PARITY_STATUS`` reads 0, the model
+       says the cut cell
+   * - Cuts, held reads and links on one macro
+     - ``random_cuts_one_macro`` (new)
+     - Random packets of one to four cells, paired cells, drops at ``QUEUE_LIMIT`` 12 and
+       dequeues on both lanes on one partition, with every pointer in macro 0 of its bank, so
+       that reads and writes meet on one macro in most cycles. Each of 24 bursts starts with a
+       parity error on the next link of one queue, in turn every other queue. The model writes
+       the traffic and every answer.
+     - no drawn survivor failed on it alone
+   * - Occupancy and length past bit 8
+     - task ``every_queue_over_256`` in the ``congestion`` run
+     - Every queue of every partition is offered 260 cells against a ``QUEUE_LIMIT`` of 258,
+       is drained, and takes one more cell once empty.
+     - seed 23, partition, 25 (``admit.sv:225``, queue 41): the 259th cell admitted at
+       occupancy 258
+   * - Dropped-byte deltas
+     - task ``every_drop_count`` in each ``random`` run
+     - Reads the dropped-byte count of every queue of one partition at rest, partition
+       ``seed - 1``.
+     - a copy of the RTL whose slot 1 loses bit 4 of the dropped-byte sum: pipe 0 queue 0
+       reads 5357, expected 5389 (``random`` seed 1)
+   * - Partition gate hold count
+     - hold rule of ``make gate-check``
+     - Each of the 16 cycles that start with a transfer at the partition's pins must end with
+       an edge of the partition gate.
+     - a copy of the RTL whose hold count loads 14: 61 cycles without an edge in the ``idle``
+       run, first 15 cycles after a transfer, while the testbench passed
+
+Each "first failure" is from one run of one case or run on the mutant testbench of the draw,
+rebuilt with the new testbench (``+signoff_mutant=N``), or from a hand-made copy of the RTL in
+the build folder. The model writes the cases with their hex, and ``model/qm_model.py --check``
+holds the stored hex to the model. The model now orders the two cells of a partition by the
+crossbar's rotating priority, which the random case needs. Every stored case came out the same
+with it.
+
+Clock gates
+~~~~~~~~~~~
+
+Only the partition gate has a hold count (15 cycles, ``clock_root``). It is loaded by a
+transfer in the top register that feeds the partition, and the gate stays open while it runs,
+while the transfer is there and while the partition reports busy. We derived its worst case
+from the pipeline and then measured both guards on copies of the RTL in the build folder, with
+the twelve runs' traffic:
+
+* The idle report is registered, so it goes low at the second edge after a transfer. The count
+  must therefore give that edge, and from then on the idle report alone keeps the gate open.
+  A count of 1 would do while the idle report is right.
+* With the idle report stuck at idle, the count alone must cover the partition's work after its
+  last transfer (input register, admission, the link delay, the write queue, chase reads and a
+  flush). Copies with the idle report stuck at idle and counts of 4, 6, 8 and 10 passed the
+  ``workload``, ``burst`` and ``random`` seed 1 runs, and the count of 4 also ``idle`` and
+  ``congestion``. Counts of 2 and 1 failed (``QUEUE_LIMIT of partition 0 reads 0, expected
+  1024`` and ``ret_valid[1] with no request due``).
+
+So the bound of 15 is not tight in either direction. Each guard covers the work alone, and a
+gate closes early only if both fail together. A hold count cut short by one, and an idle
+report given one cycle early, change no edge that the partition needs, and no port sequence
+can show them. The testbench therefore has no test for them. The gate check's new hold rule
+holds the count itself, and it fails on the copy whose count loads 14, on which the testbench
+passes. It runs outside sign-off's mutant check, so the drawn survivors of this class stay in
+the table below. ``make gate-check THREADS=2`` at ``601c092`` passed all twelve runs in the
+simulator, with every bench run passing beside it, 660 gates under 664 rules and no held cycle
+without an edge (1,314 held cycles in the ``idle`` run, 198,436 in ``cases``).
+
+Figures of the review draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each after figure comes from ``signoff run signoff/LEVEL.toml --only mutants -j N --seed S
+--out build/mut_LEVEL_S`` at the commit named. The before figures of seeds 23 and 37 at the
+partition are our own runs on release 1.2 (``0eb2269``, the same testbench as ``9bc608c``),
+which gave the figures of the section above again. The other before figures are those of the
+section above.
+
+.. list-table:: Review draws, mutants caught (all, control)
+   :header-rows: 1
+
+   * - Draw
+     - Level
+     - Before
+     - After
+     - Commit of the after figure
+   * - seed 11
+     - ``qm_partition``
+     - 25 of 30, 17 of 20
+     - 30 of 30, 19 of 20 (one more hung, so caught)
+     - working tree between ``9cbf098``'s parents, see below
+   * - seed 23
+     - ``qm_partition``
+     - 20 of 30, 17 of 20
+     - 21 of 30, 17 of 20
+     - ``c4539c5``
+   * - seed 37
+     - ``qm_partition``
+     - 22 of 30, 13 of 20
+     - 22 of 30, 13 of 20
+     - ``c4539c5``
+   * - seed 11
+     - ``beid_qm``
+     - 25 of 30, 16 of 20
+     - not run
+     -
+   * - seed 23
+     - ``beid_qm``
+     - 23 of 30, 18 of 20
+     - 23 of 30 (one of them hung), 18 of 20 (one hung)
+     - ``601c092``
+   * - seed 37
+     - ``beid_qm``
+     - 25 of 30, 15 of 20
+     - 25 of 30, 16 of 20
+     - ``601c092``
+   * - default
+     - ``qm_partition``
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20 (one hung)
+     - ``601c092``
+   * - default
+     - ``beid_qm``
+     - 26 of 30, 19 of 20
+     - 26 of 30 (four hung), 19 of 20 (one hung)
+     - ``601c092``
+
+The partition's seed-11 after figure came from a run of ``-j 3`` on the working tree before the
+first of these commits, with an earlier form of the new cases (a separate every-queue discard
+case in place of the change to ``parity_cut_every_queue``, and 48 bursts of random traffic
+instead of 24). It was not repeated on a commit, and the top's seed 11 was not run, for lack of
+time. The partition's seeds 23 and 37 ran with ``-j 3`` at ``c4539c5``, one commit before the
+``PARITY_STATUS`` read. That read was then seen to fail seed 23's mutant 97 on its own, so the
+seed-23 figure at the last commit should be 21 of 30 and 18 of 20, which no whole run
+confirms. The top ran with ``-j 3`` at ``601c092``, whose testbench, model and cases are those
+of ``c4ab5c6``. The default draws ran with ``--only lock,design,bench,coverage,mutants -j 2``
+at ``601c092``, and both pass their bars. Their other checks passed too: the partition's bench
+15 of 15 ("the runs took 67 s in all") and coverage 3 of 3, the top's bench 16 of 16 (63 s)
+and coverage 3 of 3. A hung mutant is one whose run passed its time-out, which sign-off counts
+as caught.
+
+Against the before figures the new tests caught the partition's seed-23 mutants 25 and 97 (the
+latter by a single run) and the top's seed-37 control mutant 104 (``admit.sv:111``, an enqueue
+valid held in the admission decision, in the ``cases`` run). In the seed-11 run of the working
+tree they also caught mutants 16 and 10, which the record had left reachable, and 8, 25, 26, 91,
+93 and 108, which it had counted as out of reach (see below). Seed 37's partition mutant 12 still
+survives.
+
+After every test above was committed, seed 53 was drawn once at both levels at ``601c092``
+(``signoff run signoff/LEVEL.toml --only mutants -j 2 --seed 53``), and no test was written
+against it. The top caught 23 of 30 (three of them hung) and 13 of 20 in
+control, under both bars. Its survivors repeat the classes above: follow reads and their length
+test (``queue_table.sv:443`` and ``:444``), the clock gates' hold count and idle report
+(``clock_root.sv:26``, ``qm_partition.sv:371`` and ``:372``), the write queue's merged address
+(``link_ram.sv:89``), the count deltas' batch term (``count_delta.sv:143``), known-cell terms
+(``queue_table.sv:127``, ``:222``, ``:309``) and a reset value of the dequeue arbiter's
+``ret_eop`` (``deq_arb.sv:117``). The partition caught 24 of 30 and 15 of 20, under the bar for all
+mutants and over the control bar. Its survivors: known-cell and follow-read terms
+(``queue_table.sv:127``, ``:218``, ``:222``, ``:450``), a queue entry's discard flag held in
+reset and an entry gate enable held open (``queue_table.sv:334``, ``:309``), a read data bit of
+the chase (``link_chase.sv:290``) and its first pick (``:127``), an occupancy gate enable
+(``admit.sv:219``), bit 10 of ``LOST_CELLS`` (``part_regs.sv:97``, which needs 1,024 lost
+cells) and one bit of a flushed dropped-packet delta (``count_delta.sv:85``). So the new tests
+do not carry the testbench over the bar on a fresh draw at either level.
+
+Survivors of the review draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, level, number
+     - Change
+     - Why no test catches it
+   * - top 37: 15, 16; top 23: 11, 18; partition 23: 0, 6, 8, 95; partition 37: 5, 30, 90
+     - ``clock_root.sv:25`` and ``:33`` (a hold-count bit stuck or ignored),
+       ``beid_qm.sv:280`` (the transfer term inverted), ``link_chase.sv:307`` and
+       ``qm_partition.sv:371`` (busy or the idle report held, dropped or ignoring a held
+       enqueue), ``clock_gate.sv:9``, ``ram_1r1w_128x64.sv:34``, ``admit.sv:219`` (a gate
+       enable held at 1)
+     - Clock-gate class. Those that hold a gate open are the kind that the gate check's closed
+       rules fail on (record *Clock gate check*). A hold count cut short or an idle report
+       given early changes no edge that the partition needs (section Clock gates above), and
+       the hold rule is the kind of check that sees the first. None of these mutants was put
+       through the gate check itself.
+   * - partition 37: 12
+     - ``queue_table.sv:443``, bit 1 of the known cells forced for chase data of queue 4 in
+       arrival slot 1 (pin A of the OR behind queue 3, whose select is one-hot)
+     - It stops only a follow read, one asked by chase data that arrives without a dequeue of
+       its queue at a queue short of two known cells, and only for queue 4 in slot 1. The
+       model's checks give no such read, in the one-macro worst case nor in
+       ``random_cuts_one_macro``. The seed-11 follow-read mutants 26 and 108 did fail in the
+       working tree's ``cases`` run, so the model's check may miss a way to such a read, and
+       we did not find the sequence in the time. It stays the open case of this review.
+   * - partition 37: 1, 17; partition 23: 14, 21
+     - ``queue_table.sv:572``, ``:442``, ``:395`` and ``count_delta.sv:157``, one bit of a
+       one-hot OR chain forced on its input from the queues before (pin A), or on the selected
+       queue's arm for a cell the table does not know
+     - The value ahead of the selected queue is always 0, so forcing it changes nothing
+       (partition 23: 21, partition 37: 1), or the change needs chase data or a dequeue at a
+       queue whose head or second cell is unknown (partition 37: 17, partition 23: 14), which
+       the model's checks never give.
+   * - partition 37: 4, 24; partition 23: 29, 92; top 23: 23; top 37: 94
+     - ``link_chase.sv:192``, ``:194``, ``:159``, ``:131``, ``:160``: held read entries
+       after the first, or the second pick and its error flag
+     - At most one read is held at a time, because no dequeue leaves in the cycle after two
+       left together, so held entries 1 to 3 are never valid. The pick and error mutants were
+       not analysed in the time.
+   * - partition 37: 14
+     - ``queue_table.sv:333``, bit 12 of queue 38's length stuck at 0
+     - It needs 4,096 cells on that queue, about 8,200 cycles to fill and drain, and a draw
+       may pick any queue. The congestion run takes every queue past bit 8 only.
+   * - top 37: 30
+     - ``count_delta.sv:157``, bit 11 of partition 0's dropped-byte base stuck at 0 (output of
+       the OR)
+     - Reachable: a dropped-byte delta of a queue at 2,048 bytes or more meeting another drop
+       in the same cycle. The delta flushes as bit 11 rises, so only a drop in the cycle of
+       its own flush meets it. Not made in the time.
+   * - partition 23: 7, 13, 15; top 37: 92
+     - ``link_ram.sv:95`` and ``:68`` (the write queue's merged address and head conflict),
+       ``link_chase.sv:103`` (one read bypass from the write queue), ``:220`` (a read enable
+       raised for an unused second read)
+     - Two writes or a write and a read of one macro in the exact positions of the write queue
+       that these need, which neither the random case nor the workload made. The extra read
+       enable reads data that nothing uses.
+   * - partition 23: 97
+     - ``part_regs.sv:105``, a status write decoded from a read
+     - Caught by ``cut_second_read_meets_link`` at ``9cbf098`` in a single run, after the
+       draw's whole run at ``c4539c5``.
+   * - partition 37: 95, 97, 100, 101, 107, 109; top 37: 23, 95, 109; top 23: 21, 24, 30,
+       102, 110
+     - ``queue_table.sv`` lines 505, 152, 261, 222, 208, 295, 218, 296, 483, 127, 563, 290,
+       307: known-cell, discard, tail and fill-error terms, each in the logic of one output
+     - Not analysed one by one in the time. Several change a term only where the table's
+       other state already decides the output (for example a slot written while its known
+       bit stays 0), and some may need a cut or fill error in a cycle that no case makes.
+   * - top 37: 0; top 23: 2
+     - ``deq_arb.sv:72`` (the lane of an entry behind two that leave), ``admit.sv:128`` (one
+       free pointer entry of partition 1 offered as 0)
+     - Not analysed in the time.
+
+Bench time of the new tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The simulated time of the twelve runs, from Verilator builds of the release testbench (the
+seed-37 base run's testbench) and of ours at ``c4539c5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.2
+     - New
+   * - ``cases``
+     - 443 us, 38.4 s
+     - 468 us, 33.8 s
+   * - ``congestion``
+     - 14 us, 2.0 s
+     - 29 us, 6.6 s
+   * - ``random``, each seed
+     - 12 us, 1.5 to 1.9 s
+     - 17 us, 1.7 to 2.3 s
+   * - twelve runs, wall time added up
+     - 59.8 s
+     - 62.6 s
+
+The wall times were taken three runs at a time beside other work, at a load average of 6 to
+10, so they compare only roughly. Sign-off's bench check of the partition at ``601c092``
+reported 15 of 15 items passed and "the runs took 67 s in all" (71 s in the record of release
+1.2's tests).
+
 Not done
 --------
 
 * The partition's seed-11 before figure was not run again on the old testbench.
 * The bench time after the change is scaled from a loaded machine, not measured on a quiet one.
-* Seed 11 stays under the bar for all mutants at both levels (25 of 30 each). The top's five
-  survivors are the clock-gate class and four that no port sequence reaches. The partition's
-  include two reachable ones, 16 and 10 (table above), for which no case was written in the
-  time.
-* No test was written against the survivors of seeds 23 and 37 (section above).
+* Of the review draws, the top's seed 11 was not run on the new tests, the partition's seed 11
+  ran only on the working tree before the commits, and the partition's seeds 23 and 37 ran one
+  commit before the ``PARITY_STATUS`` read (section Results above).
+* Both levels stay under the bar for all mutants in seeds 23 and 37 after the new tests, and
+  the partition's seed 37 under the control bar. Seed 37's partition mutant 12 survives, and
+  several survivors of the queue table, the write queue and the chase reads were not analysed
+  one by one (table above).
+* The clock-gate survivors were not run through the gate check one by one.
+* Seed 53 fails the bar for all mutants at both levels (top 23 of 30 and 13 of 20, partition
+  24 of 30 and 15 of 20), and its survivors were not taken further, by rule.
