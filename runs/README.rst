@@ -302,3 +302,11 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        eight faulty copies of the register each fail; the top's default draw 26 of 30 (control
        19 of 20), the partition's 28 of 30 (20 of 20), on the patched design
      - `PEAK_HELD_CELLS <peak_held_cells.rst>`_
+   * - C14
+     - Tests by class for the review draws of seeds 23 and 37: cuts meeting middle cells and a
+       discarded link beside the second chase read, random traffic with parity errors on one
+       macro per bank, every queue past 256 cells, dropped-byte counts at rest and a hold rule
+       in the gate check. Default draws still pass (28 and 26 of 30); review draws stay under
+       the bar (partition 21 and 22, top 23 and 25 of 30), and seed 37's partition mutant 12
+       survives
+     - `Mutant survivors by class <mutants_classes.rst>`_
