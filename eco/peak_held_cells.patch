@@ -1,5 +1,5 @@
 diff --git a/model/qm_model.py b/model/qm_model.py
-index 74d7a6e..0386797 100644
+index 2e2e84b..a3ca53d 100644
 --- a/model/qm_model.py
 +++ b/model/qm_model.py
 @@ -30,6 +30,7 @@ REG_PARITY_ERRORS = 3
@@ -44,7 +44,7 @@ index 74d7a6e..0386797 100644
  
      def busy(self):
          return bool(self.links or self.reads or any(self.write_queue))
-@@ -1661,6 +1668,56 @@ def double_enqueue_write_queue(with_bucket=True, cycles=200):
+@@ -1838,6 +1845,56 @@ def double_enqueue_write_queue(with_bucket=True, cycles=200):
      return partition.write_queue_peak, partition.violations
  
  
@@ -101,7 +101,7 @@ index 74d7a6e..0386797 100644
  # --------------------------------------------------------------------------
  
  def run_checks(queues, case_dir):
-@@ -1721,7 +1778,14 @@ def run_checks(queues, case_dir):
+@@ -1898,7 +1955,14 @@ def run_checks(queues, case_dir):
  
      block = Block(queues)
      check(block.read(0x4000 | (2 << 8) | REG_QUEUE_LIMIT) == QUEUE_LIMIT_RESET, "QUEUE_LIMIT resets to 1024")
@@ -164,7 +164,7 @@ index 1379620..07a82f0 100644
        endcase
      end
 diff --git a/tb/beid_qm_tb.sv b/tb/beid_qm_tb.sv
-index 70952e7..7bf1f52 100644
+index fb1b588..405ffb1 100644
 --- a/tb/beid_qm_tb.sv
 +++ b/tb/beid_qm_tb.sv
 @@ -388,6 +388,127 @@ module beid_qm_tb;
@@ -303,7 +303,7 @@ index 70952e7..7bf1f52 100644
      for (int i = 0; i < 4; i++) begin
        if (open_valid[i]) begin
          open_seen[open_dest[i]][open_queue[i]][i] = cycle;
-@@ -1685,7 +1807,15 @@ module beid_qm_tb;
+@@ -1686,7 +1808,15 @@ module beid_qm_tb;
          reserve_hi[p] = reserve_hi[p] > (data & 32'h1FFF) ? reserve_hi[p] : int'(data & 32'h1FFF);
        end
      end
@@ -319,7 +319,7 @@ index 70952e7..7bf1f52 100644
      if (addr >= 16'h4000 && addr < 16'h5000 && (index == 0 || index == 1)) begin
        repeat (4) step_cycle();
        if (index == 0) begin
-@@ -1751,7 +1881,9 @@ module beid_qm_tb;
+@@ -1752,7 +1882,9 @@ module beid_qm_tb;
                              p, rdata, access_held_lo[p], access_held_hi[p]));
          3, 4, 5, 6: if (content_check[p] && rdata != 0)
               fail($sformatf("partition %0d register %0d reads 0x%08h with no parity error made", p, addr & 7, rdata));
@@ -330,7 +330,7 @@ index 70952e7..7bf1f52 100644
          default: ;
        endcase
      end else if (rdata != 0) begin
-@@ -2002,7 +2134,7 @@ module beid_qm_tb;
+@@ -2003,7 +2135,7 @@ module beid_qm_tb;
      for (int p = 0; p < 4; p++) deq_pause[p] = 1'b0;
      wait_cycles(40);
      start_measure();
@@ -339,7 +339,7 @@ index 70952e7..7bf1f52 100644
      stop_measure();
      $display("FIGURE enq_per_cycle %0.3f", lowest_rate(enq_in_window, -1));
      $display("FIGURE deq_per_cycle %0.3f", lowest_rate(deq_in_window, -1));
-@@ -2085,7 +2217,7 @@ module beid_qm_tb;
+@@ -2086,7 +2218,7 @@ module beid_qm_tb;
        reg_write(part_reg(p, 1), 4096 - 20 - pick(200));
      end
      for (int phase = 0; phase < 6; phase++) begin
@@ -348,7 +348,7 @@ index 70952e7..7bf1f52 100644
        for (int p = 0; p < 4; p++) begin
          deq_pause[p] = pick(4) == 0;
          paused[p] = pick(6) == 0;
-@@ -2273,6 +2405,8 @@ module beid_qm_tb;
+@@ -2287,6 +2419,8 @@ module beid_qm_tb;
        end
      end
  
@@ -357,7 +357,7 @@ index 70952e7..7bf1f52 100644
      // traffic offered right through the release
      traffic = TRAFFIC_WORKLOAD;
      wait_cycles(200);
-@@ -2459,6 +2593,8 @@ module beid_qm_tb;
+@@ -2473,6 +2607,8 @@ module beid_qm_tb;
      both_resets(0);
      wait_cycles(300);
      both_resets(24);
@@ -366,15 +366,15 @@ index 70952e7..7bf1f52 100644
      wait_cycles(300);
      traffic = TRAFFIC_NONE;
      drain();
-@@ -2697,6 +2833,7 @@ module beid_qm_tb;
-     end
+@@ -2750,6 +2886,7 @@ module beid_qm_tb;
      drain();
      every_queue_deep();
+     every_queue_over_256();
 +    peak_full_pool(0);
      final_checks();
    endtask
  
-@@ -2789,6 +2926,7 @@ module beid_qm_tb;
+@@ -2843,6 +2980,7 @@ module beid_qm_tb;
      repeat (16) @(negedge clk);
      rst_n = 1'b1;
      wait (cfg_rst_n === 1'b1);

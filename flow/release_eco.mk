@@ -12,7 +12,7 @@
 ECO_PATCH := eco/peak_held_cells.patch
 ECO_BUILD := $(BUILD)/eco
 ECO_SOURCE := $(ECO_BUILD)/source
-ECO_SOURCE_FILES := $(sort $(wildcard rtl/*.sv rtl/*/*.sv model/*.py tb/*.sv))
+ECO_SOURCE_FILES := $(sort $(wildcard rtl/*.sv rtl/*/*.sv model/*.py tb/*.sv tests/cases/*.hex))
 
 # Patched copy
 $(ECO_SOURCE)/stamp: $(ECO_PATCH) $(ECO_SOURCE_FILES) FORCE
@@ -20,7 +20,7 @@ $(ECO_SOURCE)/stamp: $(ECO_PATCH) $(ECO_SOURCE_FILES) FORCE
 	@$(STAMP) $@ -- $(ECO_PATCH) $(ECO_SOURCE_FILES)
 
 $(ECO_SOURCE)/applied: $(ECO_SOURCE)/stamp
-	@rm -f $@ && rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model $(ECO_SOURCE)/tb
+	@rm -f $@ && rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests
 	@cp --parents $(ECO_SOURCE_FILES) $(ECO_SOURCE)/
 	@patch -p1 -d $(ECO_SOURCE) --forward --no-backup-if-mismatch < $(ECO_PATCH) > $(ECO_SOURCE)/patch.log 2>&1 \
 	  || { cat $(ECO_SOURCE)/patch.log; echo "eco: $(ECO_PATCH) does not apply"; exit 1; }
