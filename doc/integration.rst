@@ -12,13 +12,46 @@ them are given in the Beid-QM interface, and the sizes, clocking and margins
 in the Beid-QM specification.
 
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with one ECO on the partition: register index 7
+of each partition, which read 0, is now ``PEAK_HELD_CELLS``, the largest
+``HELD_CELLS`` since reset or since the last write to it (Beid-QM interface,
+Registers). Its word addresses are 0x4007, 0x4107, 0x4207 and 0x4307, and a
+write of any data loads it with the current ``HELD_CELLS``. Software clears it
+at the start of a measurement by a write and reads it at the end.
+
+The ECO keeps the partition's pins, outline and abstract, so nothing changes
+at the block's edge:
+
+.. list-table:: Hand-off files of release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Level
+     - Unchanged (byte for byte)
+     - Changed
+   * - ``beid_qm``
+     - LEF, DEF, netlist, SPEF, both mode SDC files
+     - GDS (the partitions inside it), Liberty at each corner (the partitions'
+       models inside it)
+   * - ``qm_partition``
+     - LEF
+     - GDS, DEF, netlist, Liberty, SPEF and SDC files
+
+The chip's floorplan, pin assignment, power connection and routing blockages
+for ``beid_qm`` therefore stay as they were. The chip's timing and power runs
+need the new Liberty models, and its DRC and LVS the new GDS. ``make handoff``
+collects release 1.3's files as before, from the ECO's build under
+``build/eco``.
+
 Hand-off views
 ==============
 
-``make handoff THREADS=8`` builds both levels and collects the views of
-each into a folder of its own, ``build/handoff/LEVEL``, where ``LEVEL`` is
-``qm_partition`` or ``beid_qm``. Every file of a level comes from its final
-database in that build. The partition's folder holds exactly the files that
+``make handoff THREADS=8`` builds both levels, applies the ECO and collects
+the views of each into a folder of its own, ``build/handoff/LEVEL``, where
+``LEVEL`` is ``qm_partition`` or ``beid_qm``. Every file of a level comes from
+its final database in that build (``build/eco/LEVEL/final``). The partition's folder holds exactly the files that
 the top's stages, views and GDS read, and the top's folder holds the top
 built against them.
 

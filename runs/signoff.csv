@@ -31,6 +31,38 @@ beid_qm,setup_slack_ns,0.134981
 beid_qm,synth_cells,9926
 beid_qm,timed_endpoints,14930
 beid_qm,wire_length_um,219852
+beid_qm-eco,bench_cycles,4000
+beid_qm-eco,bench_deq_latency_cycles,4
+beid_qm-eco,bench_deq_latency_seen,4
+beid_qm-eco,bench_deq_per_cycle,1
+beid_qm-eco,bench_enq_per_cycle,1
+beid_qm-eco,bench_idle_end_ns,2949.8
+beid_qm-eco,bench_idle_start_ns,709.8
+beid_qm-eco,bench_link_chases,3751
+beid_qm-eco,bench_link_writes,3950
+beid_qm-eco,bench_shallow_deq_latency_cycles,4
+beid_qm-eco,bench_shallow_deq_per_cycle,1
+beid_qm-eco,bench_shallow_enq_per_cycle,1
+beid_qm-eco,bench_shallow_link_chases,0
+beid_qm-eco,bench_shallow_link_writes,0
+beid_qm-eco,bench_single_deq_latency_cycles,4
+beid_qm-eco,bench_single_deq_per_cycle,1
+beid_qm-eco,bench_single_enq_per_cycle,1
+beid_qm-eco,bench_workload_end_ns,6419.8
+beid_qm-eco,bench_workload_start_ns,1939.8
+beid_qm-eco,cell_area_um2,2146.58
+beid_qm-eco,core_area_um2,73953.5
+beid_qm-eco,die_area_um2,76321.8
+beid_qm-eco,excepted_endpoints,340
+beid_qm-eco,exceptions,13
+beid_qm-eco,hold_slack_ns,0.010959
+beid_qm-eco,max_delays_ns,1.12
+beid_qm-eco,period_ns,1.12
+beid_qm-eco,power_mw,165.24
+beid_qm-eco,setup_slack_ns,0.134981
+beid_qm-eco,synth_cells,9926
+beid_qm-eco,timed_endpoints,14930
+beid_qm-eco,wire_length_um,219852
 qm_partition,bench_cycles,4000
 qm_partition,bench_deq_latency_cycles,4
 qm_partition,bench_deq_latency_seen,4
