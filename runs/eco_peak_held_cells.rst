@@ -107,4 +107,4 @@ is, so placement and wires are held by the byte comparison in ``make eco-top`` i
 Before and after
 ----------------
 
-RESULTS
+The figures before and after are given in the release record (*Release 1.3*).
