@@ -250,6 +250,14 @@ A cell takes the parity opposite the last cell admitted to its queue, or the
 other parity when that one is empty. Every queue then holds both halves of
 the pool evenly, and the two link writes of a batch land in different banks.
 
+Software sets ``RESERVE`` and ``QUEUE_LIMIT`` from the peak occupancy of each
+partition, which ``part_regs`` keeps in ``PEAK_HELD_CELLS`` from release 1.3
+on. Each cycle the register takes ``HELD_CELLS`` when that is larger, a write
+loads it with ``HELD_CELLS``, and its read joins the read data register's
+multiplexer at index 7. The register was added as an ECO on release 1.2's
+routed partition (Status), so the RTL of this change stands in the ECO's
+patch beside release 1.2's RTL.
+
 Parity errors
 -------------
 
@@ -1487,7 +1495,10 @@ Verification
 
 Correctness rests on a reference model, a self-checking testbench with
 assertions, and directed cases where requests collide. The testbench drives
-the top and checks every response against the model.
+the top and checks every response against the model. Release 1.3's testbench,
+in the ECO's patch, also judges every read of ``PEAK_HELD_CELLS`` against the
+held count since its load, writes it during traffic, reads it in the first
+cycle after each reset and at a partition filled to all 4,096 cells.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1582,9 +1593,9 @@ Beid-QM design review.
 Status
 ======
 
-Both levels are built from one checkout by ``make signoff``, which lays out the partition and the top to GDS at 48 queues, runs sign-off on each, and then runs the project's own checks. Release 1.2 (commit d64b6db) keeps the RTL and both layouts of release 1.1 (commit 045423d) and changes verification. Directed cases were added by class of surviving mutant, the gate check holds every testbench run to the rules of When a gate must be closed, and the workload run measures with standing queues, so the power and IR figures now include the link RAM's traffic. In the release run both levels passed every own check and every check of sign-off but one, the top's record of its own power, which had been taken without the partitions' whole runs present and was recorded again from that run. The release bars then passed at both levels (SIGNOFF PASS), so both levels are signed off, and the project's pending list holds no item. The release record gives the report lines.
+Both levels are built from one checkout by ``make signoff``, which rebuilds release 1.2's partition and top to GDS at 48 queues, checks their GDS against release 1.2's, applies the ECO of release 1.3 to the routed partition, signs off the ECO'd partition and the top with it, and then runs the project's own checks on them. Release 1.3 (commit 5789ec7) is release 1.2 (commit d64b6db) with one ECO: partition register 7 becomes ``PEAK_HELD_CELLS`` (Admission and pointers). The ECO adds 71 cells to the routed partition and moves none, keeps its pins, outline and abstract, and leaves the top's layout as it was. The testbench also gained tests by class for the mutant review draws. Both levels pass the release bars (SIGNOFF PASS), and the project's pending list holds no item. The release record gives the report lines, and the ECO's record what changed.
 
-.. list-table:: Measured results (release 1.2, commit d64b6db, unless named)
+.. list-table:: Measured results (release 1.3, commit 5789ec7, unless named)
    :header-rows: 1
    :widths: 26 18 34 22
 
@@ -1594,11 +1605,11 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - Run or report
    * - partition cells after synthesis
      - 24,000 planned
-     - 45,240 (7,134 flops)
-     - cell report
+     - 45,240 (7,134 flops), release 1.2's netlist; the ECO adds 71 cells (13 flops)
+     - cell report, ECO record
    * - partition cells after placement
      -
-     - 48,574
+     - 48,574 (release 1.2); 51,410 in release 1.3's final netlist
      - cell report
    * - partition outline, starting utilization
      - 100 x 85 um at 54% planned, 14,600 to 15,400 um2
@@ -1622,7 +1633,7 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - sign-off
    * - setup and hold WNS, flat across both levels
      - 0 ps or better
-     - +62.1 ps at SS, +11.2 ps at FF
+     - +61.3 ps at SS, +11.2 ps at FF
      - flat timing check
    * - sign-off less post-CTS setup WNS
      - at most 30 ps
@@ -1642,7 +1653,7 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - worst setup path of the partition
    * - SLVT share after synthesis and after placement
      - at most 35%
-     - partition 12.2% and 10.3%, top 3.4% and 6.9%
+     - partition 12.2% and 10.3%, top 3.4% and 6.9% (release 1.2); final netlists of release 1.3: partition 11.6%, top 8.4%
      - cell report
    * - standard-cell power at full load (TT)
      - 25 mW planned
@@ -1650,15 +1661,15 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - idle power check
    * - idle over full-load standard-cell power
      - at most 15%, 6% planned
-     - block 4.8% (partition 1.0%, top alone 30.4%)
+     - block 4.8% (partition 1.0%, top alone 30.6%)
      - idle power check
    * - power by the sign-off analysis (TT, workload run)
      - 25 mW per partition and 117 mW in all planned
-     - partition 35.7 mW, block 165.6 mW (standing queues, see Power grid and IR drop)
+     - partition 35.6 mW, block 165.2 mW (standing queues, see Power grid and IR drop)
      - sign-off
    * - static IR drop, partition
      - at most 1.5%, 0.15% planned
-     - 0.32% VDD, 0.28% VSS
+     - 0.32% VDD, 0.27% VSS
      - sign-off
    * - static IR drop, top
      - at most 1.5%, 1.1% planned
@@ -1670,7 +1681,7 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - sign-off
    * - enqueues and dequeues per cycle, lowest partition
      - at least 1.0
-     - 1.000 and 1.000 with standing queues (3,955 link writes and 3,744 chases in 4,000 cycles), 1.000 and 1.000 in the shallow run
+     - 1.000 and 1.000 with standing queues (3,950 link writes and 3,751 chases in 4,000 cycles), 1.000 and 1.000 in the shallow run
      - testbench workload and shallow runs
    * - largest dequeue latency
      - at most 6 cycles
@@ -1698,5 +1709,5 @@ Both levels are built from one checkout by ``make signoff``, which lays out the 
      - four-state check
    * - gated clock edges in cycles where the rules close the gate
      - none
-     - none in the testbench's twelve runs, 660 gates
+     - none in the testbench's twelve runs, 660 gates, and an edge in every hold cycle of the partition gates
      - gate check

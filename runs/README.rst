@@ -310,3 +310,9 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        the bar (partition 21 and 22, top 23 and 25 of 30), and seed 37's partition mutant 12
        survives
      - `Mutant survivors by class <mutants_classes.rst>`_
+   * - E1
+     - The ECO of release 1.3 on release 1.2's routed partition (``make eco-partition``,
+       ``eco-top``): 71 cells added, none moved, 126 nets routed again, abstract and the top's
+       layout unchanged; whole sign-off runs of both ECO'd levels pass (partition 29 checks, top
+       30), setup +71.6 and +135.0 ps, hold +11.2 and +11.0 ps, power 35.6 and 165.2 mW
+     - `ECO: PEAK_HELD_CELLS <eco_peak_held_cells.rst>`_

@@ -107,4 +107,65 @@ is, so placement and wires are held by the byte comparison in ``make eco-top`` i
 Before and after
 ----------------
 
-The figures before and after are given in the release record (*Release 1.3*).
+Release 1.2's figures are those of its release run. Release 1.3's come from the whole sign-off
+runs of the ECO'd partition and of the top with it (``runs/signoff.csv``), and the release run
+gave the same figures (release record, *Release 1.3*). The flat timing and idle power rows come
+from the project's own checks on each release's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - partition standard cells in the final netlist (flops)
+     - 51,339 (7,134)
+     - 51,410 (7,147)
+   * - partition cell area, sign-off
+     - 7,503.5 um2
+     - 7,513.6 um2
+   * - partition wire length
+     - 383,217 um
+     - 384,052 um
+   * - partition setup at SS / hold at FF
+     - +71.6 / +11.2 ps
+     - +71.6 / +11.2 ps
+   * - top setup at SS / hold at FF
+     - +135.0 / +11.0 ps
+     - +135.0 / +11.0 ps
+   * - flat across both levels, setup at SS / hold at FF
+     - +62.1 / +11.2 ps
+     - +61.3 / +11.2 ps
+   * - worst setup through the new logic (stage's own extraction, SS / FF hold)
+     - none
+     - +82.0 / +24.5 ps
+   * - power, partition / block (TT, workload run)
+     - 35.7 / 165.6 mW
+     - 35.6 / 165.2 mW
+   * - static IR drop, partition VDD / VSS
+     - 0.32% / 0.28%
+     - 0.32% / 0.27%
+   * - static IR drop, top VDD / VSS
+     - 0.62% / 0.64%
+     - 0.62% / 0.64%
+   * - idle over full load, block (partition, top alone)
+     - 4.8% (1.0%, 30.4%)
+     - 4.8% (1.0%, 30.6%)
+   * - scan chains of the partition (flops)
+     - 1,783, 1,783, 1,784, 1,784
+     - 1,783, 1,796, 1,784, 1,784
+
+The partition's worst path is the chase loop of release 1.2, which the ECO does not touch. The
+new loads on the HELD_CELLS flops brought one path from them to a queue's occupancy to +62.3 ps
+at the final stage's own timing, against +62.0 ps for the worst. The power figures moved by less
+than 1%, because the workload run now also reads and writes index 7.
+
+What was not checked
+--------------------
+
+The equivalence checks prove the ECO's netlist against the patched RTL with ``scan_en`` at 0.
+The new flops' shift path is covered by the scan shift simulation, which passes every chain of
+both levels. A separate run of the project's own equivalence script (``make equiv`` reaches only
+the global placement) was made by hand on an earlier form of the ECO's netlist and proved it
+equal to the patched RTL, and failed against release 1.2's RTL; it is not part of ``make
+signoff``.
