@@ -51,6 +51,12 @@ stops inverting. The stage writes the chain file anew for the shift simulation.
 How it was applied
 ------------------
 
+.. image:: qm_partition_eco_routed.png
+   :width: 400
+
+The ECO'd partition as routed (the new cells lie among the register logic near the south edge).
+
+
 The fillers come out, every start cell is locked and the new cells start at their HELD_CELLS or
 read data flop; the detailed placer then moves only them to free sites, 1 to 12 um above the
 partition's south edge between x = 37 and 64 um. 41,526 of the 41,631 fillers and decaps go back
