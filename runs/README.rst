@@ -316,3 +316,8 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        layout unchanged; whole sign-off runs of both ECO'd levels pass (partition 29 checks, top
        30), setup +71.6 and +135.0 ps, hold +11.2 and +11.0 ps, power 35.6 and 165.2 mW
      - `ECO: PEAK_HELD_CELLS <eco_peak_held_cells.rst>`_
+   * - R4
+     - Release 1.3 at ``5789ec7``: release 1.2 rebuilt to its own GDS, the ECO applied, and both
+       handed-off levels pass the release bars inside ``make signoff`` (partition 30 checks,
+       top 31 with frozen, levels and record); every own check passes on the ECO's build
+     - `Release 1.3 <release_1.3.rst>`_
