@@ -305,8 +305,8 @@ The requester must not time out sooner than that.
 What is not signed off
 ======================
 
-Both levels are signed off in release 1.2: ``signoff run --release`` gives SIGNOFF PASS for the
-partition ``qm_partition`` and for the top ``beid_qm``, the project's own checks pass for both,
+Both levels are signed off in release 1.3: ``signoff run --release`` gives SIGNOFF PASS for the
+ECO'd partition ``qm_partition`` and for the top ``beid_qm`` with it, the project's own checks pass for both,
 and the pending list (``signoff/pending``) holds no item. The specification's Status section
 gives the measured results. What the checks leave out:
 
@@ -324,4 +324,9 @@ gives the measured results. What the checks leave out:
   the survivors by class).
 * The clock gating rules are checked on the RTL only, because the netlists
   lose the gates' names.
+* Sign-off's frozen check holds the top's ports, netlist and clock tree to
+  release 1.2's. That the top's placement and wires are unchanged rests on
+  ``make eco-top``, which compares the final DEF and netlist with release
+  1.2's byte for byte, because the check refuses a start layout equal to the
+  final one.
 * The 50 um bump pitch is an assumption until the chip's bump map is known.

@@ -107,8 +107,7 @@ lie between x = 37 and 64 um and y = 1 and 12 um. The drc check alone ran with s
 the working build, whose ECO'd GDS equals the release build's, each with its own ``--out``. The
 windows of the release run and of these draws together cover the whole ECO area, in windows of
 about 10.5 um: x = 27 to 75 um below y = 10 um and x = 27 to 66 um from y = 9 to 19 um. Every draw
-passed with no marker beyond the
-kit's stock ones. The top's GDS differs from release 1.2's only inside the partitions, and its
+passed with no marker beyond the kit's stock ones. The top's GDS differs from release 1.2's only inside the partitions, and its
 release run's draw passed.
 
 What stays open
