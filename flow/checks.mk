@@ -2,7 +2,7 @@
 
 include tools/simulator.mk
 
-.PHONY: xprop gate-check cell-report scan-shift idle-power flat-timing correlation clock-tree-report
+.PHONY: xprop gate-check chase-proof chase-check cell-report scan-shift idle-power flat-timing correlation clock-tree-report
 
 CHECKS := $(BUILD)/checks
 CHECK_TIMEOUT := timeout --kill-after=10
@@ -62,6 +62,34 @@ gate-check:
 	    || failed="$$failed $$name"; \
 	done < $(GATE_DIR)/runs.txt; \
 	[ -z "$$failed" ] || { echo "gate-check: failed in$$failed"; exit 1; }
+
+# Dequeue pairs: two dequeues reach a partition in one cycle only with none in the next,
+# proved on the arbiter from its reset with every input free
+CHASE_DIR ?= $(CHECKS)/chase
+chase-proof:
+	@[ -f $(CHECK_SOURCE)rtl/top/deq_arb.sv ] || { echo "chase-proof: no RTL in $(CHECK_SOURCE)rtl"; exit 1; }
+	@$(call checked_run,$(CHASE_DIR)/proof.log,PROOF PASS,900,\
+	  tools/prove_zero.sh deq_arb_pair tests/formal/deq_arb_pair_zero.v $(CHASE_DIR)/proof clk reset \
+	  "$(CHECK_SOURCE)rtl/qm_pkg.sv $(CHECK_SOURCE)rtl/top/deq_arb.sv tests/formal/deq_arb_pair.sv")
+
+# The queue table's chase read rules that follow from the dequeue pairs, on every run of the
+# sign-off bench
+chase-check:
+	@[ -f $(GATE_RTL)/qm_pkg.sv ] || { echo "chase-check: no RTL in $(GATE_RTL)"; exit 1; }
+	@rm -rf $(CHASE_DIR)/runs && mkdir -p $(CHASE_DIR)/runs
+	@$(PYTHON) -c 'import json; design = json.load(open("designs/beid_qm.json")); \
+	  period = design["clocks"][0]["period_ns"]; print("\n".join(f"{runs} +period_ns={period}" for runs in design["bench"]["plusargs"]))' \
+	  > $(CHASE_DIR)/runs/runs.txt && [ -s $(CHASE_DIR)/runs/runs.txt ] || { echo "chase-check: no bench runs"; exit 1; }
+	@failed=""; \
+	while read -r plusargs; do \
+	  name=$$(echo $${plusargs% +period_ns=*} | tr -d + | tr ' =' '_-'); \
+	  echo "chase-check: $$plusargs on $(GATE_RTL)"; \
+	  ( $(call checked_run,$(CHASE_DIR)/runs/$$name.log,CHASE CHECK PASS,$(GATE_TIMEOUT),\
+	    $(SIM_RUN) $(filter-out tests/gating/%,$(GATE_SOURCES)) tests/chase/chase_check_tb.sv $(SIM_TOP) chase_check_tb $$plusargs) \
+	    && { grep -q '^BENCH PASS$$' $(CHASE_DIR)/runs/$$name.log || { echo "chase-check: no BENCH PASS in $$name"; false; }; } ) \
+	    || failed="$$failed $$name"; \
+	done < $(CHASE_DIR)/runs/runs.txt; \
+	[ -z "$$failed" ] || { echo "chase-check: failed in$$failed"; exit 1; }
 
 # SLVT share, cell counts by threshold and utilization of both levels, synthesized and placed
 # CELL_ROWS pairs the stage of each row's netlist with the stage whose database gives its area.

@@ -1,6 +1,6 @@
-# Checks of every landing: function, coverage and clock gating of the patched design, release 1.2's
-# partition through global placement, equivalence, early sign-off of both levels, and the floorplan
-# and scan targets
+# Checks of every landing: function, coverage, clock gating and chase reads of the patched design,
+# release 1.2's partition through global placement, equivalence, early sign-off of both levels, and
+# the floorplan and scan targets
 
 .PHONY: ci ci-layout ci-function ci-partition ci-equiv ci-floorplan ci-early equiv check-floorplan
 
@@ -29,6 +29,8 @@ ci-function:
 	$(PYTHON) eco/top_config.py --check signoff/beid_qm.toml signoff/beid_qm_eco.toml
 	$(SIGNOFF) run signoff/beid_qm_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
 	$(MAKE) gate-check THREADS=$(THREADS) CHECK_SOURCE=$(ECO_SOURCE)/
+	$(MAKE) chase-proof CHECK_SOURCE=$(ECO_SOURCE)/
+	$(MAKE) chase-check THREADS=$(THREADS) CHECK_SOURCE=$(ECO_SOURCE)/
 
 ci-partition:
 	$(MAKE) gpl LEVEL=$(PART) THREADS=$(THREADS)

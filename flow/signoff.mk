@@ -8,7 +8,7 @@
 SIGNOFF_OUT := $(ECO_BUILD)/signoff
 # A release adds SIGNOFF_FLAGS=--release, so that each level's run is held to the release bars.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := xprop gate-check cell-report idle-power flat-timing clock-tree-report
+OWN_CHECKS := xprop gate-check chase-proof chase-check cell-report idle-power flat-timing clock-tree-report
 # The own checks read the ECO's build, laid out as build/ is, and the patched sources.
 ECO_CHECK_SETTINGS = BUILD=$(ECO_BUILD) TECH=$(TECH) CHECK_SOURCE=$(ECO_SOURCE)/ CELL_ROWS=final:final
 
