@@ -224,6 +224,15 @@ data that has just arrived), and two go out at most, one per macro. Reads held f
 cycles go first, oldest first, then new reads by queue number. A read that
 loses is held, in order, for the next cycle, and up to four are held.
 
+In the block, only the first of those four held entries and only the two reads from dequeues are
+ever used. The dequeue arbiter lets two dequeues reach a partition in one cycle only with none in
+the next, so a read held by a collision goes out alone in the next cycle, before its queue can
+be dequeued again. Chase data therefore always arrives at a queue that knows two cells, and the
+reads that follow arriving data without a dequeue are never asked. The record *Mutant survivors
+by class* (section *Chase reads after a dequeue pair*) gives the argument; ``make chase-proof``
+proves the arbiter's part from reset, and ``make chase-check`` holds every run of the testbench
+to the rest.
+
 The write queue cannot overflow. Each link operation writes at most one entry
 (the old tail's), and the enqueue token bucket lets at most n + 1 cells into a
 partition in n cycles. Even when every write lands on one macro, which retires
@@ -1711,3 +1720,8 @@ Both levels are built from one checkout by ``make signoff``, which rebuilds rele
      - none
      - none in the testbench's twelve runs, 660 gates, and an edge in every hold cycle of the partition gates
      - gate check
+   * - chase reads: a follow read, a second held read, a dequeue behind a held read or after
+       a pair, chase data at a queue short of two known cells
+     - none
+     - none in the testbench's twelve runs; the dequeue pairs proved from reset
+     - chase check and proof (run C15, after the release run)

@@ -559,6 +559,72 @@ the chase (``link_chase.sv:290``) and its first pick (``:127``), an occupancy ga
 cells) and one bit of a flushed dropped-packet delta (``count_delta.sv:85``). So the new tests
 do not carry the testbench over the bar on a fresh draw at either level.
 
+Chase reads after a dequeue pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seed 37's partition mutant 12 forces bit 1 of the known cells that the queue table's follow
+read sees for queue 4's chase data in arrival slot 1. A follow read is the one that chase data
+asks for when it arrives without a dequeue of its queue at a queue that knows fewer than two
+cells (``read_valid[2+r]`` of the table). The mutant can only stop such a read. We show here
+that the table never asks for a follow read in the block, so that no sequence at the ports can
+catch mutant 12, nor the others of its kind (below).
+
+The earlier record took the seed-11 mutants 26 and 108 as a sign that follow reads happen,
+since both were caught. Both force a term of the follow read to 1 (``~follow_dequeue`` and the
+length test), so they ask for reads that must not be asked, and they need no follow read in the
+design to fail. That reading of them was wrong.
+
+The argument, by induction over the cycles of one partition, from its reset:
+
+1. Dequeue pairs. A partition that receives two dequeues in one cycle receives none in the
+   next. ``deq_arb`` raises ``deq_ready`` only when at most one request stays in the buffer,
+   and the oldest request leaves in every cycle, so the two that leave together were accepted
+   together, and the buffer is empty in the next cycle. The partition registers its dequeue
+   inputs once, so the table sees the same pattern one cycle later. ``make chase-proof``
+   proves this on ``deq_arb`` from its reset with every input free (below).
+2. Held reads. The candidates for the two read picks of a cycle are the reads held from the
+   cycle before, one read for each dequeue of the cycle, and the follow reads. Assume that no
+   follow read has been asked so far. If a read is held at the start of a cycle, it was held by
+   a collision of two new reads, so the cycle before had two dequeues and this cycle has none:
+   the held read is the only candidate and goes out. Otherwise the candidates are at most the
+   two dequeues' reads, and at most one of them is held. So at most one read is held at a
+   time, it goes out in the next cycle, and no queue is dequeued while its read is held.
+3. Known cells. A queue that waits for chase data knows exactly two cells: the dequeue that
+   asks the read leaves two known (``asks_read``), links fill the first three cells directly
+   and never fill a queue that waits, a cut ends the wait, and by step 2 no dequeue of the
+   queue comes between the read and its data, except in the cycle of the data, where the
+   dequeue asks the next read itself.
+4. So chase data always arrives at a queue that knows two cells, and the follow read, which
+   needs fewer than two (``~follow_known[1]``), is never asked. The assumption of step 2 holds
+   in the next cycle too.
+
+``make chase-check`` holds every run of the sign-off bench to the rules of steps 1 to 4 at
+each edge of every partition's clock, with monitors beside the unchanged bench, as the gate
+check does: no follow read, no second held read, no dequeue behind a held read, no dequeue in
+the cycle after two, and every chase data arrival at a queue with two known cells. On release
+1.2's RTL at ``94cd17e`` (``make chase-check THREADS=2``, 73 s) all twelve runs passed. Added
+over the four partitions and twelve runs, the tables saw 488,264 cycles, 214,281 of them with
+dequeues and 41,097 with two, 960 with a held read and 88,807 chase data, with none of the five
+faults. The ``shallow`` run has no chase data and says that its arrival rule is not judged.
+
+Both checks were seen to fail on a bad input, a copy of ``deq_arb`` whose ready flag allows two
+requests in the buffer (``count_next <= 3'd2``):
+
+* ``make chase-proof`` gave ``NOT-EQUIVALENT (exit 1)`` with a trace.
+* ``make chase-check`` failed 8 of the twelve runs (the bench itself also failed on
+  ``deq_ready``), with 3,331 dequeues in the cycle after two. In one run, partition 2 then
+  dequeued queue 22 behind its held read, the chase data found one known cell (``001``), and
+  the table asked a follow read: the one way to a follow read that step 2 closes.
+
+A second bad copy, whose chase unit issues one read per cycle, passed the chase check: the
+rules do not depend on two reads going out per cycle, which the argument does not use.
+
+The same argument makes these survivors of the review draws unreachable from the ports, and
+the table below gives them this reason: partition 37's 12 and 17 (follow reads of slot 1),
+partition 37's 4 and 24 (held read entries after the first, which need two held reads), and
+partition 23's 29 (the second pick's order among two eligible reads, which needs three
+candidates). Mutants that hold a follow read on (seed 11's 26 and 108) stay caught.
+
 Survivors of the review draws
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -579,29 +645,38 @@ Survivors of the review draws
        given early changes no edge that the partition needs (section Clock gates above), and
        the hold rule is the kind of check that sees the first. None of these mutants was put
        through the gate check itself.
-   * - partition 37: 12
-     - ``queue_table.sv:443``, bit 1 of the known cells forced for chase data of queue 4 in
-       arrival slot 1 (pin A of the OR behind queue 3, whose select is one-hot)
-     - It stops only a follow read, one asked by chase data that arrives without a dequeue of
-       its queue at a queue short of two known cells, and only for queue 4 in slot 1. The
-       model's checks give no such read, in the one-macro worst case nor in
-       ``random_cuts_one_macro``. The seed-11 follow-read mutants 26 and 108 did fail in the
-       working tree's ``cases`` run, so the model's check may miss a way to such a read, and
-       we did not find the sequence in the time. It stays the open case of this review.
-   * - partition 37: 1, 17; partition 23: 14, 21
-     - ``queue_table.sv:572``, ``:442``, ``:395`` and ``count_delta.sv:157``, one bit of a
-       one-hot OR chain forced on its input from the queues before (pin A), or on the selected
-       queue's arm for a cell the table does not know
+   * - partition 37: 12, 17
+     - ``queue_table.sv:443`` and ``:442``, bit 1 of the known cells forced to 1, or bit 1 of
+       the length classes forced to 0, for chase data of queue 4 (12) or of the selected
+       queue (17) in arrival slot 1
+     - Each can only stop a follow read, and the table never asks one in the block (section
+       Chase reads after a dequeue pair): no test can catch them.
+   * - partition 37: 1; partition 23: 14, 21
+     - ``queue_table.sv:572``, ``:395`` and ``count_delta.sv:157``, one bit of a one-hot OR
+       chain forced on its input from the queues before (pin A), or on the selected queue's
+       arm for a cell the table does not know
      - The value ahead of the selected queue is always 0, so forcing it changes nothing
-       (partition 23: 21, partition 37: 1), or the change needs chase data or a dequeue at a
-       queue whose head or second cell is unknown (partition 37: 17, partition 23: 14), which
-       the model's checks never give.
-   * - partition 37: 4, 24; partition 23: 29, 92; top 23: 23; top 37: 94
-     - ``link_chase.sv:192``, ``:194``, ``:159``, ``:131``, ``:160``: held read entries
-       after the first, or the second pick and its error flag
-     - At most one read is held at a time, because no dequeue leaves in the cycle after two
-       left together, so held entries 1 to 3 are never valid. The pick and error mutants were
-       not analysed in the time.
+       (partition 23: 21, partition 37: 1), or the change needs a dequeue at a queue whose head
+       is unknown (partition 23: 14), which the model's checks never give.
+   * - partition 37: 4, 24; partition 23: 29; top 23: 23
+     - ``link_chase.sv:192``, ``:194``, ``:159``: held read entries after the first, or the
+       order of the second pick among several eligible reads
+     - At most one read is held at a time, and a cycle has at most two candidates (section
+       Chase reads after a dequeue pair), so held entries 1 to 3 are never valid and the second
+       pick never has two eligible reads to order. No test can catch them.
+   * - partition 23: 92
+     - ``link_chase.sv:131``, the first read's error flag forced to 1 when one candidate is the
+       first pick
+     - It survived every run, while held entry 0 and both dequeue reads are first picks in
+       thousands of cycles (figures of the chase check), so its candidate is most likely one
+       that is never valid (held entries 1 to 3 or a follow read). The index was not read from
+       the mutated netlist.
+   * - top 37: 94
+     - ``link_chase.sv:160``, the error flag of a dequeue's read on lane 1 lost when it is the
+       second pick
+     - Reachable: a dequeue on lane 1 in the cycle in which its queue's chase data fails
+       parity, while lane 0 dequeues a lower queue whose read goes to another macro. No case
+       makes it yet.
    * - partition 37: 14
      - ``queue_table.sv:333``, bit 12 of queue 38's length stuck at 0
      - It needs 4,096 cells on that queue, about 8,200 cycles to fill and drain, and a draw
