@@ -570,9 +570,11 @@ that the table never asks for a follow read in the block, so that no sequence at
 catch mutant 12, nor the others of its kind (below).
 
 The earlier record took the seed-11 mutants 26 and 108 as a sign that follow reads happen,
-since both were caught. Both force a term of the follow read to 1 (``~follow_dequeue`` and the
-length test), so they ask for reads that must not be asked, and they need no follow read in the
-design to fail. That reading of them was wrong.
+since both were caught in a run of the working tree. Both force a term of the follow read to 1
+(``~follow_dequeue`` and the length test), but the read still needs chase data at a queue that
+knows fewer than two cells (``~follow_known[1]``), which the argument below excludes. In the
+judge run of seed 11 on the committed testbench (below) both survive. The catch in the working
+tree was not repeated on any commit, and its cause was not found.
 
 The argument, by induction over the cycles of one partition, from its reset:
 
@@ -602,10 +604,11 @@ The argument, by induction over the cycles of one partition, from its reset:
 each edge of every partition's clock, with monitors beside the unchanged bench, as the gate
 check does: no follow read, no second held read, no dequeue behind a held read, no dequeue in
 the cycle after two, and every chase data arrival at a queue with two known cells. On release
-1.2's RTL at ``94cd17e`` (``make chase-check THREADS=2``, 73 s) all twelve runs passed. Added
-over the four partitions and twelve runs, the tables saw 488,264 cycles, 214,281 of them with
+1.2's RTL with the check of ``0146a60`` (``make chase-check THREADS=2``, 73 s) all twelve runs
+passed. Added over the four partitions and twelve runs, the tables saw 488,264 cycles, 214,281 of them with
 dequeues and 41,097 with two, 960 with a held read and 88,807 chase data, with none of the five
-faults. The ``shallow`` run has no chase data and says that its arrival rule is not judged.
+faults. The ``shallow`` run has no chase data and says that its arrival rule is not judged. On
+the patched RTL and testbench of release 1.3 (``build/eco/source``) all twelve runs passed too.
 
 Both checks were seen to fail on a bad input, a copy of ``deq_arb`` whose ready flag allows two
 requests in the buffer (``count_next <= 3'd2``):
@@ -620,10 +623,53 @@ A second bad copy, whose chase unit issues one read per cycle, passed the chase 
 rules do not depend on two reads going out per cycle, which the argument does not use.
 
 The same argument makes these survivors of the review draws unreachable from the ports, and
-the table below gives them this reason: partition 37's 12 and 17 (follow reads of slot 1),
-partition 37's 4 and 24 (held read entries after the first, which need two held reads), and
-partition 23's 29 (the second pick's order among two eligible reads, which needs three
-candidates). Mutants that hold a follow read on (seed 11's 26 and 108) stay caught.
+the table below gives them this reason:
+
+* follow reads, which need chase data at a queue short of two known cells: partition 37's 12
+  and 17, partition 11's 26 and 108, the top's seed-11 28;
+* the waiting flag of a queue (``reading``), which only matters when a queue is dequeued while
+  its read has not come back, and which step 2 excludes, so that a mutant that only clears it
+  or only changes it for a queue that knows one cell changes nothing: partition 11's 25 and 91,
+  the top's seed-23 24 and 110;
+* held read entries after the first, which need two held reads: partition 37's 4 and 24, the
+  top's seed-23 23;
+* the second pick's order among two eligible reads, which needs three candidates: partition
+  23's 29.
+
+Review draws on the testbench of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures above came from working trees or from commits before the last tests. The six
+review draws were therefore run again on one commit, ``94cd17e``, whose testbench, model and
+cases are those of release 1.3 (``5789ec7``), on release 1.2's RTL as before: ``signoff run
+signoff/LEVEL.toml --only mutants -j 2 --seed S --out ...``, six runs side by side, 27 to 51
+minutes each. No test was written after them.
+
+.. list-table:: Review draws at ``94cd17e``, mutants caught (all, control)
+   :header-rows: 1
+
+   * - Draw
+     - ``qm_partition``
+     - ``beid_qm``
+   * - seed 11
+     - 27 of 30, 17 of 20: passes both bars
+     - 25 of 30, 16 of 20: under the bar for all
+   * - seed 23
+     - 21 of 30, 18 of 20: under the bar for all
+     - 23 of 30 (one more proved equivalent, one set aside), 18 of 20: under the bar for all
+   * - seed 37
+     - 22 of 30, 13 of 20: under both bars
+     - 25 of 30 (two more proved equivalent), 16 of 20: under the bar for all
+
+Survivors: partition 11: 8, 25, 26 and 91, 93, 108; partition 23: 0, 6, 7, 8, 13, 14, 15,
+21, 29 and 92, 95; partition 37: 1, 4, 5, 12, 14, 17, 24, 30 and 90, 95, 97, 100, 101, 107,
+109; top 11: 8, 17, 18, 19, 28 and 96, 100, 107, 108; top 23: 2, 11, 18, 21, 23, 24, 30 and
+102, 110; top 37: 0, 15, 16, 23, 30 and 92, 94, 95, 109. Against the earlier figures, the
+partition's seed 23 now catches the ``PARITY_STATUS`` write mutant 97 (18 of 20 in control, as
+the earlier record expected), the partition's seed 11 gives 27 of 30 where the working tree had
+30 of 30 (26 and 108 survive, see above), and the other draws repeat their figures. The top's
+seed 11 ran for the first time. Of the 59 survivors, 13 are unreachable by the argument of the
+section above.
 
 Survivors of the review draws
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -651,6 +697,16 @@ Survivors of the review draws
        queue (17) in arrival slot 1
      - Each can only stop a follow read, and the table never asks one in the block (section
        Chase reads after a dequeue pair): no test can catch them.
+   * - partition 11: 25, 26, 91, 108; top 11: 28; top 23: 24, 110
+     - ``queue_table.sv:334``, ``:452``, ``:443``, ``:127``, ``:307``: a queue's waiting flag
+       cleared, or held off for a queue that knows one cell; a follow read's dequeue or length
+       term forced on; a known bit forced for slot 1's chase data
+     - Unreachable: chase data always finds two known cells, and no queue is dequeued while
+       its read is out (section Chase reads after a dequeue pair).
+   * - top 11: 96
+     - ``queue_table.sv:334``, the waiting flag of partition 1's queue 30 not cleared by reset
+     - Reachable: a reset at the pins while that queue waits for chase data, then at least
+       four cells on it and a dequeue. No case makes it.
    * - partition 37: 1; partition 23: 14, 21
      - ``queue_table.sv:572``, ``:395`` and ``count_delta.sv:157``, one bit of a one-hot OR
        chain forced on its input from the queues before (pin A), or on the selected queue's
@@ -745,13 +801,13 @@ Not done
 
 * The partition's seed-11 before figure was not run again on the old testbench.
 * The bench time after the change is scaled from a loaded machine, not measured on a quiet one.
-* Of the review draws, the top's seed 11 was not run on the new tests, the partition's seed 11
-  ran only on the working tree before the commits, and the partition's seeds 23 and 37 ran one
-  commit before the ``PARITY_STATUS`` read (section Results above).
-* Both levels stay under the bar for all mutants in seeds 23 and 37 after the new tests, and
-  the partition's seed 37 under the control bar. Seed 37's partition mutant 12 survives, and
-  several survivors of the queue table, the write queue and the chase reads were not analysed
-  one by one (table above).
+* The review draws judged at ``94cd17e`` (section Review draws on the testbench of release 1.3)
+  leave the top under the bar for all mutants at seeds 11, 23 and 37 and the partition at
+  seeds 23 and 37, the partition's seed 37 also under the control bar. Seed 37's partition
+  mutant 12 survives and is unreachable from the ports (section Chase reads after a dequeue
+  pair). Reachable survivors without a case: the top's seed-37 94 and seed-11 96, and those of
+  the write queue, the counters' upper bits and the known-cell terms in the table above that
+  were not analysed one by one.
 * The clock-gate survivors were not run through the gate check one by one.
 * Seed 53 fails the bar for all mutants at both levels (top 23 of 30 and 13 of 20, partition
   24 of 30 and 15 of 20), and its survivors were not taken further, by rule.
