@@ -336,10 +336,16 @@ found a fourth (V4). None was a fault of the design, and the RTL is unchanged.
        per burst on one macro per bank, every queue past 256 cells against ``QUEUE_LIMIT``,
        dropped-byte counts of every queue at rest, and a hold rule in the gate check. An early
        idle report or a hold count cut short reaches no port, for reasons given in the
-       mutant record.
-     - ``cases``, ``congestion`` and ``random`` runs, ``make gate-check``, review draws with
-       seeds 11, 23 and 37 and the draw of seed 53 in the mutant record
-     - open: mutant 12 still survives, and the review draws stay under the bar for all
-       mutants (partition 21 and 22 of 30, top 23 and 25 of 30, and at seed 53 partition 24
-       and top 23 of 30); the default draws still pass (partition 28 of 30 and 20 of 20, top
-       26 of 30 and 19 of 20)
+       mutant record. Mutant 12 can only stop a follow read, and the table never asks one in
+       the block: two dequeues reach a partition only with none in the next cycle, so at most
+       one chase read is held and chase data always finds two known cells. ``make
+       chase-proof`` proves the arbiter's part, and ``make chase-check`` holds every run of
+       the testbench to the rest.
+     - ``cases``, ``congestion`` and ``random`` runs, ``make gate-check``, ``make
+       chase-proof`` and ``make chase-check`` (run C15), review draws with seeds 11, 23 and 37
+       judged at ``94cd17e`` and the draw of seed 53 in the mutant record
+     - closed for mutant 12, which no port sequence can catch (13 of the 59 survivors of the
+       six review draws are of this kind). Open for the bar: at ``94cd17e`` the partition
+       catches 27, 21 and 22 of 30 at seeds 11, 23 and 37 (control 13 of 20 at seed 37), the
+       top 25, 23 and 25 of 30, and at seed 53 the partition 24 and the top 23 of 30; the
+       default draws pass (partition 28 of 30 and 20 of 20, top 26 of 30 and 19 of 20)

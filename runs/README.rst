@@ -321,3 +321,13 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        handed-off levels pass the release bars inside ``make signoff`` (partition 30 checks,
        top 31 with frozen, levels and record); every own check passes on the ECO's build
      - `Release 1.3 <release_1.3.rst>`_
+   * - C15
+     - Chase reads after a dequeue pair: ``make chase-proof`` proves on the arbiter from reset
+       that two dequeues reach a partition only with none in the next cycle (eqcheck, about
+       3 s), and ``make chase-check`` finds in all twelve testbench runs no follow read, no
+       second held read and no chase data at a queue short of two known cells (960 cycles with
+       a held read, 88,807 chase data); both fail on an arbiter that keeps two requests. Seed
+       37's partition mutant 12 and 12 more review-draw survivors are unreachable from the
+       ports. The six review draws judged again at ``94cd17e``: partition 27, 21 and 22 of 30,
+       top 25, 23 and 25 of 30
+     - `Mutant survivors by class <mutants_classes.rst>`_
