@@ -319,7 +319,8 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
    * - R4
      - Release 1.3 at ``5789ec7``: release 1.2 rebuilt to its own GDS, the ECO applied, and both
        handed-off levels pass the release bars inside ``make signoff`` (partition 30 checks,
-       top 31 with frozen, levels and record); every own check passes on the ECO's build
+       top 31 with frozen, levels and record) and again in runs of their own; every own check
+       passes on the ECO's build
      - `Release 1.3 <release_1.3.rst>`_
    * - C15
      - Chase reads after a dequeue pair: ``make chase-proof`` proves on the arbiter from reset

@@ -91,6 +91,45 @@ the ECO record. The ECO's GDS in this build equals, byte for byte, the one built
 ECO record, where the ECO'd levels' whole runs recorded the figures in ``runs/signoff.csv``; the
 record check found every figure of both levels within 2% of them.
 
+Release bars in runs of their own
+---------------------------------
+
+After the release run, the same clean clone ran the release bars once more on each handed-off
+configuration, one whole run at a time, each with its own ``--out``, against the build that
+``make signoff`` had left::
+
+   signoff run signoff/qm_partition_eco.toml --release --out build/eco/release/qm_partition
+   signoff run signoff/beid_qm_eco.toml --release --out build/eco/release/beid_qm
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 287 s
+   PASS  bench        15 of 15 items passed, 194 s
+           note: the runs took 73 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        36 of 36 items passed, 314 s
+   PASS  mutants      2 of 2 items passed, 1290 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS qm_partition-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  frozen       3 of 3 items passed, 50 s
+   PASS  bench        16 of 16 items passed, 191 s
+           note: the runs took 82 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        36 of 36 items passed, 89 s
+   PASS  drc          3 of 3 items passed, 1493 s
+           note: the deck ran on 157 of the die's 784 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1676 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       34 of 34 items passed, 0 s
+   SIGNOFF PASS beid_qm-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The partition took 22 minutes and the top 28. Each gave the figures of the release run: setup
++71.6 and +135.0 ps, hold +11.2 and +11.0 ps, power 35.6 and 165.2 mW, IR drop 0.32% and 0.64%,
+mutants 28 of 30 (20 of 20) and 26 of 30 (19 of 20), coverage 99.1% and 98.6% at the partition
+and 99.1% and 98.7% at the top. The top's surviving mutant 30 (``queue_table.sv:333``, a queue's
+waiting flag held at 0) is one that the chase read argument makes unreachable (record *Mutant
+survivors by class*, run C15).
+
 Landing checks
 --------------
 
@@ -116,12 +155,14 @@ What stays open
 Nothing is open at either level in sign-off, and ``signoff/pending`` holds no item. These
 weaknesses stay, each written down where named:
 
-* The mutant review draws stay under the bar for all mutants at both levels: seeds 23 and 37 give
-  the partition 21 and 22 of 30 and the top 23 and 25 of 30, and seed 53, drawn once after the
-  tests, the partition 24 of 30 (15 of 20) and the top 23 of 30 (13 of 20). Seed 37's partition
-  mutant 12 (``queue_table.sv:443``) still survives (record *Mutant survivors by class*, design
-  review V4). The draws judge release 1.2's RTL with the tests by class. The patched design was
-  judged on the default draw only.
+* The mutant review draws stay under the bar for all mutants at both levels. Judged on this
+  release's testbench (run C15), seeds 11, 23 and 37 give the partition 27, 21 and 22 of 30 and
+  the top 25, 23 and 25 of 30, and seed 53, drawn once after the tests, the partition 24 of 30
+  (15 of 20) and the top 23 of 30 (13 of 20). Seed 37's partition mutant 12
+  (``queue_table.sv:443``) survives because the follow read that it stops is never asked in the
+  block, as shown after the release by a proof and a check on every testbench run (record
+  *Mutant survivors by class*, design review V4). The draws judge release 1.2's RTL with the
+  tests by class. The patched design was judged on the default draw only.
 * A clock gate that closes early (a hold count cut short, an idle report one cycle early) reaches
   no port in any run, so no testbench check can see it; the gate check's new hold rule sees a
   hold count cut short on the RTL.
