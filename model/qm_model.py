@@ -1726,6 +1726,63 @@ def random_cuts_one_macro(queues):
     return s
 
 
+@scenario
+def cut_beside_dequeue_pair_every_queue(queues):
+    """On every queue, chase data with a parity error arrives in the cycle in which lane 1
+    dequeues its queue while lane 0 dequeues the queue before it (queue 0 pairs with the last
+    queue). Both dequeues ask a chase read, one in each bank, and the read of the lower queue
+    number goes first. The cut queue's read, which its error cancels, is thus the second pick
+    on every queue but the lowest, whichever queue the numbering starts from. The cut queue
+    then takes a new cell, which must follow the cut cell."""
+    s = Scenario("cut_beside_dequeue_pair_every_queue", "a cut on lane 1's dequeue beside a dequeue pair, on every queue", queues)
+    p = 0
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    status = partition_register_address(p, REG_PARITY_STATUS)
+    s.content_check(p, False)
+    s.alloc(p, 0x6, 0x0)
+    s.drain()
+    flush_pointers(s, p)
+    for queue in range(queues):
+        lower = (queue - 1) % queues
+        s.reg_write(status, 0)
+
+        # Every queue takes an even number of cells per pass, so its first cell of a pass is
+        # even. Lane 0's read is then in the even bank and the cut queue's in the odd.
+        upper = []
+        for _ in range(4):
+            upper.append(s.enq(0, p, lower))
+            s.step(1)
+        cells = queue_of_three(s, 1, p, queue)
+        s.step(12)
+        s.reg_write(inject, 1)
+        cells.append(s.enq(1, p, queue))
+        s.step(12)
+        cells.append(s.enq(1, p, queue))
+        s.step(12)
+        expect(macro_of(s.cells[upper[2]].pointer) != macro_of(s.cells[cells[3]].pointer),
+               "reads of queues %d and %d on one macro" % (lower, queue))
+
+        # a dequeue that reads the bad entry, then the pair in the cycle of its data
+        single = s.deq(p, 1, queue)
+        s.step(1)
+        pair = [s.deq(p, 0, lower), s.deq(p, 1, queue)]
+        s.step(12)
+        after = s.enq(1, p, queue)
+        s.step(12)
+        tags = dequeue_all(s, p, queue, 3) + dequeue_all(s, p, lower, 4)
+        s.step(4)
+        expect(cell_ids(s, [single, pair[1], pair[0]]) == [cells[0], cells[1], upper[0]], "queue %d heads" % queue)
+        expect(cell_ids(s, tags) == [cells[2], after, None] + upper[1:] + [None],
+               "queue %d cut beside a dequeue pair %s" % (queue, cell_ids(s, tags)))
+        s.reg_read_pointer(status, cells[2])
+    s.drain()
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == queues, "one error per queue")
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 2 * queues, "two cells lost per queue")
+    s.reg_read(partition_register_address(p, REG_HELD_CELLS))
+    s.alloc(p, 0, 0)
+    return s
+
+
 def build_scenarios(queues):
     return [globals()[name](queues) for name in SCENARIO_NAMES]
 
