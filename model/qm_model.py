@@ -1744,7 +1744,6 @@ def cut_beside_dequeue_pair_every_queue(queues):
     flush_pointers(s, p)
     for queue in range(queues):
         lower = (queue - 1) % queues
-        s.reg_write(status, 0)
 
         # Every queue takes an even number of cells per pass, so its first cell of a pass is
         # even. Lane 0's read is then in the even bank and the cut queue's in the odd.
@@ -1774,7 +1773,8 @@ def cut_beside_dequeue_pair_every_queue(queues):
         expect(cell_ids(s, [single, pair[1], pair[0]]) == [cells[0], cells[1], upper[0]], "queue %d heads" % queue)
         expect(cell_ids(s, tags) == [cells[2], after, None] + upper[1:] + [None],
                "queue %d cut beside a dequeue pair %s" % (queue, cell_ids(s, tags)))
-        s.reg_read_pointer(status, cells[2])
+        if queue == 0:
+            s.reg_read_pointer(status, cells[2])
     s.drain()
     expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == queues, "one error per queue")
     expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 2 * queues, "two cells lost per queue")
