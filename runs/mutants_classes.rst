@@ -671,6 +671,50 @@ the earlier record expected), the partition's seed 11 gives 27 of 30 where the w
 seed 11 ran for the first time. Of the 59 survivors, 13 are unreachable by the argument of the
 section above.
 
+A cut on lane 1 beside a dequeue pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's seed-37 control mutant 94 (``link_chase.sv:160``) loses the error flag of candidate
+5, the read asked by the dequeue on lane 1, when that read is the second pick. A dequeue asks
+its read with the flag set when its queue's chase data arrives in the same cycle with a parity
+error, and the flag cancels the read. Without it the read goes out, its data reaches a queue
+that no longer waits, and the table takes a cell behind the cut as the queue's next known cell.
+
+The case ``cut_beside_dequeue_pair_every_queue`` makes this sequence on every queue of
+partition 0, with the allocator held to macro 0 of each bank. A queue takes five cells with an
+injected error in the link of its fourth, so its third cell's entry is bad, and the queue
+before it takes four. A single dequeue on lane 1 reads the bad entry, and in the cycle of its
+data at the table lane 0 dequeues the queue before while lane 1 dequeues the cut queue again.
+Each queue takes an even number of cells per pass, so lane 0's read goes to the even bank and
+the cut queue's to the odd one, as the model checks for every pass. The cut queue then takes a
+new cell, which must follow the cut cell. The model writes every dequeue answer,
+``PARITY_STATUS`` after the first pass, and ``PARITY_ERRORS`` (48) and ``LOST_CELLS`` (96) at
+the end. Queue 0 pairs with the last queue, so at every queue offset of the testbench's shifts
+47 of the 48 passes have the cut queue above the other.
+
+We checked the sequence in a copy of the RTL in the build folder, with a monitor in
+``qm_partition`` (not committed) that counts the cycles in which ``read_valid[1]``,
+``read_error[1]`` and ``u_chase.second_pick[5]`` are all 1. In the ``cases`` run of the
+testbench at ``dd1c206`` it counted 47 such cycles in ``u_part0``, one for each of the
+partition's queues 1 to 47 as lane 1's queue, all in the new case. No other case makes one.
+
+The seed-37 top mutant testbench was rebuilt with the testbench and cases of ``dd1c206`` (the
+draw's own build command, with the sources of this branch), and its ``cases`` run was given the
+new case alone (``+case=cut_beside_dequeue_pair_every_queue``). With ``+signoff_mutant=94`` it
+fails on every pass of partition 0, 47 times, first with::
+
+  [376.880 ns] cycle 337 BENCH FAIL case: lane 1 queue 37 returned pointer 1192, the model expects cell 30
+
+As we read the table, the returned pointer is the cut queue's fifth cell, lost in the cut,
+where the model expects the new cell. The same run passes without the plusarg and with
+``+signoff_mutant=200``, which is not drawn. The draw as a whole was not run again.
+
+The new case adds 37 us to the ``cases`` run (470 us at ``94cd17e``, 507 us now). Sign-off's
+bench check at ``dd1c206`` (``signoff run signoff/beid_qm.toml --only lock,design,bench,coverage
+-j 3``) passed 16 of 16 items, and coverage 3 of 3, with "the runs took 67 s in all", as in
+the record above. A first form of the case that cleared and read ``PARITY_STATUS`` on every
+pass added 72 us to the ``cases`` run, and the same check then reported 75 s.
+
 Survivors of the review draws
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -730,9 +774,9 @@ Survivors of the review draws
    * - top 37: 94
      - ``link_chase.sv:160``, the error flag of a dequeue's read on lane 1 lost when it is the
        second pick
-     - Reachable: a dequeue on lane 1 in the cycle in which its queue's chase data fails
-       parity, while lane 0 dequeues a lower queue whose read goes to another macro. No case
-       makes it yet.
+     - Caught by ``cut_beside_dequeue_pair_every_queue`` at ``dd1c206`` in a single run (the
+       ``cases`` run with that case on the rebuilt mutant testbench), not in a whole draw
+       (section A cut on lane 1 beside a dequeue pair).
    * - partition 37: 14
      - ``queue_table.sv:333``, bit 12 of queue 38's length stuck at 0
      - It needs 4,096 cells on that queue, about 8,200 cycles to fill and drain, and a draw
@@ -805,9 +849,10 @@ Not done
   leave the top under the bar for all mutants at seeds 11, 23 and 37 and the partition at
   seeds 23 and 37, the partition's seed 37 also under the control bar. Seed 37's partition
   mutant 12 survives and is unreachable from the ports (section Chase reads after a dequeue
-  pair). Reachable survivors without a case: the top's seed-37 94 and seed-11 96, and those of
-  the write queue, the counters' upper bits and the known-cell terms in the table above that
-  were not analysed one by one.
+  pair). Reachable survivors without a case: the top's seed-11 96, and those of the write
+  queue, the counters' upper bits and the known-cell terms in the table above that were not
+  analysed one by one. The top's seed-37 94 is caught by a single run of the new case, and the
+  seed-37 draw was not run again on it.
 * The clock-gate survivors were not run through the gate check one by one.
 * Seed 53 fails the bar for all mutants at both levels (top 23 of 30 and 13 of 20, partition
   24 of 30 and 15 of 20), and its survivors were not taken further, by rule.
