@@ -707,7 +707,8 @@ fails on every pass of partition 0, 47 times, first with::
 
 As we read the table, the returned pointer is the cut queue's fifth cell, lost in the cut,
 where the model expects the new cell. The same run passes without the plusarg and with
-``+signoff_mutant=200``, which is not drawn. The draw as a whole was not run again.
+``+signoff_mutant=200``, which is not drawn, and it passes in the simulator on the RTL too. The
+draw as a whole was not run again.
 
 The new case adds 37 us to the ``cases`` run (470 us at ``94cd17e``, 507 us now). Sign-off's
 bench check at ``dd1c206`` (``signoff run signoff/beid_qm.toml --only lock,design,bench,coverage
