@@ -348,4 +348,5 @@ found a fourth (V4). None was a fault of the design, and the RTL is unchanged.
        six review draws are of this kind). Open for the bar: at ``94cd17e`` the partition
        catches 27, 21 and 22 of 30 at seeds 11, 23 and 37 (control 13 of 20 at seed 37), the
        top 25, 23 and 25 of 30, and at seed 53 the partition 24 and the top 23 of 30; the
-       default draws pass (partition 28 of 30 and 20 of 20, top 26 of 30 and 19 of 20)
+       default draws pass (partition 28 of 30 and 20 of 20, top 26 of 30 and 19 of 20). A
+       later case catches the top's seed-37 control mutant 94 (17 of 20 there, run C16)

@@ -332,3 +332,9 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        ports. The six review draws judged again at ``94cd17e``: partition 27, 21 and 22 of 30,
        top 25, 23 and 25 of 30
      - `Mutant survivors by class <mutants_classes.rst>`_
+   * - C16
+     - A directed case on every queue: a parity cut meets lane 1's dequeue while lane 0 dequeues
+       the queue before, so the cancelled read is the chase unit's second pick. The top's
+       seed-37 control mutant 94 fails on it; that draw gives 25 of 30 and 17 of 20 at
+       ``54daef0`` (was 16 of 20). The twelve runs took 67 s in sign-off's bench check
+     - `Mutant survivors by class <mutants_classes.rst>`_

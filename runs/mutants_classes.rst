@@ -708,7 +708,9 @@ fails on every pass of partition 0, 47 times, first with::
 As we read the table, the returned pointer is the cut queue's fifth cell, lost in the cut,
 where the model expects the new cell. The same run passes without the plusarg and with
 ``+signoff_mutant=200``, which is not drawn, and it passes in the simulator on the RTL too. The
-draw as a whole was not run again.
+whole seed-37 draw at the top then ran again at ``54daef0`` (``signoff run signoff/beid_qm.toml
+--only mutants -j 3 --seed 37``, 33 minutes): 25 of 30 and 17 of 20, with mutant 94 caught in
+the ``cases`` run and the other survivors as before (0, 15, 16, 23, 30 and 92, 95, 109).
 
 The new case adds 37 us to the ``cases`` run (470 us at ``94cd17e``, 507 us now). Sign-off's
 bench check at ``dd1c206`` (``signoff run signoff/beid_qm.toml --only lock,design,bench,coverage
@@ -775,9 +777,8 @@ Survivors of the review draws
    * - top 37: 94
      - ``link_chase.sv:160``, the error flag of a dequeue's read on lane 1 lost when it is the
        second pick
-     - Caught by ``cut_beside_dequeue_pair_every_queue`` at ``dd1c206`` in a single run (the
-       ``cases`` run with that case on the rebuilt mutant testbench), not in a whole draw
-       (section A cut on lane 1 beside a dequeue pair).
+     - Caught by ``cut_beside_dequeue_pair_every_queue``, in a single run at ``dd1c206`` and in
+       the whole seed-37 draw at ``54daef0`` (section A cut on lane 1 beside a dequeue pair).
    * - partition 37: 14
      - ``queue_table.sv:333``, bit 12 of queue 38's length stuck at 0
      - It needs 4,096 cells on that queue, about 8,200 cycles to fill and drain, and a draw
@@ -852,8 +853,8 @@ Not done
   mutant 12 survives and is unreachable from the ports (section Chase reads after a dequeue
   pair). Reachable survivors without a case: the top's seed-11 96, and those of the write
   queue, the counters' upper bits and the known-cell terms in the table above that were not
-  analysed one by one. The top's seed-37 94 is caught by a single run of the new case, and the
-  seed-37 draw was not run again on it.
+  analysed one by one. The top's seed-37 94 is now caught (25 of 30 and 17 of 20 in that draw
+  at ``54daef0``), and the other review draws were not run again on the new case.
 * The clock-gate survivors were not run through the gate check one by one.
 * Seed 53 fails the bar for all mutants at both levels (top 23 of 30 and 13 of 20, partition
   24 of 30 and 15 of 20), and its survivors were not taken further, by rule.
