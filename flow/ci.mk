@@ -1,5 +1,5 @@
-# Checks of every landing: function, coverage, clock gating and chase reads of the patched design,
-# release 1.2's partition through global placement, equivalence, early sign-off of both levels, and
+# Checks of every landing: function, coverage, clock gating and chase reads of the design, the
+# partition through global placement, equivalence, early sign-off of both levels, and
 # the floorplan and scan targets
 
 .PHONY: ci ci-layout ci-function ci-partition ci-equiv ci-floorplan ci-early equiv check-floorplan
@@ -23,14 +23,11 @@ check-floorplan:
 	  --lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	    $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeregfile_128x64.lef
 
-# The function checks judge the design that ships: the RTL and testbench with the ECO's patch.
 ci-function:
-	$(MAKE) eco-source
-	$(PYTHON) eco/top_config.py --check signoff/beid_qm.toml signoff/beid_qm_eco.toml
-	$(SIGNOFF) run signoff/beid_qm_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
-	$(MAKE) gate-check THREADS=$(THREADS) CHECK_SOURCE=$(ECO_SOURCE)/
-	$(MAKE) chase-proof CHECK_SOURCE=$(ECO_SOURCE)/
-	$(MAKE) chase-check THREADS=$(THREADS) CHECK_SOURCE=$(ECO_SOURCE)/
+	$(SIGNOFF) run signoff/beid_qm.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
+	$(MAKE) gate-check THREADS=$(THREADS)
+	$(MAKE) chase-proof
+	$(MAKE) chase-check THREADS=$(THREADS)
 
 ci-partition:
 	$(MAKE) gpl LEVEL=$(PART) THREADS=$(THREADS)

@@ -1,5 +1,4 @@
-# Hand-off of both levels of release 1.3 from one build, into build/handoff/LEVEL: the ECO'd partition
-# and release 1.2's top with it
+# Hand-off of both levels from one build, into build/handoff/LEVEL
 
 .PHONY: handoff handoff-qm_partition handoff-beid_qm
 
@@ -23,11 +22,11 @@ $(eval $(call gds_stamp,beid_qm,$(BUILD)/qm_partition/final/qm_partition.gds $(B
 # still has the content that the stamp holds, every output is newer than its stamp, and every
 # view has the content that its session recorded against the current views stamp. The folder is
 # then written anew, so it never keeps a file of an earlier hand-off.
-# $(call handoff_level,LEVEL,FINAL_FOLDER,PREREQUISITES)
+# $(call handoff_level,LEVEL)
 define handoff_level
-handoff-$(1): $(3)
-	@final=$(2); out=$(HANDOFF)/$(1); \
-	for file in $$(HANDOFF_ECO_FILES_$(1)) $$(HANDOFF_ECO_RECORDS_$(1)); do \
+handoff-$(1): $(1)-final $(1)-views
+	@final=$(BUILD)/$(1)/final; out=$(HANDOFF)/$(1); \
+	for file in $$(HANDOFF_FILES_$(1)) $$(HANDOFF_RECORDS_$(1)); do \
 	  [ -s $$$$file ] || { echo "handoff: $(1): $$$$file is missing"; exit 1; }; \
 	done; \
 	grep -hv '^setting ' $$$$final/stamp $$$$final/gds.stamp $$$$final/views.stamp | sha256sum --quiet --strict -c - \
@@ -36,31 +35,25 @@ handoff-$(1): $(3)
 	  [ $$$$file -nt $$$$final/stamp ] || { echo "handoff: $(1): $$$$file is older than the final stage's stamp"; exit 1; }; \
 	done; \
 	[ $$$$final/$(1).gds -nt $$$$final/gds.stamp ] || { echo "handoff: $(1): the GDS is older than its stamp"; exit 1; }; \
-	sha256sum --quiet --strict -c $$(HANDOFF_ECO_RECORDS_$(1)) \
+	sha256sum --quiet --strict -c $$(HANDOFF_RECORDS_$(1)) \
 	  || { echo "handoff: $(1): a view differs from what its session wrote against the views stamp"; exit 1; }; \
-	rm -rf $$$$out.new && mkdir -p $$$$out.new && cp $$(HANDOFF_ECO_FILES_$(1)) $$$$out.new/ || exit 1; \
-	for file in $$(HANDOFF_ECO_FILES_$(1)); do \
+	rm -rf $$$$out.new && mkdir -p $$$$out.new && cp $$(HANDOFF_FILES_$(1)) $$$$out.new/ || exit 1; \
+	for file in $$(HANDOFF_FILES_$(1)); do \
 	  cmp -s $$$$file $$$$out.new/$$$$(basename $$$$file) || { echo "handoff: $(1): copy of $$$$file differs"; exit 1; }; \
 	done; \
 	rm -rf $$$$out && mv $$$$out.new $$$$out && echo "handoff: $(1) collected in $$$$out"
 endef
 
-HANDOFF_ECO_FILES_qm_partition = $(ECO_PART_FINAL)/qm_partition.gds $(ECO_PART_FINAL)/qm_partition.def \
-  $(ECO_PART_FINAL)/qm_partition.v $(ECO_PART_VIEWS)
-HANDOFF_ECO_RECORDS_qm_partition = $(ECO_PART_VIEW_RECORDS)
-HANDOFF_ECO_FILES_beid_qm = $(ECO_TOP_FINAL)/beid_qm.gds $(ECO_TOP_FINAL)/beid_qm.def $(ECO_TOP_FINAL)/beid_qm.v $(ECO_TOP_VIEWS)
-HANDOFF_ECO_RECORDS_beid_qm = $(ECO_TOP_VIEW_RECORDS)
-
-$(eval $(call handoff_level,qm_partition,$(BUILD)/eco/qm_partition/final,eco-partition))
-$(eval $(call handoff_level,beid_qm,$(BUILD)/eco/beid_qm/final,eco-top))
+$(eval $(call handoff_level,qm_partition))
+$(eval $(call handoff_level,beid_qm))
 
 handoff-beid_qm: handoff-qm_partition
 
 # The partition's hand-off files must be exactly those that the top's stages and views read, as
 # the top's stamps hold them.
 handoff: handoff-qm_partition handoff-beid_qm
-	@read=$$(grep -h " $(BUILD)/eco/qm_partition/final/" $(BUILD)/eco/beid_qm/final/stamp $(BUILD)/eco/beid_qm/final/*.stamp \
-	  | sed 's| $(BUILD)/eco/qm_partition/final/| $(HANDOFF)/qm_partition/|' | sort -u); \
+	@read=$$(grep -h " $(BUILD)/qm_partition/final/" $(BUILD)/beid_qm/*/stamp $(BUILD)/beid_qm/final/*.stamp \
+	  | sed 's| $(BUILD)/qm_partition/final/| $(HANDOFF)/qm_partition/|' | sort -u); \
 	[ -n "$$read" ] || { echo "handoff: the top's stamps name no partition view"; exit 1; }; \
 	echo "$$read" | sha256sum --quiet --strict -c - \
 	  || { echo "handoff: the top was built from other partition views than those handed off"; exit 1; }; \

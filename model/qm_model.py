@@ -30,6 +30,7 @@ REG_PARITY_ERRORS = 3
 REG_PARITY_STATUS = 4
 REG_PARITY_INJECT = 5
 REG_LOST_CELLS = 6
+REG_PEAK_HELD_CELLS = 7
 
 
 def macro_of(pointer):
@@ -195,6 +196,7 @@ class Partition:
         self.inject_pending = False
         self.lost_cells = 0
         self.held = 0
+        self.peak_held = 0
         self.queues = [QueueState() for _ in range(64)]
         self.decision = {}
         self.links = {}
@@ -210,6 +212,8 @@ class Partition:
 
     # admission, between the input and output registers
     def admit(self, edge, slots):
+        # The peak takes the count as it stood before this edge's cells.
+        self.peak_held = max(self.peak_held, self.held)
         answers = []
         admitted_now = 0
         for cell in slots:
@@ -408,6 +412,7 @@ class Partition:
             REG_PARITY_STATUS: self.parity_status,
             REG_PARITY_INJECT: int(self.inject_pending),
             REG_LOST_CELLS: self.lost_cells,
+            REG_PEAK_HELD_CELLS: self.peak_held,
         }
         return values.get(index, 0)
 
@@ -420,6 +425,8 @@ class Partition:
             self.parity_status = 0
         elif index == REG_PARITY_INJECT and value & 1:
             self.inject_pending = True
+        elif index == REG_PEAK_HELD_CELLS:
+            self.peak_held = self.held
 
     def busy(self):
         return bool(self.links or self.reads or any(self.write_queue))
@@ -1896,6 +1903,56 @@ def double_enqueue_write_queue(with_bucket=True, cycles=200):
 
 
 # --------------------------------------------------------------------------
+# PEAK_HELD_CELLS against its definition
+
+class PeakFollowsHeld(Partition):
+    """A faulty peak register that reads the held count, which the check below must flag."""
+
+    def read_register(self, index):
+        if index == REG_PEAK_HELD_CELLS:
+            return self.held
+        return super().read_register(index)
+
+
+def peak_mismatches(cycles=3000, seed=7, faulty=False):
+    """Cells rise and fall on partition 0 while index 7 is written now and then. After every
+    edge the register must hold the largest held count from its load to the cycle before."""
+    rng = random.Random(seed)
+    block = Block(QUEUES, seed)
+    if faulty:
+        block.partitions[0].__class__ = PeakFollowsHeld
+    held_address = partition_register_address(0, REG_HELD_CELLS)
+    peak_address = partition_register_address(0, REG_PEAK_HELD_CELLS)
+    expected = 0
+    held = 0
+    mismatches = 0
+    cell_id = 0
+    for edge in range(cycles):
+        filling = (edge // 400) % 2 == 0
+        enqueues = []
+        if rng.random() < (0.9 if filling else 0.3):
+            cell_id += 1
+            enqueues.append((rng.randrange(INGRESS), 0, rng.randrange(4), True, 64, cell_id))
+        dequeues = []
+        if block.deq_ready(0) and rng.random() < (0.2 if filling else 0.8):
+            dequeues.append((0, rng.randrange(2), rng.randrange(4), edge))
+        block.cycle(enqueues, dequeues)
+        block.responses = []
+        for sample, p, request, cell in block.returns:
+            if cell is not None:
+                block.return_pointer(p, cell.pointer)
+        block.returns = []
+        expected = max(expected, held)
+        held = block.read(held_address)
+        if rng.random() < 0.01:
+            block.write(peak_address, rng.randrange(1 << 32))
+            expected = held
+        if block.read(peak_address) != expected:
+            mismatches += 1
+    return mismatches, expected
+
+
+# --------------------------------------------------------------------------
 
 def run_checks(queues, case_dir):
     failures = []
@@ -1955,7 +2012,14 @@ def run_checks(queues, case_dir):
 
     block = Block(queues)
     check(block.read(0x4000 | (2 << 8) | REG_QUEUE_LIMIT) == QUEUE_LIMIT_RESET, "QUEUE_LIMIT resets to 1024")
-    check(block.read(0x4000 | (2 << 8) | 7) == 0 and block.read(0x5000) == 0, "unused addresses read 0")
+    check(block.read(partition_register_address(2, REG_PEAK_HELD_CELLS)) == 0, "PEAK_HELD_CELLS resets to 0")
+    check(block.read(0x5000) == 0, "unused addresses read 0")
+
+    mismatches, last = peak_mismatches()
+    check(mismatches == 0 and last > 0,
+          "PEAK_HELD_CELLS keeps the largest held count since its load (%d mismatches, %d at the end)" % (mismatches, last))
+    mismatches, last = peak_mismatches(faulty=True)
+    check(mismatches > 0, "the peak check flags a register that follows the held count down (%d mismatches)" % mismatches)
     check(block.read(counter_address(0, 0, 0, 0) | (1 << 7)) == 0, "counter address with bits 10:7 set reads 0")
 
     for name in SCENARIO_NAMES:

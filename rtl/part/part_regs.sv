@@ -1,4 +1,4 @@
-// Partition registers: limits, parity error status and injection, held and lost cells
+// Partition registers: limits, parity error status and injection, held, peak held and lost cells
 module part_regs
   import qm_pkg::*;
 (
@@ -34,6 +34,7 @@ module part_regs
   localparam logic [2:0] PARITY_STATUS = 3'd4;
   localparam logic [2:0] PARITY_INJECT = 3'd5;
   localparam logic [2:0] LOST_CELLS = 3'd6;
+  localparam logic [2:0] PEAK_HELD_CELLS = 3'd7;
 
   logic write;
   logic wdata_unused;
@@ -112,6 +113,19 @@ module part_regs
     end
   end
 
+  // peak held cells
+  // A write loads the held count of its own cycle, and a larger count one cycle later
+  // still raises it, so a read never returns less than HELD_CELLS read before it.
+  logic [LEN_W-1:0] peak_held_cells;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      peak_held_cells <= '0;
+    end else if ((write && cfg_addr == PEAK_HELD_CELLS) || held_cells > peak_held_cells) begin
+      peak_held_cells <= held_cells;
+    end
+  end
+
   // read: one stage for the data, one for the port
   logic        read_valid;
   logic [31:0] read_data;
@@ -137,6 +151,7 @@ module part_regs
         PARITY_STATUS: read_data <= {status_valid, 19'd0, status_ptr};
         PARITY_INJECT: read_data <= 32'(inject_pending);
         LOST_CELLS:    read_data <= 32'(lost_cells);
+        PEAK_HELD_CELLS: read_data <= 32'(peak_held_cells);
         default:       read_data <= '0;
       endcase
     end
