@@ -13,8 +13,8 @@ The RTL was frozen at commit ``063c51f`` ("Set 48 queues per partition"). On tha
   timing across both levels passed.
 
 Until release, an RTL change with a reason from a report, a review or a failing test goes into
-``rtl/`` and is listed below with that reason. ``eco/`` is kept for a change asked for as an ECO
-on a released design.
+``rtl/`` and is listed below with that reason. Release 1.3 was made as an ECO on release 1.2's
+layout, and its change was folded into ``rtl/`` afterwards (below).
 
 Changes after the freeze
 ------------------------
@@ -39,3 +39,11 @@ Changes after the freeze
        entries, so entries three and four were never written and were unreachable logic. The
        RTL assertion ``write_queue_overflow`` fails if a bank's queue would pass its depth, and
        the model's worst case bounds the backlog.
+   * - ``9d3f05f``
+     - Partition register index 7 becomes ``PEAK_HELD_CELLS`` in the RTL, the reference model
+       and the testbench, as release 1.3 shipped it.
+     - Release 1.3 made this change as a patch on a copy of the sources and an ECO on release
+       1.2's routed partition. The sources now hold it, and the layouts are built from them.
+       Equivalence run at ``9d3f05f`` (``tools/equiv.sh``, scan_en held low): the folded RTL
+       against release 1.3's handed-off partition netlist, EQUIVALENT, 8 macros compared at
+       their pins.
