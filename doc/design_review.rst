@@ -350,3 +350,151 @@ found a fourth (V4). None was a fault of the design, and the RTL is unchanged.
        top 25, 23 and 25 of 30, and at seed 53 the partition 24 and the top 23 of 30; the
        default draws pass (partition 28 of 30 and 20 of 20, top 26 of 30 and 19 of 20). A
        later case catches the top's seed-37 control mutant 94 (17 of 20 there, run C16)
+
+Review of change C1: chase reads
+================================
+
+Change C1 takes out the chase-read logic that the block never uses. The queue table loses its
+two follow reads (reads asked by arriving chase data without a dequeue) and the per-queue
+``reading`` flag, and the chase unit keeps one held read instead of four. The change rests on
+a rule at the partition's dequeue inputs: a cycle with two dequeues is followed by a cycle with
+none. The change was reviewed before its RTL was written, by working the cases by hand against
+the specification and the change. The review did not read the RTL, the model or the testbench.
+
+The cases use partition 1 with queue 5 holding ``0x2A7``, ``0x114``, ``0x3C3``, ``0x0F8``,
+``0x1E5`` and queue 12 holding ``0x0A1``, ``0x510``, ``0x7EB``, ``0x234``, ``0x6C9``, both knowing
+their first three cells. The entries of ``0x3C3`` and ``0x7EB`` (and of ``0x003`` and ``0x00B``)
+sit on macro 5, those of ``0x0F8`` and ``0x510`` on macro 0. The directed cases that the review
+asks for are not written, because the test cases folder is locked for this change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 20 14
+
+   * - Id
+     - Failing case or case worked
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - C1a
+     - Queue 5 is dequeued alone at t-1, then with queue 20 at t, when the entry of ``0x3C3``
+       fails parity. The cut, counts and returns are right, but the read asked from the corrupt
+       data reaches queue 5 at t+1 while it knows one cell, so an assertion on every arrival
+       fails.
+     - medium
+     - The assertion judges only chase data that the table takes (``arrive_valid``). A read
+       asked from corrupt data carries ``read_error``. The chase unit drops it when it loses
+       its macro, and cancels its data at the return when it issues, so its data never
+       reaches the table.
+     - The assertion ``chase_two_known`` in every testbench run;
+       ``cut_beside_dequeue_pair_every_queue`` (this sequence on every queue, in both
+       queue-number orders, judging the returns, ``PARITY_STATUS``, ``PARITY_ERRORS`` and
+       ``LOST_CELLS``); the chase check's count of cancelled chase data
+     - open: the RTL is not written yet
+   * - C1b
+     - A pair (5, 12) at t with both reads on macro 5. Queue 12's read is held and goes out
+       alone at t+1.
+     - none
+     - Holds.
+     - The assertion ``one_read_kept``; the chase check's counts of held reads and of held
+       reads out in a cycle without a dequeue
+     - open: the RTL is not written yet
+   * - C1c
+     - Slot 1's write of the entry of ``0x7EB`` waits in the write queue, and a pair in the next
+       cycle holds queue 12's read of it, which takes ``0x234`` from the macro.
+     - none
+     - Holds, because the held read is compared with the pending writes again when it issues
+       and a link entry never changes while a read of it waits.
+     - ``write_queue_burst`` and ``write_queue_head``; the chase check's counts of held and new
+       reads that take a queued write
+     - open: the RTL is not written yet
+   * - C1d
+     - The partition's reset is asserted in the cycle after a pair holds a read. Everything
+       clears and no data arrives after the reset. From a random start the new assertions
+       would fire before the first reset edge.
+     - low
+     - Every new assertion is disabled while the partition's registered reset is asserted or
+       unknown. The held read's valid, the issue slots' valids and the dequeue input register
+       take their reset values at every edge of the reset, so all are clear in the cycle it
+       ends.
+     - ``reset_clk`` run with the assertions; ``make xprop`` (four-state start)
+     - open: the RTL is not written yet
+   * - C1e
+     - Partition 0 paused at 3,840 held cells with one parity used up, then queue 7 drained
+       from 1,280 cells. Single dequeues never collide, and paired drains hold one read at a
+       time.
+     - none
+     - Holds.
+     - ``congestion`` run with the assertions and the chase check
+     - open: the RTL is not written yet
+   * - C1f
+     - With ``deq_ready`` falling only at three held requests, a pair (5, 12) is followed by a
+       single dequeue of queue 12, which asks the held read again, returns ``0x234`` twice and
+       never ``0x6C9``. The change named the token bucket as the reason, but the oldest request
+       leaves in every cycle whatever the tokens.
+     - medium
+     - The reason is ``deq_ready``: it is loaded from the number of requests held after the
+       edge and is low once two are held, so a pair is the whole buffer and nothing was taken
+       in its cycle. The interface states the rule at the partition's dequeue inputs, and the
+       specification gives this cause.
+     - ``make chase-proof`` on ``deq_arb`` from reset with every input free afterwards; the
+       assertion ``pair_then_idle`` at the partition's pins; the chase check's pin rule
+     - open: the RTL is not written yet
+   * - C1g
+     - A pair after a pair (queues 30 and 31 reading the entries of ``0x003`` and ``0x00B`` on
+       macro 5 beside the held read) leaves two reads for one place, and a queue can end with
+       no known head.
+     - low
+     - Needs two changes of the top. Same fix as C1f.
+     - The assertion ``one_read_kept`` and the chase check's count of reads left over; the proof
+       of C1f
+     - open: the RTL is not written yet
+   * - C1h
+     - Queue 12 of length 4 gets ``0x6C9`` linked while its read is held. No direct fill and no
+       cut can reach it, and the data arrives at two known cells.
+     - none
+     - Holds.
+     - The assertion ``chase_two_known``; ``parity_cut_meets_link`` and
+       ``cut_second_read_meets_link``
+     - open: the RTL is not written yet
+   * - C1i
+     - A pair (5, 20) at t with queue 5's data arriving in t. The bypassed read and queue 20's
+       read meet on macro 0, and one is held and goes out alone at t+1.
+     - none
+     - Holds.
+     - The chase check's count of chase data beside two dequeues; the assertions
+     - open: the RTL is not written yet
+   * - C1j
+     - Queues of length 1 to 4 dequeued with and without a link in the same cycle. Reads come
+       only from length 4 and up, and a link behind the old tail is a direct fill.
+     - none
+     - Holds.
+     - ``enqueue_dequeue_same_cycle`` and ``two_lanes_one_queue``; the assertion
+       ``chase_two_known``
+     - open: the RTL is not written yet
+   * - C1k
+     - The arbiter rule at reset and in shift mode. The top sends nothing during its reset and
+       for three edges after it, and shift mode needs no rule.
+     - none
+     - Holds.
+     - ``make chase-proof`` from reset; the scan shift runs on netlists as before
+     - open: the RTL is not written yet
+   * - C1l
+     - The Queue table field list and its total, the partition size figures, the Dequeue
+       chapter's sentence on a dequeue in the very next cycle and the interface row on two
+       reads meeting would be wrong after the change.
+     - low
+     - Rewritten with the change.
+     - Reading of the updated documents
+     - open: the documents are not updated yet
+   * - C1m
+     - The chase monitor counts events whose logic is removed, and the change did not say
+       whether it lands as an ECO patch or as a new release.
+     - medium
+     - The change lands in a new release built from the RTL folder. The earlier ECO is already
+       folded into the source, so there is no ECO build any more and ``make signoff`` builds and
+       judges this RTL. The monitor is rewritten against what remains and fails when the runs
+       together have no pair, held read or chase data to judge.
+     - ``make chase-check`` on all twelve runs; ``make signoff`` on the new release
+     - open: the RTL is not written yet
