@@ -687,7 +687,8 @@ registered inside the partition, and slot ``k`` of a two-slot port is lane
    * - ``deq_valid``
      - in
      - 2
-     - a dequeue in slot 0 or 1, the two never name one queue
+     - a dequeue in slot 0 or 1, the two never name one queue, and a cycle with both is
+       followed by a cycle with neither
    * - ``deq_queue``
      - in
      - 12
@@ -769,3 +770,15 @@ Rules at the partition's pins:
   every flush request. A flush message clears the deltas it carries.
 * The top sends nothing to the partition until three edges after its own
   reset ends, by which time the partition's registered reset has ended too.
+* A cycle with two dequeues (``deq_valid`` = 11) is followed by a cycle with
+  none (``deq_valid`` = 00). The partition relies on this, because its chase
+  unit holds one delayed read only and sends it in that empty cycle. The top's
+  dequeue arbiter guarantees it through ``deq_ready``, not through its token
+  bucket. ``deq_ready`` is loaded at each edge from the number of requests
+  that the pipe's buffer holds after the edge, and it is low once two are
+  held. The oldest request leaves in every cycle, so two requests leave
+  together only when they are the whole buffer, and no request was taken in
+  that cycle because ``deq_ready`` was low. The next cycle therefore has no
+  request to send. ``make chase-proof`` proves the rule on the arbiter from
+  reset with every input free afterwards, and the partition's assertion
+  ``pair_then_idle`` checks it at the pins in every RTL run.
