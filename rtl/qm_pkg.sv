@@ -30,6 +30,6 @@ package qm_pkg;
   localparam int LINK_ENTRY_W = 16;
   localparam int WRITE_QUEUE_DEPTH = 2;
   localparam int WRITE_PENDING = 2 + 2 * WRITE_QUEUE_DEPTH;
-  localparam int READ_HELD = 4;
+  localparam int READ_HELD = 1;
 
 endpackage

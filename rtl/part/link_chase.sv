@@ -1,10 +1,11 @@
 // Chase reads of the link RAM
 //
-// New reads from the table and the reads held from earlier cycles compete for the macros: the
-// oldest held read goes first, then new reads by queue number, at most one per macro and two
-// per cycle. A read that loses is held, in order, for the next cycle. The data returns in the
-// next cycle through the macro, or from the write queue when the entry is still waiting there,
-// and its parity is checked on the way into the table.
+// The two dequeue lanes each ask at most one read per cycle, and a read held from the cycle
+// before goes ahead of them, then the new reads by queue number, at most one per macro and two
+// per cycle. Two reads meet on a macro only in a cycle with two dequeues, which is followed by
+// a cycle without any, so one held read is enough and it goes out alone. The data returns in
+// the next cycle through the macro, or from the write queue when the entry is still waiting
+// there, and its parity is checked on the way into the table.
 module link_chase
   import qm_pkg::*;
 #(
@@ -13,10 +14,10 @@ module link_chase
   input  logic                         clk,
   input  logic                         reset,
 
-  input  logic [3:0]                   read_valid,
-  input  logic [3:0][QB-1:0]           read_queue,
-  input  logic [3:0][PTR_W-1:0]        read_addr,
-  input  logic [3:0]                   read_error,
+  input  logic [1:0]                   read_valid,
+  input  logic [1:0][QB-1:0]           read_queue,
+  input  logic [1:0][PTR_W-1:0]        read_addr,
+  input  logic [1:0]                   read_error,
 
   input  logic [WRITE_PENDING-1:0]                  pending_valid,
   input  logic [WRITE_PENDING-1:0][PTR_W-1:0]       pending_addr,
@@ -37,14 +38,14 @@ module link_chase
   output logic                         busy
 );
 
-  localparam int CANDIDATES = READ_HELD + 4;
+  localparam int CANDIDATES = READ_HELD + 2;
 
-  // held reads, oldest first
-  logic [READ_HELD-1:0]            held_valid;
-  logic [READ_HELD-1:0][QB-1:0]    held_queue;
-  logic [READ_HELD-1:0][PTR_W-1:0] held_addr;
+  // held read
+  logic             held_valid;
+  logic [QB-1:0]    held_queue;
+  logic [PTR_W-1:0] held_addr;
 
-  // candidates: held reads, then the new ones
+  // candidates: the held read, then lanes 0 and 1
   logic [CANDIDATES-1:0]            cand_valid;
   logic [CANDIDATES-1:0][QB-1:0]    cand_queue;
   logic [CANDIDATES-1:0][PTR_W-1:0] cand_addr;
@@ -52,35 +53,26 @@ module link_chase
   logic [CANDIDATES-1:0][2:0]       cand_macro;
 
   always_comb begin
-    for (int i = 0; i < READ_HELD; i++) begin
-      cand_valid[i] = held_valid[i];
-      cand_queue[i] = held_queue[i];
-      cand_addr[i] = held_addr[i];
-      cand_error[i] = 1'b0;
-    end
-    for (int i = 0; i < 4; i++) begin
-      cand_valid[READ_HELD+i] = read_valid[i];
-      cand_queue[READ_HELD+i] = read_queue[i];
-      cand_addr[READ_HELD+i] = read_addr[i];
-      cand_error[READ_HELD+i] = read_error[i];
-    end
+    cand_valid = {read_valid, held_valid};
+    cand_queue = {read_queue, held_queue};
+    cand_addr = {read_addr, held_addr};
+    cand_error = {read_error, 1'b0};
     for (int i = 0; i < CANDIDATES; i++) begin
       cand_macro[i] = {cand_addr[i][0], cand_addr[i][2:1]};
     end
   end
 
   // Order between candidates comes from valid bits and queue numbers only, so it settles
-  // early. Held reads are packed from entry 0, and new reads never share a queue with each
-  // other or with a held read.
+  // early. The two lanes never name one queue.
   logic [CANDIDATES-1:0][CANDIDATES-1:0] older;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] ahead;
 
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
       for (int j = 0; j < CANDIDATES; j++) begin
-        if (j < READ_HELD) begin
-          older[i][j] = (i >= READ_HELD) || (j < i);
-        end else if (i < READ_HELD) begin
+        if (j == 0) begin
+          older[i][j] = i != 0;
+        end else if (i == 0) begin
           older[i][j] = 1'b0;
         end else begin
           older[i][j] = cand_queue[j] < cand_queue[i];
@@ -168,39 +160,30 @@ module link_chase
     second_valid = |second_pick;
   end
 
-  // the rest are held in order; a read from corrupt data is dropped
-  logic [CANDIDATES-1:0]            keep;
-  logic [READ_HELD-1:0]             held_valid_next;
-  logic [READ_HELD-1:0][QB-1:0]     held_queue_next;
-  logic [READ_HELD-1:0][PTR_W-1:0]  held_addr_next;
-  logic [3:0]                       keep_count;
+  // the read left over is held; a read from corrupt data is dropped
+  logic [CANDIDATES-1:0] keep;
+  logic [1:0]            keep_count;
+  logic                  held_valid_next;
+  logic [QB-1:0]         held_queue_next;
+  logic [PTR_W-1:0]      held_addr_next;
 
   always_comb begin
     keep = cand_valid & ~first_pick & ~second_pick & ~cand_error;
-    keep_count = '0;
-    held_valid_next = '0;
+    keep_count = 2'(keep[0]) + 2'(keep[1]) + 2'(keep[2]);
+    held_valid_next = |keep;
     held_queue_next = '0;
     held_addr_next = '0;
     for (int i = 0; i < CANDIDATES; i++) begin
-      logic [3:0] place;
-      keep_count = keep_count + 4'(keep[i]);
-      place = '0;
-      for (int j = 0; j < CANDIDATES; j++) begin
-        place = place + 4'(keep[j] & older[i][j]);
-      end
-      for (int s = 0; s < READ_HELD; s++) begin
-        if (keep[i] && place == 4'(s)) begin
-          held_valid_next[s] = 1'b1;
-          held_queue_next[s] = held_queue_next[s] | cand_queue[i];
-          held_addr_next[s] = held_addr_next[s] | cand_addr[i];
-        end
+      if (keep[i]) begin
+        held_queue_next = held_queue_next | cand_queue[i];
+        held_addr_next = held_addr_next | cand_addr[i];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      held_valid <= '0;
+      held_valid <= 1'b0;
     end else begin
       held_valid <= held_valid_next;
     end
@@ -304,10 +287,10 @@ module link_chase
     assign arrive_error[p] = ^entry[PTR_W+1:0];
   end
 
-  assign busy = (|held_valid) | (|slot_valid);
+  assign busy = held_valid | (|slot_valid);
 
   // invariants
-  read_queue_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    keep_count <= 4'(READ_HELD));
+  one_read_kept : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    keep_count <= 2'(READ_HELD));
 
 endmodule

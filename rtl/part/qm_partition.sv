@@ -2,7 +2,7 @@
 //
 // Every port is registered here. An enqueue is answered one cycle after its input register
 // and linked LINK_DELAY cycles later, and a dequeue is answered one cycle after its input
-// register.
+// register. Two dequeues in one cycle must be followed by a cycle without a dequeue.
 module qm_partition
   import qm_pkg::*;
 #(
@@ -106,6 +106,12 @@ module qm_partition
       cfg_valid_q <= cfg_valid;
     end
   end
+
+  // The chase unit holds one read at most, so two dequeues must never be followed by a
+  // dequeue in the next cycle (the top's arbiter keeps this). deq_valid_q holds the pins of
+  // the cycle before and is reset, so the check is off until the first cycle after reset.
+  pair_then_idle : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(deq_valid_q == 2'b11 && deq_valid != 2'b00));
 
   // Queue numbers are decoded behind the input registers. Out-of-range numbers decode to no
   // queue at all.
@@ -259,10 +265,10 @@ module qm_partition
   logic [1:0]                   ret_empty_d;
   logic [1:0]                   ret_eop_d;
   logic [1:0][PTR_W-1:0]        ret_ptr_d;
-  logic [3:0]                   read_valid;
-  logic [3:0][QB-1:0]           read_queue;
-  logic [3:0][PTR_W-1:0]        read_addr;
-  logic [3:0]                   read_error;
+  logic [1:0]                   read_valid;
+  logic [1:0][QB-1:0]           read_queue;
+  logic [1:0][PTR_W-1:0]        read_addr;
+  logic [1:0]                   read_error;
   logic [1:0]                   write_valid;
   logic [1:0][PTR_W-1:0]        write_addr;
   logic [1:0][LINK_ENTRY_W-1:0] write_data;

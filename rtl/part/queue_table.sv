@@ -4,9 +4,11 @@
 // (P0, P1 and the prefetched third), filled by links while the queue is short and by chase
 // reads otherwise. Each cycle applies, in this order, the chase data that arrives, up to two
 // dequeues of different queues and up to two link operations (a batch to one queue in slot
-// order), then asks for the next chase read of every queue that is short of known cells. A
-// parity error in chase data, or in the write that would fill the third cell directly, cuts
-// the queue at the cell whose entry failed.
+// order). A dequeue that leaves its queue knowing one or two cells with more behind them asks
+// the next chase read itself, and the data comes back before the queue can be dequeued again,
+// because a pair of dequeues is always followed by a cycle without one. A parity error in chase
+// data, or in the write that would fill the third cell directly, cuts the queue at the cell
+// whose entry failed.
 module queue_table
   import qm_pkg::*;
 #(
@@ -42,10 +44,10 @@ module queue_table
   output logic [1:0][PTR_W-1:0]        ret_ptr,
   output logic [1:0]                   dequeued,
 
-  output logic [3:0]                   read_valid,
-  output logic [3:0][QB-1:0]           read_queue,
-  output logic [3:0][PTR_W-1:0]        read_addr,
-  output logic [3:0]                   read_error,
+  output logic [1:0]                   read_valid,
+  output logic [1:0][QB-1:0]           read_queue,
+  output logic [1:0][PTR_W-1:0]        read_addr,
+  output logic [1:0]                   read_error,
 
   output logic [1:0]                   write_valid,
   output logic [1:0][PTR_W-1:0]        write_addr,
@@ -67,7 +69,6 @@ module queue_table
   logic [QUEUES-1:0][2:0]            slot_eop;
   logic [QUEUES-1:0][PTR_W-1:0]      tail_ptr;
   logic [QUEUES-1:0]                 tail_eop;
-  logic [QUEUES-1:0]                 reading;
   logic [QUEUES-1:0]                 discard;
 
   logic [QUEUES-1:0][LEN_W-1:0]      length_next;
@@ -76,7 +77,6 @@ module queue_table
   logic [QUEUES-1:0][2:0]            slot_eop_next;
   logic [QUEUES-1:0][PTR_W-1:0]      tail_ptr_next;
   logic [QUEUES-1:0]                 tail_eop_next;
-  logic [QUEUES-1:0]                 reading_next;
   logic [QUEUES-1:0]                 discard_next;
   logic [QUEUES-1:0]                 entry_enable;
   logic [QUEUES-1:0]                 fill_error;
@@ -113,19 +113,6 @@ module queue_table
     logic       kept_1;
     logic       discard;
   } step_t;
-
-  // one or two cells known after the dequeue and more behind them: the next chase read
-  function automatic logic asks_read(
-    input logic [2:0] known_in,
-    input logic [3:1] least_in,
-    input logic       leave
-  );
-    logic [2:0] left_known;
-    logic [2:1] left_least;
-    left_known = leave ? {1'b0, known_in[2:1]} : known_in;
-    left_least = leave ? least_in[3:2] : least_in[2:1];
-    asks_read = left_known[0] & ~left_known[2] & (left_known[1] ? left_least[2] : left_least[1]);
-  endfunction
 
   function automatic step_t link_step(
     input logic [2:0] known_in,
@@ -303,9 +290,6 @@ module queue_table
         discard_next[q] = discard_next[q] | ~linked_tail_eop;
       end
 
-      // next chase read
-      reading_next[q] = ~cut & ((reading[q] & ~arrive) | asks_read(plain_known, at_least[q][3:1], leave));
-
       entry_enable[q] = reset | arrive | dequeue | link_0 | link_1;
     end
   end
@@ -316,7 +300,6 @@ module queue_table
     logic [LEN_W-1:0]      entry_length;
     logic [3:0]            entry_least;
     logic [2:0]            entry_known;
-    logic                  entry_reading;
     logic                  entry_discard;
     logic                  entry_tail_eop;
     logic [2:0][PTR_W-1:0] entry_slot_ptr;
@@ -335,14 +318,12 @@ module queue_table
         entry_length <= '0;
         entry_least <= '0;
         entry_known <= '0;
-        entry_reading <= 1'b0;
         entry_discard <= 1'b0;
         entry_tail_eop <= 1'b1;
       end else begin
         entry_length <= length_next[q];
         entry_least <= at_least_next[q];
         entry_known <= known_next[q];
-        entry_reading <= reading_next[q];
         entry_discard <= discard_next[q];
         entry_tail_eop <= tail_eop_next[q];
       end
@@ -357,7 +338,6 @@ module queue_table
     assign length[q] = entry_length;
     assign at_least[q] = entry_least;
     assign known[q] = entry_known;
-    assign reading[q] = entry_reading;
     assign discard[q] = entry_discard;
     assign tail_eop[q] = entry_tail_eop;
     assign slot_ptr[q] = entry_slot_ptr;
@@ -375,7 +355,6 @@ module queue_table
   for (genvar k = 0; k < 2; k++) begin : g_lane
     logic [3:0]       lane_least;
     logic [2:0]       lane_known;
-    logic             lane_reading;
     logic [PTR_W-1:0] lane_head;
     logic             lane_head_eop;
     logic [PTR_W-1:0] lane_third;
@@ -387,7 +366,6 @@ module queue_table
     always_comb begin
       lane_least = '0;
       lane_known = '0;
-      lane_reading = 1'b0;
       lane_head = '0;
       lane_head_eop = 1'b0;
       lane_third = '0;
@@ -395,7 +373,6 @@ module queue_table
         if (deq_select[k][q]) begin
           lane_least = lane_least | at_least[q];
           lane_known = lane_known | known[q];
-          lane_reading = lane_reading | reading[q];
           lane_head = lane_head | slot_ptr[q][0];
           lane_head_eop = lane_head_eop | slot_eop[q][0];
           lane_third = lane_third | slot_ptr[q][2];
@@ -419,7 +396,7 @@ module queue_table
     assign lane_left[0] = (|lane_arrive) ? (lane_known[0] & ~lane_known[1]) : (lane_known[1] & ~lane_known[2]);
     assign lane_left[1] = (|lane_arrive) ? (lane_known[1] & ~lane_known[2]) : lane_known[2];
 
-    assign read_valid[k] = deq_valid[k] & lane_least[0] & (~lane_reading | (|lane_arrive))
+    assign read_valid[k] = deq_valid[k] & lane_least[0]
                          & ((lane_left[0] & lane_least[2]) | (lane_left[1] & lane_least[3]));
     assign read_queue[k] = deq_queue[k];
     assign read_addr[k] = lane_arrive[1] ? arrive_ptr[1] : (lane_arrive[0] ? arrive_ptr[0] : lane_third);
@@ -427,33 +404,6 @@ module queue_table
 
     head_known : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(deq_valid[k] && !lane_empty && !lane_known[0]));
-  end
-
-  // chase data that asks for the next read without a dequeue of its queue
-  for (genvar r = 0; r < 2; r++) begin : g_follow
-    logic [2:0] follow_known;
-    logic [3:0] follow_least;
-    logic       follow_dequeue;
-
-    always_comb begin
-      follow_known = '0;
-      follow_least = '0;
-      for (int q = 0; q < QUEUES; q++) begin
-        if (arrive_select[r][q]) begin
-          follow_known = follow_known | known[q];
-          follow_least = follow_least | at_least[q];
-        end
-      end
-    end
-
-    assign follow_dequeue = (deq_valid[0] & (deq_queue[0] == arrive_queue[r]))
-                          | (deq_valid[1] & (deq_queue[1] == arrive_queue[r]));
-
-    assign read_valid[2+r] = arrive_valid[r] & ~follow_dequeue & ~follow_known[1]
-                           & (follow_known[0] ? follow_least[2] : follow_least[1]);
-    assign read_queue[2+r] = arrive_queue[r];
-    assign read_addr[2+r] = arrive_ptr[r];
-    assign read_error[2+r] = arrive_error[r];
   end
 
   // link writes: the old tail's entry, or the batch's first cell's
@@ -595,7 +545,13 @@ module queue_table
     any_fill_error == (|fill_error));
   lanes_differ : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(deq_valid[0] && deq_valid[1] && deq_queue[0] == deq_queue[1]));
-  chase_expected : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !(|((({QUEUES{arrive_valid[0]}} & arrive_select[0]) | ({QUEUES{arrive_valid[1]}} & arrive_select[1])) & ~reading)));
+
+  // Chase data finds its queue knowing exactly two cells. The data of a read made from corrupt
+  // data is cancelled in the chase unit and never raises arrive_valid, so it is not judged here:
+  // its queue was cut in the cycle the read was asked and may know fewer cells.
+  for (genvar r = 0; r < 2; r++) begin : g_arrive_check
+    chase_two_known : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      !(arrive_valid[r] && arrive_known[r] != 3'b011));
+  end
 
 endmodule
