@@ -457,9 +457,9 @@ order listed.
        the same edge
      - The read takes the queued data. Invisible at the ports.
    * - Two chase reads meet on one macro
-     - A read held from an earlier cycle goes first, then new reads by queue
-       number, and the other goes a cycle later. No dequeue waits for it,
-       because the table still knows the queue's next cell.
+     - They come from a pair of dequeues. The read of the lower queue number
+       goes first, and the other goes out in the next cycle, which has no
+       dequeue (Partition ports). Invisible at the ports.
    * - A counter read and the cells of its queue
      - The count includes every cell answered on ``enq_rsp_*`` before
        ``reg_req`` rose and no cell accepted after ``reg_ack`` rose. Cells

@@ -138,12 +138,13 @@ end-of-packet bit, the other two move up, and a chase read of the link entry
 of ``0x3C2`` is issued. The read data (``0x0F8``) comes back in the next
 cycle and fills P2. The pointer is on ``ret_ptr`` after edge 4.
 
-Because the table knows more cells than one dequeue per cycle can use up, a
-chase read that is delayed (two reads meeting on one macro) never holds a
-dequeue. A dequeue of the same queue in the very next cycle returns
-``0x114`` without waiting for the read. When data arrives in the cycle of a
-dequeue of its queue, it is bypassed into the table and into the next read
-address in that cycle.
+Two chase reads can meet on one macro only when two dequeues reach the table
+in one cycle. The read that loses is held and goes out in the next cycle,
+which has no dequeue, because the arbiter's ``deq_ready`` is low once two
+requests are held, so a pair empties the pipe's buffer. Its data therefore
+arrives before its queue can be dequeued again, and no dequeue ever waits
+for a read. When data arrives in the cycle of a dequeue of its queue, it is
+bypassed into the table and into the next read address in that cycle.
 
 Queue table
 -----------
@@ -166,15 +167,15 @@ order) and up to two dequeues of different queues.
      - 13
    * - length (linked cells) and its classes (at least 1, 2, 3, 4)
      - 13 + 4
-   * - chase read pending, discard to end of packet
-     - 1 + 1
+   * - discard to end of packet
+     - 1
    * - occupancy for admission, preferred parity
      - 13 + 1
    * - count deltas (enqueued packets and bytes, dropped packets and bytes)
        and flush wanted
      - 4 + 12 + 4 + 12 + 1
    * - total
-     - 121
+     - 120
 
 Admission keeps its own occupancy per queue (cells admitted and not yet
 dequeued) and compares it against ``QUEUE_LIMIT``.
@@ -219,19 +220,37 @@ Writes go by mask. At most one read and one write reach a macro in a cycle.
 Two link writes that meet on one macro go through a write queue of two
 entries per bank (``WRITE_QUEUE_DEPTH``), and a read of an address that is in
 the write queue, or that is written at the same edge, takes the queued data.
-Up to four chase reads can ask in a cycle (two from dequeues, two following
-data that has just arrived), and two go out at most, one per macro. Reads held from earlier
-cycles go first, oldest first, then new reads by queue number. A read that
-loses is held, in order, for the next cycle, and up to four are held.
+Chase reads come from the two dequeue lanes only. A lane asks a read when,
+after its dequeue and any chase data for that queue in the same cycle, the
+queue knows one or two cells and has a cell beyond them. Two reads go out
+per cycle at most, one per macro. A read held from the cycle before goes
+first, then the new reads by queue number, and one read that loses is held
+for the next cycle (``READ_HELD`` = 1). A read asked from chase data that
+failed parity is never held and its data is cancelled on return, because its
+queue was cut in that cycle.
 
-In the block, only the first of those four held entries and only the two reads from dequeues are
-ever used. The dequeue arbiter lets two dequeues reach a partition in one cycle only with none in
-the next, so a read held by a collision goes out alone in the next cycle, before its queue can
-be dequeued again. Chase data therefore always arrives at a queue that knows two cells, and the
-reads that follow arriving data without a dequeue are never asked. The record *Mutant survivors
-by class* (section *Chase reads after a dequeue pair*) gives the argument; ``make chase-proof``
-proves the arbiter's part from reset, and ``make chase-check`` holds every run of the testbench
-to the rest.
+One held read is enough because of the rule at the partition's dequeue
+inputs: a cycle with two dequeues is followed by a cycle with none. The
+arbiter keeps it through ``deq_ready``, which is loaded from the number of
+requests held after each edge and is low once two are held. The oldest
+request leaves every cycle, so two requests leave together only when they
+are the whole buffer, and none was taken in their cycle. Two reads meet on a
+macro only in a cycle with two dequeues, so the loser goes out alone in the
+empty cycle that follows, before its queue can be dequeued again.
+
+For example, queues 5 and 12 are dequeued together and both reads fall on
+macro 5. Queue 5 has the lower number and its read goes out, while queue 12's
+read is held. In the next cycle no dequeue reaches the table, the held read
+goes out alone, and its data arrives one cycle later at queue 12, which still
+knows two cells. Chase data that the table takes therefore always arrives at
+a queue that knows exactly two cells.
+
+Three assertions hold the RTL to this, each off while the partition's
+registered reset is asserted: ``pair_then_idle`` at the dequeue pins,
+``one_read_kept`` in the chase unit and ``chase_two_known`` on the chase data
+that the table takes. ``make chase-proof`` proves the rule on the arbiter from
+reset, and ``make chase-check`` holds every run of the testbench to all three
+at every partition.
 
 The write queue cannot overflow. Each link operation writes at most one entry
 (the old tail's), and the enqueue token bucket lets at most n + 1 cells into a
@@ -264,8 +283,7 @@ partition, which ``part_regs`` keeps in ``PEAK_HELD_CELLS`` from release 1.3
 on. Each cycle the register takes ``HELD_CELLS`` when that is larger, a write
 loads it with ``HELD_CELLS``, and its read joins the read data register's
 multiplexer at index 7. The register was added as an ECO on release 1.2's
-routed partition (Status), so the RTL of this change stands in the ECO's
-patch beside release 1.2's RTL.
+routed partition and is now part of the RTL.
 
 Parity errors
 -------------
@@ -433,9 +451,11 @@ flops per queue (three known cells, tail, length and its classes, occupancy,
 preferred parity and the count deltas), and every entry has its own
 next-state logic, so the partition grows with ``QUEUES`` almost linearly. We
 therefore build with 48 queues, the lower end of the accepted range and the
-size nearest the planned partition. It synthesizes to 45,240 cells, still
-about twice the estimate. Of its 7,134 flops, 48 x 121 = 5,808 sit in the
-queue entries.
+size nearest the planned partition. Since the chase change it synthesizes to
+44,622 cells, still about twice the estimate. Of its 7,042 flops, 48 x 120 =
+5,760 sit in the queue entries. The chase change took 105 flops out (the 48
+per-queue read flags and three held reads of 19 bits) and 897 cells against
+the 45,519 of the release before it.
 
 .. list-table:: Partition size at 48 queues
    :header-rows: 1
@@ -444,10 +464,12 @@ queue entries.
      - Value
      - Source
    * - cells after synthesis
-     - 45,240 (7,134 flops, 567 clock gates), 6,395 um2
-     - cell report, partition floorplan log
+     - 44,622 (7,042 flops, 568 clock gates); 45,240 (7,134 flops, 567 clock gates),
+       6,395 um2 before the PEAK_HELD_CELLS register and the chase change
+     - cell report of ``make synth`` at the chase change (commit 678a7fa); partition
+       floorplan log of ceadc2f
    * - SLVT share after synthesis
-     - 12.2%
+     - 17.3% at the chase change; 12.2% at ceadc2f
      - cell report
    * - outline (die)
      - 130.032 x 112.32 um (14,605 um2)
@@ -462,8 +484,9 @@ queue entries.
      - 70%
      - final stage log
 
-Every figure in this table comes from the build of the whole sign-off run at
-ceadc2f. The netlists of 64 queues, and the 48-queue netlist before the
+Every figure in this table but the first two rows' new figures comes from the
+build of the whole sign-off run at ceadc2f, and the outline, core and
+utilization wait for a layout of the chase change. The netlists of 64 queues, and the 48-queue netlist before the
 write queue was cut to two entries, are described in the partition's run
 records.
 
@@ -1592,7 +1615,9 @@ link writes and 3,744 chases in 4,000 cycles, and the shallow run 1.000 and
 
 A scan shift simulation runs through every chain, and a short four-state simulation checks that no
 control output is unknown after reset. The gate check holds every run of the testbench to the rules
-of When a gate must be closed. The reference model's own check
+of When a gate must be closed. The chase check holds every run to the dequeue rule at each
+partition's pins and to the chase rules that rest on it (Link RAM), and fails when the twelve runs
+together have no dequeue pair, held read or chase data to judge. The reference model's own check
 replays the one-macro worst case, the double-enqueue and two-lane cases and
 the directed cases, and checks that each test case file matches the model.
 The cases that the design reviews found are listed with their tests in the
@@ -1604,6 +1629,13 @@ Status
 
 Both levels are built from one checkout by ``make signoff``, which rebuilds release 1.2's partition and top to GDS at 48 queues, checks their GDS against release 1.2's, applies the ECO of release 1.3 to the routed partition, signs off the ECO'd partition and the top with it, and then runs the project's own checks on them. Release 1.3 (commit 5789ec7) is release 1.2 (commit d64b6db) with one ECO: partition register 7 becomes ``PEAK_HELD_CELLS`` (Admission and pointers). The ECO adds 71 cells to the routed partition and moves none, keeps its pins, outline and abstract, and leaves the top's layout as it was. The testbench also gained tests by class for the mutant review draws. Both levels pass the release bars (SIGNOFF PASS), and the project's pending list holds no item. The release record gives the report lines, and the ECO's record what changed.
 
+The chase change (change C1 of the Beid-QM design review) comes after release 1.3 and lands in a
+new release built from the RTL folder, which already holds the ECO, so there is no ECO build any
+more. Its RTL passes sign-off's lock, design, bench and coverage checks, the gate, chase and
+four-state checks and the dequeue pair proof, and its partition synthesizes to 44,622 cells
+(run C17). It has not been laid out or signed off yet, and the figures below are those of
+release 1.3.
+
 .. list-table:: Measured results (release 1.3, commit 5789ec7, unless named)
    :header-rows: 1
    :widths: 26 18 34 22
@@ -1614,8 +1646,9 @@ Both levels are built from one checkout by ``make signoff``, which rebuilds rele
      - Run or report
    * - partition cells after synthesis
      - 24,000 planned
-     - 45,240 (7,134 flops), release 1.2's netlist; the ECO adds 71 cells (13 flops)
-     - cell report, ECO record
+     - 45,240 (7,134 flops), release 1.2's netlist; the ECO adds 71 cells (13 flops); 44,622
+       (7,042 flops) after the chase change
+     - cell report, ECO record, run C17
    * - partition cells after placement
      -
      - 48,574 (release 1.2); 51,410 in release 1.3's final netlist
@@ -1720,8 +1753,9 @@ Both levels are built from one checkout by ``make signoff``, which rebuilds rele
      - none
      - none in the testbench's twelve runs, 660 gates, and an edge in every hold cycle of the partition gates
      - gate check
-   * - chase reads: a follow read, a second held read, a dequeue behind a held read or after
-       a pair, chase data at a queue short of two known cells
+   * - chase reads: a dequeue after a pair at a partition's pins, a second read left for the
+       held entry, chase data at a queue that does not know exactly two cells
      - none
-     - none in the testbench's twelve runs; the dequeue pairs proved from reset
-     - chase check and proof (run C15, after the release run)
+     - none in the testbench's twelve runs (41,474 pairs, 1,174 cycles with a held read, 89,435
+       chase data) on the RTL of the chase change; the dequeue pairs proved from reset
+     - chase check and proof (run C17, after the release run)
