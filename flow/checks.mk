@@ -63,8 +63,8 @@ gate-check:
 	done < $(GATE_DIR)/runs.txt; \
 	[ -z "$$failed" ] || { echo "gate-check: failed in$$failed"; exit 1; }
 
-# Dequeue pairs: two dequeues reach a partition in one cycle only with none in the next,
-# proved on the arbiter from its reset with every input free
+# Dequeue pairs: two dequeues reach a partition's pins in one cycle only with none in the next,
+# proved on the arbiter from its reset with every input, reset included, free afterwards
 CHASE_DIR ?= $(CHECKS)/chase
 chase-proof:
 	@[ -f $(CHECK_SOURCE)rtl/top/deq_arb.sv ] || { echo "chase-proof: no RTL in $(CHECK_SOURCE)rtl"; exit 1; }
@@ -72,8 +72,9 @@ chase-proof:
 	  tools/prove_zero.sh deq_arb_pair tests/formal/deq_arb_pair_zero.v $(CHASE_DIR)/proof clk reset \
 	  "$(CHECK_SOURCE)rtl/qm_pkg.sv $(CHECK_SOURCE)rtl/top/deq_arb.sv tests/formal/deq_arb_pair.sv")
 
-# The queue table's chase read rules that follow from the dequeue pairs, on every run of the
-# sign-off bench
+# The dequeue pair rule at every partition's pins and the chase reads that rest on it, on every
+# run of the sign-off bench. A run may have no pair, held read or chase data, but the twelve
+# together must have each.
 chase-check:
 	@[ -f $(GATE_RTL)/qm_pkg.sv ] || { echo "chase-check: no RTL in $(GATE_RTL)"; exit 1; }
 	@rm -rf $(CHASE_DIR)/runs && mkdir -p $(CHASE_DIR)/runs
@@ -90,6 +91,10 @@ chase-check:
 	    || failed="$$failed $$name"; \
 	done < $(CHASE_DIR)/runs/runs.txt; \
 	[ -z "$$failed" ] || { echo "chase-check: failed in$$failed"; exit 1; }
+	@runs=$$(wc -l < $(CHASE_DIR)/runs/runs.txt); \
+	cat $(CHASE_DIR)/runs/*.log | awk -v runs=$$runs '/^CHASE COUNTS / { lines++; d += $$4; p += $$6; h += $$8; a += $$10 } \
+	  END { printf "chase-check: %d runs, %d cycles with dequeues, %d with two, %d with a held read, %d chase data\n", lines, d, p, h, a; \
+	        if (lines != runs || d == 0 || p == 0 || h == 0 || a == 0) { print "chase-check: a count over the runs is missing or zero"; exit 1 } }'
 
 # SLVT share, cell counts by threshold and utilization of both levels, synthesized and placed
 # CELL_ROWS pairs the stage of each row's netlist with the stage whose database gives its area.

@@ -1,13 +1,11 @@
-// Chase reads of the queue table on a run of the sign-off bench
+// Dequeue pairs and chase reads of every partition on a run of the sign-off bench
 //
-// Dequeue arbitration lets two dequeues reach a partition in one cycle only with none in the
-// next (proved on the arbiter by tests/formal/deq_arb_pair.sv). From that the queue table's
-// chase reads keep three rules, which this bench holds in every cycle of each partition's clock:
-//   * a read is held by a collision at most one at a time, and no dequeue meets its queue's
-//     held read;
-//   * chase data always arrives at a queue that knows two cells, so it never asks for a read
-//     without a dequeue of its queue (the table's follow reads stay idle);
-//   * two dequeues at the table are never followed by a dequeue in the next cycle.
+// The chase unit holds one read at most, and it is enough only because two dequeues at a
+// partition's pins are never followed by a dequeue in the next cycle (proved on the arbiter by
+// tests/formal/deq_arb_pair.sv). This bench holds every edge of each partition's clock to:
+//   * at the pins, a cycle with two dequeues is followed by a cycle with none;
+//   * no more than one read is left over for the held entry;
+//   * chase data that is not cancelled arrives at a queue that knows exactly two cells.
 `timescale 1ns/1ps
 
 module chase_check_tb;
@@ -25,45 +23,42 @@ module chase_check_tb;
     checking = 1'b1;
   end
 
-  int unsigned table_cycles [PIPES];
+  int unsigned pin_cycles [PIPES];
   int unsigned dequeue_cycles [PIPES];
   int unsigned pair_cycles [PIPES];
   int unsigned held_cycles [PIPES];
   int unsigned arrivals [PIPES];
-  int unsigned follow_reads [PIPES];
-  int unsigned second_held [PIPES];
-  int unsigned behind_held [PIPES];
+  int unsigned cancelled [PIPES];
+  int unsigned held_after_pair [PIPES];
+  int unsigned held_hits [PIPES];
+  int unsigned lane_hits [PIPES];
+  int unsigned pair_arrivals [PIPES];
   int unsigned after_pair [PIPES];
+  int unsigned extra_kept [PIPES];
   int unsigned short_arrivals [PIPES];
 
   `define CHASE_RULES(P) \
   logic pair_before_``P`` = 1'b0; \
   always @(posedge tb.dut.part_clk[P]) begin \
-    if (checking && tb.dut.u_part``P``.u_table.reset === 1'b0) begin \
-      table_cycles[P]++; \
-      if (|tb.dut.u_part``P``.u_table.deq_valid) dequeue_cycles[P]++; \
-      if (&tb.dut.u_part``P``.u_table.deq_valid) pair_cycles[P]++; \
-      if (tb.dut.u_part``P``.u_chase.held_valid[0]) held_cycles[P]++; \
-      if (|tb.dut.u_part``P``.u_table.read_valid[3:2]) begin \
-        follow_reads[P]++; \
-        $error("chase check: partition %0d asks a read after chase data without a dequeue", P); \
-      end \
-      if (|tb.dut.u_part``P``.u_chase.held_valid[READ_HELD-1:1]) begin \
-        second_held[P]++; \
-        $error("chase check: partition %0d holds more than one read", P); \
-      end \
-      for (int k = 0; k < 2; k++) begin \
-        if (tb.dut.u_part``P``.u_table.deq_valid[k] && tb.dut.u_part``P``.u_chase.held_valid[0] \
-            && tb.dut.u_part``P``.u_table.deq_queue[k] == tb.dut.u_part``P``.u_chase.held_queue[0]) begin \
-          behind_held[P]++; \
-          $error("chase check: partition %0d dequeues queue %0d behind its held read", P, tb.dut.u_part``P``.u_table.deq_queue[k]); \
-        end \
-      end \
-      if (pair_before_``P`` && |tb.dut.u_part``P``.u_table.deq_valid) begin \
+    if (checking && tb.dut.u_part``P``.reset === 1'b0) begin \
+      pin_cycles[P]++; \
+      if (|tb.dut.u_part``P``.deq_valid) dequeue_cycles[P]++; \
+      if (&tb.dut.u_part``P``.deq_valid) pair_cycles[P]++; \
+      if (pair_before_``P`` && tb.dut.u_part``P``.deq_valid !== 2'b00) begin \
         after_pair[P]++; \
-        $error("chase check: partition %0d dequeues in the cycle after two dequeues", P); \
+        $error("chase check: partition %0d takes dequeues %b in the cycle after two", P, tb.dut.u_part``P``.deq_valid); \
+      end \
+      if (tb.dut.u_part``P``.u_chase.held_valid) held_cycles[P]++; \
+      if (tb.dut.u_part``P``.u_chase.held_valid && tb.dut.u_part``P``.u_table.deq_valid === 2'b00) held_after_pair[P]++; \
+      if (tb.dut.u_part``P``.u_chase.held_valid && tb.dut.u_part``P``.u_chase.cand_hit[0]) held_hits[P]++; \
+      if (|(tb.dut.u_part``P``.u_chase.cand_valid[2:1] & tb.dut.u_part``P``.u_chase.cand_hit[2:1])) lane_hits[P]++; \
+      if (&tb.dut.u_part``P``.u_table.deq_valid && |tb.dut.u_part``P``.u_chase.arrive_valid) pair_arrivals[P]++; \
+      if (tb.dut.u_part``P``.u_chase.keep_count > 2'd1) begin \
+        extra_kept[P]++; \
+        $error("chase check: partition %0d leaves %0d reads for one held entry", P, tb.dut.u_part``P``.u_chase.keep_count); \
       end \
       for (int r = 0; r < 2; r++) begin \
+        if (tb.dut.u_part``P``.u_chase.slot_valid[r] && tb.dut.u_part``P``.u_chase.slot_cancel[r]) cancelled[P]++; \
         if (tb.dut.u_part``P``.u_chase.arrive_valid[r]) begin \
           arrivals[P]++; \
           if (tb.dut.u_part``P``.u_table.known[tb.dut.u_part``P``.u_chase.arrive_queue[r]] !== 3'b011) begin \
@@ -74,7 +69,7 @@ module chase_check_tb;
           end \
         end \
       end \
-      pair_before_``P`` <= &tb.dut.u_part``P``.u_table.deq_valid; \
+      pair_before_``P`` <= tb.dut.u_part``P``.deq_valid === 2'b11; \
     end else begin \
       pair_before_``P`` <= 1'b0; \
     end \
@@ -85,35 +80,39 @@ module chase_check_tb;
   `CHASE_RULES(2)
   `CHASE_RULES(3)
 
-  // A run passes only when its partitions' tables saw dequeues to judge. Runs of shallow queues
-  // have no chase data, and say so.
+  // A run fails without dequeues to judge. Pairs, held reads and chase data may be missing in
+  // one run, so the make target adds the CHASE COUNTS lines of all runs and fails on a zero.
   final begin
     int failures;
-    int unsigned judged_dequeues;
-    int unsigned judged_arrivals;
+    int unsigned total_dequeues;
+    int unsigned total_pairs;
+    int unsigned total_held;
+    int unsigned total_arrivals;
 
     failures = 0;
-    judged_dequeues = 0;
-    judged_arrivals = 0;
+    total_dequeues = 0;
+    total_pairs = 0;
+    total_held = 0;
+    total_arrivals = 0;
 
     for (int p = 0; p < PIPES; p++) begin
-      $display("chase check: partition %0d: %0d table cycles, %0d with dequeues (%0d with two), %0d with a held read, %0d chase data; %0d follow reads, %0d second held reads, %0d dequeues behind a held read, %0d dequeues after two, %0d chase data short of two known cells",
-               p, table_cycles[p], dequeue_cycles[p], pair_cycles[p], held_cycles[p], arrivals[p],
-               follow_reads[p], second_held[p], behind_held[p], after_pair[p], short_arrivals[p]);
-      failures += follow_reads[p] + second_held[p] + behind_held[p] + after_pair[p] + short_arrivals[p];
-      judged_dequeues += dequeue_cycles[p];
-      judged_arrivals += arrivals[p];
+      $display("chase check: partition %0d: %0d cycles, %0d with dequeues (%0d with two), %0d with a held read (%0d alone at the table, %0d taking a queued write), %0d lane reads taking a queued write, %0d chase data (%0d beside two dequeues), %0d cancelled; %0d dequeues after two, %0d cycles with two reads left over, %0d chase data short of two known cells",
+               p, pin_cycles[p], dequeue_cycles[p], pair_cycles[p], held_cycles[p], held_after_pair[p], held_hits[p],
+               lane_hits[p], arrivals[p], pair_arrivals[p], cancelled[p], after_pair[p], extra_kept[p], short_arrivals[p]);
+      failures += after_pair[p] + extra_kept[p] + short_arrivals[p];
+      total_dequeues += dequeue_cycles[p];
+      total_pairs += pair_cycles[p];
+      total_held += held_cycles[p];
+      total_arrivals += arrivals[p];
     end
+    $display("CHASE COUNTS dequeues %0d pairs %0d held %0d arrivals %0d", total_dequeues, total_pairs, total_held, total_arrivals);
     if (!checking) begin
       $error("chase check: the bench never released its reset");
       failures++;
     end
-    if (judged_dequeues == 0) begin
+    if (total_dequeues == 0) begin
       $error("chase check: no dequeue to judge");
       failures++;
-    end
-    if (judged_arrivals == 0) begin
-      $display("chase check: no chase data in this run, so the rule on arrivals is not judged in it");
     end
     if (failures == 0) begin
       $display("CHASE CHECK PASS");

@@ -1,11 +1,13 @@
-// Dequeue arbitration: a partition that receives two dequeues in one cycle receives none in
-// the next. The queue table's chase reads rest on this (specification, Link RAM and chase
-// reads): a read held by a collision goes out in the next cycle, before another dequeue can
-// reach the table, so no queue is ever dequeued behind its held read.
+// Dequeue arbitration: a partition whose pins take two dequeues in one cycle takes none in the
+// next. The chase unit holds one read at most and relies on this (specification, Link RAM).
+// deq_ready is loaded from the number of requests held after the edge and is low once two are
+// held, so the two that leave together were the whole buffer.
 //
-// violation is 1 in a cycle out of reset in which a partition receives a dequeue after a cycle
-// with two. The proof shows it equal to deq_arb_pair_zero.v, whose output is 0, from a reset.
-// The arbiter's inputs are free: a request offered while deq_ready is low is not accepted.
+// violation is 1 in a cycle out of reset in which a partition's pins take a dequeue after a
+// cycle with two. pair_before is the partition's own input register of deq_valid, reset the
+// same way. The proof shows violation equal to deq_arb_pair_zero.v, whose output is 0, from
+// one reset cycle, after which every input, reset included, is free. A request offered while
+// deq_ready is low is not accepted.
 module deq_arb_pair
   import qm_pkg::*;
 (
