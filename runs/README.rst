@@ -338,3 +338,10 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        seed-37 control mutant 94 fails on it; that draw gives 25 of 30 and 17 of 20 at
        ``54daef0`` (was 16 of 20). The twelve runs took 67 s in sign-off's bench check
      - `Mutant survivors by class <mutants_classes.rst>`_
+   * - C17
+     - The chase change at ``678a7fa``: ``make chase-proof`` and ``make chase-check`` (check of
+       ``f665afc``) pass, with no dequeue after a pair at any partition's pins, no second kept
+       read and no chase data short of two known cells over 41,474 pairs, 1,174 cycles with a
+       held read and 89,435 chase data; both fail on an arbiter that lets a dequeue follow a
+       pair. The partition synthesizes to 44,622 cells (was 45,519)
+     - `Mutant survivors by class <mutants_classes.rst>`_

@@ -562,79 +562,111 @@ do not carry the testbench over the bar on a fresh draw at either level.
 Chase reads after a dequeue pair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Seed 37's partition mutant 12 forces bit 1 of the known cells that the queue table's follow
-read sees for queue 4's chase data in arrival slot 1. A follow read is the one that chase data
-asks for when it arrives without a dequeue of its queue at a queue that knows fewer than two
-cells (``read_valid[2+r]`` of the table). The mutant can only stop such a read. We show here
-that the table never asks for a follow read in the block, so that no sequence at the ports can
-catch mutant 12, nor the others of its kind (below).
+Seed 37's partition mutant 12 forced bit 1 of the known cells that the queue table's follow
+read saw for queue 4's chase data in arrival slot 1. A follow read was the one that chase data
+asked for when it arrived, without a dequeue of its queue, at a queue that knew fewer than two
+cells (``read_valid[2+r]`` of the table up to release 1.3). The mutant could only stop such a
+read, and the table never asked one in the block, so no sequence at the ports could catch it.
+The same argument led to the chase change (change C1 in the Beid-QM design review), which took
+the follow reads, the per-queue ``reading`` flag and held read entries 1 to 3 out of the RTL at
+``678a7fa``. The argument, by induction over the cycles of one partition from its reset:
 
-The earlier record took the seed-11 mutants 26 and 108 as a sign that follow reads happen,
-since both were caught in a run of the working tree. Both force a term of the follow read to 1
-(``~follow_dequeue`` and the length test), but the read still needs chase data at a queue that
-knows fewer than two cells (``~follow_known[1]``), which the argument below excludes. In the
-judge run of seed 11 on the committed testbench (below) both survive. The catch in the working
-tree was not repeated on any commit, and its cause was not found.
+1. Dequeue pairs. A partition whose pins take two dequeues in one cycle takes none in the next.
+   ``deq_arb`` loads ``deq_ready`` from the number of requests held after each edge and drops
+   it once two are held, and the oldest request leaves in every cycle, so two requests leave
+   together only when they are the whole buffer and nothing was taken in their cycle. The token
+   bucket does not give the rule, because the oldest request leaves whatever the tokens. ``make
+   chase-proof`` proves it on ``deq_arb`` from its reset with every input free afterwards.
+2. Held reads. Reads come from the two dequeue lanes only, and two of them meet on a macro only
+   in a cycle with two dequeues. The one that loses is held and goes out alone in the next
+   cycle, which has no dequeue, before its queue can be dequeued again. So at most one read is
+   held at a time.
+3. Known cells. A queue that waits for chase data knows exactly two cells. The dequeue that asks
+   the read leaves two known, links fill the first three cells directly and never fill a queue
+   that waits, a cut ends the wait, and by step 2 no dequeue of the queue comes between the read
+   and its data, except in the cycle of the data, where the dequeue asks the next read itself.
+4. So chase data that the table takes always arrives at a queue that knows two cells. The data
+   of a read asked from chase data that failed parity is cancelled on return and never reaches
+   the table, which matters because that read's queue was cut and may know one cell.
 
-The argument, by induction over the cycles of one partition, from its reset:
+The checks of the chase change
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-1. Dequeue pairs. A partition that receives two dequeues in one cycle receives none in the
-   next. ``deq_arb`` raises ``deq_ready`` only when at most one request stays in the buffer,
-   and the oldest request leaves in every cycle, so the two that leave together were accepted
-   together, and the buffer is empty in the next cycle. The partition registers its dequeue
-   inputs once, so the table sees the same pattern one cycle later. ``make chase-proof``
-   proves this on ``deq_arb`` from its reset with every input free (below).
-2. Held reads. The candidates for the two read picks of a cycle are the reads held from the
-   cycle before, one read for each dequeue of the cycle, and the follow reads. Assume that no
-   follow read has been asked so far. If a read is held at the start of a cycle, it was held by
-   a collision of two new reads, so the cycle before had two dequeues and this cycle has none:
-   the held read is the only candidate and goes out. Otherwise the candidates are at most the
-   two dequeues' reads, and at most one of them is held. So at most one read is held at a
-   time, it goes out in the next cycle, and no queue is dequeued while its read is held.
-3. Known cells. A queue that waits for chase data knows exactly two cells: the dequeue that
-   asks the read leaves two known (``asks_read``), links fill the first three cells directly
-   and never fill a queue that waits, a cut ends the wait, and by step 2 no dequeue of the
-   queue comes between the read and its data, except in the cycle of the data, where the
-   dequeue asks the next read itself.
-4. So chase data always arrives at a queue that knows two cells, and the follow read, which
-   needs fewer than two (``~follow_known[1]``), is never asked. The assumption of step 2 holds
-   in the next cycle too.
+The RTL now asserts the three rules that remain, each off while the partition's registered
+reset is asserted: ``pair_then_idle`` at the partition's dequeue pins (against the partition's
+own dequeue input register), ``one_read_kept`` in the chase unit and ``chase_two_known`` on the
+chase data that the table takes. ``make chase-check`` holds every run of the sign-off bench to
+the same rules with monitors beside the unchanged bench, as the gate check does, and now looks at
+the partition's pins (``u_partN.deq_valid`` as the top drives them) instead of the removed
+follow reads and read flags. Each run prints its counts and fails without dequeues to judge.
+The make target then adds the ``CHASE COUNTS`` lines of the twelve runs and fails when a line is
+missing or when the runs together have no pair, no held read or no chase data.
 
-``make chase-check`` holds every run of the sign-off bench to the rules of steps 1 to 4 at
-each edge of every partition's clock, with monitors beside the unchanged bench, as the gate
-check does: no follow read, no second held read, no dequeue behind a held read, no dequeue in
-the cycle after two, and every chase data arrival at a queue with two known cells. On release
-1.2's RTL with the check of ``0146a60`` (``make chase-check THREADS=2``, 73 s) all twelve runs
-passed. Added over the four partitions and twelve runs, the tables saw 488,264 cycles, 214,281 of them with
-dequeues and 41,097 with two, 960 with a held read and 88,807 chase data, with none of the five
-faults. The ``shallow`` run has no chase data and says that its arrival rule is not judged. On
-the patched RTL and testbench of release 1.3 (``build/eco/source``) all twelve runs passed too.
+At ``f665afc`` (``make chase-check THREADS=8``, RTL of ``678a7fa``) all twelve runs passed::
 
-Both checks were seen to fail on a bad input, a copy of ``deq_arb`` whose ready flag allows two
-requests in the buffer (``count_next <= 3'd2``):
+  chase-check: 12 runs, 219223 cycles with dequeues, 41474 with two, 1174 with a held read, 89435 chase data
 
-* ``make chase-proof`` gave ``NOT-EQUIVALENT (exit 1)`` with a trace.
-* ``make chase-check`` failed 8 of the twelve runs (the bench itself also failed on
-  ``deq_ready``), with 3,331 dequeues in the cycle after two. In one run, partition 2 then
-  dequeued queue 22 behind its held read, the chase data found one known cell (``001``), and
-  the table asked a follow read: the one way to a follow read that step 2 closes.
+Added over the four partitions and twelve runs:
 
-A second bad copy, whose chase unit issues one read per cycle, passed the chase check: the
-rules do not depend on two reads going out per cycle, which the argument does not use.
+.. list-table:: Chase check, all twelve runs
+   :header-rows: 1
 
-The same argument makes these survivors of the review draws unreachable from the ports, and
-the table below gives them this reason:
+   * - Figure
+     - Release 1.2's RTL, check of ``0146a60`` (run C15)
+     - Chase change, check of ``f665afc`` (run C17)
+   * - cycles judged
+     - 488,264 at the table
+     - 514,367 at the pins
+   * - cycles with dequeues, with two
+     - 214,281, 41,097
+     - 219,223, 41,474
+   * - cycles with a held read (without a dequeue at the table)
+     - 960
+     - 1,174 (1,174)
+   * - held reads and new reads taking a queued write
+     - not counted
+     - 0 and 526
+   * - chase data (beside two dequeues), cancelled data
+     - 88,807, not counted
+     - 89,435 (3,178), 212
+   * - faults
+     - none of five
+     - none of three
 
-* follow reads, which need chase data at a queue short of two known cells: partition 37's 12
-  and 17, partition 11's 26 and 108, the top's seed-11 28;
-* the waiting flag of a queue (``reading``), which only matters when a queue is dequeued while
-  its read has not come back, and which step 2 excludes, so that a mutant that only clears it
-  or only changes it for a queue that knows one cell changes nothing: partition 11's 25 and 91,
-  the top's seed-23 24 and 110;
-* held read entries after the first, which need two held reads: partition 37's 4 and 24, the
-  top's seed-23 23;
-* the second pick's order among two eligible reads, which needs three candidates: partition
-  23's 29.
+The figures differ partly because the testbench gained ``cut_beside_dequeue_pair_every_queue``
+after run C15 and because the pin rule is judged one cycle ahead of the table. No run makes a
+held read that takes its data from the write queue, so the repeated comparison of a held read
+with the pending writes (review row C1c) is still untried.
+
+Both checks were seen to fail on a bad input, a copy of ``deq_arb`` in the build folder whose
+ready flag allows two requests in the buffer (``count_next <= 3'd2``), so that a single request
+can leave in the cycle after a pair:
+
+* ``make chase-proof CHECK_SOURCE=build/bad_arb/`` gave ``Verdict: NOT-EQUIVALENT (exit 1)``,
+  ``Found difference for PO: violation``.
+* ``make chase-check GATE_RTL=build/bad_arb/rtl`` failed 10 of the twelve runs. The monitor
+  failed 8 of them with 3,479 dequeues in the cycle after two, and the RTL assertion
+  ``pair_then_idle`` fired 3,478 times beside them. In ``burst`` and ``cases`` the monitor saw no
+  such cycle, and the runs failed on the bench alone, which checks ``deq_ready`` against the
+  buffer. Only ``shallow`` and ``idle`` passed. The first lines of the workload run::
+
+    ERROR: tests/chase/chase_check_tb.sv:78: chase check: partition 0 takes dequeues 01 in the cycle after two
+    ERROR: build/bad_arb/rtl/part/qm_partition.sv:113: [ProcAssertFail] concurrent assertion failed
+    CHASE COUNTS dequeues 16164 pairs 4 held 1 arrivals 15868
+    CHASE CHECK FAIL: 4
+
+  No run of that copy led to a second kept read or to chase data at a queue short of two known
+  cells, so those two rules were seen to pass on it but not to fail.
+
+The sum over the runs was seen to fail on the ``shallow`` run's log alone, which has dequeues but
+no pair, held read or chase data (``chase-check: a count over the runs is missing or zero``). That
+was the target's awk line run by hand on the one log, not a make run.
+
+The mutants that the earlier records gave this reason (follow reads: partition 37's 12 and 17,
+partition 11's 26 and 108, the top's seed-11 28; the ``reading`` flag: partition 11's 25 and 91,
+the top's seed-23 24 and 110, and the top's seed-11 96 on its reset; held entries 1 to 3:
+partition 37's 4 and 24, the top's seed-23 23; the second pick's order among three candidates:
+partition 23's 29) changed logic that the chase change removed, so they cannot be drawn again.
 
 Review draws on the testbench of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
