@@ -365,7 +365,9 @@ The cases use partition 1 with queue 5 holding ``0x2A7``, ``0x114``, ``0x3C3``, 
 ``0x1E5`` and queue 12 holding ``0x0A1``, ``0x510``, ``0x7EB``, ``0x234``, ``0x6C9``, both knowing
 their first three cells. The entries of ``0x3C3`` and ``0x7EB`` (and of ``0x003`` and ``0x00B``)
 sit on macro 5, those of ``0x0F8`` and ``0x510`` on macro 0. The directed cases that the review
-asks for are not written, because the test cases folder is locked for this change.
+asks for are not written, because the test cases folder is locked for this change, so the rows
+rest on the existing cases, the assertions and the chase check's counts. Runs are named in the
+run table of the records (run C17).
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +393,9 @@ asks for are not written, because the test cases folder is locked for this chang
        ``cut_beside_dequeue_pair_every_queue`` (this sequence on every queue, in both
        queue-number orders, judging the returns, ``PARITY_STATUS``, ``PARITY_ERRORS`` and
        ``LOST_CELLS``); the chase check's count of cancelled chase data
-     - open: the RTL is not written yet
+     - closed: ``chase_two_known`` and ``cut_beside_dequeue_pair_every_queue`` pass in the
+       twelve runs of sign-off's bench check of ``678a7fa``, and the chase check of run C17
+       counts 212 cancelled chase data with no fault
    * - C1b
      - A pair (5, 12) at t with both reads on macro 5. Queue 12's read is held and goes out
        alone at t+1.
@@ -399,7 +403,8 @@ asks for are not written, because the test cases folder is locked for this chang
      - Holds.
      - The assertion ``one_read_kept``; the chase check's counts of held reads and of held
        reads out in a cycle without a dequeue
-     - open: the RTL is not written yet
+     - closed: ``one_read_kept`` passes in the bench check of ``678a7fa``, and run C17 counts
+       1,174 cycles with a held read, every one of them without a dequeue at the table
    * - C1c
      - Slot 1's write of the entry of ``0x7EB`` waits in the write queue, and a pair in the next
        cycle holds queue 12's read of it, which takes ``0x234`` from the macro.
@@ -408,7 +413,8 @@ asks for are not written, because the test cases folder is locked for this chang
        and a link entry never changes while a read of it waits.
      - ``write_queue_burst`` and ``write_queue_head``; the chase check's counts of held and new
        reads that take a queued write
-     - open: the RTL is not written yet
+     - open: the cases pass in the bench check of ``678a7fa``, but no run makes a held read that
+       takes a queued write (0 in run C17, against 526 new reads that do)
    * - C1d
      - The partition's reset is asserted in the cycle after a pair holds a read. Everything
        clears and no data arrives after the reset. From a random start the new assertions
@@ -419,7 +425,9 @@ asks for are not written, because the test cases folder is locked for this chang
        take their reset values at every edge of the reset, so all are clear in the cycle it
        ends.
      - ``reset_clk`` run with the assertions; ``make xprop`` (four-state start)
-     - open: the RTL is not written yet
+     - open: the ``reset_clk`` run passes with the assertions in the bench check of ``678a7fa``
+       and ``make xprop`` passes at ``678a7fa``, but no run is shown to put a reset on a held
+       read
    * - C1e
      - Partition 0 paused at 3,840 held cells with one parity used up, then queue 7 drained
        from 1,280 cells. Single dequeues never collide, and paired drains hold one read at a
@@ -427,7 +435,8 @@ asks for are not written, because the test cases folder is locked for this chang
      - none
      - Holds.
      - ``congestion`` run with the assertions and the chase check
-     - open: the RTL is not written yet
+     - closed: the ``congestion`` run passes in the bench check of ``678a7fa`` and in run C17,
+       where partition 0 holds a read in 292 cycles
    * - C1f
      - With ``deq_ready`` falling only at three held requests, a pair (5, 12) is followed by a
        single dequeue of queue 12, which asks the held read again, returns ``0x234`` twice and
@@ -440,7 +449,10 @@ asks for are not written, because the test cases folder is locked for this chang
        specification gives this cause.
      - ``make chase-proof`` on ``deq_arb`` from reset with every input free afterwards; the
        assertion ``pair_then_idle`` at the partition's pins; the chase check's pin rule
-     - open: the RTL is not written yet
+     - closed: ``make chase-proof`` passes at ``f665afc`` and fails on an arbiter that lets a
+       dequeue follow a pair, and ``pair_then_idle`` passes in the bench check of ``678a7fa``
+       (run C17). The proof ends at the partition's pins, with a copy of its input register in
+       the wrapper, and runs in ``make ci`` on every landing
    * - C1g
      - A pair after a pair (queues 30 and 31 reading the entries of ``0x003`` and ``0x00B`` on
        macro 5 beside the held read) leaves two reads for one place, and a queue can end with
@@ -449,7 +461,8 @@ asks for are not written, because the test cases folder is locked for this chang
      - Needs two changes of the top. Same fix as C1f.
      - The assertion ``one_read_kept`` and the chase check's count of reads left over; the proof
        of C1f
-     - open: the RTL is not written yet
+     - closed: as C1f, and ``one_read_kept`` passes in the bench check of ``678a7fa`` (run
+       C17)
    * - C1h
      - Queue 12 of length 4 gets ``0x6C9`` linked while its read is held. No direct fill and no
        cut can reach it, and the data arrives at two known cells.
@@ -457,14 +470,15 @@ asks for are not written, because the test cases folder is locked for this chang
      - Holds.
      - The assertion ``chase_two_known``; ``parity_cut_meets_link`` and
        ``cut_second_read_meets_link``
-     - open: the RTL is not written yet
+     - closed: the cases and ``chase_two_known`` pass in the bench check of ``678a7fa``. No
+       run is shown to link a cell to a queue whose read is held
    * - C1i
      - A pair (5, 20) at t with queue 5's data arriving in t. The bypassed read and queue 20's
        read meet on macro 0, and one is held and goes out alone at t+1.
      - none
      - Holds.
      - The chase check's count of chase data beside two dequeues; the assertions
-     - open: the RTL is not written yet
+     - closed: run C17 counts 3,178 chase data beside two dequeues, with no fault
    * - C1j
      - Queues of length 1 to 4 dequeued with and without a link in the same cycle. Reads come
        only from length 4 and up, and a link behind the old tail is a direct fill.
@@ -472,14 +486,15 @@ asks for are not written, because the test cases folder is locked for this chang
      - Holds.
      - ``enqueue_dequeue_same_cycle`` and ``two_lanes_one_queue``; the assertion
        ``chase_two_known``
-     - open: the RTL is not written yet
+     - closed: the cases pass in the bench check of ``678a7fa``
    * - C1k
      - The arbiter rule at reset and in shift mode. The top sends nothing during its reset and
        for three edges after it, and shift mode needs no rule.
      - none
      - Holds.
      - ``make chase-proof`` from reset; the scan shift runs on netlists as before
-     - open: the RTL is not written yet
+     - open: the proof from reset passes (run C17), and the scan shift runs wait for a layout
+       of the change
    * - C1l
      - The Queue table field list and its total, the partition size figures, the Dequeue
        chapter's sentence on a dequeue in the very next cycle and the interface row on two
@@ -487,7 +502,8 @@ asks for are not written, because the test cases folder is locked for this chang
      - low
      - Rewritten with the change.
      - Reading of the updated documents
-     - open: the documents are not updated yet
+     - closed for the text at ``bb0033f``. The partition's area, outline and scan chain
+       figures wait for a layout of the change
    * - C1m
      - The chase monitor counts events whose logic is removed, and the change did not say
        whether it lands as an ECO patch or as a new release.
@@ -497,4 +513,5 @@ asks for are not written, because the test cases folder is locked for this chang
        judges this RTL. The monitor is rewritten against what remains and fails when the runs
        together have no pair, held read or chase data to judge.
      - ``make chase-check`` on all twelve runs; ``make signoff`` on the new release
-     - open: the RTL is not written yet
+     - open: the rewritten chase check passes at ``f665afc`` and fails on a bad arbiter (run
+       C17), but ``make signoff`` has not been run on the new release
