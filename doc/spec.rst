@@ -1632,8 +1632,8 @@ Both levels are built from one checkout by ``make signoff``, which rebuilds rele
 The chase change (change C1 of the Beid-QM design review) comes after release 1.3 and lands in a
 new release built from the RTL folder, which already holds the ECO, so there is no ECO build any
 more. Its RTL passes sign-off's lock, design, bench and coverage checks, the gate, chase and
-four-state checks and the dequeue pair proof, and its partition synthesizes to 44,622 cells
-(run C17). It has not been laid out or signed off yet, and the figures below are those of
+four-state checks and the dequeue pair proof, catches 29 of 30 mutants and 19 of 20 in control
+in the default draw, and its partition synthesizes to 44,622 cells (run C17). It has not been laid out or signed off yet, and the figures below are those of
 release 1.3.
 
 .. list-table:: Measured results (release 1.3, commit 5789ec7, unless named)

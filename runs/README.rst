@@ -343,5 +343,7 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        ``f665afc``) pass, with no dequeue after a pair at any partition's pins, no second kept
        read and no chase data short of two known cells over 41,474 pairs, 1,174 cycles with a
        held read and 89,435 chase data; both fail on an arbiter that lets a dequeue follow a
-       pair. The partition synthesizes to 44,622 cells (was 45,519)
+       pair. The partition synthesizes to 44,622 cells (was 45,519). Sign-off's bench and
+       coverage checks, the gate and four-state checks pass, and the default mutant draw gives
+       29 of 30 and 19 of 20
      - `Mutant survivors by class <mutants_classes.rst>`_
