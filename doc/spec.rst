@@ -220,14 +220,15 @@ Writes go by mask. At most one read and one write reach a macro in a cycle.
 Two link writes that meet on one macro go through a write queue of two
 entries per bank (``WRITE_QUEUE_DEPTH``), and a read of an address that is in
 the write queue, or that is written at the same edge, takes the queued data.
+
 Chase reads come from the two dequeue lanes only. A lane asks a read when,
 after its dequeue and any chase data for that queue in the same cycle, the
 queue knows one or two cells and has a cell beyond them. Two reads go out
 per cycle at most, one per macro. A read held from the cycle before goes
 first, then the new reads by queue number, and one read that loses is held
 for the next cycle (``READ_HELD`` = 1). A read asked from chase data that
-failed parity is never held and its data is cancelled on return, because its
-queue was cut in that cycle.
+failed parity is dropped when it loses its macro, and its data is cancelled
+on return when it goes out, because its queue was cut in that cycle.
 
 One held read is enough because of the rule at the partition's dequeue
 inputs: a cycle with two dequeues is followed by a cycle with none. The
