@@ -2,7 +2,8 @@
 
 include tools/simulator.mk
 
-.PHONY: xprop gate-check chase-proof chase-check cell-report scan-shift idle-power flat-timing correlation clock-tree-report
+.PHONY: xprop gate-check chase-proof chase-check cell-report scan-shift idle-power power-breakdown unit-cells flat-timing \
+  correlation clock-tree-report
 
 CHECKS := $(BUILD)/checks
 CHECK_TIMEOUT := timeout --kill-after=10
@@ -211,6 +212,67 @@ idle-power: $(foreach level,$(POWER_LEVELS),$(POWER_DIR)/$(level)_idle.rpt $(POW
 	@$(PYTHON) flow/checks/power_ratio.py ratio --max-pct $(IDLE_POWER_MAX_PCT) --out $(POWER_DIR)/power.rpt \
 	  --block beid_qm qm_partition $(words $(PARTITIONS)) \
 	  $(foreach level,$(POWER_LEVELS),--level $(level) $(POWER_DIR)/$(level)_idle.rpt $(POWER_DIR)/$(level)_workload.rpt)
+
+# Standard-cell power by group and by unit, on the inputs and dumps of the idle power check
+# A second timer session per level and run reads the same database, parasitics and window as the
+# idle power report, writes the power of every instance and the block's connectivity, and the
+# script attributes each cell to a unit. Its level total must match the idle power report.
+BREAKDOWN_DIR := $(CHECKS)/power_breakdown
+BREAKDOWN_SCRIPTS := flow/checks/power_breakdown.tcl flow/checks/unit_graph.tcl flow/checks/power_breakdown.py
+
+# $(call breakdown_report,LEVEL,RUN)
+define breakdown_report
+$(BREAKDOWN_DIR)/$(1)_$(2).rpt: $(POWER_DIR)/$(1)_$(2).rpt $(BREAKDOWN_SCRIPTS)
+	@mkdir -p $(BREAKDOWN_DIR)
+	@window=$$$$($(PYTHON) flow/checks/power_ratio.py window $(POWER_DIR)/$(2)_sim.log $(POWER_DIR)/$(2).vcd $(2)) || exit 1; \
+	  set -- $$$$window; \
+	  echo "power-breakdown: $(1) under +test=$(2)"; \
+	  env LEVEL=$(1) CORNER=typical TECH_DIR=$(TECH) THREADS=$(THREADS) OUT_DIR=$(BREAKDOWN_DIR) \
+	    INPUT=$(POWER_INPUTS)/$(1).odb SPEF=$$$$(ls $(POWER_INPUTS)/$(1).spef 2>/dev/null) $(POWER_SETTINGS_$(1)) \
+	    VCD=$(POWER_DIR)/$(2).vcd BEGIN=$$$$1 END=$$$$2 \
+	    INSTANCES=$(BREAKDOWN_DIR)/$(1)_$(2).instances GRAPH=$(BREAKDOWN_DIR)/$(1)_$(2).graph \
+	    $(CHECK_TIMEOUT) $(POWER_TIMEOUT) $(LAYOUT_RUN) flow/checks/power_breakdown.tcl > $(BREAKDOWN_DIR)/$(1)_$(2).log 2>&1 \
+	    && grep -q '^POWER BREAKDOWN DUMPED$$$$' $(BREAKDOWN_DIR)/$(1)_$(2).log \
+	    || { tail -20 $(BREAKDOWN_DIR)/$(1)_$(2).log; echo "power-breakdown: timer run failed"; exit 1; }
+	@$(PYTHON) flow/checks/power_breakdown.py power --level $(1) --run $(2) --graph $(BREAKDOWN_DIR)/$(1)_$(2).graph \
+	  --instances $(BREAKDOWN_DIR)/$(1)_$(2).instances --level-report $(BREAKDOWN_DIR)/$(1)_$(2).log \
+	  --reference $(POWER_DIR)/$(1)_$(2).rpt --out $$@.tmp > /dev/null || { tail -8 $$@.tmp; exit 1; }
+	@mv $$@.tmp $$@
+endef
+$(foreach level,$(POWER_LEVELS),$(foreach run,$(POWER_RUNS),$(eval $(call breakdown_report,$(level),$(run)))))
+
+power-breakdown: $(foreach level,$(POWER_LEVELS),$(foreach run,$(POWER_RUNS),$(BREAKDOWN_DIR)/$(level)_$(run).rpt))
+	@cat $^ > $(BREAKDOWN_DIR)/power_breakdown.rpt
+	@[ $$(grep -c '^POWER BREAKDOWN PASS$$' $(BREAKDOWN_DIR)/power_breakdown.rpt) -eq $(words $^) ] \
+	  || { echo "power-breakdown: not every report passed"; exit 1; }
+	@grep -E '^(beid_qm|qm_partition) under|^standard cells|^Largest' $(BREAKDOWN_DIR)/power_breakdown.rpt
+	@echo "POWER BREAKDOWN PASS, see $(BREAKDOWN_DIR)/power_breakdown.rpt"
+
+# Cells of each unit in the synthesized netlists, by the attribution rule of the power breakdown
+# The netlists are read where they stand, so that this check never starts a synthesis run.
+UNIT_CELLS_DIR := $(CHECKS)/unit_cells
+UNIT_CELLS_SETTINGS_qm_partition :=
+UNIT_CELLS_SETTINGS_beid_qm := PART_MASTER=qm_partition PART_VIEW_DIR=$(BUILD)/qm_partition/final
+
+# $(call unit_cells_report,LEVEL)
+define unit_cells_report
+$(UNIT_CELLS_DIR)/$(1).rpt: FORCE
+	@[ -f $(BUILD)/$(1)/synth/$(1).v ] || { echo "unit-cells: missing $(BUILD)/$(1)/synth/$(1).v"; exit 1; }
+	@mkdir -p $(UNIT_CELLS_DIR)
+	@env LEVEL=$(1) CORNER=typical TECH_DIR=$(TECH) THREADS=$(THREADS) OUT_DIR=$(UNIT_CELLS_DIR) \
+	  NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	  GRAPH=$(UNIT_CELLS_DIR)/$(1).graph $(UNIT_CELLS_SETTINGS_$(1)) \
+	  $(CHECK_TIMEOUT) 600 $(LAYOUT_RUN) flow/checks/unit_cells.tcl > $(UNIT_CELLS_DIR)/$(1).log 2>&1 \
+	  && grep -q '^UNIT GRAPH DUMPED$$$$' $(UNIT_CELLS_DIR)/$(1).log \
+	  || { tail -20 $(UNIT_CELLS_DIR)/$(1).log; echo "unit-cells: netlist of $(1) not read"; exit 1; }
+	@$(PYTHON) flow/checks/power_breakdown.py cells --level $(1) --graph $(UNIT_CELLS_DIR)/$(1).graph \
+	  --netlist $(BUILD)/$(1)/synth/$(1).v \
+	  --out $$@.tmp || exit 1
+	@mv $$@.tmp $$@
+endef
+$(foreach level,$(POWER_LEVELS),$(eval $(call unit_cells_report,$(level))))
+
+unit-cells: $(foreach level,$(POWER_LEVELS),$(UNIT_CELLS_DIR)/$(level).rpt)
 
 # Flat timing of the top with the four partitions' netlists and parasitics, each corner and mode
 # in a session of its own. A level without its final database is taken at its clock tree stage,
