@@ -45,6 +45,7 @@ CLOCK_BUFFER = re.compile(r"^(BUF|INV|HB\d|CKINV)")
 KIT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "CORE_TIELOW", "CORE_TIEHIGH", "ENDCAP", "CORE_ANTENNACELL"}
 BLOCK_CLOCK_PINS = {"clk", "rclk", "wclk"}
+WIDTH = 42
 
 POWER_LINE = re.compile(r"^\s*([-+\d.eE]+)\s+([-+\d.eE]+)\s+([-+\d.eE]+)\s+([-+\d.eE]+)\s+(\S+)\s*$")
 LEVEL_LINE = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", re.M)
@@ -298,11 +299,15 @@ def level_power(path):
 
 
 def table(title, rows, total, columns):
-    lines = [title, f"{'':<34}" + "".join(f"{name:>11}" for name in columns) + f"{'share':>8}{'cells':>8}"]
+    lines = [title, f"{'':<{WIDTH}}" + "".join(f"{name:>11}" for name in columns) + f"{'share':>8}{'cells':>8}"]
     for name, values, cells in rows:
         share = 100 * values[3] / total if total else 0.0
-        lines.append(f"{name:<34}" + "".join(f"{value:>11.4g}" for value in values) + f"{share:>7.1f}%{cells:>8}")
+        lines.append(f"{name:<{WIDTH}}" + milliwatts(values) + f"{share:>7.1f}%{cells:>8}")
     return lines
+
+
+def milliwatts(values):
+    return "".join(f"{value:>11.3g}" for value in values)
 
 
 def power(args):
@@ -327,18 +332,18 @@ def power(args):
     clocking = collections.defaultdict(lambda: [0.0] * 4)
     clocking_cells = collections.Counter()
     for inst, values in by_instance.items():
-        milliwatts = [1e3 * value for value in values]
+        values_mw = [1e3 * value for value in values]
         group = groups[inst]
         unit = units[inst] if group != APART else APART
         for index in range(4):
-            by_group[group][index] += milliwatts[index]
-            by_unit[unit][index] += milliwatts[index]
+            by_group[group][index] += values_mw[index]
+            by_unit[unit][index] += values_mw[index]
         cells_group[group] += 1
         cells_unit[unit] += 1
         if group in ("clock tree", "clock gates"):
             origin = clock_origin(inst, group, unit)
             for index in range(4):
-                clocking[origin][index] += milliwatts[index]
+                clocking[origin][index] += values_mw[index]
             clocking_cells[origin] += 1
 
     standard = [sum(by_group[name][index] for name in STANDARD_GROUPS) for index in range(4)]
@@ -350,13 +355,13 @@ def power(args):
         errors.append(f"macros give {by_group[APART][3]:.4f} mW, report_power {macro_mw[3]:.4f} mW")
 
     total = standard[3]
-    lines = [f"{args.level} under +test={args.run}, standard cells at the typical corner", ""]
+    lines = [f"{args.level} under +test={args.run}, standard cells at the typical corner, mW", ""]
     lines += table("By group", [(name, by_group[name], cells_group[name]) for name in STANDARD_GROUPS],
                    total, columns)
-    lines.append(f"{'standard cells':<34}" + "".join(f"{value:>11.4g}" for value in standard)
+    lines.append(f"{'standard cells':<{WIDTH}}" + milliwatts(standard)
                  + f"{100.0:>7.1f}%{sum(cells_group[name] for name in STANDARD_GROUPS):>8}")
-    lines.append(f"{'report_power, Total less Macro':<34}" + "".join(f"{value:>11.4g}" for value in level_mw))
-    lines.append(f"{APART:<34}" + "".join(f"{value:>11.4g}" for value in by_group[APART])
+    lines.append(f"{'report_power, Total less Macro':<{WIDTH}}" + milliwatts(level_mw))
+    lines.append(f"{APART:<{WIDTH}}" + milliwatts(by_group[APART])
                  + f"{'':>8}{cells_group[APART]:>8}")
     lines.append("")
     lines += table("By unit", [(name, by_unit[name], cells_unit[name]) for name in unit_order], total, columns)
@@ -368,6 +373,9 @@ def power(args):
     lines += unattributed_lines(units, netlist)
     ranked = sorted(((by_unit[name][3], name) for name in unit_order), reverse=True)[:3]
     lines.append("Largest units: " + ", ".join(f"{name} {value:.3g} mW" for value, name in ranked))
+    heaviest = sorted(((values[3], inst) for inst, values in by_instance.items() if groups[inst] != APART), reverse=True)[:3]
+    lines.append("Largest cells: " + ", ".join(f"{inst} ({groups[inst]}, {units[inst]}) {1e3 * value:.3g} mW"
+                                             for value, inst in heaviest))
     lines += errors
     lines.append("POWER BREAKDOWN " + ("FAIL" if errors else "PASS"))
     text = "\n".join(lines) + "\n"
@@ -414,13 +422,13 @@ def cells(args):
     body = text[start.end():text.find("endmodule", start.end())]
     flat = sum(1 for match in STANDARD_CELL.finditer(body) if not re.match(r"(TAPCELL|FILLER|DECAP)", match.group(1)))
 
-    lines = [f"{args.level} cells by unit in {args.netlist}", f"{'unit':<34}{'cells':>8}{'share':>8}"]
+    lines = [f"{args.level} cells by unit in {args.netlist}", f"{'unit':<{WIDTH}}{'cells':>8}{'share':>8}"]
     total = sum(counts.values())
     for name in unit_order:
         if counts[name] or name != PHYSICAL_UNIT:
-            lines.append(f"{name:<34}{counts[name]:>8}{100 * counts[name] / total:>7.1f}%")
-    lines.append(f"{'all units':<34}{total:>8}")
-    lines.append(f"{'flat netlist':<34}{flat:>8}")
+            lines.append(f"{name:<{WIDTH}}{counts[name]:>8}{100 * counts[name] / total:>7.1f}%")
+    lines.append(f"{'all units':<{WIDTH}}{total:>8}")
+    lines.append(f"{'flat netlist':<{WIDTH}}{flat:>8}")
     lines.append("By group: " + ", ".join(f"{name} {by_group[name]}" for name in STANDARD_GROUPS))
     lines.append("Attribution: " + ", ".join(f"{name} {count}" for name, count in sorted(rules.items())))
     lines += unattributed_lines(units, netlist)
