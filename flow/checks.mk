@@ -223,7 +223,7 @@ BREAKDOWN_SCRIPTS := flow/checks/power_breakdown.tcl flow/checks/unit_graph.tcl 
 # $(call breakdown_report,LEVEL,RUN)
 define breakdown_report
 $(BREAKDOWN_DIR)/$(1)_$(2).rpt: $(POWER_DIR)/$(1)_$(2).rpt $(BREAKDOWN_SCRIPTS)
-	@mkdir -p $(BREAKDOWN_DIR)
+	@rm -f $$@ && mkdir -p $(BREAKDOWN_DIR)
 	@window=$$$$($(PYTHON) flow/checks/power_ratio.py window $(POWER_DIR)/$(2)_sim.log $(POWER_DIR)/$(2).vcd $(2)) || exit 1; \
 	  set -- $$$$window; \
 	  echo "power-breakdown: $(1) under +test=$(2)"; \
@@ -236,7 +236,8 @@ $(BREAKDOWN_DIR)/$(1)_$(2).rpt: $(POWER_DIR)/$(1)_$(2).rpt $(BREAKDOWN_SCRIPTS)
 	    || { tail -20 $(BREAKDOWN_DIR)/$(1)_$(2).log; echo "power-breakdown: timer run failed"; exit 1; }
 	@$(PYTHON) flow/checks/power_breakdown.py power --level $(1) --run $(2) --graph $(BREAKDOWN_DIR)/$(1)_$(2).graph \
 	  --instances $(BREAKDOWN_DIR)/$(1)_$(2).instances --level-report $(BREAKDOWN_DIR)/$(1)_$(2).log \
-	  --reference $(POWER_DIR)/$(1)_$(2).rpt --out $$@.tmp > /dev/null || { tail -8 $$@.tmp; exit 1; }
+	  --reference $(POWER_DIR)/$(1)_$(2).rpt --out $$@.tmp > /dev/null \
+	  || { [ ! -f $$@.tmp ] || tail -8 $$@.tmp; exit 1; }
 	@mv $$@.tmp $$@
 endef
 $(foreach level,$(POWER_LEVELS),$(foreach run,$(POWER_RUNS),$(eval $(call breakdown_report,$(level),$(run)))))
