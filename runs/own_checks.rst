@@ -41,6 +41,9 @@ the final netlists of partition sign-off run 5 and top run T7 unless the table s
      - block 6.6% (partition 1.5%, top alone 23.0%): idle 2.48 mW against 37.38 mW at full
        load, typical corner (an earlier build read 5.8%)
 
+``make power-breakdown`` and ``make unit-cells`` split the idle power check's figures and the
+synthesized cells by group and by unit; their first record is ``runs/power_breakdown.rst``.
+
 The top alone idles at 23.0% because its own clock tree keeps running; the limit is judged on
 the block, where the gated partitions dominate.
 
