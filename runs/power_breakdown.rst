@@ -341,7 +341,7 @@ passing a register of the top, so no cone reaches an endpoint.
 Running the checks
 ------------------
 
-``make idle-power THREADS=8`` took 21 min 33 s on this copy, most of it the workload simulation
+``make idle-power THREADS=8``, pinned to four cores of the shared machine, took 21 min 33 s on this copy, most of it the workload simulation
 (a 3.7 GB dump) and the top's workload power run. ``make power-breakdown`` then took 28 s for the
 partition's idle run, 5 min 45 s for its workload run, and about 7 min 12 s for the top's workload run,
 each rereading the dump of its run. ``make unit-cells`` takes about 10 s for both levels.
