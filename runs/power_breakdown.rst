@@ -342,9 +342,9 @@ Running the checks
 ------------------
 
 ``make idle-power THREADS=8``, pinned to four cores of the shared machine, took 21 min 33 s on this copy, most of it the workload simulation
-(a 3.7 GB dump) and the top's workload power run. ``make power-breakdown`` then took 28 s for the
-partition's idle run, 5 min 45 s for its workload run, and about 7 min 12 s for the top's workload run,
-each rereading the dump of its run. ``make unit-cells`` takes about 10 s for both levels.
+(a 3.7 GB dump) and the top's workload power run. ``make power-breakdown`` then took 5 min 45 s for
+both idle runs and the partition's workload run, three at a time, and 7 min 12 s for the top's
+workload run, each session rereading the dump of its run (the partition's idle run alone takes 28 s). ``make unit-cells`` takes about 10 s for both levels.
 
 The check was seen to fail on bad input twice. The idle power report of the partition was cut to
 its first 20 lines and ``make build/checks/power_breakdown/qm_partition_idle.rpt`` stopped with
