@@ -2,7 +2,7 @@
 
 include tools/simulator.mk
 
-.PHONY: xprop gate-check chase-proof chase-check cell-report scan-shift idle-power flat-timing correlation clock-tree-report
+.PHONY: xprop gate-check chase-proof chase-check chase-unit cell-report scan-shift idle-power flat-timing correlation clock-tree-report
 
 CHECKS := $(BUILD)/checks
 CHECK_TIMEOUT := timeout --kill-after=10
@@ -95,6 +95,19 @@ chase-check:
 	cat $(CHASE_DIR)/runs/*.log | awk -v runs=$$runs '/^CHASE COUNTS / { lines++; d += $$4; p += $$6; h += $$8; a += $$10 } \
 	  END { printf "chase-check: %d runs, %d cycles with dequeues, %d with two, %d with a held read, %d chase data\n", lines, d, p, h, a; \
 	        if (lines != runs || d == 0 || p == 0 || h == 0 || a == 0) { print "chase-check: a count over the runs is missing or zero"; exit 1 } }'
+
+# Directed reads of the chase unit with the link RAM: held reads on waiting link writes, resets
+# on held and issued reads, and reads from corrupt data. The bench fails when a case's count of
+# its key event is zero.
+CHASE_UNIT_SOURCES = $(GATE_RTL)/qm_pkg.sv $(GATE_RTL)/lib/clock_gate.sv $(GATE_RTL)/lib/ram_1r1w_128x64.sv \
+  $(GATE_RTL)/macros/fakeregfile_128x64.sv $(GATE_RTL)/part/link_ram.sv $(GATE_RTL)/part/link_chase.sv \
+  $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/chase/chase_unit_tb.sv
+
+chase-unit:
+	@[ -f $(GATE_RTL)/part/link_chase.sv ] || { echo "chase-unit: no RTL in $(GATE_RTL)"; exit 1; }
+	@echo "chase-unit: $(GATE_RTL)"
+	@$(call checked_run,$(CHASE_DIR)/unit/unit.log,CHASE UNIT PASS,300,\
+	  $(SIM_RUN) $(CHASE_UNIT_SOURCES) $(SIM_TOP) chase_unit_tb $(SIM_PARAMETER) QUEUES=$(QUEUES))
 
 # SLVT share, cell counts by threshold and utilization of both levels, synthesized and placed
 # CELL_ROWS pairs the stage of each row's netlist with the stage whose database gives its area.
