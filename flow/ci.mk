@@ -28,6 +28,7 @@ ci-function:
 	$(MAKE) gate-check THREADS=$(THREADS)
 	$(MAKE) chase-proof
 	$(MAKE) chase-check THREADS=$(THREADS)
+	$(MAKE) chase-unit THREADS=$(THREADS)
 
 ci-partition:
 	$(MAKE) gpl LEVEL=$(PART) THREADS=$(THREADS)
