@@ -347,3 +347,12 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        coverage checks, the gate and four-state checks pass, and the default mutant draw gives
        29 of 30 and 19 of 20
      - `Mutant survivors by class <mutants_classes.rst>`_
+   * - C18
+     - Directed reads of the chase unit with the link RAM (``make chase-unit`` at ``413d7f6``):
+       32 held reads whose entry waits in the write queue or lands at their edge take the
+       written entry (16 with the write still queued after it), resets on held, paired and lone
+       reads leave no chase data after them and the reads that follow work, and reads from
+       corrupt data are dropped or cancelled while the held read beside them arrives. 1,136
+       cycles in 0.3 s; fails on a held read not compared with the waiting writes and on four
+       other bad copies of the chase unit
+     - `Mutant survivors by class <mutants_classes.rst>`_
