@@ -366,8 +366,9 @@ The cases use partition 1 with queue 5 holding ``0x2A7``, ``0x114``, ``0x3C3``, 
 their first three cells. The entries of ``0x3C3`` and ``0x7EB`` (and of ``0x003`` and ``0x00B``)
 sit on macro 5, those of ``0x0F8`` and ``0x510`` on macro 0. The directed cases that the review
 asks for are not written, because the test cases folder is locked for this change, so the rows
-rest on the existing cases, the assertions and the chase check's counts. Runs are named in the
-run table of the records (run C17).
+rest on the existing cases, the assertions and the chase check's counts. Rows C1c and C1d also
+rest on a directed bench of the chase unit and the link RAM outside that folder (``make
+chase-unit``). Runs are named in the run table of the records (runs C17 and C18).
 
 .. list-table::
    :header-rows: 1
@@ -411,10 +412,13 @@ run table of the records (run C17).
      - none
      - Holds, because the held read is compared with the pending writes again when it issues
        and a link entry never changes while a read of it waits.
-     - ``write_queue_burst`` and ``write_queue_head``; the chase check's counts of held and new
-       reads that take a queued write
-     - open: the cases pass in the bench check of ``678a7fa``, but no run makes a held read that
-       takes a queued write (0 in run C17, against 526 new reads that do)
+     - ``make chase-unit`` (held reads on a write second in the bank's queue, on one that loses
+       the write stage, and on writes that land at the edge at which they go out, on every
+       macro); ``write_queue_burst`` and ``write_queue_head``; the chase check's counts
+     - closed: ``make chase-unit`` passes at ``413d7f6`` (run C18) with 16 held reads taking a
+       write that still waits after their edge and 16 taking one that lands at it, and fails on
+       a chase unit whose held read is not compared with the waiting writes. The queue table is
+       not shown to ask these sequences, and the sign-off bench still makes none (run C17)
    * - C1d
      - The partition's reset is asserted in the cycle after a pair holds a read. Everything
        clears and no data arrives after the reset. From a random start the new assertions
@@ -424,10 +428,12 @@ run table of the records (run C17).
        unknown. The held read's valid, the issue slots' valids and the dequeue input register
        take their reset values at every edge of the reset, so all are clear in the cycle it
        ends.
-     - ``reset_clk`` run with the assertions; ``make xprop`` (four-state start)
-     - open: the ``reset_clk`` run passes with the assertions in the bench check of ``678a7fa``
-       and ``make xprop`` passes at ``678a7fa``, but no run is shown to put a reset on a held
-       read
+     - ``make chase-unit`` (reset on a held read, on a pair and on a lone read going out, then
+       reads again); ``reset_clk`` run with the assertions; ``make xprop`` (four-state start)
+     - closed: ``make chase-unit`` passes at ``413d7f6`` (run C18), with 6 resets on a held read
+       and 18 reads out in a reset's first cycle, no chase data after any of them and 36 chase
+       data from the reads that follow. It fails on a chase unit whose held read or issue slot
+       survives a reset. The ``reset_clk`` run and ``make xprop`` pass at ``678a7fa``
    * - C1e
      - Partition 0 paused at 3,840 held cells with one parity used up, then queue 7 drained
        from 1,280 cells. Single dequeues never collide, and paired drains hold one read at a
