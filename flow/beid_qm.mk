@@ -60,9 +60,12 @@ $(eval $(call layout_stage,$(TOP),floorplan,$(TOP_NETLIST),$(TOP_LAYOUT_INPUTS) 
 # the kit asks only its minimum spacing, while wider straps need 0.5 or 1 um and cover at most a
 # third. Bumps at 50 um per net, the first VDD bump at (25, 25) um and VSS bumps 25 um east of VDD.
 # Each 16 um pad lands on the 16 M9 straps of its net beneath it, fed at three points each.
+# The M5 and M6 pairs take the offset that keeps them farthest from the partitions' parallel edges,
+# found from where the partitions stand. At the fixed offsets of release 1.3, a 110.16 um partition
+# put an M6 VSS strap 0.064 um below its corner, and the router stopped on that spacing marker.
 TOP_PDN_SETTINGS := $(TOP_BLOCKS) $(TOP_M7) OVER_PIN_LAYER=M7 TAP_DISTANCE=25 TAP_REACH=30 MACRO_HALO=1.0 \
-  M5_WIDTH=0.12 M5_SPACING=0.072 M5_PITCH=5.4 M5_OFFSET=0.3 \
-  M6_WIDTH=0.288 M6_SPACING=0.096 M6_PITCH=5.4 M6_OFFSET=0.513 \
+  M5_WIDTH=0.12 M5_SPACING=0.072 M5_PITCH=5.4 \
+  M6_WIDTH=0.288 M6_SPACING=0.096 M6_PITCH=5.4 \
   M8_WIDTH=0.46 M8_SPACING=0.04 M8_PITCH=1.0 M8_OFFSET=2.0 \
   M9_WIDTH=0.46 M9_SPACING=0.04 M9_PITCH=1.0 \
   V6_CUT_PITCH=0.078 V8_CUT_PITCH=0.114 MACRO_M5_PITCH=2.4 MACRO_M5_OFFSET=0.6 \

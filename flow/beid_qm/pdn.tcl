@@ -70,10 +70,16 @@ set m9_offset [um [expr {($first_bump + $m9_pitch / 4 - [$core xMin]) % $m9_pitc
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+foreach layer {M5 M6} {
+  lassign [clear_strap_offset $block $layer [expr {round($::env(${layer}_WIDTH) * $dbu)}] \
+    [expr {round($::env(${layer}_SPACING) * $dbu)}] [expr {round($::env(${layer}_PITCH) * $dbu)}]] offset clearance
+  set strap_offset($layer) [um $offset]
+  puts [format "pdn: %s pairs at offset %.3f um, %.3f um clear of the partitions' edges" $layer [um $offset] [um $clearance]]
+}
 add_pdn_stripe -grid core -layer M5 -width $::env(M5_WIDTH) -spacing $::env(M5_SPACING) \
-  -pitch $::env(M5_PITCH) -offset $::env(M5_OFFSET) -snap_to_grid
+  -pitch $::env(M5_PITCH) -offset $strap_offset(M5) -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width $::env(M6_WIDTH) -spacing $::env(M6_SPACING) \
-  -pitch $::env(M6_PITCH) -offset $::env(M6_OFFSET) -snap_to_grid
+  -pitch $::env(M6_PITCH) -offset $strap_offset(M6) -snap_to_grid
 lassign [m7_strap_grid $block] m7_pitch m7_offset
 puts [format "pdn: M7 pairs at a pitch of %.3f um, offset %.3f um" [um $m7_pitch] [um $m7_offset]]
 add_pdn_stripe -grid core -layer M7 -width $::env(M7_WIDTH) -spacing $::env(M7_SPACING) \

@@ -42,3 +42,55 @@ proc m7_channel {part_width limit step} {
   }
   flow_fail "no channel of at most [expr {double($limit) / [[ord::get_db_tech] getDbUnitsPerMicron]}] um puts the M7 pairs on both partitions' centre lines"
 }
+
+# M5 and M6 pairs of the spine and channels, clear of the partitions' edges
+# These straps stop at the partitions, so a pair that runs along a partition's edge lies within a
+# track of its M6 pins and obstruction wherever the outline puts that edge. The offset is the one
+# of the layer's track steps that keeps every pair farthest from every parallel partition edge.
+# Returns the offset in database units, from the core's edge to the first VDD strap's centre line.
+proc clear_strap_offset {block layer width spacing pitch} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set vertical [expr {[$tech_layer getDirection] == "VERTICAL"}]
+  set core [$block getCoreArea]
+  set origin [expr {$vertical ? [$core xMin] : [$core yMin]}]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] == $::env(PART_MASTER)} {
+      set box [$inst getBBox]
+      if {$vertical} {
+        lappend edges [expr {([$box xMin] - $origin) % $pitch}] [expr {([$box xMax] - $origin) % $pitch}]
+      } else {
+        lappend edges [expr {([$box yMin] - $origin) % $pitch}] [expr {([$box yMax] - $origin) % $pitch}]
+      }
+    }
+  }
+  set low [expr {$width / 2}]
+  set high [expr {$width / 2 + $spacing + $width}]
+  set best -1
+  set best_clearance -1
+  for {set offset 0} {$offset < $pitch} {incr offset [$tech_layer getPitch]} {
+    set clearance $pitch
+    foreach edge $edges {
+      foreach shift [list -$pitch 0 $pitch] {
+        set e [expr {$edge + $shift}]
+        if {$e < $offset - $low} {
+          set distance [expr {$offset - $low - $e}]
+        } elseif {$e > $offset + $high} {
+          set distance [expr {$e - $offset - $high}]
+        } else {
+          set distance 0
+        }
+        set clearance [expr {min($clearance, $distance)}]
+      }
+    }
+    if {$clearance > $best_clearance} {
+      set best $offset
+      set best_clearance $clearance
+    }
+  }
+  set needed [expr {2 * [$tech_layer getPitch]}]
+  if {$best_clearance < $needed} {
+    flow_fail "no $layer offset keeps its pairs [expr {double($needed) / [[ord::get_db_tech] getDbUnitsPerMicron]}] um from the partitions' edges"
+  }
+  return [list $best $best_clearance]
+}
