@@ -2,7 +2,7 @@
 
 include tools/simulator.mk
 
-.PHONY: xprop gate-check chase-proof chase-check cell-report scan-shift idle-power flat-timing correlation clock-tree-report
+.PHONY: xprop gate-check chase-proof chase-check cell-report scan-shift idle-power power-groups flat-timing correlation clock-tree-report
 
 CHECKS := $(BUILD)/checks
 CHECK_TIMEOUT := timeout --kill-after=10
@@ -211,6 +211,21 @@ idle-power: $(foreach level,$(POWER_LEVELS),$(POWER_DIR)/$(level)_idle.rpt $(POW
 	@$(PYTHON) flow/checks/power_ratio.py ratio --max-pct $(IDLE_POWER_MAX_PCT) --out $(POWER_DIR)/power.rpt \
 	  --block beid_qm qm_partition $(words $(PARTITIONS)) \
 	  $(foreach level,$(POWER_LEVELS),--level $(level) $(POWER_DIR)/$(level)_idle.rpt $(POWER_DIR)/$(level)_workload.rpt)
+
+# The top's power by register group and by cell class, on the inputs and dumps of the idle check
+power-groups: $(POWER_DIR)/beid_qm_idle.rpt $(POWER_DIR)/beid_qm_workload.rpt
+	@for run in $(POWER_RUNS); do \
+	  window=$$($(PYTHON) flow/checks/power_ratio.py window $(POWER_DIR)/$${run}_sim.log $(POWER_DIR)/$$run.vcd $$run) || exit 1; \
+	  set -- $$window; \
+	  echo "power-groups: beid_qm under +test=$$run"; \
+	  env LEVEL=beid_qm CORNER=typical TECH_DIR=$(TECH) THREADS=$(THREADS) OUT_DIR=$(POWER_DIR) \
+	    INPUT=$(POWER_INPUTS)/beid_qm.odb SPEF=$$(ls $(POWER_INPUTS)/beid_qm.spef 2>/dev/null) $(POWER_SETTINGS_beid_qm) \
+	    VCD=$(POWER_DIR)/$$run.vcd BEGIN=$$1 END=$$2 GROUP_OUT=$(POWER_DIR)/groups_$$run \
+	    $(CHECK_TIMEOUT) $(POWER_TIMEOUT) $(LAYOUT_RUN) flow/checks/power_groups.tcl > $(POWER_DIR)/groups_$$run.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/groups_$$run.log; exit 1; }; \
+	done
+	@$(PYTHON) flow/checks/power_groups.py --nets $(POWER_DIR)/groups_idle.nets \
+	  $(foreach run,$(POWER_RUNS),--run $(run) $(POWER_DIR)/groups_$(run).power) | tee $(POWER_DIR)/groups.rpt
 
 # Flat timing of the top with the four partitions' netlists and parasitics, each corner and mode
 # in a session of its own. A level without its final database is taken at its clock tree stage,
