@@ -126,6 +126,7 @@ module beid_qm
   enq_xbar u_enq_xbar (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .accept_enable  (counters_ready),
     .enq_valid      (enq_valid),
     .enq_dest       (enq_dest),
@@ -154,6 +155,7 @@ module beid_qm
     free_feed u_free_feed (
       .clk             (clk),
       .reset           (reset),
+      .scan_en         (scan_en),
       .accept_enable   (port_open),
       .free_valid      (free_valid[2*p +: 2]),
       .free_ptr        (free_ptr[2*PTR_W*p +: 2*PTR_W]),
@@ -173,6 +175,7 @@ module beid_qm
   deq_arb u_deq_arb (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .accept_enable  (port_open),
     .deq_valid      (deq_valid),
     .deq_queue      (deq_queue),
@@ -202,6 +205,7 @@ module beid_qm
     stat_count u_stat_count (
       .clk              (clk),
       .reset            (reset),
+      .scan_en          (scan_en),
       .clear_done       (clear_done[p]),
       .flush_valid      (part_flush_valid[p]),
       .flush_forced     (part_flush_forced[p]),
@@ -240,6 +244,7 @@ module beid_qm
     .reg_rdata     (reg_rdata),
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .access_enable (counters_ready),
     .access_valid  (access_valid),
     .access_we     (access_we),
@@ -254,6 +259,7 @@ module beid_qm
   ) u_reg_decode (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .access_valid     (access_valid),
     .access_we        (access_we),
     .access_addr      (access_addr),

@@ -4,12 +4,15 @@
 // lane 0 ahead of lane 1 on one edge. The oldest request leaves every cycle, and the second
 // oldest leaves with it when a second token is in the bucket, it comes from the other lane and
 // it names another queue. A request for lane k goes to partition slot k. The returned pointers
-// are registered once more on the way out.
+// are registered once more on the way out, on a clock that runs only while an answer comes in or
+// leaves. The partition sends its pointer, eop and empty bits as 0 with no answer, so the output
+// register holds exactly what an ungated one would.
 module deq_arb
   import qm_pkg::*;
 (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          scan_en,
   input  logic                          accept_enable,
 
   input  logic [2*PIPES-1:0]            deq_valid,
@@ -30,6 +33,19 @@ module deq_arb
 );
 
   localparam int ENTRIES = DEQ_BUFFER_ENTRIES;
+
+  // return clock
+  logic return_enable;
+  logic return_clk;
+
+  assign return_enable = reset | (|part_ret_valid) | (|ret_valid);
+
+  clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (return_enable),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
 
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
 
@@ -113,7 +129,7 @@ module deq_arb
       (part_deq_valid[p] == 2'b11) |-> (part_deq_queue[p][0 +: QB] != part_deq_queue[p][QB +: QB]));
 
     // returned pointers
-    always_ff @(posedge clk) begin
+    always_ff @(posedge return_clk) begin
       if (reset) begin
         ret_valid[2*p +: 2] <= '0;
         ret_eop[2*p +: 2] <= '0;
@@ -125,7 +141,7 @@ module deq_arb
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge return_clk) begin
       ret_ptr[2*PTR_W*p +: 2*PTR_W] <= part_ret_ptr[p];
     end
 

@@ -5,12 +5,15 @@
 // packet's destination and queue, so the select stage needs no packet state beyond the open
 // packets that have already left. Per partition and cycle a rotating priority takes up to two
 // head cells into the crossbar register, as far as the token bucket and the pointer credit
-// allow, and the partition's answers are routed back to their ingress pipes.
+// allow, and the partition's answers are routed back to their ingress pipes. Only the skid
+// buffers and the open-packet marks at the ports see every edge; the rest runs on a clock that
+// stops while no head cell waits, no pointer or answer arrives and no register holds a valid.
 module enq_xbar
   import qm_pkg::*;
 (
   input  logic                              clk,
   input  logic                              reset,
+  input  logic                              scan_en,
   input  logic                              accept_enable,
 
   input  logic [PIPES-1:0]                  enq_valid,
@@ -102,6 +105,22 @@ module enq_xbar
 
   end
 
+  // crossbar clock
+  // A second token is missing only in the cycle after a take, while the crossbar register holds
+  // that take, so the token bucket needs no term of its own.
+  logic             crossbar_enable;
+  logic             crossbar_clk;
+
+  assign crossbar_enable = reset | (|head_valid) | (|pointer_sent) | (|part_rsp_valid) | (|part_enq_valid)
+                         | (|enq_rsp_valid);
+
+  clock_gate u_crossbar_gate (
+    .clk         (clk),
+    .enable      (crossbar_enable),
+    .test_enable (scan_en),
+    .gated_clk   (crossbar_clk)
+  );
+
   // open packets that have left
   logic [PIPES-1:0]         depart_open;
   logic [PIPES-1:0][1:0]    depart_dest;
@@ -109,7 +128,7 @@ module enq_xbar
 
   for (genvar i = 0; i < PIPES; i++) begin : g_depart
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge crossbar_clk) begin
       if (reset) begin
         depart_open[i] <= 1'b0;
       end else if (pop[i]) begin
@@ -117,7 +136,7 @@ module enq_xbar
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge crossbar_clk) begin
       if (pop[i]) begin
         depart_dest[i] <= head[i].dest;
         depart_queue[i] <= head[i].queue_id;
@@ -214,7 +233,7 @@ module enq_xbar
     assign first_src[p] = {grant_first[p][3] | grant_first[p][2], grant_first[p][3] | grant_first[p][1]};
     assign second_src[p] = {grant_second[p][3] | grant_second[p][2], grant_second[p][3] | grant_second[p][1]};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge crossbar_clk) begin
       if (reset) begin
         rotate[p] <= '0;
       end else begin
@@ -236,7 +255,7 @@ module enq_xbar
   // crossbar register
   for (genvar p = 0; p < PIPES; p++) begin : g_crossbar
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge crossbar_clk) begin
       if (reset) begin
         part_enq_valid[p] <= '0;
       end else begin
@@ -244,7 +263,7 @@ module enq_xbar
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge crossbar_clk) begin
       if (take_first[p]) begin
         part_enq_queue[p][0 +: QB] <= first_cell[p].queue_id;
         part_enq_sop[p][0] <= first_cell[p].sop;
@@ -254,7 +273,7 @@ module enq_xbar
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge crossbar_clk) begin
       if (take_second[p]) begin
         part_enq_queue[p][QB +: QB] <= second_cell[p].queue_id;
         part_enq_sop[p][1] <= second_cell[p].sop;
@@ -280,7 +299,7 @@ module enq_xbar
     assign cells_sent[p] = 2'(take_first[p]) + 2'(take_second[p]);
     assign credit_next[p] = credit_sum[p] - (CREDIT_W+1)'(cells_sent[p]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge crossbar_clk) begin
       if (reset) begin
         two_tokens[p] <= 1'b1;
         credit[p] <= '0;
@@ -329,7 +348,7 @@ module enq_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge crossbar_clk) begin
     if (reset) begin
       enq_rsp_valid <= '0;
       enq_rsp_drop <= '0;

@@ -3,11 +3,14 @@
 // A pointer is forwarded only while the partition holds fewer than FREE_PER_PARITY of its
 // parity. The held count rises when we forward and falls when an admitted cell of that parity
 // is answered, which is later than the partition takes it, so the count never underestimates.
+// The skid buffers see every edge, and the count and the forward register run on a clock that
+// stops while nothing is forwarded or answered.
 module free_feed
   import qm_pkg::*;
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
   input  logic                  accept_enable,
 
   input  logic [1:0]            free_valid,
@@ -29,6 +32,18 @@ module free_feed
   logic [1:0][HELD_W-1:0]  held;
   logic [1:0][HELD_W:0]    held_sum;
   logic [1:0][1:0]         consumed;
+  logic                    feed_enable;
+  logic                    feed_clk;
+
+  // feed clock
+  assign feed_enable = reset | (|forward) | (|part_rsp_valid) | (|part_free_valid);
+
+  clock_gate u_feed_gate (
+    .clk         (clk),
+    .enable      (feed_enable),
+    .test_enable (scan_en),
+    .gated_clk   (feed_clk)
+  );
 
   for (genvar k = 0; k < 2; k++) begin : g_parity
 
@@ -60,7 +75,7 @@ module free_feed
 
     assign held_sum[k] = (HELD_W+1)'(held[k]) + (HELD_W+1)'(forward[k]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge feed_clk) begin
       if (reset) begin
         held[k] <= '0;
         part_free_valid[k] <= 1'b0;
@@ -70,7 +85,7 @@ module free_feed
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge feed_clk) begin
       if (forward[k]) begin
         part_free_ptr[PTR_W*k +: PTR_W] <= head_ptr[k];
       end

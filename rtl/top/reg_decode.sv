@@ -3,7 +3,8 @@
 // One access at a time comes from the register port. Counter reads go to the partition's
 // counter unit and wait for its forced flush; partition registers go out on the partition's
 // register port and wait for its answer; every other address answers at once. Reading the low
-// half of a counter keeps the high half in a snapshot that the high-half address returns.
+// half of a counter keeps the high half in a snapshot that the high-half address returns. The
+// map runs on a clock that stops between accesses.
 module reg_decode
   import qm_pkg::*;
 #(
@@ -11,6 +12,7 @@ module reg_decode
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
 
   input  logic                   access_valid,
   input  logic                   access_we,
@@ -60,8 +62,20 @@ module reg_decode
   logic [1:0]    wait_part;
   logic          wait_write;
   logic [31:0]   snapshot;
+  logic          decode_enable;
+  logic          decode_clk;
 
-  always_ff @(posedge clk) begin
+  // map clock
+  assign decode_enable = reset | access_valid | (state != IDLE) | access_done | (|count_read_valid) | (|cfg_valid);
+
+  clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (decode_enable),
+    .test_enable (scan_en),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
     if (reset) begin
       state <= IDLE;
       access_done <= 1'b0;
@@ -106,7 +120,7 @@ module reg_decode
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     if (state == IDLE && access_valid) begin
       wait_part <= is_part_reg ? reg_part : counter_part;
       wait_write <= access_we;
@@ -119,7 +133,7 @@ module reg_decode
   end
 
   // read data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     if (state == IDLE && access_valid) begin
       access_rdata <= (is_counter && !access_we && counter_exists && counter_high) ? snapshot : '0;
     end else if (state == COUNTER && count_read_done[wait_part]) begin

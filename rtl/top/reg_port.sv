@@ -5,7 +5,8 @@
 // sees the request, runs the access and raises an acknowledge level that crosses back together
 // with the held read data. The clk side abandons an access whose request falls before its
 // acknowledge, and the cfg_clk side raises a new request only while it sees the acknowledge low,
-// which covers a reset of either side alone.
+// which covers a reset of either side alone. The clk side's access registers run on a clock that
+// stops while no request is seen and no access is under way; the synchronizer sees every edge.
 module reg_port (
   input  logic        cfg_clk,
   input  logic        cfg_reset,
@@ -18,6 +19,7 @@ module reg_port (
 
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        access_enable,
   output logic        access_valid,
   output logic        access_we,
@@ -41,10 +43,13 @@ module reg_port (
     end
   end
 
+  // A request is taken from these registers only after reg_req was high at the edge that loaded them.
   always_ff @(posedge cfg_clk) begin
-    port_we <= reg_we;
-    port_addr <= reg_addr;
-    port_wdata <= reg_wdata;
+    if (reg_req) begin
+      port_we <= reg_we;
+      port_addr <= reg_addr;
+      port_wdata <= reg_wdata;
+    end
   end
 
   // request side (cfg_clk)
@@ -123,8 +128,19 @@ module reg_port (
 
   access_state_t state;
   logic          abandoned;
+  logic          access_clock_enable;
+  logic          access_clk;
 
-  always_ff @(posedge clk) begin
+  assign access_clock_enable = reset | req_seen | (state != IDLE) | access_valid;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (reset) begin
       state <= IDLE;
       access_valid <= 1'b0;
@@ -163,7 +179,7 @@ module reg_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (state == IDLE && req_seen && access_enable) begin
       access_we <= hold_we;
       access_addr <= hold_addr;
@@ -172,7 +188,7 @@ module reg_port (
   end
 
   // Left without reset, so that a clk reset cannot change the word under a rising acknowledge.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (state == BUSY && access_done && !abandoned && req_seen) begin
       hold_rdata <= access_rdata;
     end

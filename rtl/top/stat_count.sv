@@ -3,12 +3,14 @@
 // The partition sends count deltas per queue as flush messages. We register each message, read
 // both counter words, add the deltas in the next cycle and write the words back. A counter read
 // asks the partition for a forced flush of its queue and keeps the word that this flush writes
-// for the register map. After reset every word is written to zero.
+// for the register map. After reset every word is written to zero. The unit's registers run on
+// a clock of their own, which stops once no message, read or clearing is left in them.
 module stat_count
   import qm_pkg::*;
 (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
   output logic                     clear_done,
 
   input  logic                     flush_valid,
@@ -31,8 +33,26 @@ module stat_count
   localparam int BYTES_LSB = 0;
   localparam int PKTS_LSB = COUNT_BYTES_W;
 
+  // unit clock
+  // The register files keep their own gates on clk, which the clock tree stage expects at the root.
+  logic msg_valid;
+  logic add_valid;
+  logic clearing;
+  logic read_pending;
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = reset | flush_valid | msg_valid | add_valid | clearing | read_valid | read_pending
+                     | read_done | flush_req_valid;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // flush message register, read issued from it
-  logic                     msg_valid;
   logic                     msg_forced;
   logic [QB-1:0]            msg_queue;
   logic [DELTA_PKTS_W-1:0]  msg_enq_pkts;
@@ -40,7 +60,7 @@ module stat_count
   logic [DELTA_BYTES_W-1:0] msg_enq_bytes;
   logic [DELTA_BYTES_W-1:0] msg_drop_bytes;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       msg_valid <= 1'b0;
     end else begin
@@ -48,7 +68,7 @@ module stat_count
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (flush_valid) begin
       msg_forced <= flush_forced;
       msg_queue <= flush_queue;
@@ -64,7 +84,6 @@ module stat_count
   // When this message follows one for the same queue, our read met that message's write and
   // returned the word from before it, so we add both messages' deltas instead of forwarding the
   // written word. That keeps the mux off the path from the memory's read data.
-  logic                       add_valid;
   logic                       add_forced;
   logic [QB-1:0]              add_queue;
   logic [DELTA_PKTS_W:0]      add_enq_pkts;
@@ -83,7 +102,7 @@ module stat_count
 
   assign follows_same_queue = add_valid & (msg_queue == add_queue);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       add_valid <= 1'b0;
     end else begin
@@ -91,7 +110,7 @@ module stat_count
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (msg_valid) begin
       add_forced <= msg_forced;
       add_queue <= msg_queue;
@@ -112,10 +131,9 @@ module stat_count
   assign drop_new[BYTES_LSB +: COUNT_BYTES_W] = drop_rdata[BYTES_LSB +: COUNT_BYTES_W] + COUNT_BYTES_W'(add_drop_bytes);
 
   // clear after reset
-  logic          clearing;
   logic [QB-1:0] clear_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       clearing <= 1'b1;
       clear_index <= '0;
@@ -164,14 +182,13 @@ module stat_count
   //
   // The word is registered here, next to the memories, because the register map sits at the
   // other end of the spine from two of the four counter units.
-  logic          read_pending;
   logic          read_select_drop;
   logic [QB-1:0] read_pending_queue;
   logic          read_take;
 
   assign read_take = read_pending & add_valid & add_forced;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       read_pending <= 1'b0;
       read_done <= 1'b0;
@@ -183,7 +200,7 @@ module stat_count
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (read_valid) begin
       read_select_drop <= read_drop;
       read_pending_queue <= read_queue;
@@ -191,7 +208,7 @@ module stat_count
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (read_take) begin
       read_word <= read_select_drop ? drop_new : enq_new;
     end
