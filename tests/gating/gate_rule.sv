@@ -1,7 +1,7 @@
 // Edges of one gated clock in the cycles where its rule says it is closed
 package gate_tally;
 
-  localparam int CLASSES = 7;
+  localparam int CLASSES = 13;
   localparam int PARTITION = 0;
   localparam int PARTITION_QUIET = 1;
   localparam int QUEUE_ENTRY = 2;
@@ -9,15 +9,22 @@ package gate_tally;
   localparam int DELTA_ENTRY = 4;
   localparam int RAM_READ = 5;
   localparam int RAM_WRITE = 6;
+  localparam int COUNTER_UNIT = 7;
+  localparam int CROSSBAR = 8;
+  localparam int FREE_FEED = 9;
+  localparam int RETURN = 10;
+  localparam int ACCESS = 11;
+  localparam int REGISTER_MAP = 12;
 
   localparam string NAMES [CLASSES] = '{"partition gate", "partition gate, quiet ports",
     "queue entry gate", "occupancy entry gate", "counter delta gate", "register file read gate",
-    "register file write gate"};
+    "register file write gate", "counter unit gate", "crossbar gate", "free pointer gate",
+    "return gate", "register access gate", "register map gate"};
 
-  // edges that the partition gate's hold count must give
-  int hold_gates;
-  int hold_cycles;
-  int hold_missing;
+  // edges that a gate must give after its work arrives
+  int hold_gates [CLASSES];
+  int hold_cycles [CLASSES];
+  int hold_missing [CLASSES];
 
   int gates [CLASSES];
   int closed_cycles [CLASSES];
@@ -107,6 +114,7 @@ endmodule
 // A cycle is held when open_a was high in any of the last WINDOW cycles, and a held cycle must
 // end with an edge of the gated clock. Cycles are judged as in gate_rule.
 module gate_hold_rule #(
+  parameter int CLASS = 0,
   parameter int WINDOW = 1
 ) (
   input logic clk,
@@ -126,7 +134,7 @@ module gate_hold_rule #(
   int  last_since = 0;
   int  missing = 0;
 
-  initial gate_tally::hold_gates++;
+  initial gate_tally::hold_gates[CLASS]++;
 
   always @(posedge gated_clk) edges++;
 
@@ -137,12 +145,13 @@ module gate_hold_rule #(
     counted = edges;
 
     if (judged && last_held) begin
-      gate_tally::hold_cycles++;
+      gate_tally::hold_cycles[CLASS]++;
       if (!edge_seen) begin
         missing++;
-        gate_tally::hold_missing++;
+        gate_tally::hold_missing[CLASS]++;
         if (missing <= REPORTED) begin
-          $error("partition gate %m: no clock edge at %0.2f ns, %0d cycles after a transfer", $realtime, last_since);
+          $error("%s %m: no clock edge at %0.2f ns, %0d cycles after its work arrived", gate_tally::NAMES[CLASS],
+                 $realtime, last_since);
         end
       end
     end
