@@ -13,7 +13,7 @@ TOP_PART_VIEW_DIR := $(BUILD)/$(TOP_PART_MASTER)/final
 TOP_PART_LEF := $(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER).lef
 TOP_PART_VIEWS := $(TOP_PART_LEF) $(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER)_slow.lib
 TOP_BLOCKS := PART_MASTER=$(TOP_PART_MASTER) PART_VIEW_DIR=$(TOP_PART_VIEW_DIR) COUNTER_MASTER=fakeregfile_64x64
-TOP_LAYOUT_INPUTS := $(TOP_PART_VIEWS) $(TOP_SDC_FILES) flow/$(TOP)/libraries.tcl
+TOP_LAYOUT_INPUTS := $(TOP_PART_VIEWS) $(TOP_SDC_FILES) flow/$(TOP)/libraries.tcl flow/$(TOP)/straps.tcl
 
 .PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-gpl $(TOP)-place $(TOP)-cts $(TOP)-grt $(TOP)-route \
   $(TOP)-eco $(TOP)-final $(TOP)-views $(TOP)-picture
@@ -45,10 +45,11 @@ $(TOP)-synth: $(TOP_NETLIST)
 # and with 6 um the router left 94 markers over the macros once repair had sized more cells.
 # The M7 strap settings are shared with the grid, since the free-pointer pins keep off the straps.
 # M7 runs in VDD and VSS pairs at the kit's widest M7 width and closest spacing. A pair straddles
-# each partition's centre line (x = 67.176 and 208.872 um for the 130.032 um partition), where the
-# IR analysis draws the partition's current from every M6 pin, and the two centre lines lie 27 pair
-# pitches (82 M7 tracks each) apart. The grid stage fails if a pair misses a centre line.
-TOP_M7 := M7_WIDTH=0.544 M7_SPACING=0.072 M7_PITCH=5.248 M7_OFFSET=1.732
+# each partition's centre line, where the IR analysis draws the partition's current from every M6
+# pin, and the two centre lines lie 27 pair pitches of whole M7 tracks apart. The floorplan narrows
+# the channel by site steps until they do, and both stages take the pitch and offset from where the
+# partitions stand. The grid stage fails if a pair misses a centre line.
+TOP_M7 := M7_WIDTH=0.544 M7_SPACING=0.072 M7_PAIRS=27
 TOP_FLOORPLAN_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) $(TOP_M7) CORE_MARGIN=2.0 CHANNEL_WIDTH=12.0 \
   SPINE_UTILIZATION=0.50 MACRO_HALO=1.0 MACRO_CLEARANCE=8.0 MACRO_CHANNEL=6.0 MACRO_PAIR_GAP=4.0 \
   PIN_TRACK_STEP=2 SIDE_PIN_LAYER=M4 CHANNEL_PIN_LAYER=M5 OVER_PIN_LAYER=M7

@@ -1,6 +1,7 @@
 # Top floorplan: partitions at the four corners, counters and crossbar in the spine between them
 source flow/common/checks.tcl
 source flow/beid_qm/libraries.tcl
+source flow/beid_qm/straps.tcl
 
 read_verilog $::env(INPUT)
 link_design $level
@@ -96,7 +97,8 @@ set part_height [$part_master getHeight]
 set macro_width [$counter_master getWidth]
 set macro_height [$counter_master getHeight]
 set halo [dbu $::env(MACRO_HALO)]
-set channel [snap_down [dbu $::env(CHANNEL_WIDTH)] $width_step]
+# The channel also sets the M7 pitch, which must span the partitions' centre lines in whole tracks.
+set channel [m7_channel $part_width [snap_down [dbu $::env(CHANNEL_WIDTH)] $width_step] $width_step]
 
 # Spine height
 # The spine must hold the top's cells at the planned utilization next to the eight counter
@@ -336,12 +338,13 @@ puts [format "floorplan: clk pin %.3f um from the die's centre line" [um [expr {
 # The free-pointer pins stay off the M7 tracks that the power straps will take, since over the
 # partitions M7 is the only layer on which their wires can come down. A strap's offset is that of
 # its centre line from the core's edge.
-set strap_pitch [dbu $::env(M7_PITCH)]
+lassign [m7_strap_grid $block] strap_pitch strap_offset
+puts [format "floorplan: M7 pairs at a pitch of %.3f um, offset %.3f um" [um $strap_pitch] [um $strap_offset]]
 set strap_width [dbu $::env(M7_WIDTH)]
 set strap_second [dbu [expr {$::env(M7_WIDTH) + $::env(M7_SPACING)}]]
 set keep [expr {[[$tech findLayer $::env(OVER_PIN_LAYER)] getPitch] + [[$tech findLayer $::env(OVER_PIN_LAYER)] getWidth] / 2}]
 set straps {}
-for {set x [expr {$margin + [dbu $::env(M7_OFFSET)] - $strap_width / 2}]} {$x < $die_width} {incr x $strap_pitch} {
+for {set x [expr {$margin + $strap_offset - $strap_width / 2}]} {$x < $die_width} {incr x $strap_pitch} {
   foreach left [list $x [expr {$x + $strap_second}]] {
     lappend straps [expr {$left - $keep}] [expr {$left + $strap_width + $keep}]
   }

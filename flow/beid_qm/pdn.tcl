@@ -2,6 +2,7 @@
 source flow/common/checks.tcl
 source flow/beid_qm/checks.tcl
 source flow/beid_qm/libraries.tcl
+source flow/beid_qm/straps.tcl
 
 read_db $::env(INPUT)
 
@@ -73,8 +74,10 @@ add_pdn_stripe -grid core -layer M5 -width $::env(M5_WIDTH) -spacing $::env(M5_S
   -pitch $::env(M5_PITCH) -offset $::env(M5_OFFSET) -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width $::env(M6_WIDTH) -spacing $::env(M6_SPACING) \
   -pitch $::env(M6_PITCH) -offset $::env(M6_OFFSET) -snap_to_grid
+lassign [m7_strap_grid $block] m7_pitch m7_offset
+puts [format "pdn: M7 pairs at a pitch of %.3f um, offset %.3f um" [um $m7_pitch] [um $m7_offset]]
 add_pdn_stripe -grid core -layer M7 -width $::env(M7_WIDTH) -spacing $::env(M7_SPACING) \
-  -pitch $::env(M7_PITCH) -offset $::env(M7_OFFSET)
+  -pitch [um $m7_pitch] -offset [um $m7_offset]
 add_pdn_stripe -grid core -layer M8 -width $::env(M8_WIDTH) -spacing $::env(M8_SPACING) \
   -pitch $::env(M8_PITCH) -offset $::env(M8_OFFSET)
 
