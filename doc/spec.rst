@@ -945,6 +945,65 @@ Inside the partition each queue entry has its own gate, open while the reset
 is asserted. Elsewhere a register that holds its value is gated by its load
 enable.
 
+In the spine, each unit whose work can only come from a register of the top
+or of a partition has a gate of its own, between the root and the load-enable
+gates that synthesis infers behind it. Its enable is the OR of the unit's own
+valid and busy registers and of the valids entering it from the register
+stage before, so the gate opens in the cycle in which the work arrives and
+the edge ending that cycle takes it in. Like the partition gates, each is
+open while the reset is asserted. None needs a hold count, because the
+enable names every register that can still change in the unit. Their test
+enable is ``scan_en``.
+
+.. list-table:: Spine clock gates
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Gate
+     - Registers behind it
+     - Enable
+   * - ``u_unit_gate`` in each ``stat_count`` (4)
+     - flush message, add stage, clearing, counter read and its word
+     - ``reset``, ``flush_valid``, ``msg_valid``, ``add_valid``,
+       ``clearing``, ``read_valid``, ``read_pending``, ``read_done``,
+       ``flush_req_valid``
+   * - ``u_crossbar_gate`` in ``enq_xbar``
+     - select rotation, token buckets, pointer credit, departed packets,
+       crossbar register, enqueue answers
+     - ``reset``, a head cell in any ingress skid buffer, ``pointer_sent``,
+       ``part_rsp_valid``, ``part_enq_valid``, ``enq_rsp_valid``
+   * - ``u_feed_gate`` in each ``free_feed`` (4)
+     - held counts, ``part_free_valid``, ``part_free_ptr``
+     - ``reset``, a forwarded pointer, ``part_rsp_valid``,
+       ``part_free_valid``
+   * - ``u_return_gate`` in ``deq_arb``
+     - ``ret_valid``, ``ret_eop``, ``ret_empty``, ``ret_ptr``
+     - ``reset``, ``part_ret_valid``, ``ret_valid``
+   * - ``u_access_gate`` in ``reg_port``
+     - access state, access fields, held read data (``clk`` side)
+     - ``reset``, the synchronized request, a state other than ``IDLE``,
+       ``access_valid``
+   * - ``u_decode_gate`` in ``reg_decode``
+     - map state, counter and partition requests, read data, snapshot
+     - ``reset``, ``access_valid``, a state other than ``IDLE``,
+       ``access_done``, ``count_read_valid``, ``cfg_valid``
+
+Two enables lean on a fact outside their unit. The crossbar's token bucket
+lacks its second token only in the cycle after a take, while the crossbar
+register still holds that take, so it needs no term of its own. The return
+register takes the partition's pointer, eop and empty bits only with an
+answer or while one leaves, which is exact because the partition drives them
+as 0 with no answer. On the ``cfg_clk`` side the port registers of address,
+data and direction load only while ``reg_req`` is high, because a request is
+taken from them only after ``reg_req`` was high at the edge that loaded them.
+
+Everything that must see an input that arrives without warning stays on the
+root clock: the ingress and free pointer skid buffers (valid, ready and full,
+and the inferred gates of their entries), the open-packet marks at the
+ingress ports, the dequeue request buffer, the request synchronizer, the
+reset synchronizers and reset registers, the partition gates with their hold
+counts and the register-file gates.
+
 Each register file sits behind two gates in its RAM wrapper, one on ``rclk``
 enabled by the read enable and one on ``wclk`` enabled by the write enable.
 The macros' Liberty charges every clock edge whether the macro is used or
@@ -964,6 +1023,31 @@ not counted in either figure.
      - Idle
      - Idle share
      - Run
+   * - top alone, spine gates
+     - 5.70 mW
+     - 0.630 mW
+     - 11.0%
+     - top rebuilt at ``9e0eb6e``
+   * - block, spine gates
+     - 45.3 mW
+     - 1.11 mW
+     - 2.4%
+     - top rebuilt at ``9e0eb6e``
+   * - partition, each
+     - 9.91 mW
+     - 0.119 mW
+     - 1.2%
+     - build at ``d3c7ee6``
+   * - top alone
+     - 5.73 mW
+     - 1.77 mW
+     - 30.8%
+     - build at ``d3c7ee6``
+   * - block (top and four partitions)
+     - 45.4 mW
+     - 2.24 mW
+     - 4.9%
+     - build at ``d3c7ee6``
    * - partition, each
      - 10.0 mW
      - 0.104 mW
@@ -990,26 +1074,68 @@ not counted in either figure.
      - 6.6%
      - final netlists of partition sign-off run 5 and top run T7
 
-The check uses the activity of a zero-delay netlist simulation of the
-workload and idle runs, and takes each partition as the one measured. The
+The check (``make idle-power``) uses the activity of a zero-delay netlist
+simulation of the workload and idle runs, and takes each partition as the
+one measured. The runs named by a commit are this check on the layouts built
+from that commit, the partition's being the same in both. The
 full-load figure is taken over the workload run's window with standing queues,
 in which the partition's link write queue and chase reads work in nearly
 every cycle, so it rose from 6.74 to 10.0 mW per partition against the shallow
 workload. The block meets the limit, and the limit applies to the block.
 
-The top alone idles at 30.4% of its own full-load figure (23.0% on the
-netlists of top run T7), and we leave it there. Three parts of the top run whether or not traffic flows:
+Before its spine gates, the top alone idled at 30.8% of its own full-load
+figure (1.767 of 5.733 mW, build at ``d3c7ee6``). Its power by register group
+and cell class (``make power-groups``) put 1.08 mW of the idle figure in the
+clock tree, 0.55 mW in flops and 0.13 mW in clock gates. In all, 486 flops saw
+every edge of ``clk`` (the return and response registers, valid and credit
+bits, counter and register map state, and flops whose load enable synthesis
+had kept as a multiplexer), and the tree ran to all 328 gates that synthesis
+had inferred, whose registers were mostly idle. The spine gates take both off
+the root, because the inferred gates and their tree now sit behind them, and
+73 flops still see every edge of ``clk`` in idle. The top alone then idles at
+11.0% (0.630 of 5.70 mW, top rebuilt at ``9e0eb6e``), and the block at 2.4%.
 
-* The four ingress skid buffers and the register port's synchronizers must
-  sample their inputs on every edge, because an enqueue or a register
-  request arrives with no warning. Gating them in idle would need an activity
-  detect ahead of them, which would itself have to sample every edge.
-* The root tree of ``clk`` runs up to the partition gates and the spine's own
-  gates.
-* The counter logic runs whether or not traffic flows.
+What is left is the floor of the top. Every part of it samples an input that
+can arrive with no warning, holds a reset, or gates a clock further down.
 
-The top's full-load figure is small next to the four partitions', so its idle
-share hardly moves the block's figure.
+.. list-table:: Idle power of the top alone by part, after the spine gates (top rebuilt at ``9e0eb6e``, ``make power-groups``)
+   :header-rows: 1
+
+   * - Part
+     - Idle
+     - Why it runs
+   * - ingress and free pointer skid buffers with the open-packet marks
+     - 0.283 mW
+     - an enqueue or a free pointer arrives with no warning, so valid, ready
+       and full see every edge and the entries' gates sample the push
+   * - dequeue request buffer
+     - 0.116 mW
+     - a dequeue request arrives with no warning
+   * - register-file gates of the counters
+     - 0.040 mW
+     - they sample the read and write enables, and the tree stage takes them
+       from the root
+   * - resets and synchronizers
+     - 0.037 mW
+     - the reset synchronizers, the registered resets and the request
+       synchronizer sample asynchronous levels
+   * - partition gates and their hold counts
+     - 0.035 mW
+     - they open on a transfer in the cycle before it reaches a partition
+   * - register port on ``cfg_clk``
+     - 0.026 mW
+     - ``reg_req`` is sampled on every ``cfg_clk`` edge
+   * - gated units (their gates, the tree up to them and leakage)
+     - 0.093 mW
+     - the twelve spine gates sample their enables
+   * - total
+     - 0.630 mW
+     -
+
+Most of the floor is the clock tree to registers that must sample their
+inputs. Gating the skid buffers or the dequeue buffer would need an activity
+detect ahead of them on the port, which would itself have to sample every
+edge.
 
 .. list-table:: Standard-cell power at TT, 0.7 V (planned)
    :header-rows: 1
@@ -1094,6 +1220,36 @@ of the gate check reached at most 20.
    * - register file write gate
      - 8 per partition, 8 in the top
      - at which the macro's ``wen_in`` pin is low
+   * - counter unit (``stat_count``)
+     - 4
+     - at the end of a cycle with no ``flush_valid``, ``read_valid``,
+       ``read_done``, ``flush_req_valid``, counter write (``wen_in``) or
+       reset, none of these in the two cycles before, and no counter read
+       between ``read_valid`` and its ``read_done``
+   * - crossbar (``enq_xbar``)
+     - 1
+     - at the end of a cycle with no head cell at an ingress skid buffer's
+       output, no ``pointer_sent``, ``part_rsp_valid``, ``part_enq_valid``
+       or ``enq_rsp_valid``, and no reset
+   * - free pointer feed (``free_feed``)
+     - 4
+     - at the end of a cycle with no pointer leaving a skid buffer
+       (``out_pop``), no ``part_rsp_valid`` or ``part_free_valid`` and no
+       reset
+   * - return register (``deq_arb``)
+     - 1
+     - at the end of a cycle with no ``part_ret_valid`` or ``ret_valid`` and
+       no reset
+   * - register access (``reg_port``, ``clk`` side)
+     - 1
+     - at the end of a cycle with no synchronized request, ``access_valid``,
+       ``access_done`` or reset, none of these in the cycle before, and no
+       access between ``access_valid`` and its ``access_done``
+   * - register map (``reg_decode``)
+     - 1
+     - at the end of a cycle with no ``access_valid``, ``access_done`` or
+       reset, and no access between ``access_valid`` and its
+       ``access_done``
    * - gates that synthesis infers from load enables, in the spine and the
        partition
      - no RTL name
@@ -1107,10 +1263,16 @@ the rule at the block's ports is let off in traffic runs, which never keep
 the ports quiet for 80 cycles, and it must find its closed cycles in the
 idle run.
 
-The partition gate's hold count is the one place where the check also asks
-for edges. Each of the 16 cycles that start with a transfer at the
-partition's pins (the transfer's own cycle and the 15 of the count) must end
-with an edge. The hold count and the idle report each cover the partition's
+The check also asks for edges where work arrives. Each of the 16 cycles that
+start with a transfer at a partition's pins (the transfer's own cycle and the
+15 of the count) must end with an edge of its gate. A spine gate must give an
+edge at the end of every cycle in which work reaches its unit:
+``flush_valid`` or ``read_valid`` for a counter unit, a head cell,
+``pointer_sent`` or ``part_rsp_valid`` for the crossbar, a pointer leaving a
+skid buffer or an admitted answer for a free pointer feed,
+``part_ret_valid`` for the return register, the synchronized request or
+``access_done`` for the register access, and ``access_valid``,
+``count_read_done`` or ``cfg_rvalid`` for the register map. The hold count and the idle report each cover the partition's
 work on their own. The idle report does so from the second edge after a
 transfer, and the count does because that work ends within a few cycles
 (record *Mutant survivors by class*, section Clock gates). A count cut

@@ -39,3 +39,13 @@ Changes after the freeze
        entries, so entries three and four were never written and were unreachable logic. The
        RTL assertion ``write_queue_overflow`` fails if a bank's queue would pass its depth, and
        the model's worst case bounds the backlog.
+   * - ``789cdfc``
+     - Clock gates on the top's spine units (four counter units, the crossbar and response
+       registers, four free pointer feeds, the return registers, the register access and the
+       register map), and the ``cfg_clk`` port registers load only while ``reg_req`` is high.
+     - Idle power check on the build at ``d3c7ee6``: the top alone idled at 30.8% of its full
+       load (1.767 of 5.733 mW), 1.08 mW of it in the clock tree, with 486 flops and all 328
+       inferred gates on the root. After the change the top alone idles at 11.0%
+       (0.630 of 5.70 mW, top rebuilt at ``9e0eb6e``). The testbench and coverage pass,
+       the gate check passes with a rule and a hold rule for each new gate, and the four-state
+       run passes.
