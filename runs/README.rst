@@ -338,3 +338,8 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        seed-37 control mutant 94 fails on it; that draw gives 25 of 30 and 17 of 20 at
        ``54daef0`` (was 16 of 20). The twelve runs took 67 s in sign-off's bench check
      - `Mutant survivors by class <mutants_classes.rst>`_
+   * - C17
+     - Spine clock gates on the top: the top alone idles at 11.0% of full load (0.630 of
+       5.70 mW, was 30.8%), the block at 2.4% (was 4.9%); the rebuilt top's final stage gives
+       setup +120.9 ps and hold +9.8 ps; bench, coverage, gate check and four-state run pass
+     - `Top idle power and the spine gates <top_idle_gating.rst>`_
