@@ -6,7 +6,7 @@
 // packets that have already left. Per partition and cycle a rotating priority takes up to two
 // head cells into the crossbar register, as far as the token bucket and the pointer credit
 // allow, and the partition's answers are routed back to their ingress pipes. Only the skid
-// buffers and the open-packet marks at the ports see every edge; the rest runs on a clock that
+// buffers and the open-packet marks at the ports see every edge. The rest runs on a clock that
 // stops while no head cell waits, no pointer or answer arrives and no register holds a valid.
 module enq_xbar
   import qm_pkg::*;
