@@ -73,7 +73,10 @@ netlist moved the die by one site step.
      - 2.4%
 
 After the change the clock tree draws 0.466 mW in idle, the gates 0.050 mW and the flops
-0.092 mW, and 73 flops see every edge of ``clk``. The specification lists the floor by part,
+0.092 mW, and 73 flops see every edge of ``clk``. At full load the top draws 1.073 mW in the
+clock tree, 0.427 mW in gates, 1.590 mW in flops and 2.612 mW in logic (``make power-groups``
+on the rebuilt top). The breakdown before the change was taken with the same scripts on the
+idle run alone. The specification lists the floor by part,
 of which the skid buffers take 0.283 mW and the dequeue buffer 0.116 mW.
 
 The final stage of the rebuilt top reports setup +120.9 ps at SS (was +111.9 ps) and hold
@@ -91,7 +94,12 @@ Checks
   gate_check_tb.u_free2_hold: no clock edge at 174.72 ns, 0 cycles after its work arrived``,
   about 3,000 cycles before the testbench itself misses an enqueue answer.
 * ``make xprop``: passes, no unknown control output after reset.
-* Mutants: see below.
+* ``signoff run signoff/beid_qm.toml --only mutants -j 2`` (default draw): 86.7% (26 of 30)
+  and control 95% (19 of 20), against bars of 85% and 70%, the same as release 1.3's draw.
+  Of the five survivors one is in the top (mutant 12, ``part_free_valid`` stuck at 1 in a
+  partition gate's transfer term, which only keeps that gate open longer) and four are in the
+  partition. The one mutant drawn in a new enable (106, the counter unit gate's first three
+  terms stuck at 0) was caught by the ``burst`` run.
 
 Not run: the whole sign-off of the top on the rebuilt layout (equivalence, timing with
 sign-off's extraction, port budgets, IR drop and the rest), flat timing, scan shift and the
