@@ -356,3 +356,8 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        cycles in 0.3 s; fails on a held read not compared with the waiting writes and on four
        other bad copies of the chase unit
      - `Mutant survivors by class <mutants_classes.rst>`_
+   * - C19
+     - Spine clock gates on the top: the top alone idles at 11.0% of full load (0.630 of
+       5.70 mW, was 30.8%), the block at 2.4% (was 4.9%); the rebuilt top's final stage gives
+       setup +120.9 ps and hold +9.8 ps; bench, coverage, gate check and four-state run pass
+     - `Top idle power and the spine gates <top_idle_gating.rst>`_

@@ -47,3 +47,23 @@ Changes after the freeze
        Equivalence run at ``9d3f05f`` (``tools/equiv.sh``, scan_en held low): the folded RTL
        against release 1.3's handed-off partition netlist, EQUIVALENT, 8 macros compared at
        their pins.
+   * - ``789cdfc``
+     - Clock gates on the top's spine units (four counter units, the crossbar and response
+       registers, four free pointer feeds, the return registers, the register access and the
+       register map), and the ``cfg_clk`` port registers load only while ``reg_req`` is high.
+     - Idle power check on the build at ``d3c7ee6``: the top alone idled at 30.8% of its full
+       load (1.767 of 5.733 mW), 1.08 mW of it in the clock tree, with 486 flops and all 328
+       inferred gates on the root. After the change the top alone idles at 11.0%
+       (0.630 of 5.70 mW, top rebuilt at ``9e0eb6e``). The testbench and coverage pass,
+       the gate check passes with a rule and a hold rule for each new gate, and the four-state
+       run passes.
+   * - ``678a7fa``
+     - The queue table asks chase reads from its two dequeue lanes only, and the chase unit holds
+       one read (``READ_HELD`` = 1). The follow reads, the per-queue reading flag and held
+       entries 1 to 3 with their ordering go.
+     - The hand-off sheet asks that every cell serve the function, and the dequeue rule at the
+       partition's pins (interface, partition ports) leaves that logic unused: ``make
+       chase-proof`` proves the rule from reset and ``make chase-check`` found no follow read and
+       no second held read in the twelve testbench runs. The change was reviewed before its RTL
+       was written (design review, change C1). The partition synthesizes to 44,622 cells
+       (was 45,519), and the testbench, coverage, gate, four-state and chase checks pass.
