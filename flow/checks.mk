@@ -22,6 +22,10 @@ PARTITIONS := u_part0 u_part1 u_part2 u_part3
 # Limits of the specification that sign-off does not measure
 SLVT_MAX := 35
 IDLE_POWER_MAX_PCT := 15
+# Goals of release 1.4: the top alone within the block's limit, and both levels below release 1.3's
+# idle power check (partition 0.104 of 10.0 mW; top alone 1.80 of 5.90 mW, from the block's 2.22 of
+# 45.9 mW less four partitions)
+IDLE_POWER_GOALS := --level-max beid_qm 15 --below qm_partition 0.104 10.0 1.3 --below beid_qm 1.80 5.90 1.3
 
 # A run passes only on exit 0 with its pass line in the log
 # $(call checked_run,LOG,PASS_LINE,SECONDS,COMMAND)
@@ -227,7 +231,7 @@ endef
 $(foreach level,$(POWER_LEVELS),$(foreach run,$(POWER_RUNS),$(eval $(call power_report,$(level),$(run)))))
 
 idle-power: $(foreach level,$(POWER_LEVELS),$(POWER_DIR)/$(level)_idle.rpt $(POWER_DIR)/$(level)_workload.rpt)
-	@$(PYTHON) flow/checks/power_ratio.py ratio --max-pct $(IDLE_POWER_MAX_PCT) --out $(POWER_DIR)/power.rpt \
+	@$(PYTHON) flow/checks/power_ratio.py ratio --max-pct $(IDLE_POWER_MAX_PCT) $(IDLE_POWER_GOALS) --out $(POWER_DIR)/power.rpt \
 	  --block beid_qm qm_partition $(words $(PARTITIONS)) \
 	  $(foreach level,$(POWER_LEVELS),--level $(level) $(POWER_DIR)/$(level)_idle.rpt $(POWER_DIR)/$(level)_workload.rpt)
 

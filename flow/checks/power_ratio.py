@@ -86,6 +86,25 @@ def ratio(args):
     over = share > args.max_pct
     if over:
         lines.append(f"idle power of the block is {share:.1f}% of full load, above {args.max_pct:g}%")
+
+    # goals of the release: a level's own share, and power below an earlier release's
+    for level, limit in args.level_max or []:
+        if level not in powers:
+            fail(f"no power of {level} for its idle limit")
+        level_share = 100 * powers[level][0] / powers[level][1]
+        lines.append(f"{level} idles at {level_share:.1f}% of its full load, limit {float(limit):g}%")
+        if level_share > float(limit):
+            lines.append(f"idle power of {level} is above its limit")
+            over = True
+    for level, idle_mw, load_mw, release in args.below or []:
+        if level not in powers:
+            fail(f"no power of {level} to hold against release {release}")
+        idle, load = powers[level]
+        lines.append(f"{level} against release {release}: idle {idle:.3f} < {float(idle_mw):g} mW, "
+                     f"full load {load:.3f} < {float(load_mw):g} mW")
+        if not (idle < float(idle_mw) and load < float(load_mw)):
+            lines.append(f"standard-cell power of {level} is not below release {release}'s")
+            over = True
     lines.append("IDLE POWER " + ("FAIL" if over else "PASS"))
     text = "\n".join(lines) + "\n"
     print(text, end="")
@@ -107,6 +126,8 @@ def main():
                               metavar=("LEVEL", "IDLE_REPORT", "LOAD_REPORT"))
     ratio_parser.add_argument("--block", nargs=3, required=True, metavar=("TOP", "PARTITION", "COUNT"))
     ratio_parser.add_argument("--max-pct", type=float, required=True)
+    ratio_parser.add_argument("--level-max", nargs=2, action="append", metavar=("LEVEL", "PCT"))
+    ratio_parser.add_argument("--below", nargs=4, action="append", metavar=("LEVEL", "IDLE_MW", "LOAD_MW", "RELEASE"))
     ratio_parser.add_argument("--out")
     args = parser.parse_args()
     window(args) if args.command == "window" else ratio(args)
