@@ -70,3 +70,16 @@ reason = "the flops become scan flops after the floorplan and the chains are sti
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Goals of release 1.4, the power and area recovery release, against release 1.3's sign-off run:
+# 45,519 cells after synthesis less the 897 that the chase reads nobody asks for held, and the
+# standard-cell power of the workload run (35.65 mW less 25.81 mW of register files). Idle power
+# is held by the project's idle power check.
+[[goal]]
+figure = "synth_cells"
+max = 44622
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 9.834
