@@ -1,5 +1,5 @@
 # Beid-QM build
-#   make synth|floorplan|pdn|gpl|place|cts|grt|route|eco|final|views|picture LEVEL=qm_partition
+#   make synth|floorplan|pdn|gpl|place|cts|grt|route|eco|vt|final|views|picture LEVEL=qm_partition
 #   make handoff
 
 LEVEL ?= qm_partition
@@ -13,7 +13,7 @@ TECH := $(BUILD)/tech
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE tech synth floorplan pdn gpl place cts grt route eco final views picture
+.PHONY: FORCE tech synth floorplan pdn gpl place cts grt route eco vt final views picture
 FORCE:
 
 include tools/tools.mk
@@ -66,4 +66,4 @@ endef
 
 include $(sort $(wildcard flow/*.mk))
 
-synth floorplan pdn gpl place cts grt route eco final views picture: %: $(LEVEL)-%
+synth floorplan pdn gpl place cts grt route eco vt final views picture: %: $(LEVEL)-%

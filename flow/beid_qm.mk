@@ -16,7 +16,7 @@ TOP_BLOCKS := PART_MASTER=$(TOP_PART_MASTER) PART_VIEW_DIR=$(TOP_PART_VIEW_DIR) 
 TOP_LAYOUT_INPUTS := $(TOP_PART_VIEWS) $(TOP_SDC_FILES) flow/$(TOP)/libraries.tcl flow/$(TOP)/straps.tcl
 
 .PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-gpl $(TOP)-place $(TOP)-cts $(TOP)-grt $(TOP)-route \
-  $(TOP)-eco $(TOP)-final $(TOP)-views $(TOP)-picture
+  $(TOP)-eco $(TOP)-vt $(TOP)-final $(TOP)-views $(TOP)-picture
 
 # Synthesis, with the partitions as cells of their slow view
 TOP_SYNTH_SETTINGS := TOP=$(TOP) PARAMETERS=QUEUES=$(QUEUES) BLACKBOXES=$(TOP_PART_MASTER) \
@@ -135,9 +135,19 @@ TOP_ECO_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast ROUTING_LAYER
   MIN_LAYER=M2 MAX_LAYER=M7 SETUP_MARGIN=5 HOLD_MARGIN=5 $(TOP_RCX_RULES)
 $(eval $(call layout_stage,$(TOP),eco,$(TOP_BUILD)/route/$(TOP).odb,$(TOP_CORNER_INPUTS),$(TOP_ECO_SETTINGS)))
 
+# Threshold swap for leakage, as in the partition, with the top's hold margin
+TOP_VT_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast:typical SETUP_MARGIN=20 HOLD_MARGIN=5 \
+  VT_BATCH=200 $(TOP_RCX_RULES)
+$(eval $(call layout_stage,$(TOP),vt,$(TOP_BUILD)/eco/$(TOP).odb,$(TOP_CORNER_INPUTS) $(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER)_typical.lib flow/vt/swap.tcl,$(TOP_VT_SETTINGS)))
+
+$(TOP_BUILD)/vt/cells.rpt: $(TOP_BUILD)/vt/$(TOP).odb
+	$(PYTHON) flow/common/cell_report.py $(TOP_BUILD)/vt/$(TOP).v $(TOP) --max-slvt 35 --out $@
+
+$(TOP)-vt: $(TOP_BUILD)/vt/$(TOP).odb $(TOP_BUILD)/vt/cells.rpt
+
 # Final database, netlist, DEF and SPEF
 TOP_FINAL_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast $(TOP_RCX_RULES)
-$(eval $(call layout_stage,$(TOP),final,$(TOP_BUILD)/eco/$(TOP).odb,$(TOP_CORNER_INPUTS),$(TOP_FINAL_SETTINGS)))
+$(eval $(call layout_stage,$(TOP),final,$(TOP_BUILD)/vt/$(TOP).odb,$(TOP_CORNER_INPUTS),$(TOP_FINAL_SETTINGS)))
 
 # GDS: the kit's cells and the partition's own GDS, placed four times, two of them mirrored. The
 # counter register files have no layout in the kit and stay empty boxes.

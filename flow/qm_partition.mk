@@ -8,7 +8,7 @@ PART_RTL := rtl/qm_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl
 PART_NETLIST := $(PART_BUILD)/synth/$(PART).v
 
 .PHONY: $(PART)-synth $(PART)-floorplan $(PART)-pdn $(PART)-gpl $(PART)-place $(PART)-cts $(PART)-grt \
-  $(PART)-route $(PART)-eco $(PART)-final \
+  $(PART)-route $(PART)-eco $(PART)-vt $(PART)-final \
   $(PART)-views $(PART)-picture
 
 # Synthesis
@@ -93,13 +93,25 @@ $(PART)-grt: $(PART_BUILD)/grt/$(PART).odb
 $(PART)-route: $(PART_BUILD)/route/$(PART).odb
 $(PART)-eco: $(PART_BUILD)/eco/$(PART).odb
 
+# Threshold swap for leakage: SLVT to LVT and LVT to RVT, highest saving first, wherever the paths
+# through the cell keep the stage margins on extracted wires. The margins are derived in the
+# specification (Flow margins and correlation).
+PART_VT_SETTINGS := SDC=$(PART_SDC) CORNERS=slow:fast:typical SETUP_MARGIN=20 HOLD_MARGIN=10 VT_BATCH=200 \
+  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+$(eval $(call layout_stage,$(PART),vt,$(PART_BUILD)/eco/$(PART).odb,$(PART_SDC) flow/vt/swap.tcl,$(PART_VT_SETTINGS)))
+
+$(PART_BUILD)/vt/cells.rpt: $(PART_BUILD)/vt/$(PART).odb
+	$(PYTHON) flow/common/cell_report.py $(PART_BUILD)/vt/$(PART).v $(PART) --max-slvt 35 --out $@
+
+$(PART)-vt: $(PART_BUILD)/vt/$(PART).odb $(PART_BUILD)/vt/cells.rpt
+
 # Lists from the technology set-up, read when a recipe runs
 tech_list = $(shell echo 'source $(TECH)/setup.tcl; puts [concat $(1)]' | tclsh)
 
 # Final database, netlist, DEF and SPEF, and the GDS with the kit's cell layouts
 # The register files have no layout in the kit and stay empty boxes in the GDS.
 PART_FINAL_SETTINGS := SDC=$(PART_SDC) CORNERS=slow:fast RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-$(eval $(call layout_stage,$(PART),final,$(PART_BUILD)/eco/$(PART).odb,$(PART_SDC),$(PART_FINAL_SETTINGS)))
+$(eval $(call layout_stage,$(PART),final,$(PART_BUILD)/vt/$(PART).odb,$(PART_SDC),$(PART_FINAL_SETTINGS)))
 
 $(PART_BUILD)/final/$(PART).gds: $(PART_BUILD)/final/$(PART).odb flow/common/gds_merge.py
 	@echo "$(PART) gds"
