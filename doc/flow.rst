@@ -5,10 +5,10 @@ Beid-QM flow
 Both levels go from RTL to GDS through our own stages. Synthesis writes a netlist, and the
 layout stages follow it: floorplan (with the swap to scan flops), taps and power grid, global
 placement (with the scan stitching), repair and detailed placement, clock tree, global route,
-detailed route, repair on extracted wires and the final database. Each layout stage is a Tcl
-script in ``flow/LEVEL/`` that keeps to OpenROAD's commands, takes its settings from
-``flow/LEVEL.mk``, reads the database of the stage before it and writes its own to
-``build/LEVEL/STAGE``. The partition ``qm_partition`` is built first, because the top
+detailed route, repair on extracted wires, the threshold swap and the final database. Each
+layout stage is a Tcl script in ``flow/LEVEL/`` that keeps to OpenROAD's commands, takes its
+settings from ``flow/LEVEL.mk``, reads the database of the stage before it and writes its own
+to ``build/LEVEL/STAGE``. The partition ``qm_partition`` is built first, because the top
 ``beid_qm`` places it four times as a hard block and reads its views. Which tool runs each step
 is kept in ``tools/README.rst``.
 
@@ -260,6 +260,11 @@ the worst over SS and FF.
      - nothing to repair
      - 5 / 5, only on a miss
      - nothing to repair
+   * - threshold swap, the flow's extraction (commit ``6f8eee1``)
+     - 20 / 10
+     - +20.0 / +13.1
+     - 20 / 5
+     - +20.4 / +10.4
    * - final database, the flow's extraction
      - none
      - +62.1 / +11.2
@@ -281,6 +286,13 @@ sizes the worst of them up again, which is why the top's clock-tree margin is 45
 layer RC). The detailed route stage
 reports only whether each corner meets. Synthesis is given no margin, because its report times
 ideal clocks with wires by fanout.
+
+The threshold swap repairs nothing. After the repair on extracted wires it moves cells SLVT to LVT
+and LVT to RVT, highest leakage saving first, wherever the paths through the cell keep its
+margins at SS and FF with OCV, and it fails if any path ends below them. Its row comes from the
+build of commit ``6f8eee1``, where it lowered the partition's standard-cell leakage at SS by 60%
+(run record *Threshold swap for leakage*). The other rows still hold release 1.1's figures, taken
+before the stage existed.
 
 Post-CTS setup slack lies 1.3 ps from sign-off's in the partition and 21.2 ps in the top, within
 the 30 ps that the specification allows (correlation check of release 1.1).

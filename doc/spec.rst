@@ -725,7 +725,11 @@ SLVT stays at or below 35% of the cells at each level. We expected the two
 loops' shared stages to need a few hundred SLVT cells per partition.
 Synthesis chose far more (6,379, 13.6% of the partition), and placement
 repair brought them down to 4,832 (9.6%). The top uses 3.6% after synthesis
-and 7.2% after placement (cell report).
+and 7.2% after placement (cell report). The threshold swap before the final
+database then moves cells back toward RVT wherever their paths keep 20 ps of
+setup (Flow margins and correlation), which left 2.5% SLVT in the partition and
+0.4% at the top, with 60% less standard-cell leakage at SS in the partition
+(run record on the threshold swap, commit ``6f8eee1``).
 
 Hold at the macros
 ------------------
@@ -1424,6 +1428,11 @@ can use it. Hold is judged at the fast corner.
      - +20 ps
      - +5 ps
      - detours in detailed routing
+   * - threshold swap
+     - extraction, 5% OCV, SS and FF
+     - +20 ps
+     - +10 ps partition, +5 ps top
+     - the flow's extraction against sign-off's
    * - sign-off
      - extraction, 5% OCV, every mode and corner
      - 0 ps
@@ -1443,6 +1452,17 @@ and the repair on the global routes sizes the worst of them up again, so at a
 (record on layer RC). At both levels setup is repaired a second time after the hold
 buffers, since those can land on setup-critical paths (a counter macro's read
 data at the top).
+
+The threshold swap after the repair on extracted wires gives setup back for
+leakage, so it must stop with room for the difference between the flow's
+extraction and sign-off's. On the layouts of commit ``d3c7ee6``, sign-off read
+the worst setup path 10.7 ps above the final stage in the partition (+80.7
+against +70.0 ps) and 5.5 ps above at the top (+117.4 against +111.9 ps), and
+release 1.1 gave 9.5 and 6.1 ps. The swap brings many paths to its margin, not
+only the worst one, so the margin is 20 ps: sign-off should then read about 25
+to 30 ps, and a single path that correlated 20 ps the other way would still
+meet. Hold keeps each level's own margin, 10 ps in the partition for the
+reason above and 5 ps at the top.
 
 On the routed block at each level, the flow's pre-route wire capacitance per
 layer must lie within 5% of extraction and its resistance within 10%, and the
