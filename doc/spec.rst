@@ -1462,7 +1462,9 @@ release 1.1 gave 9.5 and 6.1 ps. The swap brings many paths to its margin, not
 only the worst one, so the margin is 20 ps: sign-off should then read about 25
 to 30 ps, and a single path that correlated 20 ps the other way would still
 meet. Hold keeps each level's own margin, 10 ps in the partition for the
-reason above and 5 ps at the top.
+reason above and 5 ps at the top. After the swap (commit ``6f8eee1``) sign-off
+read +21.5 ps in the partition and +25.3 ps at the top, only 1.5 and 4.9 ps above
+the final stage, so the gap of the old worst paths did not carry over.
 
 On the routed block at each level, the flow's pre-route wire capacitance per
 layer must lie within 5% of extraction and its resistance within 10%, and the

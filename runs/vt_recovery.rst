@@ -115,7 +115,7 @@ stage, not main's top. Commit ``6f8eee1``, 8 threads.
      - +20.4 / +10.4
    * - Sign-off, setup / hold (ps)
      - +80.7 / +13.8
-     - not finished
+     - +21.5 / +13.4
      - +117.4 / +10.1 (main)
      - +25.3 / +10.0
    * - Sign-off leakage / total power (mW)
@@ -130,12 +130,19 @@ stage, not main's top. Commit ``6f8eee1``, 8 threads.
      - 13 s
 
 Sign-off figures are from ``signoff run signoff/LEVEL.toml --only slack,power``: before on a copy
-of main's build at ``d3c7ee6`` (1,409 s for the partition and 258 s for the top), after on the build of ``6f8eee1`` (426 s for the top at two cores; the partition run had not finished after 28 minutes when this record was written).
+of main's build at ``d3c7ee6`` (1,409 s for the partition and 258 s for the top), after on the build of ``6f8eee1`` (426 s for the top at two cores; the partition's slack check passed after 1,746 s, and its power check had not finished when this record was written).
 
 The margin check was seen to fail once. The top's stage was run by hand on its repair database
 with ``SETUP_MARGIN=130``, above the block's +117.6 ps. Every batch went back, and the stage
 stopped with ``FLOW FAIL: slow setup 117.6 ps is below the 130 ps margin`` (exit 1, no database
 written).
+
+On the swapped partition sign-off read setup only 1.5 ps above the final stage (+21.5 against
++20.0 ps), against 10.7 ps before the swap, and at the top 4.9 ps (+25.3 against +20.4 ps). The
+gap of the old worst path did not carry over to the new ones, so the margin, not the gap, is what
+keeps sign-off above 20 ps. At the top the total power rose from 22.47 to 22.63 mW, but that top
+was synthesized again on the new partition views and has 527 more cells than main's, so the
+figures are not a like-for-like comparison.
 
 Not checked
 -----------
