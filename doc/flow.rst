@@ -260,7 +260,7 @@ the worst over SS and FF.
      - nothing to repair
      - 5 / 5, only on a miss
      - nothing to repair
-   * - threshold swap, the flow's extraction (commit ``6f8eee1``)
+   * - threshold swap, the flow's extraction (commit ``6f8eee1``, margin 20 ps)
      - 20 / 10
      - +20.0 / +13.1
      - 20 / 5
@@ -289,7 +289,9 @@ ideal clocks with wires by fanout.
 
 The threshold swap repairs nothing. After the repair on extracted wires it moves cells SLVT to LVT
 and LVT to RVT, highest leakage saving first, wherever the paths through the cell keep its
-margins at SS and FF with OCV, and it fails if any path ends below them. Its row comes from the
+margins at SS and FF with OCV, and it fails if any path ends below them. Its setup margin is
+20 ps, or the clock-tree stage's worst path less 25 ps where that is higher, so that the post-CTS
+slack stays within 30 ps of sign-off's. Its row comes from the
 build of commit ``6f8eee1``, where it lowered the partition's standard-cell leakage at SS by 60%
 (run record *Threshold swap for leakage*). The other rows still hold release 1.1's figures, taken
 before the stage existed.

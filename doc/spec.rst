@@ -1616,9 +1616,9 @@ can use it. Hold is judged at the fast corner.
      - detours in detailed routing
    * - threshold swap
      - extraction, 5% OCV, SS and FF
-     - +20 ps
+     - +20 ps, or the clock-tree stage's worst path less 25 ps where higher
      - +10 ps partition, +5 ps top
-     - the flow's extraction against sign-off's
+     - the flow's extraction against sign-off's, and the 30 ps allowed between the clock-tree stage and sign-off
    * - sign-off
      - extraction, 5% OCV, every mode and corner
      - 0 ps
@@ -1650,7 +1650,13 @@ to 30 ps, and a single path that correlated 20 ps the other way would still
 meet. Hold keeps each level's own margin, 10 ps in the partition for the
 reason above and 5 ps at the top. After the swap (commit ``6f8eee1``) sign-off
 read +21.5 ps in the partition and +25.3 ps at the top, only 1.5 and 4.9 ps above
-the final stage, so the gap of the old worst paths did not carry over.
+the final stage, so the gap of the old worst paths did not carry over. That
+put sign-off 47 ps below the clock-tree stage's worst path at both levels
+(+68.1 and +72.1 ps), against the 30 ps that the correlation target allows,
+because the swap spends slack that the tree stage saw. The swap's setup margin
+is therefore the tree stage's worst path less 25 ps wherever that exceeds
+20 ps, which leaves 5 ps for the flow's extraction against sign-off's. On
+the partition of the chase change this margin is 43.1 ps.
 
 On the routed block at each level, the flow's pre-route wire capacitance per
 layer must lie within 5% of extraction and its resistance within 10%, and the

@@ -94,11 +94,14 @@ $(PART)-route: $(PART_BUILD)/route/$(PART).odb
 $(PART)-eco: $(PART_BUILD)/eco/$(PART).odb
 
 # Threshold swap for leakage: SLVT to LVT and LVT to RVT, highest saving first, wherever the paths
-# through the cell keep the stage margins on extracted wires. The margins are derived in the
-# specification (Flow margins and correlation).
+# through the cell keep the stage margins on extracted wires. The setup margin is 20 ps, or the
+# clock tree stage's worst path less 25 ps where that is higher, so that the post-CTS slack stays
+# within 30 ps of sign-off's. The margins are derived in the specification (Flow margins and
+# correlation).
 PART_VT_SETTINGS := SDC=$(PART_SDC) CORNERS=slow:fast:typical SETUP_MARGIN=20 HOLD_MARGIN=10 VT_BATCH=200 \
+  CORRELATION_ROOM=25 CTS_REPORT=$(PART_BUILD)/cts/timing.rpt \
   RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-$(eval $(call layout_stage,$(PART),vt,$(PART_BUILD)/eco/$(PART).odb,$(PART_SDC) flow/vt/swap.tcl,$(PART_VT_SETTINGS)))
+$(eval $(call layout_stage,$(PART),vt,$(PART_BUILD)/eco/$(PART).odb,$(PART_SDC) flow/vt/swap.tcl $(PART_BUILD)/cts/timing.rpt,$(PART_VT_SETTINGS)))
 
 $(PART_BUILD)/vt/cells.rpt: $(PART_BUILD)/vt/$(PART).odb
 	$(PYTHON) flow/common/cell_report.py $(PART_BUILD)/vt/$(PART).v $(PART) --max-slvt 35 --out $@

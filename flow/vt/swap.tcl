@@ -2,6 +2,17 @@
 
 set setup_margin $::env(SETUP_MARGIN)
 set hold_margin $::env(HOLD_MARGIN)
+
+# The swap spends slack that the clock tree stage saw, and the flow's post-CTS slack must lie within
+# 30 ps of sign-off's, so the setup margin stays within CORRELATION_ROOM of the tree stage's worst path.
+set handle [open $::env(CTS_REPORT)]
+set text [read $handle]
+close $handle
+if {![regexp {slack\s+depth[^\n]*\n\s*(-?[0-9.]+)\s} $text -> post_cts]} {
+  flow_fail "no worst path in $::env(CTS_REPORT)"
+}
+set setup_margin [expr {max($setup_margin, $post_cts - $::env(CORRELATION_ROOM))}]
+puts [format "vt: setup margin %.1f ps (post-CTS worst path %.1f ps)" $setup_margin $post_cts]
 set batch_size $::env(VT_BATCH)
 set next_vt {SL L L R}
 set vt_names {R RVT L LVT SL SLVT}
@@ -300,7 +311,7 @@ if {[llength $misses] > 0} {
   report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1 > $out_dir/worst_hold.rpt
   flow_fail [join $misses ", "]
 }
-puts "vt: margin check passed, slow setup at least $setup_margin ps, fast hold at least $hold_margin ps"
+puts [format "vt: margin check passed, slow setup at least %.1f ps, fast hold at least %s ps" $setup_margin $hold_margin]
 
 # Database
 # The swaps keep every wire, so the database is written from this session. Extraction leaves the
