@@ -3,7 +3,7 @@
 include tools/simulator.mk
 
 .PHONY: xprop gate-check chase-proof chase-check cell-report scan-shift idle-power power-breakdown unit-cells flat-timing \
-  correlation clock-tree-report
+  correlation clock-tree-report gate-levels
 
 CHECKS := $(BUILD)/checks
 CHECK_TIMEOUT := timeout --kill-after=10
@@ -253,6 +253,33 @@ power-breakdown: $(foreach level,$(POWER_LEVELS),$(foreach run,$(POWER_RUNS),$(B
 	  || { echo "power-breakdown: not every report passed"; exit 1; }
 	@grep -E '^(beid_qm|qm_partition) under|^standard cells|^Largest' $(BREAKDOWN_DIR)/power_breakdown.rpt
 	@echo "POWER BREAKDOWN PASS, see $(BREAKDOWN_DIR)/power_breakdown.rpt"
+
+# Queue table clock gating by level: the gates between the partition's clock pin and each flop,
+# clock arrival at the slow and fast corners from the final database, and the power of each level
+# under the idle power check's dumps and windows
+GATE_LEVELS_DIR := $(CHECKS)/gate_levels
+GATE_LEVELS_RUN = env LEVEL=qm_partition TECH_DIR=$(TECH) THREADS=$(THREADS) OUT_DIR=$(GATE_LEVELS_DIR) \
+  SDC=constraints/qm_partition/flow.sdc $(CHECK_TIMEOUT) $(POWER_TIMEOUT) $(LAYOUT_RUN) flow/checks/gate_levels.tcl
+
+# The database is read where it stands, so that this check never starts a layout stage.
+$(GATE_LEVELS_DIR)/levels_%.txt: flow/checks/gate_levels.tcl FORCE
+	@mkdir -p $(GATE_LEVELS_DIR) && rm -f $@
+	@[ -f $(BUILD)/qm_partition/final/qm_partition.spef ] || { echo "gate-levels: no final database"; exit 1; }
+	@$(GATE_LEVELS_RUN) CORNERS=$* INPUT=$(BUILD)/qm_partition/final/qm_partition.odb SPEF=$(BUILD)/qm_partition/final/qm_partition.spef OUT=$@ \
+	  > $(GATE_LEVELS_DIR)/levels_$*.log 2>&1 && grep -q '^GATE LEVELS DONE$$' $(GATE_LEVELS_DIR)/levels_$*.log \
+	  || { tail -20 $(GATE_LEVELS_DIR)/levels_$*.log; rm -f $@; exit 1; }
+
+$(GATE_LEVELS_DIR)/power_%.txt: $(POWER_DIR)/qm_partition_%.rpt flow/checks/gate_levels.tcl
+	@mkdir -p $(GATE_LEVELS_DIR) && rm -f $@
+	@window=$$($(PYTHON) flow/checks/power_ratio.py window $(POWER_DIR)/$*_sim.log $(POWER_DIR)/$*.vcd $*) || exit 1; \
+	  set -- $$window; \
+	  $(GATE_LEVELS_RUN) CORNERS=typical INPUT=$(POWER_INPUTS)/qm_partition.odb SPEF=$(POWER_INPUTS)/qm_partition.spef \
+	    VCD=$(POWER_DIR)/$*.vcd VCD_SCOPE=beid_qm_tb/dut/u_part0 BEGIN=$$1 END=$$2 OUT=$@ \
+	    > $(GATE_LEVELS_DIR)/power_$*.log 2>&1 && grep -q '^GATE LEVELS DONE$$' $(GATE_LEVELS_DIR)/power_$*.log \
+	    || { tail -20 $(GATE_LEVELS_DIR)/power_$*.log; rm -f $@; exit 1; }
+
+gate-levels: $(foreach name,levels_slow levels_fast power_idle power_workload,$(GATE_LEVELS_DIR)/$(name).txt)
+	@cat $^
 
 # Cells of each unit in the synthesized netlists, by the attribution rule of the power breakdown
 # The netlists are read where they stand, so that this check never starts a synthesis run.
