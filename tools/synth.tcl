@@ -22,7 +22,12 @@ set_reset_gates -where_needed
 
 # Clock gates from enables
 # Inferred gates get SE tied low here. The scan swap after the floorplan moves them onto scan_en.
-set_clock_gating -cells $clock_gate_cell
+# GATING_EXCEPT names registers that keep their enable multiplexer and get no inferred gate.
+if {[info exists ::env(GATING_EXCEPT)] && $::env(GATING_EXCEPT) ne ""} {
+  set_clock_gating -cells $clock_gate_cell -except $::env(GATING_EXCEPT)
+} else {
+  set_clock_gating -cells $clock_gate_cell
+}
 
 # Design
 set parameters {}
