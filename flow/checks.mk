@@ -258,14 +258,16 @@ power-breakdown: $(foreach level,$(POWER_LEVELS),$(foreach run,$(POWER_RUNS),$(B
 # clock arrival at the slow and fast corners from the final database, and the power of each level
 # under the idle power check's dumps and windows
 GATE_LEVELS_DIR := $(CHECKS)/gate_levels
-GATE_LEVELS_RUN = env LEVEL=qm_partition TECH_DIR=$(TECH) THREADS=$(THREADS) OUT_DIR=$(GATE_LEVELS_DIR) \
-  SDC=constraints/qm_partition/flow.sdc $(CHECK_TIMEOUT) $(POWER_TIMEOUT) $(LAYOUT_RUN) flow/checks/gate_levels.tcl
+GATE_LEVELS_ENV = LEVEL=qm_partition TECH_DIR=$(TECH) THREADS=$(THREADS) OUT_DIR=$(GATE_LEVELS_DIR) \
+  SDC=constraints/qm_partition/flow.sdc
+GATE_LEVELS_RUN = $(CHECK_TIMEOUT) $(POWER_TIMEOUT) $(LAYOUT_RUN) flow/checks/gate_levels.tcl
 
 # The database is read where it stands, so that this check never starts a layout stage.
 $(GATE_LEVELS_DIR)/levels_%.txt: flow/checks/gate_levels.tcl FORCE
 	@mkdir -p $(GATE_LEVELS_DIR) && rm -f $@
 	@[ -f $(BUILD)/qm_partition/final/qm_partition.spef ] || { echo "gate-levels: no final database"; exit 1; }
-	@$(GATE_LEVELS_RUN) CORNERS=$* INPUT=$(BUILD)/qm_partition/final/qm_partition.odb SPEF=$(BUILD)/qm_partition/final/qm_partition.spef OUT=$@ \
+	@env $(GATE_LEVELS_ENV) CORNERS=$* INPUT=$(BUILD)/qm_partition/final/qm_partition.odb \
+	  SPEF=$(BUILD)/qm_partition/final/qm_partition.spef OUT=$@ $(GATE_LEVELS_RUN) \
 	  > $(GATE_LEVELS_DIR)/levels_$*.log 2>&1 && grep -q '^GATE LEVELS DONE$$' $(GATE_LEVELS_DIR)/levels_$*.log \
 	  || { tail -20 $(GATE_LEVELS_DIR)/levels_$*.log; rm -f $@; exit 1; }
 
@@ -273,8 +275,8 @@ $(GATE_LEVELS_DIR)/power_%.txt: $(POWER_DIR)/qm_partition_%.rpt flow/checks/gate
 	@mkdir -p $(GATE_LEVELS_DIR) && rm -f $@
 	@window=$$($(PYTHON) flow/checks/power_ratio.py window $(POWER_DIR)/$*_sim.log $(POWER_DIR)/$*.vcd $*) || exit 1; \
 	  set -- $$window; \
-	  $(GATE_LEVELS_RUN) CORNERS=typical INPUT=$(POWER_INPUTS)/qm_partition.odb SPEF=$(POWER_INPUTS)/qm_partition.spef \
-	    VCD=$(POWER_DIR)/$*.vcd VCD_SCOPE=beid_qm_tb/dut/u_part0 BEGIN=$$1 END=$$2 OUT=$@ \
+	  env $(GATE_LEVELS_ENV) CORNERS=typical INPUT=$(POWER_INPUTS)/qm_partition.odb SPEF=$(POWER_INPUTS)/qm_partition.spef \
+	    VCD=$(POWER_DIR)/$*.vcd VCD_SCOPE=beid_qm_tb/dut/u_part0 BEGIN=$$1 END=$$2 OUT=$@ $(GATE_LEVELS_RUN) \
 	    > $(GATE_LEVELS_DIR)/power_$*.log 2>&1 && grep -q '^GATE LEVELS DONE$$' $(GATE_LEVELS_DIR)/power_$*.log \
 	    || { tail -20 $(GATE_LEVELS_DIR)/power_$*.log; rm -f $@; exit 1; }
 

@@ -12,7 +12,12 @@ PART_NETLIST := $(PART_BUILD)/synth/$(PART).v
   $(PART)-views $(PART)-picture
 
 # Synthesis
-PART_SYNTH_SETTINGS := TOP=$(PART) PARAMETERS="QUEUES=$(QUEUES)" BLACKBOXES="" SDC=$(PART_SDC) SDC_DIR=/opt/signoff
+# Registers that synthesis leaves without an inferred clock gate (patterns of flat names)
+# The queue table's entries already sit behind their own gates, and gates inferred behind those
+# cost 0.82 mW more under the workload (run record on the queue table clock gating).
+PART_GATING_EXCEPT ?= u_table.*
+PART_SYNTH_SETTINGS := TOP=$(PART) PARAMETERS="QUEUES=$(QUEUES)" BLACKBOXES="" SDC=$(PART_SDC) SDC_DIR=/opt/signoff \
+  GATING_EXCEPT="$(PART_GATING_EXCEPT)"
 
 $(PART_BUILD)/synth/stamp: $(PART_RTL) $(PART_SDC) $(call tech_files_of,$(PART)) FORCE
 	@$(STAMP) $@ --set "$(PART_SYNTH_SETTINGS) THREADS=$(THREADS)" --set "$(SYNTH_VERSION)" \
