@@ -969,6 +969,61 @@ Inside the partition each queue entry has its own gate, open while the reset
 is asserted. Elsewhere a register that holds its value is gated by its load
 enable.
 
+The queue table's flops therefore sit behind two gates: the partition gate
+and their entry's gate. Synthesis infers no gate inside the queue table, so a
+field of an entry that reloads in only some of the cycles in which its entry's
+gate is open keeps its load-enable multiplexer. We chose this structure from
+three that were built to the partition's final database at ``6918541`` and
+measured with ``make gate-levels``, ``make idle-power`` and ``make
+power-breakdown`` (record on the queue table clock gating). With gates
+inferred behind the entry gates as well, the workload cost 0.82 mW more, most
+of it in the flops and the tree. Without the entry gates, synthesis put 576
+small gates into the table and the workload cost 2.6 mW more. The chosen
+structure has the most cells and a little more idle leakage, which the idle
+limit easily allows.
+
+.. list-table:: Queue table gating structures, partition final databases at 6918541, standard cells at TT
+   :header-rows: 1
+
+   * - Structure
+     - Logic cells
+     - Tree buffers
+     - Table clock at SS / FF, mean, ps
+     - Table skew SS / FF, ps
+     - Setup / hold slack, ps
+     - Workload
+     - Idle
+   * - entry gate only (chosen)
+     - 51,676
+     - 326
+     - 192.8 / 112.4
+     - 28.4 / 20.8
+     - 55.4 / 14.3
+     - 8.82 mW
+     - 0.118 mW
+   * - entry gate and inferred gates (before)
+     - 49,914
+     - 414
+     - 214.2 / 125.0
+     - 17.8 / 12.8
+     - 61.0 / 15.8
+     - 9.64 mW
+     - 0.089 mW
+   * - inferred gates only
+     - 50,479
+     - 259
+     - 191.0 / 111.4
+     - 17.8 / 12.6
+     - 55.1 / 11.0
+     - 11.46 mW
+     - 0.086 mW
+
+The entry gates are open in 5.4% of the workload's cycles on average (3.6%
+to 6.5% by entry) and closed throughout the idle run, where the partition gate
+stops the clock as well. The table's skew in the chosen structure includes
+its one ungated flop (``inject_pending``), which sees the clock about 15 ps
+before the entries at SS.
+
 Each register file sits behind two gates in its RAM wrapper, one on ``rclk``
 enabled by the read enable and one on ``wclk`` enabled by the write enable.
 The macros' Liberty charges every clock edge whether the macro is used or
