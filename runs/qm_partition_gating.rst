@@ -180,8 +180,9 @@ Not measured
 ------------
 
 The chosen structure was measured on the build made with ``PART_GATING_EXCEPT=u_table.*``
-on the command line, before that became the make file's default, so the settings of its
-synthesis are the same but it was not rebuilt after the commit. The partition's views, the top and the four-partition idle ratio were not
+on the command line, before that became the make file's default. Synthesis from the
+committed make file (``make synth``) gave a netlist identical to that build's, byte for byte,
+but the layout was not run again. The partition's views, the top and the four-partition idle ratio were not
 rebuilt, and no sign-off run was made on the new netlist. The equivalence check and sign-off's
 RTL check were not run on it either. Power is at the typical corner only, and the power of the
 register files is left out, as in the idle power check.
