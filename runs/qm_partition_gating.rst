@@ -161,8 +161,8 @@ table's flops (0.69 to 0.27 mW) and in the tree (1.47 to 1.23 mW, 88 fewer buffe
 not split the flops' figure further. We take it that behind an inferred gate a flop's data pin
 follows the next-state logic in every cycle, while with the multiplexer it changes only when
 the entry loads. The price is 1,762 more logic cells (the multiplexers and more hold buffers),
-5.6 ps of setup slack, and 0.029 mW more idle leakage. The partition's idle share goes from 0.9% to 1.3% of its own workload
-figure, against a limit of 15% for the block.
+5.6 ps of setup slack, and 0.029 mW more idle leakage. The partition's idle share goes from
+0.9% to 1.3% of its own workload figure, against a limit of 15% for the block.
 
 Removing the entry gates is the worst of the three under the workload (11.46 mW, 1.82 mW
 above the present structure), although it has the fewest tree buffers and the lowest idle
@@ -172,9 +172,11 @@ above the entry gates of the present structure, and the partition's tree takes 2
 193 flops of the table got no gate at all.
 
 The RTL is unchanged, so the bench, the gate check and the X-propagation check were not rerun
-for the decision. The no-entry-gate copy did pass ``make gate-check`` (with the queue rule
-moved onto a model gate on ``entry_enable``) and ``make xprop``, and its copy with entry 7's
-enable held at 1 failed the gate check in all twelve runs.
+for the decision. The no-entry-gate copy passed ``make xprop`` and ``make gate-check``, with
+the queue rule moved onto a model gate on ``entry_enable`` in the check's own testbench, and a
+copy of it with entry 7's enable held at 1 failed the gate check in all twelve runs. That model
+gate took the block's root clock, not the partition's, and neither run was repeated after it
+was changed to the partition's clock. Nothing of that copy was committed.
 
 Not measured
 ------------
@@ -182,7 +184,7 @@ Not measured
 The chosen structure was measured on the build made with ``PART_GATING_EXCEPT=u_table.*``
 on the command line, before that became the make file's default. Synthesis from the
 committed make file (``make synth``) gave a netlist identical to that build's, byte for byte,
-but the layout was not run again. The partition's views, the top and the four-partition idle ratio were not
-rebuilt, and no sign-off run was made on the new netlist. The equivalence check and sign-off's
+but the layout was not run again. The partition's views, the top and the block's idle ratio
+were not rebuilt, and no sign-off run was made on the new netlist. The equivalence check and sign-off's
 RTL check were not run on it either. Power is at the typical corner only, and the power of the
 register files is left out, as in the idle power check.
