@@ -1032,6 +1032,63 @@ ingress ports, the dequeue request buffer, the request synchronizer, the
 reset synchronizers and reset registers, the partition gates with their hold
 counts and the register-file gates.
 
+The queue table's flops therefore sit behind up to three gates: the
+partition gate, their entry's gate and, for a field of an entry that reloads
+in only some of the cycles in which the entry's gate is open, a gate that
+synthesis infers from its load enable. We kept this structure after building
+three to the partition's final database at ``6918541`` and measuring them
+with ``make gate-levels``, ``make idle-power`` and ``make power-breakdown``
+(record on the queue table clock gating). With no gates inferred inside the
+table, the workload cost 0.82 mW less, mostly in the flops and the tree, but
+the table kept its load-enable multiplexers and the partition synthesized to
+1,762 more cells, above even release 1.3's count. This release recovers area
+as well as power, so we keep the inferred gates, which also give the lower
+idle figure and the smaller skew. Without the entry gates, synthesis put 576
+small gates into the table, the tree ran at full rate down to all of them,
+and the workload cost 1.82 mW more.
+
+.. list-table:: Queue table gating structures, partition final databases at 6918541, standard cells at TT
+   :header-rows: 1
+
+   * - Structure
+     - Logic cells
+     - Tree buffers
+     - Table clock at SS / FF, mean, ps
+     - Table skew SS / FF, ps
+     - Setup / hold slack, ps
+     - Workload
+     - Idle
+   * - entry gate only
+     - 51,676
+     - 326
+     - 192.8 / 112.4
+     - 28.4 / 20.8
+     - 55.4 / 14.3
+     - 8.82 mW
+     - 0.118 mW
+   * - entry gate and inferred gates (kept)
+     - 49,914
+     - 414
+     - 214.2 / 125.0
+     - 17.8 / 12.8
+     - 61.0 / 15.8
+     - 9.64 mW
+     - 0.089 mW
+   * - inferred gates only
+     - 50,479
+     - 259
+     - 191.0 / 111.4
+     - 17.8 / 12.6
+     - 55.1 / 11.0
+     - 11.46 mW
+     - 0.086 mW
+
+The entry gates are open in 5.4% of the workload's cycles on average (3.6%
+to 6.5% by entry) and closed throughout the idle run, where the partition gate
+stops the clock as well. The table's skew in the entry-gate-only structure
+includes its one ungated flop (``inject_pending``), which sees the clock about
+15 ps before the entries at SS.
+
 Each register file sits behind two gates in its RAM wrapper, one on ``rclk``
 enabled by the read enable and one on ``wclk`` enabled by the write enable.
 The macros' Liberty charges every clock edge whether the macro is used or
