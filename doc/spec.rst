@@ -1477,9 +1477,10 @@ Grid as built
      - as in the partition
    * - top
      - M7
-     - VDD and VSS pairs of 0.544 um at 0.072 um spacing, a pair every
-       5.376 um, at an offset chosen to put a pair on each partition's
-       centre line
+     - VDD and VSS pairs of 0.544 um at 0.072 um spacing, 27 pair pitches
+       between the two columns' centre lines (5.248 um for the 130.032 um
+       partition and 11.664 um channel), so that a pair straddles every
+       partition's centre line
    * - top
      - M8, M9
      - 0.46 um at 0.04 um spacing, alternating VDD and VSS, so each net
@@ -1496,12 +1497,14 @@ straps need 0.5 or 1 um of space and cover at most a third of the layer. The
 narrow straps therefore give the most metal per net, and they also put many
 straps of each net under every pad. The M7 pairs are meant to sit on the
 partitions' centre lines, because the analysis draws each partition's current
-from its M6 pins there. The offset was set for the earlier partition of
-133.92 um. At the present width of 130.032 um, a pair still straddles the
-centre line of ``u_part1`` and ``u_part3`` (x = 208.87 um), but the nearest
-pair of ``u_part0`` and ``u_part2`` lies at x = 68.60 and 69.21 um, 1.4 um
-east of their centre line (x = 67.18 um), and the worst ``VSS`` drop of the
-whole sign-off run at ceadc2f sits on that line in ``u_part2``.
+from its M6 pins there. The floorplan and grid stages take the pitch and
+offset from where the partitions stand: the channel, at most 12 um, narrows by
+site steps until the two centre lines lie 27 pair pitches of whole M7 tracks
+apart, and the grid stage fails if a pair misses a centre line. In the same
+way the spine's M5 and M6 pairs, which stop at the partitions, take the offset
+of their pitch that keeps them farthest from the partitions' parallel edges.
+With the fixed offsets of release 1.3, the 110.16 um high partition of this
+release put an M6 VSS strap 0.064 um below a partition's corner.
 
 Macro power as the analysis counts it
 -------------------------------------
