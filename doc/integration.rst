@@ -12,46 +12,61 @@ them are given in the Beid-QM interface, and the sizes, clocking and margins
 in the Beid-QM specification.
 
 
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 is release 1.2 with one ECO on the partition: register index 7
-of each partition, which read 0, is now ``PEAK_HELD_CELLS``, the largest
-``HELD_CELLS`` since reset or since the last write to it (Beid-QM interface,
-Registers). Its word addresses are 0x4007, 0x4107, 0x4207 and 0x4307, and a
-write of any data loads it with the current ``HELD_CELLS``. Software clears it
-at the start of a measurement by a write and reads it at the end.
+Release 1.4 recovers power and area at both levels and rebuilds both layouts
+from the RTL, so every hand-off file changes. What the chip sees:
 
-The ECO keeps the partition's pins, outline and abstract, so nothing changes
-at the block's edge:
-
-.. list-table:: Hand-off files of release 1.3 against release 1.2
+.. list-table:: Changes at the block's edge against release 1.3
    :header-rows: 1
 
-   * - Level
-     - Unchanged (byte for byte)
-     - Changed
-   * - ``beid_qm``
-     - LEF, DEF, netlist, SPEF, both mode SDC files
-     - GDS (the partitions inside it), Liberty at each corner (the partitions'
-       models inside it)
-   * - ``qm_partition``
-     - LEF
-     - GDS, DEF, netlist, Liberty, SPEF and SDC files
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - top die (``beid_qm``)
+     - 276.048 x 276.48 um (76,322 um2)
+     - 276.048 x 272.16 um (75,129 um2)
+   * - partition outline (``qm_partition``)
+     - 130.032 x 112.32 um
+     - 130.032 x 110.16 um
+   * - top pins
+     - 568 signal pins
+     - the same ports and edges, placed again for the lower die; west and
+       east pins move with the spine
+   * - bumps and feed points
+     - 50 um grid from (25, 25) um
+     - the same grid, cut to the lower die (1,305 VDD and 1,200 VSS feed
+       points)
+   * - registers
+     - index 7 of each partition is ``PEAK_HELD_CELLS``
+     - unchanged, now built from the RTL rather than as an ECO
 
-The chip's floorplan, pin assignment, power connection and routing blockages
-for ``beid_qm`` therefore stay as they were. The chip's timing and power runs
-need the new Liberty models, and its DRC and LVS the new GDS. ``make handoff``
-collects release 1.3's files as before, from the ECO's build under
-``build/eco``.
+``PEAK_HELD_CELLS`` (word addresses 0x4007, 0x4107, 0x4207 and 0x4307) holds
+the largest ``HELD_CELLS`` since reset or since the last write to it. A write
+of any data loads it with the current ``HELD_CELLS``, so software clears it at
+the start of a measurement by a write and reads it at the end (Beid-QM
+interface, Registers).
+
+Inside the block, a partition now relies on a rule at its dequeue inputs: a
+cycle with two dequeues is followed by a cycle with none. The top's dequeue
+arbiter guarantees it, so nothing changes at the chip's ports. It matters
+only to anyone who drives a partition from other logic (Beid-QM interface,
+partition ports).
+
+The top's spine registers now sit behind clock gates of their own, and both
+levels went through a threshold swap toward RVT, so the Liberty models' power
+and the timing arcs differ from release 1.3's. The chip's floorplan, pin
+assignment, bump map and routing blockages must be taken again from the new
+LEF and DEF.
 
 Hand-off views
 ==============
 
-``make handoff THREADS=8`` builds both levels, applies the ECO and collects
-the views of each into a folder of its own, ``build/handoff/LEVEL``, where
-``LEVEL`` is ``qm_partition`` or ``beid_qm``. Every file of a level comes from
-its final database in that build (``build/eco/LEVEL/final``). The partition's folder holds exactly the files that
+``make handoff THREADS=8`` builds both levels and collects the views of each
+into a folder of its own, ``build/handoff/LEVEL``, where ``LEVEL`` is
+``qm_partition`` or ``beid_qm``. Every file of a level comes from its final
+database in that build (``build/LEVEL/final``). The partition's folder holds exactly the files that
 the top's stages, views and GDS read, and the top's folder holds the top
 built against them.
 
@@ -112,9 +127,9 @@ the checks.
 Outline, pins and layers
 ========================
 
-The top's die is 276.048 x 276.48 um (76,322 um2) and the partition's
-130.032 x 112.32 um (14,605 um2), both rectangles, in the final DEF files of
-the whole sign-off run at ceadc2f. The partition routes signals on M2 to M6
+The top's die is 276.048 x 272.16 um (75,129 um2) and the partition's
+130.032 x 110.16 um (14,324 um2), both rectangles, in the final DEF files of
+release 1.4. The partition routes signals on M2 to M6
 and leaves M1 to the cells' pins and rails. The top routes signals on M1 to
 M7 and keeps M8 and M9 for power. Its M8 and M9 straps lie at minimum
 spacing over the whole die, so no chip wire can cross the block on them.
@@ -324,9 +339,4 @@ gives the measured results. What the checks leave out:
   the survivors by class).
 * The clock gating rules are checked on the RTL only, because the netlists
   lose the gates' names.
-* Sign-off's frozen check holds the top's ports, netlist and clock tree to
-  release 1.2's. That the top's placement and wires are unchanged rests on
-  ``make eco-top``, which compares the final DEF and netlist with release
-  1.2's byte for byte, because the check refuses a start layout equal to the
-  final one.
 * The 50 um bump pitch is an assumption until the chip's bump map is known.
