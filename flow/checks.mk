@@ -75,7 +75,8 @@ chase-proof:
 	@[ -f $(CHECK_SOURCE)rtl/top/deq_arb.sv ] || { echo "chase-proof: no RTL in $(CHECK_SOURCE)rtl"; exit 1; }
 	@$(call checked_run,$(CHASE_DIR)/proof.log,PROOF PASS,900,\
 	  tools/prove_zero.sh deq_arb_pair tests/formal/deq_arb_pair_zero.v $(CHASE_DIR)/proof clk reset \
-	  "$(CHECK_SOURCE)rtl/qm_pkg.sv $(CHECK_SOURCE)rtl/top/deq_arb.sv tests/formal/deq_arb_pair.sv")
+	  "$(CHECK_SOURCE)rtl/qm_pkg.sv $(CHECK_SOURCE)rtl/lib/clock_gate.sv tests/formal/icg_buffer.v \
+	  $(CHECK_SOURCE)rtl/top/deq_arb.sv tests/formal/deq_arb_pair.sv")
 
 # The dequeue pair rule at every partition's pins and the chase reads that rest on it, on every
 # run of the sign-off bench. A run may have no pair, held read or chase data, but the twelve
