@@ -142,6 +142,8 @@ $(eval $(call layout_stage,$(TOP),eco,$(TOP_BUILD)/route/$(TOP).odb,$(TOP_CORNER
 TOP_VT_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast:typical SETUP_MARGIN=20 HOLD_MARGIN=5 \
   CORRELATION_ROOM=25 CTS_REPORT=$(TOP_BUILD)/cts/timing.rpt \
   VT_BATCH=200 $(TOP_RCX_RULES)
+# The tree stage writes its timing report beside its database.
+$(TOP_BUILD)/cts/timing.rpt: $(TOP_BUILD)/cts/$(TOP).odb ;
 $(eval $(call layout_stage,$(TOP),vt,$(TOP_BUILD)/eco/$(TOP).odb,$(TOP_CORNER_INPUTS) $(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER)_typical.lib flow/vt/swap.tcl $(TOP_BUILD)/cts/timing.rpt,$(TOP_VT_SETTINGS)))
 
 $(TOP_BUILD)/vt/cells.rpt: $(TOP_BUILD)/vt/$(TOP).odb

@@ -106,6 +106,8 @@ $(PART)-eco: $(PART_BUILD)/eco/$(PART).odb
 PART_VT_SETTINGS := SDC=$(PART_SDC) CORNERS=slow:fast:typical SETUP_MARGIN=20 HOLD_MARGIN=10 VT_BATCH=200 \
   CORRELATION_ROOM=25 CTS_REPORT=$(PART_BUILD)/cts/timing.rpt \
   RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# The tree stage writes its timing report beside its database.
+$(PART_BUILD)/cts/timing.rpt: $(PART_BUILD)/cts/$(PART).odb ;
 $(eval $(call layout_stage,$(PART),vt,$(PART_BUILD)/eco/$(PART).odb,$(PART_SDC) flow/vt/swap.tcl $(PART_BUILD)/cts/timing.rpt,$(PART_VT_SETTINGS)))
 
 $(PART_BUILD)/vt/cells.rpt: $(PART_BUILD)/vt/$(PART).odb
