@@ -361,3 +361,26 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        5.70 mW, was 30.8%), the block at 2.4% (was 4.9%); the rebuilt top's final stage gives
        setup +120.9 ps and hold +9.8 ps; bench, coverage, gate check and four-state run pass
      - `Top idle power and the spine gates <top_idle_gating.rst>`_
+   * - C20
+     - Standard-cell power by group and unit and cells per unit, on the build at ``d3c7ee6``
+       (release 1.3's design laid out again): partition 9.91 mW under the workload and
+       0.119 mW idle, queue table 4.48 mW and 24,143 cells; top alone 5.73 and 1.77 mW, 1.08 mW
+       of the idle figure in the clock tree (``make power-breakdown``, ``make unit-cells``)
+     - `Power breakdown <power_breakdown.rst>`_
+   * - C21
+     - Threshold swap stage on the routed databases at ``6f8eee1``, margin 20 ps: partition
+       standard-cell leakage at SS 0.697 to 0.282 mW, SLVT 13.6% to 2.5%; sign-off then read
+       47 ps below the clock-tree stage at both levels, so the margin became the tree stage's
+       worst path less 25 ps (43.1 ps in the partition of the chase change, ``b18d632``)
+     - `Threshold swap for leakage <vt_recovery.rst>`_
+   * - C22
+     - Queue table clock gating, three structures to the partition's final database at
+       ``6918541``: entry gates with inferred gates 9.64 mW under the workload, entry gates
+       only 8.82 mW with 1,762 more cells, inferred gates only 11.46 mW; the first is kept for
+       the release's cell goal (``make gate-levels``, ``make power-breakdown``)
+     - `Queue table clock gating <qm_partition_gating.rst>`_
+   * - C23
+     - Review draws of seeds 11, 23 and 37 on the RTL of release 1.4 with the locked testbench:
+       partition 29, 22 and 25 of 30 (18, 18 and 14 of 20), top 26 and 23 of 30 (16 and 18 of
+       20) for seeds 11 and 23; survivors listed by class
+     - `Mutant survivors by class <mutants_classes.rst>`_
