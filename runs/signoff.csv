@@ -4,10 +4,10 @@ beid_qm,bench_deq_latency_cycles,4
 beid_qm,bench_deq_latency_seen,4
 beid_qm,bench_deq_per_cycle,1
 beid_qm,bench_enq_per_cycle,1
-beid_qm,bench_idle_end_ns,2889.3
-beid_qm,bench_idle_start_ns,649.3
-beid_qm,bench_link_chases,3744
-beid_qm,bench_link_writes,3955
+beid_qm,bench_idle_end_ns,2949.8
+beid_qm,bench_idle_start_ns,709.8
+beid_qm,bench_link_chases,3751
+beid_qm,bench_link_writes,3950
 beid_qm,bench_shallow_deq_latency_cycles,4
 beid_qm,bench_shallow_deq_per_cycle,1
 beid_qm,bench_shallow_enq_per_cycle,1
@@ -16,21 +16,22 @@ beid_qm,bench_shallow_link_writes,0
 beid_qm,bench_single_deq_latency_cycles,4
 beid_qm,bench_single_deq_per_cycle,1
 beid_qm,bench_single_enq_per_cycle,1
-beid_qm,bench_workload_end_ns,6354.9
-beid_qm,bench_workload_start_ns,1874.9
-beid_qm,cell_area_um2,2146.58
-beid_qm,core_area_um2,73953.5
-beid_qm,die_area_um2,76321.8
+beid_qm,bench_workload_end_ns,6419.8
+beid_qm,bench_workload_start_ns,1939.8
+beid_qm,cell_area_um2,2214.1
+beid_qm,core_area_um2,72779.6
+beid_qm,die_area_um2,75129.2
 beid_qm,excepted_endpoints,340
 beid_qm,exceptions,13
-beid_qm,hold_slack_ns,0.010959
+beid_qm,hold_slack_ns,0.010382
 beid_qm,max_delays_ns,1.12
 beid_qm,period_ns,1.12
-beid_qm,power_mw,165.574
-beid_qm,setup_slack_ns,0.134981
-beid_qm,synth_cells,9926
+beid_qm,power_mw,163.194
+beid_qm,setup_slack_ns,0.065286
+beid_qm,standard_cell_power_mw,5.66195
+beid_qm,synth_cells,9883
 beid_qm,timed_endpoints,14930
-beid_qm,wire_length_um,219852
+beid_qm,wire_length_um,219647
 beid_qm-eco,bench_cycles,4000
 beid_qm-eco,bench_deq_latency_cycles,4
 beid_qm-eco,bench_deq_latency_seen,4
@@ -68,10 +69,10 @@ qm_partition,bench_deq_latency_cycles,4
 qm_partition,bench_deq_latency_seen,4
 qm_partition,bench_deq_per_cycle,1
 qm_partition,bench_enq_per_cycle,1
-qm_partition,bench_idle_end_ns,2889.3
-qm_partition,bench_idle_start_ns,649.3
-qm_partition,bench_link_chases,3744
-qm_partition,bench_link_writes,3955
+qm_partition,bench_idle_end_ns,2949.8
+qm_partition,bench_idle_start_ns,709.8
+qm_partition,bench_link_chases,3751
+qm_partition,bench_link_writes,3950
 qm_partition,bench_shallow_deq_latency_cycles,4
 qm_partition,bench_shallow_deq_per_cycle,1
 qm_partition,bench_shallow_enq_per_cycle,1
@@ -80,20 +81,21 @@ qm_partition,bench_shallow_link_writes,0
 qm_partition,bench_single_deq_latency_cycles,4
 qm_partition,bench_single_deq_per_cycle,1
 qm_partition,bench_single_enq_per_cycle,1
-qm_partition,bench_workload_end_ns,6354.9
-qm_partition,bench_workload_start_ns,1874.9
-qm_partition,cell_area_um2,7503.54
-qm_partition,core_area_um2,14086.4
-qm_partition,die_area_um2,14605.2
+qm_partition,bench_workload_end_ns,6419.8
+qm_partition,bench_workload_start_ns,1939.8
+qm_partition,cell_area_um2,7297.63
+qm_partition,core_area_um2,13810.2
+qm_partition,die_area_um2,14324.3
 qm_partition,excepted_endpoints,0
 qm_partition,exceptions,1
-qm_partition,hold_slack_ns,0.011192
+qm_partition,hold_slack_ns,0.015606
 qm_partition,period_ns,1.12
-qm_partition,power_mw,35.7351
-qm_partition,setup_slack_ns,0.071589
-qm_partition,synth_cells,45240
+qm_partition,power_mw,35.1692
+qm_partition,setup_slack_ns,0.04454
+qm_partition,standard_cell_power_mw,9.36573
+qm_partition,synth_cells,44622
 qm_partition,timed_endpoints,39915
-qm_partition,wire_length_um,383217
+qm_partition,wire_length_um,353366
 qm_partition-eco,bench_cycles,4000
 qm_partition-eco,bench_deq_latency_cycles,4
 qm_partition-eco,bench_deq_latency_seen,4
