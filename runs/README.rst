@@ -381,6 +381,7 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
      - `Queue table clock gating <qm_partition_gating.rst>`_
    * - C23
      - Review draws of seeds 11, 23 and 37 on the RTL of release 1.4 with the locked testbench:
-       partition 29, 22 and 25 of 30 (18, 18 and 14 of 20), top 26 and 23 of 30 (16 and 18 of
-       20) for seeds 11 and 23; survivors listed by class
+       partition 29, 22 and 25 of 30 (18, 18 and 14 of 20), top 26, 23 and 25 of 30 (16, 18 and
+       16 of 20); seed 61 drawn once at the end on ``3c97363``: partition 27 of 30 (15 of 20),
+       top 26 of 30 (17 of 20), both bars met; survivors listed by class
      - `Mutant survivors by class <mutants_classes.rst>`_
