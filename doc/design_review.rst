@@ -499,8 +499,8 @@ chase-unit``). Runs are named in the run table of the records (runs C17 and C18)
      - none
      - Holds.
      - ``make chase-proof`` from reset; the scan shift runs on netlists as before
-     - open: the proof from reset passes (run C17), and the scan shift runs wait for a layout
-       of the change
+     - closed: the proof from reset passes (run C17), and the scan shift runs pass on the
+       change's layouts in the release run of release 1.4
    * - C1l
      - The Queue table field list and its total, the partition size figures, the Dequeue
        chapter's sentence on a dequeue in the very next cycle and the interface row on two
@@ -519,5 +519,6 @@ chase-unit``). Runs are named in the run table of the records (runs C17 and C18)
        judges this RTL. The monitor is rewritten against what remains and fails when the runs
        together have no pair, held read or chase data to judge.
      - ``make chase-check`` on all twelve runs; ``make signoff`` on the new release
-     - open: the rewritten chase check passes at ``f665afc`` and fails on a bad arbiter (run
-       C17), but ``make signoff`` has not been run on the new release
+     - closed: the rewritten chase check passes at ``f665afc`` and fails on a bad arbiter (run
+       C17), and ``make signoff`` on release 1.4 signs off both levels (release run of release
+       1.4)
