@@ -153,3 +153,17 @@ has only one threshold-layer rule (layers must not overlap), which a swap inside
 can't break. Dynamic power also changes, since RVT pins have slightly different capacitance, and
 sign-off's total power above shows the net effect. The stage takes fill and decap cells as they
 are, about 10,000 of them LVT or SLVT in the partition, because their leakage is not modelled.
+
+Margin bounded by the correlation target
+----------------------------------------
+
+At 20 ps the swap put sign-off 47 ps below the clock-tree stage's worst path at both levels
+(partition +68.1 against +21.5 ps), against the 30 ps that the specification allows between
+them, because the swap spends slack that the tree stage saw. From ``b18d632`` the setup margin is
+the tree stage's worst path less 25 ps wherever that is higher than 20 ps. In the release run of
+release 1.4 this margin is 43.1 ps in the partition and 63.8 ps at the top. The swap there moved
+7,412 partition cells (3,717 from SLVT, 3,695 from LVT) and 2,644 top cells, cut standard-cell
+leakage at SS from 0.533 to 0.291 mW in the partition and from 0.130 to 0.067 mW at the top, and
+left SLVT at 2.9% and 1.1% of logic cells. Sign-off read +44.5 and +65.3 ps, 23.6 and 23.5 ps
+below the tree stage, and the whole run judged the swapped layouts: DRC, LVS, electrical limits
+and clocks pass at both levels.
