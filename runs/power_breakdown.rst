@@ -358,3 +358,166 @@ rule, and the shares of shared logic (a clock tree root buffer, a decoder that f
 whole to one unit. The copy of main's build left out ``build/eco``, which this commit no longer uses,
 to keep the disk from filling. All figures are at the typical corner, and the register files'
 power rests on their typical-only models, so it is an estimate.
+
+After the changes of release 1.4
+--------------------------------
+
+The release run of release 1.4 (``make signoff`` at ``3c97363``) ran the same checks on the
+release's layouts. Each change of the release is set against the line of the breakdown that it
+addresses: the chase change against the link chase unit and the partition's cells, the spine
+gates against the top's idle clock tree and the units behind them, the threshold swap against
+leakage (in idle the partition draws leakage only), and the queue table gating study against the
+partition's clock tree and flops, where the present structure was kept.
+
+.. list-table:: Partition, mW at TT, before (``d3c7ee6``) and after (release 1.4)
+   :header-rows: 1
+
+   * - Line
+     - Workload before
+     - Workload after
+     - Idle before
+     - Idle after
+   * - clock tree
+     - 1.42
+     - 1.47
+     - 0.00244
+     - 0.00301
+   * - clock gates
+     - 0.179
+     - 0.181
+     - 0.00492
+     - 0.00513
+   * - flops
+     - 2.58
+     - 2.50
+     - 0.00493
+     - 0.00290
+   * - combinational
+     - 5.73
+     - 5.35
+     - 0.107
+     - 0.0308
+   * - standard cells
+     - 9.91
+     - 9.50
+     - 0.119
+     - 0.0418
+   * - queue table
+     - 4.48
+     - 4.31
+     - 0.0691
+     - 0.0241
+   * - link chase
+     - 1.12
+     - 0.858
+     - 0.0182
+     - 0.00285
+   * - admission
+     - 1.63
+     - 1.62
+     - 0.0170
+     - 0.00925
+   * - count delta
+     - 0.435
+     - 0.471
+     - 0.00974
+     - 0.00354
+   * - registers
+     - 0.395
+     - 0.421
+     - 0.00155
+     - 0.000742
+   * - link RAM wrappers
+     - 1.22
+     - 1.20
+     - 0.00203
+     - 0.000628
+   * - root-level logic
+     - 0.632
+     - 0.624
+     - 0.00172
+     - 0.000768
+
+.. list-table:: Top alone, mW at TT, before (``d3c7ee6``) and after (release 1.4)
+   :header-rows: 1
+
+   * - Line
+     - Workload before
+     - Workload after
+     - Idle before
+     - Idle after
+   * - clock tree
+     - 1.22
+     - 1.17
+     - 1.08
+     - 0.565
+   * - clock gates
+     - 0.436
+     - 0.438
+     - 0.125
+     - 0.0549
+   * - flops
+     - 1.70
+     - 1.58
+     - 0.546
+     - 0.0908
+   * - combinational
+     - 2.38
+     - 2.60
+     - 0.0117
+     - 0.00309
+   * - standard cells
+     - 5.73
+     - 5.79
+     - 1.77
+     - 0.714
+   * - crossbar
+     - 1.46
+     - 1.56
+     - 0.315
+     - 0.00865
+   * - dequeue arbiter
+     - 1.08
+     - 1.15
+     - 0.301
+     - 0.120
+   * - counters
+     - 0.839
+     - 0.431
+     - 0.596
+     - 0.0317
+   * - register port
+     - 0.269
+     - 0.110
+     - 0.259
+     - 0.0309
+   * - skid buffers
+     - 1.51
+     - 1.85
+     - 0.193
+     - 0.473
+   * - synchronizers
+     - 0.00481
+     - 0.0120
+     - 0.00483
+     - 0.0120
+   * - free-pointer feed
+     - 0.371
+     - 0.446
+     - 0.0831
+     - 0.00794
+   * - clock root
+     - 0.125
+     - 0.163
+     - 0.00392
+     - 0.0212
+
+The top's idle figure fell from 1.77 to 0.714 mW, and its clock tree from 1.08 to 0.565 mW,
+because the crossbar, counters, register port and free-pointer feeds no longer clock in idle.
+What still clocks is the floor that the record on the spine gates names: the skid buffers, the
+dequeue request buffer, the synchronizers and the partition gates. The skid buffers' share rises
+in both runs partly because the tree buffers that now feed only the ungated skid buffers are
+attributed to them by their fan-out cones. The partition's idle figure is leakage only, and the
+threshold swap and the smaller netlist take it from 0.119 to 0.042 mW. Under the workload the
+partition falls by 0.41 mW, most of it in the link chase unit (removed logic) and in the
+combinational logic.
