@@ -11,8 +11,8 @@ egress pipe). The top ``beid_qm`` routes cell enqueues from the four ingress
 pipes to the partitions, passes the egress schedulers' dequeue requests,
 counts enqueued and dropped traffic per queue, and holds the register port.
 The block is built in ASAP7 with 40 register-file macros. As built, synthesis
-gives 45,240 cells per partition and 9,842 in the top (cell reports of the
-whole sign-off run at ceadc2f), about 190,800 in all before placement adds
+gives 44,622 cells per partition and 9,883 in the top (cell reports of the
+release run of release 1.4), about 188,400 in all before placement adds
 buffers, clock trees and hold repair. That is well over the 110,000 of the
 first estimate, for the reasons given under Partition size.
 
@@ -419,27 +419,27 @@ at 50% utilization, so the spine is set by the macros and the wiring.
      - Source
    * - die
      - 212 x 200 um
-     - 276.048 x 276.48 um (2W + 11.664 + 4.32 by 2H + 47.52 + 4.32)
+     - 276.048 x 272.16 um (2W + 11.664 + 4.32 by 2H + 47.52 + 4.32)
      - top floorplan log
    * - core
      -
-     - 271.728 x 272.16 um (73,953 um2)
+     - 271.728 x 267.84 um (72,780 um2)
      - top floorplan log
    * - cells after synthesis
      - 14,000
-     - 9,842 (2,260 flops, 328 clock gates)
+     - 9,883 (2,260 flops, 343 clock gates)
      - cell report
    * - cell area after placement, partitions and macros excluded
      -
-     - 1,843 um2
+     - 1,874 um2
      - top placement log
    * - spine utilization
      - about 35%
-     - 12.7%
+     - 12.8%
      - top floorplan log
 
-Every figure in this table comes from the build of the whole sign-off run at
-ceadc2f, which was laid out against the partition of the same build.
+Every figure in this table comes from the build of the release run of release
+1.4, which was laid out against the partition of the same build.
 
 Partition size
 --------------
@@ -467,27 +467,27 @@ the 45,519 of the release before it.
    * - cells after synthesis
      - 44,622 (7,042 flops, 568 clock gates); 45,240 (7,134 flops, 567 clock gates),
        6,395 um2 before the PEAK_HELD_CELLS register and the chase change
-     - cell report of ``make synth`` at the chase change (commit 678a7fa); partition
-       floorplan log of ceadc2f
+     - cell report of ``make synth`` at the chase change (commit 678a7fa) and of the
+       release run of release 1.4; partition floorplan log of ceadc2f
    * - SLVT share after synthesis
      - 17.3% at the chase change; 12.2% at ceadc2f
      - cell report
    * - outline (die)
-     - 130.032 x 112.32 um (14,605 um2)
+     - 130.032 x 110.16 um (14,324 um2); 130.032 x 112.32 um (14,605 um2) in release 1.3
      - partition floorplan log
    * - core
-     - 127.872 x 110.16 um (14,086 um2), 2,247 um2 of it macros
+     - 127.872 x 108.0 um (13,810 um2), 2,247 um2 of it macros
      - partition floorplan log
    * - starting utilization
-     - 54.0% (cell area over the core less the macros)
+     - 54.1% (cell area over the core less the macros)
      - partition floorplan log
    * - routed utilization (cells, taps, macros)
      - 70%
      - final stage log
 
-Every figure in this table but the first two rows' new figures comes from the
-build of the whole sign-off run at ceadc2f, and the outline, core and
-utilization wait for a layout of the chase change. The netlists of 64 queues, and the 48-queue netlist before the
+The outline, core, utilization and routed density come from the build of the
+release run of release 1.4, the older figures from that of the whole sign-off
+run at ceadc2f. The netlists of 64 queues, and the 48-queue netlist before the
 write queue was cut to two entries, are described in the partition's run
 records.
 
@@ -1878,16 +1878,17 @@ Beid-QM design review.
 Status
 ======
 
-Both levels are built from one checkout by ``make signoff``, which rebuilds release 1.2's partition and top to GDS at 48 queues, checks their GDS against release 1.2's, applies the ECO of release 1.3 to the routed partition, signs off the ECO'd partition and the top with it, and then runs the project's own checks on them. Release 1.3 (commit 5789ec7) is release 1.2 (commit d64b6db) with one ECO: partition register 7 becomes ``PEAK_HELD_CELLS`` (Admission and pointers). The ECO adds 71 cells to the routed partition and moves none, keeps its pins, outline and abstract, and leaves the top's layout as it was. The testbench also gained tests by class for the mutant review draws. Both levels pass the release bars (SIGNOFF PASS), and the project's pending list holds no item. The release record gives the report lines, and the ECO's record what changed.
-
-The chase change (change C1 of the Beid-QM design review) comes after release 1.3 and lands in a
-new release built from the RTL folder, which already holds the ECO, so there is no ECO build any
-more. Its RTL passes sign-off's lock, design, bench and coverage checks, the gate, chase and
-four-state checks and the dequeue pair proof, catches 29 of 30 mutants and 19 of 20 in control
-in the default draw, and its partition synthesizes to 44,622 cells (run C17). It has not been laid out or signed off yet, and the figures below are those of
+Both levels are built from one checkout by ``make signoff``, which builds the partition and the
+top to GDS from ``rtl/`` at 48 queues, signs them off with the release's goals, and then runs the
+project's own checks on them. Release 1.4 (``runs/release_1.4.rst``) recovers power and area
+against release 1.3: the ECO of release 1.3 is folded into the RTL, the queue table keeps only
+the chase reads that the block uses (change C1 of the Beid-QM design review), the top's spine
+units have clock gates of their own, both levels take a threshold swap toward RVT, and the
+partition's outline and the top's floorplan are derived again. Both levels pass the release bars
+(SIGNOFF PASS), and the project's pending list holds no item. The release record gives the report lines and a table against
 release 1.3.
 
-.. list-table:: Measured results (release 1.3, commit 5789ec7, unless named)
+.. list-table:: Measured results (release 1.4, release run at 3c97363, unless named)
    :header-rows: 1
    :widths: 26 18 34 22
 
@@ -1896,77 +1897,68 @@ release 1.3.
      - Measured
      - Run or report
    * - partition cells after synthesis
-     - 24,000 planned
-     - 45,240 (7,134 flops), release 1.2's netlist; the ECO adds 71 cells (13 flops); 44,622
-       (7,042 flops) after the chase change
-     - cell report, ECO record, run C17
+     - 24,000 planned; at most 44,622 (release goal)
+     - 44,622 (7,042 flops); 45,519 in release 1.3
+     - cell report, sign-off goals
    * - partition cells after placement
      -
-     - 48,574 (release 1.2); 51,410 in release 1.3's final netlist
-     - cell report
+     - 49,934 in the final netlist (51,410 in release 1.3)
+     - sign-off
    * - partition outline, starting utilization
-     - 100 x 85 um at 54% planned, 14,600 to 15,400 um2
-     - 130.032 x 112.32 um (14,605 um2), 54.0%
+     - 100 x 85 um at 54% planned, 13,200 to 15,400 um2
+     - 130.032 x 110.16 um (14,324 um2), 54.1%
      - sign-off goals, floorplan log
    * - top cells after synthesis
      - 14,000 planned
-     - 9,926
+     - 9,883
      - cell report
    * - top die
      - 212 x 200 um planned, at most 79,800 um2
-     - 276.048 x 276.48 um (76,322 um2)
+     - 276.048 x 272.16 um (75,129 um2)
      - sign-off goals
    * - setup WNS at SS, sign-off
      - 0 ps or better
-     - partition +71.6 ps, top +135.0 ps
+     - partition +44.5 ps, top +65.3 ps (the threshold swap spends the rest, see Flow margins)
      - sign-off
    * - hold WNS at FF, sign-off
      - 0 ps or better
-     - partition +11.2 ps, top +11.0 ps
+     - partition +15.6 ps, top +10.4 ps
      - sign-off
    * - setup and hold WNS, flat across both levels
      - 0 ps or better
-     - +61.3 ps at SS, +11.2 ps at FF
+     - +43.1 ps at SS, +2.7 ps at FF
      - flat timing check
    * - sign-off less post-CTS setup WNS
      - at most 30 ps
-     - partition 1.3 ps, top 21.2 ps
+     - partition 23.6 ps, top 23.5 ps
      - correlation check
    * - worst layer capacitance error, judged layers
      - 5%
-     - partition 4.4% (M5), top 3.6% (M3)
+     - partition 4.3% (M5), top 4.5% (M6)
      - correlation check
    * - worst layer resistance error, judged layers
      - 10%
      - 0.2%
      - correlation check
-   * - chase loop slack at SS
-     - +175 ps planned (typical macro model)
-     - +71.6 ps, register file read data to a queue entry's tail (estimate, typical macro model)
-     - worst setup path of the partition
-   * - SLVT share after synthesis and after placement
+   * - SLVT share, final netlists
      - at most 35%
-     - partition 12.2% and 10.3%, top 3.4% and 6.9% (release 1.2); final netlists of release 1.3: partition 11.6%, top 8.4%
+     - partition 2.9%, top 1.1% of logic cells after the threshold swap (17.3% and 2.8% after synthesis)
      - cell report
-   * - standard-cell power at full load (TT)
-     - 25 mW planned
-     - 45.9 mW for the block, 10.0 mW per partition
-     - idle power check
+   * - standard-cell power at full load (TT, workload run)
+     - below release 1.3's 9.834 and 5.789 mW (release goals)
+     - partition 9.37 mW, top alone 5.66 mW
+     - sign-off goals
    * - idle over full-load standard-cell power
-     - at most 15%, 6% planned
-     - block 4.8% (partition 1.0%, top alone 30.6%)
+     - at most 15%, 6% planned; top alone at most 15% (release goal)
+     - block 2.0% (0.881 of 43.80 mW), partition 0.4% (0.042 of 9.50 mW), top alone 12.3% (0.714 of 5.79 mW); each level below release 1.3 in idle and at full load
      - idle power check
    * - power by the sign-off analysis (TT, workload run)
      - 25 mW per partition and 117 mW in all planned
-     - partition 35.6 mW, block 165.2 mW (standing queues, see Power grid and IR drop)
+     - partition 35.2 mW, block 163.2 mW
      - sign-off
-   * - static IR drop, partition
-     - at most 1.5%, 0.15% planned
-     - 0.32% VDD, 0.27% VSS
-     - sign-off
-   * - static IR drop, top
-     - at most 1.5%, 1.1% planned
-     - 0.62% VDD, 0.64% VSS
+   * - static IR drop, partition / top, worse rail
+     - at most 1.5%
+     - 0.34% / 0.70%
      - sign-off
    * - DRC beyond the kit's stock markers, LVS
      - none, clean
@@ -1974,27 +1966,23 @@ release 1.3.
      - sign-off
    * - enqueues and dequeues per cycle, lowest partition
      - at least 1.0
-     - 1.000 and 1.000 with standing queues (3,950 link writes and 3,751 chases in 4,000 cycles), 1.000 and 1.000 in the shallow run
-     - testbench workload and shallow runs
+     - 1.000 and 1.000 with standing queues (3,950 link writes and 3,751 chases in 4,000 cycles)
+     - testbench workload run
    * - largest dequeue latency
      - at most 6 cycles
      - 4 in the workload run, 5 over all runs
      - testbench
-   * - one-macro worst case in the model
-     - latency at most 6, no unknown head
-     - latency 5, write queue peak 1, no unknown head
-     - reference model check (not part of the release run)
    * - line and branch coverage
      - at least 90%
      - partition 99.1% and 98.6%, top 99.1% and 98.7%
      - sign-off
-   * - mutants caught, all and control
+   * - mutants caught, all and control (default draw)
      - at least 85% and 70%
-     - partition 93.3% and 100%, top 86.7% and 95% (default draw)
+     - partition 96.7% and 95%, top 90% and 90%
      - sign-off
    * - scan shift, every chain
      - no error
-     - 20 chains, 0 errors
+     - 4 partition chains and 20 top chains, 0 errors
      - scan shift check
    * - unknown control outputs after reset
      - none
@@ -2002,11 +1990,10 @@ release 1.3.
      - four-state check
    * - gated clock edges in cycles where the rules close the gate
      - none
-     - none in the testbench's twelve runs, 660 gates, and an edge in every hold cycle of the partition gates
+     - none in the twelve testbench runs, 672 gates under 676 rules
      - gate check
-   * - chase reads: a dequeue after a pair at a partition's pins, a second read left for the
-       held entry, chase data at a queue that does not know exactly two cells
+   * - chase reads: a dequeue after a pair at a partition's pins, a second kept read, chase
+       data at a queue that does not know exactly two cells
      - none
-     - none in the testbench's twelve runs (41,474 pairs, 1,174 cycles with a held read, 89,435
-       chase data) on the RTL of the chase change; the dequeue pairs proved from reset
-     - chase check and proof (run C17, after the release run)
+     - none in the testbench's twelve runs (41,474 pairs, 1,174 cycles with a held read, 89,435 chase data); the dequeue pairs proved from reset; the unit bench's held reads take queued writes and clear on reset
+     - chase check, proof and unit bench

@@ -385,3 +385,9 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        16 of 20); seed 61 drawn once at the end on ``3c97363``: partition 27 of 30 (15 of 20),
        top 26 of 30 (17 of 20), both bars met; survivors listed by class
      - `Mutant survivors by class <mutants_classes.rst>`_
+   * - R5
+     - Release 1.4 at ``3c97363`` from a clean checkout (``make signoff THREADS=8
+       SIGNOFF_FLAGS=--release``): both levels SIGNOFF PASS with the release's goals (partition
+       44,622 cells, 9.37 mW; top 5.66 mW), every own check passes (idle: block 2.0%, partition
+       0.4%, top alone 12.3%; post-CTS 23.6 and 23.5 ps from sign-off; flat hold +2.7 ps)
+     - `Release 1.4 <release_1.4.rst>`_

@@ -1,5 +1,5 @@
 Standard-cell power and cells by group and by unit
-=================================================
+==================================================
 
 This is the breakdown of the current design (main at ``9d3f05f``, both levels built to their final
 views at 8 threads) that a power and area recovery starts from. It comes from two new own checks,
