@@ -121,20 +121,18 @@ class QueueState:
     def __init__(self):
         self.cells = []
         self.known = 0
-        self.read = None
         self.discard = False
         self.last_parity = None
         self.occupancy = 0
 
 
 class ChaseRead:
-    __slots__ = ("queue", "pointer", "age", "order", "arrives")
+    __slots__ = ("queue", "pointer", "error", "arrives")
 
-    def __init__(self, queue, pointer, age, order):
+    def __init__(self, queue, pointer, error=False):
         self.queue = queue
         self.pointer = pointer
-        self.age = age
-        self.order = order
+        self.error = error
         self.arrives = None
 
 
@@ -177,7 +175,7 @@ class PointerSource:
 class Partition:
     """One partition: admission, link delay, queue table with its chase reads, link RAM."""
 
-    # Cells a link may place in the table without a chase read (P0 and P1)
+    # Cells a link may place in the table without a chase read (P0, P1 and P2)
     direct_fill_default = 3
 
     def __init__(self, index, queues=QUEUES, known_limit=3, source=None):
@@ -201,14 +199,15 @@ class Partition:
         self.decision = {}
         self.links = {}
         self.reads = []
-        self.read_order = 0
+        self.held_read = None
         self.link_ram = {}
         self.write_queue = [[], []]
         self.counters = {}
         self.violations = []
         self.write_queue_peak = 0
-        self.follow_reads = 0
-        self.dequeues_behind_held = 0
+        self.held_reads = 0
+        self.dequeues_beside_held = 0
+        self.reads_left_over = 0
 
     # admission, between the input and output registers
     def admit(self, edge, slots):
@@ -261,12 +260,18 @@ class Partition:
 
     # table stage: chase data, dequeues, links, then the next chase reads
     def table(self, edge, dequeues):
-        held = {r.queue for r in self.reads if r.arrives is None}
-        self.dequeues_behind_held += len(held & set(dequeues))
+        if self.held_read is not None and dequeues:
+            self.dequeues_beside_held += len(dequeues)
+            self.violations.append("edge %d: dequeue beside the held read of queue %d" % (edge, self.held_read.queue))
         arrived = set()
+        corrupt = {}
         for read in [r for r in self.reads if r.arrives == edge]:
             self.reads.remove(read)
-            self._chase_data(read)
+            if read.error:
+                continue
+            cut = self._chase_data(read)
+            if cut is not None:
+                corrupt[read.queue] = cut
             arrived.add(read.queue)
         answers = []
         for queue in dequeues:
@@ -276,15 +281,17 @@ class Partition:
             if self._link(cell):
                 linked_now.add(cell.pointer)
         self._drain_writes()
-        before = set(map(id, self.reads))
-        self._issue_reads(edge, linked_now)
-        self.follow_reads += len([r for r in self.reads if id(r) not in before
-                                  and r.queue in arrived and r.queue not in dequeues])
+        self._issue_reads(edge, dequeues, linked_now, corrupt)
         return answers
 
     def _chase_data(self, read):
+        """Takes a read's data into the table. An entry that fails parity cuts the queue, and
+        the lane's view of the queue before the cut is returned for its read from that data."""
         state = self.queues[read.queue]
-        state.read = None
+        if state.known != self.known_limit - 1:
+            self.violations.append("edge %d: chase data reaches queue %d with %d known cells"
+                                   % (read.arrives, read.queue, state.known))
+        before = (state.known, len(state.cells))
         pointers = [c.pointer for c in state.cells]
         if read.pointer in pointers:
             position = pointers.index(read.pointer)
@@ -301,7 +308,7 @@ class Partition:
         successor, eop, good = entry
         if not good:
             self._cut(read.queue, read.pointer)
-            return
+            return (successor,) + before
         if state.known >= len(state.cells) or state.cells[state.known].pointer != successor:
             self.violations.append("chase data disagrees with the queue")
             return
@@ -377,29 +384,47 @@ class Partition:
             if len(remaining) > WRITE_QUEUE_DEPTH:
                 self.violations.append("link write queue of bank %d holds %d writes" % (bank, len(remaining)))
 
-    def _issue_reads(self, edge, linked_now):
-        for queue, state in enumerate(self.queues):
-            if state.read is not None or state.known < 1 or state.known >= self.known_limit:
+    def _issue_reads(self, edge, dequeues, linked_now, corrupt):
+        # The held read goes first, then each lane's read of its own queue by queue number. A
+        # lane whose chase data failed parity still asks a read from that data, which goes out
+        # only to be cancelled on return, or is dropped if it loses its macro.
+        candidates = [self.held_read] if self.held_read is not None else []
+        self.held_read = None
+        for queue in sorted(dequeues):
+            state = self.queues[queue]
+            if queue in corrupt:
+                successor, known, length = corrupt[queue]
+                if 1 <= known < self.known_limit and length - 1 > known:
+                    candidates.append(ChaseRead(queue, successor, error=True))
                 continue
-            if state.known >= len(state.cells):
+            if state.known < 1 or state.known >= self.known_limit or state.known >= len(state.cells):
                 continue
             if state.cells[state.known - 1].pointer in linked_now:
                 continue
-            read = ChaseRead(queue, state.cells[state.known - 1].pointer, edge, self.read_order)
-            self.read_order += 1
-            state.read = read
-            self.reads.append(read)
+            candidates.append(ChaseRead(queue, state.cells[state.known - 1].pointer))
+
+        # two reads out, one per macro, and one place for a read that loses
         busy = set()
-        for read in sorted(self.reads, key=lambda r: (r.age, r.order)):
-            if read.arrives is not None:
-                continue
+        for read in candidates:
             macro = macro_of(read.pointer)
-            if macro in busy:
+            if macro not in busy and len(busy) < 2:
+                busy.add(macro)
+                read.arrives = edge + 1
+                self.reads.append(read)
+            elif read.error:
                 continue
-            busy.add(macro)
-            read.arrives = edge + 1
+            elif self.held_read is None:
+                self.held_read = read
+                self.held_reads += 1
+            else:
+                self.reads_left_over += 1
+                self.violations.append("edge %d: no place to hold the read of queue %d" % (edge, read.queue))
+
+        waiting = {r.queue for r in self.reads if not r.error}
+        if self.held_read is not None:
+            waiting.add(self.held_read.queue)
         for queue, state in enumerate(self.queues):
-            if state.cells and state.known == 0 and state.read is None:
+            if state.cells and state.known == 0 and queue not in waiting:
                 self.violations.append("edge %d: queue %d has cells but no head and no read" % (edge, queue))
 
     # registers
@@ -429,7 +454,7 @@ class Partition:
             self.peak_held = self.held
 
     def busy(self):
-        return bool(self.links or self.reads or any(self.write_queue))
+        return bool(self.links or self.reads or self.held_read or any(self.write_queue))
 
 
 class Block:
@@ -771,18 +796,20 @@ def two_lanes_one_queue(queues):
     return s
 
 
-# The shortest trace found with the allocator's one even pointer per cycle, for a table whose
-# links fill only the first two cells
+# The shortest trace found with the allocator's one even pointer per cycle in which a table whose
+# links filled only the first two cells lost a queue's head, under the earlier chase unit with
+# four held reads and reads that followed chase data. Its case keeps the trace's 67 cycles.
 COUNTEREXAMPLE = {"seed": 145, "queue_set": 3, "hot": 0.0, "supply_limit": 3, "direct_fill": 2}
+COUNTEREXAMPLE_CYCLES = 67
 
 
 @scenario
 def one_macro_chase(queues):
-    """Replay of the shortest one-macro trace in which a dequeue finds its head unknown."""
+    """Replay of the one-macro trace in which a table that filled two cells lost a head."""
     s = Scenario("one_macro_chase", "chase reads of both lanes and of new links on one macro", queues, loose=True)
     s.alloc(0, 0x7, 0x0)
     s.drain()
-    trace = dequeue_bound(3, 400, stop_at_fault=True, **COUNTEREXAMPLE)
+    trace = dequeue_bound(3, COUNTEREXAMPLE_CYCLES, **COUNTEREXAMPLE)
     stimulus = trace["stimulus"] + [([], [])] * 8
     expected = {}
     for cycle in range(len(stimulus) - 1):
@@ -1875,7 +1902,8 @@ def dequeue_bound(known_limit=3, cycles=20000, seed=1, queue_set=4, hot=0.0, sto
                 break
     return {"latency": max_latency, "violations": partition.violations,
             "write_peak": partition.write_queue_peak, "first_fault": first_fault, "stimulus": stimulus,
-            "follow_reads": partition.follow_reads, "behind_held": partition.dequeues_behind_held}
+            "held_reads": partition.held_reads, "beside_held": partition.dequeues_beside_held,
+            "left_over": partition.reads_left_over}
 
 
 def double_enqueue_write_queue(with_bucket=True, cycles=200):
@@ -1900,6 +1928,27 @@ def double_enqueue_write_queue(with_bucket=True, cycles=200):
         partition.admit(edge, cells)
         partition.table(edge, [])
     return partition.write_queue_peak, partition.violations
+
+
+def back_to_back_pairs(cycles=12):
+    """Dequeue pairs in consecutive cycles, which the arbiter never sends, on four queues of six
+    cells with every pointer in macro 0 of the even bank."""
+    source = PointerSource(0, 3)
+    source.restrict(0x7, 0x0)
+    partition = Partition(0, QUEUES, source=source)
+    edge = 0
+    for _ in range(6):
+        for queue in range(4):
+            edge += 1
+            partition.admit(edge, [Cell(edge, queue, True, True, 64, 0)])
+            partition.table(edge, [])
+    for _ in range(LINK_DELAY + 4):
+        edge += 1
+        partition.table(edge, [])
+    for n in range(cycles):
+        edge += 1
+        partition.table(edge, [2 * (n % 2), 2 * (n % 2) + 1])
+    return partition
 
 
 # --------------------------------------------------------------------------
@@ -1965,8 +2014,9 @@ def run_checks(queues, case_dir):
     worst = 0
     problems = []
     peak = 0
-    follow = 0
-    behind = 0
+    held = 0
+    beside = 0
+    left_over = 0
     for seed in range(1, 9):
         for queue_set in (2, 3, 4):
             for hot in (0.0, 0.5):
@@ -1974,22 +2024,26 @@ def run_checks(queues, case_dir):
                 worst = max(worst, trace["latency"])
                 peak = max(peak, trace["write_peak"])
                 problems.extend(trace["violations"])
-                follow += trace["follow_reads"]
-                behind += trace["behind_held"]
+                held += trace["held_reads"]
+                beside += trace["beside_held"]
+                left_over += trace["left_over"]
     check(worst <= 6, "one-macro worst case: largest dequeue latency %d cycles (bound 6)" % worst)
     check(peak <= WRITE_QUEUE_DEPTH, "one-macro worst case: link write queue peak %d entries (bound %d)" % (peak, WRITE_QUEUE_DEPTH))
-    check(not problems, "one-macro worst case: no dequeue finds its head unknown (%d faults)" % len(problems))
-    check(follow == 0 and behind == 0,
-          "one-macro worst case: no chase data asks for a read without a dequeue (%d) and no dequeue "
-          "meets its queue's held read (%d)" % (follow, behind))
+    check(not problems, "one-macro worst case: no dequeue finds its head unknown, no chase data at other "
+          "than two known cells and no break of the held-read rule (%d faults)" % len(problems))
+    check(held > 0 and beside == 0 and left_over == 0,
+          "one-macro worst case: %d reads held, with no dequeue beside a held read (%d) and no second "
+          "read to hold (%d)" % (held, beside, left_over))
 
-    trace = dequeue_bound(3, 400, stop_at_fault=True, **COUNTEREXAMPLE)
+    trace = dequeue_bound(3, COUNTEREXAMPLE_CYCLES, stop_at_fault=True, **COUNTEREXAMPLE)
     check(trace["first_fault"] is not None,
-          "a table whose links fill only two cells faults in the same case (first at edge %s)" % trace["first_fault"])
-    trace = dequeue_bound(3, 2000, **dict(COUNTEREXAMPLE, supply_limit=6))
-    check(trace["follow_reads"] > 0 and trace["behind_held"] > 0,
-          "the same table asks for reads after chase data (%d) and dequeues behind held reads (%d)"
-          % (trace["follow_reads"], trace["behind_held"]))
+          "a table whose links fill only two cells faults in the same case (%s)" % "; ".join(trace["violations"][:1]))
+    partition = back_to_back_pairs()
+    lost = [v for v in partition.violations if "head unknown" in v]
+    check(partition.dequeues_beside_held > 0 and partition.reads_left_over > 0 and lost,
+          "dequeue pairs in consecutive cycles put dequeues beside a held read (%d), leave second reads "
+          "to hold (%d) and lose a head (%s)"
+          % (partition.dequeues_beside_held, partition.reads_left_over, "; ".join(lost[:1])))
 
     DequeueBuffer.ready_limit = 3
     worst = max(dequeue_bound(3, 2000, seed, 2)["latency"] for seed in (1, 2))
