@@ -200,10 +200,13 @@ the testbench's ``cases`` run replays each of them on all four partitions.
        that write at once and cuts the queue there on an error, as a chase
        read would.
      - reference model one-macro check (no unknown head, and the two-cell
-       table still faults on the same trace), ``one_macro_chase``,
-       ``parity_truncation``, the table's head assertion
+       table breaks the rule that chase data finds two known cells),
+       ``one_macro_chase``, ``parity_truncation``, the table's head assertion
      - closed: the cases run passes in the whole sign-off run at ceadc2f, and the model's
-       one-macro check finds no unknown head
+       one-macro check finds no unknown head. With the chase unit of release 1.4 a held read
+       no longer falls behind, so the two-cell table loses no head on that trace. In 4,000 cycles
+       it loses none, and the model separates it by the two-known-cell rule instead (2,319
+       arrivals short of two known cells)
 
 Besides the faults, the first review estimated the two one-cycle loops at
 the slow corner (table loop -333 ps in RVT, +45 ps in LVT, +244 ps in SLVT,
