@@ -18,8 +18,8 @@ switch $::env(VIEW) {
     write_spef $out_dir/${level}_$corner.spef
     read_spef $out_dir/${level}_$corner.spef
 
-    # The views' constraints hold the clock alone: a driving cell on clk would go into every
-    # arc, and derates would be counted again at the top.
+    # The views' constraints hold the clock and the sign-off derates. The derates reach the
+    # model's setup and hold arcs only, and a driving cell on clk would go into every arc.
     tee -quiet -variable sdc_log [list read_sdc $::env(SDC)]
     check_sdc_log $sdc_log
     set_propagated_clock [all_clocks]
