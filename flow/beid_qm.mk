@@ -134,9 +134,12 @@ $(TOP)-route: $(TOP_BUILD)/route/$(TOP).odb
 
 # Repair on extracted wires, with the changed nets routed again; a layout that meets passes through
 TOP_RCX_RULES := RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# The slow corner's setup is repaired to the threshold swap's margin (the tree stage's worst path
+# less 25 ps) and 5 ps more, where that is higher than 5 ps.
 TOP_ECO_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M2-M7 \
-  MIN_LAYER=M2 MAX_LAYER=M7 SETUP_MARGIN=5 HOLD_MARGIN=5 $(TOP_RCX_RULES)
-$(eval $(call layout_stage,$(TOP),eco,$(TOP_BUILD)/route/$(TOP).odb,$(TOP_CORNER_INPUTS),$(TOP_ECO_SETTINGS)))
+  MIN_LAYER=M2 MAX_LAYER=M7 SETUP_MARGIN=5 HOLD_MARGIN=5 CORRELATION_ROOM=25 ECO_ROOM=5 \
+  CTS_REPORT=$(TOP_BUILD)/cts/timing.rpt $(TOP_RCX_RULES)
+$(eval $(call layout_stage,$(TOP),eco,$(TOP_BUILD)/route/$(TOP).odb,$(TOP_CORNER_INPUTS) $(TOP_BUILD)/cts/timing.rpt,$(TOP_ECO_SETTINGS)))
 
 # Threshold swap for leakage, as in the partition, with the top's hold margin
 TOP_VT_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast:typical SETUP_MARGIN=20 HOLD_MARGIN=5 \

@@ -1,5 +1,5 @@
 # Top repair on extracted wires: setup and hold at the slow and fast corners, with the changed nets
-# routed again. A layout that meets both corners passes through unchanged.
+# routed again. A layout that meets both corners with the margins passes through unchanged.
 source flow/common/checks.tcl
 source flow/beid_qm/checks.tcl
 source flow/common/report.tcl
@@ -20,13 +20,26 @@ proc extracted {corners} {
   }
 }
 
+# The threshold swap that follows keeps the slow corner's setup slack within CORRELATION_ROOM of the
+# tree stage's worst path, and cannot add slack. A layout that reads below that on extracted wires is
+# repaired here to ECO_ROOM above it, since the tree stage's estimate can miss a long wire by more
+# than the 25 ps between the stages' margins (the scan outputs' wires to the south edge).
+set handle [open $::env(CTS_REPORT)]
+set text [read $handle]
+close $handle
+if {![regexp {slack\s+depth[^\n]*\n\s*(-?[0-9.]+)\s} $text -> post_cts]} {
+  flow_fail "no worst path in $::env(CTS_REPORT)"
+}
+set setup_margin [expr {max($::env(SETUP_MARGIN), $post_cts - $::env(CORRELATION_ROOM) + $::env(ECO_ROOM))}]
+puts [format "eco: setup margin %.1f ps (post-CTS worst path %.1f ps)" $setup_margin $post_cts]
+
 proc failing {corners} {
   foreach corner $corners {
-    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
+    if {[worst_slack -min -corner $corner] < 0} {
       return 1
     }
   }
-  return 0
+  return [expr {[worst_slack -max -corner slow] < $::setup_margin || [worst_slack -max -corner fast] < 0}]
 }
 
 extracted $corners
@@ -37,7 +50,7 @@ if {[failing $corners]} {
   # Fillers come out so that new and resized cells find room, and go back once they are placed.
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
   global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
@@ -60,13 +73,15 @@ if {[failing $corners]} {
     flow_fail "$antennas antenna violations, see $out_dir/antenna.rpt"
   }
 
-  # The database is written ahead of the extraction, which drops the router's patches.
+  # The database and DEF are written ahead of the extraction, which drops the router's patches.
+  # A database cannot be read again in the same session.
   write_db $out_dir/$level.odb
-  read_db $out_dir/$level.odb
+  write_def $out_dir/$level.def
   extracted $corners
 } else {
   puts "eco: both corners met on extracted wires, nothing to repair"
   write_db $out_dir/$level.odb
+  write_def $out_dir/$level.def
 }
 
 # Reports and checks
@@ -75,5 +90,3 @@ report_stage_timing $out_dir/timing.rpt 10
 report_design_area
 check_macros
 check_top_supplies
-
-write_def $out_dir/$level.def
