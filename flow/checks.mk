@@ -354,6 +354,14 @@ FLAT_PARTITIONS := $(shell echo $(PARTITIONS) | tr ' ' :)
 flat_stage = $(firstword $(foreach stage,$(FLAT_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).v),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).odb),$(stage)))) missing)
 flat_netlist = $(BUILD)/$(1)/$(call flat_stage,$(1))/$(1).v
 flat_spef = $(if $(and $(filter final,$(call flat_stage,$(1))),$(wildcard $(BUILD)/$(1)/final/$(1).spef)),$(BUILD)/$(1)/final/$(1).spef,$(FLAT_DIR)/$(1)_estimate.spef)
+# The top's own nets are read from the top's sign-off run where that run timed this final layout,
+# since the flow's extraction leaves out the via resistance that sign-off's sets, and read the top's
+# clock tree 4 to 8 ps faster at SS. The partitions' nets are the flow's, as in their views.
+FLAT_SIGNOFF ?= $(BUILD)/signoff/beid_qm
+FLAT_SIGNOFF_CORNER_slow := SS
+FLAT_SIGNOFF_CORNER_fast := FF
+flat_signoff_spef = $(wildcard $(FLAT_SIGNOFF)/parasitics/$(FLAT_SIGNOFF_CORNER_$(1)).spef)
+flat_top_spef = $(if $(and $(filter final,$(call flat_stage,beid_qm)),$(call flat_signoff_spef,$(1))),$(call flat_signoff_spef,$(1)),$(call flat_spef,beid_qm))
 FLAT_ESTIMATE_SETTINGS_qm_partition :=
 FLAT_ESTIMATE_SETTINGS_beid_qm := PART_MASTER=qm_partition PART_VIEW_DIR=$(BUILD)/qm_partition/final
 
@@ -372,17 +380,26 @@ flat_run = mkdir -p $(FLAT_DIR); \
     SDC=constraints/beid_qm/$(2).sdc PARTITIONS=$(FLAT_PARTITIONS) \
     CLOCK_TREE_BUILT=$(if $(filter place,$(call flat_stage,beid_qm)),0,1) \
     TOP_NETLIST=$(call flat_netlist,beid_qm) PART_NETLIST=$(call flat_netlist,qm_partition) \
-    TOP_SPEF=$(call flat_spef,beid_qm) PART_SPEF=$(call flat_spef,qm_partition) \
+    TOP_SPEF=$(call flat_top_spef,$(3)) PART_SPEF=$(call flat_spef,qm_partition) \
     $(CHECK_TIMEOUT) $(FLAT_TIMEOUT) $(LAYOUT_RUN) $(1) > $(4).tmp 2>&1 || { tail -20 $(4).tmp; exit 1; }; \
   mv $(4).tmp $(4)
 
 $(FLAT_DIR)/%.timing.log: $(call flat_spef,beid_qm) $(call flat_spef,qm_partition) FORCE
 	@$(call flat_run,flow/checks/flat_timing.tcl,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$@)
 
+# The worst hold path across the partition boundary, each way, must agree within FLAT_BOUNDARY_PS
+# with the top's sign-off timing of the same final layout, which reads the partitions' views. The
+# views once left the OCV derates out of their hold arcs, which read 6.9 ps optimistic into the
+# partitions at FF (run record on boundary hold).
+FLAT_BOUNDARY_PS := 3
+FLAT_VIEWS = $(foreach corner,$(FLAT_CORNERS),$(BUILD)/qm_partition/final/qm_partition_$(corner).lib)
+
 flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).timing.log))
 	@$(PYTHON) flow/checks/flat_table.py --out $(FLAT_DIR)/flat.rpt \
-	  --stages "beid_qm $(call flat_stage,beid_qm) $(call flat_spef,beid_qm)" \
-	  --stages "qm_partition $(call flat_stage,qm_partition) $(call flat_spef,qm_partition)" $^
+	  --stages "beid_qm $(call flat_stage,beid_qm) $(foreach corner,$(FLAT_CORNERS),$(call flat_top_spef,$(corner)))" \
+	  --stages "qm_partition $(call flat_stage,qm_partition) $(call flat_spef,qm_partition)" \
+	  --signoff $(FLAT_SIGNOFF) --top-def $(BUILD)/beid_qm/final/beid_qm.def --views $(FLAT_VIEWS) \
+	  --partitions $(PARTITIONS) --boundary-ps $(FLAT_BOUNDARY_PS) $^
 
 # Flow correlation of a routed level: per-layer wire RC of the technology set-up against extraction,
 # and post-CTS setup slack against sign-off's. The final database and its SPEF are taken where they

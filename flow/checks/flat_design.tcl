@@ -22,6 +22,7 @@ foreach partition $partitions {
 }
 
 # Parasitics: the top's own nets, then each partition's under its instance
+puts "flat: top parasitics $::env(TOP_SPEF)"
 read_spef $::env(TOP_SPEF)
 foreach partition $partitions {
   read_spef -path $partition $::env(PART_SPEF)
