@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Table of the flat timing runs; setup is judged at the slow corner, hold at every corner.
 
-The worst hold path across the partition boundary, each way, must also agree with the top's sign-off
-timing of the same layout, which times the partitions through their views.
+The worst hold path across the partition boundary, each way, between registers, must also agree with
+the top's sign-off timing of the same layout, which times the partitions through their views.
 """
 
 import argparse
@@ -53,9 +53,9 @@ def signoff_boundary(folder, mode, corner, partitions):
         rows += 1
         slack, end, start = float(fields[4]) * 1000, fields[5], fields[6]
         found = []
-        if end.startswith(prefixes):
+        if end.startswith(prefixes) and "/" in start:
             found.append("into")
-        if start.startswith(prefixes) and not end.startswith(prefixes):
+        if start.startswith(prefixes) and not end.startswith(prefixes) and "/" in end:
             found.append("out")
         for side in found:
             if side not in sides or slack < sides[side][0]:

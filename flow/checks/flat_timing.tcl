@@ -16,8 +16,10 @@ report_checks -path_delay min -fields {slew cap input_pins} -digits 1 >> ${prefi
 
 # Worst hold across the partition boundary, each way, as the top's sign-off reads it
 # The top's sign-off keeps the worst path of each endpoint, and a partition's pins are endpoints
-# there. Into a partition, that is the worst path through the cells on the pin's net inside. Out of
-# one, it is the worst path of each top endpoint, where that path starts inside a partition.
+# there. Into a partition, that is the worst path from a register through the cells on the pin's
+# net inside. Out of one, it is the worst path of each top register, where that path starts inside
+# a partition. Paths from and to the top's ports are left to the port budgets, since here the
+# budgets count from a mean arrival that takes in the partitions' registers too.
 proc inside {name} {
   foreach partition $::partitions {
     if {[string first $partition/ $name] == 0} {
@@ -47,7 +49,7 @@ if {[llength $entries] == 0} {
 }
 
 set into "none"
-set ends [find_timing_paths -path_delay min -through $entries -group_path_count 1]
+set ends [find_timing_paths -path_delay min -from [all_registers -clock_pins] -through $entries -group_path_count 1]
 if {[llength $ends] > 0} {
   set end [lindex $ends 0]
   set into [format "%.1f %s %s" [get_property $end slack] \
@@ -58,7 +60,7 @@ set out "none"
 foreach end [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1] {
   set start [get_full_name [get_property $end startpoint]]
   set stop [get_full_name [get_property $end endpoint]]
-  if {[inside $start] && ![inside $stop]} {
+  if {[inside $start] && ![inside $stop] && [string first / $stop] > 0} {
     set slack [get_property $end slack]
     if {$out == "none" || $slack < [lindex $out 0]} {
       set out [format "%.1f %s %s" $slack $start $stop]
