@@ -438,5 +438,10 @@ correlation: $(call correlation_spef,$(LEVEL))
 $(FLAT_DIR)/%.clock.log: $(call flat_spef,beid_qm) $(call flat_spef,qm_partition) FORCE
 	@$(call flat_run,flow/checks/clock_tree.tcl,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$@)
 
+# The same runs give the integration notes' clock insertion table, which names the commit it ran at.
+CLOCK_INSERTION_RST ?= doc/clock_insertion.rst
+CLOCK_RUN ?= make clock-tree-report at commit $(shell git rev-parse --short HEAD)
+
 clock-tree-report: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/func_$(corner).clock.log)
-	@$(PYTHON) flow/checks/clock_table.py --out $(FLAT_DIR)/clock_tree.rpt $^
+	@$(PYTHON) flow/checks/clock_table.py --out $(FLAT_DIR)/clock_tree.rpt \
+	  --rst $(CLOCK_INSERTION_RST) --run "$(CLOCK_RUN)" $^
