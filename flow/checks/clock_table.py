@@ -115,8 +115,15 @@ def insertion_table(by_corner, run):
         "The chip balances its ``clk`` against the mean insertion of the top's registers,",
         f"{slow_mean:.0f} ps at SS and {fast_mean:.0f} ps at FF, midway between the early and late",
         "derates, since the top's port registers are the ones that meet the chip's own.",
-        "",
     ]
+    if all(("cfg_clk", "top") in by_corner[corner][0] for corner in corners):
+        slow_cfg = by_corner["slow"][0][("cfg_clk", "top")]
+        fast_cfg = by_corner["fast"][0][("cfg_clk", "top")]
+        lines += [
+            f"The ``cfg_clk`` tree, asynchronous to ``clk``, reaches its {slow_cfg[0]:,} registers at",
+            f"{span([slow_cfg])} ps at SS and {span([fast_cfg])} ps at FF.",
+        ]
+    lines.append("")
     return "\n".join(lines)
 
 
