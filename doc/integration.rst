@@ -194,43 +194,20 @@ Clock insertion
 
 Inside the top the clock runs from the north pin down the channel to the
 clock root in the centre of the spine. There one gated branch leaves for each
-partition, with one delay buffer before the partition's clock pin, and the
+partition, with delay buffers before the partition's clock pin, and the
 spine's own tree feeds the top's registers and the counter register files.
 The top's tree is balanced against the partitions' own trees, as their views
-give them, so that the registers on both sides of each partition boundary
-see the clock within a few ps.
+give them.
 
-.. list-table:: Clock insertion in the top's final database, ps (insertion report of the whole sign-off run at ceadc2f)
-   :header-rows: 1
+The table below is written by the clock tree report (``make clock-tree-report``)
+from flat timing of the top with the partitions' own netlists, so it shows
+where each partition's tree really puts its registers. The caption names the
+run that wrote it.
 
-   * - Sinks
-     - SS
-     - FF
-   * - partition clock pins
-     - 262 to 263
-     - 150 to 151
-   * - the partitions' own trees (from their views)
-     - 163 to 273
-     - 103 to 164
-   * - partition registers
-     - 426 to 536
-     - 253 to 315
-   * - top registers at partition ports, mean
-     - 459
-     - 272
-   * - all top registers
-     - 454 to 516
-     - 265 to 302
-   * - counter register file clock pins
-     - 507 to 540
-     - 292 to 312
+.. include:: clock_insertion.rst
 
-The chip balances its ``clk`` against the mean insertion of the top's
-registers, 460 ps at SS and 272 ps at FF, since the top's port registers are
-the ones that meet the chip's own. The ``cfg_clk`` tree is small (62 to 120
-ps in the top's clock report) and is asynchronous to ``clk``. The longest
-paths of each partition's own tree end at its register files, whose clocks
-pass a clock gate of their own.
+The longest paths of each partition's own tree end at its register files,
+whose clocks pass a clock gate of their own.
 
 The top's clock tree record explains how the branch delay was chosen. When
 the partition is rebuilt, its views change, and the top's tree and branch
