@@ -385,6 +385,13 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        16 of 20); seed 61 drawn once at the end on ``3c97363``: partition 27 of 30 (15 of 20),
        top 26 of 30 (17 of 20), both bars met; survivors listed by class
      - `Mutant survivors by class <mutants_classes.rst>`_
+   * - C24
+     - Hold across the partition boundary: the views' hold arcs left out OCV and read 6.9 ps high
+       into the partitions at FF; with the derates in the views' constraints and the top rebuilt
+       (``7c7541e``), flat timing and the top's sign-off (``--only timing``) agree within 1.2 ps
+       each way at SS and FF, and flat timing fails beyond 3 ps. The rebuilt top misses the
+       correlation target (33.3 ps)
+     - `Hold across the partition boundary <boundary_hold.rst>`_
    * - R5
      - Release 1.4 at ``3c97363`` from a clean checkout (``make signoff THREADS=8
        SIGNOFF_FLAGS=--release``): both levels SIGNOFF PASS with the release's goals (partition
