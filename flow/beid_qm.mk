@@ -135,15 +135,18 @@ $(TOP)-route: $(TOP_BUILD)/route/$(TOP).odb
 # Repair on extracted wires, with the changed nets routed again; a layout that meets passes through
 TOP_RCX_RULES := RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # The slow corner's setup is repaired to the threshold swap's margin (the tree stage's worst path
-# less 25 ps) and 5 ps more, where that is higher than 5 ps.
+# less TOP_CORRELATION_ROOM) and 5 ps more, where that is higher than 5 ps.
+# The top leaves 13 ps of the 30 ps correlation target to sign-off's own extraction and port
+# drivers, which read the free-pointer inputs 12.2 ps below the final stage (boundary hold record).
+TOP_CORRELATION_ROOM := 17
 TOP_ECO_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M2-M7 \
-  MIN_LAYER=M2 MAX_LAYER=M7 SETUP_MARGIN=5 HOLD_MARGIN=5 CORRELATION_ROOM=25 ECO_ROOM=5 \
+  MIN_LAYER=M2 MAX_LAYER=M7 SETUP_MARGIN=5 HOLD_MARGIN=5 CORRELATION_ROOM=$(TOP_CORRELATION_ROOM) ECO_ROOM=5 \
   CTS_REPORT=$(TOP_BUILD)/cts/timing.rpt $(TOP_RCX_RULES)
 $(eval $(call layout_stage,$(TOP),eco,$(TOP_BUILD)/route/$(TOP).odb,$(TOP_CORNER_INPUTS) $(TOP_BUILD)/cts/timing.rpt,$(TOP_ECO_SETTINGS)))
 
 # Threshold swap for leakage, as in the partition, with the top's hold margin
 TOP_VT_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) CORNERS=slow:fast:typical SETUP_MARGIN=20 HOLD_MARGIN=5 \
-  CORRELATION_ROOM=25 CTS_REPORT=$(TOP_BUILD)/cts/timing.rpt \
+  CORRELATION_ROOM=$(TOP_CORRELATION_ROOM) CTS_REPORT=$(TOP_BUILD)/cts/timing.rpt \
   VT_BATCH=200 $(TOP_RCX_RULES)
 # The tree stage writes its timing report beside its database.
 $(TOP_BUILD)/cts/timing.rpt: $(TOP_BUILD)/cts/$(TOP).odb ;
