@@ -1718,6 +1718,15 @@ is therefore the tree stage's worst path less 25 ps wherever that exceeds
 20 ps, which leaves 5 ps for the flow's extraction against sign-off's. On
 the partition of the chase change this margin is 43.1 ps.
 
+At the top 5 ps was not enough. Once the top was rebuilt on views with OCV in
+their hold and setup arcs, sign-off read the free-pointer inputs 12.2 ps below
+the final stage, because its own extraction and port drivers differ from the
+flow's, and the post-CTS slack lay 33.3 ps from sign-off's. The top therefore
+keeps 17 ps below the tree stage's worst path instead of 25 ps. The swap can
+only spend slack, so the repair on extracted wires first brings the slow
+corner's setup to the swap's margin plus 5 ps (run record on hold across the
+partition boundary).
+
 On the routed block at each level, the flow's pre-route wire capacitance per
 layer must lie within 5% of extraction and its resistance within 10%, and the
 post-CTS setup WNS within 30 ps of the sign-off WNS.

@@ -388,9 +388,9 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
    * - C24
      - Hold across the partition boundary: the views' hold arcs left out OCV and read 6.9 ps high
        into the partitions at FF; with the derates in the views' constraints and the top rebuilt
-       (``7c7541e``), flat timing and the top's sign-off (``--only timing``) agree within 1.2 ps
-       each way at SS and FF, and flat timing fails beyond 3 ps. The rebuilt top misses the
-       correlation target (33.3 ps)
+       (``ae12a8b``), flat timing and the top's sign-off (``--only timing``) agree within 1.2 ps
+       each way at SS and FF, and flat timing fails beyond 3 ps. The top's swap keeps 17 ps below
+       the tree stage (was 25), which put post-CTS setup 23.5 ps from sign-off's (33.3 with 25)
      - `Hold across the partition boundary <boundary_hold.rst>`_
    * - R5
      - Release 1.4 at ``3c97363`` from a clean checkout (``make signoff THREADS=8

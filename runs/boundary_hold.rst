@@ -17,7 +17,8 @@ to 20 ps ahead of its own, are part of that mean. The reference register is then
 ``u_part2`` at 242.1 ps, where sign-off, which sees the partitions as views, takes a skid
 register of the top at 261.4 ps. The data path is the same cell for cell, so the whole 19.3 ps
 lies in the reference (+2.7 ps flat, +22.0 ps in our session of the top). The same effect reads
-output paths 50 to 60 ps worse for setup in flat timing (``free_ready[3]``, +17.4 ps at SS).
+output paths 50 to 60 ps worse for setup in flat timing (``free_ready[3]``, +17.4 ps at SS on
+the first rebuilt top).
 
 Across the boundary, release 1.4 read:
 
@@ -67,6 +68,15 @@ on extracted wires at the top now aims at the swap's margin plus 5 ps. Its repai
 run before and stopped on reading its own database again, which it no longer does. The rebuilt
 top repaired that path to 71.2 ps, and the swap then ended at 62.0 ps.
 
+Sign-off (``--only timing``) then read +53.6 ps at SS, 33.3 ps below the tree stage, against the
+30 ps target. Its worst paths were free-pointer inputs, which it read 12.2 ps below the final
+stage (``free_ptr[43]``: +65.8 ps in the flow, +53.6 ps at sign-off). Its reference register sits
+8.4 ps later and its capture clock 7.8 ps later, and its input driver takes 13.1 ps more (41.8
+against 28.7 ps into the port's net). The top's swap and repair on extracted wires now keep 17 ps
+below the tree stage's worst path instead of 25 ps (``ae12a8b``). The repair brought the slow
+corner to +75.0 ps, the swap ended at +70.0 ps with 38.1% less standard-cell leakage at SS (39.8%
+with 25 ps), and sign-off read +63.4 ps, 23.5 ps from the tree stage.
+
 Check
 -----
 
@@ -80,8 +90,8 @@ the top's clock tree 4 to 8 ps faster at SS and put 3.7 ps between the two on th
 of the partitions at SS, with the views agreeing.
 
 We showed it failing twice. With views written the old way (release 1.4's ``views.sdc`` and
-``views.tcl``, whose fast view is byte for byte release 1.4's) put into our build, a sign-off
-timing run on them and flat timing against it gave::
+``views.tcl``, whose fast view is byte for byte release 1.4's) put into our build of the first
+rebuilt top (``7c7541e``), a sign-off timing run on them and flat timing against it gave::
 
    func    fast    into      65.7      72.9    +7.2  g_free[0].u_free_feed.part_free_ptr[4]$_DFFE_PP_/QN to u_part0/free_ptr_q[4]$_DFF_P_/D
    func fast: boundary hold into the partitions 65.7 ps flat, 72.9 ps at sign-off, more than 3 ps apart
@@ -94,8 +104,8 @@ Results
 -------
 
 Before is the release run of ``3c97363`` (release 1.4). After is our build: the partition's
-layout unchanged with new views, the top rebuilt at ``7c7541e``, the top's sign-off with
-``--only timing``, and flat timing and the clock tree report at ``817c824``.
+layout unchanged with new views, the top rebuilt at ``ae12a8b``, the top's sign-off with
+``--only timing``, and flat timing and the clock tree report at ``ae12a8b``.
 
 .. list-table::
    :header-rows: 1
@@ -117,16 +127,16 @@ layout unchanged with new views, the top rebuilt at ``7c7541e``, the top's sign-
      - +11.9
    * - top sign-off setup, SS
      - +65.3
-     - +53.6
+     - +63.4
    * - flat setup, SS
      - +43.1
-     - +17.4 (output port)
+     - +30.3 (output port)
    * - partition sign-off hold / setup
      - +15.6 / +44.5
      - unchanged layout, not run again
    * - top post-CTS setup against sign-off
      - 23.5
-     - 33.3 (limit 30)
+     - 23.5
 
 At SS the boundary reads +159.9 / +158.9 into and +155.3 / +155.9 out of the partitions. The
 top's sign-off timing (slack, corners, clocks, electrical, parasitics, constrained, exceptions
@@ -136,14 +146,13 @@ SS and 8 to 14 ps at FF (clock tree report).
 What failed or was not run
 --------------------------
 
-The rebuilt top misses the correlation target: post-CTS setup 86.9 ps against sign-off's
-53.6 ps. Sign-off's worst paths are free-pointer inputs (``free_ptr[43]`` into a skid register),
-which the flow's final timing reads 12.2 ps higher: sign-off's reference register sits 8.4 ps
-later, its input driver takes 13.1 ps more, and the capture clock arrives 7.8 ps later. The
-threshold swap leaves only 5 ps for that gap. This is open.
+The 17 ps room rests on one layout. Where sign-off's extraction and port drivers part further
+from the flow's, the top can miss the correlation target again, and the cause of the port
+driver's 13.1 ps was not traced.
 
 Only the timing checks of sign-off ran on the rebuilt top, and nothing on the partition, whose
-layout did not change. The top's GDS was merged and its checks passed, but DRC, LVS, power, IR,
+layout did not change. The threshold swap's leakage saving at the top and the idle power check
+were not measured again beyond the swap's own report. The top's GDS was merged and its checks passed, but DRC, LVS, power, IR,
 equivalence, the benches and scan shift were not run on it. Flat timing still counts port
 budgets from a mean that takes in the partitions' registers, so its port paths differ from
 sign-off's (above), and the flow's extraction of the top differs from sign-off's.
