@@ -99,9 +99,12 @@ built against them.
      - constraints of the functional and the scan shift mode
      - one session per mode
 
-The Liberty models are written with constraints that hold the clocks alone
-(``constraints/LEVEL/views.sdc``), so that the chip's own input drivers and
-derates are not counted twice. Each model carries the level's own clock tree
+The Liberty models are written with constraints that hold the clocks and the
+on-chip variation derates (``constraints/LEVEL/views.sdc``). The model writer
+applies the derates to the setup and hold arcs only, so a model's hold arc
+carries the level's own tree and input paths with their variation, while the
+clock-to-output arcs stay nominal and take the chip's own derates. No driving
+cell is set, so the chip's input drivers are not counted twice. Each model carries the level's own clock tree
 as its shortest and longest clock paths, and the top's models hold the
 partitions' models of the same corner. The typical models are there for
 power analysis. The kit has one set of extraction rules, so the three SPEF

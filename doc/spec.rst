@@ -934,27 +934,9 @@ estimate reads the top's deep tree later than extraction does. The port
 registers on both sides of the boundary then meet within a few ps (record
 on the top clock tree).
 
-.. list-table:: Clock arrival in the top's final database, ps (insertion report of the whole sign-off run at ceadc2f)
-   :header-rows: 1
-
-   * - Sinks
-     - SS
-     - FF
-   * - partition clock pins
-     - 262 to 263
-     - 150 to 151
-   * - partition registers (pin and the view's own tree)
-     - 426 to 536
-     - 253 to 315
-   * - top registers at partition ports (831), mean
-     - 459
-     - 272
-   * - all top registers (2,131)
-     - 454 to 516
-     - 265 to 302
-   * - counter macro clock pins (16)
-     - 507 to 540
-     - 292 to 312
+The clock insertion of every group of sinks, from the release run, is given in
+the integration notes (section Clock insertion), written there from the clock
+tree report.
 
 A partition's gate is open while the reset is asserted, so the partition's
 synchronously reset flops always see the reset. It opens one cycle before any
