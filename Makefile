@@ -1,5 +1,5 @@
 # Beid-QM build
-#   make synth|floorplan|pdn|gpl|place|cts|grt|route|eco|vt|final|views|picture LEVEL=qm_partition
+#   make synth|floorplan|pdn|gpl|spares|place|cts|grt|route|eco|vt|final|views|picture LEVEL=qm_partition
 #   make handoff
 
 LEVEL ?= qm_partition
@@ -13,7 +13,7 @@ TECH := $(BUILD)/tech
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE tech synth floorplan pdn gpl place cts grt route eco vt final views picture
+.PHONY: FORCE tech synth floorplan pdn gpl spares place cts grt route eco vt final views picture
 FORCE:
 
 include tools/tools.mk
@@ -26,6 +26,20 @@ STAMP := $(PYTHON) flow/common/stamp.py
 # $(call logged,LOG,COMMAND)
 logged = start=$$SECONDS; $(2) > $(1) 2>&1 || { tail -40 $(1); exit 1; }; \
 	echo "wall time $$((SECONDS - start)) s with $(THREADS) threads" | tee -a $(1)
+
+# Spare cells of both levels: one cluster's cells and counts, its tie cells, the grid pitch and the
+# reach that every logic cell must have to its nearest cluster (specification, Spare cells)
+SPARE_PREFIX := spare_
+SPARE_CLUSTER := INVx2_ASAP7_75t_L:2 NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:1 NAND3x1_ASAP7_75t_L:1 \
+  AOI21x1_ASAP7_75t_L:1 AOI22x1_ASAP7_75t_L:1 AO22x1_ASAP7_75t_L:1 XOR2x1_ASAP7_75t_L:1 BUFx4_ASAP7_75t_L:1 \
+  SDFHx1_ASAP7_75t_R:2
+SPARE_TIES := TIELOx1_ASAP7_75t_R:TIEHIx1_ASAP7_75t_R
+SPARE_ROWS := 8
+SPARE_PITCH := 11.0
+SPARE_REACH := 12.5
+empty :=
+SPARE_SETTINGS = SPARE_PREFIX=$(SPARE_PREFIX) SPARE_CLUSTER=$(subst $(empty) $(empty),/,$(strip $(SPARE_CLUSTER))) SPARE_TIES=$(SPARE_TIES) \
+  SPARE_PITCH=$(SPARE_PITCH) SPARE_ROWS=$(SPARE_ROWS)
 
 # Technology set-up from the installed kit
 TECH_VT := RVT LVT SLVT
@@ -66,4 +80,4 @@ endef
 
 include $(sort $(wildcard flow/*.mk))
 
-synth floorplan pdn gpl place cts grt route eco vt final views picture: %: $(LEVEL)-%
+synth floorplan pdn gpl spares place cts grt route eco vt final views picture: %: $(LEVEL)-%

@@ -15,7 +15,7 @@ TOP_PART_VIEWS := $(TOP_PART_LEF) $(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER)_slow.l
 TOP_BLOCKS := PART_MASTER=$(TOP_PART_MASTER) PART_VIEW_DIR=$(TOP_PART_VIEW_DIR) COUNTER_MASTER=fakeregfile_64x64
 TOP_LAYOUT_INPUTS := $(TOP_PART_VIEWS) $(TOP_SDC_FILES) flow/$(TOP)/libraries.tcl flow/$(TOP)/straps.tcl
 
-.PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-gpl $(TOP)-place $(TOP)-cts $(TOP)-grt $(TOP)-route \
+.PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-gpl $(TOP)-spares $(TOP)-place $(TOP)-cts $(TOP)-grt $(TOP)-route \
   $(TOP)-eco $(TOP)-vt $(TOP)-final $(TOP)-views $(TOP)-picture
 
 # Synthesis, with the partitions as cells of their slow view
@@ -78,9 +78,12 @@ TOP_GPL_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) ROUTING_LAYERS=M2-M7 PLACE_DENS
   SCAN_PLAN=16:clk/17:clk/18:clk/19:cfg_clk SCAN_BAND=2.7 SCAN_DIR=$(TOP_BUILD)/scan
 $(eval $(call layout_stage,$(TOP),gpl,$(TOP_BUILD)/pdn/$(TOP).odb,$(TOP_LAYOUT_INPUTS) flow/$(TOP)/scan_stitch.tcl,$(TOP_GPL_SETTINGS)))
 
+# Spare cell clusters over the spine and channel logic, fixed before legalization
+$(eval $(call layout_stage,$(TOP),spares,$(TOP_BUILD)/gpl/$(TOP).odb,$(TOP_LAYOUT_INPUTS) flow/spares/spares.tcl,$(TOP_BLOCKS) $(SPARE_SETTINGS)))
+
 # Repair and detailed placement
 TOP_PLACE_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) ROUTING_LAYERS=M2-M7 TIE_SEPARATION=5 SETUP_MARGIN=0
-$(eval $(call layout_stage,$(TOP),place,$(TOP_BUILD)/gpl/$(TOP).odb,$(TOP_LAYOUT_INPUTS),$(TOP_PLACE_SETTINGS)))
+$(eval $(call layout_stage,$(TOP),place,$(TOP_BUILD)/spares/$(TOP).odb,$(TOP_LAYOUT_INPUTS),$(TOP_PLACE_SETTINGS)))
 
 $(TOP_BUILD)/place/cells.rpt: $(TOP_BUILD)/place/$(TOP).odb
 	$(PYTHON) flow/common/cell_report.py $(TOP_BUILD)/place/$(TOP).v $(TOP) --max-slvt 35 --out $@
@@ -99,6 +102,7 @@ $(TOP_BUILD)/pdn/sources.checked: $(TOP_BUILD)/pdn/$(TOP).odb signoff/$(TOP).tom
 $(TOP)-power-sources: $(TOP_BUILD)/pdn/$(TOP).odb
 	$(PYTHON) flow/$(TOP)/sources_toml.py $(TOP_BUILD)/pdn/sources.txt signoff/$(TOP).toml
 $(TOP)-gpl: $(TOP_BUILD)/gpl/$(TOP).odb
+$(TOP)-spares: $(TOP_BUILD)/spares/$(TOP).odb
 $(TOP)-place: $(TOP_BUILD)/place/$(TOP).odb $(TOP_BUILD)/place/cells.rpt
 
 # Clock tree, then setup and hold repair with the slow and fast corners loaded together

@@ -8,7 +8,7 @@ PART_RTL := rtl/qm_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl
 PART_NETLIST := $(PART_BUILD)/synth/$(PART).v
 
 .PHONY: $(PART)-synth $(PART)-floorplan $(PART)-pdn $(PART)-gpl $(PART)-place $(PART)-cts $(PART)-grt \
-  $(PART)-route $(PART)-eco $(PART)-vt $(PART)-final \
+  $(PART)-route $(PART)-eco $(PART)-spares $(PART)-vt $(PART)-final \
   $(PART)-views $(PART)-picture
 
 # Synthesis
@@ -54,9 +54,12 @@ PART_GPL_SETTINGS := SDC=$(PART_SDC) ROUTING_LAYERS=M2-M6 PLACE_DENSITY=0.70 \
   SCAN_CHAINS=4 SCAN_BAND=2.7 SCAN_DIR=$(PART_BUILD)/scan
 $(eval $(call layout_stage,$(PART),gpl,$(PART_BUILD)/pdn/$(PART).odb,$(PART_SDC) flow/$(PART)/scan_stitch.tcl,$(PART_GPL_SETTINGS)))
 
+# Spare cell clusters over the placed logic, fixed before legalization
+$(eval $(call layout_stage,$(PART),spares,$(PART_BUILD)/gpl/$(PART).odb,flow/spares/spares.tcl,$(SPARE_SETTINGS)))
+
 # Repair and detailed placement
 PART_PLACE_SETTINGS := SDC=$(PART_SDC) ROUTING_LAYERS=M2-M6 TIE_SEPARATION=5 SETUP_MARGIN=0
-$(eval $(call layout_stage,$(PART),place,$(PART_BUILD)/gpl/$(PART).odb,$(PART_SDC),$(PART_PLACE_SETTINGS)))
+$(eval $(call layout_stage,$(PART),place,$(PART_BUILD)/spares/$(PART).odb,$(PART_SDC),$(PART_PLACE_SETTINGS)))
 
 $(PART_BUILD)/place/cells.rpt: $(PART_BUILD)/place/$(PART).odb
 	$(PYTHON) flow/common/cell_report.py $(PART_BUILD)/place/$(PART).v $(PART) --max-slvt 35 --out $@
@@ -64,6 +67,7 @@ $(PART_BUILD)/place/cells.rpt: $(PART_BUILD)/place/$(PART).odb
 $(PART)-floorplan: $(PART_BUILD)/floorplan/$(PART).odb
 $(PART)-pdn: $(PART_BUILD)/pdn/$(PART).odb
 $(PART)-gpl: $(PART_BUILD)/gpl/$(PART).odb
+$(PART)-spares: $(PART_BUILD)/spares/$(PART).odb
 $(PART)-place: $(PART_BUILD)/place/$(PART).odb $(PART_BUILD)/place/cells.rpt
 
 # Clock tree, then setup and hold repair with the slow and fast corners loaded together

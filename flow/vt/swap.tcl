@@ -149,10 +149,16 @@ set undone 0
 for {set round 1} {$round <= 2} {incr round} {
   set candidates {}
   set clock_cells 0
+  set kept_cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem vt] || [regexp {^(FILLER|DECAP)} $name]} {
+      continue
+    }
+    # Spare cells keep the threshold that a later metal fix was planned with.
+    if {[$inst isDoNotTouch]} {
+      incr kept_cells
       continue
     }
     set target $stem[dict get $next_vt $vt]
@@ -186,7 +192,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   set candidates [lsort -real -decreasing -index 0 $candidates]
-  puts "vt: round $round, [llength $candidates] candidates, $clock_cells cells on clock nets kept"
+  puts "vt: round $round, [llength $candidates] candidates, $clock_cells cells on clock nets and $kept_cells dont_touch cells kept"
 
   set moved 0
   for {set first 0} {$first < [llength $candidates]} {incr first $batch_size} {
