@@ -160,9 +160,11 @@ $(CELL_MODEL_DIR)/models.f: $(CELL_MODEL_SOURCES)
 level_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).v) $(BUILD)/$(1)/place/$(1).v)
 SCAN_NETLISTS_qm_partition = $(call level_netlist,qm_partition)
 SCAN_NETLISTS_beid_qm = $(call level_netlist,beid_qm) $(call level_netlist,qm_partition)
-SCAN_PLAN_qm_partition := --chains $(BUILD)/qm_partition/scan/chains.txt --ports 4
+SCAN_PLAN_qm_partition := --chains $(BUILD)/qm_partition/scan/chains.txt --ports 4 \
+  --unchained $(BUILD)/qm_partition/spares/unchained.txt
 SCAN_PLAN_beid_qm := --chains $(BUILD)/beid_qm/scan/chains.txt \
-  --partition-chains $(BUILD)/qm_partition/scan/chains.txt --partitions 4 --ports 20
+  --partition-chains $(BUILD)/qm_partition/scan/chains.txt --partitions 4 --ports 20 \
+  --unchained $(BUILD)/beid_qm/spares/unchained.txt $(BUILD)/qm_partition/spares/unchained.txt
 SCAN_TIMEOUT := 1800
 
 scan-shift: $(CELL_MODEL_DIR)/models.f

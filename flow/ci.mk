@@ -19,7 +19,8 @@ PLACED_DEF ?= $(PART_BUILD)/place/$(PART).def
 check-floorplan:
 	$(PYTHON) flow/common/check_floorplan.py --level $(PART) \
 	  --placed $(PLACED_DEF) --floorplan $(PART_BUILD)/floorplan/$(PART).def \
-	  --netlist $(PART_NETLIST) --chains $(PART_BUILD)/scan/chains.txt --settings flow/$(PART).mk \
+	  --netlist $(PART_NETLIST) --chains $(PART_BUILD)/scan/chains.txt \
+	  --unchained $(PART_BUILD)/spares/unchained.txt --settings flow/$(PART).mk \
 	  --lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	    $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeregfile_128x64.lef
 

@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--partition-chains", help="chain file of the partition, for the top")
     parser.add_argument("--partitions", type=int, default=0)
     parser.add_argument("--ports", type=int, required=True, help="width of scan_in")
+    parser.add_argument("--unchained", nargs="+", default=[], help="flops outside every chain, one a line with its reason")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -71,6 +72,23 @@ def main():
 
     if sorted(chains) != list(range(args.ports)):
         fail(f"chains {sorted(chains)} do not cover scan_in[{args.ports - 1}:0]")
+
+    chained = {flop for chain in chains.values() for flop in chain["flops"]}
+    for path in args.unchained:
+        path = pathlib.Path(path)
+        if not path.is_file():
+            fail(f"missing list of unchained flops {path}")
+        listed = 0
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split(None, 1)
+            if len(words) < 2:
+                fail(f"{path}:{number}: flop without a reason")
+            if words[0] in chained:
+                fail(f"{path}:{number}: {words[0]} is also in a chain")
+            listed += 1
+        print(f"{path}: {listed} flops outside every chain, none of them shifted")
 
     words = []
     for index, chain in sorted(chains.items()):

@@ -109,6 +109,20 @@ def read_chains(path):
     return chains
 
 
+def read_unchained(path):
+    """Flops kept out of every chain, one a line with its reason."""
+    flops = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split(None, 1)
+            if len(words) < 2:
+                raise ValueError("%s:%d: flop without a reason" % (path, number))
+            flops[words[0].replace("\\", "")] = words[1].strip()
+    return flops
+
+
 class Report:
     def __init__(self):
         self.failures = 0
@@ -222,10 +236,13 @@ def check_partition(args, report):
     chains = read_chains(args.chains)
     flops = {c["name"] for c in placed["components"] if c["master"].startswith("SDFH")}
     chained = [f for chain in chains for f in chain["flops"]]
+    unchained = read_unchained(args.unchained)
     lengths = [len(chain["flops"]) for chain in chains]
     report.rule(len(chains) == 4, "%d scan chains (4)" % len(chains))
-    report.rule(len(chained) == len(set(chained)) and set(chained) == flops,
-                "every scan flop in exactly one chain (%d flops, %d chained)" % (len(flops), len(chained)))
+    report.rule(len(chained) == len(set(chained)) and set(chained) | set(unchained) == flops
+                and not set(chained) & set(unchained),
+                "every scan flop in exactly one chain or listed outside them (%d flops, %d chained, %d listed)"
+                % (len(flops), len(chained), len(unchained)))
     report.rule(lengths and max(lengths) - min(lengths) <= 1, "chain lengths balanced: %s" % lengths)
     report.rule(all(chain["clock"] == "clk" for chain in chains), "every chain on clk")
     plain = [c["name"] for c in placed["components"]
@@ -240,10 +257,11 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--unchained", required=True, help="flops outside every chain, with reasons")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
-    for path in [args.placed, args.floorplan, args.netlist, args.chains, args.settings] + args.lef:
+    for path in [args.placed, args.floorplan, args.netlist, args.chains, args.unchained, args.settings] + args.lef:
         if not os.path.isfile(path):
             print("FAIL  missing input %s" % path)
             return 1
