@@ -2,7 +2,7 @@
 
 include tools/simulator.mk
 
-.PHONY: xprop gate-check chase-proof chase-check chase-unit cell-report scan-shift idle-power power-breakdown \
+.PHONY: xprop gate-check chase-proof chase-check chase-unit cell-report scan-shift spare-check idle-power power-breakdown \
   unit-cells power-groups gate-levels flat-timing correlation clock-tree-report
 
 CHECKS := $(BUILD)/checks
@@ -154,6 +154,35 @@ $(CELL_MODEL_DIR)/models.f: $(CELL_MODEL_SOURCES)
 	  done; \
 	done
 	@mv $@.tmp $@
+
+# Spare cells of each level's final DEF against the plan in the Makefile, with the spares stage's
+# DEF as the reference for count, types and places. SPARE_STAGE=place holds the legalized placement.
+SPARE_LEVELS ?= qm_partition beid_qm
+SPARE_STAGE ?= final
+SPARE_DIR := $(CHECKS)/spares
+KIT_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+SPARE_LEFS_qm_partition := $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+SPARE_LEFS_beid_qm := $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(BUILD)/qm_partition/final/qm_partition.lef
+SPARE_CHECK = $(PYTHON) flow/checks/spare_check.py --prefix $(SPARE_PREFIX) --cluster "$(strip $(SPARE_CLUSTER))" \
+  --ties $(SPARE_TIES) --reach $(SPARE_REACH)
+
+spare-check:
+	@mkdir -p $(SPARE_DIR)
+	@failed=""; \
+	for level in $(SPARE_LEVELS); do \
+	  case $$level in \
+	    qm_partition) lefs="$(SPARE_LEFS_qm_partition)";; \
+	    beid_qm) lefs="$(SPARE_LEFS_beid_qm)";; \
+	    *) echo "spare-check: no LEFs for $$level"; exit 1;; \
+	  esac; \
+	  $(SPARE_CHECK) --level $$level --def $(BUILD)/$$level/$(SPARE_STAGE)/$$level.def \
+	    --reference $(BUILD)/$$level/spares/$$level.def --lef $$lefs \
+	    > $(SPARE_DIR)/$${level}_$(SPARE_STAGE).rpt 2>&1; status=$$?; \
+	  cat $(SPARE_DIR)/$${level}_$(SPARE_STAGE).rpt; \
+	  if [ $$status -ne 0 ] || ! grep -q '^SPARE CHECK PASS$$' $(SPARE_DIR)/$${level}_$(SPARE_STAGE).rpt; then \
+	    failed="$$failed $$level"; fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "spare-check: failed in$$failed"; exit 1; }
 
 # Scan shift through every chain of a level's final netlist, or its placed one before the final exists
 # The top runs with the partition's own netlist in each of its four instances.

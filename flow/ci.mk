@@ -1,6 +1,6 @@
 # Checks of every landing: function, coverage, clock gating and chase reads of the design, the
 # partition through global placement, equivalence, early sign-off of both levels, and
-# the floorplan and scan targets
+# the floorplan, scan and spare cell targets
 
 .PHONY: ci ci-layout ci-function ci-partition ci-equiv ci-floorplan ci-early equiv check-floorplan
 
@@ -38,10 +38,11 @@ ci-equiv: ci-partition
 	$(MAKE) equiv LEVEL=$(PART) THREADS=$(THREADS)
 
 # Global placement leaves cells over the macro halos until legalization, so the targets are held
-# on the legalized placement, one stage further.
+# on the legalized placement, one stage further, as are the spare cells.
 ci-floorplan: ci-partition
 	$(MAKE) place LEVEL=$(PART) THREADS=$(THREADS)
 	$(MAKE) check-floorplan
+	$(MAKE) spare-check SPARE_LEVELS=$(PART) SPARE_STAGE=place
 
 ci-early: ci-partition
 	$(SIGNOFF) run signoff/$(PART).toml --early $(PART_BUILD)/gpl/$(PART).def --out $(CI_OUT)/early_$(PART)

@@ -7,7 +7,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 # A release adds SIGNOFF_FLAGS=--release, so that each level's run is held to the release bars.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := xprop gate-check chase-proof chase-check chase-unit cell-report unit-cells idle-power power-breakdown flat-timing \
+OWN_CHECKS := spare-check xprop gate-check chase-proof chase-check chase-unit cell-report unit-cells idle-power power-breakdown flat-timing \
   clock-tree-report
 
 signoff:
