@@ -178,15 +178,17 @@ $(TOP)-eco: $(TOP_BUILD)/eco/$(TOP).odb
 $(TOP)-final: $(TOP_BUILD)/final/$(TOP).odb $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).png $(TOP_BUILD)/pdn/sources.checked
 
 # Pictures of the placed and the routed top
+# The GUI draws the spare clusters' highlight, and would stay open on a script error, so it runs
+# under a time limit.
 $(TOP_BUILD)/place/$(TOP).png: $(TOP_BUILD)/place/$(TOP).odb flow/$(TOP)/picture.tcl
 	@$(call logged,$(TOP_BUILD)/place/picture.log,env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH) \
 	  PART_LEF=$(TOP_PART_LEF) INPUT=$(TOP_BUILD)/place/$(TOP).def OUTPUT=$@ WIDTH=1400 WIRES=0 \
-	  openroad -exit -no_init flow/$(TOP)/picture.tcl)
+	  SPARE_PREFIX=$(SPARE_PREFIX) timeout 600 openroad -gui -no_init flow/$(TOP)/picture.tcl)
 
 $(TOP_BUILD)/final/$(TOP).png: $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/picture.tcl
 	@$(call logged,$(TOP_BUILD)/final/picture.log,env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH) \
 	  PART_LEF=$(TOP_PART_LEF) INPUT=$(TOP_BUILD)/final/$(TOP).def OUTPUT=$@ WIDTH=800 WIRES=1 \
-	  openroad -exit -no_init flow/$(TOP)/picture.tcl)
+	  SPARE_PREFIX=$(SPARE_PREFIX) timeout 600 openroad -gui -no_init flow/$(TOP)/picture.tcl)
 
 $(TOP)-picture: $(TOP_BUILD)/place/$(TOP).png
 

@@ -186,15 +186,17 @@ HANDOFF_FILES_$(PART) := $(PART_FINAL)/$(PART).gds $(PART_FINAL)/$(PART).def $(P
 HANDOFF_RECORDS_$(PART) := $(PART_VIEW_RECORDS)
 
 # Picture of the placed block
+# The GUI draws the spare clusters' highlight, and would stay open on a script error, so it runs
+# under a time limit.
 $(PART_BUILD)/place/$(PART).png: $(PART_BUILD)/place/$(PART).odb flow/$(PART)/picture.tcl
 	@$(call logged,$(PART_BUILD)/place/picture.log,env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH) \
-	  INPUT=$(PART_BUILD)/place/$(PART).def OUTPUT=$@ WIDTH=1200 openroad -exit -no_init flow/$(PART)/picture.tcl)
+	  INPUT=$(PART_BUILD)/place/$(PART).def OUTPUT=$@ WIDTH=1200 SPARE_PREFIX=$(SPARE_PREFIX) timeout 600 openroad -gui -no_init flow/$(PART)/picture.tcl)
 
 $(PART)-picture: $(PART_BUILD)/place/$(PART).png
 
 # Picture of the routed block
 $(PART_BUILD)/final/$(PART).png: $(PART_BUILD)/final/$(PART).odb flow/$(PART)/picture.tcl
 	@$(call logged,$(PART_BUILD)/final/picture.log,env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH) \
-	  INPUT=$(PART_BUILD)/final/$(PART).def OUTPUT=$@ WIDTH=600 openroad -exit -no_init flow/$(PART)/picture.tcl)
+	  INPUT=$(PART_BUILD)/final/$(PART).def OUTPUT=$@ WIDTH=600 SPARE_PREFIX=$(SPARE_PREFIX) timeout 600 openroad -gui -no_init flow/$(PART)/picture.tcl)
 
 $(PART)-picture: $(PART_BUILD)/final/$(PART).png
