@@ -54,8 +54,8 @@ PART_GPL_SETTINGS := SDC=$(PART_SDC) ROUTING_LAYERS=M2-M6 PLACE_DENSITY=0.70 \
   SCAN_CHAINS=4 SCAN_BAND=2.7 SCAN_DIR=$(PART_BUILD)/scan
 $(eval $(call layout_stage,$(PART),gpl,$(PART_BUILD)/pdn/$(PART).odb,$(PART_SDC) flow/$(PART)/scan_stitch.tcl,$(PART_GPL_SETTINGS)))
 
-# Spare cell clusters over the placed logic, fixed before legalization
-$(eval $(call layout_stage,$(PART),spares,$(PART_BUILD)/gpl/$(PART).odb,flow/spares/spares.tcl,$(SPARE_SETTINGS)))
+# Spare cell clusters over the whole core, fixed before legalization
+$(eval $(call layout_stage,$(PART),spares,$(PART_BUILD)/gpl/$(PART).odb,flow/spares/spares.tcl,$(SPARE_SETTINGS) SPARE_COVER=rows))
 
 # Repair and detailed placement
 PART_PLACE_SETTINGS := SDC=$(PART_SDC) ROUTING_LAYERS=M2-M6 TIE_SEPARATION=5 SETUP_MARGIN=0

@@ -69,6 +69,22 @@ if {[llength $logic] == 0} {
   flow_fail "no placed logic cell to cover with spares"
 }
 
+# Spots along every row as well, where the whole core is logic and cells still arrive after this
+# stage (clock buffers beside the register-file pins)
+if {$::env(SPARE_COVER) == "rows"} {
+  set step [expr {$pitch / 4}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
+      lappend logic $x $y
+    }
+    lappend logic [$box xMax] $y
+  }
+} elseif {$::env(SPARE_COVER) != "logic"} {
+  flow_fail "SPARE_COVER is $::env(SPARE_COVER), not rows or logic"
+}
+
 # Staggered grid
 # Lines of points run east to west one pitch apart, with points two pitches apart along a line and
 # every other line shifted by one pitch. Every spot then lies within one pitch (Manhattan) of a
