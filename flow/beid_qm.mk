@@ -79,7 +79,7 @@ TOP_GPL_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) ROUTING_LAYERS=M2-M7 PLACE_DENS
 $(eval $(call layout_stage,$(TOP),gpl,$(TOP_BUILD)/pdn/$(TOP).odb,$(TOP_LAYOUT_INPUTS) flow/$(TOP)/scan_stitch.tcl,$(TOP_GPL_SETTINGS)))
 
 # Spare cell clusters over the spine and channel logic, fixed before legalization
-$(eval $(call layout_stage,$(TOP),spares,$(TOP_BUILD)/gpl/$(TOP).odb,$(TOP_LAYOUT_INPUTS) flow/spares/spares.tcl,$(TOP_BLOCKS) $(SPARE_SETTINGS) SPARE_COVER=logic))
+$(eval $(call layout_stage,$(TOP),spares,$(TOP_BUILD)/gpl/$(TOP).odb,$(TOP_LAYOUT_INPUTS) flow/spares/spares.tcl,$(TOP_BLOCKS) $(SPARE_SETTINGS) SPARE_COVER=rows))
 
 # Repair and detailed placement
 TOP_PLACE_SETTINGS := SDC=$(TOP_SDC) $(TOP_BLOCKS) ROUTING_LAYERS=M2-M7 TIE_SEPARATION=5 SETUP_MARGIN=0

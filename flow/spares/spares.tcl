@@ -58,16 +58,68 @@ proc is_logic {inst} {
   return [expr {![regexp {^(TAPCELL|FILLER|DECAP|TIE)} [$master getName]]}]
 }
 
+
+# Free spans of each row, with taps, macros and blocks taken out
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] $row]
+}
+set rows [lsort -integer -index 0 $rows]
+set rows_at [dict create]
+foreach item $rows {
+  dict lappend rows_at [lindex $item 0] $item
+}
+set row_height [[[lindex [lindex $rows 0] 3] getSite] getHeight]
+set first_row_y [lindex [lindex $rows 0] 0]
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach item $rows {
+    lassign $item y
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# Logic cells on the rows, as global placement left them. A cell over a block or its halo will be
+# legalized to the block's edge, so it has no place of its own yet.
+proc on_row {x y} {
+  global rows_at row_height first_row_y
+  set row_y [expr {$first_row_y + (($y - $first_row_y) / $row_height) * $row_height}]
+  if {![dict exists $rows_at $row_y]} {
+    return 0
+  }
+  foreach item [dict get $rows_at $row_y] {
+    if {$x >= [lindex $item 1] && $x < [lindex $item 2]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set logic {}
+set off_rows 0
 foreach inst [$block getInsts] {
   if {[is_logic $inst]} {
     set box [$inst getBBox]
-    lappend logic [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[on_row $x $y]} {
+      lappend logic $x $y
+    } else {
+      incr off_rows
+    }
   }
 }
 if {[llength $logic] == 0} {
   flow_fail "no placed logic cell to cover with spares"
 }
+puts "spares: [expr {[llength $logic] / 2}] logic cells on the rows, $off_rows over blocks and halos left out"
 
 # Spots along every row as well, where the whole core is logic and cells still arrive after this
 # stage (clock buffers beside the register-file pins)
@@ -110,32 +162,6 @@ foreach {x y} $logic {
     }
   }
   dict set points [lrange $best 0 1] [lrange $best 2 3]
-}
-
-# Free spans of each row, with taps, macros and blocks taken out
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend rows [list [$box yMin] [$box xMin] [$box xMax] $row]
-}
-set rows [lsort -integer -index 0 $rows]
-set rows_at [dict create]
-foreach item $rows {
-  dict lappend rows_at [lindex $item 0] $item
-}
-set row_height [[[lindex [lindex $rows 0] 3] getSite] getHeight]
-set taken [dict create]
-foreach inst [$block getInsts] {
-  if {![$inst isFixed]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach item $rows {
-    lassign $item y
-    if {$y >= [$box yMin] && $y < [$box yMax]} {
-      dict lappend taken $y [list [$box xMin] [$box xMax]]
-    }
-  }
 }
 
 # Positions where a cell run of the given width fits in the row span, as intervals of its left edge
