@@ -265,6 +265,62 @@ set half_stack [expr {$stack * $row_height / 2}]
 set row_ys [lsort -integer [dict keys $rows_at]]
 set site [[[lindex [lindex $rows 0] 3] getSite] getWidth]
 set origin [lindex [[lindex [lindex $rows 0] 3] getOrigin] 0]
+
+# The stack of rows and left edge nearest a point, centre to centre, as {y x cost}
+proc find_spot {px py} {
+  global core row_ys half_stack stack width origin site
+  set px [expr {min(max($px, [$core xMin]), [$core xMax])}]
+  set py [expr {min(max($py, [$core yMin]), [$core yMax])}]
+  set best ""
+  foreach y $row_ys {
+    set vertical [expr {abs($y + $half_stack - $py)}]
+    if {$best != "" && $vertical >= [lindex $best 2]} {
+      continue
+    }
+    set x [nearest_left [stack_windows $y $stack $width] [expr {$px - $width / 2}] $origin $site]
+    if {$x == ""} {
+      continue
+    }
+    set cost [expr {$vertical + abs($x + $width / 2 - $px)}]
+    if {$best == "" || $cost < [lindex $best 2]} {
+      set best [list $y $x $cost]
+    }
+  }
+  if {$best == ""} {
+    flow_fail "no room for a spare cluster near [expr {$px / $::dbu}] [expr {$py / $::dbu}] um"
+  }
+  return $best
+}
+
+# Cells, tie net and placement of one cluster at a left edge and lower row
+proc add_cluster {index y x} {
+  global block members cluster stack row_height runs width taken prefix
+  set name $prefix${index}_
+  set count [llength $cluster]
+  foreach member [lsearch -all $members *] {
+    odb::dbInst_create $block [lindex $members $member] $name$member
+  }
+  for {set tier 0} {$tier < $stack} {incr tier} {
+    set tier_y [expr {$y + $tier * $row_height}]
+    place_run [row_of $tier_y $x] [lindex $runs $tier] $x $name
+    dict lappend taken $tier_y [list $x [expr {$x + $width}]]
+  }
+
+  set low [odb::dbNet_create $block ${name}low]
+  [[$block findInst $name$count] findITerm L] connect $low
+  for {set member 0} {$member < $count} {incr member} {
+    foreach iterm [[$block findInst $name$member] getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $low
+      }
+    }
+  }
+  $low setDoNotTouch 1
+  foreach member [lsearch -all $members *] {
+    [$block findInst $name$member] setDoNotTouch 1
+  }
+}
+
 set cluster_index 0
 set moved_max 0
 set merged 0
@@ -273,30 +329,7 @@ set report [open $out_dir/spares.rpt w]
 puts $report "cluster x_um y_um grid_x_um grid_y_um"
 foreach key [lsort -dictionary [dict keys $points]] {
   lassign [dict get $points $key] px py
-  set px [expr {min(max($px, [$core xMin]), [$core xMax])}]
-  set py [expr {min(max($py, [$core yMin]), [$core yMax])}]
-
-  # The stack of rows and left edge nearest the point, centre to centre
-  set best ""
-  foreach y $row_ys {
-    set vertical [expr {abs($y + $half_stack - $py)}]
-    if {$best != "" && $vertical >= $best_cost} {
-      continue
-    }
-    set x [nearest_left [stack_windows $y $stack $width] [expr {$px - $width / 2}] $origin $site]
-    if {$x == ""} {
-      continue
-    }
-    set cost [expr {$vertical + abs($x + $width / 2 - $px)}]
-    if {$best == "" || $cost < $best_cost} {
-      set best [list $y $x]
-      set best_cost $cost
-    }
-  }
-  if {$best == ""} {
-    flow_fail "no room for spare cluster $cluster_index near [expr {$px / $dbu}] [expr {$py / $dbu}] um"
-  }
-  lassign $best y x
+  lassign [find_spot $px $py] y x cost
 
   # Points inside a macro row can all fall back to one channel, where one cluster serves them.
   set center_x [expr {$x + $width / 2}]
@@ -312,41 +345,59 @@ foreach key [lsort -dictionary [dict keys $points]] {
     continue
   }
   lappend centers $center_x $center_y
-  set moved_max [expr {max($moved_max, $best_cost)}]
-
-  # Cells, tie nets and placement
-  set name $prefix${cluster_index}_
-  set count [llength $cluster]
-  foreach index [lsearch -all $members *] {
-    odb::dbInst_create $block [lindex $members $index] $name$index
-  }
-  for {set tier 0} {$tier < $stack} {incr tier} {
-    set tier_y [expr {$y + $tier * $row_height}]
-    place_run [row_of $tier_y $x] [lindex $runs $tier] $x $name
-    dict lappend taken $tier_y [list $x [expr {$x + $width}]]
-  }
-
-  set low [odb::dbNet_create $block ${name}low]
-  [[$block findInst $name$count] findITerm L] connect $low
-  for {set index 0} {$index < $count} {incr index} {
-    foreach iterm [[$block findInst $name$index] getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $low
-      }
-    }
-  }
-  $low setDoNotTouch 1
-  foreach index [lsearch -all $members *] {
-    [$block findInst $name$index] setDoNotTouch 1
-  }
-
-  puts $report [format "%d %.3f %.3f %.3f %.3f" $cluster_index [expr {double($x + $width / 2) / $dbu}] \
-    [expr {double($y + $half_stack) / $dbu}] [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+  set moved_max [expr {max($moved_max, $cost)}]
+  add_cluster $cluster_index $y $x
+  puts $report [format "%d %.3f %.3f %.3f %.3f" $cluster_index [expr {double($center_x) / $dbu}] \
+    [expr {double($center_y) / $dbu}] [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
   incr cluster_index
 }
-close $report
 puts "spares: $merged grid points served by a cluster already placed"
-puts [format "spares: %d clusters of %d cells and two ties in %d rows, %d cells, each within %.2f um of its grid point" \
+
+# Gaps
+# A point over a block moves its cluster to the nearest free rows, which can leave rows at the
+# block's edge beyond the reach (13.3 um at the top's spine). A cluster is added at the farthest
+# such spot until none is left. The row spots lie a quarter pitch apart, so half of that comes off.
+set limit [expr {round($::env(SPARE_REACH) * $dbu) - $pitch / 8}]
+set distances {}
+foreach {x y} $logic {
+  set nearest 1e18
+  foreach {center_x center_y} $centers {
+    set nearest [expr {min($nearest, abs($x - $center_x) + abs($y - $center_y))}]
+  }
+  lappend distances $nearest
+}
+set added 0
+while {1} {
+  set farthest [tcl::mathfunc::max {*}$distances]
+  if {$farthest <= $limit} {
+    break
+  }
+  set target [lsearch -exact $distances $farthest]
+  set px [lindex $logic [expr {2 * $target}]]
+  set py [lindex $logic [expr {2 * $target + 1}]]
+  lassign [find_spot $px $py] y x cost
+  set center_x [expr {$x + $width / 2}]
+  set center_y [expr {$y + $half_stack}]
+  if {abs($px - $center_x) + abs($py - $center_y) >= $farthest} {
+    flow_fail [format "no room for a spare cluster nearer than %.2f um to %.3f %.3f um" \
+      [expr {double($farthest) / $dbu}] [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+  }
+  add_cluster $cluster_index $y $x
+  lappend centers $center_x $center_y
+  puts $report [format "%d %.3f %.3f %.3f %.3f" $cluster_index [expr {double($center_x) / $dbu}] \
+    [expr {double($center_y) / $dbu}] [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+  set index 0
+  foreach {x y} $logic {
+    lset distances $index [expr {min([lindex $distances $index], abs($x - $center_x) + abs($y - $center_y))}]
+    incr index
+  }
+  incr cluster_index
+  incr added
+}
+close $report
+puts [format "spares: %d clusters added where rows or cells lay more than %.3f um from every cluster" $added \
+  [expr {double($limit) / $dbu}]]
+puts [format "spares: %d clusters of %d cells and two ties in %d rows, %d cells, each grid point's within %.2f um of it" \
   $cluster_index [llength $cluster] $stack [expr {$cluster_index * [llength $members]}] [expr {double($moved_max) / $dbu}]]
 
 # Scan record
