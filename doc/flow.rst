@@ -4,11 +4,12 @@ Beid-QM flow
 
 Both levels go from RTL to GDS through our own stages. Synthesis writes a netlist, and the
 layout stages follow it: floorplan (with the swap to scan flops), taps and power grid, global
-placement (with the scan stitching), repair and detailed placement, clock tree, global route,
-detailed route, repair on extracted wires, the threshold swap and the final database. Each
-layout stage is a Tcl script in ``flow/LEVEL/`` that keeps to OpenROAD's commands, takes its
-settings from ``flow/LEVEL.mk``, reads the database of the stage before it and writes its own
-to ``build/LEVEL/STAGE``. The partition ``qm_partition`` is built first, because the top
+placement (with the scan stitching), spare cells, repair and detailed placement, clock tree,
+global route, detailed route, repair on extracted wires, the threshold swap and the final
+database. Each layout stage is a Tcl script in ``flow/LEVEL/`` that keeps to OpenROAD's
+commands, takes its settings from ``flow/LEVEL.mk``, reads the database of the stage before it
+and writes its own to ``build/LEVEL/STAGE``. The spare cell plan is shared by both levels, so
+its settings stand in the Makefile (Beid-QM specification, Spare cells). The partition ``qm_partition`` is built first, because the top
 ``beid_qm`` places it four times as a hard block and reads its views. Which tool runs each step
 is kept in ``tools/README.rst``.
 

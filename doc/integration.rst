@@ -294,6 +294,33 @@ in release 1.2). Until release 1.1 the run kept every queue within the cells
 that the queue table holds, and the partition drew 27.3 mW.
 
 
+Spare cells
+===========
+
+Both levels carry spare cells for fixes in metal alone. They stand in
+clusters of 13 spares and two tie cells (specification, Spare cells): two
+inverters, two 2-input NAND gates, a 2-input NOR, a 3-input NAND, an AOI21,
+an AOI22, an AO22 (a 2:1 multiplexer with one of the inverters on its
+select), an XOR, a buffer and two scan flops. The gates are LVT and the
+flops RVT. Every logic cell has a cluster centre within 12.5 um, measured as
+wires run. Each partition holds 91 clusters over its whole core,
+and the top 110 in the spine and channels, none inside a partition.
+Every spare instance is named ``spare_C_N`` (cluster C), and the cluster's
+tie-low net ``spare_C_low``.
+
+Every spare input is tied low through its cluster's own tie-low cell, and
+every output is open, so the spares change no path. The spare flops have
+their clock pins tied low and stand outside the scan chains. To use a spare,
+a fix moves the spare's input pins from the tie-low net to the logic it
+changes, routes the spare's output to the new load, and leaves the unused
+inputs tied. A fix with a spare flop also connects its clock pin to the
+nearest leaf net of the register tree and its ``SE`` pin to ``scan_en``,
+stitches it into the nearest chain, and runs the scan shift check again. The
+changed level's views and GDS are then written again, and the top is
+rebuilt on a changed partition's views. A fix on the top alone leaves the
+partitions' views as they are.
+
+
 Resets and the register port
 ============================
 

@@ -1428,6 +1428,13 @@ Full scan uses mux-D scan flops in 20 chains. No chain mixes clocks.
 The as-built lengths are those of the chain files of the whole sign-off run
 at ceadc2f.
 
+The spare flops (Spare cells) are the only flops outside the chains. Their
+clock pins are tied low until a metal fix takes one into use, and the fix
+then stitches it into the nearest chain. The spares stage lists them by name
+with that reason (182 in each partition, 220 at the top), and
+the floorplan and scan shift checks read the list, so a flop outside every
+chain that is not on it fails.
+
 ``scan_en`` is also the test enable of every clock gate, so shift reaches the
 flops behind closed gates. Shift runs at 100 MHz, and the partition chains
 set the load time at about 18 us a pattern. The chains are stitched by
@@ -1771,6 +1778,213 @@ in the status table below.
      - 0.2390
      -
      - 0.1541
+
+
+Spare cells
+===========
+
+Both levels carry clusters of spare gates and flops spread over the logic, so
+that a fault found after the base layers are committed can be fixed by a
+change of the metal and via layers alone. The spares are placed right after
+global placement, fixed, and connected to nothing but their cluster's tie
+cell, so they change no path of the design. A fix reconnects the pins of the
+spares it needs and routes them to the logic it changes.
+
+Cluster contents
+----------------
+
+The contents follow from the fixes that the units' logic would need. The
+control logic of both levels is mostly compares, decodes, enables and
+registered flags (the queue table's selects and bypasses, the write queue's
+collision compare, the crossbar's merge, the arbiter's grants and the
+register port's decode). The kit's library has no multiplexer cell, so a
+2:1 multiplexer is made of the AND-OR gate and one of the inverters, which
+inverts the select.
+
+.. list-table:: One cluster
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Cell
+     - Count
+     - Fix it serves
+   * - ``INVx2``
+     - 2
+     - an inverted polarity, the select of a multiplexer, a constant one from the tie-low net
+   * - ``NAND2x1``
+     - 2
+     - an enable or gate added on a control signal
+   * - ``NOR2x1``
+     - 1
+     - a gate on an active-low or an ORed condition
+   * - ``NAND3x1``
+     - 1
+     - one more term of a decode
+   * - ``AOI21x1``, ``AOI22x1``
+     - 1 each
+     - a changed compare or decode, a set or clear term of a sticky bit
+   * - ``AO22x1``
+     - 1
+     - a 2:1 multiplexer on a data bit, with an inverter on its select
+   * - ``XOR2x1``
+     - 1
+     - a compare bit, or a polarity under control of a signal
+   * - ``BUFx4``
+     - 1
+     - a leg longer than the reach below, or a net with a new load
+   * - ``SDFHx1``
+     - 2
+     - an extra or sticky register bit, or a retimed control signal
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the ties of the cluster's inputs, and a constant one for a fix
+
+The cells come from the flow's cell lists (Cell lists in the Beid-QM flow),
+so none is barred, and each is in the kit's LEF and Liberty at every
+threshold. A cluster holds 13 spares and two tie cells, 7.8 um of row, and
+stands in eight rows, 2.16 um tall and 1.35 um wide (the flop). That is
+narrow enough for the 2.1 um rows between a partition's register-file pairs,
+where a cluster of four rows (1.95 um wide) found no room between the taps and
+fell back up to 14 um from its grid point.
+
+The plan's figures are the ``SPARE_*`` settings in the Makefile (cluster
+contents and counts, tie cells, rows, grid pitch and reach). The spares stage
+and the spare check both read them there.
+
+Threshold voltage
+-----------------
+
+A metal fix cannot change an implant, so a spare keeps the threshold it was
+placed with. The worst setup paths of release 1.4's final layouts use mostly
+LVT cells after the threshold swap (partition 32 of 47 cells LVT, 10 SLVT and
+5 RVT; top 56 of 83 LVT, 7 SLVT and 20 RVT), so every spare gate is LVT. A
+fix on such a path then keeps its speed, and a fix on a path with room only
+costs leakage. The spare flops are RVT like 98% of the design's flops, and
+the tie cells are the flow's own. The threshold swap skips every
+``dont_touch`` cell, and the spares are the only ones it would otherwise
+move, because their tied inputs have no timed path.
+
+Spare flops
+-----------
+
+The spare flops are scan flops (``SDFHx1``, the design's own), so a fix can
+also put one into a chain. Their clock pin is tied low with their other
+inputs, and they stand outside every chain. A clocked spare flop would sit
+on the clock tree, where it costs clock power in the idle state (Clock
+gating and idle power) and skews the leaf it joins, and ``dont_touch``,
+which keeps repair away, also stops the tree builder at its clock pin. Tied
+low, the flop has no clock and no timed path, and sign-off's timing and
+structure checks pass with it (run record on spare cells).
+
+A fix that uses a spare flop must connect its clock pin to the nearest leaf
+net of the register tree, its D pin to the logic and its ``SE`` pin to
+``scan_en``, and insert it into the nearest chain between two of that
+chain's flops (``SI`` from the one, ``QN`` to the ``SI`` of the other). It
+then updates the chain file, moves the flop off the list of flops outside
+the chains, and runs the scan shift check and sign-off's timing again, hold
+at FF first, since the new leaf load moves its neighbours' arrival.
+
+The spares stage lists every spare flop with its reason in
+``build/LEVEL/spares/unchained.txt``. The floorplan check accepts a scan flop
+outside the chains only when it is on that list, and the scan shift check
+prints the list with the chains it shifts (Scan).
+
+Pitch and reach
+---------------
+
+A fix adds two legs of wire, from the driver of the changed net to the spare
+and from the spare to the load. We give the two together 30 ps at SS, which
+the worst setup path of either level keeps at sign-off (Status), so a fix
+anywhere can meet. A leg is driven by an x1 gate, whose delay at SS rises
+by up to 5.1 ps per fF of load (``NAND2x1``, rising output), and runs on M2
+to M4 at about 0.22 fF and 0.03 kohm per um (layer RC table). A leg of
+length L then costs 5.1 x 0.22 x L + 0.5 x 0.03 x 0.22 x L^2 ps, which for
+two legs of 12.5 um comes to 2 x (14.0 + 0.5) = 29 ps. Every logic cell of
+each level must therefore have a cluster centre within 12.5 um, measured as
+wires run (Manhattan).
+
+The clusters stand on a staggered grid: lines of points one pitch apart, the
+points two pitches apart along a line, and every other line shifted by one
+pitch. Every spot is then within one pitch of a point, with half the points
+of a square grid of the same reach. The pitch is 10.5 um, which leaves 2 um
+for a cluster that stands aside from a tap, a macro halo or the core edge.
+The grid keeps every point that is the nearest one to a row spot or to a
+logic cell on a row. The rows are cut out under the partitions and the
+macros with their halos, so at the top the clusters stand in the spine, the
+crossbar, the register port and the channels, never inside a partition.
+Rows count as well as cells, because cells still arrive after the spares
+stage: the partition's register-file clock buffers, and the top's repair
+buffers in the channels, which stood up to 15.8 um from the nearest cluster
+when only the cells placed so far were covered. Each cluster stands on the
+rows nearest its point, and a point whose cluster would stand within half a
+pitch of one already placed is left to that one. A point over a block moves
+its cluster to the block's edge or a channel, which can leave rows beside
+the block beyond the reach (13.3 um at the top's spine), so a cluster is
+then added at the farthest row spot or cell until every one is within the
+reach less half the step of the row spots (a quarter pitch). Of the pitches
+tried on the spares stage of both levels, 10.5 um gave the fewest clusters
+in all (201, against 232 at 10 um, 205 at 11 um and 279 at 12 um).
+
+.. list-table:: Spare cells by level (run record on spare cells)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spares
+     - Share of logic cells
+     - Farthest logic cell
+   * - partition
+     - 91
+     - 1,183
+     - 2.4% of 50,230
+     - 10.96 um
+   * - top
+     - 110
+     - 1,430
+     - 8.5% of 16,766
+     - 11.21 um
+
+The partition's share lies a little above the customary 1 to 2% of a block,
+because its register-file channels and core edges need clusters of their
+own. The top's logic is thin and long (its spine runs at about 13%
+utilization, and the channels hold only repair buffers), so the reach, not
+the cell count, sets its clusters, and its share is higher.
+
+A cluster takes 2.03 um2 of cells (7.5 um of row). Each partition's 91
+clusters take 184 um2, 1.6% of its core less the macros, and raised its
+utilization from 68 to 69% at placement and from 70 to 71% when routed. The
+top's 110 take 223 um2, about 12% of the top's own cell area, but little of
+its spine. By the Liberty's mean over input states a cluster leaks 0.141 uW at
+SS and 0.015 uW at TT, 12.8 and 1.3 uW for a partition, and 15.5 and 1.6 uW
+for the top. Every figure here is from the build at commit ``3cdaf28`` (run
+record on spare cells).
+
+Names and protection
+--------------------
+
+Every spare and tie cell of the clusters is named ``spare_C_N``, with C the
+cluster and N the cell's place in the settings (the tie-low cell follows the
+spares, then the tie-high cell), and the tie-low net is ``spare_C_low``. No
+other instance or net may carry the prefix ``spare_``. The spares stage
+fails if one does before it starts, and the spare check fails on one in the
+final DEF.
+
+The spares are ``dont_touch``, so repair, resizing, buffer removal and the
+threshold swap leave them, and their placement is FIRM (FIXED in the DEF),
+so legalization places the logic around them and filler insertion fills
+only the gaps. The tie-low net is ``dont_touch`` as well, which keeps the
+tie repair of the placement stage from splitting it. Every spare input is on
+the cluster's tie-low net, and every output is open. The tie-high cell's
+output is open too.
+
+``make spare-check`` reads each level's final DEF and holds it to the plan:
+the contents of every cluster, the ties and open outputs, the reach of every
+logic cell (fill, tap, decap, tie cells and macros aside) and the prefix. It
+also compares every spare and tie cell with the DEF of the spares stage, so
+their count, types and places are shown to hold from that stage to the
+final database. It fails when a DEF is missing or a line of it cannot be
+read. It is one of the project's own checks of ``make signoff``, and CI runs
+it on the legalized partition beside the floorplan check.
 
 
 Verification
