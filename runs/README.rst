@@ -385,6 +385,14 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        16 of 20); seed 61 drawn once at the end on ``3c97363``: partition 27 of 30 (15 of 20),
        top 26 of 30 (17 of 20), both bars met; survivors listed by class
      - `Mutant survivors by class <mutants_classes.rst>`_
+   * - C24
+     - Spare cells at both levels (``3cdaf28``, built from release 1.4's stages before the new
+       ``spares`` stage): partition 91 clusters, 1,183 spares (2.4% of its logic cells), top 110
+       clusters, 1,430 spares (8.5%), every logic cell within 11.21 um of a cluster against
+       12.5 um; ``make spare-check`` passes and fails on four bad inputs; sign-off with
+       ``--only`` passes every check run at both levels (partition with DRC and LVS, setup +44.6 and
+       +86.6 ps, hold +16.2 and +10.9 ps); scan shift passes at both levels
+     - `Spare cells <spare_cells.rst>`_
    * - R5
      - Release 1.4 at ``3c97363`` from a clean checkout (``make signoff THREADS=8
        SIGNOFF_FLAGS=--release``): both levels SIGNOFF PASS with the release's goals (partition
