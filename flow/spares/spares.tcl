@@ -58,7 +58,6 @@ proc is_logic {inst} {
   return [expr {![regexp {^(TAPCELL|FILLER|DECAP|TIE)} [$master getName]]}]
 }
 
-
 # Free spans of each row, with taps, macros and blocks taken out
 set rows {}
 foreach row [$block getRows] {
@@ -140,7 +139,8 @@ if {$::env(SPARE_COVER) == "rows"} {
 # Staggered grid
 # Lines of points run east to west one pitch apart, with points two pitches apart along a line and
 # every other line shifted by one pitch. Every spot then lies within one pitch (Manhattan) of a
-# point. A point is kept when it is the nearest point of at least one logic cell.
+# point. A point is kept when it is the nearest point of a logic cell or, with rows covered, of a
+# row spot.
 set core [$block getCoreArea]
 set x_origin [expr {[$core xMin] + $pitch / 2}]
 set y_origin [expr {[$core yMin] + $pitch / 2}]
