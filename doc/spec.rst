@@ -1841,7 +1841,7 @@ inverts the select.
 
 The cells come from the flow's cell lists (Cell lists in the Beid-QM flow),
 so none is barred, and each is in the kit's LEF and Liberty at every
-threshold. A cluster holds 13 spares and two tie cells, 7.8 um of row, and
+threshold. A cluster holds 13 spares and two tie cells, 7.5 um of row, and
 stands in eight rows, 2.16 um tall and 1.35 um wide (the flop). That is
 narrow enough for the 2.1 um rows between a partition's register-file pairs,
 where a cluster of four rows (1.95 um wide) found no room between the taps and
