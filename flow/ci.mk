@@ -1,6 +1,6 @@
 # Checks of every landing: function, coverage, clock gating and chase reads of the design, the
 # partition through global placement, equivalence, early sign-off of both levels, and
-# the floorplan and scan targets
+# the floorplan, scan and spare cell targets
 
 .PHONY: ci ci-layout ci-function ci-partition ci-equiv ci-floorplan ci-early equiv check-floorplan
 
@@ -19,7 +19,8 @@ PLACED_DEF ?= $(PART_BUILD)/place/$(PART).def
 check-floorplan:
 	$(PYTHON) flow/common/check_floorplan.py --level $(PART) \
 	  --placed $(PLACED_DEF) --floorplan $(PART_BUILD)/floorplan/$(PART).def \
-	  --netlist $(PART_NETLIST) --chains $(PART_BUILD)/scan/chains.txt --settings flow/$(PART).mk \
+	  --netlist $(PART_NETLIST) --chains $(PART_BUILD)/scan/chains.txt \
+	  --unchained $(PART_BUILD)/spares/unchained.txt --settings flow/$(PART).mk \
 	  --lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	    $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeregfile_128x64.lef
 
@@ -37,10 +38,11 @@ ci-equiv: ci-partition
 	$(MAKE) equiv LEVEL=$(PART) THREADS=$(THREADS)
 
 # Global placement leaves cells over the macro halos until legalization, so the targets are held
-# on the legalized placement, one stage further.
+# on the legalized placement, one stage further, as are the spare cells.
 ci-floorplan: ci-partition
 	$(MAKE) place LEVEL=$(PART) THREADS=$(THREADS)
 	$(MAKE) check-floorplan
+	$(MAKE) spare-check SPARE_LEVELS=$(PART) SPARE_STAGE=place
 
 ci-early: ci-partition
 	$(SIGNOFF) run signoff/$(PART).toml --early $(PART_BUILD)/gpl/$(PART).def --out $(CI_OUT)/early_$(PART)

@@ -392,6 +392,14 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        each way at SS and FF, and flat timing fails beyond 3 ps. The top's swap keeps 17 ps below
        the tree stage (was 25), which put post-CTS setup 23.5 ps from sign-off's (33.3 with 25)
      - `Hold across the partition boundary <boundary_hold.rst>`_
+   * - C25
+     - Spare cells at both levels (``3cdaf28``, built from release 1.4's stages before the new
+       ``spares`` stage): partition 91 clusters, 1,183 spares (2.4% of its logic cells), top 110
+       clusters, 1,430 spares (8.5%), every logic cell within 11.21 um of a cluster against
+       12.5 um; ``make spare-check`` passes and fails on four bad inputs; sign-off with
+       ``--only`` passes every check run at both levels (partition with DRC and LVS, setup +44.6 and
+       +86.6 ps, hold +16.2 and +10.9 ps); scan shift passes at both levels
+     - `Spare cells <spare_cells.rst>`_
    * - R5
      - Release 1.4 at ``3c97363`` from a clean checkout (``make signoff THREADS=8
        SIGNOFF_FLAGS=--release``): both levels SIGNOFF PASS with the release's goals (partition
