@@ -390,7 +390,7 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        ``spares`` stage): partition 91 clusters, 1,183 spares (2.4% of its logic cells), top 110
        clusters, 1,430 spares (8.5%), every logic cell within 11.21 um of a cluster against
        12.5 um; ``make spare-check`` passes and fails on four bad inputs; sign-off with
-       ``--only`` passes every check run at both levels (partition with DRC and LVS, setup +44.6 and
+       ``--only`` passes every check run at both levels (DRC and LVS included, setup +44.6 and
        +86.6 ps, hold +16.2 and +10.9 ps); scan shift passes at both levels
      - `Spare cells <spare_cells.rst>`_
    * - R5

@@ -157,7 +157,7 @@ Spare check
    SPARE CHECK PASS
 
 The CI form (``make spare-check SPARE_LEVELS=qm_partition SPARE_STAGE=place``) passes on the
-legalized partition, as does the floorplan check with the list of flops outside the chains
+legalized partition in about 4 s, and the spares stage adds about 6 s ahead of CI's placement, as does the floorplan check with the list of flops outside the chains
 (``every scan flop in exactly one chain or listed outside them (7224 flops, 7042 chained, 182
 listed)``). Before that list, the floorplan check failed on the spare flops (``7198 flops, 7042
 chained``).
@@ -282,7 +282,7 @@ against release 1.4's 16,183, for 1,681 more placed cells) and LVS is clean.
      - none, clean
      - none, clean
      - none, clean
-     - not run
+     - none, clean
 
 The power check runs at TT only, so SS leakage comes from the threshold swap stage (Results).
 A run with ``--only`` leaves out the ``levels`` group, which in release 1.4's whole run brought
@@ -310,13 +310,17 @@ outside the chains (``182 flops outside every chain, none of them shifted`` in t
 (``flop without a reason``) and on a listed flop that a chain holds (``is also in a chain``), and
 the floorplan check on a list one flop short (``7224 flops, 7042 chained, 181 listed``).
 
+The top's DRC and LVS ran afterwards on their own (``signoff run signoff/beid_qm.toml --only
+drc,lvs -j 8 --out BUILD/so_beid_qm_drc``): ``PASS  lvs  7 of 7 items passed, 508 s``, and
+``PASS  drc  3 of 3 items passed, 1575 s``, on 157 of the die's 784 windows, with 325,136 stock
+markers against release 1.4's 323,581.
+
 What was not run
 ----------------
 
-Not run: the top's DRC and LVS (the top's DRC takes far longer than the partition's), the
-groups that a whole sign-off run adds (bench, coverage, mutants, gate-level simulation,
-crossings, grid, antenna, goals and the rest listed above), the correlation, idle power and
-power breakdown checks on these layouts, and a metal fix that uses a spare. The spare
+Not run: the groups that a whole sign-off run adds (bench, coverage, mutants, gate-level
+simulation, crossings, grid, antenna, goals and the rest listed above), the correlation, idle
+power and power breakdown checks on these layouts, and a metal fix that uses a spare. The spare
 flops' scan stitching by a fix is described in the specification but was not tried. Equivalence
 and the register check passed with the spares in the netlists, but neither was run on a netlist
 where a spare is in use.
