@@ -19,7 +19,7 @@
       "+test=idle",
       "+test=reset_clk",
       "+test=reset_cfg",
-      "+test=cases",
+      "+test=cases +every_queue_shifts=1",
       "+test=congestion",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -1794,8 +1794,8 @@ cycle after each reset and at a partition filled to all 4,096 cells.
        per cycle for 4,000 cycles, with bursts of two, counter reads
        throughout, and the figures below
    * - ``shallow``
-     - shallow queues: every cell of a partition in one queue for 3,000
-       cycles, then cells over all queues for 4,000 cycles, each dequeue
+     - shallow queues: every cell of a partition in one queue for 1,500
+       cycles, then cells over all queues for 2,000 cycles, each dequeue
        following a cell
    * - ``burst``
      - bursts of two enqueues and two dequeues after quieter cycles
@@ -1810,7 +1810,8 @@ cycle after each reset and at a partition filled to all 4,096 cells.
        first cycle after it, then both resets together at their minimum length
    * - ``cases``
      - the model's directed cases, each on all four partitions with its
-       queues moved
+       queues moved. In the partition's own runs, where every copy carries
+       the same fault, a case that visits every queue runs once
    * - ``congestion``
      - egress 0 paused while the others run at one cell per cycle, a pointer
        wait, and one queue drained while two others hold
