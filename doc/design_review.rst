@@ -522,3 +522,16 @@ chase-unit``). Runs are named in the run table of the records (runs C17 and C18)
      - closed: the rewritten chase check passes at ``f665afc`` and fails on a bad arbiter (run
        C17), and ``make signoff`` on release 1.4 signs off both levels (release run of release
        1.4)
+   * - C1n
+     - The chase unit's second pick orders the reads left after the first pick by age
+       (``second_eligible & older``). A mutant that breaks this order survives the default
+       draw of release 1.4. A lane asks a read only beside its dequeue, and the held read
+       goes out in a cycle with no dequeue, so at most two reads are candidates and at most
+       one is left for the second pick.
+     - none
+     - Holds. The order is kept for a relaxed dequeue rule and is explained in the Link RAM
+       chapter of the specification. The mutant is listed as unreachable.
+     - ``make chase-proof`` for the dequeue rule from reset, and the assertions
+       ``pair_then_idle`` and ``one_read_kept`` that ``make chase-check`` holds every run to
+     - closed: unreachable under the dequeue rule (Mutant survivors by class, section Review
+       draws of release 1.4 judged again)

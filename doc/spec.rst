@@ -246,6 +246,18 @@ goes out alone, and its data arrives one cycle later at queue 12, which still
 knows two cells. Chase data that the table takes therefore always arrives at
 a queue that knows exactly two cells.
 
+The chase unit still orders its candidates as if all three could meet, and
+under the dequeue rule most of that order never decides anything. A lane asks
+a read only beside its own dequeue, and the held read goes out in a cycle with
+no dequeue, so the held read and a lane's read are never candidates together.
+At most two reads are candidates in a cycle, the first pick takes one of them,
+and at most one is left for the second pick. The age order among reads left
+for the second pick (``second_eligible & older`` in ``link_chase``) therefore
+never has two reads to order. It is there so that the unit stays correct if
+the dequeue rule is ever relaxed, for example by a request buffer that lets a
+dequeue follow a pair, and it costs a handful of gates. A fault in that term
+changes no port, and no test can show it while the rule holds.
+
 Three assertions hold the RTL to this, each off while the partition's
 registered reset is asserted: ``pair_then_idle`` at the dequeue pins,
 ``one_read_kept`` in the chase unit and ``chase_two_known`` on the chase data
