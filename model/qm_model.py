@@ -1790,6 +1790,126 @@ def cut_beside_dequeue_pair_every_queue(queues):
     return s
 
 
+
+@scenario
+def crossbar_rotation_every_step(queues):
+    """Same-queue pairs from every two ingress pipes, each after the crossbar's rotating priority
+    was left at every ingress by a single cell, and after every pair. A pair leaves its queue in
+    slot order, so each step of the rotation shows in the order of the dequeued cells."""
+    s = Scenario("crossbar_rotation_every_step", "every step of the crossbar's rotating priority", queues)
+    p = 0
+    pairs = [(i, j) for i in range(INGRESS) for j in range(i + 1, INGRESS)]
+    expected = []
+
+    # a single cell, then a pair; the idle cycle refills the enqueue tokens
+    for single in range(INGRESS):
+        for first, second in pairs:
+            s.enq(single, p, 21)
+            s.step(1)
+            expected.append((s.enq(first, p, 20), s.enq(second, p, 20)))
+            s.step(2)
+
+    # a pair, then a pair
+    for leading in pairs:
+        for first, second in pairs:
+            s.enq(leading[0], p, 21)
+            s.enq(leading[1], p, 21)
+            s.step(2)
+            expected.append((s.enq(first, p, 20), s.enq(second, p, 20)))
+            s.step(2)
+    s.step(12)
+
+    tags = dequeue_all(s, p, 20, 2 * len(expected) + 1)
+    dequeue_all(s, p, 21, INGRESS * len(pairs) + 2 * len(pairs) * len(pairs) + 1)
+    s.drain()
+    ids = cell_ids(s, tags)
+    expect(ids[-1] is None and sorted(ids[:-1]) == sorted(c for pair in expected for c in pair),
+           "every cell of queue 20 comes back once")
+    orders = {ids[2 * n] < ids[2 * n + 1] for n in range(len(expected))}
+    expect(orders == {True, False}, "the rotation puts either ingress of a pair first")
+    return s
+
+
+@scenario
+def delta_waits_behind_lower_queue(queues):
+    """Two queues reach the top bit of their packet and byte deltas in one cycle, so the lower
+    queue is flushed first and the other one waits. In that cycle the waiting queue takes one
+    more cell, which is added to its full delta. The same with the cells dropped."""
+    s = Scenario("delta_waits_behind_lower_queue", "a count delta over its top bit while a lower queue flushes", queues)
+    p = 0
+    limit = partition_register_address(p, REG_QUEUE_LIMIT)
+    for drop, (lower, upper) in ((False, (0, 1)), (True, (2, 3)), (False, (46, 47))):
+        if drop:
+            s.reg_write(limit, 0)
+
+        # A single cell from ingress 1 leaves the rotation at ingress 2, so ingress 2 takes
+        # slot 0, and every pair of ingress 2 and 3 leaves it there again.
+        s.enq(1, p, 40, nbytes=64)
+        s.step(2)
+        for _ in range(7):
+            s.enq(2, p, lower, nbytes=256)
+            s.enq(3, p, upper, nbytes=256)
+            s.step(2)
+        s.enq(2, p, lower, nbytes=256)
+        s.enq(3, p, upper, nbytes=256)
+        s.step(1)
+        s.enq(0, p, upper, nbytes=200)
+        s.step(12)
+        if drop:
+            s.reg_write(limit, QUEUE_LIMIT_RESET)
+        for queue in (lower, upper):
+            s.reg_read(counter_address(p, drop, queue, 0))
+            s.reg_read(counter_address(p, drop, queue, 1))
+        if not drop:
+            dequeue_all(s, p, lower, 9)
+            dequeue_all(s, p, upper, 10)
+            s.drain()
+    return s
+
+
+
+OUTSIDE_QUEUE = 60
+
+
+@scenario
+def bad_fill_discard_slot_1_every_queue(queues):
+    """On every queue of two known cells, the first cell of a packet, alone in slot 0, fills the
+    third cell with an injected error. The fill cuts the queue at the old tail and the packet's
+    middle and last cells are discarded, each in slot 1 behind a cell for a queue out of range.
+    A new packet is then kept."""
+    s = Scenario("bad_fill_discard_slot_1_every_queue", "a bad direct fill in slot 0 and a discard in slot 1, on every queue", queues)
+    p = 0
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    s.content_check(p, False)
+    kept = {}
+    for queue in range(queues):
+        head = [s.enq(0, p, queue)]
+        s.step(1)
+        head.append(s.enq(0, p, queue))
+        s.step(12)
+        s.reg_write(inject, 1)
+
+        # ingress 0's single cell leaves the rotation at ingress 1, so ingress 0 takes slot 1
+        s.enq(0, p, queue, eop=False)
+        s.step(1)
+        s.enq(1, p, OUTSIDE_QUEUE)
+        s.enq(0, p, queue, eop=False)
+        s.step(2)
+        s.enq(1, p, OUTSIDE_QUEUE)
+        s.enq(0, p, queue, eop=True)
+        s.step(2)
+        after = s.enq(0, p, queue)
+        s.step(12)
+        kept[queue] = head + [after]
+        tags = dequeue_all(s, p, queue, 4)
+        s.step(4)
+        expect(cell_ids(s, tags) == kept[queue] + [None], "queue %d after its bad fill %s" % (queue, cell_ids(s, tags)))
+    s.drain()
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == queues, "one error per queue")
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 3 * queues, "three cells lost per queue")
+    s.reg_read(partition_register_address(p, REG_HELD_CELLS))
+    return s
+
 def build_scenarios(queues):
     return [globals()[name](queues) for name in SCENARIO_NAMES]
 
