@@ -1910,6 +1910,28 @@ def bad_fill_discard_slot_1_every_queue(queues):
     s.reg_read(partition_register_address(p, REG_HELD_CELLS))
     return s
 
+
+@scenario
+def counts_differ_every_queue(queues):
+    """Every queue takes its own number of packets (9 to 13) of its own size, so that at least
+    one automatic flush reaches the counter memory and every counter word holds another count.
+    The byte half of the enqueue counter is then read on queues whose numbers have every bit
+    both set and clear, so a flush or counter word sent to a queue whose number differs in one
+    bit reads wrong."""
+    s = Scenario("counts_differ_every_queue", "a different count on every queue, read where every queue bit differs", queues)
+    p = 0
+    for queue in range(queues):
+        for _ in range(9 + queue % 5):
+            s.enq(queue % INGRESS, p, queue, nbytes=40 + 3 * queue)
+            s.step(1)
+    s.step(12)
+    for queue in (0, 47, 21, 42, 16, 31, 32, 15):
+        s.reg_read(counter_address(p, 0, queue, 0))
+    for queue in range(queues):
+        dequeue_all(s, p, queue, 9 + queue % 5)
+    s.drain()
+    return s
+
 def build_scenarios(queues):
     return [globals()[name](queues) for name in SCENARIO_NAMES]
 
