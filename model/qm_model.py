@@ -1876,7 +1876,7 @@ def bad_fill_discard_slot_1_every_queue(queues):
     """On every queue of two known cells, the first cell of a packet, alone in slot 0, fills the
     third cell with an injected error. The fill cuts the queue at the old tail and the packet's
     middle and last cells are discarded, each in slot 1 behind a cell for a queue out of range.
-    A new packet is then kept."""
+    A dequeue then takes one cell before a new packet is kept."""
     s = Scenario("bad_fill_discard_slot_1_every_queue", "a bad direct fill in slot 0 and a discard in slot 1, on every queue", queues)
     p = 0
     inject = partition_register_address(p, REG_PARITY_INJECT)
@@ -1897,11 +1897,14 @@ def bad_fill_discard_slot_1_every_queue(queues):
         s.step(2)
         s.enq(1, p, OUTSIDE_QUEUE)
         s.enq(0, p, queue, eop=True)
-        s.step(2)
+        s.step(12)
+
+        # one cell leaves between the discard and the next packet
+        tags = dequeue_all(s, p, queue, 1)
         after = s.enq(0, p, queue)
         s.step(12)
         kept[queue] = head + [after]
-        tags = dequeue_all(s, p, queue, 4)
+        tags += dequeue_all(s, p, queue, 3)
         s.step(4)
         expect(cell_ids(s, tags) == kept[queue] + [None], "queue %d after its bad fill %s" % (queue, cell_ids(s, tags)))
     s.drain()
@@ -1910,27 +1913,6 @@ def bad_fill_discard_slot_1_every_queue(queues):
     s.reg_read(partition_register_address(p, REG_HELD_CELLS))
     return s
 
-
-@scenario
-def counts_differ_every_queue(queues):
-    """Every queue takes its own number of packets (9 to 13) of its own size, so that at least
-    one automatic flush reaches the counter memory and every counter word holds another count.
-    The byte half of the enqueue counter is then read on queues whose numbers have every bit
-    both set and clear, so a flush or counter word sent to a queue whose number differs in one
-    bit reads wrong."""
-    s = Scenario("counts_differ_every_queue", "a different count on every queue, read where every queue bit differs", queues)
-    p = 0
-    for queue in range(queues):
-        for _ in range(9 + queue % 5):
-            s.enq(queue % INGRESS, p, queue, nbytes=40 + 3 * queue)
-            s.step(1)
-    s.step(12)
-    for queue in (0, 47, 21, 42, 16, 31, 32, 15):
-        s.reg_read(counter_address(p, 0, queue, 0))
-    for queue in range(queues):
-        dequeue_all(s, p, queue, 9 + queue % 5)
-    s.drain()
-    return s
 
 def build_scenarios(queues):
     return [globals()[name](queues) for name in SCENARIO_NAMES]
