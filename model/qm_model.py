@@ -1867,7 +1867,6 @@ def delta_waits_behind_lower_queue(queues):
     return s
 
 
-
 OUTSIDE_QUEUE = 60
 
 
