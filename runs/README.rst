@@ -385,6 +385,14 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        16 of 20); seed 61 drawn once at the end on ``3c97363``: partition 27 of 30 (15 of 20),
        top 26 of 30 (17 of 20), both bars met; survivors listed by class
      - `Mutant survivors by class <mutants_classes.rst>`_
+   * - C24
+     - Shorter bench and cases for the reachable classes of C23, RTL of release 1.4: partition's
+       runs 710 to 410 us simulated (62 to 54 s), top's 710 to 743 us; default draws unchanged
+       at ``da41e85`` (partition 29 of 30 and 19 of 20, top 27 of 30 and 18 of 20); seed 37
+       partition 25 of 30 and 16 of 20 (``da41e85``), top 25 of 30 and 17 of 20 (``1140e71``);
+       seed 23 partition 22 of 30 and 18 of 20 (``da41e85``), top 24 of 30 and 18 of 20
+       (``1140e71``); the review bars for all mutants are still missed by one to three
+     - `Mutant survivors by class <mutants_classes.rst>`_
    * - R5
      - Release 1.4 at ``3c97363`` from a clean checkout (``make signoff THREADS=8
        SIGNOFF_FLAGS=--release``): both levels SIGNOFF PASS with the release's goals (partition
