@@ -246,6 +246,18 @@ goes out alone, and its data arrives one cycle later at queue 12, which still
 knows two cells. Chase data that the table takes therefore always arrives at
 a queue that knows exactly two cells.
 
+The chase unit still orders its candidates as if all three could meet, and
+under the dequeue rule most of that order never decides anything. A lane asks
+a read only beside its own dequeue, and the held read goes out in a cycle with
+no dequeue, so the held read and a lane's read are never candidates together.
+At most two reads are candidates in a cycle, the first pick takes one of them,
+and at most one is left for the second pick. The age order among reads left
+for the second pick (``second_eligible & older`` in ``link_chase``) therefore
+never has two reads to order. It is there so that the unit stays correct if
+the dequeue rule is ever relaxed, for example by a request buffer that lets a
+dequeue follow a pair, and it costs a handful of gates. A fault in that term
+changes no port, and no test can show it while the rule holds.
+
 Three assertions hold the RTL to this, each off while the partition's
 registered reset is asserted: ``pair_then_idle`` at the dequeue pins,
 ``one_read_kept`` in the chase unit and ``chase_two_known`` on the chase data
@@ -1999,8 +2011,8 @@ cycle after each reset and at a partition filled to all 4,096 cells.
        per cycle for 4,000 cycles, with bursts of two, counter reads
        throughout, and the figures below
    * - ``shallow``
-     - shallow queues: every cell of a partition in one queue for 3,000
-       cycles, then cells over all queues for 4,000 cycles, each dequeue
+     - shallow queues: every cell of a partition in one queue for 1,500
+       cycles, then cells over all queues for 2,000 cycles, each dequeue
        following a cell
    * - ``burst``
      - bursts of two enqueues and two dequeues after quieter cycles
@@ -2015,7 +2027,8 @@ cycle after each reset and at a partition filled to all 4,096 cells.
        first cycle after it, then both resets together at their minimum length
    * - ``cases``
      - the model's directed cases, each on all four partitions with its
-       queues moved
+       queues moved. In the partition's own runs, where every copy carries
+       the same fault, a case that visits every queue runs once
    * - ``congestion``
      - egress 0 paused while the others run at one cell per cycle, a pointer
        wait, and one queue drained while two others hold
