@@ -400,6 +400,7 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        ``--only`` passes every check run at both levels (DRC and LVS included, setup +44.6 and
        +86.6 ps, hold +16.2 and +10.9 ps); scan shift passes at both levels
      - `Spare cells <spare_cells.rst>`_
+   * - C26
      - Shorter bench and cases for the reachable classes of C23, RTL of release 1.4: partition's
        runs 710 to 410 us simulated (62 to 54 s), top's 710 to 743 us; default draws unchanged
        at ``da41e85`` (partition 29 of 30 and 19 of 20, top 27 of 30 and 18 of 20); seed 37
