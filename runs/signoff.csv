@@ -18,20 +18,20 @@ beid_qm,bench_single_deq_per_cycle,1
 beid_qm,bench_single_enq_per_cycle,1
 beid_qm,bench_workload_end_ns,6419.8
 beid_qm,bench_workload_start_ns,1939.8
-beid_qm,cell_area_um2,2214.1
+beid_qm,cell_area_um2,2404.61
 beid_qm,core_area_um2,72779.6
 beid_qm,die_area_um2,75129.2
 beid_qm,excepted_endpoints,340
 beid_qm,exceptions,13
-beid_qm,hold_slack_ns,0.010382
+beid_qm,hold_slack_ns,0.008861
 beid_qm,max_delays_ns,1.12
 beid_qm,period_ns,1.12
 beid_qm,power_mw,163.194
-beid_qm,setup_slack_ns,0.065286
-beid_qm,standard_cell_power_mw,5.66195
-beid_qm,synth_cells,9883
+beid_qm,setup_slack_ns,0.071666
+beid_qm,standard_cell_power_mw,5.62707
+beid_qm,synth_cells,9884
 beid_qm,timed_endpoints,14930
-beid_qm,wire_length_um,219647
+beid_qm,wire_length_um,220715
 beid_qm-eco,bench_cycles,4000
 beid_qm-eco,bench_deq_latency_cycles,4
 beid_qm-eco,bench_deq_latency_seen,4
@@ -83,19 +83,19 @@ qm_partition,bench_single_deq_per_cycle,1
 qm_partition,bench_single_enq_per_cycle,1
 qm_partition,bench_workload_end_ns,6419.8
 qm_partition,bench_workload_start_ns,1939.8
-qm_partition,cell_area_um2,7297.63
+qm_partition,cell_area_um2,7498.3
 qm_partition,core_area_um2,13810.2
 qm_partition,die_area_um2,14324.3
 qm_partition,excepted_endpoints,0
 qm_partition,exceptions,1
-qm_partition,hold_slack_ns,0.015606
+qm_partition,hold_slack_ns,0.016198
 qm_partition,period_ns,1.12
-qm_partition,power_mw,35.1692
-qm_partition,setup_slack_ns,0.04454
-qm_partition,standard_cell_power_mw,9.36573
+qm_partition,power_mw,35.079
+qm_partition,setup_slack_ns,0.044603
+qm_partition,standard_cell_power_mw,9.27165
 qm_partition,synth_cells,44622
 qm_partition,timed_endpoints,39915
-qm_partition,wire_length_um,353366
+qm_partition,wire_length_um,355504
 qm_partition-eco,bench_cycles,4000
 qm_partition-eco,bench_deq_latency_cycles,4
 qm_partition-eco,bench_deq_latency_seen,4
