@@ -2106,6 +2106,13 @@ partition's outline and the top's floorplan are derived again. Both levels pass 
 (SIGNOFF PASS), and the project's pending list holds no item. The release record gives the report lines and a table against
 release 1.3.
 
+The candidate for release 1.5 (``runs/release_1.5.rst``, commit ``51b03c4``) adds the spare cells
+of chapter Spare cells and the derates of the partition's timing views. Its release run passed
+both sign-offs (partition setup +44.6 ps and hold +16.2 ps, top +71.7 ps and +8.9 ps, flat timing
+within 0.8 ps of the top's sign-off at the boundary) but read the top's M7 wire capacitance 6.9%
+below the flow's table, against the 5% of Flow margins and correlation, so it is not a release.
+The table below stays that of release 1.4.
+
 .. list-table:: Measured results (release 1.4, release run at 3c97363, unless named)
    :header-rows: 1
    :widths: 26 18 34 22

@@ -408,9 +408,22 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        seed 23 partition 22 of 30 and 18 of 20 (``da41e85``), top 24 of 30 and 18 of 20
        (``1140e71``); the review bars for all mutants are still missed by one to three
      - `Mutant survivors by class <mutants_classes.rst>`_
+   * - C27
+     - Top's M7 wire capacitance, fifth and sixth rounds: the candidate's top read M7 at -6.9%
+       against the table's 0.1692 fF/um; with that layout's 0.1817 the rebuilt top read +7.3%
+       (0.1693); with the mean, 0.1755, it reads +3.3%, post-CTS setup 20.1 ps from sign-off's
+       (``--only slack``: +72.1 ps, hold +9.8 ps), flat timing and the spare check pass
+       (working build at ``c7d288e``)
+     - `Release 1.5 candidate <release_1.5.rst>`_
    * - R5
      - Release 1.4 at ``3c97363`` from a clean checkout (``make signoff THREADS=8
        SIGNOFF_FLAGS=--release``): both levels SIGNOFF PASS with the release's goals (partition
        44,622 cells, 9.37 mW; top 5.66 mW), every own check passes (idle: block 2.0%, partition
        0.4%, top alone 12.3%; post-CTS 23.6 and 23.5 ps from sign-off; flat hold +2.7 ps)
      - `Release 1.4 <release_1.4.rst>`_
+   * - R6
+     - Release 1.5 candidate at ``51b03c4`` from a clean checkout (``make signoff THREADS=8
+       SIGNOFF_FLAGS=--release``): both levels SIGNOFF PASS (partition +44.6 / +16.2 ps, top
+       +71.7 / +8.9 ps), every own check passes but the top's correlation (M7 -6.9%, limit 5%);
+       spare check, idle (block 2.1%), scan shift and mutant draws in the record
+     - `Release 1.5 candidate <release_1.5.rst>`_
