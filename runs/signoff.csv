@@ -18,20 +18,20 @@ beid_qm,bench_single_deq_per_cycle,1
 beid_qm,bench_single_enq_per_cycle,1
 beid_qm,bench_workload_end_ns,6419.8
 beid_qm,bench_workload_start_ns,1939.8
-beid_qm,cell_area_um2,2404.61
+beid_qm,cell_area_um2,2427.73
 beid_qm,core_area_um2,72779.6
 beid_qm,die_area_um2,75129.2
 beid_qm,excepted_endpoints,340
 beid_qm,exceptions,13
-beid_qm,hold_slack_ns,0.008861
+beid_qm,hold_slack_ns,0.009793
 beid_qm,max_delays_ns,1.12
 beid_qm,period_ns,1.12
-beid_qm,power_mw,163.194
-beid_qm,setup_slack_ns,0.071666
-beid_qm,standard_cell_power_mw,5.62707
-beid_qm,synth_cells,9884
+beid_qm,power_mw,162.798
+beid_qm,setup_slack_ns,0.072139
+beid_qm,standard_cell_power_mw,5.55661
+beid_qm,synth_cells,9878
 beid_qm,timed_endpoints,14930
-beid_qm,wire_length_um,220715
+beid_qm,wire_length_um,223204
 beid_qm-eco,bench_cycles,4000
 beid_qm-eco,bench_deq_latency_cycles,4
 beid_qm-eco,bench_deq_latency_seen,4
