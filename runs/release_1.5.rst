@@ -27,7 +27,7 @@ A clean clone of ``51b03c4`` (an empty build folder, 8 threads, no HOME) ran::
 
    make signoff THREADS=8 SIGNOFF_FLAGS=--release
 
-beside the landing checks and mutant draws on the same machine, from 07:44 to about 09:50 UTC.
+beside the landing checks and mutant draws on the same machine, from 07:44 to 09:47 UTC.
 The target built both levels from the checkout, ran ``signoff run --release`` on each with its
 own ``--out``, and then ran the project's own checks.
 
@@ -56,7 +56,13 @@ own ``--out``, and then ran the project's own checks.
    beid_qm:      16339 logic cells, 1430 spares (8.75%), 220 tie cells   SPARE CHECK PASS
    XPROP PASS, GATE CHECK PASS, PROOF PASS, CHASE CHECK PASS, CHASE UNIT PASS
    CELL REPORT PASS, UNIT CELLS PASS
-@IDLE_FLAT@
+   beid_qm idles at 12.7% of its full load, limit 15%             IDLE POWER PASS
+   POWER BREAKDOWN PASS
+   func: setup +44.5 ps at SS, hold +6.0 ps at FF; boundary hold, flat against the top's
+         sign-off: into 55.9 / 55.1 ps, out 50.5 / 51.1 ps at FF (0.8 ps apart at most)
+                                                                   FLAT TIMING PASS
+   signoff: failed steps:
+     make correlation LEVEL=beid_qm THREADS=8
 
 Spare cells
 -----------
@@ -153,7 +159,12 @@ after column is the release run above.
    * - hold slack at FF, partition / top
      - +15.6 / +10.4 ps
      - +16.2 / +8.9 ps
-@FLAT_ROWS@
+   * - flat timing, setup at SS / hold at FF
+     - +43.1 / +2.7 ps
+     - +44.5 / +6.0 ps
+   * - worst boundary hold at FF, flat against the top's sign-off
+     - into the partitions 72.7 / 79.6 ps (6.9 apart)
+     - into 55.9 / 55.1 ps, out 50.5 / 51.1 ps (0.8 apart at most, goal 3)
    * - clock insertion / skew at SS, partition (sign-off)
      - 194.3 / 27.8 ps
      - 194.1 / 42.4 ps
@@ -241,3 +252,9 @@ What was not done, or stays open
 * ``make signoff`` ran ``signoff run --release`` on each level inside the release run, each with
   its own ``--out``; the two were not repeated as separate commands.
 * The DRC deck samples windows of each die.
+
+The clock tree report of this run wrote the integration notes' clock insertion table
+(``doc/clock_insertion.rst``, committed after the run): the chip balances against 440 ps at SS
+and 260 ps at FF. The worst flat hold path at FF (+6.0 ps) is an input port path, whose input
+delay counts from a mean arrival that takes in the partitions' registers (record *Hold across
+the partition boundary*).
