@@ -17,7 +17,8 @@ Conventions
 
 All ports except the register port and ``cfg_rst_n`` belong to ``clk``. A
 transfer on a valid and ready pair takes place at a rising edge of ``clk``
-where both are high. Every ready is driven from a register. Responses
+where both are high. A valid may fall, and the values with it may change, at
+an edge without a transfer. Every ready is driven from a register. Responses
 (``enq_rsp_*``, ``ret_*``) have no ready, and the receiver must take them in
 the cycle they are shown.
 
@@ -135,7 +136,7 @@ numbers 48 to 63 can be named on the 6-bit fields but do not exist.
    * - ``ret_eop``
      - out
      - 8
-     - the returned cell ends its packet
+     - the returned cell ends its packet, 0 when ``ret_empty`` is high
    * - ``ret_empty``
      - out
      - 8
@@ -205,10 +206,14 @@ when any of these holds:
 
 * Its queue number is at or above ``QUEUES``. Such a packet is counted
   nowhere.
-* Its queue already holds ``QUEUE_LIMIT`` cells (cells admitted and not yet
-  dequeued, including a cell of the same queue admitted in the same cycle).
-* 4,096 less ``HELD_CELLS`` less the cells admitted in the same cycle is
-  below ``RESERVE``.
+* Its queue already holds ``QUEUE_LIMIT`` cells. These are the cells
+  admitted and not yet dequeued, including a cell of the same queue admitted
+  before it in the same cycle (slot 0 before slot 1).
+* 4,096 less ``HELD_CELLS`` less the cells admitted before it in the same
+  cycle (slot 0 before slot 1) is below ``RESERVE``.
+
+A dequeue counts for the admission of cells that leave their skid buffer at
+the edge at which it leaves its request buffer, or later.
 
 ``enq_ready`` of an ingress pipe falls while its two-entry skid buffer is
 full. A cell stays in the skid buffer while another ingress pipe has a packet
@@ -314,11 +319,12 @@ cell. The drop counters count dropped packets in the same way, for queues
 below ``QUEUES`` only. Counters wrap.
 
 The low half returns word[31:0] and copies word[63:32] into a snapshot
-register, one for the whole block. A high-half read returns the snapshot,
-whatever counter its address names, so software reads the low half first and
-the high half next. A counter of a queue at or above ``QUEUES`` reads 0 in
-both halves, and its low-half read clears the snapshot. Reset clears the
-snapshot.
+register, one for the whole block. A high-half read of a queue below
+``QUEUES`` returns the snapshot, whatever counter its address names, so
+software reads the low half first and the high half next. A counter of a
+queue at or above ``QUEUES`` reads 0 in both halves, and its low-half read
+clears the snapshot. Only a low-half read and ``rst_n`` change the snapshot,
+and ``cfg_rst_n`` leaves it.
 
 .. list-table:: Partition registers
    :header-rows: 1
@@ -400,12 +406,14 @@ discarded up to and including the next end of packet, and count as lost too.
 No pointer is ever returned twice.
 
 A link writes the entry of its queue's old tail, so the first cell linked to
-an empty queue writes no entry. While a queue holds at most two cells that
-are all known, a link places the new cell in the table directly, and its
-entry is never read. The table then checks the parity of the write itself,
-and an injected error there cuts the queue at the old tail at once, as a
-chase read would. The new cell is lost, and if it did not end its packet,
-the rest of that packet is discarded as above.
+an empty queue writes no entry. Neither does the first link of a queue in the
+cycle in which a dequeue takes the queue's last cell, nor a discarded link,
+and an armed ``PARITY_INJECT`` stays armed through them. While a queue holds
+at most two cells that are all known, a link places the new cell in the table
+directly, and its entry is never read. The table then checks the parity of the
+write itself, and an injected error there cuts the queue at the old tail at
+once, as a chase read would. The new cell is lost, and if it did not end its
+packet, the rest of that packet is discarded as above.
 
 
 Where requests meet
@@ -422,8 +430,10 @@ order listed.
      - Outcome
    * - Two ingress pipes send first cells for one queue
      - The packets are never interleaved. Which one goes first is free
-       (rotating priority), and the other waits until the first packet's
-       last cell has left.
+       (rotating priority), and the other waits for the first packet's last
+       cell. Its first cell may leave with that last cell or later, and which
+       is free. For a queue number at or above ``QUEUES``, whether a first
+       cell waits is free.
    * - Two cells of one partition for one queue in one cycle (a batch)
      - Only when the first ends its packet. The first is linked first. The
        two pointers have opposite parity unless one parity has no pointer
@@ -601,9 +611,11 @@ while ``rst_n`` is low, because its acknowledge is already crossing to
 reset. Note that a read then returns the value from before the reset.
 
 ``cfg_rst_n`` alone clears the ``cfg_clk`` side. ``reg_ack`` falls within
-three ``cfg_clk`` edges, and an access in flight is abandoned without an
-acknowledge. If the ``clk`` side had already started it, it completes, so a
-write in flight is carried out completely or not at all. After the reset the
+three ``cfg_clk`` edges, and an access in flight is abandoned, though
+``reg_ack`` may still rise for it at the first two ``cfg_clk`` edges after
+``cfg_rst_n`` falls, when the access was carried out. If the ``clk`` side
+had already started it, it completes, so a write in flight is carried out
+completely or not at all. After the reset the
 port raises no new request toward ``clk`` until it sees the previous
 acknowledge low, so a stale acknowledge is never taken for a new access. A
 ``reg_req`` that is still high when ``cfg_rst_n`` ends starts a new access,
