@@ -286,10 +286,36 @@ The port runs a four-phase handshake on ``cfg_clk``, one access at a time.
 4. The block lowers ``reg_ack`` within two ``cfg_clk`` edges.
 
 ``reg_req`` may rise again once ``reg_ack`` is low. Every address is
-acknowledged. An access crosses into ``clk`` and back through two-flop
-synchronizers, and a counter read also waits for a flush, so an access takes
-several ``cfg_clk`` cycles. No access is taken until the counters have been
-cleared after ``rst_n`` (about 70 ``clk`` cycles).
+acknowledged. No access is taken until the counters have been cleared after
+``rst_n`` (about 70 ``clk`` cycles).
+
+An access crosses into ``clk`` and back through two-flop synchronizers, and a
+low-half counter read of a queue below ``QUEUES`` also waits for a forced
+flush of its queue, which makes it the longest access. Counting the first ``cfg_clk`` edge at which
+``reg_req`` is high as edge 1, ``reg_ack`` rises at edge 6 at the latest with
+``clk`` at 1.120 ns or faster. This holds when neither reset is asserted
+during the access and ``reg_req`` rises after both sides of the port have
+opened from any earlier reset (Resets). For a slower ``clk`` the bound grows,
+up to edge 23 as its period nears that of ``cfg_clk`` (Beid-QM
+specification, section Register port and clock root).
+
+.. list-table:: Steps of a low-half counter read, ``clk`` at 1.120 ns
+   :header-rows: 1
+
+   * - Step
+     - ``cfg_clk`` edge
+   * - the port register takes ``reg_req``
+     - 1
+   * - the request level rises toward ``clk``
+     - 2
+   * - the request is synchronized (2 or 3 ``clk`` edges), the access runs
+       behind the forced flush (10 ``clk`` edges), and the acknowledge level
+       reaches ``cfg_clk`` 12.3 to 16.8 ns after edge 2
+     - between 3 and 4
+   * - the two stages of the acknowledge synchronizer take the level
+     - 4 and 5
+   * - ``reg_ack`` rises with ``reg_rdata``
+     - 6
 
 Register map
 ------------

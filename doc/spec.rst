@@ -339,7 +339,8 @@ The widths follow from the largest cell (256 bytes, one packet):
 
 The deltas are therefore 4 bits (packets) and 12 bits (bytes). A register
 read of a counter first asks the partition for a forced flush of that queue
-and then reads the word, so its wait is bounded.
+and then reads the word, so its wait is bounded (see Register port and
+clock root).
 
 Note that the 24-bit packet count of one queue can wrap after 2^24 cycles,
 about 18.8 ms at one packet per cycle. Software that needs totals must read
@@ -354,6 +355,50 @@ one synchronized acknowledge level. Address and data are held stable across
 the crossing and taken only after the synchronized request. ``clock_root``
 holds the root of ``clk`` and one clock gate per partition (see Clock gating
 and idle power).
+
+The interface bounds an access at six ``cfg_clk`` edges, edge 1 being the
+first at which ``reg_req`` is high. We derive it for the longest access, a
+low-half counter read, with ``clk`` period t = 1.12 ns, ``cfg_clk`` period
+T = 10 ns and d = 1.12 ns for the wire of each crossing, the bound that the
+timing exceptions put on it.
+
+* The port register takes ``reg_req`` at edge 1, and ``cross_req`` rises at
+  edge 2.
+* The level reaches ``u_req_sync`` within d and is taken at the next ``clk``
+  edge, or one edge later if the first stage resolves late. The second stage
+  passes it one edge after that.
+* The counter read then takes ten ``clk`` edges: ``access_valid``, the
+  register map's counter request, ``flush_req_valid``, the partition's input
+  register, the forced flush message (``count_delta`` sends a requested
+  flush ahead of any automatic one), ``stat_count``'s message register, the
+  macro read, ``read_done``, ``access_done`` and ``cross_ack``. No step
+  waits for anything else, and every clock gate on the way opens from the
+  valid of the step before.
+* ``cross_ack`` reaches ``u_ack_sync`` within d.
+
+The level therefore arrives between 11t = 12.3 ns and 2d + 13t = 16.8 ns after
+edge 2. That is more than 2 ns clear of edges 3 and 4, so the first stage
+takes it at edge 4 without fail, ``ack_seen`` rises at edge 5 and ``reg_ack``
+at edge 6. A partition register access takes three ``clk`` edges fewer and
+arrives between 9.0 and 13.4 ns, so ``reg_ack`` rises at edge 5 or 6. Every
+other access takes seven fewer, arrives between 4.5 and 9.0 ns and is
+acknowledged at edge 5.
+
+``cross_req`` rises only once the previous acknowledge is seen low. The
+previous access lowered ``cross_req`` at the edge A that raised ``reg_ack``.
+The ``clk`` side lowers ``cross_ack`` two edges after its synchronizer takes
+the fall, which is at most 2d + 4t = 6.7 ns after edge A, so ``ack_seen``
+falls at edge A + 2. The requester sees ``reg_ack`` fall at edge A + 2 at the
+earliest, so its next ``reg_req`` is taken at edge A + 3 and the request
+level rises at A + 4 without waiting. A faster ``clk`` only shortens these
+times, so the bound of 6 holds for any period up to 1.12 ns.
+
+For a period t above 1.12 ns and below T the same terms give at most
+s + 3 + ceil((2d + 13t) / T) edges. Here s = max(2, 1 + ceil((2d + 4t) / T))
+is the edge, counted from the same edge 1, at which the request level rises
+once the previous acknowledge is seen low, and the 3 counts a late first
+stage, the second stage and ``reg_ack``. As t nears T, s reaches 6 and the
+bound 23.
 
 
 Latency
