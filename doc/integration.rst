@@ -217,6 +217,110 @@ the partition is rebuilt, its views change, and the top's tree and branch
 delay must be built again against them.
 
 
+Register file timing
+====================
+
+The link RAMs of each partition (``fakeregfile_128x64``) and the counter RAMs
+of the top (``fakeregfile_64x64``) are timed on the kit's models. The kit gives
+each a typical view only (0.7 V, 25 C), with flat tables. Read data follows
+``rclk`` by 218 ps, and every input needs 50 ps of setup and 50 ps of hold, at
+every slew from 9 to 227 ps and every load from 5 to 500 fF. Both
+levels' constraints reuse that view at SS and FF and derate the register
+files' own delays by 1.10 late and 0.90 early, in place of the general 5%.
+The derate reaches the read access alone, so the 50 ps checks stay as the
+model gives them. Every setup and hold figure of either level, and of flat
+timing, takes in paths through the register files and is therefore an
+estimate. The real memories must meet the timing below at SS and at FF alike,
+since that is what those figures assume.
+
+.. list-table:: Register file timing assumed at SS and at FF, both macros, ps
+   :header-rows: 1
+
+   * - Arc
+     - Kit model
+     - Derate
+     - Timed
+   * - ``rclk`` to ``rdata_out``, latest (setup paths)
+     - 218
+     - 1.10
+     - 239.8
+   * - ``rclk`` to ``rdata_out``, earliest (hold paths)
+     - 218
+     - 0.90
+     - 196.2
+   * - setup of ``raddr_in`` and ``ren_in`` to ``rclk``
+     - 50
+     - none
+     - 50
+   * - setup of ``waddr_in``, ``wdata_in``, ``wmask_in`` and ``wen_in`` to
+       ``wclk``
+     - 50
+     - none
+     - 50
+   * - hold of every input
+     - 50
+     - none
+     - 50
+
+Because the tables are flat, the slews and loads of the layout do not move
+these values. In the layouts named below, the clock pins see 36 to 42 ps
+of slew at SS, the inputs up to 204 ps (the write mask of the link RAMs), and
+the read data drives at most 11.4 fF. Flat timing reads the top's
+constraints, which derate the counter RAMs alone, so it times the link RAMs
+with the general 5% (228.9 ps late, 207.1 ps early).
+
+The 10% is the budget we hold the real memories to, not a property of the
+kit's models. We did not derive it from the kit's corners. It is the derate
+that sign-off requires on an instance with a typical view only. The kit's own
+cells move much further. At the first point of their ``cell_rise`` tables the
+RVT ``DFFHQNx1``, ``BUFx4`` and ``INVx1`` slow by 1.47, 1.41 and 1.44 from TT
+to SS, and speed up to 0.72, 0.76 and 0.75 at FF. A register file that slowed
+like them would read in 307 to 320 ps at SS, or 323 to 336 ps with the general
+5%. That is 83 to 96 ps later than the 239.8 ps timed, more than the slack
+that either level keeps on its paths from read data (below).
+
+.. list-table:: Slack at the register files, ps
+   :header-rows: 1
+
+   * - Paths
+     - ``fakeregfile_128x64`` (partition)
+     - ``fakeregfile_64x64`` (top)
+   * - from read data, setup at SS
+     - +44.6 (to a queue entry's tail pointer), +44.6 to +51.0 over the
+       eight macros
+     - +78.9 (to a counter's read word), +78.9 to +86.9 over the eight
+       macros
+   * - chase loop, read data to read address, setup at SS
+     - +62.0
+     - no such loop
+   * - to ``raddr_in`` / ``ren_in``, setup at SS
+     - +54.5 / +111.9
+     - +569.2 / +624.5
+   * - to ``waddr_in`` / ``wdata_in`` / ``wmask_in`` / ``wen_in``, setup at SS
+     - +177.4 / +63.2 / +62.3 / +304.0
+     - +217.6 / +89.1 / tied high / +357.3
+   * - to any input, hold at FF
+     - +44.7 (``wdata_in``)
+     - +32.6 (``wdata_in``)
+   * - from read data, hold at FF
+     - +266.2
+     - +148.2
+
+The figures come from ``signoff run --only slack`` on each level of a build
+of ``b1a9aa4``, in which the partition is unchanged since the release 1.5
+candidate and the top is built with the M7 table of ``c7d288e`` (setup +44.6
+/ +72.1 ps, hold +16.2 / +9.8 ps). The rows on the inputs are the worst
+endpoint slacks of those runs. The chase loop and the paths from read data
+come from a timing session on the same database, parasitics and constraints,
+which agrees with the sign-off runs at every register file pin.
+
+So the link RAMs' read access, as timed with the derate, may grow by 44.6 ps
+at SS before the partition fails setup, and the chase loop alone could absorb
+62.0 ps. The counter RAMs' read access may grow by 78.9 ps. At FF a real
+memory may need up to 44.7 ps more hold than the model in the partition, and
+32.6 ps more in the top.
+
+
 Power
 =====
 
@@ -335,7 +439,7 @@ gives the measured results. What the checks leave out:
 * The register files have no layout in the kit, so their cells in both
   levels' GDS are empty, and every timing and power figure that passes
   through a register file rests on its typical-only model and is an
-  estimate.
+  estimate (Register file timing gives what the timing assumes).
 * The DRC deck samples windows of each die, so a marker outside them is not
   seen. Both levels route signals from M2, which removed the one class
   (V0.M1.AUX.3) that the samples had shown at either level. Draws with four
