@@ -2,12 +2,14 @@ Runs
 ====
 
 The partition ``qm_partition`` is laid out by the flow's own stages (``make final views
-LEVEL=qm_partition THREADS=8``). Every run below used 8 threads. WNS and TNS are setup figures
-at the slow corner (SS), and hold is the worst hold slack over SS and FF. "Met" means no negative
-slack, with the worst slack in brackets where it was recorded. Area is the cell area that the
-stage reports, fill excluded, and for a sign-off run the sign-off's own cell area (no fill or
-taps). A record of each run that decided something sits beside this file, and the routed layout
-of run 9 is shown in ``qm_partition_routed.png``.
+LEVEL=qm_partition THREADS=8``). Every run below used 8 threads. WNS and TNS are setup figures at
+the slow corner (SS), and hold is the worst hold slack over SS and FF. These and the slack figures
+of the records are estimates, since they take in paths through the register files (*Beid-QM
+integration notes*, Register file timing). "Met" means no negative slack, with the worst slack in
+brackets where it was recorded. Area is the cell area that the stage reports, fill excluded, and
+for a sign-off run the sign-off's own cell area (no fill or taps). A record of each run that
+decided something sits beside this file, and the routed layout of run 9 is shown in
+``qm_partition_routed.png``.
 
 Runs 1 to 4 used the 69,400-cell netlist, runs 5 and 6 one of 59,500 cells and runs 7 to 9 one of
 about 47,000 cells. All three have the same ports and behaviour.

@@ -64,6 +64,9 @@ own ``--out``, and then ran the project's own checks.
    signoff: failed steps:
      make correlation LEVEL=beid_qm THREADS=8
 
+Every setup and hold figure in this record takes in paths through the register files and is an
+estimate (*Beid-QM integration notes*, Register file timing).
+
 Spare cells
 -----------
 
@@ -153,13 +156,13 @@ after column is the release run above.
    * - idle over full load: partition, top alone, block
      - 0.4%, 12.3%, 2.0%
      - 0.4%, 12.7%, 2.1% (limit 15%)
-   * - setup slack at SS, partition / top
+   * - setup slack at SS, partition / top (estimates)
      - +44.5 / +65.3 ps
      - +44.6 / +71.7 ps
-   * - hold slack at FF, partition / top
+   * - hold slack at FF, partition / top (estimates)
      - +15.6 / +10.4 ps
      - +16.2 / +8.9 ps
-   * - flat timing, setup at SS / hold at FF
+   * - flat timing, setup at SS / hold at FF (estimates)
      - +43.1 / +2.7 ps
      - +44.5 / +6.0 ps
    * - worst boundary hold at FF, flat against the top's sign-off
@@ -237,8 +240,8 @@ What was not done, or stays open
   table to this layout's 0.1817 fF/um gave a layout whose M7 read 0.1693 (+7.3%). The sixth
   round, committed as ``c7d288e``, takes the mean of the two (0.1755 fF/um). The top rebuilt with
   it in the working build reads M7 at +3.3% and post-CTS setup 20.1 ps from sign-off's
-  (``signoff run --only slack``: +72.1 ps setup, +9.8 ps hold), and flat timing and the spare
-  check pass on it. The partition does not change. A release run from a clean checkout of that
+  (``signoff run --only slack``: +72.1 ps setup, +9.8 ps hold, estimates), and flat timing and
+  the spare check pass on it. The partition does not change. A release run from a clean checkout of that
   commit is still to be made; it did not fit in this round of work.
 * Review draws 23 and 37 stay under the bar for all mutants at both levels.
 * The top's bench takes 89 s and the partition's 52 s in the release run, against the 40 s that
