@@ -5,6 +5,7 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIM_RUN = poppy sim --threads $(THREADS) --build-threads $(THREADS) --cache $(BUILD)/checks/sim_cache
 SIM_TOP := --top
 SIM_PARAMETER := -G
+SIM_DEFINE := -D
 
 # Netlists run on the cells' function alone, with zero delay
 SIM_NETLIST_OPTIONS := -nospecify
