@@ -203,6 +203,8 @@ class Partition:
         self.link_ram = {}
         self.write_queue = [[], []]
         self.counters = {}
+        self.table_edge = 0
+        self.releases = {}
         self.violations = []
         self.write_queue_peak = 0
         self.held_reads = 0
@@ -260,6 +262,9 @@ class Partition:
 
     # table stage: chase data, dequeues, links, then the next chase reads
     def table(self, edge, dequeues):
+        self.table_edge = edge
+        for queue, count in self.releases.pop(edge, []):
+            self.queues[queue].occupancy -= count
         if self.held_read is not None and dequeues:
             self.dequeues_beside_held += len(dequeues)
             self.violations.append("edge %d: dequeue beside the held read of queue %d" % (edge, self.held_read.queue))
@@ -325,11 +330,18 @@ class Partition:
             state.cells[-1].eop = True
         state.known = min(state.known, len(state.cells))
         self.lost_cells += len(lost)
+        self._release(queue, len(lost))
         self.parity_errors = min(0xFFFF, self.parity_errors + 1)
         if not self.parity_status & (1 << 31):
             self.parity_status = (1 << 31) | pointer
         if not old_tail_eop:
             state.discard = True
+
+    def _release(self, queue, count):
+        """Lost cells leave their queue's admission occupancy one edge after the table edge that
+        loses them, and stay in the held count."""
+        if count:
+            self.releases.setdefault(self.table_edge + 1, []).append((queue, count))
 
     def _dequeue(self, edge, queue, arrived):
         if queue >= self.queue_count:
@@ -350,6 +362,7 @@ class Partition:
         state = self.queues[cell.queue]
         if state.discard:
             self.lost_cells += 1
+            self._release(cell.queue, 1)
             if cell.eop:
                 state.discard = False
             return False
@@ -361,9 +374,10 @@ class Partition:
             self.write_queue[tail.pointer & 1].append(tail.pointer)
         state.cells.append(cell)
         if state.known == len(state.cells) - 1 and state.known < self.direct_fill:
-            # A third cell taken from the link's own write has that write's parity checked at
-            # once, as a chase read of the entry would, so an error cuts the queue at the old tail.
-            if state.known == 2 and not good:
+            # A second or third cell taken from the link's own write has that write's parity
+            # checked at once, as a chase read of the entry would, so an error cuts the queue at
+            # the old tail.
+            if state.known >= 1 and not good:
                 self._cut(cell.queue, tail.pointer)
                 return True
             state.known += 1
@@ -454,7 +468,7 @@ class Partition:
             self.peak_held = self.held
 
     def busy(self):
-        return bool(self.links or self.reads or self.held_read or any(self.write_queue))
+        return bool(self.links or self.reads or self.held_read or any(self.write_queue) or self.releases)
 
 
 class Block:
