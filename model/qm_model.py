@@ -1955,6 +1955,195 @@ def bad_fill_discard_slot_1_every_queue(queues):
     return s
 
 
+@scenario
+def bad_fill_second_cell(queues):
+    """Links that fill the second known cell directly with an injected parity error: behind a
+    lone cell, behind the one cell that a dequeue in the link's cycle leaves, and as the second
+    cell of a batch whose first cell went to an empty queue, which writes the first cell's
+    entry. Each cuts its queue at the old tail at once, and the new cell is lost."""
+    s = Scenario("bad_fill_second_cell", "a bad direct fill of the second known cell", queues)
+    p = 0
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    status = partition_register_address(p, REG_PARITY_STATUS)
+    errors = partition_register_address(p, REG_PARITY_ERRORS)
+    lost = partition_register_address(p, REG_LOST_CELLS)
+    s.content_check(p, False)
+
+    # behind a lone cell
+    x = s.enq(0, p, 3)
+    s.step(12)
+    s.reg_write(inject, 1)
+    s.enq(0, p, 3)
+    s.step(12)
+    expect(s.reg_read(errors) == 1, "one error")
+    expect(s.reg_read(lost) == 1, "one cell lost")
+    s.reg_read_pointer(status, x)
+    expect(s.reg_read(partition_register_address(p, REG_HELD_CELLS)) == 2, "the lost cell stays held")
+    tags = dequeue_all(s, p, 3, 3)
+    s.drain()
+    expect(cell_ids(s, tags) == [x, None, None], "behind a lone cell %s" % cell_ids(s, tags))
+    expect(s.result(tags[0]).eop, "the cut cell ends its packet")
+
+    # behind the cell that a dequeue in the link's cycle leaves
+    s.reg_write(status, 0)
+    a = s.enq(0, p, 4, eop=False)
+    s.step(1)
+    b = s.enq(0, p, 4, eop=False)
+    s.step(12)
+    s.reg_write(inject, 1)
+    s.enq(0, p, 4)
+    s.step(CHASE_MEETS_LINK + 1)
+    tags = dequeue_all(s, p, 4, 3)
+    s.drain()
+    expect(cell_ids(s, tags) == [a, b, None], "behind a dequeue %s" % cell_ids(s, tags))
+    expect(s.result(tags[1]).eop, "the cut cell ends its packet")
+    s.reg_read_pointer(status, b)
+
+    # a batch to an empty queue; after ingress 0's single cells ingress 1 takes slot 0
+    s.reg_write(status, 0)
+    s.reg_write(inject, 1)
+    first = s.enq(1, p, 5)
+    s.enq(2, p, 5)
+    s.step(12)
+    tags = dequeue_all(s, p, 5, 2)
+    s.drain()
+    expect(cell_ids(s, tags) == [first, None], "second cell of a batch %s" % cell_ids(s, tags))
+    s.reg_read_pointer(status, first)
+    expect(s.reg_read(errors) == 3, "three errors")
+    expect(s.reg_read(lost) == 3, "three cells lost")
+    return s
+
+
+@scenario
+def bad_fill_batch(queues):
+    """A batch whose first cell fills a known cell directly with an injected parity error. The
+    cut comes first, and the batch's second cell is linked behind the old tail as the next link:
+    as the third known cell behind two cells, and as the second behind one."""
+    s = Scenario("bad_fill_batch", "a batch whose first cell is a bad direct fill", queues)
+    p = 2
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    status = partition_register_address(p, REG_PARITY_STATUS)
+    lost = partition_register_address(p, REG_LOST_CELLS)
+    s.content_check(p, False)
+    for queue, depth in ((9, 2), (10, 1)):
+        old = []
+        for _ in range(depth):
+            old.append(s.enq(0, p, queue))
+            s.step(1)
+        s.step(12)
+        s.reg_write(status, 0)
+        s.reg_write(inject, 1)
+        s.step(2)
+
+        # after ingress 0's single cells ingress 1 takes slot 0
+        s.enq(1, p, queue)
+        second = s.enq(2, p, queue)
+        s.step(12)
+        tags = dequeue_all(s, p, queue, depth + 2)
+        s.drain()
+        expect(cell_ids(s, tags) == old + [second, None], "queue %d after the batch %s" % (queue, cell_ids(s, tags)))
+        expect(s.result(tags[depth - 1]).eop, "the cut cell ends its packet")
+        s.reg_read_pointer(status, old[-1])
+        expect(s.reg_read(lost) == 3 - depth, "one cell lost per batch")
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == 2, "two errors")
+    return s
+
+
+@scenario
+def lost_cells_leave_occupancy(queues):
+    """Cells cut off by a chase read, discarded after a cut and lost to a bad direct fill leave
+    their queue's admission occupancy one edge after the table edge that loses them, while a
+    dequeue leaves it at its own. Each loss meets single-cell packets from ingress 1 that reach
+    admission in every cycle around it, with the queue at QUEUE_LIMIT. The lost cells stay in
+    HELD_CELLS, and the emptied queue then takes QUEUE_LIMIT cells again."""
+    s = Scenario("lost_cells_leave_occupancy", "lost cells leave the admission occupancy", queues)
+    p = 3
+    queue = 12
+    limit = partition_register_address(p, REG_QUEUE_LIMIT)
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    held = partition_register_address(p, REG_HELD_CELLS)
+    s.content_check(p, False)
+
+    def probes(count):
+        cells = []
+        for _ in range(count):
+            cells.append(s.enq(1, p, queue))
+            s.step(1)
+        return cells
+
+    def admitted(cells):
+        return [s.cells[c].pointer is not None for c in cells]
+
+    # A chase read cuts off two cells behind the third. The probes reach admission from the
+    # dequeue's table edge on, and the cut acts one edge later.
+    s.reg_write(limit, 5)
+    a, b, c = queue_of_three(s, 0, p, queue)
+    s.step(12)
+    s.reg_write(inject, 1)
+    s.enq(0, p, queue)
+    s.step(1)
+    s.enq(0, p, queue)
+    s.step(12)
+    sent = [s.enq(1, p, queue)]
+    s.step(1)
+    s.deq(p, 0, queue)
+    sent += probes(5)
+    s.step(12)
+    expect(admitted(sent) == [False, True, False, True, True, False], "around the cut %s" % admitted(sent))
+    kept = [b, c] + [cell for cell, taken in zip(sent, admitted(sent)) if taken]
+    tags = dequeue_all(s, p, queue, len(kept) + 1)
+    s.drain()
+    expect(cell_ids(s, tags) == kept + [None], "after the cut %s" % cell_ids(s, tags))
+
+    # A cut in mid-packet, and the packet's last cell discarded at its link
+    a, b, c = queue_of_three(s, 0, p, queue)
+    s.step(12)
+    s.reg_write(inject, 1)
+    s.enq(0, p, queue, eop=False)
+    s.step(1)
+    s.enq(0, p, queue, eop=False)
+    s.step(12)
+    s.deq(p, 0, queue)
+    s.step(12)
+    s.reg_write(limit, 3)
+    s.enq(0, p, queue, eop=True)
+    s.step(3)
+    sent = probes(5)
+    s.step(12)
+    expect(admitted(sent) == [False, False, False, True, False], "around the discard %s" % admitted(sent))
+    kept = [b, c] + [cell for cell, taken in zip(sent, admitted(sent)) if taken]
+    tags = dequeue_all(s, p, queue, len(kept) + 1)
+    s.drain()
+    expect(cell_ids(s, tags) == kept + [None], "after the discard %s" % cell_ids(s, tags))
+
+    # a bad direct fill of the second cell
+    s.reg_write(limit, 2)
+    g = s.enq(0, p, queue)
+    s.step(12)
+    s.reg_write(inject, 1)
+    s.enq(0, p, queue)
+    s.step(4)
+    sent = probes(5)
+    s.step(12)
+    expect(admitted(sent) == [False, False, True, False, False], "around the bad fill %s" % admitted(sent))
+    kept = [g] + [cell for cell, taken in zip(sent, admitted(sent)) if taken]
+    tags = dequeue_all(s, p, queue, len(kept) + 1)
+    s.drain()
+    expect(cell_ids(s, tags) == kept + [None], "after the bad fill %s" % cell_ids(s, tags))
+
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 6, "six cells lost")
+    expect(s.reg_read(held) == 6, "lost cells held")
+    s.reg_write(limit, 5)
+    sent = probes(6)
+    s.drain()
+    expect(admitted(sent) == [True] * 5 + [False], "the emptied queue takes QUEUE_LIMIT cells %s" % admitted(sent))
+    expect(s.reg_read(held) == 11, "held cells")
+    dequeue_all(s, p, queue, 6)
+    s.drain()
+    s.reg_write(limit, QUEUE_LIMIT_RESET)
+    return s
+
+
 def build_scenarios(queues):
     return [globals()[name](queues) for name in SCENARIO_NAMES]
 
