@@ -2028,7 +2028,9 @@ cycle after each reset and at a partition filled to all 4,096 cells.
    * - ``cases``
      - the model's directed cases, each on all four partitions with its
        queues moved. In the partition's own runs, where every copy carries
-       the same fault, a case that visits every queue runs once
+       the same fault, a case that visits every queue runs once. The case
+       of queues 48 to 63 keeps its queue numbers and runs outside sign-off
+       (``make bench-64``), on a block built with 64 queues per partition
    * - ``congestion``
      - egress 0 paused while the others run at one cell per cycle, a pointer
        wait, and one queue drained while two others hold

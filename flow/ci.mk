@@ -1,6 +1,6 @@
-# Checks of every landing: function, coverage, clock gating and chase reads of the design, the
-# partition through global placement, equivalence, early sign-off of both levels, and
-# the floorplan, scan and spare cell targets
+# Checks of every landing: function, coverage, the testbench at 64 queues, clock gating and chase
+# reads of the design, the partition through global placement, equivalence, early sign-off of both
+# levels, and the floorplan, scan and spare cell targets
 
 .PHONY: ci ci-layout ci-function ci-partition ci-equiv ci-floorplan ci-early equiv check-floorplan
 
@@ -26,6 +26,7 @@ check-floorplan:
 
 ci-function:
 	$(SIGNOFF) run signoff/beid_qm.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
+	$(MAKE) bench-64 THREADS=$(THREADS)
 	$(MAKE) gate-check THREADS=$(THREADS)
 	$(MAKE) chase-proof
 	$(MAKE) chase-check THREADS=$(THREADS)

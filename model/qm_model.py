@@ -2144,6 +2144,35 @@ def lost_cells_leave_occupancy(queues):
     return s
 
 
+# Queue numbers that exist only in a block built with more than the default 48 queues
+WIDE_QUEUES = 64
+UPPER_QUEUES = (48, 55, 63)
+
+
+@scenario
+def queues_above_48(queues):
+    """Queues 48 to 63 of a block built with 64 queues per partition take, count and return
+    their cells. The case is written for 64 queues whatever the model is asked for, and its
+    queue numbers stay as written, since the testbench's shifts would move them below 48."""
+    s = Scenario("queues_above_48", "queues 48 to 63 at QUEUES = 64", WIDE_QUEUES, queues_held=True)
+    p = 1
+    cells = {}
+    for queue in UPPER_QUEUES:
+        cells[queue] = s.enq(0, p, queue)
+        s.step(2)
+    s.step(12)
+    tags = {}
+    for queue in UPPER_QUEUES:
+        tags[queue] = s.deq(p, 0, queue)
+        s.step(1)
+    s.drain()
+    for queue in UPPER_QUEUES:
+        expect(s.result(tags[queue]).cell_id == cells[queue], "queue %d returns its cell" % queue)
+        expect(s.reg_read(counter_address(p, 0, queue, 0)) == 256, "queue %d byte count" % queue)
+        expect(s.reg_read(counter_address(p, 0, queue, 1)) == 1 << 8, "queue %d packet count" % queue)
+    return s
+
+
 def build_scenarios(queues):
     return [globals()[name](queues) for name in SCENARIO_NAMES]
 
