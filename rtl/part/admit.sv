@@ -3,8 +3,9 @@
 // A packet is admitted or dropped at its first cell and the decision is kept per ingress for
 // its later cells. An admitted cell takes a free pointer of the parity opposite to the last
 // cell of its queue, or the other parity when that buffer is empty, and its link operation
-// reaches the table LINK_DELAY cycles after the response. Occupancy per queue and the held
-// cells of the partition count admitted cells until their dequeue.
+// reaches the table LINK_DELAY cycles after the response. Occupancy per queue counts admitted
+// cells until they are dequeued or lost to a parity error, and the held cells of the partition
+// count them until their dequeue.
 module admit
   import qm_pkg::*;
 #(
@@ -30,6 +31,9 @@ module admit
 
   input  logic [1:0]                   deq_done,
   input  logic [QUEUES-1:0]            deq_remove,
+  input  logic [1:0][QB-1:0]           cut_queue,
+  input  logic [1:0][LEN_W-1:0]        cut_lost,
+  input  logic [1:0]                   link_lost,
 
   output logic [1:0]                   rsp_drop,
   output logic [1:0][PTR_W-1:0]        rsp_ptr,
@@ -201,22 +205,52 @@ module admit
     end
   end
 
+  // Cells lost at the table leave their queue's occupancy one edge later, which keeps the
+  // parity check of the chase data off the occupancy adders. They stay in the held cells.
+  logic [1:0][QB-1:0]    lost_cut_queue;
+  logic [1:0][LEN_W-1:0] lost_cut;
+  logic [1:0][QB-1:0]    lost_link_queue;
+  logic [1:0]            lost_link;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lost_cut <= '0;
+      lost_link <= '0;
+    end else begin
+      lost_cut <= cut_lost;
+      lost_link <= link_lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lost_cut_queue <= cut_queue;
+    lost_link_queue <= link_queue;
+  end
+
   // occupancy entries, each behind its own clock gate
   for (genvar q = 0; q < QUEUES; q++) begin : g_entry
     logic       entry_clk;
     logic [1:0] added;
     logic       removed;
+    logic [LEN_W-1:0] lost;
+    logic       lose;
     logic       last_parity;
     logic [LEN_W-1:0] entry_occupancy;
     logic       entry_prefer;
 
     assign added = 2'(admitted[0] & enq_select[0][q]) + 2'(admitted[1] & enq_select[1][q]);
     assign removed = deq_remove[q];
+
+    // the two cuts of a cycle are of different queues, since they follow two dequeue lanes
+    assign lost = ((lost_cut_queue[0] == QB'(q)) ? lost_cut[0] : '0)
+                | ((lost_cut_queue[1] == QB'(q)) ? lost_cut[1] : '0);
+    assign lose = (|lost) | (lost_link[0] & (lost_link_queue[0] == QB'(q)))
+                | (lost_link[1] & (lost_link_queue[1] == QB'(q)));
     assign last_parity = (admitted[1] & enq_select[1][q]) ? parity_1 : parity_0;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (reset | (|added) | removed),
+      .enable      (reset | (|added) | removed | lose),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -226,7 +260,9 @@ module admit
         entry_occupancy <= '0;
         entry_prefer <= 1'b0;
       end else begin
-        entry_occupancy <= entry_occupancy + LEN_W'(added) - LEN_W'(removed);
+        entry_occupancy <= entry_occupancy + LEN_W'(added) - LEN_W'(removed) - lost
+                         - LEN_W'(lost_link[0] & (lost_link_queue[0] == QB'(q)))
+                         - LEN_W'(lost_link[1] & (lost_link_queue[1] == QB'(q)));
         if (|added) begin
           entry_prefer <= ~last_parity;
         end
@@ -309,6 +345,8 @@ module admit
   pointer_available : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !((admitted[0] && available[0] == 3'd0 && available[1] == 3'd0)
       || (admitted[1] && !left_after_0[0] && !left_after_0[1])));
+  cuts_differ : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !((|lost_cut[0]) && (|lost_cut[1]) && lost_cut_queue[0] == lost_cut_queue[1]));
   free_buffer_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(free_count_next[0] > 4'(FREE_PER_PARITY) || free_count_next[1] > 4'(FREE_PER_PARITY)));
 

@@ -149,6 +149,8 @@ module qm_partition
   logic [1:0][LEN_W-1:0] cut_lost;
   logic [1:0]            discard_lost;
   logic [1:0]            fill_lost;
+  logic [1:0]            link_lost;
+  logic [1:0][QB-1:0]    arrive_queue;
   logic                  regs_busy;
 
   part_regs u_regs (
@@ -212,6 +214,9 @@ module qm_partition
     .reserve          (reserve),
     .deq_done         (dequeued),
     .deq_remove       (deq_remove),
+    .cut_queue        (arrive_queue),
+    .cut_lost         (cut_lost),
+    .link_lost        (link_lost),
     .rsp_drop         (rsp_drop_d),
     .rsp_ptr          (rsp_ptr_d),
     .link_valid       (link_valid),
@@ -256,7 +261,6 @@ module qm_partition
 
   // queue table
   logic [1:0]                   arrive_valid;
-  logic [1:0][QB-1:0]           arrive_queue;
   logic [1:0][QUEUES-1:0]       arrive_select;
   logic [1:0][PTR_W-1:0]        arrive_addr;
   logic [1:0][PTR_W-1:0]        arrive_ptr;
@@ -312,6 +316,7 @@ module qm_partition
     .cut_lost       (cut_lost),
     .discard_lost   (discard_lost),
     .fill_lost      (fill_lost),
+    .link_lost      (link_lost),
     .nonempty       (nonempty)
   );
 

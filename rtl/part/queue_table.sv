@@ -7,8 +7,8 @@
 // order). A dequeue that leaves its queue knowing one or two cells with more behind them asks
 // the next chase read itself, and the data comes back before the queue can be dequeued again,
 // because a pair of dequeues is always followed by a cycle without one. A parity error in chase
-// data, or in the write that would fill the third cell directly, cuts the queue at the cell
-// whose entry failed.
+// data, or in the write of a link that fills P1 or P2 directly, cuts the queue at the cell whose
+// entry failed.
 module queue_table
   import qm_pkg::*;
 #(
@@ -58,6 +58,7 @@ module queue_table
   output logic [1:0][LEN_W-1:0]        cut_lost,
   output logic [1:0]                   discard_lost,
   output logic [1:0]                   fill_lost,
+  output logic [1:0]                   link_lost,
 
   output logic [QUEUES-1:0]            nonempty
 );
@@ -188,7 +189,10 @@ module queue_table
       logic [PTR_W-1:0]      cut_tail;
       logic                  plain_tail_eop;
       logic                  cut_tail_eop;
-      logic                  linked_tail_eop;
+      logic                  fill_error_0;
+      logic                  fill_error_1;
+      logic                  cut_at_p1;
+      logic                  follow;
 
       // chase data
       arrive_0 = arrive_valid[0] & arrive_select[0][q];
@@ -275,19 +279,44 @@ module queue_table
       cut_tail_eop = after_cut.kept_1 ? link_eop[1] : (after_cut.kept_0 ? link_eop[0] : 1'b1);
       tail_ptr_next[q] = cut ? cut_tail : plain_tail;
       tail_eop_next[q] = cut ? cut_tail_eop : plain_tail_eop;
-      linked_tail_eop = tail_eop_next[q];
 
-      // The third cell filled from a link whose write carries an injected parity error is
-      // cut at once, as the chase read of that entry would.
-      fill_error[q] = (chosen_fill_0[2] & inject_pending) | (chosen_fill_1[2] & inject_second);
+      // A link that fills P1 or P2 directly writes the entry of the cell before it, which is
+      // never read, so an injected parity error in that write cuts the queue at that cell at
+      // once, as a chase read of the entry would. The new cell is lost. The second cell of a
+      // batch starts a packet of its own and is linked behind the cut.
+      fill_error_0 = (|chosen_fill_0[2:1]) & inject_pending;
+      fill_error_1 = (|chosen_fill_1[2:1]) & inject_second;
+      fill_error[q] = fill_error_0 | fill_error_1;
+      cut_at_p1 = fill_error_0 ? chosen_fill_0[2] : chosen_fill_1[2];
+      follow = fill_error_0 & link_1 & link_eop[0];
       if (fill_error[q]) begin
-        known_next[q] = 3'b011;
-        length_next[q] = LEN_W'(2);
-        at_least_next[q] = 4'b0011;
-        tail_ptr_next[q] = slot_ptr_next[q][1];
+        tail_ptr_next[q] = cut_at_p1 ? slot_ptr_next[q][1] : slot_ptr_next[q][0];
         tail_eop_next[q] = 1'b1;
-        slot_eop_next[q][1] = 1'b1;
-        discard_next[q] = discard_next[q] | ~linked_tail_eop;
+        if (cut_at_p1) begin
+          slot_eop_next[q][1] = 1'b1;
+        end else begin
+          slot_eop_next[q][0] = 1'b1;
+        end
+        known_next[q] = cut_at_p1 ? 3'b011 : 3'b001;
+        length_next[q] = cut_at_p1 ? LEN_W'(2) : LEN_W'(1);
+        at_least_next[q] = cut_at_p1 ? 4'b0011 : 4'b0001;
+        discard_next[q] = (fill_error_0 & ~link_1) ? ~link_eop[0] : ~link_eop[1];
+
+        if (follow) begin
+          if (cut_at_p1) begin
+            slot_ptr_next[q][2] = link_ptr[1];
+            slot_eop_next[q][2] = link_eop[1];
+          end else begin
+            slot_ptr_next[q][1] = link_ptr[1];
+            slot_eop_next[q][1] = link_eop[1];
+          end
+          known_next[q] = cut_at_p1 ? 3'b111 : 3'b011;
+          length_next[q] = cut_at_p1 ? LEN_W'(3) : LEN_W'(2);
+          at_least_next[q] = cut_at_p1 ? 4'b0111 : 4'b0011;
+          tail_ptr_next[q] = link_ptr[1];
+          tail_eop_next[q] = link_eop[1];
+          discard_next[q] = 1'b0;
+        end
       end
 
       entry_enable[q] = reset | arrive | dequeue | link_0 | link_1;
@@ -420,7 +449,7 @@ module queue_table
   logic [1:0]            link_kept;
   logic [1:0][PTR_W-1:0] link_pred;
   logic                  batch;
-  logic [1:0]            link_third;
+  logic [1:0]            link_direct;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -458,16 +487,18 @@ module queue_table
     assign link_drop[l] = link_discard[l] | (link_cut[l] & ~link_tail_eop[l]);
     assign link_pred[l] = link_cut[l] ? link_cut_addr[l] : link_tail[l];
 
-    // this link fills the third known cell directly (first link of its queue in the cycle)
+    // Every cell left before this link is known, so a link with a cell before it fills P1 or
+    // P2 directly (first link of its queue in the cycle). A cut leaves known cells only.
     logic [2:0] known_count;
     logic [2:0] known_left;
+    logic       cells_left_one;
     logic       cells_left_two;
 
     assign known_count = 3'(link_known[l][0]) + 3'(link_known[l][1]) + 3'(link_known[l][2]);
     assign known_left = known_count + 3'(|link_arrive) - 3'(link_dequeue[l]);
+    assign cells_left_one = link_dequeue[l] ? (link_least[l][1] & ~link_least[l][2]) : (link_least[l][0] & ~link_least[l][1]);
     assign cells_left_two = link_dequeue[l] ? (link_least[l][2] & ~link_least[l][3]) : (link_least[l][1] & ~link_least[l][2]);
-    assign link_third[l] = link_cut[l] ? (link_known[l][1] & ~link_known[l][2] & ~link_dequeue[l])
-                                       : ((known_left == 3'd2) & cells_left_two);
+    assign link_direct[l] = link_cut[l] | ((known_left == 3'd1) & cells_left_one) | ((known_left == 3'd2) & cells_left_two);
   end
 
   assign batch = link_valid[0] & link_valid[1] & (link_queue[0] == link_queue[1]);
@@ -484,8 +515,8 @@ module queue_table
   assign write_inject[0] = inject_pending & write_valid[0];
   assign write_inject[1] = inject_pending & ~write_valid[0] & write_valid[1];
 
-  // A direct fill of the third cell always writes, so only the second link needs to know
-  // whether the first one took the injection.
+  // A direct fill of P1 or P2 always writes, so only the second link needs to know whether
+  // the first one took the injection.
   assign inject_second = inject_pending & ~write_valid[0];
 
   for (genvar l = 0; l < 2; l++) begin : g_write_data
@@ -507,10 +538,12 @@ module queue_table
   logic [1:0][2:0]              arrive_known;
   logic [1:0]                   link_fill_error;
 
-  assign link_fill_error[0] = write_inject[0] & link_third[0];
-  assign link_fill_error[1] = write_inject[1] & link_third[1] & ~batch;
+  // The second cell of a batch writes the first one's entry, which only takes the injection
+  // when the first cell went to an empty queue, so that write always fills P1 directly.
+  assign link_fill_error[0] = write_inject[0] & link_direct[0];
+  assign link_fill_error[1] = write_inject[1] & ((batch & link_kept[0]) | link_direct[1]);
   assign any_fill_error = |link_fill_error;
-  assign any_fill_lost = link_fill_error[0] ? 2'(batch && link_kept[1]) + 2'd1 : 2'd1;
+  assign any_fill_lost = 2'd1 + 2'(link_fill_error[0] & batch & link_kept[1] & ~link_eop[0]);
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -539,6 +572,11 @@ module queue_table
                    : write_inject[0] ? write_addr[0] : write_addr[1];
   assign discard_lost = 2'(link_valid[0] & !link_kept[0]) + 2'(link_valid[1] & !link_kept[1]);
   assign fill_lost = any_fill_error ? any_fill_lost : 2'd0;
+
+  // cells of each link that are lost, for the queue's admission occupancy
+  assign link_lost[0] = link_valid[0] & (~link_kept[0] | link_fill_error[0]);
+  assign link_lost[1] = link_valid[1] & (~link_kept[1] | link_fill_error[1]
+                                         | (link_fill_error[0] & batch & ~link_eop[0]));
 
   // invariants
   fill_error_agrees : assert property (@(posedge clk) disable iff (reset !== 1'b0)
