@@ -408,7 +408,7 @@ $(FLAT_DIR)/%_estimate.spef: FORCE
 flat_run = mkdir -p $(FLAT_DIR); \
   echo "$(notdir $(1)): $(2) at $(3), $(call flat_netlist,beid_qm) with $(call flat_netlist,qm_partition)"; \
   env TECH_DIR=$(TECH) THREADS=$(THREADS) OUT_DIR=$(FLAT_DIR) CORNER=$(3) MODE=$(2) \
-    SDC=constraints/beid_qm/$(2).sdc PARTITIONS=$(FLAT_PARTITIONS) \
+    SDC=constraints/beid_qm/$(2).sdc PART_COMMON_SDC=constraints/qm_partition/common.sdc PARTITIONS=$(FLAT_PARTITIONS) \
     CLOCK_TREE_BUILT=$(if $(filter place,$(call flat_stage,beid_qm)),0,1) \
     TOP_NETLIST=$(call flat_netlist,beid_qm) PART_NETLIST=$(call flat_netlist,qm_partition) \
     TOP_SPEF=$(call flat_top_spef,$(3)) PART_SPEF=$(call flat_spef,qm_partition) \

@@ -34,3 +34,19 @@ report_parasitic_annotation
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# The partitions' register files take the partition's own derate, which the top's constraints do
+# not name, since the top sees each partition as one block.
+set derates 0
+set sdc_file [open $::env(PART_COMMON_SDC)]
+foreach line [split [read $sdc_file] "\n"] {
+  if {[regexp {^set_timing_derate .*get_lib_cells} $line]} {
+    eval $line
+    incr derates
+  }
+}
+close $sdc_file
+if {$derates != 2} {
+  error "flat: $derates register-file derates in $::env(PART_COMMON_SDC), where an early and a late one are expected"
+}
+puts "flat: register-file derates of the partition applied"
