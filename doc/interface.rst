@@ -205,8 +205,8 @@ when any of these holds:
 
 * Its queue number is at or above ``QUEUES``. Such a packet is counted
   nowhere.
-* Its queue already holds ``QUEUE_LIMIT`` cells (cells admitted and not yet
-  dequeued, including a cell of the same queue admitted in the same cycle).
+* Its queue already holds ``QUEUE_LIMIT`` cells (cells admitted and neither
+  dequeued nor lost, including a cell of the same queue admitted in the same cycle).
 * 4,096 less ``HELD_CELLS`` less the cells admitted in the same cycle is
   below ``RESERVE``.
 
@@ -394,7 +394,11 @@ Parity errors
 When a chase read finds a parity error, the queue ends at the cell whose
 entry failed. That cell becomes the tail with its end-of-packet bit set and
 is returned as usual. The cells behind it are never returned, and they count
-in ``LOST_CELLS`` and stay in ``HELD_CELLS`` until ``rst_n``. If the queue's
+in ``LOST_CELLS`` and stay in ``HELD_CELLS`` until ``rst_n``. Lost cells
+leave their queue's count for ``QUEUE_LIMIT`` one edge after the table drops
+them. A cut reaches the table one edge after the dequeue that asked the failed
+read (two edges when that read waited for its macro), and a discarded cell, or
+the cell of a bad direct fill, is dropped when its link reaches the table. If the queue's
 last cell did not end its packet, the queue's next linked cells are
 discarded up to and including the next end of packet, and count as lost too.
 No pointer is ever returned twice.

@@ -177,16 +177,18 @@ order) and up to two dequeues of different queues.
    * - total
      - 120
 
-Admission keeps its own occupancy per queue (cells admitted and not yet
-dequeued) and compares it against ``QUEUE_LIMIT``.
+Admission keeps its own occupancy per queue (cells admitted and neither
+dequeued nor lost) and compares it against ``QUEUE_LIMIT``.
 
 A link entry is written once, when the cell's successor is linked, so the
 tail's entry is never read. The tail's end-of-packet bit waits in the table
 until then. A chase read is issued only for a cell that is neither the tail
 nor being linked in the same cycle. While a queue is short, links fill P0,
-P1 and P2 directly. The link entry behind a directly filled P2 is never
-read, so the table takes the parity of the write itself, and an injected
-error cuts the queue there as a chase read would.
+P1 and P2 directly. The link entry behind a directly filled P1 or P2 is
+never read, so the table takes the parity of that write itself, and an
+injected error cuts the queue at the old tail as a chase read would. The new
+cell is lost. When it is the first cell of a batch, it ended its packet, and
+the batch's second cell is linked behind the cut as the next link.
 
 Link RAM
 --------
@@ -309,7 +311,12 @@ middle of a packet, the queue's later link operations are discarded through
 the next end of packet and counted as lost too, so egress never sees the tail
 of a packet without its head. Lost cells stay in ``HELD_CELLS`` until reset,
 so admission never counts them as free and no pointer is ever handed out
-twice.
+twice. They leave their queue's occupancy, though, one edge after the table
+edge at which they are lost, so a cut never holds a queue against
+``QUEUE_LIMIT``. The table reports the cells that each cut, discarded link
+and bad direct fill loses, and ``admit`` registers them before it subtracts
+them, which keeps the parity check of the chase data off the occupancy
+adders.
 
 Counters
 --------
