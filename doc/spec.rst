@@ -169,16 +169,22 @@ order) and up to two dequeues of different queues.
      - 13 + 4
    * - discard to end of packet
      - 1
-   * - occupancy for admission, preferred parity
-     - 13 + 1
+   * - cells admitted and not yet linked, preferred parity
+     - 4 + 1
    * - count deltas (enqueued packets and bytes, dropped packets and bytes)
        and flush wanted
      - 4 + 12 + 4 + 12 + 1
    * - total
-     - 120
+     - 111
 
-Admission keeps its own occupancy per queue (cells admitted and neither
-dequeued nor lost) and compares it against ``QUEUE_LIMIT``.
+Admission takes a queue's occupancy (cells admitted and neither dequeued nor
+lost) as its length in the table plus its cells that are admitted and not yet
+linked, which ``admit`` keeps per queue, and compares it against
+``QUEUE_LIMIT``. A cell that is dequeued, cut off or discarded leaves the
+length, or never enters it, at the table edge that drops it, so it leaves the
+occupancy at that edge. To keep an adder off the path from the table's
+length flops, ``admit`` compares the length with ``QUEUE_LIMIT`` less the
+cells on their way, which it forms beside the length's multiplexer.
 
 A link entry is written once, when the cell's successor is linked, so the
 tail's entry is never read. The tail's end-of-packet bit waits in the table
@@ -311,12 +317,8 @@ middle of a packet, the queue's later link operations are discarded through
 the next end of packet and counted as lost too, so egress never sees the tail
 of a packet without its head. Lost cells stay in ``HELD_CELLS`` until reset,
 so admission never counts them as free and no pointer is ever handed out
-twice. They leave their queue's occupancy, though, one edge after the table
-edge at which they are lost, so a cut never holds a queue against
-``QUEUE_LIMIT``. The table reports the cells that each cut, discarded link
-and bad direct fill loses, and ``admit`` registers them before it subtracts
-them, which keeps the parity check of the chase data off the occupancy
-adders.
+twice. They leave their queue's occupancy at once, though, with the table's
+length, so a cut never holds a queue against ``QUEUE_LIMIT``.
 
 Counters
 --------
@@ -1290,11 +1292,12 @@ of the gate check reached at most 20.
      - 48 per partition
      - at the end of a cycle in which the table gets no dequeue, no link and
        no chase data (cut or not) of the entry's queue, and its reset is low
-   * - occupancy entry (``admit``)
+   * - pending entry (``admit``)
      - 48 per partition
      - at the end of a cycle with no admitted enqueue of the entry's queue
-       (``enq_valid`` and its ``enq_select`` high, ``rsp_drop`` low), no
-       removal (``deq_remove``) and no reset
+       (``enq_valid`` and its ``enq_select`` high, ``rsp_drop`` low), no link
+       of that queue reaching the table (``link_valid`` and its
+       ``link_select`` high) and no reset
    * - counter delta entry (``count_delta``)
      - 48 per partition
      - at the end of a cycle with no count event of the entry's queue

@@ -3,9 +3,9 @@
 // A packet is admitted or dropped at its first cell and the decision is kept per ingress for
 // its later cells. An admitted cell takes a free pointer of the parity opposite to the last
 // cell of its queue, or the other parity when that buffer is empty, and its link operation
-// reaches the table LINK_DELAY cycles after the response. Occupancy per queue counts admitted
-// cells until they are dequeued or lost to a parity error, and the held cells of the partition
-// count them until their dequeue.
+// reaches the table LINK_DELAY cycles after the response. A queue's occupancy is its length in
+// the table, where dequeued and lost cells have left, plus its cells on their way to the table.
+// The held cells of the partition count admitted cells until their dequeue.
 module admit
   import qm_pkg::*;
 #(
@@ -30,10 +30,7 @@ module admit
   input  logic [LEN_W-1:0]             reserve,
 
   input  logic [1:0]                   deq_done,
-  input  logic [QUEUES-1:0]            deq_remove,
-  input  logic [1:0][QB-1:0]           cut_queue,
-  input  logic [1:0][LEN_W-1:0]        cut_lost,
-  input  logic [1:0]                   link_lost,
+  input  logic [QUEUES-1:0][LEN_W-1:0] queue_length,
 
   output logic [1:0]                   rsp_drop,
   output logic [1:0][PTR_W-1:0]        rsp_ptr,
@@ -54,27 +51,42 @@ module admit
   output logic                         busy
 );
 
-  // per-queue occupancy and preferred parity
-  logic [QUEUES-1:0][LEN_W-1:0] occupancy;
-  logic [QUEUES-1:0]            prefer;
+  // cells admitted and not yet linked, and the preferred parity, per queue
+  localparam int PENDING_W = $clog2(2 * LINK_DELAY + 1);
 
-  logic [1:0][LEN_W-1:0] slot_occupancy;
-  logic [1:0]            slot_prefer;
-  logic [1:0]            in_range;
+  logic [QUEUES-1:0][PENDING_W-1:0] pending;
+  logic [QUEUES-1:0]                prefer;
+
+  logic [1:0][LEN_W-1:0]     slot_length;
+  logic [1:0][PENDING_W-1:0] slot_pending;
+  logic [1:0]                slot_prefer;
+  logic [1:0]                in_range;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      slot_occupancy[s] = '0;
+      slot_length[s] = '0;
+      slot_pending[s] = '0;
       slot_prefer[s] = 1'b0;
       for (int q = 0; q < QUEUES; q++) begin
         if (enq_select[s][q]) begin
-          slot_occupancy[s] = slot_occupancy[s] | occupancy[q];
+          slot_length[s] = slot_length[s] | queue_length[q];
+          slot_pending[s] = slot_pending[s] | pending[q];
           slot_prefer[s] = slot_prefer[s] | prefer[q];
         end
       end
       in_range[s] = |enq_select[s];
     end
   end
+
+  // The limit less the cells on their way is formed beside the length's multiplexer, so the
+  // length meets a bound straight from registers and no adder follows the table's flops.
+  // A negative room (top bit set) means the queue is full.
+  logic [1:0][LEN_W:0] room;
+  logic [LEN_W:0]      room_after_0;
+
+  assign room[0] = {1'b0, queue_limit} - (LEN_W+1)'(slot_pending[0]);
+  assign room[1] = {1'b0, queue_limit} - (LEN_W+1)'(slot_pending[1]);
+  assign room_after_0 = {1'b0, queue_limit} - (LEN_W+1)'(slot_pending[1]) - (LEN_W+1)'(1);
 
   // drop decision
   logic [3:0]       decision;
@@ -92,15 +104,15 @@ module admit
   assign free_cells = LEN_W'(POOL_CELLS) - held_cells;
   assign same_queue = enq_queue[0] == enq_queue[1];
 
-  assign full_0 = slot_occupancy[0] >= queue_limit;
+  assign full_0 = room[0][LEN_W] | ({1'b0, slot_length[0]} >= room[0]);
   assign short_0 = free_cells < reserve;
   assign fresh_drop[0] = ~in_range[0] | full_0 | short_0;
   assign drop[0] = ~in_range[0] | (enq_sop[0] ? fresh_drop[0] : decision[enq_src[0]]);
   assign admitted[0] = enq_valid[0] & ~drop[0];
 
   // slot 1 counts a slot 0 cell admitted in the same cycle
-  assign near_full_1 = {1'b0, slot_occupancy[1]} + (LEN_W+1)'(1) >= {1'b0, queue_limit};
-  assign full_1 = (same_queue & admitted[0]) ? near_full_1 : (slot_occupancy[1] >= queue_limit);
+  assign near_full_1 = room_after_0[LEN_W] | ({1'b0, slot_length[1]} >= room_after_0);
+  assign full_1 = (same_queue & admitted[0]) ? near_full_1 : (room[1][LEN_W] | ({1'b0, slot_length[1]} >= room[1]));
   assign short_1 = admitted[0] ? (free_cells <= reserve) : (free_cells < reserve);
   assign fresh_drop[1] = ~in_range[1] | full_1 | short_1;
   assign drop[1] = ~in_range[1] | (enq_sop[1] ? fresh_drop[1] : decision[enq_src[1]]);
@@ -205,71 +217,40 @@ module admit
     end
   end
 
-  // Cells lost at the table leave their queue's occupancy one edge later, which keeps the
-  // parity check of the chase data off the occupancy adders. They stay in the held cells.
-  logic [1:0][QB-1:0]    lost_cut_queue;
-  logic [1:0][LEN_W-1:0] lost_cut;
-  logic [1:0][QB-1:0]    lost_link_queue;
-  logic [1:0]            lost_link;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      lost_cut <= '0;
-      lost_link <= '0;
-    end else begin
-      lost_cut <= cut_lost;
-      lost_link <= link_lost;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    lost_cut_queue <= cut_queue;
-    lost_link_queue <= link_queue;
-  end
-
-  // occupancy entries, each behind its own clock gate
+  // Pending entries, each behind its own clock gate. A cell leaves its entry when its link
+  // reaches the table, kept or lost, and from then on the table's length counts it if kept.
   for (genvar q = 0; q < QUEUES; q++) begin : g_entry
-    logic       entry_clk;
-    logic [1:0] added;
-    logic       removed;
-    logic [LEN_W-1:0] lost;
-    logic       lose;
-    logic       last_parity;
-    logic [LEN_W-1:0] entry_occupancy;
-    logic       entry_prefer;
+    logic                 entry_clk;
+    logic [1:0]           added;
+    logic [1:0]           linked;
+    logic                 last_parity;
+    logic [PENDING_W-1:0] entry_pending;
+    logic                 entry_prefer;
 
     assign added = 2'(admitted[0] & enq_select[0][q]) + 2'(admitted[1] & enq_select[1][q]);
-    assign removed = deq_remove[q];
-
-    // the two cuts of a cycle are of different queues, since they follow two dequeue lanes
-    assign lost = ((lost_cut_queue[0] == QB'(q)) ? lost_cut[0] : '0)
-                | ((lost_cut_queue[1] == QB'(q)) ? lost_cut[1] : '0);
-    assign lose = (|lost) | (lost_link[0] & (lost_link_queue[0] == QB'(q)))
-                | (lost_link[1] & (lost_link_queue[1] == QB'(q)));
+    assign linked = 2'(link_valid[0] & link_select[0][q]) + 2'(link_valid[1] & link_select[1][q]);
     assign last_parity = (admitted[1] & enq_select[1][q]) ? parity_1 : parity_0;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (reset | (|added) | removed | lose),
+      .enable      (reset | (|added) | (|linked)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       if (reset) begin
-        entry_occupancy <= '0;
+        entry_pending <= '0;
         entry_prefer <= 1'b0;
       end else begin
-        entry_occupancy <= entry_occupancy + LEN_W'(added) - LEN_W'(removed) - lost
-                         - LEN_W'(lost_link[0] & (lost_link_queue[0] == QB'(q)))
-                         - LEN_W'(lost_link[1] & (lost_link_queue[1] == QB'(q)));
+        entry_pending <= entry_pending + PENDING_W'(added) - PENDING_W'(linked);
         if (|added) begin
           entry_prefer <= ~last_parity;
         end
       end
     end
 
-    assign occupancy[q] = entry_occupancy;
+    assign pending[q] = entry_pending;
     assign prefer[q] = entry_prefer;
   end
 
@@ -345,8 +326,6 @@ module admit
   pointer_available : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !((admitted[0] && available[0] == 3'd0 && available[1] == 3'd0)
       || (admitted[1] && !left_after_0[0] && !left_after_0[1])));
-  cuts_differ : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !((|lost_cut[0]) && (|lost_cut[1]) && lost_cut_queue[0] == lost_cut_queue[1]));
   free_buffer_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(free_count_next[0] > 4'(FREE_PER_PARITY) || free_count_next[1] > 4'(FREE_PER_PARITY)));
 

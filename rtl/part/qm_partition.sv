@@ -149,8 +149,6 @@ module qm_partition
   logic [1:0][LEN_W-1:0] cut_lost;
   logic [1:0]            discard_lost;
   logic [1:0]            fill_lost;
-  logic [1:0]            link_lost;
-  logic [1:0][QB-1:0]    arrive_queue;
   logic                  regs_busy;
 
   part_regs u_regs (
@@ -189,11 +187,8 @@ module qm_partition
   logic [1:0][BYTES_W-1:0] count_bytes;
   logic [BYTES_W:0]        count_pair_bytes;
   logic [1:0]              dequeued;
-  logic [QUEUES-1:0]       deq_remove;
-  logic [QUEUES-1:0]       nonempty;
+  logic [QUEUES-1:0][LEN_W-1:0] queue_length;
   logic                    admit_busy;
-
-  assign deq_remove = ((deq_valid_q[0] ? deq_select_q[0] : '0) | (deq_valid_q[1] ? deq_select_q[1] : '0)) & nonempty;
 
   admit #(
     .QUEUES (QUEUES)
@@ -213,10 +208,7 @@ module qm_partition
     .queue_limit      (queue_limit),
     .reserve          (reserve),
     .deq_done         (dequeued),
-    .deq_remove       (deq_remove),
-    .cut_queue        (arrive_queue),
-    .cut_lost         (cut_lost),
-    .link_lost        (link_lost),
+    .queue_length     (queue_length),
     .rsp_drop         (rsp_drop_d),
     .rsp_ptr          (rsp_ptr_d),
     .link_valid       (link_valid),
@@ -261,6 +253,7 @@ module qm_partition
 
   // queue table
   logic [1:0]                   arrive_valid;
+  logic [1:0][QB-1:0]           arrive_queue;
   logic [1:0][QUEUES-1:0]       arrive_select;
   logic [1:0][PTR_W-1:0]        arrive_addr;
   logic [1:0][PTR_W-1:0]        arrive_ptr;
@@ -316,8 +309,7 @@ module qm_partition
     .cut_lost       (cut_lost),
     .discard_lost   (discard_lost),
     .fill_lost      (fill_lost),
-    .link_lost      (link_lost),
-    .nonempty       (nonempty)
+    .queue_length   (queue_length)
   );
 
   // link RAM and chase reads

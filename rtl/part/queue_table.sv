@@ -58,9 +58,8 @@ module queue_table
   output logic [1:0][LEN_W-1:0]        cut_lost,
   output logic [1:0]                   discard_lost,
   output logic [1:0]                   fill_lost,
-  output logic [1:0]                   link_lost,
 
-  output logic [QUEUES-1:0]            nonempty
+  output logic [QUEUES-1:0][LEN_W-1:0] queue_length
 );
 
   // per-queue state
@@ -106,6 +105,9 @@ module queue_table
   // Dequeue and links after the chase data, for one outcome of its parity check. The entry
   // forms this step for both outcomes from registers and picks one when the check settles,
   // which keeps the parity tree out of the fill and slot decisions.
+  // A link that fills P1 or P2 directly writes the entry of the cell before it, which is never
+  // read, so an injected parity error in that write cuts the queue at that cell at once, as a
+  // chase read of the entry would. The new cell is lost and the next link follows the cut.
   typedef struct packed {
     logic [2:0] known;
     logic [2:0] fill_0;
@@ -113,6 +115,9 @@ module queue_table
     logic       kept_0;
     logic       kept_1;
     logic       discard;
+    logic       lost_0;
+    logic       lost_1;
+    logic [1:0] end_mark;
   } step_t;
 
   function automatic step_t link_step(
@@ -122,26 +127,30 @@ module queue_table
     input logic       leave,
     input logic       link_0,
     input logic       link_1,
-    input logic       eop_0
+    input logic       eop_0,
+    input logic       inject_0,
+    input logic       inject_1
   );
     logic [2:0] left_known;
     logic [2:0] left_least;
     logic [2:0] mid_known;
     logic [2:0] mid_least;
     logic       discard_mid;
+    logic       direct_0;
+    logic       direct_1;
     logic       fill_0;
     logic       fill_1;
 
     left_known = leave ? {1'b0, known_in[2:1]} : known_in;
     left_least = leave ? least_in[3:1] : least_in[2:0];
 
-    link_step.kept_0 = link_0 & ~discard_in;
-    discard_mid = link_0 ? (discard_in & ~eop_0) : discard_in;
-    link_step.kept_1 = link_1 & ~discard_mid;
-    link_step.discard = discard_mid;
-
     // a link fills the next slot directly while every cell before it is known
-    fill_0 = link_step.kept_0 & (left_known[1:0] == left_least[1:0]) & ~left_least[2];
+    direct_0 = link_0 & ~discard_in & (left_known[1:0] == left_least[1:0]) & ~left_least[2];
+    link_step.lost_0 = direct_0 & left_least[0] & inject_0;
+    link_step.kept_0 = link_0 & ~discard_in & ~link_step.lost_0;
+    discard_mid = link_0 ? ((discard_in | link_step.lost_0) & ~eop_0) : discard_in;
+
+    fill_0 = direct_0 & ~link_step.lost_0;
     link_step.fill_0 = {3{fill_0}} & {left_least[1], left_least[0] & ~left_least[1], ~left_least[0]};
     mid_known[0] = left_known[0] | fill_0;
     mid_known[1] = left_known[1] | (fill_0 & left_known[0]);
@@ -149,7 +158,16 @@ module queue_table
     mid_least[0] = left_least[0] | link_step.kept_0;
     mid_least[1] = link_step.kept_0 ? left_least[0] : left_least[1];
     mid_least[2] = link_step.kept_0 ? left_least[1] : left_least[2];
-    fill_1 = link_step.kept_1 & (mid_known[1:0] == mid_least[1:0]) & ~mid_least[2];
+    direct_1 = link_1 & ~discard_mid & (mid_known[1:0] == mid_least[1:0]) & ~mid_least[2];
+    link_step.lost_1 = direct_1 & mid_least[0] & inject_1;
+    link_step.kept_1 = link_1 & ~discard_mid & ~link_step.lost_1;
+    link_step.discard = discard_mid;
+
+    // the cell before a lost one ends the queue: P1 when two cells were before it, else P0
+    link_step.end_mark[1] = (link_step.lost_0 & left_least[1]) | (link_step.lost_1 & mid_least[1]);
+    link_step.end_mark[0] = (link_step.lost_0 & ~left_least[1]) | (link_step.lost_1 & ~mid_least[1]);
+
+    fill_1 = direct_1 & ~link_step.lost_1;
     link_step.fill_1 = {3{fill_1}} & {mid_least[1], mid_least[0] & ~mid_least[1], ~mid_least[0]};
     link_step.known[0] = mid_known[0] | fill_1;
     link_step.known[1] = mid_known[1] | (fill_1 & mid_known[0]);
@@ -182,6 +200,9 @@ module queue_table
       logic [2:0]            chosen_fill_0;
       logic [2:0]            chosen_fill_1;
       logic                  chosen_discard;
+      logic                  chosen_lost_0;
+      logic                  chosen_lost_1;
+      logic [1:0]            chosen_end_mark;
       logic [3:0]            plain_change;
       logic [LEN_W-1:0]      plain_length;
       logic [2:0]            cut_length;
@@ -189,10 +210,6 @@ module queue_table
       logic [PTR_W-1:0]      cut_tail;
       logic                  plain_tail_eop;
       logic                  cut_tail_eop;
-      logic                  fill_error_0;
-      logic                  fill_error_1;
-      logic                  cut_at_p1;
-      logic                  follow;
 
       // chase data
       arrive_0 = arrive_valid[0] & arrive_select[0][q];
@@ -241,15 +258,20 @@ module queue_table
       link_0 = link_valid[0] & link_select[0][q];
       link_1 = link_valid[1] & link_select[1][q];
       cut_discard = discard[q] | ~tail_eop[q];
-      plain = link_step(plain_known, at_least[q], discard[q], leave, link_0, link_1, link_eop[0]);
-      after_cut = link_step(known[q], {1'b0, known[q]}, cut_discard, leave, link_0, link_1, link_eop[0]);
+      plain = link_step(plain_known, at_least[q], discard[q], leave, link_0, link_1, link_eop[0],
+                        inject_pending, inject_second);
+      after_cut = link_step(known[q], {1'b0, known[q]}, cut_discard, leave, link_0, link_1, link_eop[0],
+                            inject_pending, inject_second);
       chosen_known = cut ? after_cut.known : plain.known;
       chosen_fill_0 = cut ? after_cut.fill_0 : plain.fill_0;
       chosen_fill_1 = cut ? after_cut.fill_1 : plain.fill_1;
       chosen_discard = cut ? after_cut.discard : plain.discard;
+      chosen_lost_0 = cut ? after_cut.lost_0 : plain.lost_0;
+      chosen_lost_1 = cut ? after_cut.lost_1 : plain.lost_1;
+      chosen_end_mark = cut ? after_cut.end_mark : plain.end_mark;
 
       known_next[q] = chosen_known;
-      discard_next[q] = link_1 ? (chosen_discard & ~link_eop[1]) : chosen_discard;
+      discard_next[q] = link_1 ? ((chosen_discard | chosen_lost_1) & ~link_eop[1]) : chosen_discard;
 
       slot_ptr_next[q] = left_ptr;
       slot_eop_next[q] = left_eop | (cut ? cut_mark : 3'b000);
@@ -263,6 +285,7 @@ module queue_table
           slot_eop_next[q][s] = link_eop[1];
         end
       end
+      slot_eop_next[q][1:0] = slot_eop_next[q][1:0] | chosen_end_mark;
 
       // length and its classes
       plain_change = 4'(plain.kept_0) + 4'(plain.kept_1) - 4'(leave);
@@ -278,46 +301,9 @@ module queue_table
       plain_tail_eop = plain.kept_1 ? link_eop[1] : (plain.kept_0 ? link_eop[0] : tail_eop[q]);
       cut_tail_eop = after_cut.kept_1 ? link_eop[1] : (after_cut.kept_0 ? link_eop[0] : 1'b1);
       tail_ptr_next[q] = cut ? cut_tail : plain_tail;
-      tail_eop_next[q] = cut ? cut_tail_eop : plain_tail_eop;
+      tail_eop_next[q] = (cut ? cut_tail_eop : plain_tail_eop) | (|chosen_end_mark);
 
-      // A link that fills P1 or P2 directly writes the entry of the cell before it, which is
-      // never read, so an injected parity error in that write cuts the queue at that cell at
-      // once, as a chase read of the entry would. The new cell is lost. The second cell of a
-      // batch starts a packet of its own and is linked behind the cut.
-      fill_error_0 = (|chosen_fill_0[2:1]) & inject_pending;
-      fill_error_1 = (|chosen_fill_1[2:1]) & inject_second;
-      fill_error[q] = fill_error_0 | fill_error_1;
-      cut_at_p1 = fill_error_0 ? chosen_fill_0[2] : chosen_fill_1[2];
-      follow = fill_error_0 & link_1 & link_eop[0];
-      if (fill_error[q]) begin
-        tail_ptr_next[q] = cut_at_p1 ? slot_ptr_next[q][1] : slot_ptr_next[q][0];
-        tail_eop_next[q] = 1'b1;
-        if (cut_at_p1) begin
-          slot_eop_next[q][1] = 1'b1;
-        end else begin
-          slot_eop_next[q][0] = 1'b1;
-        end
-        known_next[q] = cut_at_p1 ? 3'b011 : 3'b001;
-        length_next[q] = cut_at_p1 ? LEN_W'(2) : LEN_W'(1);
-        at_least_next[q] = cut_at_p1 ? 4'b0011 : 4'b0001;
-        discard_next[q] = (fill_error_0 & ~link_1) ? ~link_eop[0] : ~link_eop[1];
-
-        if (follow) begin
-          if (cut_at_p1) begin
-            slot_ptr_next[q][2] = link_ptr[1];
-            slot_eop_next[q][2] = link_eop[1];
-          end else begin
-            slot_ptr_next[q][1] = link_ptr[1];
-            slot_eop_next[q][1] = link_eop[1];
-          end
-          known_next[q] = cut_at_p1 ? 3'b111 : 3'b011;
-          length_next[q] = cut_at_p1 ? LEN_W'(3) : LEN_W'(2);
-          at_least_next[q] = cut_at_p1 ? 4'b0111 : 4'b0011;
-          tail_ptr_next[q] = link_ptr[1];
-          tail_eop_next[q] = link_eop[1];
-          discard_next[q] = 1'b0;
-        end
-      end
+      fill_error[q] = chosen_lost_0 | chosen_lost_1;
 
       entry_enable[q] = reset | arrive | dequeue | link_0 | link_1;
     end
@@ -374,11 +360,7 @@ module queue_table
     assign tail_ptr[q] = entry_tail_ptr;
   end
 
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      nonempty[q] = at_least[q][0];
-    end
-  end
+  assign queue_length = length;
 
   // lanes: answer, and the chase read that a dequeue asks for
   for (genvar k = 0; k < 2; k++) begin : g_lane
@@ -538,7 +520,7 @@ module queue_table
   logic [1:0][2:0]              arrive_known;
   logic [1:0]                   link_fill_error;
 
-  // The second cell of a batch writes the first one's entry, which only takes the injection
+  // The second cell of a batch writes the first one's entry, which takes the injection only
   // when the first cell went to an empty queue, so that write always fills P1 directly.
   assign link_fill_error[0] = write_inject[0] & link_direct[0];
   assign link_fill_error[1] = write_inject[1] & ((batch & link_kept[0]) | link_direct[1]);
@@ -572,11 +554,6 @@ module queue_table
                    : write_inject[0] ? write_addr[0] : write_addr[1];
   assign discard_lost = 2'(link_valid[0] & !link_kept[0]) + 2'(link_valid[1] & !link_kept[1]);
   assign fill_lost = any_fill_error ? any_fill_lost : 2'd0;
-
-  // cells of each link that are lost, for the queue's admission occupancy
-  assign link_lost[0] = link_valid[0] & (~link_kept[0] | link_fill_error[0]);
-  assign link_lost[1] = link_valid[1] & (~link_kept[1] | link_fill_error[1]
-                                         | (link_fill_error[0] & batch & ~link_eop[0]));
 
   // invariants
   fill_error_agrees : assert property (@(posedge clk) disable iff (reset !== 1'b0)

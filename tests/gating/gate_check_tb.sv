@@ -66,9 +66,11 @@ module gate_check_tb;
                | (tb.dut.u_part``P``.u_table.arrive_valid[0] & tb.dut.u_part``P``.u_table.arrive_select[0][q]) \
                | (tb.dut.u_part``P``.u_table.arrive_valid[1] & tb.dut.u_part``P``.u_table.arrive_select[1][q])), \
       .open_b (1'b0), .open_next (1'b0)); \
-    gate_rule #(.CLASS(gate_tally::OCCUPANCY_ENTRY)) u_occupancy ( \
+    gate_rule #(.CLASS(gate_tally::PENDING_ENTRY)) u_pending ( \
       .clk, .checking, .gated_clk (tb.dut.u_part``P``.u_admit.g_entry[q].entry_clk), \
-      .open_a (tb.dut.u_part``P``.u_admit.reset | tb.dut.u_part``P``.u_admit.deq_remove[q] \
+      .open_a (tb.dut.u_part``P``.u_admit.reset \
+               | (tb.dut.u_part``P``.u_admit.link_valid[0] & tb.dut.u_part``P``.u_admit.link_select[0][q]) \
+               | (tb.dut.u_part``P``.u_admit.link_valid[1] & tb.dut.u_part``P``.u_admit.link_select[1][q]) \
                | (tb.dut.u_part``P``.u_admit.enq_valid[0] & tb.dut.u_part``P``.u_admit.enq_select[0][q] & ~tb.dut.u_part``P``.u_admit.rsp_drop[0]) \
                | (tb.dut.u_part``P``.u_admit.enq_valid[1] & tb.dut.u_part``P``.u_admit.enq_select[1][q] & ~tb.dut.u_part``P``.u_admit.rsp_drop[1])), \
       .open_b (1'b0), .open_next (1'b0)); \

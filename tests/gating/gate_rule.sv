@@ -5,7 +5,7 @@ package gate_tally;
   localparam int PARTITION = 0;
   localparam int PARTITION_QUIET = 1;
   localparam int QUEUE_ENTRY = 2;
-  localparam int OCCUPANCY_ENTRY = 3;
+  localparam int PENDING_ENTRY = 3;
   localparam int DELTA_ENTRY = 4;
   localparam int RAM_READ = 5;
   localparam int RAM_WRITE = 6;
@@ -17,7 +17,7 @@ package gate_tally;
   localparam int REGISTER_MAP = 12;
 
   localparam string NAMES [CLASSES] = '{"partition gate", "partition gate, quiet ports",
-    "queue entry gate", "occupancy entry gate", "counter delta gate", "register file read gate",
+    "queue entry gate", "pending entry gate", "counter delta gate", "register file read gate",
     "register file write gate", "counter unit gate", "crossbar gate", "free pointer gate",
     "return gate", "register access gate", "register map gate"};
 
