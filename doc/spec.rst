@@ -289,7 +289,8 @@ decides a packet's admission at its first cell, keeps the decision per
 ingress pipe for the packet's later cells, and answers every cell. A packet is
 dropped when its queue number is at or above ``QUEUES``, when its queue
 already holds ``QUEUE_LIMIT`` cells, or when the free cells (4,096 less
-``HELD_CELLS`` less this cycle's admissions) are below ``RESERVE``. The
+``HELD_CELLS`` less the cells admitted before it in the same cycle, slot 0
+before slot 1) are below ``RESERVE``. The
 reserve covers the largest packet for every open packet and the cells that
 the buffer read controller may still hold after their dequeue. An admitted
 cell therefore never waits for an egress pipe, and one congested partition
