@@ -187,11 +187,8 @@ module qm_partition
   logic [1:0][BYTES_W-1:0] count_bytes;
   logic [BYTES_W:0]        count_pair_bytes;
   logic [1:0]              dequeued;
-  logic [QUEUES-1:0]       deq_remove;
-  logic [QUEUES-1:0]       nonempty;
+  logic [QUEUES-1:0][LEN_W-1:0] queue_length;
   logic                    admit_busy;
-
-  assign deq_remove = ((deq_valid_q[0] ? deq_select_q[0] : '0) | (deq_valid_q[1] ? deq_select_q[1] : '0)) & nonempty;
 
   admit #(
     .QUEUES (QUEUES)
@@ -211,7 +208,7 @@ module qm_partition
     .queue_limit      (queue_limit),
     .reserve          (reserve),
     .deq_done         (dequeued),
-    .deq_remove       (deq_remove),
+    .queue_length     (queue_length),
     .rsp_drop         (rsp_drop_d),
     .rsp_ptr          (rsp_ptr_d),
     .link_valid       (link_valid),
@@ -312,7 +309,7 @@ module qm_partition
     .cut_lost       (cut_lost),
     .discard_lost   (discard_lost),
     .fill_lost      (fill_lost),
-    .nonempty       (nonempty)
+    .queue_length   (queue_length)
   );
 
   // link RAM and chase reads
