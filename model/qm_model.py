@@ -1676,8 +1676,11 @@ def random_cuts_one_macro(queues):
     so that chase reads and link writes meet on one macro in most cycles. Each burst starts with
     an injected parity error on the next link of one queue, in turn every other queue, and runs
     random packets of one to four cells, single and paired cells, drops at a low queue limit,
-    and dequeues on both lanes. Cuts then meet held reads, dequeues, links and discards."""
-    s = Scenario("random_cuts_one_macro", "random traffic with a parity error per burst, one macro per bank", queues)
+    and dequeues on both lanes. Cuts then meet held reads, dequeues, links and discards. Two
+    reads that meet on a macro go out by queue number, which a shift of the queue numbers would
+    reorder across its wrap, so the case keeps its queue numbers at every shift."""
+    s = Scenario("random_cuts_one_macro", "random traffic with a parity error per burst, one macro per bank", queues,
+                 queues_held=True)
     rng = random.Random(RANDOM_SEED)
     p = 0
     part = s.block.partitions[p]
