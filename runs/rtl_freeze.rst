@@ -67,3 +67,20 @@ Changes after the freeze
        no second held read in the twelve testbench runs. The change was reviewed before its RTL
        was written (design review, change C1). The partition synthesizes to 44,622 cells
        (was 45,519), and the testbench, coverage, gate, four-state and chase checks pass.
+   * - ``1e4ab9d``
+     - The top passes ``QUEUES`` to the four ``qm_partition`` instances.
+     - Tests at the top's ports with ``QUEUES`` = 64: every packet for queues 48 to 63 was dropped,
+       because each partition took the package default of 48 while the register map took the
+       top's 64. No other instance falls back to a default. At 48 the top's synthesized netlist
+       is unchanged (compared byte for byte with the build of ``b1a9aa4``).
+   * - ``526ec60``
+     - An injected parity error in the write of any direct fill (P1 or P2) cuts the queue at the
+       old tail, and a batch's second cell is linked behind that cut. Admission takes a queue's
+       occupancy as its table length plus its cells not yet linked, so cells lost to a cut, a
+       discard or a bad direct fill leave it with the length.
+     - Tests at the top's ports against the interface (Parity errors, Where requests meet,
+       Enqueue): an injection on a P1 fill was taken and lost, a bad fill in a batch lost both
+       cells, and cut cells counted against their queue's ``QUEUE_LIMIT`` until ``rst_n``, so a
+       cut of a full queue blocked it. The partition synthesizes to 42,387 cells and 6,610 flops
+       (44,622 and 7,042 before), since the per-queue 13-bit occupancy registers become 4-bit
+       counts of cells on their way to the table.
