@@ -296,9 +296,7 @@ module beid_qm
   );
 
   // partitions
-  qm_partition #(
-    .QUEUES (QUEUES)
-  ) u_part0 (
+  qm_partition u_part0 (
     .clk              (part_clk[0]),
     .rst_n            (part_rst_n[0]),
     .scan_en          (scan_en),
@@ -340,9 +338,7 @@ module beid_qm
     .idle             (part_idle[0])
   );
 
-  qm_partition #(
-    .QUEUES (QUEUES)
-  ) u_part1 (
+  qm_partition u_part1 (
     .clk              (part_clk[1]),
     .rst_n            (part_rst_n[1]),
     .scan_en          (scan_en),
@@ -384,9 +380,7 @@ module beid_qm
     .idle             (part_idle[1])
   );
 
-  qm_partition #(
-    .QUEUES (QUEUES)
-  ) u_part2 (
+  qm_partition u_part2 (
     .clk              (part_clk[2]),
     .rst_n            (part_rst_n[2]),
     .scan_en          (scan_en),
@@ -428,9 +422,7 @@ module beid_qm
     .idle             (part_idle[2])
   );
 
-  qm_partition #(
-    .QUEUES (QUEUES)
-  ) u_part3 (
+  qm_partition u_part3 (
     .clk              (part_clk[3]),
     .rst_n            (part_rst_n[3]),
     .scan_en          (scan_en),
