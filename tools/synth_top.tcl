@@ -29,6 +29,9 @@ set parameters {}
 foreach assignment $::env(PARAMETERS) {
   lappend parameters -parameter $assignment
 }
+foreach assignment $::env(DEFINES) {
+  lappend parameters -define $assignment
+}
 set boxes {}
 foreach box $::env(BLACKBOXES) {
   lappend boxes -blackbox $box

@@ -3,7 +3,7 @@
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 
-# Synthesis reads its settings from the environment (TOP, PARAMETERS, BLACKBOXES, RTL_FILES,
+# Synthesis reads its settings from the environment (TOP, PARAMETERS, DEFINES, BLACKBOXES, RTL_FILES,
 # SDC, SDC_DIR, TECH_DIR, OUT_DIR, THREADS).
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
