@@ -3,8 +3,14 @@ package qm_pkg;
 
   localparam int QB = 6;
 
-  // queues per partition: 48 comes nearest the planned partition size
+  // Queues per partition: 48 comes nearest the planned partition size. The partitions are
+  // hardened at this count and instantiated without a parameter override, so a build for another
+  // count defines QM_QUEUES for every file.
+`ifdef QM_QUEUES
+  localparam int QUEUES_DEFAULT = `QM_QUEUES;
+`else
   localparam int QUEUES_DEFAULT = 48;
+`endif
   localparam int PTR_W = 12;
   localparam int POOL_CELLS = 4096;
   localparam int LEN_W = 13;

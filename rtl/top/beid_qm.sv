@@ -296,6 +296,13 @@ module beid_qm
   );
 
   // partitions
+  // Each partition takes the package's count, at which it is hardened, so the top's count must
+  // be the same.
+  if (QUEUES != QUEUES_DEFAULT) begin : g_queues_differ
+    $error("beid_qm: QUEUES is %0d but the partitions are built with %0d; define QM_QUEUES for another count",
+           QUEUES, QUEUES_DEFAULT);
+  end
+
   qm_partition u_part0 (
     .clk              (part_clk[0]),
     .rst_n            (part_rst_n[0]),
