@@ -19,7 +19,7 @@ TOP_LAYOUT_INPUTS := $(TOP_PART_VIEWS) $(TOP_SDC_FILES) flow/$(TOP)/libraries.tc
   $(TOP)-eco $(TOP)-vt $(TOP)-final $(TOP)-views $(TOP)-picture
 
 # Synthesis, with the partitions as cells of their slow view
-TOP_SYNTH_SETTINGS := TOP=$(TOP) PARAMETERS=QUEUES=$(QUEUES) BLACKBOXES=$(TOP_PART_MASTER) \
+TOP_SYNTH_SETTINGS := TOP=$(TOP) PARAMETERS=QUEUES=$(QUEUES) DEFINES=QM_QUEUES=$(QUEUES) BLACKBOXES=$(TOP_PART_MASTER) \
   SDC=$(TOP_SDC) SDC_DIR=/opt/signoff PART_LEF=$(TOP_PART_LEF) \
   PART_LIBERTY=$(TOP_PART_VIEW_DIR)/$(TOP_PART_MASTER)_slow.lib
 include tools/synth_top.mk

@@ -16,7 +16,7 @@ PART_NETLIST := $(PART_BUILD)/synth/$(PART).v
 # None: with u_table.* the workload cost 0.82 mW less, for 1,762 more cells than the release's goal
 # allows (run record on the queue table clock gating).
 PART_GATING_EXCEPT ?=
-PART_SYNTH_SETTINGS := TOP=$(PART) PARAMETERS="QUEUES=$(QUEUES)" BLACKBOXES="" SDC=$(PART_SDC) SDC_DIR=/opt/signoff \
+PART_SYNTH_SETTINGS := TOP=$(PART) PARAMETERS="QUEUES=$(QUEUES)" DEFINES="QM_QUEUES=$(QUEUES)" BLACKBOXES="" SDC=$(PART_SDC) SDC_DIR=/opt/signoff \
   GATING_EXCEPT="$(PART_GATING_EXCEPT)"
 
 $(PART_BUILD)/synth/stamp: $(PART_RTL) $(PART_SDC) $(call tech_files_of,$(PART)) FORCE
