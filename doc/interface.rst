@@ -38,7 +38,10 @@ Top ports
 
 ``beid_qm`` has the parameter ``QUEUES`` (queues per partition, 48 to 64
 allowed). The design is built and signed off with 48, the default, so queue
-numbers 48 to 63 can be named on the 6-bit fields but do not exist.
+numbers 48 to 63 can be named on the 6-bit fields but do not exist. The
+partitions are hardened at the count of the build, which the macro
+``QM_QUEUES`` sets for every source file (48 when it is not defined), and
+``QUEUES`` must equal it. Elaboration stops with an error when they differ.
 
 .. list-table::
    :header-rows: 1

@@ -67,12 +67,17 @@ Changes after the freeze
        no second held read in the twelve testbench runs. The change was reviewed before its RTL
        was written (design review, change C1). The partition synthesizes to 44,622 cells
        (was 45,519), and the testbench, coverage, gate, four-state and chase checks pass.
-   * - ``1e4ab9d``
-     - The top passes ``QUEUES`` to the four ``qm_partition`` instances.
+   * - ``90e041d``
+     - The queue count of both levels comes from the package, which takes ``QM_QUEUES`` when it
+       is defined, and the top stops at elaboration when its ``QUEUES`` differs.
      - Tests at the top's ports with ``QUEUES`` = 64: every packet for queues 48 to 63 was dropped,
        because each partition took the package default of 48 while the register map took the
-       top's 64. No other instance falls back to a default. At 48 the top's synthesized netlist
-       is unchanged (compared byte for byte with the build of ``b1a9aa4``).
+       top's 64. Passing ``QUEUES`` to the four instances (``1e4ab9d``) mended that, but sign-off
+       builds a hardened partition's gate-level runs from its netlist, which has no parameter, and
+       the partition's power and IR drop runs then failed to build (``Parameter not found:
+       'QUEUES'``), so the instances take no override and the count has one source. No other
+       instance falls back to a default. At 48 the top's synthesized netlist with the override
+       was byte for byte that of ``b1a9aa4``.
    * - ``526ec60``
      - An injected parity error in the write of any direct fill (P1 or P2) cuts the queue at the
        old tail, and a batch's second cell is linked behind that cut. Admission takes a queue's
