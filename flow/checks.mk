@@ -69,13 +69,14 @@ gate-check:
 	[ -z "$$failed" ] || { echo "gate-check: failed in$$failed"; exit 1; }
 
 # The testbench's case for queues 48 to 63 on a block built with 64 queues per partition. The
-# bench takes its own count from a define, and a configuration builds the block with 64, because
-# the bench overrides no parameter of the design.
+# bench takes its own count from QUEUES and the design's package from QM_QUEUES, and a
+# configuration sets the top's QUEUES, because the bench overrides no parameter of the design.
 BENCH_64_DIR := $(CHECKS)/bench_64
 bench-64:
 	@$(call checked_run,$(BENCH_64_DIR)/cases.log,BENCH PASS,300,\
 	  $(SIM_RUN) $(CHECK_RTL) $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CHECK_BENCH) \
-	  tests/queues_64/beid_qm_tb_64.sv $(SIM_DEFINE) QUEUES=64 $(SIM_TOP) beid_qm_tb_64 +test=cases +case=queues_above_48)
+	  tests/queues_64/beid_qm_tb_64.sv $(SIM_DEFINE) QUEUES=64 $(SIM_DEFINE) QM_QUEUES=64 \
+	  $(SIM_TOP) beid_qm_tb_64 +test=cases +case=queues_above_48)
 
 # Dequeue pairs: two dequeues reach a partition's pins in one cycle only with none in the next,
 # proved on the arbiter from its reset with every input, reset included, free afterwards
