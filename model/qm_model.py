@@ -203,8 +203,6 @@ class Partition:
         self.link_ram = {}
         self.write_queue = [[], []]
         self.counters = {}
-        self.table_edge = 0
-        self.releases = {}
         self.violations = []
         self.write_queue_peak = 0
         self.held_reads = 0
@@ -262,9 +260,6 @@ class Partition:
 
     # table stage: chase data, dequeues, links, then the next chase reads
     def table(self, edge, dequeues):
-        self.table_edge = edge
-        for queue, count in self.releases.pop(edge, []):
-            self.queues[queue].occupancy -= count
         if self.held_read is not None and dequeues:
             self.dequeues_beside_held += len(dequeues)
             self.violations.append("edge %d: dequeue beside the held read of queue %d" % (edge, self.held_read.queue))
@@ -338,10 +333,9 @@ class Partition:
             state.discard = True
 
     def _release(self, queue, count):
-        """Lost cells leave their queue's admission occupancy one edge after the table edge that
-        loses them, and stay in the held count."""
-        if count:
-            self.releases.setdefault(self.table_edge + 1, []).append((queue, count))
+        """Lost cells leave their queue's admission occupancy at the table edge that loses them,
+        as a dequeued cell does, and stay in the held count."""
+        self.queues[queue].occupancy -= count
 
     def _dequeue(self, edge, queue, arrived):
         if queue >= self.queue_count:
@@ -468,7 +462,7 @@ class Partition:
             self.peak_held = self.held
 
     def busy(self):
-        return bool(self.links or self.reads or self.held_read or any(self.write_queue) or self.releases)
+        return bool(self.links or self.reads or self.held_read or any(self.write_queue))
 
 
 class Block:
@@ -2055,8 +2049,8 @@ def bad_fill_batch(queues):
 @scenario
 def lost_cells_leave_occupancy(queues):
     """Cells cut off by a chase read, discarded after a cut and lost to a bad direct fill leave
-    their queue's admission occupancy one edge after the table edge that loses them, while a
-    dequeue leaves it at its own. Each loss meets single-cell packets from ingress 1 that reach
+    their queue's admission occupancy at the table edge that loses them, as a dequeue leaves it
+    at its own. Each loss meets single-cell packets from ingress 1 that reach
     admission in every cycle around it, with the queue at QUEUE_LIMIT. The lost cells stay in
     HELD_CELLS, and the emptied queue then takes QUEUE_LIMIT cells again."""
     s = Scenario("lost_cells_leave_occupancy", "lost cells leave the admission occupancy", queues)
@@ -2092,7 +2086,7 @@ def lost_cells_leave_occupancy(queues):
     s.deq(p, 0, queue)
     sent += probes(5)
     s.step(12)
-    expect(admitted(sent) == [False, True, False, True, True, False], "around the cut %s" % admitted(sent))
+    expect(admitted(sent) == [False, True, True, True, False, False], "around the cut %s" % admitted(sent))
     kept = [b, c] + [cell for cell, taken in zip(sent, admitted(sent)) if taken]
     tags = dequeue_all(s, p, queue, len(kept) + 1)
     s.drain()
@@ -2113,7 +2107,7 @@ def lost_cells_leave_occupancy(queues):
     s.step(3)
     sent = probes(5)
     s.step(12)
-    expect(admitted(sent) == [False, False, False, True, False], "around the discard %s" % admitted(sent))
+    expect(admitted(sent) == [False, False, True, False, False], "around the discard %s" % admitted(sent))
     kept = [b, c] + [cell for cell, taken in zip(sent, admitted(sent)) if taken]
     tags = dequeue_all(s, p, queue, len(kept) + 1)
     s.drain()
@@ -2128,7 +2122,7 @@ def lost_cells_leave_occupancy(queues):
     s.step(4)
     sent = probes(5)
     s.step(12)
-    expect(admitted(sent) == [False, False, True, False, False], "around the bad fill %s" % admitted(sent))
+    expect(admitted(sent) == [False, True, False, False, False], "around the bad fill %s" % admitted(sent))
     kept = [g] + [cell for cell, taken in zip(sent, admitted(sent)) if taken]
     tags = dequeue_all(s, p, queue, len(kept) + 1)
     s.drain()
