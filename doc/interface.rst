@@ -39,7 +39,10 @@ Top ports
 
 ``beid_qm`` has the parameter ``QUEUES`` (queues per partition, 48 to 64
 allowed). The design is built and signed off with 48, the default, so queue
-numbers 48 to 63 can be named on the 6-bit fields but do not exist.
+numbers 48 to 63 can be named on the 6-bit fields but do not exist. The
+partitions are hardened at the count of the build, which the macro
+``QM_QUEUES`` sets for every source file (48 when it is not defined), and
+``QUEUES`` must equal it. Elaboration stops with an error when they differ.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +210,8 @@ when any of these holds:
 * Its queue number is at or above ``QUEUES``. Such a packet is counted
   nowhere.
 * Its queue already holds ``QUEUE_LIMIT`` cells. These are the cells
-  admitted and not yet dequeued, including a cell of the same queue admitted
-  before it in the same cycle (slot 0 before slot 1).
+  admitted and neither dequeued nor lost, including a cell of the same queue
+  admitted before it in the same cycle (slot 0 before slot 1).
 * 4,096 less ``HELD_CELLS`` less the cells admitted before it in the same
   cycle (slot 0 before slot 1) is below ``RESERVE``.
 
@@ -426,7 +429,12 @@ Parity errors
 When a chase read finds a parity error, the queue ends at the cell whose
 entry failed. That cell becomes the tail with its end-of-packet bit set and
 is returned as usual. The cells behind it are never returned, and they count
-in ``LOST_CELLS`` and stay in ``HELD_CELLS`` until ``rst_n``. If the queue's
+in ``LOST_CELLS`` and stay in ``HELD_CELLS`` until ``rst_n``. Lost cells
+leave their queue's count for ``QUEUE_LIMIT`` at the edge at which the table
+drops them, as a dequeued cell does. A cut reaches the table one edge after
+the dequeue that asked the failed read (two edges when that read waited for
+its macro), and a discarded cell, or the cell of a bad direct fill, is
+dropped when its link reaches the table. If the queue's
 last cell did not end its packet, the queue's next linked cells are
 discarded up to and including the next end of packet, and count as lost too.
 No pointer is ever returned twice.

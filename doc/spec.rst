@@ -169,24 +169,32 @@ order) and up to two dequeues of different queues.
      - 13 + 4
    * - discard to end of packet
      - 1
-   * - occupancy for admission, preferred parity
-     - 13 + 1
+   * - cells admitted and not yet linked, preferred parity
+     - 4 + 1
    * - count deltas (enqueued packets and bytes, dropped packets and bytes)
        and flush wanted
      - 4 + 12 + 4 + 12 + 1
    * - total
-     - 120
+     - 111
 
-Admission keeps its own occupancy per queue (cells admitted and not yet
-dequeued) and compares it against ``QUEUE_LIMIT``.
+Admission takes a queue's occupancy (cells admitted and neither dequeued nor
+lost) as its length in the table plus its cells that are admitted and not yet
+linked, which ``admit`` keeps per queue, and compares it against
+``QUEUE_LIMIT``. A cell that is dequeued, cut off or discarded leaves the
+length, or never enters it, at the table edge that drops it, so it leaves the
+occupancy at that edge. To keep an adder off the path from the table's
+length flops, ``admit`` compares the length with ``QUEUE_LIMIT`` less the
+cells on their way, which it forms beside the length's multiplexer.
 
 A link entry is written once, when the cell's successor is linked, so the
 tail's entry is never read. The tail's end-of-packet bit waits in the table
 until then. A chase read is issued only for a cell that is neither the tail
 nor being linked in the same cycle. While a queue is short, links fill P0,
-P1 and P2 directly. The link entry behind a directly filled P2 is never
-read, so the table takes the parity of the write itself, and an injected
-error cuts the queue there as a chase read would.
+P1 and P2 directly. The link entry behind a directly filled P1 or P2 is
+never read, so the table takes the parity of that write itself, and an
+injected error cuts the queue at the old tail as a chase read would. The new
+cell is lost. When it is the first cell of a batch, it ended its packet, and
+the batch's second cell is linked behind the cut as the next link.
 
 Link RAM
 --------
@@ -281,7 +289,8 @@ decides a packet's admission at its first cell, keeps the decision per
 ingress pipe for the packet's later cells, and answers every cell. A packet is
 dropped when its queue number is at or above ``QUEUES``, when its queue
 already holds ``QUEUE_LIMIT`` cells, or when the free cells (4,096 less
-``HELD_CELLS`` less this cycle's admissions) are below ``RESERVE``. The
+``HELD_CELLS`` less the cells admitted before it in the same cycle, slot 0
+before slot 1) are below ``RESERVE``. The
 reserve covers the largest packet for every open packet and the cells that
 the buffer read controller may still hold after their dequeue. An admitted
 cell therefore never waits for an egress pipe, and one congested partition
@@ -309,7 +318,8 @@ middle of a packet, the queue's later link operations are discarded through
 the next end of packet and counted as lost too, so egress never sees the tail
 of a packet without its head. Lost cells stay in ``HELD_CELLS`` until reset,
 so admission never counts them as free and no pointer is ever handed out
-twice.
+twice. They leave their queue's occupancy at once, though, with the table's
+length, so a cut never holds a queue against ``QUEUE_LIMIT``.
 
 Counters
 --------
@@ -1328,11 +1338,12 @@ of the gate check reached at most 20.
      - 48 per partition
      - at the end of a cycle in which the table gets no dequeue, no link and
        no chase data (cut or not) of the entry's queue, and its reset is low
-   * - occupancy entry (``admit``)
+   * - pending entry (``admit``)
      - 48 per partition
      - at the end of a cycle with no admitted enqueue of the entry's queue
-       (``enq_valid`` and its ``enq_select`` high, ``rsp_drop`` low), no
-       removal (``deq_remove``) and no reset
+       (``enq_valid`` and its ``enq_select`` high, ``rsp_drop`` low), no link
+       of that queue reaching the table (``link_valid`` and its
+       ``link_select`` high) and no reset
    * - counter delta entry (``count_delta``)
      - 48 per partition
      - at the end of a cycle with no count event of the entry's queue
@@ -2073,7 +2084,9 @@ cycle after each reset and at a partition filled to all 4,096 cells.
    * - ``cases``
      - the model's directed cases, each on all four partitions with its
        queues moved. In the partition's own runs, where every copy carries
-       the same fault, a case that visits every queue runs once
+       the same fault, a case that visits every queue runs once. The case
+       of queues 48 to 63 keeps its queue numbers and runs outside sign-off
+       (``make bench-64``), on a block built with 64 queues per partition
    * - ``congestion``
      - egress 0 paused while the others run at one cell per cycle, a pointer
        wait, and one queue drained while two others hold

@@ -325,11 +325,17 @@ class Partition:
             state.cells[-1].eop = True
         state.known = min(state.known, len(state.cells))
         self.lost_cells += len(lost)
+        self._release(queue, len(lost))
         self.parity_errors = min(0xFFFF, self.parity_errors + 1)
         if not self.parity_status & (1 << 31):
             self.parity_status = (1 << 31) | pointer
         if not old_tail_eop:
             state.discard = True
+
+    def _release(self, queue, count):
+        """Lost cells leave their queue's admission occupancy at the table edge that loses them,
+        as a dequeued cell does, and stay in the held count."""
+        self.queues[queue].occupancy -= count
 
     def _dequeue(self, edge, queue, arrived):
         if queue >= self.queue_count:
@@ -350,6 +356,7 @@ class Partition:
         state = self.queues[cell.queue]
         if state.discard:
             self.lost_cells += 1
+            self._release(cell.queue, 1)
             if cell.eop:
                 state.discard = False
             return False
@@ -361,9 +368,10 @@ class Partition:
             self.write_queue[tail.pointer & 1].append(tail.pointer)
         state.cells.append(cell)
         if state.known == len(state.cells) - 1 and state.known < self.direct_fill:
-            # A third cell taken from the link's own write has that write's parity checked at
-            # once, as a chase read of the entry would, so an error cuts the queue at the old tail.
-            if state.known == 2 and not good:
+            # A second or third cell taken from the link's own write has that write's parity
+            # checked at once, as a chase read of the entry would, so an error cuts the queue at
+            # the old tail.
+            if state.known >= 1 and not good:
                 self._cut(cell.queue, tail.pointer)
                 return True
             state.known += 1
@@ -603,10 +611,11 @@ OP_REG_READ_POINTER = 0x0C
 class Scenario:
     """A directed case: commands for the testbench, with the model's expected answers."""
 
-    def __init__(self, name, title, queues=QUEUES, loose=False):
+    def __init__(self, name, title, queues=QUEUES, loose=False, queues_held=False):
         self.name = name
         self.title = title
         self.loose = loose
+        self.queues_held = queues_held
         self.queue_count = queues
         self.block = Block(queues)
         self.words = []
@@ -1661,8 +1670,11 @@ def random_cuts_one_macro(queues):
     so that chase reads and link writes meet on one macro in most cycles. Each burst starts with
     an injected parity error on the next link of one queue, in turn every other queue, and runs
     random packets of one to four cells, single and paired cells, drops at a low queue limit,
-    and dequeues on both lanes. Cuts then meet held reads, dequeues, links and discards."""
-    s = Scenario("random_cuts_one_macro", "random traffic with a parity error per burst, one macro per bank", queues)
+    and dequeues on both lanes. Cuts then meet held reads, dequeues, links and discards. Two
+    reads that meet on a macro go out by queue number, which a shift of the queue numbers would
+    reorder across its wrap, so the case keeps its queue numbers at every shift."""
+    s = Scenario("random_cuts_one_macro", "random traffic with a parity error per burst, one macro per bank", queues,
+                 queues_held=True)
     rng = random.Random(RANDOM_SEED)
     p = 0
     part = s.block.partitions[p]
@@ -1940,14 +1952,234 @@ def bad_fill_discard_slot_1_every_queue(queues):
     return s
 
 
+@scenario
+def bad_fill_second_cell(queues):
+    """Links that fill the second known cell directly with an injected parity error: behind a
+    lone cell, behind the one cell that a dequeue in the link's cycle leaves, and as the second
+    cell of a batch whose first cell went to an empty queue, which writes the first cell's
+    entry. Each cuts its queue at the old tail at once, and the new cell is lost."""
+    s = Scenario("bad_fill_second_cell", "a bad direct fill of the second known cell", queues)
+    p = 0
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    status = partition_register_address(p, REG_PARITY_STATUS)
+    errors = partition_register_address(p, REG_PARITY_ERRORS)
+    lost = partition_register_address(p, REG_LOST_CELLS)
+    s.content_check(p, False)
+
+    # behind a lone cell
+    x = s.enq(0, p, 3)
+    s.step(12)
+    s.reg_write(inject, 1)
+    s.enq(0, p, 3)
+    s.step(12)
+    expect(s.reg_read(errors) == 1, "one error")
+    expect(s.reg_read(lost) == 1, "one cell lost")
+    s.reg_read_pointer(status, x)
+    expect(s.reg_read(partition_register_address(p, REG_HELD_CELLS)) == 2, "the lost cell stays held")
+    tags = dequeue_all(s, p, 3, 3)
+    s.drain()
+    expect(cell_ids(s, tags) == [x, None, None], "behind a lone cell %s" % cell_ids(s, tags))
+    expect(s.result(tags[0]).eop, "the cut cell ends its packet")
+
+    # behind the cell that a dequeue in the link's cycle leaves
+    s.reg_write(status, 0)
+    a = s.enq(0, p, 4, eop=False)
+    s.step(1)
+    b = s.enq(0, p, 4, eop=False)
+    s.step(12)
+    s.reg_write(inject, 1)
+    s.enq(0, p, 4)
+    s.step(CHASE_MEETS_LINK + 1)
+    tags = dequeue_all(s, p, 4, 3)
+    s.drain()
+    expect(cell_ids(s, tags) == [a, b, None], "behind a dequeue %s" % cell_ids(s, tags))
+    expect(s.result(tags[1]).eop, "the cut cell ends its packet")
+    s.reg_read_pointer(status, b)
+
+    # a batch to an empty queue; after ingress 0's single cells ingress 1 takes slot 0
+    s.reg_write(status, 0)
+    s.reg_write(inject, 1)
+    first = s.enq(1, p, 5)
+    s.enq(2, p, 5)
+    s.step(12)
+    tags = dequeue_all(s, p, 5, 2)
+    s.drain()
+    expect(cell_ids(s, tags) == [first, None], "second cell of a batch %s" % cell_ids(s, tags))
+    s.reg_read_pointer(status, first)
+    expect(s.reg_read(errors) == 3, "three errors")
+    expect(s.reg_read(lost) == 3, "three cells lost")
+    return s
+
+
+@scenario
+def bad_fill_batch(queues):
+    """A batch whose first cell fills a known cell directly with an injected parity error. The
+    cut comes first, and the batch's second cell is linked behind the old tail as the next link:
+    as the third known cell behind two cells, and as the second behind one."""
+    s = Scenario("bad_fill_batch", "a batch whose first cell is a bad direct fill", queues)
+    p = 2
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    status = partition_register_address(p, REG_PARITY_STATUS)
+    lost = partition_register_address(p, REG_LOST_CELLS)
+    s.content_check(p, False)
+    for queue, depth in ((9, 2), (10, 1)):
+        old = []
+        for _ in range(depth):
+            old.append(s.enq(0, p, queue))
+            s.step(1)
+        s.step(12)
+        s.reg_write(status, 0)
+        s.reg_write(inject, 1)
+        s.step(2)
+
+        # after ingress 0's single cells ingress 1 takes slot 0
+        s.enq(1, p, queue)
+        second = s.enq(2, p, queue)
+        s.step(12)
+        tags = dequeue_all(s, p, queue, depth + 2)
+        s.drain()
+        expect(cell_ids(s, tags) == old + [second, None], "queue %d after the batch %s" % (queue, cell_ids(s, tags)))
+        expect(s.result(tags[depth - 1]).eop, "the cut cell ends its packet")
+        s.reg_read_pointer(status, old[-1])
+        expect(s.reg_read(lost) == 3 - depth, "one cell lost per batch")
+    expect(s.reg_read(partition_register_address(p, REG_PARITY_ERRORS)) == 2, "two errors")
+    return s
+
+
+@scenario
+def lost_cells_leave_occupancy(queues):
+    """Cells cut off by a chase read, discarded after a cut and lost to a bad direct fill leave
+    their queue's admission occupancy at the table edge that loses them, as a dequeue leaves it
+    at its own. Each loss meets single-cell packets from ingress 1 that reach
+    admission in every cycle around it, with the queue at QUEUE_LIMIT. The lost cells stay in
+    HELD_CELLS, and the emptied queue then takes QUEUE_LIMIT cells again."""
+    s = Scenario("lost_cells_leave_occupancy", "lost cells leave the admission occupancy", queues)
+    p = 3
+    queue = 12
+    limit = partition_register_address(p, REG_QUEUE_LIMIT)
+    inject = partition_register_address(p, REG_PARITY_INJECT)
+    held = partition_register_address(p, REG_HELD_CELLS)
+    s.content_check(p, False)
+
+    def probes(count):
+        cells = []
+        for _ in range(count):
+            cells.append(s.enq(1, p, queue))
+            s.step(1)
+        return cells
+
+    def admitted(cells):
+        return [s.cells[c].pointer is not None for c in cells]
+
+    # A chase read cuts off two cells behind the third. The probes reach admission from the
+    # dequeue's table edge on, and the cut acts one edge later.
+    s.reg_write(limit, 5)
+    a, b, c = queue_of_three(s, 0, p, queue)
+    s.step(12)
+    s.reg_write(inject, 1)
+    s.enq(0, p, queue)
+    s.step(1)
+    s.enq(0, p, queue)
+    s.step(12)
+    sent = [s.enq(1, p, queue)]
+    s.step(1)
+    s.deq(p, 0, queue)
+    sent += probes(5)
+    s.step(12)
+    expect(admitted(sent) == [False, True, True, True, False, False], "around the cut %s" % admitted(sent))
+    kept = [b, c] + [cell for cell, taken in zip(sent, admitted(sent)) if taken]
+    tags = dequeue_all(s, p, queue, len(kept) + 1)
+    s.drain()
+    expect(cell_ids(s, tags) == kept + [None], "after the cut %s" % cell_ids(s, tags))
+
+    # A cut in mid-packet, and the packet's last cell discarded at its link
+    a, b, c = queue_of_three(s, 0, p, queue)
+    s.step(12)
+    s.reg_write(inject, 1)
+    s.enq(0, p, queue, eop=False)
+    s.step(1)
+    s.enq(0, p, queue, eop=False)
+    s.step(12)
+    s.deq(p, 0, queue)
+    s.step(12)
+    s.reg_write(limit, 3)
+    s.enq(0, p, queue, eop=True)
+    s.step(3)
+    sent = probes(5)
+    s.step(12)
+    expect(admitted(sent) == [False, False, True, False, False], "around the discard %s" % admitted(sent))
+    kept = [b, c] + [cell for cell, taken in zip(sent, admitted(sent)) if taken]
+    tags = dequeue_all(s, p, queue, len(kept) + 1)
+    s.drain()
+    expect(cell_ids(s, tags) == kept + [None], "after the discard %s" % cell_ids(s, tags))
+
+    # a bad direct fill of the second cell
+    s.reg_write(limit, 2)
+    g = s.enq(0, p, queue)
+    s.step(12)
+    s.reg_write(inject, 1)
+    s.enq(0, p, queue)
+    s.step(4)
+    sent = probes(5)
+    s.step(12)
+    expect(admitted(sent) == [False, True, False, False, False], "around the bad fill %s" % admitted(sent))
+    kept = [g] + [cell for cell, taken in zip(sent, admitted(sent)) if taken]
+    tags = dequeue_all(s, p, queue, len(kept) + 1)
+    s.drain()
+    expect(cell_ids(s, tags) == kept + [None], "after the bad fill %s" % cell_ids(s, tags))
+
+    expect(s.reg_read(partition_register_address(p, REG_LOST_CELLS)) == 6, "six cells lost")
+    expect(s.reg_read(held) == 6, "lost cells held")
+    s.reg_write(limit, 5)
+    sent = probes(6)
+    s.drain()
+    expect(admitted(sent) == [True] * 5 + [False], "the emptied queue takes QUEUE_LIMIT cells %s" % admitted(sent))
+    expect(s.reg_read(held) == 11, "held cells")
+    dequeue_all(s, p, queue, 6)
+    s.drain()
+    s.reg_write(limit, QUEUE_LIMIT_RESET)
+    return s
+
+
+# Queue numbers that exist only in a block built with more than the default 48 queues
+WIDE_QUEUES = 64
+UPPER_QUEUES = (48, 55, 63)
+
+
+@scenario
+def queues_above_48(queues):
+    """Queues 48 to 63 of a block built with 64 queues per partition take, count and return
+    their cells. The case is written for 64 queues whatever the model is asked for, and its
+    queue numbers stay as written, since the testbench's shifts would move them below 48."""
+    s = Scenario("queues_above_48", "queues 48 to 63 at QUEUES = 64", WIDE_QUEUES, queues_held=True)
+    p = 1
+    cells = {}
+    for queue in UPPER_QUEUES:
+        cells[queue] = s.enq(0, p, queue)
+        s.step(2)
+    s.step(12)
+    tags = {}
+    for queue in UPPER_QUEUES:
+        tags[queue] = s.deq(p, 0, queue)
+        s.step(1)
+    s.drain()
+    for queue in UPPER_QUEUES:
+        expect(s.result(tags[queue]).cell_id == cells[queue], "queue %d returns its cell" % queue)
+        expect(s.reg_read(counter_address(p, 0, queue, 0)) == 256, "queue %d byte count" % queue)
+        expect(s.reg_read(counter_address(p, 0, queue, 1)) == 1 << 8, "queue %d packet count" % queue)
+    return s
+
+
 def build_scenarios(queues):
     return [globals()[name](queues) for name in SCENARIO_NAMES]
 
 
 def case_words(s):
     """A loose case lets the testbench hold cells at the input, so its dequeue
-    results are left to the scoreboard."""
-    mark = (OP_MARK << 56) | (int(s.loose) << 16) | SCENARIO_NAMES.index(s.name)
+    results are left to the scoreboard. The mark also carries the number of queues
+    that the case was written for, and whether its queue numbers must stay as written."""
+    mark = ((OP_MARK << 56) | (s.queue_count << 24) | (int(s.queues_held) << 17) | (int(s.loose) << 16)
+            | SCENARIO_NAMES.index(s.name))
     return [mark] + s.words + [OP_END << 56]
 
 
@@ -1956,7 +2188,7 @@ def write_cases(directory, queues):
     written = []
     for s in build_scenarios(queues):
         lines = ["// Generated by model/qm_model.py --write-cases (QUEUES=%d), scenario %s: %s"
-                 % (queues, s.name, s.title)]
+                 % (s.queue_count, s.name, s.title)]
         words = case_words(s)
         lines += ["%016x" % w for w in words]
         path = directory / ("%s.hex" % s.name)

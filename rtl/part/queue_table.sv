@@ -7,8 +7,8 @@
 // order). A dequeue that leaves its queue knowing one or two cells with more behind them asks
 // the next chase read itself, and the data comes back before the queue can be dequeued again,
 // because a pair of dequeues is always followed by a cycle without one. A parity error in chase
-// data, or in the write that would fill the third cell directly, cuts the queue at the cell
-// whose entry failed.
+// data, or in the write of a link that fills P1 or P2 directly, cuts the queue at the cell whose
+// entry failed.
 module queue_table
   import qm_pkg::*;
 #(
@@ -59,7 +59,7 @@ module queue_table
   output logic [1:0]                   discard_lost,
   output logic [1:0]                   fill_lost,
 
-  output logic [QUEUES-1:0]            nonempty
+  output logic [QUEUES-1:0][LEN_W-1:0] queue_length
 );
 
   // per-queue state
@@ -105,6 +105,9 @@ module queue_table
   // Dequeue and links after the chase data, for one outcome of its parity check. The entry
   // forms this step for both outcomes from registers and picks one when the check settles,
   // which keeps the parity tree out of the fill and slot decisions.
+  // A link that fills P1 or P2 directly writes the entry of the cell before it, which is never
+  // read, so an injected parity error in that write cuts the queue at that cell at once, as a
+  // chase read of the entry would. The new cell is lost and the next link follows the cut.
   typedef struct packed {
     logic [2:0] known;
     logic [2:0] fill_0;
@@ -112,6 +115,9 @@ module queue_table
     logic       kept_0;
     logic       kept_1;
     logic       discard;
+    logic       lost_0;
+    logic       lost_1;
+    logic [1:0] end_mark;
   } step_t;
 
   function automatic step_t link_step(
@@ -121,26 +127,30 @@ module queue_table
     input logic       leave,
     input logic       link_0,
     input logic       link_1,
-    input logic       eop_0
+    input logic       eop_0,
+    input logic       inject_0,
+    input logic       inject_1
   );
     logic [2:0] left_known;
     logic [2:0] left_least;
     logic [2:0] mid_known;
     logic [2:0] mid_least;
     logic       discard_mid;
+    logic       direct_0;
+    logic       direct_1;
     logic       fill_0;
     logic       fill_1;
 
     left_known = leave ? {1'b0, known_in[2:1]} : known_in;
     left_least = leave ? least_in[3:1] : least_in[2:0];
 
-    link_step.kept_0 = link_0 & ~discard_in;
-    discard_mid = link_0 ? (discard_in & ~eop_0) : discard_in;
-    link_step.kept_1 = link_1 & ~discard_mid;
-    link_step.discard = discard_mid;
-
     // a link fills the next slot directly while every cell before it is known
-    fill_0 = link_step.kept_0 & (left_known[1:0] == left_least[1:0]) & ~left_least[2];
+    direct_0 = link_0 & ~discard_in & (left_known[1:0] == left_least[1:0]) & ~left_least[2];
+    link_step.lost_0 = direct_0 & left_least[0] & inject_0;
+    link_step.kept_0 = link_0 & ~discard_in & ~link_step.lost_0;
+    discard_mid = link_0 ? ((discard_in | link_step.lost_0) & ~eop_0) : discard_in;
+
+    fill_0 = direct_0 & ~link_step.lost_0;
     link_step.fill_0 = {3{fill_0}} & {left_least[1], left_least[0] & ~left_least[1], ~left_least[0]};
     mid_known[0] = left_known[0] | fill_0;
     mid_known[1] = left_known[1] | (fill_0 & left_known[0]);
@@ -148,7 +158,16 @@ module queue_table
     mid_least[0] = left_least[0] | link_step.kept_0;
     mid_least[1] = link_step.kept_0 ? left_least[0] : left_least[1];
     mid_least[2] = link_step.kept_0 ? left_least[1] : left_least[2];
-    fill_1 = link_step.kept_1 & (mid_known[1:0] == mid_least[1:0]) & ~mid_least[2];
+    direct_1 = link_1 & ~discard_mid & (mid_known[1:0] == mid_least[1:0]) & ~mid_least[2];
+    link_step.lost_1 = direct_1 & mid_least[0] & inject_1;
+    link_step.kept_1 = link_1 & ~discard_mid & ~link_step.lost_1;
+    link_step.discard = discard_mid;
+
+    // the cell before a lost one ends the queue: P1 when two cells were before it, else P0
+    link_step.end_mark[1] = (link_step.lost_0 & left_least[1]) | (link_step.lost_1 & mid_least[1]);
+    link_step.end_mark[0] = (link_step.lost_0 & ~left_least[1]) | (link_step.lost_1 & ~mid_least[1]);
+
+    fill_1 = direct_1 & ~link_step.lost_1;
     link_step.fill_1 = {3{fill_1}} & {mid_least[1], mid_least[0] & ~mid_least[1], ~mid_least[0]};
     link_step.known[0] = mid_known[0] | fill_1;
     link_step.known[1] = mid_known[1] | (fill_1 & mid_known[0]);
@@ -181,6 +200,9 @@ module queue_table
       logic [2:0]            chosen_fill_0;
       logic [2:0]            chosen_fill_1;
       logic                  chosen_discard;
+      logic                  chosen_lost_0;
+      logic                  chosen_lost_1;
+      logic [1:0]            chosen_end_mark;
       logic [3:0]            plain_change;
       logic [LEN_W-1:0]      plain_length;
       logic [2:0]            cut_length;
@@ -188,7 +210,6 @@ module queue_table
       logic [PTR_W-1:0]      cut_tail;
       logic                  plain_tail_eop;
       logic                  cut_tail_eop;
-      logic                  linked_tail_eop;
 
       // chase data
       arrive_0 = arrive_valid[0] & arrive_select[0][q];
@@ -237,15 +258,20 @@ module queue_table
       link_0 = link_valid[0] & link_select[0][q];
       link_1 = link_valid[1] & link_select[1][q];
       cut_discard = discard[q] | ~tail_eop[q];
-      plain = link_step(plain_known, at_least[q], discard[q], leave, link_0, link_1, link_eop[0]);
-      after_cut = link_step(known[q], {1'b0, known[q]}, cut_discard, leave, link_0, link_1, link_eop[0]);
+      plain = link_step(plain_known, at_least[q], discard[q], leave, link_0, link_1, link_eop[0],
+                        inject_pending, inject_second);
+      after_cut = link_step(known[q], {1'b0, known[q]}, cut_discard, leave, link_0, link_1, link_eop[0],
+                            inject_pending, inject_second);
       chosen_known = cut ? after_cut.known : plain.known;
       chosen_fill_0 = cut ? after_cut.fill_0 : plain.fill_0;
       chosen_fill_1 = cut ? after_cut.fill_1 : plain.fill_1;
       chosen_discard = cut ? after_cut.discard : plain.discard;
+      chosen_lost_0 = cut ? after_cut.lost_0 : plain.lost_0;
+      chosen_lost_1 = cut ? after_cut.lost_1 : plain.lost_1;
+      chosen_end_mark = cut ? after_cut.end_mark : plain.end_mark;
 
       known_next[q] = chosen_known;
-      discard_next[q] = link_1 ? (chosen_discard & ~link_eop[1]) : chosen_discard;
+      discard_next[q] = link_1 ? ((chosen_discard | chosen_lost_1) & ~link_eop[1]) : chosen_discard;
 
       slot_ptr_next[q] = left_ptr;
       slot_eop_next[q] = left_eop | (cut ? cut_mark : 3'b000);
@@ -259,6 +285,7 @@ module queue_table
           slot_eop_next[q][s] = link_eop[1];
         end
       end
+      slot_eop_next[q][1:0] = slot_eop_next[q][1:0] | chosen_end_mark;
 
       // length and its classes
       plain_change = 4'(plain.kept_0) + 4'(plain.kept_1) - 4'(leave);
@@ -274,21 +301,9 @@ module queue_table
       plain_tail_eop = plain.kept_1 ? link_eop[1] : (plain.kept_0 ? link_eop[0] : tail_eop[q]);
       cut_tail_eop = after_cut.kept_1 ? link_eop[1] : (after_cut.kept_0 ? link_eop[0] : 1'b1);
       tail_ptr_next[q] = cut ? cut_tail : plain_tail;
-      tail_eop_next[q] = cut ? cut_tail_eop : plain_tail_eop;
-      linked_tail_eop = tail_eop_next[q];
+      tail_eop_next[q] = (cut ? cut_tail_eop : plain_tail_eop) | (|chosen_end_mark);
 
-      // The third cell filled from a link whose write carries an injected parity error is
-      // cut at once, as the chase read of that entry would.
-      fill_error[q] = (chosen_fill_0[2] & inject_pending) | (chosen_fill_1[2] & inject_second);
-      if (fill_error[q]) begin
-        known_next[q] = 3'b011;
-        length_next[q] = LEN_W'(2);
-        at_least_next[q] = 4'b0011;
-        tail_ptr_next[q] = slot_ptr_next[q][1];
-        tail_eop_next[q] = 1'b1;
-        slot_eop_next[q][1] = 1'b1;
-        discard_next[q] = discard_next[q] | ~linked_tail_eop;
-      end
+      fill_error[q] = chosen_lost_0 | chosen_lost_1;
 
       entry_enable[q] = reset | arrive | dequeue | link_0 | link_1;
     end
@@ -345,11 +360,7 @@ module queue_table
     assign tail_ptr[q] = entry_tail_ptr;
   end
 
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      nonempty[q] = at_least[q][0];
-    end
-  end
+  assign queue_length = length;
 
   // lanes: answer, and the chase read that a dequeue asks for
   for (genvar k = 0; k < 2; k++) begin : g_lane
@@ -420,7 +431,7 @@ module queue_table
   logic [1:0]            link_kept;
   logic [1:0][PTR_W-1:0] link_pred;
   logic                  batch;
-  logic [1:0]            link_third;
+  logic [1:0]            link_direct;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -458,16 +469,18 @@ module queue_table
     assign link_drop[l] = link_discard[l] | (link_cut[l] & ~link_tail_eop[l]);
     assign link_pred[l] = link_cut[l] ? link_cut_addr[l] : link_tail[l];
 
-    // this link fills the third known cell directly (first link of its queue in the cycle)
+    // Every cell left before this link is known, so a link with a cell before it fills P1 or
+    // P2 directly (first link of its queue in the cycle). A cut leaves known cells only.
     logic [2:0] known_count;
     logic [2:0] known_left;
+    logic       cells_left_one;
     logic       cells_left_two;
 
     assign known_count = 3'(link_known[l][0]) + 3'(link_known[l][1]) + 3'(link_known[l][2]);
     assign known_left = known_count + 3'(|link_arrive) - 3'(link_dequeue[l]);
+    assign cells_left_one = link_dequeue[l] ? (link_least[l][1] & ~link_least[l][2]) : (link_least[l][0] & ~link_least[l][1]);
     assign cells_left_two = link_dequeue[l] ? (link_least[l][2] & ~link_least[l][3]) : (link_least[l][1] & ~link_least[l][2]);
-    assign link_third[l] = link_cut[l] ? (link_known[l][1] & ~link_known[l][2] & ~link_dequeue[l])
-                                       : ((known_left == 3'd2) & cells_left_two);
+    assign link_direct[l] = link_cut[l] | ((known_left == 3'd1) & cells_left_one) | ((known_left == 3'd2) & cells_left_two);
   end
 
   assign batch = link_valid[0] & link_valid[1] & (link_queue[0] == link_queue[1]);
@@ -484,8 +497,8 @@ module queue_table
   assign write_inject[0] = inject_pending & write_valid[0];
   assign write_inject[1] = inject_pending & ~write_valid[0] & write_valid[1];
 
-  // A direct fill of the third cell always writes, so only the second link needs to know
-  // whether the first one took the injection.
+  // A direct fill of P1 or P2 always writes, so only the second link needs to know whether
+  // the first one took the injection.
   assign inject_second = inject_pending & ~write_valid[0];
 
   for (genvar l = 0; l < 2; l++) begin : g_write_data
@@ -507,10 +520,12 @@ module queue_table
   logic [1:0][2:0]              arrive_known;
   logic [1:0]                   link_fill_error;
 
-  assign link_fill_error[0] = write_inject[0] & link_third[0];
-  assign link_fill_error[1] = write_inject[1] & link_third[1] & ~batch;
+  // The second cell of a batch writes the first one's entry, which takes the injection only
+  // when the first cell went to an empty queue, so that write always fills P1 directly.
+  assign link_fill_error[0] = write_inject[0] & link_direct[0];
+  assign link_fill_error[1] = write_inject[1] & ((batch & link_kept[0]) | link_direct[1]);
   assign any_fill_error = |link_fill_error;
-  assign any_fill_lost = link_fill_error[0] ? 2'(batch && link_kept[1]) + 2'd1 : 2'd1;
+  assign any_fill_lost = 2'd1 + 2'(link_fill_error[0] & batch & link_kept[1] & ~link_eop[0]);
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
