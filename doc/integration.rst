@@ -265,9 +265,8 @@ since that is what those figures assume.
 Because the tables are flat, the slews and loads of the layout do not move
 these values. In the layouts named below, the clock pins see 36 to 42 ps
 of slew at SS, the inputs up to 204 ps (the write mask of the link RAMs), and
-the read data drives at most 11.4 fF. Flat timing reads the top's
-constraints, which derate the counter RAMs alone, so it times the link RAMs
-with the general 5% (228.9 ps late, 207.1 ps early).
+the read data drives at most 11.4 fF. Flat timing applies the partition's
+derate to the link RAMs as well, beside the top's constraints.
 
 The 10% is the budget we hold the real memories to, not a property of the
 kit's models. We did not derive it from the kit's corners. It is the derate

@@ -429,12 +429,7 @@ Parity errors
 When a chase read finds a parity error, the queue ends at the cell whose
 entry failed. That cell becomes the tail with its end-of-packet bit set and
 is returned as usual. The cells behind it are never returned, and they count
-in ``LOST_CELLS`` and stay in ``HELD_CELLS`` until ``rst_n``. Lost cells
-leave their queue's count for ``QUEUE_LIMIT`` at the edge at which the table
-drops them, as a dequeued cell does. A cut reaches the table one edge after
-the dequeue that asked the failed read (two edges when that read waited for
-its macro), and a discarded cell, or the cell of a bad direct fill, is
-dropped when its link reaches the table. If the queue's
+in ``LOST_CELLS`` and stay in ``HELD_CELLS`` until ``rst_n``. If the queue's
 last cell did not end its packet, the queue's next linked cells are
 discarded up to and including the next end of packet, and count as lost too.
 No pointer is ever returned twice.
@@ -448,6 +443,12 @@ directly, and its entry is never read. The table then checks the parity of the
 write itself, and an injected error there cuts the queue at the old tail at
 once, as a chase read would. The new cell is lost, and if it did not end its
 packet, the rest of that packet is discarded as above.
+
+Lost cells leave their queue's count for ``QUEUE_LIMIT`` at the edge at which
+the table drops them, as a dequeued cell does. A cut reaches the table one
+edge after the dequeue that asked for the failed read reached it (two edges
+when that read waited for its macro), and a discarded cell, or the cell of a
+bad direct fill, is dropped when its link reaches the table.
 
 
 Where requests meet
