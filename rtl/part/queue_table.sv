@@ -203,6 +203,7 @@ module queue_table
       logic                  chosen_lost_0;
       logic                  chosen_lost_1;
       logic [1:0]            chosen_end_mark;
+      logic                  chosen_kept_1;
       logic [3:0]            plain_change;
       logic [LEN_W-1:0]      plain_length;
       logic [2:0]            cut_length;
@@ -269,6 +270,7 @@ module queue_table
       chosen_lost_0 = cut ? after_cut.lost_0 : plain.lost_0;
       chosen_lost_1 = cut ? after_cut.lost_1 : plain.lost_1;
       chosen_end_mark = cut ? after_cut.end_mark : plain.end_mark;
+      chosen_kept_1 = cut ? after_cut.kept_1 : plain.kept_1;
 
       known_next[q] = chosen_known;
       discard_next[q] = link_1 ? ((chosen_discard | chosen_lost_1) & ~link_eop[1]) : chosen_discard;
@@ -301,7 +303,7 @@ module queue_table
       plain_tail_eop = plain.kept_1 ? link_eop[1] : (plain.kept_0 ? link_eop[0] : tail_eop[q]);
       cut_tail_eop = after_cut.kept_1 ? link_eop[1] : (after_cut.kept_0 ? link_eop[0] : 1'b1);
       tail_ptr_next[q] = cut ? cut_tail : plain_tail;
-      tail_eop_next[q] = (cut ? cut_tail_eop : plain_tail_eop) | (|chosen_end_mark);
+      tail_eop_next[q] = (cut ? cut_tail_eop : plain_tail_eop) | ((|chosen_end_mark) & ~chosen_kept_1);
 
       fill_error[q] = chosen_lost_0 | chosen_lost_1;
 
