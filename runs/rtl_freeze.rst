@@ -89,3 +89,10 @@ Changes after the freeze
        cut of a full queue blocked it. The partition synthesizes to 42,387 cells and 6,610 flops
        (44,622 and 7,042 before), since the per-queue 13-bit occupancy registers become 4-bit
        counts of cells on their way to the table.
+   * - ``5cb0b77``
+     - After a batch whose first cell is a bad direct fill, the tail keeps the end-of-packet bit of
+       the batch's second cell, which follows the cut, where ``526ec60`` forced it to 1.
+     - Review of the repair while the top's surviving mutants 25 and 92 were traced (mutant record,
+       Default draw after the bad-fill repairs). No port shows the bit in that state, because the
+       queue then knows every cell and the next link writes the bit before any cut can read it,
+       so no test can fail on it.
