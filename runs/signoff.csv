@@ -18,20 +18,20 @@ beid_qm,bench_single_deq_per_cycle,1
 beid_qm,bench_single_enq_per_cycle,1
 beid_qm,bench_workload_end_ns,6419.8
 beid_qm,bench_workload_start_ns,1939.8
-beid_qm,cell_area_um2,2427.73
-beid_qm,core_area_um2,72779.6
-beid_qm,die_area_um2,75129.2
+beid_qm,cell_area_um2,2406.71
+beid_qm,core_area_um2,70012
+beid_qm,die_area_um2,72316.8
 beid_qm,excepted_endpoints,340
 beid_qm,exceptions,13
-beid_qm,hold_slack_ns,0.009793
+beid_qm,hold_slack_ns,0.010994
 beid_qm,max_delays_ns,1.12
 beid_qm,period_ns,1.12
-beid_qm,power_mw,162.798
-beid_qm,setup_slack_ns,0.072139
-beid_qm,standard_cell_power_mw,5.55661
-beid_qm,synth_cells,9878
-beid_qm,timed_endpoints,14930
-beid_qm,wire_length_um,223204
+beid_qm,power_mw,160.861
+beid_qm,setup_slack_ns,0.09009
+beid_qm,standard_cell_power_mw,5.54089
+beid_qm,synth_cells,9852
+beid_qm,timed_endpoints,14975
+beid_qm,wire_length_um,219866
 beid_qm-eco,bench_cycles,4000
 beid_qm-eco,bench_deq_latency_cycles,4
 beid_qm-eco,bench_deq_latency_seen,4
@@ -83,19 +83,19 @@ qm_partition,bench_single_deq_per_cycle,1
 qm_partition,bench_single_enq_per_cycle,1
 qm_partition,bench_workload_end_ns,6419.8
 qm_partition,bench_workload_start_ns,1939.8
-qm_partition,cell_area_um2,7498.3
-qm_partition,core_area_um2,13810.2
-qm_partition,die_area_um2,14324.3
+qm_partition,cell_area_um2,7308.31
+qm_partition,core_area_um2,13259.6
+qm_partition,die_area_um2,13763.5
 qm_partition,excepted_endpoints,0
 qm_partition,exceptions,1
-qm_partition,hold_slack_ns,0.016198
+qm_partition,hold_slack_ns,0.014842
 qm_partition,period_ns,1.12
-qm_partition,power_mw,35.079
-qm_partition,setup_slack_ns,0.044603
-qm_partition,standard_cell_power_mw,9.27165
-qm_partition,synth_cells,44622
-qm_partition,timed_endpoints,39915
-qm_partition,wire_length_um,355504
+qm_partition,power_mw,34.6163
+qm_partition,setup_slack_ns,0.043929
+qm_partition,standard_cell_power_mw,8.80346
+qm_partition,synth_cells,42689
+qm_partition,timed_endpoints,37298
+qm_partition,wire_length_um,358831
 qm_partition-eco,bench_cycles,4000
 qm_partition-eco,bench_deq_latency_cycles,4
 qm_partition-eco,bench_deq_latency_seen,4
