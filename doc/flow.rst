@@ -147,16 +147,18 @@ The stages estimate wires with the per-layer figures below. Resistance is the ki
 capacitance is the mean of extraction over each level's routed nets, kept in
 ``flow/tech/layer_capacitance.csv``. A layer that carries less than 2% of a level's wire keeps
 the rules' figure and is not judged. The partition's figures are the second round, measured on
-a layout built with the first. The top's are the fourth, measured on the layout of release 1.0,
-whose signals start on M2. The third had been measured on power grid 2 before that change, and
-read the top's M7 6.5% off in release 1.0. The rules' figures and the
-first differences are in the Beid-QM specification (Flow margins and correlation), and the run
-record *Layer RC against extraction* tells how the table came about.
+a layout built with the first, and the top's M2 to M6 were the fourth, measured on the layout of
+release 1.0, whose signals start on M2. Wires move with the table, so a layer that later read
+more than 5% off takes the mean of two layouts' extraction: the top's M7 after the spare cells,
+and the partition's M6 and the top's M2 to M6 after the smaller outline of the repaired RTL. The
+rules' figures and the first differences are in the Beid-QM specification (Flow margins and
+correlation), and the run records *Layer RC against extraction* and *Repairs of the queue count,
+bad direct fills and lost cells* tell how the table came about.
 
-The table compares each figure with extraction of the final databases of release 1.1 (``make
-correlation``). The limits are 5% for capacitance and 10% for resistance.
+The table compares each figure with extraction of the final databases of the sign-off run at
+``c779fd0`` (``make correlation``). The limits are 5% for capacitance and 10% for resistance.
 
-.. list-table:: Per-layer wire RC of the flow against extraction (release 1.1)
+.. list-table:: Per-layer wire RC of the flow against extraction (sign-off run at c779fd0)
    :header-rows: 1
 
    * - Layer
@@ -174,39 +176,39 @@ correlation``). The limits are 5% for capacitance and 10% for resistance.
    * - M2
      - 29.71
      - 0.2427
-     - 14.8%, +0.2%
-     - 0.1694
-     - 14.7%, -2.8%
+     - 15.9%, -1.5%
+     - 0.1830
+     - 14.2%, +0.5%
    * - M3
      - 31.29
      - 0.1764
-     - 28.3%, -0.6%
-     - 0.1326
-     - 17.9%, -3.6%
+     - 26.9%, -4.0%
+     - 0.1387
+     - 17.4%, -1.7%
    * - M4
      - 18.04
      - 0.2056
-     - 22.1%, -2.3%
-     - 0.1754
-     - 27.4%, +2.2%
+     - 22.6%, +3.1%
+     - 0.1763
+     - 28.3%, -2.5%
    * - M5
      - 18.99
      - 0.1695
-     - 21.7%, -4.4%
-     - 0.1468
-     - 19.1%, 0.0%
+     - 19.7%, -4.4%
+     - 0.1496
+     - 19.1%, -3.5%
    * - M6
      - 11.88
-     - 0.1732
-     - 13.2%, -1.4%
-     - 0.1717
-     - 17.6%, +2.6%
+     - 0.1783
+     - 14.9%, +4.8%
+     - 0.1707
+     - 17.5%, +0.6%
    * - M7
      - 12.51
      -
      -
-     - 0.1692
-     - 3.4%, +2.4%
+     - 0.1755
+     - 3.5%, +2.8%
 
 Resistance matched extraction within 0.2% on every judged layer of both levels. Vias take the kit's
 figures (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for V8). M8 and M9

@@ -12,6 +12,46 @@ them are given in the Beid-QM interface, and the sizes, clocking and margins
 in the Beid-QM specification.
 
 
+Changes after release 1.4
+=========================
+
+The current build changes the partition's RTL, so both layouts are built
+again and every hand-off file changes. What the chip sees:
+
+.. list-table:: Changes at the block's edge against release 1.4
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Current build
+   * - top die (``beid_qm``)
+     - 276.048 x 272.16 um (75,129 um2)
+     - 270.000 x 267.84 um (72,317 um2)
+   * - partition outline (``qm_partition``)
+     - 130.032 x 110.16 um
+     - 127.440 x 108.00 um
+   * - top pins
+     - 568 signal pins
+     - the same ports and edges, placed again for the smaller die
+   * - bumps and feed points
+     - 50 um grid from (25, 25) um
+     - the same grid, cut to the smaller die (1,200 VDD and 1,200 VSS feed
+       points)
+   * - spare cells
+     - none
+     - clusters of 13 spares at both levels (Beid-QM specification, Spare
+       cells), fixed and tied off
+
+The partitions are hardened at one queue count, which the macro
+``QM_QUEUES`` sets for every source file (48 when it is not defined), and
+the top's ``QUEUES`` must equal it. An injected parity error now cuts a queue
+on any link that fills P1 or P2 directly, the second cell of a batch is
+linked behind such a cut, and lost cells no longer count against their
+queue's ``QUEUE_LIMIT`` (Beid-QM interface, Parity errors). No port
+changes its width or timing. The chip's floorplan, pin assignment, bump map and routing
+blockages must be taken again from the new LEF and DEF.
+
+
 Release 1.4
 ===========
 
@@ -130,9 +170,9 @@ the checks.
 Outline, pins and layers
 ========================
 
-The top's die is 276.048 x 272.16 um (75,129 um2) and the partition's
-130.032 x 110.16 um (14,324 um2), both rectangles, in the final DEF files of
-release 1.4. The partition routes signals on M2 to M6
+The top's die is 270.000 x 267.84 um (72,317 um2) and the partition's
+127.440 x 108.00 um (13,764 um2), both rectangles, in the final DEF files of
+the current build. The partition routes signals on M2 to M6
 and leaves M1 to the cells' pins and rails. The top routes signals on M1 to
 M7 and keeps M8 and M9 for power. Its M8 and M9 straps lie at minimum
 spacing over the whole die, so no chip wire can cross the block on them.
@@ -167,7 +207,7 @@ spacing over the whole die, so no chip wire can cross the block on them.
 
 ``clk`` sits on the north edge within 1 um of the die's vertical centre line,
 right above the clock root. The partition's 271 signal pins are on its south
-edge on M5, and its ``clk`` pin is at x = 64.092 um. In the top, ``u_part0``
+edge on M5, and its ``clk`` pin is at x = 62.796 um. In the top, ``u_part0``
 and ``u_part1`` stand in R0 north of the spine, and ``u_part2`` and
 ``u_part3`` in MX south of it, so every partition's pin edge faces the spine.
 
@@ -313,7 +353,11 @@ endpoint slacks of those runs. The chase loop and the paths from read data
 come from a timing session on the same database, parasitics and constraints,
 which agrees with the sign-off runs at every register file pin.
 
-So the link RAMs' read access, as timed with the derate, may grow by 44.6 ps
+The table was not measured again on the current build, whose sign-off run at ``c779fd0`` gives
+worst setup slacks of +43.9 ps in the partition and +90.1 ps in the top, and worst hold slacks of
++14.8 and +11.0 ps.
+
+In the build of ``b1a9aa4``, the link RAMs' read access, as timed with the derate, may grow by 44.6 ps
 at SS before the partition fails setup, and the chase loop alone could absorb
 62.0 ps. The counter RAMs' read access may grow by 78.9 ps. At FF a real
 memory may need up to 44.7 ps more hold than the model in the partition, and

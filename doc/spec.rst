@@ -11,8 +11,8 @@ egress pipe). The top ``beid_qm`` routes cell enqueues from the four ingress
 pipes to the partitions, passes the egress schedulers' dequeue requests,
 counts enqueued and dropped traffic per queue, and holds the register port.
 The block is built in ASAP7 with 40 register-file macros. As built, synthesis
-gives 44,622 cells per partition and 9,883 in the top (cell reports of the
-release run of release 1.4), about 188,400 in all before placement adds
+gives 42,689 cells per partition and 9,852 in the top (cell reports of the
+sign-off run at c779fd0), about 180,600 in all before placement adds
 buffers, clock trees and hold repair. That is well over the 110,000 of the
 first estimate, for the reasons given under Partition size.
 
@@ -468,7 +468,8 @@ spine.
 
 The die follows from the partition outline (W by H), the channel between
 the partitions and the spine's height. The channel is the 12 um limit for a
-plain channel, rounded down to the blocks' placement grid (11.66 um). The
+plain channel, narrowed by site steps until the M7 grid meets both
+partitions' centre lines (10.80 um). The
 counter macros (8.36 x 28 um) stand upright in the spine in pairs, and the
 spine keeps 8 um of rows above and below them. With 1 um halos that asks for
 28 + 2 + 16 = 46 um, rounded up to 47.52 um of whole row pairs. At 6 um the
@@ -486,27 +487,27 @@ at 50% utilization, so the spine is set by the macros and the wiring.
      - Source
    * - die
      - 212 x 200 um
-     - 276.048 x 272.16 um (2W + 11.664 + 4.32 by 2H + 47.52 + 4.32)
+     - 270.000 x 267.84 um (2W + 10.80 + 4.32 by 2H + 47.52 + 4.32)
      - top floorplan log
    * - core
      -
-     - 271.728 x 267.84 um (72,780 um2)
+     - 265.680 x 263.52 um (70,012 um2)
      - top floorplan log
    * - cells after synthesis
      - 14,000
-     - 9,883 (2,260 flops, 343 clock gates)
+     - 9,852 (2,260 flops, 343 clock gates)
      - cell report
    * - cell area after placement, partitions and macros excluded
      -
-     - 1,874 um2
+     - 1,875 um2
      - top placement log
    * - spine utilization
      - about 35%
-     - 12.8%
+     - 13.1%
      - top floorplan log
 
-Every figure in this table comes from the build of the release run of release
-1.4, which was laid out against the partition of the same build.
+Every figure in this table comes from the build of the sign-off run at
+c779fd0, which was laid out against the partition of the same build.
 
 Partition size
 --------------
@@ -514,16 +515,17 @@ Partition size
 At 64 queues the first netlists that were laid out had 69,400 cells and,
 after the count-delta rework (about 3,100 cells) and changes to the table's
 selects, 59,500 (partition runs 1 to 6). That is well over twice the
-hand-off sheet's estimate of 24,000 cells. The queue table keeps about 120
-flops per queue (three known cells, tail, length and its classes, occupancy,
-preferred parity and the count deltas), and every entry has its own
-next-state logic, so the partition grows with ``QUEUES`` almost linearly. We
-therefore build with 48 queues, the lower end of the accepted range and the
-size nearest the planned partition. Since the chase change it synthesizes to
-44,622 cells, still about twice the estimate. Of its 7,042 flops, 48 x 120 =
-5,760 sit in the queue entries. The chase change took 105 flops out (the 48
+hand-off sheet's estimate of 24,000 cells. The queue table keeps about 111
+flops per queue (three known cells, tail, length and its classes, cells on
+their way to the table, preferred parity and the count deltas), and every
+entry has its own next-state logic, so the partition grows with ``QUEUES``
+almost linearly. We therefore build with 48 queues, the lower end of the
+accepted range and the size nearest the planned partition. It synthesizes to
+42,689 cells, still about twice the estimate. Of its 6,610 flops, 48 x 111 =
+5,328 sit in the queue entries. The chase change took 105 flops out (the 48
 per-queue read flags and three held reads of 19 bits) and 897 cells against
-the 45,519 of the release before it.
+the 45,519 of release 1.3, and the admission repair, which takes a queue's
+occupancy from its table length, took another 432 flops out.
 
 .. list-table:: Partition size at 48 queues
    :header-rows: 1
@@ -532,35 +534,36 @@ the 45,519 of the release before it.
      - Value
      - Source
    * - cells after synthesis
-     - 44,622 (7,042 flops, 568 clock gates); 45,240 (7,134 flops, 567 clock gates),
-       6,395 um2 before the PEAK_HELD_CELLS register and the chase change
-     - cell report of ``make synth`` at the chase change (commit 678a7fa) and of the
-       release run of release 1.4; partition floorplan log of ceadc2f
+     - 42,689 (6,610 flops, 568 clock gates); 44,622 (7,042 flops) before the
+       admission repair; 45,240 (7,134 flops, 567 clock gates), 6,395 um2 before
+       the PEAK_HELD_CELLS register and the chase change
+     - cell report of the sign-off run at c779fd0, of the release run of release 1.4,
+       and partition floorplan log of ceadc2f
    * - SLVT share after synthesis
-     - 17.3% at the chase change; 12.2% at ceadc2f
+     - 22.1% at c779fd0; 17.3% at the chase change; 12.2% at ceadc2f
      - cell report
    * - outline (die)
-     - 130.032 x 110.16 um (14,324 um2); 130.032 x 112.32 um (14,605 um2) in release 1.3
+     - 127.440 x 108.0 um (13,764 um2); 130.032 x 110.16 um (14,324 um2) in release 1.4;
+       130.032 x 112.32 um (14,605 um2) in release 1.3
      - partition floorplan log
    * - core
-     - 127.872 x 108.0 um (13,810 um2), 2,247 um2 of it macros
+     - 125.280 x 105.84 um (13,260 um2), 2,247 um2 of it macros
      - partition floorplan log
    * - starting utilization
-     - 54.1% (cell area over the core less the macros)
+     - 54.0% (cell area over the core less the macros)
      - partition floorplan log
    * - routed utilization (cells, taps, macros)
-     - 70%
+     - 73%
      - final stage log
 
 The outline, core, utilization and routed density come from the build of the
-release run of release 1.4, the older figures from that of the whole sign-off
-run at ceadc2f. The netlists of 64 queues, and the 48-queue netlist before the
+sign-off run at c779fd0, the older figures from the runs they name. The netlists of 64 queues, and the 48-queue netlist before the
 write queue was cut to two entries, are described in the partition's run
 records.
 
 The flow sizes the core from the synthesized cell area at 54% and an aspect
 ratio of 1.18, and steps the die by whole row pairs and track pitches, which
-gives 1.16. The routed density lands at 70%, inside the 68 to 78% that the
+gives 1.18. The routed density lands at 73%, inside the 68 to 78% that the
 scan flops, clock tree, hold buffers and repair were expected to add.
 
 The eight register files stand upright in a row along the edge away from the
@@ -569,7 +572,7 @@ pair mirrored about the y axis (MY), so that the pin edges of a pair (M4, the
 long edge) face a shared channel of 6 um. Each pair is centred in a quarter
 of the core width, the even bank in the western two quarters and the odd
 bank in the eastern two. A pair takes 2 x 8.36 + 6 = 22.7 um of its quarter
-(32.0 um at 127.87 um of core width). The queue table fills the band between
+(31.3 um at 125.28 um of core width). The queue table fills the band between
 the macros and the pin edge.
 
 Each macro is moved out by whole sites until its pin strip lies between the
@@ -584,11 +587,11 @@ Pins
 
 A partition has 131 input and 140 output signal pins, 271 in all. They sit on
 the spine-facing edge on M5 at every third track (0.144 um), with 2 um
-between groups, which takes about 50 um of the 130.0 um edge. Enqueue and
+between groups, which takes about 50 um of the 127.4 um edge. Enqueue and
 response pins start at the west corner and dequeue and return pins end at
 the east corner, toward the ends of the spine where their top registers
 are. The free-pointer, flush, register, clock, reset and scan pins sit in
-the middle, so every partition's clock pin (at x = 64.092 um) is about the same
+the middle, so every partition's clock pin (at x = 62.796 um) is about the same
 distance from the clock root.
 
 .. list-table:: Top pins per edge
@@ -1535,8 +1538,8 @@ Grid as built
    * - top
      - M7
      - VDD and VSS pairs of 0.544 um at 0.072 um spacing, 27 pair pitches
-       between the two columns' centre lines (5.248 um for the 130.032 um
-       partition and 11.664 um channel), so that a pair straddles every
+       between the two columns' centre lines (5.120 um for the 127.440 um
+       partition and 10.80 um channel), so that a pair straddles every
        partition's centre line
    * - top
      - M8, M9
@@ -2169,7 +2172,15 @@ of chapter Spare cells and the derates of the partition's timing views. Its rele
 both sign-offs (partition setup +44.6 ps and hold +16.2 ps, top +71.7 ps and +8.9 ps, flat timing
 within 0.8 ps of the top's sign-off at the boundary) but read the top's M7 wire capacitance 6.9%
 below the flow's table, against the 5% of Flow margins and correlation, so it is not a release.
-The table below stays that of release 1.4.
+
+The current build keeps the candidate's spare cells and views and repairs four defects of its RTL
+(record *Repairs of the queue count, bad direct fills and lost cells*): one queue count for both
+levels, a cut on every bad direct fill of P1 or P2, a batch's second cell linked behind such a
+cut, and lost cells leaving the admission occupancy. The partition synthesizes to 42,689 cells
+and its outline is 127.440 x 108.0 um. Its clean-checkout run at c779fd0 gave SIGNOFF PASS at
+both levels (partition setup +43.9 ps and hold +14.8 ps, top +90.1 ps and +11.0 ps), and every own
+check passed, the layer correlation of both levels included. The table below stays that of
+release 1.4.
 
 .. list-table:: Measured results (release 1.4, release run at 3c97363, unless named)
    :header-rows: 1

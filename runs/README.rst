@@ -429,3 +429,18 @@ was a build compared with another, or (C10) a simulation of the RTL, and each ha
        +71.7 / +8.9 ps), every own check passes but the top's correlation (M7 -6.9%, limit 5%);
        spare check, idle (block 2.1%), scan shift and mutant draws in the record
      - `Release 1.5 candidate <release_1.5.rst>`_
+   * - C28
+     - Repairs of the queue count, bad direct fills and lost cells, first whole run at ``63fd2da``
+       from a clean checkout: the partition's outline falls to 127.008 x 108.0 um (42,387 cells);
+       both sign-offs fail only on the record (and the top on the partition's verdict);
+       correlation misses at both levels (partition M6 -5.6%, top M2 -8.6%, M3 -6.6%); a table
+       from that run's extraction stops the partition's threshold swap (34.6 against a 41.3 ps
+       margin) and reads the top's M5 at -6.7%; the mean of two layouts reads within 4.8% and
+       3.5%
+     - `Repairs of the queue count, bad direct fills and lost cells <repairs_parity_admission.rst>`_
+   * - R7
+     - Sign-off run at ``c779fd0`` from a clean checkout (``make signoff THREADS=8
+       SIGNOFF_FLAGS=--record``), not a release: both levels SIGNOFF PASS (partition +43.9 /
+       +14.8 ps, 42,689 cells, 8.80 mW; top +90.1 / +11.0 ps, 5.54 mW), every own check passes
+       (idle: block 2.2%; post-CTS 24.6 and 17.0 ps from sign-off; flat +39.7 / +11.0 ps, boundary within 1.2 ps)
+     - `Repairs of the queue count, bad direct fills and lost cells <repairs_parity_admission.rst>`_
