@@ -466,18 +466,21 @@ raises ``reg_req`` with the other fields stable, the block raises
 ``reg_ack``, the requester lowers ``reg_req``, and the block lowers
 ``reg_ack`` within two ``cfg_clk`` edges. The next request may rise once
 ``reg_ack`` is low. An access takes several ``cfg_clk`` cycles because it
-crosses into ``clk`` and back. The testbench saw ``reg_ack`` at most 8 edges
-after ``reg_req`` in its runs, and 14 for a counter read under congestion.
-The requester must not time out sooner than that.
+crosses into ``clk`` and back. With neither reset applied, ``reg_ack`` rises
+at the 6th ``cfg_clk`` edge at the latest, counting the first edge with
+``reg_req`` high as edge 1 (Beid-QM interface, Register port). An access
+raised during or just after a reset waits longer, until the counters have
+been cleared. The requester must not time out sooner.
 
 
 What is not signed off
 ======================
 
-Both levels are signed off in release 1.3: ``signoff run --release`` gives SIGNOFF PASS for the
-ECO'd partition ``qm_partition`` and for the top ``beid_qm`` with it, the project's own checks pass for both,
-and the pending list (``signoff/pending``) holds no item. The specification's Status section
-gives the measured results. What the checks leave out:
+Both levels of the current build are signed off: the run at ``c779fd0`` gives SIGNOFF PASS for
+``qm_partition`` and for ``beid_qm`` with it, the project's own checks pass for both, and the
+pending list (``signoff/pending``) holds no item. Release 1.4 was signed off in the same way with
+``signoff run --release``. The specification's Status section gives the measured results. What
+the checks leave out:
 
 * The register files have no layout in the kit, so their cells in both
   levels' GDS are empty, and every timing and power figure that passes
